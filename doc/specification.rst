@@ -1,0 +1,341 @@
+Dublin-RSE tile specification
+=============================
+
+The Dublin-RSE tile runs ordered range scans over adaptive radix tree (ART)
+indexes held in DDR5 memory. A scan command gives a lower and an upper 128-bit
+key, the address of the root node and a record limit. The tile walks the tree
+from the root down to the lower bound and then on in key order, and returns one
+192-bit record for every key in the range, tagged with the scan's 8-bit ID. The
+last record of every scan is a status record that carries the reason why the
+scan ended.
+
+Eight walkers do the walking, each with its own scan contexts, SRAMs and
+pipeline. The top level holds the AXI4 read port towards the memory controller,
+the scan command and result ports, the AHB-Lite register port, and the logic
+that joins them to the walkers. The core clock ``clk`` runs at 900 MHz, which
+is the DDR5-7200 channel's line rate of one 64-byte line per cycle.
+
+Ports and registers are listed in :doc:`interface`. The floorplan, clocking and
+the main sizes are in :doc:`floorplan`.
+
+Keys and order
+--------------
+
+A key is 128 bits, read as 16 bytes. Byte 0 is ``key[127:120]`` and byte 15 is
+``key[7:0]``. Keys compare as unsigned 128-bit numbers, so byte 0 is the most
+significant. "The first ``n`` bytes of a key" are bytes 0 to ``n-1``.
+
+Node format
+-----------
+
+The tree is made of 64-byte lines. Every line read by the tile is one AXI beat
+of 512 bits, and bit ``i`` of a line is ``axi_rdata[i]``. An address in the tree
+is a 48-bit byte address of a line, and its six low bits are ignored by the
+tile. Every line that can be reached as a node starts with a type field.
+
+.. list-table:: Node types (``line[2:0]``)
+   :header-rows: 1
+
+   * - Value
+     - Node
+     - Children selected by
+   * - 0
+     - Node4
+     - up to 4 sorted key bytes
+   * - 1
+     - Node16
+     - up to 16 sorted key bytes
+   * - 2
+     - Node48
+     - occupancy bitmap, child slot is the bit's rank
+   * - 3
+     - Node256
+     - occupancy bitmap, child slot is the byte itself
+   * - 4
+     - Leaf
+     - (no children)
+   * - 5 to 7
+     - invalid
+     - the scan ends with reason "bad node"
+
+An inner node (types 0 to 3) is one header line and one or more child-pointer
+lines.
+
+.. list-table:: Header line of an inner node
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 2:0
+     - ``type``
+     - 0 to 3
+   * - 11:8
+     - ``depth``
+     - index of the key byte that selects a child (0 to 15)
+   * - 15:12
+     - ``prefix_len``
+     - number of compressed bytes just above ``depth``
+   * - 24:16
+     - ``count``
+     - number of valid key bytes (Node4 and Node16 only)
+   * - 79:32
+     - ``children``
+     - byte address of the first child-pointer line
+   * - 255:128
+     - ``prefix``
+     - key bytes ``depth-prefix_len`` to ``depth-1``, each at its own key position
+   * - 511:256
+     - ``keys`` or ``bitmap``
+     - Node4/Node16: key byte ``j`` at ``[256+8j +: 8]``, sorted ascending;
+       Node48/Node256: bit ``b`` of the occupancy bitmap at ``[256+b]``
+
+All other bits are zero and are not read. The prefix is stored at its key
+position (the 128-bit field is laid out like a key) so that the walker can
+merge it into the rebuilt key with a byte mask, without shifting.
+
+A child-pointer line holds eight 64-bit entries. Entry ``e`` is
+``line[64e +: 64]``, and its bits 47:0 are the byte address of the child's line.
+A child's slot ``s`` selects line ``children + 64*(s/8)`` and entry ``s mod 8``.
+
+.. list-table:: Child slot of key byte ``b``
+   :header-rows: 1
+
+   * - Node
+     - Slot
+   * - Node4, Node16
+     - the index ``j`` of ``b`` in the sorted key bytes
+   * - Node48
+     - the rank of bit ``b``: the number of set bits below ``b``
+   * - Node256
+     - ``b``
+
+.. list-table:: Leaf line
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 2:0
+     - ``type`` (4)
+   * - 255:128
+     - ``key``
+   * - 315:256
+     - ``value`` (60 bits)
+
+Example: a Node16 at depth 3 with a two-byte prefix ``0x41 0x42`` and children
+on key bytes ``0x10`` and ``0x80`` has ``type`` 1, ``depth`` 3,
+``prefix_len`` 2, ``count`` 2, ``prefix`` with byte 1 = ``0x41`` and byte 2 =
+``0x42`` (that is ``line[239:232]`` = ``0x41`` and ``line[231:224]`` = ``0x42``),
+and key bytes ``line[263:256]`` = ``0x10`` and ``line[271:264]`` = ``0x80``. The
+child on ``0x80`` is entry 1 of the first child-pointer line.
+
+A well-formed tree has ``depth`` strictly increasing from a node to its inner
+children, so a path holds at most 16 inner nodes.
+
+Scans
+-----
+
+A scan command carries ``lower``, ``upper``, ``root`` and ``limit``. The scan
+returns every leaf whose key ``k`` satisfies ``lower <= k <= upper``, in
+ascending key order, at most ``limit`` of them, as data records. It then ends
+with exactly one status record. Scan IDs are given in acceptance order, modulo
+256, starting from 0 after ``rst_n``.
+
+.. list-table:: Result record (``res_record``)
+   :header-rows: 1
+
+   * - Bits
+     - Data record
+     - Status record
+   * - 191
+     - 0
+     - 1 (done)
+   * - 190:188
+     - 0
+     - end reason
+   * - 187:60
+     - leaf key
+     - 0
+   * - 59:0
+     - leaf value
+     - bits 15:0: number of data records of the scan; other bits 0
+
+.. list-table:: End reasons
+   :header-rows: 1
+
+   * - Code
+     - Reason
+     - When
+   * - 1
+     - limit reached
+     - the scan has sent ``limit`` data records, or ``limit`` is 0
+   * - 2
+     - upper bound passed
+     - a key or key prefix above ``upper`` was found, or ``lower > upper``
+   * - 3
+     - tree end
+     - the walk returned past the root
+   * - 4
+     - read error
+     - a line of the scan came back with ``axi_rresp`` other than OKAY
+   * - 5
+     - bad node
+     - a malformed node was read (see below)
+
+A data record is sent as soon as its leaf has been read, so the status record
+always comes separately and last. Records of one scan are returned in order.
+Records of different scans interleave in any order.
+
+A scan with ``limit`` 0 sends only its status record (reason 1, count 0) and
+reads no line. A scan with ``lower > upper`` sends only its status record
+(reason 2, count 0) and reads no line. Example: the scan [3, 5] over a tree
+that holds keys 2 and 9 reads the root, finds 9 above 5 and ends with a single
+status record, reason 2, count 0; with a tree that holds 2 and 4 it sends the
+data record for 4 and then a status record with reason 3 and count 1.
+
+Walk
+----
+
+The walker keeps for every scan the rebuilt key ``K``, a stack of up to 16
+parent entries (node address, type, child byte and depth) and a flag
+``seeking``, which is 1 while every byte chosen so far equals the lower bound's.
+The walk below fixes which lines are read and in what order, so that the
+reference model predicts every read as well as every record.
+
+1. Start: end with reason 1 if ``limit`` is 0, or with reason 2 if
+   ``lower > upper``. Otherwise set ``seeking`` to 1, empty the stack and read
+   ``root`` as a node arrived by descent.
+2. A node line arrives. A read error ends the scan (reason 4). A type of 5 to 7
+   ends it (reason 5).
+3. Leaf: if ``seeking`` and ``key < lower``, pop. If ``key > upper``, end with
+   reason 2. Otherwise send the data record; if the scan has now sent ``limit``
+   records, end with reason 1, else pop.
+4. Inner node arrived by descent: it is a bad node (reason 5) if its ``depth``
+   is not greater than its parent's (the root has no such check), if
+   ``prefix_len > depth``, or if a Node4 has ``count`` outside 1 to 4 or a
+   Node16 outside 1 to 16. Merge ``prefix`` into ``K`` on bytes
+   ``depth-prefix_len`` to ``depth-1``. If ``seeking``, compare the first
+   ``depth`` bytes of ``K`` with those of ``lower``: below, pop; above, clear
+   ``seeking`` and search from byte 0; equal, search from ``lower``'s byte
+   ``depth``. If not ``seeking``, search from byte 0.
+5. Inner node arrived by resume, with the stack entry's child byte ``c``: no
+   bad-node check is made again, and the type and depth are taken from the
+   entry. Merge the prefix as above and search from ``c+1``.
+6. Search: find the smallest child byte ``b`` at or above the start byte. If
+   there is none, pop. Otherwise set byte ``depth`` of ``K`` to ``b``; if
+   ``seeking`` and ``b`` is above ``lower``'s byte ``depth``, clear ``seeking``.
+   If the first ``depth+1`` bytes of ``K`` are above those of ``upper``, end
+   with reason 2. Otherwise push (node address, type, ``b``, ``depth``), read
+   the child-pointer line of ``b``'s slot, then read the child it names as a
+   node arrived by descent. A read error on the child-pointer line ends the
+   scan (reason 4).
+7. Pop: if the stack is empty, end with reason 3. Otherwise take the top entry
+   off the stack. If its child byte is 255, pop again; else read its node again
+   as a node arrived by resume.
+
+A visit is one node line processed in steps 2 to 6, together with its
+child-pointer line. A resumed node counts as a visit again. The
+``FIGURE cycles_per_visit`` of a benchmark run is its cycle count divided by
+the visits of all its scans.
+
+Walker
+------
+
+Each walker holds ``NCTX`` scan contexts (32). The context scheduler keeps each
+context's state in flops and picks one ready context every cycle, round-robin
+among contexts 0 to ``NCTX-1``. A context has at most one line outstanding.
+Successive stages of the walker's pipeline hold different contexts, and a
+context is not picked again until its previous step has written back.
+
+.. list-table:: Walker memories
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Word ``a``
+   * - line buffer
+     - ``fakeram7_64x256``
+     - context ``a/2``, half ``a mod 2`` of its last line (half 0 is bits 255:0)
+   * - key store
+     - ``fakeram7_64x256``
+     - ``2c``: ``{K, upper}``; ``2c+1``: ``{lower, 128'b0}``
+   * - parent stack 0
+     - ``fakeram_256x64``
+     - context ``c``, levels 0 to 7: word ``8c + level``
+   * - parent stack 1
+     - ``fakeram_256x64``
+     - context ``c``, levels 8 to 15: word ``8c + level - 8``
+
+A parent stack entry is ``{depth[4:0], child byte[7:0], type[2:0], address[47:0]}``,
+64 bits. Every SRAM input comes from a flop beside the macro and every SRAM
+output is registered beside the macro before any logic.
+
+Line writes take priority over every read. A line whose ``rs_valid`` is 1 at
+the walker's port in cycle ``k`` has its first half written into the line buffer
+in cycle ``k+2`` and its second half in ``k+3``. The walker therefore accepts a
+line at most every second cycle, and the top never sends two lines to one
+walker in consecutive cycles.
+
+Fixed latencies
+---------------
+
+Cycles are counted on ``clk``. A transfer happens in the cycle whose rising
+edge samples valid and ready both 1.
+
+- R: a beat accepted on the AXI R channel in cycle 0 has its first half written
+  into the target walker's line buffer in cycle 4, or in cycle 5 if it had to
+  wait. The bound is 5 cycles.
+- AR: a request that a walker drives on ``rq_valid`` in cycle 0 is shown on
+  ``axi_arvalid`` by cycle 4 plus the number of cycles since its grant in which
+  ``axi_arvalid`` was 1 and ``axi_arready`` was 0.
+
+The top keeps the R bound with a single holding register in the response
+router. Two lines for one walker leave the router at least two cycles apart. A
+beat whose walker was sent a line in the previous cycle waits one cycle in the
+holding register, and ``axi_rready`` is 0 in the cycle after such a beat is
+accepted, so no beat arrives while the holding register is full. The walker
+arbiter never grants one walker in two consecutive cycles, so in-order returns
+do not wait.
+
+Resets
+------
+
+Both resets are active low, asynchronous at the tile's pins, and enter through
+a two-flop synchronizer of their own clock. Every flop is reset synchronously.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``rst_n``
+     - 16 cycles of ``clk``
+     - Clears every walker context, the command queue, the live scan IDs, the
+       arbiter, the router and the result FIFO, and restarts scan IDs at 0.
+       Every line requested before it is lost, so the memory controller must be
+       reset with ``rst_n``. The register file's configuration returns to its
+       reset values. An AHB access that reaches the register file in this time
+       ends with an ERROR response.
+   * - ``hrst_n``
+     - 8 cycles of ``hclk``
+     - Clears the AHB-Lite slave and its half of the crossing. Scans go on. An
+       AHB access started while the synchronized ``hrst_n`` is active ends with
+       an ERROR response.
+
+From the third rising edge of ``clk`` at which ``rst_n`` is low until the
+first rising edge after the synchronized reset ends, ``axi_arvalid``,
+``axi_rready``, ``cmd_ready`` and ``res_valid`` are 0. A command or an AHB
+access may start in the first cycle after a reset ends.
+
+The AHB-Lite slave hands each access to the register file on ``clk`` through a
+four-phase request and acknowledge whose reset value is idle. Each domain's
+synchronized reset also crosses to the other domain through a two-flop
+synchronizer. While either domain is in reset, both ends of the handshake are
+held idle, and an access ends with the two-cycle ERROR response. A small
+responder outside the ``hclk`` reset records an address phase that arrives
+while the slave itself is held in reset and answers it with ERROR, because an
+AHB-Lite slave cannot refuse an address phase.
+
+Clock gates are opened by their domain's synchronized reset as well as by their
+enable, so that a synchronous reset always reaches the flops behind them.
