@@ -233,8 +233,10 @@ reference model predicts every read as well as every record.
    off the stack. If its child byte is 255, pop again; else read its node again
    as a node arrived by resume.
 
-A visit is one node line processed in steps 2 to 6, together with its
-child-pointer line. A resumed node counts as a visit again. The
+A visit is one node line that arrives for the scan in step 2, together with
+the child-pointer line read after it. A resumed node counts as a visit again,
+and so does a node line that ends the scan with a read error or as a bad node.
+A child-pointer line is never a visit of its own. The
 ``FIGURE cycles_per_visit`` of a benchmark run is its cycle count divided by
 the visits of all its scans.
 
