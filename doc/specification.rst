@@ -125,7 +125,7 @@ A child's slot ``s`` selects line ``children + 64*(s/8)`` and entry ``s mod 8``.
 Example: a Node16 at depth 3 with a two-byte prefix ``0x41 0x42`` and children
 on key bytes ``0x10`` and ``0x80`` has ``type`` 1, ``depth`` 3,
 ``prefix_len`` 2, ``count`` 2, ``prefix`` with byte 1 = ``0x41`` and byte 2 =
-``0x42`` (that is ``line[239:232]`` = ``0x41`` and ``line[231:224]`` = ``0x42``),
+``0x42`` (that is ``line[247:240]`` = ``0x41`` and ``line[239:232]`` = ``0x42``),
 and key bytes ``line[263:256]`` = ``0x10`` and ``line[271:264]`` = ``0x80``. The
 child on ``0x80`` is entry 1 of the first child-pointer line.
 

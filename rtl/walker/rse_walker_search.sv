@@ -1,0 +1,190 @@
+// Successor search over a node's upper half. The first stage compares the
+// sorted bytes of a Node4 or Node16 with the start byte, and for a bitmap
+// node masks off the bits below the start, picks the first 16-bit group that
+// still has a bit set and counts the set bits below the start in each group.
+// The second stage picks the bit inside that group and adds the counts up to
+// the rank. Inputs are registered here, so results come two cycles later.
+module rse_walker_search
+  import rse_pkg::*;
+(
+  input  logic clk,
+  input  logic [HALF_BITS-1:0] node_keys,
+  input  logic [7:0] start,
+  input  logic [4:0] key_count,
+  input  logic [1:0] node_type,
+  output logic found,
+  output logic [7:0] child_byte,
+  output logic [7:0] slot
+);
+
+  // stage A registers
+  logic [HALF_BITS-1:0] keys_q;
+  logic [7:0] start_q;
+  logic [4:0] count_q;
+  logic [1:0] type_q;
+
+  always_ff @(posedge clk) begin
+    keys_q <= node_keys;
+    start_q <= start;
+    count_q <= key_count;
+    type_q <= node_type;
+  end
+
+  // sorted bytes
+  logic [15:0] at_or_above;
+  logic [15:0] sorted_onehot;
+  logic [3:0] sorted_index;
+  logic sorted_found;
+  logic [7:0] sorted_byte;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      at_or_above[j] = (keys_q[8 * j +: 8] >= start_q) && (5'(j) < count_q);
+    end
+  end
+
+  rse_walker_first_one #(.WIDTH(16)) u_sorted (
+    .bits(at_or_above),
+    .onehot(sorted_onehot),
+    .index(sorted_index),
+    .any(sorted_found)
+  );
+
+  always_comb begin
+    sorted_byte = '0;
+    for (int j = 0; j < 16; j++) begin
+      if (sorted_onehot[j]) sorted_byte = sorted_byte | keys_q[8 * j +: 8];
+    end
+  end
+
+  // bitmap masks
+  logic [15:0] start_group;
+  logic [15:0] start_bit;
+  logic [15:0] group_above;
+  logic [15:0] bit_at_or_above;
+  logic [15:0] group_bits [16];
+  logic [15:0] group_below [16];
+  logic [15:0] group_any;
+  logic [4:0] group_count [16];
+
+  rse_walker_prefix16 u_group_prefix (
+    .bits(16'(1) << start_q[7:4]),
+    .below(group_above)
+  );
+
+  rse_walker_prefix16 u_bit_prefix (
+    .bits(16'(1) << start_q[3:0]),
+    .below(bit_at_or_above)
+  );
+
+  assign start_group = 16'(1) << start_q[7:4];
+  assign start_bit = 16'(1) << start_q[3:0];
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      logic [15:0] keep;
+      logic [15:0] word;
+      word = keys_q[16 * g +: 16];
+      if (group_above[g]) begin
+        keep = 16'hffff;
+      end else if (start_group[g]) begin
+        keep = bit_at_or_above | start_bit;
+      end else begin
+        keep = 16'h0000;
+      end
+      group_bits[g] = word & keep;
+      group_below[g] = word & ~keep;
+      group_any[g] = |group_bits[g];
+      group_count[g] = popcount16(group_below[g]);
+    end
+  end
+
+  function automatic logic [4:0] popcount16(input logic [15:0] word);
+    logic [1:0] pairs [8];
+    logic [2:0] quads [4];
+    logic [3:0] octets [2];
+    for (int i = 0; i < 8; i++) pairs[i] = {1'b0, word[2 * i]} + {1'b0, word[2 * i + 1]};
+    for (int i = 0; i < 4; i++) quads[i] = {1'b0, pairs[2 * i]} + {1'b0, pairs[2 * i + 1]};
+    for (int i = 0; i < 2; i++) octets[i] = {1'b0, quads[2 * i]} + {1'b0, quads[2 * i + 1]};
+    return {1'b0, octets[0]} + {1'b0, octets[1]};
+  endfunction
+
+  logic [15:0] group_onehot;
+  logic [3:0] group_index;
+  logic group_found;
+  logic [15:0] chosen_bits;
+
+  rse_walker_first_one #(.WIDTH(16)) u_group (
+    .bits(group_any),
+    .onehot(group_onehot),
+    .index(group_index),
+    .any(group_found)
+  );
+
+  always_comb begin
+    chosen_bits = '0;
+    for (int g = 0; g < 16; g++) begin
+      if (group_onehot[g]) chosen_bits = chosen_bits | group_bits[g];
+    end
+  end
+
+  // stage B registers
+  logic [1:0] type_b;
+  logic sorted_found_b;
+  logic [7:0] sorted_byte_b;
+  logic [3:0] sorted_index_b;
+  logic group_found_b;
+  logic [3:0] group_index_b;
+  logic [15:0] chosen_bits_b;
+  logic [4:0] group_count_b [16];
+
+  always_ff @(posedge clk) begin
+    type_b <= type_q;
+    sorted_found_b <= sorted_found;
+    sorted_byte_b <= sorted_byte;
+    sorted_index_b <= sorted_index;
+    group_found_b <= group_found;
+    group_index_b <= group_index;
+    chosen_bits_b <= chosen_bits;
+    group_count_b <= group_count;
+  end
+
+  // bit inside the group and rank
+  logic [15:0] bit_onehot;
+  logic [3:0] bit_index;
+  logic bit_found;
+  logic [5:0] sum_pairs [8];
+  logic [6:0] sum_quads [4];
+  logic [7:0] sum_octets [2];
+  logic [7:0] rank;
+  logic [7:0] bitmap_byte;
+
+  rse_walker_first_one #(.WIDTH(16)) u_bit (
+    .bits(chosen_bits_b),
+    .onehot(bit_onehot),
+    .index(bit_index),
+    .any(bit_found)
+  );
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) sum_pairs[i] = {1'b0, group_count_b[2 * i]} + {1'b0, group_count_b[2 * i + 1]};
+    for (int i = 0; i < 4; i++) sum_quads[i] = {1'b0, sum_pairs[2 * i]} + {1'b0, sum_pairs[2 * i + 1]};
+    for (int i = 0; i < 2; i++) sum_octets[i] = {1'b0, sum_quads[2 * i]} + {1'b0, sum_quads[2 * i + 1]};
+    rank = sum_octets[0] + sum_octets[1];
+  end
+
+  assign bitmap_byte = {group_index_b, bit_index};
+
+  always_comb begin
+    if (type_b[1]) begin
+      found = group_found_b;
+      child_byte = bitmap_byte;
+      slot = (type_b == TYPE_NODE48[1:0]) ? rank : bitmap_byte;
+    end else begin
+      found = sorted_found_b;
+      child_byte = sorted_byte_b;
+      slot = {4'b0, sorted_index_b};
+    end
+  end
+
+endmodule
