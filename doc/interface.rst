@@ -160,8 +160,11 @@ Scan commands (west edge)
 
 The accepted command gets the next scan ID, counting from 0 after ``rst_n``
 and wrapping at 256. ``cmd_ready`` is 0 while ``CTRL.enable`` is 0, while the
-command queue has no free entry, and while the next scan ID still belongs to a
-live scan (one whose status record has not been accepted on the result port).
+command queue has no free entry, while the next scan ID still belongs to a live
+scan (one whose status record has not been accepted on the result port), and
+in the two cycles after each accepted command. The last rule keeps
+``cmd_valid`` one gate from a flop, and costs nothing because the dispatcher
+sends a command to a walker in three beats anyway.
 
 Results (west edge)
 ~~~~~~~~~~~~~~~~~~~

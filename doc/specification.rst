@@ -292,10 +292,10 @@ edge samples valid and ready both 1.
   ``axi_arvalid`` was 1 and ``axi_arready`` was 0.
 
 The top keeps the R bound with a single holding register in the response
-router. Two lines for one walker leave the router at least two cycles apart. A
-beat whose walker was sent a line in the previous cycle waits one cycle in the
-holding register, and ``axi_rready`` is 0 in the cycle after such a beat is
-accepted, so no beat arrives while the holding register is full. The walker
+router, which is the R input register itself. Two lines for one walker leave
+the router at least two cycles apart. A beat whose walker was sent a line in
+the previous cycle waits one cycle in that register, and ``axi_rready`` is 0 in
+the cycle after such a beat is accepted, so no beat arrives while it waits. The walker
 arbiter never grants one walker in two consecutive cycles, so in-order returns
 do not wait.
 

@@ -1,0 +1,277 @@
+// Result merge. Each walker's two-beat records are assembled in two slots of
+// their own, and a slot freed by the merge is returned to its walker as a
+// res_credit pulse. Complete records merge round-robin into a FIFO at the west
+// pins. The merge sends only against FIFO credits, so res_ready can stay 0 for
+// any time without loss.
+module rse_result_merge #(
+  parameter int FIFO_DEPTH = 4
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // walker channel flops
+  input  logic [rse_pkg::NWALKERS-1:0] beat_valid,
+  input  logic [rse_pkg::NWALKERS-1:0][rse_pkg::RES_BEAT_BITS-1:0] beat_data,
+  output logic [rse_pkg::NWALKERS-1:0] res_credit,
+
+  // west pins
+  output logic res_valid,
+  input  logic res_ready,
+  output logic [rse_pkg::RECORD_BITS-1:0] res_record,
+  output logic [rse_pkg::ID_BITS-1:0] res_scan_id,
+
+  // records accepted at the pins, a cycle later
+  output logic data_taken,
+  output logic status_taken,
+  output logic error_taken,
+  output logic [2:0] taken_reason,
+  output logic [rse_pkg::ID_BITS-1:0] taken_id
+);
+
+  import rse_pkg::*;
+
+  localparam int SLOT_BITS = 2 * RES_BEAT_BITS;
+  localparam int POINTER_BITS = $clog2(FIFO_DEPTH);
+  localparam int COUNT_BITS = $clog2(FIFO_DEPTH + 1);
+
+  // record assembly, two slots a walker
+  logic [NWALKERS-1:0] write_slot;
+  logic [NWALKERS-1:0] second_beat;
+  logic [NWALKERS-1:0] read_slot;
+  logic [NWALKERS-1:0][1:0] full;
+  logic [NWALKERS-1:0][1:0][SLOT_BITS-1:0] slot;
+  logic [NWALKERS-1:0] complete;
+  logic [NWALKERS-1:0] pick;
+
+  for (genvar w = 0; w < NWALKERS; w++) begin : g_walker
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+      rse_gated_reg #(.WIDTH(RES_BEAT_BITS)) u_low (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .load(beat_valid[w] && !second_beat[w] && write_slot[w] == 1'(s)),
+        .d(beat_data[w]),
+        .q(slot[w][s][RES_BEAT_BITS-1:0])
+      );
+
+      rse_gated_reg #(.WIDTH(RES_BEAT_BITS)) u_high (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .load(beat_valid[w] && second_beat[w] && write_slot[w] == 1'(s)),
+        .d(beat_data[w]),
+        .q(slot[w][s][SLOT_BITS-1:RES_BEAT_BITS])
+      );
+    end
+
+    assign complete[w] = full[w][read_slot[w]];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_slot[w] <= 1'b0;
+        second_beat[w] <= 1'b0;
+        read_slot[w] <= 1'b0;
+        full[w] <= '0;
+        res_credit[w] <= 1'b0;
+      end else begin
+        if (beat_valid[w]) begin
+          second_beat[w] <= ~second_beat[w];
+          if (second_beat[w]) begin
+            write_slot[w] <= ~write_slot[w];
+          end
+        end
+        for (int s = 0; s < 2; s++) begin
+          if (beat_valid[w] && second_beat[w] && write_slot[w] == 1'(s)) begin
+            full[w][s] <= 1'b1;
+          end else if (pick[w] && read_slot[w] == 1'(s)) begin
+            full[w][s] <= 1'b0;
+          end
+        end
+        if (pick[w]) begin
+          read_slot[w] <= ~read_slot[w];
+        end
+        res_credit[w] <= pick[w];
+      end
+    end
+  end
+
+  // round-robin merge against FIFO credits
+  logic [COUNT_BITS-1:0] credits;
+  logic credit_back;
+  logic [NWALKERS-1:0] above_last;
+  logic [NWALKERS-1:0] eligible;
+  logic [NWALKERS-1:0] eligible_above;
+
+  assign eligible = complete & {NWALKERS{credits != '0}};
+  assign eligible_above = eligible & above_last;
+
+  always_comb begin
+    pick = '0;
+    for (int w = NWALKERS - 1; w >= 0; w--) begin
+      if (eligible[w]) begin
+        pick = '0;
+        pick[w] = 1'b1;
+      end
+    end
+    for (int w = NWALKERS - 1; w >= 0; w--) begin
+      if (eligible_above[w]) begin
+        pick = '0;
+        pick[w] = 1'b1;
+      end
+    end
+  end
+
+  logic [SLOT_BITS-1:0] picked_record;
+
+  always_comb begin
+    picked_record = '0;
+    for (int w = 0; w < NWALKERS; w++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (pick[w] && read_slot[w] == 1'(s)) begin
+          picked_record = picked_record | slot[w][s];
+        end
+      end
+    end
+  end
+
+  logic merged_valid;
+  logic [SLOT_BITS-1:0] merged_record;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      above_last <= '0;
+      credits <= COUNT_BITS'(FIFO_DEPTH);
+      merged_valid <= 1'b0;
+    end else begin
+      if (pick != '0) begin
+        for (int w = 0; w < NWALKERS; w++) begin
+          above_last[w] <= (pick & ((NWALKERS'(1) << w) - 1'b1)) != '0;
+        end
+      end
+      if ((pick != '0) != credit_back) begin
+        credits <= credit_back ? credits + 1'b1 : credits - 1'b1;
+      end
+      merged_valid <= pick != '0;
+    end
+  end
+
+  rse_gated_reg #(.WIDTH(SLOT_BITS)) u_merged (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .load(pick != '0),
+    .d(picked_record),
+    .q(merged_record)
+  );
+
+  // FIFO at the west pins
+  logic [POINTER_BITS-1:0] head;
+  logic [POINTER_BITS-1:0] tail;
+  logic [COUNT_BITS-1:0] stored;
+  logic [COUNT_BITS-1:0] stored_more;
+  logic [COUNT_BITS-1:0] stored_fewer;
+  logic [FIFO_DEPTH-1:0][SLOT_BITS-1:0] entry;
+  logic out_load;
+
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
+    rse_gated_reg #(.WIDTH(SLOT_BITS)) u_entry (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .load(merged_valid && tail == POINTER_BITS'(i)),
+      .d(merged_record),
+      .q(entry[i])
+    );
+  end
+
+  assign stored_more = stored + 1'b1;
+  assign stored_fewer = stored - 1'b1;
+  assign out_load = stored != '0 && (!res_valid || res_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      stored <= '0;
+      credit_back <= 1'b0;
+      res_valid <= 1'b0;
+    end else begin
+      if (merged_valid) begin
+        tail <= tail + 1'b1;
+      end
+      if (out_load) begin
+        head <= head + 1'b1;
+      end
+      if (merged_valid && !out_load) begin
+        stored <= stored_more;
+      end else if (!merged_valid && out_load) begin
+        stored <= stored_fewer;
+      end
+      credit_back <= out_load;
+      if (!res_valid || res_ready) begin
+        res_valid <= stored != '0;
+      end
+    end
+  end
+
+  // output register
+  rse_gated_reg #(.WIDTH(SLOT_BITS)) u_out (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .load(out_load),
+    .d(entry[head]),
+    .q({res_scan_id, res_record})
+  );
+
+  // accepted records for the register file, with the record's kind kept in
+  // flags of its own so that the output bits drive nothing but their pins
+  logic head_status;
+  logic head_error;
+  logic is_status;
+  logic is_error;
+  logic [2:0] head_reason;
+
+
+  assign head_reason = entry[head][190:188];
+  assign head_status = entry[head][RECORD_BITS-1];
+  assign head_error = head_status && (head_reason == END_READ_ERROR || head_reason == END_BAD_NODE);
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      is_status <= head_status;
+      is_error <= head_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_reason <= res_record[190:188];
+    taken_id <= res_scan_id;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_taken <= 1'b0;
+      status_taken <= 1'b0;
+      error_taken <= 1'b0;
+    end else begin
+      data_taken <= res_valid && res_ready && !is_status;
+      status_taken <= res_valid && res_ready && is_status;
+      error_taken <= res_valid && res_ready && is_error;
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(merged_valid && stored == COUNT_BITS'(FIFO_DEPTH)))
+        else $error("merge: result FIFO overflow");
+      for (int w = 0; w < NWALKERS; w++) begin
+        assert (!(beat_valid[w] && !second_beat[w] && full[w][write_slot[w]]))
+          else $error("merge: walker sent a record without a free slot");
+      end
+    end
+  end
+
+endmodule
