@@ -70,22 +70,24 @@ module rse_walker
 
   // scheduler
   logic pick_valid;
-  logic [CTX_BITS-1:0] pick_ctx;
   logic [NCTX-1:0] pick_onehot;
   logic [1:0] step_of [NCTX];
   context_t records [NCTX];
   logic [NCTX-1:0] line_err;
   logic free_valid;
   logic [CTX_BITS-1:0] free_ctx;
+  logic [NCTX-1:0] free_onehot;
   logic fit_node;
   logic fit_child;
   logic fit_pop;
   logic fit_end;
   logic [NCTX-1:0] kill_mask;
 
-  logic bus_en;
   logic [CTX_BITS-1:0] bus_ctx;
-  context_t bus_record;
+  logic [NCTX-1:0] bus_onehot;
+  logic [NCTX-1:0] wb_onehot;
+  context_t bus_record [WRITE_GROUPS];
+  logic [WRITE_GROUPS-1:0] wb_select;
   logic arrive;
   logic [CTX_BITS-1:0] arrive_ctx;
   logic arrive_err;
@@ -101,6 +103,7 @@ module rse_walker
   logic command_upper;
   logic command_start;
   logic [CTX_BITS-1:0] cmd_ctx;
+  logic [NCTX-1:0] cmd_onehot;
   logic [KEY_BITS-1:0] cmd_lower_q;
   logic lower_above_upper;
   logic [LIMIT_BITS-1:0] start_limit;
@@ -122,6 +125,7 @@ module rse_walker
   always_ff @(posedge clk) begin
     if (command_lower) begin
       cmd_ctx <= free_ctx;
+      cmd_onehot <= free_onehot;
       cmd_lower_q <= cmd_data_q[KEY_BITS-1:0];
     end
     if (command_upper) begin
@@ -171,14 +175,12 @@ module rse_walker
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .write_en(bus_en),
-    .write_ctx(bus_ctx),
+    .write_onehot(bus_onehot),
     .write_record(bus_record),
     .arrive(arrive),
     .arrive_ctx(arrive_ctx),
     .arrive_err(arrive_err),
     .alloc(command_lower),
-    .alloc_ctx(free_ctx),
     .release_en(release_en),
     .release_ctx(release_ctx),
     .kill_mask(kill_mask),
@@ -187,20 +189,19 @@ module rse_walker
     .fit_pop(fit_pop),
     .fit_end(fit_end),
     .pick_valid(pick_valid),
-    .pick_ctx(pick_ctx),
     .pick_onehot(pick_onehot),
     .step_of(step_of),
     .records(records),
     .line_err(line_err),
     .free_valid(free_valid),
-    .free_ctx(free_ctx)
+    .free_ctx(free_ctx),
+    .free_onehot(free_onehot)
   );
 
   rse_walker_pipe #(.NCTX(NCTX)) u_pipe (
     .clk(clk),
     .rst_n(rst_n),
     .pick_valid(pick_valid),
-    .pick_ctx(pick_ctx),
     .pick_onehot(pick_onehot),
     .step_of(step_of),
     .records(records),
@@ -231,6 +232,8 @@ module rse_walker
     .wb_en(wb_en),
     .wb_ctx(wb_ctx),
     .wb_record(wb_record),
+    .wb_select(wb_select),
+    .wb_onehot(wb_onehot),
     .wb_request(wb_request),
     .wb_visit(wb_visit),
     .release_en(release_en),
@@ -240,9 +243,16 @@ module rse_walker
     .res_beat(res_beat)
   );
 
-  assign bus_en = command_start || wb_en;
   assign bus_ctx = command_start ? cmd_ctx : wb_ctx;
-  assign bus_record = command_start ? start_record : wb_record;
+  assign bus_onehot = ({NCTX{command_start}} & cmd_onehot) | wb_onehot;
+
+  // Each group of contexts has its own copy of the record bus, chosen by its
+  // own copy of the write-back valid, so no bus net drives all 32 records. A
+  // start never meets a write-back, because stage 6 drops the step two cycles
+  // ahead of it, so the write-back valid alone can make the choice.
+  for (genvar g = 0; g < WRITE_GROUPS; g++) begin : g_bus
+    assign bus_record[g] = wb_select[g] ? wb_record : start_record;
+  end
 
   // read requests
   rse_walker_fetch #(.NCTX(NCTX)) u_fetch (

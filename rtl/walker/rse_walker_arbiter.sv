@@ -17,6 +17,8 @@ module rse_walker_arbiter #(
   logic upper_any;
   logic [WIDTH-1:0] all_onehot;
   logic [INDEX_BITS-1:0] all_index;
+  logic [WIDTH-1:0] upper_above;
+  logic [WIDTH-1:0] all_above;
 
   rse_walker_first_one #(.WIDTH(WIDTH), .INDEX_BITS(INDEX_BITS)) u_upper (
     .bits(request & above_q),
@@ -35,13 +37,24 @@ module rse_walker_arbiter #(
   assign grant = upper_any ? upper_onehot : all_onehot;
   assign grant_index = upper_any ? upper_index : all_index;
 
+  // next mask
+  // The bits above the grant are the bits that have a request below them,
+  // because the grant is the lowest request. Building the mask from the
+  // requests keeps it off the end of the pick.
+  always_comb begin
+    upper_above = (request & above_q) << 1;
+    all_above = request << 1;
+    for (int span = 1; span < WIDTH; span = span * 2) begin
+      upper_above = upper_above | (upper_above << span);
+      all_above = all_above | (all_above << span);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       above_q <= '0;
     end else if (grant_valid) begin
-      for (int i = 0; i < WIDTH; i++) begin
-        above_q[i] <= INDEX_BITS'(i) > grant_index;
-      end
+      above_q <= upper_any ? upper_above : all_above;
     end
   end
 

@@ -18,7 +18,6 @@ module rse_walker_pipe
 
   // scheduler
   input  logic pick_valid,
-  input  logic [CTX_BITS-1:0] pick_ctx,
   input  logic [NCTX-1:0] pick_onehot,
   input  logic [1:0] step_of [NCTX],
   input  context_t records [NCTX],
@@ -55,6 +54,8 @@ module rse_walker_pipe
   output logic wb_en,
   output logic [CTX_BITS-1:0] wb_ctx,
   output context_t wb_record,
+  output logic [WRITE_GROUPS-1:0] wb_select,
+  output logic [NCTX-1:0] wb_onehot,
   output logic wb_request,
   output logic wb_visit,
   output logic release_en,
@@ -83,6 +84,7 @@ module rse_walker_pipe
   logic [CTX_BITS-1:0] s1_ctx;
   logic [1:0] s1_step;
   logic [NCTX-1:0] s1_onehot;
+  logic [NCTX-1:0] s1_node_onehot;
 
   logic s2_valid;
   logic [CTX_BITS-1:0] s2_ctx;
@@ -170,6 +172,8 @@ module rse_walker_pipe
   context_t s7_record;
 
   logic s8_valid;
+  logic [WRITE_GROUPS-1:0] s8_select;
+  logic [NCTX-1:0] s8_onehot;
   logic [CTX_BITS-1:0] s8_ctx;
   context_t s8_record;
   logic [4:0] s8_offset;
@@ -197,12 +201,12 @@ module rse_walker_pipe
   // two reads and a write three cycles later, so node steps start at least
   // four cycles apart. Known line and command writes hold picks back, and
   // the kills below catch the writes that were not yet known.
-  assign fit_node = !(s1_valid && s1_step == STEP_NODE)
+  assign fit_node = !s1_node
                   && !(s2_valid && s2_step == STEP_NODE)
                   && !(s3_valid && s3_step == STEP_NODE)
                   && !line_arriving
                   && !command_arriving;
-  assign fit_child = !(s1_valid && s1_step == STEP_NODE) && !line_arriving;
+  assign fit_child = !s1_node && !line_arriving;
   assign fit_pop = !(s7_valid && s7_step == STEP_NODE);
   assign fit_end = credits != '0;
 
@@ -220,8 +224,18 @@ module rse_walker_pipe
     end else begin
       s1_valid <= pick_valid;
     end
-    s1_ctx <= pick_ctx;
     s1_onehot <= pick_onehot;
+    for (int c = 0; c < NCTX; c++) begin
+      s1_node_onehot[c] <= pick_onehot[c] && step_of[c] == STEP_NODE;
+    end
+  end
+
+  // The context number is encoded after the register, off the end of the pick.
+  always_comb begin
+    s1_ctx = '0;
+    for (int c = 0; c < NCTX; c++) begin
+      if (s1_onehot[c]) s1_ctx = s1_ctx | CTX_BITS'(c);
+    end
   end
 
   always_comb begin
@@ -237,7 +251,9 @@ module rse_walker_pipe
     end
   end
 
-  assign s1_node = s1_valid && s1_step == STEP_NODE;
+  // A picked context keeps its step kind into stage 1, so the node flag can
+  // be taken at the pick and reduced here, ahead of the fits of the next pick.
+  assign s1_node = s1_valid && |s1_node_onehot;
   assign s1_child = s1_valid && s1_step == STEP_CHILD;
   assign s1_pop_level = s1_level - 1'b1;
   assign s1_pop_read = s1_valid && s1_step == STEP_POP && s1_level != '0;
@@ -677,6 +693,8 @@ module rse_walker_pipe
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s8_valid <= 1'b0;
+      s8_select <= '0;
+      s8_onehot <= '0;
       s8_push <= 1'b0;
       s8_request <= 1'b0;
       s8_visit <= 1'b0;
@@ -684,6 +702,8 @@ module rse_walker_pipe
       s8_emits <= 1'b0;
     end else begin
       s8_valid <= s7_valid;
+      s8_select <= {WRITE_GROUPS{s7_valid}};
+      s8_onehot <= s7_valid ? decode(s7_ctx) : '0;
       s8_push <= s7_valid && next_push;
       s8_request <= s7_valid && next_request;
       s8_visit <= s7_valid && s7_step == STEP_NODE;
@@ -715,6 +735,8 @@ module rse_walker_pipe
   end
 
   assign wb_en = s8_valid;
+  assign wb_select = s8_select;
+  assign wb_onehot = s8_onehot;
   assign wb_ctx = s8_ctx;
   assign wb_request = s8_request;
   assign wb_visit = s8_visit;

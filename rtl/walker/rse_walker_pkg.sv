@@ -19,6 +19,9 @@ package rse_walker_pkg;
 
   localparam int LEVEL_BITS = 5;
 
+  // record bus copies, one for each group of contexts
+  localparam int WRITE_GROUPS = 4;
+
   // The aux field holds the child-pointer entry while a context waits for
   // that line, and the end reason while it waits to send its status record.
   typedef struct packed {

@@ -15,16 +15,14 @@ module rse_walker_sched
   input  logic scan_en,
 
   // record write
-  input  logic write_en,
-  input  logic [CTX_BITS-1:0] write_ctx,
-  input  context_t write_record,
+  input  logic [NCTX-1:0] write_onehot,
+  input  context_t write_record [WRITE_GROUPS],
 
   // flags
   input  logic arrive,
   input  logic [CTX_BITS-1:0] arrive_ctx,
   input  logic arrive_err,
   input  logic alloc,
-  input  logic [CTX_BITS-1:0] alloc_ctx,
   input  logic release_en,
   input  logic [CTX_BITS-1:0] release_ctx,
   input  logic [NCTX-1:0] kill_mask,
@@ -35,26 +33,29 @@ module rse_walker_sched
   input  logic fit_pop,
   input  logic fit_end,
   output logic pick_valid,
-  output logic [CTX_BITS-1:0] pick_ctx,
   output logic [NCTX-1:0] pick_onehot,
   output logic [1:0] step_of [NCTX],
 
   output context_t records [NCTX],
   output logic [NCTX-1:0] line_err,
   output logic free_valid,
-  output logic [CTX_BITS-1:0] free_ctx
+  output logic [CTX_BITS-1:0] free_ctx,
+  output logic [NCTX-1:0] free_onehot
 );
 
   logic [NCTX-1:0] active;
   logic [NCTX-1:0] arrived;
   logic [NCTX-1:0] inflight;
   logic [NCTX-1:0] request;
-  context_t bus_record;
+  logic [CTX_BITS-1:0] pick_ctx;
+  context_t bus_record [WRITE_GROUPS];
 
   // record banks
   // Reset drives the shared bus to zero and opens every gate, so all records
   // return to idle without a reset term on each flop.
-  assign bus_record = rst_n ? write_record : '0;
+  for (genvar g = 0; g < WRITE_GROUPS; g++) begin : g_bus
+    assign bus_record[g] = rst_n ? write_record[g] : '0;
+  end
 
   for (genvar c = 0; c < NCTX; c++) begin : g_context
     logic gated_clk;
@@ -63,13 +64,13 @@ module rse_walker_sched
     rse_clock_gate u_gate (
       .clk(clk),
       .rst_n(rst_n),
-      .enable(write_en && write_ctx == CTX_BITS'(c)),
+      .enable(write_onehot[c]),
       .scan_en(scan_en),
       .gated_clk(gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      record <= bus_record;
+      record <= bus_record[c / (NCTX / WRITE_GROUPS)];
     end
 
     assign records[c] = record;
@@ -84,7 +85,7 @@ module rse_walker_sched
       inflight <= '0;
     end else begin
       for (int c = 0; c < NCTX; c++) begin
-        if (alloc && alloc_ctx == CTX_BITS'(c)) begin
+        if (alloc && free_onehot[c]) begin
           active[c] <= 1'b1;
         end else if (release_en && release_ctx == CTX_BITS'(c)) begin
           active[c] <= 1'b0;
@@ -93,13 +94,13 @@ module rse_walker_sched
         if (arrive && arrive_ctx == CTX_BITS'(c)) begin
           arrived[c] <= 1'b1;
           line_err[c] <= arrive_err;
-        end else if (write_en && write_ctx == CTX_BITS'(c)) begin
+        end else if (write_onehot[c]) begin
           arrived[c] <= 1'b0;
         end
 
         if (pick_onehot[c]) begin
           inflight[c] <= 1'b1;
-        end else if (kill_mask[c] || (write_en && write_ctx == CTX_BITS'(c))) begin
+        end else if (kill_mask[c] || write_onehot[c]) begin
           inflight[c] <= 1'b0;
         end
       end
@@ -145,7 +146,7 @@ module rse_walker_sched
   // lowest free context for the next command
   rse_walker_first_one #(.WIDTH(NCTX), .INDEX_BITS(CTX_BITS)) u_free (
     .bits(~active),
-    .onehot(),
+    .onehot(free_onehot),
     .index(free_ctx),
     .any(free_valid)
   );

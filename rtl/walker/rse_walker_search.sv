@@ -1,9 +1,12 @@
 // Successor search over a node's upper half. The first stage compares the
 // sorted bytes of a Node4 or Node16 with the start byte, and for a bitmap
-// node masks off the bits below the start, picks the first 16-bit group that
-// still has a bit set and counts the set bits below the start in each group.
-// The second stage picks the bit inside that group and adds the counts up to
-// the rank. Inputs are registered here, so results come two cycles later.
+// node picks the first 16-bit group with a bit at or above the start: the
+// start group itself, or else the first nonempty group above it. The set bits
+// of each group are counted while the line is registered, because they do
+// not depend on the start, so the first stage only counts the start group's
+// bits below the start. The second stage picks the bit inside the chosen
+// group and adds the counts up to the rank. Inputs are registered here, so
+// results come two cycles later.
 module rse_walker_search
   import rse_pkg::*;
 (
@@ -17,17 +20,33 @@ module rse_walker_search
   output logic [7:0] slot
 );
 
+  function automatic logic [4:0] popcount16(input logic [15:0] word);
+    logic [1:0] pairs [8];
+    logic [2:0] quads [4];
+    logic [3:0] octets [2];
+    for (int i = 0; i < 8; i++) pairs[i] = {1'b0, word[2 * i]} + {1'b0, word[2 * i + 1]};
+    for (int i = 0; i < 4; i++) quads[i] = {1'b0, pairs[2 * i]} + {1'b0, pairs[2 * i + 1]};
+    for (int i = 0; i < 2; i++) octets[i] = {1'b0, quads[2 * i]} + {1'b0, quads[2 * i + 1]};
+    return {1'b0, octets[0]} + {1'b0, octets[1]};
+  endfunction
+
   // stage A registers
   logic [HALF_BITS-1:0] keys_q;
   logic [7:0] start_q;
   logic [4:0] count_q;
   logic [1:0] type_q;
+  logic [4:0] group_total_q [16];
+  logic [15:0] group_nonempty_q;
 
   always_ff @(posedge clk) begin
     keys_q <= node_keys;
     start_q <= start;
     count_q <= key_count;
     type_q <= node_type;
+    for (int g = 0; g < 16; g++) begin
+      group_total_q[g] <= popcount16(node_keys[16 * g +: 16]);
+      group_nonempty_q[g] <= |node_keys[16 * g +: 16];
+    end
   end
 
   // sorted bytes
@@ -57,74 +76,72 @@ module rse_walker_search
     end
   end
 
-  // bitmap masks
+  // bitmap groups
   logic [15:0] start_group;
   logic [15:0] start_bit;
   logic [15:0] group_above;
-  logic [15:0] bit_at_or_above;
-  logic [15:0] group_bits [16];
-  logic [15:0] group_below [16];
-  logic [15:0] group_any;
+  logic [15:0] bit_above;
+  logic [15:0] start_keep;
+  logic [15:0] start_word;
+  logic [15:0] start_bits;
+  logic start_hit;
+  logic [4:0] start_count;
+  logic [15:0] next_onehot;
+  logic [3:0] next_index;
+  logic next_found;
+  logic [15:0] next_bits;
+  logic [15:0] chosen_bits;
+  logic [3:0] group_index;
+  logic group_found;
   logic [4:0] group_count [16];
-
-  rse_walker_prefix16 u_group_prefix (
-    .bits(16'(1) << start_q[7:4]),
-    .below(group_above)
-  );
-
-  rse_walker_prefix16 u_bit_prefix (
-    .bits(16'(1) << start_q[3:0]),
-    .below(bit_at_or_above)
-  );
 
   assign start_group = 16'(1) << start_q[7:4];
   assign start_bit = 16'(1) << start_q[3:0];
 
-  always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      logic [15:0] keep;
-      logic [15:0] word;
-      word = keys_q[16 * g +: 16];
-      if (group_above[g]) begin
-        keep = 16'hffff;
-      end else if (start_group[g]) begin
-        keep = bit_at_or_above | start_bit;
-      end else begin
-        keep = 16'h0000;
-      end
-      group_bits[g] = word & keep;
-      group_below[g] = word & ~keep;
-      group_any[g] = |group_bits[g];
-      group_count[g] = popcount16(group_below[g]);
-    end
-  end
+  rse_walker_prefix16 u_group_prefix (
+    .bits(start_group),
+    .below(group_above)
+  );
 
-  function automatic logic [4:0] popcount16(input logic [15:0] word);
-    logic [1:0] pairs [8];
-    logic [2:0] quads [4];
-    logic [3:0] octets [2];
-    for (int i = 0; i < 8; i++) pairs[i] = {1'b0, word[2 * i]} + {1'b0, word[2 * i + 1]};
-    for (int i = 0; i < 4; i++) quads[i] = {1'b0, pairs[2 * i]} + {1'b0, pairs[2 * i + 1]};
-    for (int i = 0; i < 2; i++) octets[i] = {1'b0, quads[2 * i]} + {1'b0, quads[2 * i + 1]};
-    return {1'b0, octets[0]} + {1'b0, octets[1]};
-  endfunction
+  rse_walker_prefix16 u_bit_prefix (
+    .bits(start_bit),
+    .below(bit_above)
+  );
 
-  logic [15:0] group_onehot;
-  logic [3:0] group_index;
-  logic group_found;
-  logic [15:0] chosen_bits;
+  assign start_keep = bit_above | start_bit;
+  assign start_word = keys_q[16 * start_q[7:4] +: 16];
+  assign start_bits = start_word & start_keep;
+  assign start_hit = |start_bits;
+  assign start_count = popcount16(start_word & ~start_keep);
 
-  rse_walker_first_one #(.WIDTH(16)) u_group (
-    .bits(group_any),
-    .onehot(group_onehot),
-    .index(group_index),
-    .any(group_found)
+  rse_walker_first_one #(.WIDTH(16)) u_next_group (
+    .bits(group_nonempty_q & group_above),
+    .onehot(next_onehot),
+    .index(next_index),
+    .any(next_found)
   );
 
   always_comb begin
-    chosen_bits = '0;
+    next_bits = '0;
     for (int g = 0; g < 16; g++) begin
-      if (group_onehot[g]) chosen_bits = chosen_bits | group_bits[g];
+      if (next_onehot[g]) next_bits = next_bits | keys_q[16 * g +: 16];
+    end
+  end
+
+  assign chosen_bits = start_hit ? start_bits : next_bits;
+  assign group_index = start_hit ? start_q[7:4] : next_index;
+  assign group_found = start_hit || next_found;
+
+  // Groups under the start group count whole, the start group up to the start.
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      if (start_group[g]) begin
+        group_count[g] = start_count;
+      end else if (group_above[g]) begin
+        group_count[g] = '0;
+      end else begin
+        group_count[g] = group_total_q[g];
+      end
     end
   end
 
