@@ -1,0 +1,135 @@
+# Dublin-RSE build: synthesis, layout stages and their checks
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+# Every tool run takes THREADS threads, and runs go one at a time.
+THREADS ?= 8
+BUILD   ?= build
+.NOTPARALLEL:
+PYTHON  ?= python3
+OPENROAD ?= openroad
+
+include tools/tools.mk
+
+# kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR  = $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF_DIR  = $(PLATFORM_DIR)/lef
+VTS ?= LVT RVT SLVT
+vt_tag = $(patsubst SLVT,SL,$(patsubst RVT,R,$(patsubst LVT,L,$(1))))
+corner_libs = $(foreach vt,$(VTS), \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS = $(call corner_libs,SS)
+CELL_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VTS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+# Flops come in the first Vt only. DFFHQx4 and the set/reset flop have no
+# scan twin, and scan flops are placed by the flow's own swap.
+DONT_USE = *DFFHQx4* DFFASRHQN* DFFL* SDF* *x1p*_ASAP7* *xp*_ASAP7* \
+  $(foreach vt,$(wordlist 2,9,$(VTS)),*DFF*_ASAP7_75t_$(call vt_tag,$(vt)))
+
+# The SDC files source sign-off's procedures for port budgets.
+SDC_READ_DIR ?= /opt/signoff
+
+# Each flow/NAME/rules.mk adds NAME to DESIGNS and sets NAME_RTL, NAME_SDC,
+# NAME_SDC_FILES (all that the SDC reads), NAME_MACROS (kit macros) or NAME_MACRO_LEFS and NAME_MACRO_LIBS.
+DESIGNS :=
+-include flow/*/rules.mk
+
+macro_lefs = $(foreach m,$($(1)_MACROS),$(KIT_LEF_DIR)/$(m).lef) $($(1)_MACRO_LEFS)
+macro_libs = $(foreach m,$($(1)_MACROS),$(KIT_LIB_DIR)/$(m).lib) $($(1)_MACRO_LIBS)
+
+design_env = DESIGN=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  LEF_FILES="$(CELL_LEFS) $(call macro_lefs,$(1))" \
+  CELL_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(call macro_libs,$(1))" DONT_USE="$(DONT_USE)" \
+  RTL_FILES="$($(1)_RTL)" SDC_FILE=$($(1)_SDC) SDC_READ_DIR=$(SDC_READ_DIR) NETLIST=$(BUILD)/$(1)/synth.v \
+  RESULT_DIR=$(BUILD)/$(1) REPORT_DIR=$(BUILD)/$(1)/reports
+
+# A stage reruns only when the contents of its inputs change or one of its
+# results is missing: its stamp holds one hash over the input files and the
+# settings words, so new file dates in build/ cost nothing.
+# if_changed: stamp, input files, words, command, results
+input_sum = { sha256sum $(1) | cut -c1-64; echo '$(2)'; } | sha256sum | cut -c1-64
+if_changed = sum=$$($(call input_sum,$(2),$(3))); \
+  if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ] && ls $(5) > /dev/null 2>&1; then echo "$(1): inputs unchanged"; \
+  else rm -f $(1); $(4); echo "$$sum" > $(1); fi
+
+kit_words = $(VTS) $(DONT_USE) $(PLATFORM_DIR) $(shell sha256sum $(SDC_READ_DIR)/sdc.tcl 2>/dev/null)
+flow_files = $(wildcard flow/lib/*.tcl) flow/$(1)/settings.tcl
+pnr_words = $(PNR_VERSION) $(kit_words) $(call macro_lefs,$(1)) $(call macro_libs,$(1))
+
+# synthesis
+synth-%:
+	@mkdir -p $(BUILD)/$*/synth $(BUILD)/$*/logs $(BUILD)/$*/reports
+	@$(call if_changed,$(BUILD)/$*/synth.stamp,tools/synth.tcl $($*_RTL) $($*_SDC_FILES),$(SYNTH_VERSION) $(kit_words) $(call macro_libs,$*),\
+	  echo "synthesis of $* ($(THREADS) threads)"; \
+	  start=$$(date +%s); \
+	  $(call design_env,$*) SYNTH_DIR=$(BUILD)/$*/synth $(call synth_run,$(BUILD)/$*/logs/synth.log) \
+	    || { grep -E '^ERROR' $(BUILD)/$*/logs/synth.log | head -20; exit 1; }; \
+	  $(call log_check,$(BUILD)/$*/logs/synth.log,$(SYNTH_SDC_FAULTS)); \
+	  echo "synthesis of $*: $$(( $$(date +%s) - start )) s",\
+	  $(BUILD)/$*/synth.v)
+
+# layout stages, each from the previous stage's database
+floorplan-%: synth-%
+	@mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
+	@$(call if_changed,$(BUILD)/$*/floorplan.stamp,$(call flow_files,$*) flow/$*/floorplan.tcl $($*_SDC_FILES) $(BUILD)/$*/synth.v,$(call pnr_words,$*),\
+	  $(call pnr_stage,$*,floorplan),$(call stage_results,$*,floorplan))
+
+place-%: floorplan-%
+	@$(call if_changed,$(BUILD)/$*/placed.stamp,$(call flow_files,$*) flow/$*/place.tcl $($*_SDC_FILES) $(BUILD)/$*/floorplan.def,$(call pnr_words,$*),\
+	  $(call pnr_stage,$*,place,floorplan) && $(call picture,$*,placed,place),$(call stage_results,$*,placed))
+
+# Later stages follow the same pattern: stage, result, previous stage, its result.
+define later_stage
+$(1)-%: $(3)-%
+	@test -f flow/$$*/$(1).tcl || { echo "flow/$$*/$(1).tcl is not written yet"; exit 1; }
+	@$$(call if_changed,$(BUILD)/$$*/$(2).stamp,$$(call flow_files,$$*) flow/$$*/$(1).tcl $$($$*_SDC_FILES) $(BUILD)/$$*/$(4).def,$$(call pnr_words,$$*),\
+	  $$(call pnr_stage,$$*,$(1),$(4)),$$(call stage_results,$$*,$(2)))
+endef
+$(eval $(call later_stage,clock,clocked,place,placed))
+$(eval $(call later_stage,route,routed,clock,clocked))
+$(eval $(call later_stage,finish,final,route,routed))
+
+stage_results = $(foreach kind,odb def v,$(BUILD)/$(1)/$(2).$(kind))
+
+pnr_stage = echo "$(2) of $(1) ($(THREADS) threads)"; start=$$(date +%s); \
+  rm -f $(BUILD)/$(1)/reports/$(2)_*; \
+  if ! $(call design_env,$(1)) STAGE_IN=$(BUILD)/$(1)/$(3).odb $(call pnr_run,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log); then \
+    grep -E 'FLOW-FAIL|ERROR|Error' $(BUILD)/$(1)/logs/$(2).log | head -20; exit 1; fi; \
+  $(call log_check,$(BUILD)/$(1)/logs/$(2).log,$(PNR_SDC_FAULTS)); \
+  echo "$(2) of $(1): $$(( $$(date +%s) - start )) s"
+
+# picture of a stage's DEF for the run records
+picture = QT_QPA_PLATFORM=offscreen LEF_FILES="$(CELL_LEFS) $(call macro_lefs,$(1))" \
+  PICTURE_DEF=$(BUILD)/$(1)/$(2).def PICTURE_PNG=$(BUILD)/$(1)/$(3).png \
+  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/lib/picture.tcl > $(BUILD)/$(1)/logs/picture_$(3).log 2>&1
+
+# equivalence of the synthesized netlist with the RTL
+equiv-%: synth-%
+	@$(call if_changed,$(BUILD)/$*/equiv.stamp,$(BUILD)/$*/synth.v $($*_RTL) tools/equiv.sh,$(EQUIV_VERSION) $(SYNTH_VERSION),\
+	  $(call design_env,$*) $(call equiv_run,$*,$(BUILD)/$*/synth.v,$(BUILD)/$*/equiv,0),)
+
+# equivalence of the placed netlist, scan held off
+equiv-placed-%: place-%
+	@$(call if_changed,$(BUILD)/$*/equiv_placed.stamp,$(BUILD)/$*/placed.v $($*_RTL) tools/equiv.sh,$(EQUIV_VERSION) $(SYNTH_VERSION),\
+	  $(call design_env,$*) $(call equiv_run,$*,$(BUILD)/$*/placed.v,$(BUILD)/$*/equiv_placed,1),)
+
+check-floorplan-%: place-%
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/$*/placed.def --settings flow/$*/settings.tcl \
+	  --chains $(BUILD)/$*/scan_chains.tsv --lef $(CELL_LEFS) $(call macro_lefs,$*)
+
+ci-flow: place-rse_walker check-floorplan-rse_walker equiv-rse_walker equiv-placed-rse_walker
+
+help:
+	@echo "targets: synth-NAME floorplan-NAME place-NAME clock-NAME route-NAME finish-NAME"
+	@echo "         equiv-NAME equiv-placed-NAME check-floorplan-NAME ci-flow"
+	@echo "designs: $(DESIGNS)   THREADS=$(THREADS)"
+
+.PHONY: ci-flow help
