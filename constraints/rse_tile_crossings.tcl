@@ -1,0 +1,19 @@
+# Asynchronous resets and the crossings between clk and hclk
+
+# Both resets are asynchronous at the pins and enter two-flop synchronizers. We bound the wire from each pin to
+# its first stage to one period of its clock, and drop the hold check, which has no meaning for an
+# asynchronous input.
+set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 3333 -from [get_ports hrst_n]
+set_false_path -hold -from [get_ports hrst_n]
+
+# The AHB request, acknowledge and reset states cross through two-flop synchronizers, and the address, write
+# data and read data they qualify are held while they cross. Each path is bounded to one core clock period,
+# so the held data settles before the synchronized request or acknowledge can select it in either domain.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks hclk]
+
+# The two clocks have no phase relation, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

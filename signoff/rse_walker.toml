@@ -1,0 +1,60 @@
+include = "signoff/rse_walker.limits.toml"
+design = "designs/rse_walker.json"
+
+[files]
+synth = "build/rse_walker/synth.v"
+def = "build/rse_walker/final.def"
+gds = "build/rse_walker/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rse_walker_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rse_walker_shift.sdc"]
+
+# Port budgets, derived in the constraints from a top-side flop in the channel beside each pin. Scan ports
+# run straight from the tile's pins, so they get the tile's budget plus a route across it.
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.13]
+output_ns = [-0.04, 0.07]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+# The kit's model ORs the two writes of a cycle, so we simulate our own.
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+# The kit ships only a stub of this one.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, and scan_en is 0 in func mode"
