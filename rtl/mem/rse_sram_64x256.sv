@@ -6,7 +6,8 @@ module rse_sram_64x256 (
   input  logic write,
   input  logic [5:0] addr,
   input  logic [255:0] wdata,
-  output logic [255:0] rdata
+  output logic [255:0] rdata,
+  output logic [255:0] wdata_held
 );
 
   logic ce_q;
@@ -28,6 +29,8 @@ module rse_sram_64x256 (
     addr_q <= addr;
     wdata_q <= wdata;
   end
+
+  assign wdata_held = wdata_q;
 
   fakeram7_64x256 u_macro (
     .rd_out(rd_out),

@@ -30,6 +30,13 @@ module rse_walker
   output logic sts_visit
 );
 
+  // reset port register
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Chains are stitched in layout.
   assign scan_out = 4'b0000;
 
@@ -44,7 +51,7 @@ module rse_walker
   logic [LINE_BITS-1:0] rs_data_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cmd_valid_q <= 1'b0;
       res_credit_q <= 1'b0;
       rq_grant_q <= 1'b0;
@@ -93,6 +100,8 @@ module rse_walker
   logic arrive_err;
   logic release_en;
   logic [CTX_BITS-1:0] release_ctx;
+  logic [1:0] freed;
+  logic [CTX_BITS-1:0] freed_ctx [2];
 
   // commands
   // Beats 0 and 1 go straight into the key store, ahead of every step, and
@@ -104,8 +113,9 @@ module rse_walker
   logic command_start;
   logic [CTX_BITS-1:0] cmd_ctx;
   logic [NCTX-1:0] cmd_onehot;
-  logic [KEY_BITS-1:0] cmd_lower_q;
   logic lower_above_upper;
+  logic [2*KEY_BITS-1:0] ks_wdata_held;
+  logic [KEY_BITS-1:0] ks_lower_held;
   logic [LIMIT_BITS-1:0] start_limit;
   context_t start_record;
   logic start_walk;
@@ -115,7 +125,7 @@ module rse_walker
   assign command_start = cmd_valid_q && cmd_beat == 2'd2;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cmd_beat <= 2'd0;
     end else if (cmd_valid_q) begin
       cmd_beat <= (cmd_beat == 2'd2) ? 2'd0 : cmd_beat + 1'b1;
@@ -126,12 +136,15 @@ module rse_walker
     if (command_lower) begin
       cmd_ctx <= free_ctx;
       cmd_onehot <= free_onehot;
-      cmd_lower_q <= cmd_data_q[KEY_BITS-1:0];
     end
     if (command_upper) begin
-      lower_above_upper <= cmd_lower_q > cmd_data_q[KEY_BITS-1:0];
+      lower_above_upper <= ks_lower_held > cmd_data_q[KEY_BITS-1:0];
     end
   end
+
+  // The lower bound is not kept here. It went into the key store's input
+  // flops with beat 0, and they still hold it while beat 1 is decoded.
+  assign ks_lower_held = ks_wdata_held[2*KEY_BITS-1:KEY_BITS];
 
   assign start_limit = cmd_data_q[63:48];
   assign start_walk = start_limit != '0 && !lower_above_upper;
@@ -173,7 +186,7 @@ module rse_walker
 
   rse_walker_sched #(.NCTX(NCTX)) u_sched (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .write_onehot(bus_onehot),
     .write_record(bus_record),
@@ -181,8 +194,8 @@ module rse_walker
     .arrive_ctx(arrive_ctx),
     .arrive_err(arrive_err),
     .alloc(command_lower),
-    .release_en(release_en),
-    .release_ctx(release_ctx),
+    .release_en(freed[1]),
+    .release_ctx(freed_ctx[1]),
     .kill_mask(kill_mask),
     .fit_node(fit_node),
     .fit_child(fit_child),
@@ -198,9 +211,24 @@ module rse_walker
     .free_onehot(free_onehot)
   );
 
+  // context release
+  // The scheduler takes a release in the cycle after its cmd_free pulse. A
+  // command beat that is at the port together with the pulse was sent before
+  // the top saw it, and is decoded a cycle later, so the context must still
+  // look taken then. Both sides then agree on the lowest free context.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      freed <= 2'b00;
+    end else begin
+      freed <= {freed[0], release_en};
+    end
+    freed_ctx[0] <= release_ctx;
+    freed_ctx[1] <= freed_ctx[0];
+  end
+
   rse_walker_pipe #(.NCTX(NCTX)) u_pipe (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .pick_valid(pick_valid),
     .pick_onehot(pick_onehot),
     .step_of(step_of),
@@ -257,7 +285,7 @@ module rse_walker
   // read requests
   rse_walker_fetch #(.NCTX(NCTX)) u_fetch (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .push((command_start && start_walk) || wb_request),
     .push_ctx(bus_ctx),
     .grant_q(rq_grant_q),
@@ -271,7 +299,7 @@ module rse_walker
   // returned lines
   rse_walker_line_writer u_line_writer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .rs_valid_q(rs_valid_q),
     .rs_ctx_q(rs_ctx_q),
     .rs_err_q(rs_err_q),
@@ -297,12 +325,13 @@ module rse_walker
 
   rse_sram_64x256 u_line_buffer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .enable(lb_enable),
     .write(lb_load),
     .addr(lb_addr),
     .wdata(lb_wdata),
-    .rdata(lb_rdata)
+    .rdata(lb_rdata),
+    .wdata_held()
   );
 
   always_comb begin
@@ -325,29 +354,28 @@ module rse_walker
 
   rse_sram_64x256 u_key_store (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .enable(ks_enable),
     .write(ks_write),
     .addr(ks_addr),
     .wdata(ks_wdata),
-    .rdata(ks_rdata)
+    .rdata(ks_rdata),
+    .wdata_held(ks_wdata_held)
   );
 
-  for (genvar b = 0; b < 2; b++) begin : g_stack
-    rse_sram_256x64 u_stack (
-      .clk(clk),
-      .rst_n(rst_n),
-      .enable(stack_enable[b]),
-      .write(stack_write),
-      .addr(stack_addr),
-      .wdata(stack_wdata),
-      .rdata(stack_rdata[b])
-    );
-  end
+  rse_sram_256x64 #(.BANKS(2)) u_parent (
+    .clk(clk),
+    .rst_n(reset_n),
+    .enable(stack_enable),
+    .write(stack_write),
+    .addr(stack_addr),
+    .wdata(stack_wdata),
+    .rdata(stack_rdata)
+  );
 
   // output port registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cmd_free <= 1'b0;
       res_valid <= 1'b0;
       res_data <= '0;
@@ -368,7 +396,7 @@ module rse_walker
   logic [5:0] lb_addr_seen;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       rs_valid_qq <= 1'b0;
       lb_write_seen <= 1'b0;
     end else begin
@@ -379,14 +407,14 @@ module rse_walker
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && rs_valid_qq) begin
+    if (reset_n && rs_valid_qq) begin
       assert (lb_write_seen && lb_addr_seen == {rs_ctx_q, 1'b0})
         else $error("first half of a line not written two cycles after rs_valid");
     end
-    if (rst_n && command_start) begin
+    if (reset_n && command_start) begin
       assert (!wb_en) else $error("command start met a step write-back");
     end
-    if (rst_n && command_lower) begin
+    if (reset_n && command_lower) begin
       assert (free_valid) else $error("command with no free context");
     end
   end

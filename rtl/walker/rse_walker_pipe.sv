@@ -185,7 +185,7 @@ module rse_walker_pipe
   logic s8_visit;
   logic s8_end;
   logic s8_emits;
-  logic [RES_BEAT_BITS-1:0] s8_beat;
+  logic [KEY_BITS-1:40] s8_key_high;
 
   logic [2:0] credits;
   logic release_q;
@@ -503,7 +503,8 @@ module rse_walker_pipe
     .node_type(s5_type[1:0]),
     .found(found),
     .child_byte(child_byte),
-    .slot(slot)
+    .slot(slot),
+    .leaf_value(s6_value)
   );
 
   always_ff @(posedge clk) begin
@@ -520,7 +521,6 @@ module rse_walker_pipe
     s6_type <= s5_type;
     s6_depth <= s5_depth;
     s6_key <= s5_key;
-    s6_value <= lb_rdata[VALUE_BITS-1:0];
     s6_above_upper <= above_upper;
     s6_equal_upper <= equal_upper;
     s6_upper_byte <= key_byte(s5_upper, s5_depth);
@@ -680,15 +680,9 @@ module rse_walker_pipe
   end
 
   // record beats
-  always_comb begin
-    if (s7_step == STEP_END) begin
-      first_beat = RES_BEAT_BITS'(s7_record.count);
-      second_beat = {s7_record.scan_id, 1'b1, s7_record.aux, 88'b0};
-    end else begin
-      first_beat = {s7_key[39:0], s7_value};
-      second_beat = {s7_record.scan_id, 4'b0, s7_key[KEY_BITS-1:40]};
-    end
-  end
+  // The second beat keeps only the key in stage 8. Its scan ID and end reason
+  // are the written-back record's own.
+  assign first_beat = (s7_step == STEP_END) ? RES_BEAT_BITS'(s7_record.count) : {s7_key[39:0], s7_value};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -717,7 +711,7 @@ module rse_walker_pipe
     s8_entry <= '{depth: {1'b0, s7_depth}, child: child_byte, node_type: s7_type,
                   addr: {s7_record.addr, 6'b0}};
     s8_push_level <= s7_level[3:0];
-    s8_beat <= second_beat;
+    s8_key_high <= (s7_step == STEP_END) ? '0 : s7_key[KEY_BITS-1:40];
   end
 
   // stage 8: write back
@@ -758,7 +752,8 @@ module rse_walker_pipe
 
   // results and release
   assign res_load = s7_emits || s8_emits;
-  assign res_beat = s8_emits ? s8_beat : first_beat;
+  assign second_beat = {s8_record.scan_id, s8_end, s8_end ? s8_record.aux : 3'b000, s8_key_high};
+  assign res_beat = s8_emits ? second_beat : first_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

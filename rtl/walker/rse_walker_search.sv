@@ -17,7 +17,8 @@ module rse_walker_search
   input  logic [1:0] node_type,
   output logic found,
   output logic [7:0] child_byte,
-  output logic [7:0] slot
+  output logic [7:0] slot,
+  output logic [VALUE_BITS-1:0] leaf_value
 );
 
   function automatic logic [4:0] popcount16(input logic [15:0] word);
@@ -48,6 +49,10 @@ module rse_walker_search
       group_nonempty_q[g] <= |node_keys[16 * g +: 16];
     end
   end
+
+  // A leaf's value lies where a Node4 keeps its key bytes, so the pipeline
+  // takes it from here a cycle after the line.
+  assign leaf_value = keys_q[VALUE_BITS-1:0];
 
   // sorted bytes
   logic [15:0] at_or_above;
