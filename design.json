@@ -1,37 +1,85 @@
 {
   "top": "rse_tile",
-  "files": ["rtl/rse_pkg.sv", "rtl/walker/rse_walker_pkg.sv", "rtl/common/*", "rtl/mem/*", "rtl/walker/*", "rtl/tile/*"],
+  "files": [
+    "rtl/rse_pkg.sv",
+    "rtl/walker/rse_walker_pkg.sv",
+    "rtl/common/*",
+    "rtl/mem/*",
+    "rtl/walker/*",
+    "rtl/tile/*"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "hclk", "period_ns": 3.333, "target_ns": 3.333}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "hclk",
+      "period_ns": 3.333,
+      "target_ns": 3.333
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hrst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hrst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rse_tile_tb",
-    "files": ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/rse_tb_case.sv", "tb/rse_tb_line_store.sv", "tb/rse_tb_axi_memory.sv", "tb/rse_tile_tb.sv"],
+    "files": [
+      "tb/models/ICGx1_ASAP7_75t_R.sv",
+      "tb/rse_tb_case.sv",
+      "tb/rse_tb_line_store.sv",
+      "tb/rse_tb_axi_memory.sv",
+      "tb/rse_tile_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 60,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=beats +case=small",
-      "+test=arstall +case=small",
-      "+test=backpressure +case=small",
+      "+test=beats +case=idwrap",
+      "+test=arstall +case=idwrap",
+      "+test=backpressure +case=idwrap",
       "+test=edges +case=edges",
       "+test=idwrap +case=idwrap",
-      "+test=regs +case=small",
-      "+test=rst +case=small",
-      "+test=hrst +case=small",
-      "+test=bothrst +case=small"
+      "+test=regs +case=idwrap",
+      "+test=rst +case=idwrap +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=hrst +case=idwrap +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=bothrst +case=idwrap +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/walk.py",
-  "macros": ["fakeram_256x64", "fakeram7_64x256", "rse_walker"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "rse_walker"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rse_tile/settings.tcl", "sdc": ["constraints/rse_tile.sdc"]},
-  "goal": {"figure": "bench_cycles_per_visit", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rse_tile/settings.tcl",
+    "sdc": [
+      "constraints/rse_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_visit",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

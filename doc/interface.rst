@@ -344,9 +344,10 @@ Walker ports
 ------------
 
 Every walker port is registered at the pin on the walker's side. The walker's
-``rst_n`` is a synchronous input, driven by the top's synchronized core reset,
-and is registered at the pin like the other inputs. From the second cycle in
-which it is low, every walker output is 0.
+``rst_n`` is a synchronous input, driven by the top's synchronized core reset
+from a flop in the channel beside the pin. It is the one input that is not
+registered at the walker's pin, and it fans out inside the walker as the reset
+of every flop. While it is low every walker output is 0.
 
 .. list-table::
    :header-rows: 1

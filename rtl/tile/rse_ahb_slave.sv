@@ -3,7 +3,8 @@
 // with wait states until the acknowledge has fallen again. Accesses end with
 // ERROR for a size other than a word, or while the core domain is in reset. A
 // small responder outside the hclk reset answers with ERROR an address phase
-// that arrives while the slave itself is held in reset.
+// that arrives while the slave itself is held in reset, and a data phase that
+// the reset cuts short.
 module rse_ahb_slave (
   input  logic hclk,
   input  logic rst_n,
@@ -132,18 +133,25 @@ module rse_ahb_slave (
     .q(ahb_hrdata)
   );
 
-  // Responder for address phases that meet the slave in reset. It has no reset
-  // of its own because it must work while hrst_n is held, and both of its
-  // flops empty themselves within two cycles.
+  // Responder for accesses that meet the slave in reset. It has no reset of
+  // its own because it must work while hrst_n is held, and its flops empty
+  // themselves within two cycles. An address phase that arrives during the
+  // reset is refused, and a data phase that the reset cuts short ends with
+  // ERROR too, so the master is never told OKAY for an access that was lost.
   logic refused_first;
   logic refused_last;
+  logic cut_first;
+  logic cut_last;
+
+  assign cut_first = ~rst_n & ~open;
 
   always_ff @(posedge hclk) begin
     refused_first <= address_phase & ~rst_n;
     refused_last <= refused_first;
+    cut_last <= cut_first;
   end
 
-  assign ahb_hreadyout = (open | ~rst_n) & ~refused_first;
-  assign ahb_hresp = state == ERROR_FIRST || state == ERROR_LAST || refused_first || refused_last;
+  assign ahb_hreadyout = (open | ~rst_n) & ~refused_first & ~cut_first;
+  assign ahb_hresp = state == ERROR_FIRST || state == ERROR_LAST || refused_first || refused_last || cut_first || cut_last;
 
 endmodule

@@ -30,13 +30,6 @@ module rse_walker
   output logic sts_visit
 );
 
-  // reset port register
-  logic reset_n;
-
-  always_ff @(posedge clk) begin
-    reset_n <= rst_n;
-  end
-
   // Chains are stitched in layout.
   assign scan_out = 4'b0000;
 
@@ -51,7 +44,7 @@ module rse_walker
   logic [LINE_BITS-1:0] rs_data_q;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!rst_n) begin
       cmd_valid_q <= 1'b0;
       res_credit_q <= 1'b0;
       rq_grant_q <= 1'b0;
@@ -125,7 +118,7 @@ module rse_walker
   assign command_start = cmd_valid_q && cmd_beat == 2'd2;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!rst_n) begin
       cmd_beat <= 2'd0;
     end else if (cmd_valid_q) begin
       cmd_beat <= (cmd_beat == 2'd2) ? 2'd0 : cmd_beat + 1'b1;
@@ -186,7 +179,7 @@ module rse_walker
 
   rse_walker_sched #(.NCTX(NCTX)) u_sched (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .write_onehot(bus_onehot),
     .write_record(bus_record),
@@ -217,7 +210,7 @@ module rse_walker
   // the top saw it, and is decoded a cycle later, so the context must still
   // look taken then. Both sides then agree on the lowest free context.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!rst_n) begin
       freed <= 2'b00;
     end else begin
       freed <= {freed[0], release_en};
@@ -228,7 +221,7 @@ module rse_walker
 
   rse_walker_pipe #(.NCTX(NCTX)) u_pipe (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(rst_n),
     .pick_valid(pick_valid),
     .pick_onehot(pick_onehot),
     .step_of(step_of),
@@ -285,7 +278,7 @@ module rse_walker
   // read requests
   rse_walker_fetch #(.NCTX(NCTX)) u_fetch (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(rst_n),
     .push((command_start && start_walk) || wb_request),
     .push_ctx(bus_ctx),
     .grant_q(rq_grant_q),
@@ -299,7 +292,7 @@ module rse_walker
   // returned lines
   rse_walker_line_writer u_line_writer (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(rst_n),
     .rs_valid_q(rs_valid_q),
     .rs_ctx_q(rs_ctx_q),
     .rs_err_q(rs_err_q),
@@ -325,7 +318,7 @@ module rse_walker
 
   rse_sram_64x256 u_line_buffer (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(rst_n),
     .enable(lb_enable),
     .write(lb_load),
     .addr(lb_addr),
@@ -354,7 +347,7 @@ module rse_walker
 
   rse_sram_64x256 u_key_store (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(rst_n),
     .enable(ks_enable),
     .write(ks_write),
     .addr(ks_addr),
@@ -365,7 +358,7 @@ module rse_walker
 
   rse_sram_256x64 #(.BANKS(2)) u_parent (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(rst_n),
     .enable(stack_enable),
     .write(stack_write),
     .addr(stack_addr),
@@ -375,7 +368,7 @@ module rse_walker
 
   // output port registers
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!rst_n) begin
       cmd_free <= 1'b0;
       res_valid <= 1'b0;
       res_data <= '0;
@@ -396,7 +389,7 @@ module rse_walker
   logic [5:0] lb_addr_seen;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!rst_n) begin
       rs_valid_qq <= 1'b0;
       lb_write_seen <= 1'b0;
     end else begin
@@ -407,14 +400,14 @@ module rse_walker
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n && rs_valid_qq) begin
+    if (rst_n && rs_valid_qq) begin
       assert (lb_write_seen && lb_addr_seen == {rs_ctx_q, 1'b0})
         else $error("first half of a line not written two cycles after rs_valid");
     end
-    if (reset_n && command_start) begin
+    if (rst_n && command_start) begin
       assert (!wb_en) else $error("command start met a step write-back");
     end
-    if (reset_n && command_lower) begin
+    if (rst_n && command_lower) begin
       assert (free_valid) else $error("command with no free context");
     end
   end
