@@ -99,6 +99,21 @@ $(eval $(call later_stage,finish,final,route,routed))
 
 stage_results = $(foreach kind,odb def v,$(BUILD)/$(1)/$(2).$(kind))
 
+# A partition's abstract and timing views, one corner a session, from the
+# stage named by VIEW_SOURCE (placed until the partition is routed).
+VIEW_SOURCE ?= placed
+VIEW_CORNERS = slow:SS typical:TT fast:FF
+views-%: place-%
+	@$(call if_changed,$(BUILD)/$*/views.stamp,$(call flow_files,$*) flow/$*/views.tcl $($*_SDC_FILES) $(BUILD)/$*/$(VIEW_SOURCE).def,$(call pnr_words,$*) $(VIEW_SOURCE),\
+	  for view in $(VIEW_CORNERS); do \
+	    role=$${view%%:*}; corner=$${view##*:}; \
+	    echo "$$role view of $* ($(THREADS) threads)"; \
+	    libs="$(call corner_libs,SS)"; libs=$${libs//_SS_/_$${corner}_}; \
+	    $(call design_env,$*) CELL_LIBS="$$libs" RSE_WRITE_VIEWS=1 VIEW_ROLE=$$role \
+	      STAGE_IN=$(BUILD)/$*/$(VIEW_SOURCE).odb $(call pnr_run,flow/$*/views.tcl,$(BUILD)/$*/logs/views_$$role.log) \
+	      || { grep -E 'ERROR|Error' $(BUILD)/$*/logs/views_$$role.log | head; exit 1; }; \
+	  done,$(BUILD)/$*/$*.lef $(BUILD)/$*/$*_slow.lib $(BUILD)/$*/$*_fast.lib)
+
 pnr_stage = echo "$(2) of $(1) ($(THREADS) threads)"; start=$$(date +%s); \
   rm -f $(BUILD)/$(1)/reports/$(2)_*; \
   if ! $(call design_env,$(1)) STAGE_IN=$(BUILD)/$(1)/$(3).odb $(call pnr_run,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log); then \
