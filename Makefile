@@ -142,9 +142,28 @@ check-floorplan-%: place-%
 
 ci-flow: place-rse_walker check-floorplan-rse_walker equiv-rse_walker equiv-placed-rse_walker
 
+# CI: the model's tests, each level's bench and mutants, the walker flow
+# through placement, and each level's constraints held early to its limits
+SIGNOFF ?= signoff
+CI_OUT   = $(BUILD)/ci
+
+ci-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests
+
+ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/$*_function
+
+ci-early-rse_walker: place-rse_walker
+	$(SIGNOFF) run signoff/rse_walker.toml --early $(BUILD)/rse_walker/placed.def --out $(CI_OUT)/rse_walker_early
+
+ci-early-rse_tile: views-rse_walker synth-rse_tile
+	$(SIGNOFF) run signoff/rse_tile.toml --early $(BUILD)/rse_tile/synth.v --out $(CI_OUT)/rse_tile_early
+
+ci: tools-check ci-model ci-function-rse_walker ci-function-rse_tile ci-flow ci-early-rse_walker ci-early-rse_tile
+
 help:
 	@echo "targets: synth-NAME floorplan-NAME place-NAME clock-NAME route-NAME finish-NAME"
-	@echo "         equiv-NAME equiv-placed-NAME check-floorplan-NAME ci-flow"
+	@echo "         views-NAME equiv-NAME equiv-placed-NAME check-floorplan-NAME ci-flow ci"
 	@echo "designs: $(DESIGNS)   THREADS=$(THREADS)"
 
-.PHONY: ci-flow help
+.PHONY: ci ci-flow ci-model help

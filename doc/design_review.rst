@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it. Each finding below came with a worked failing case, and the plan was
+corrected for all of them. A second review of the plan added four cases
+(R2.1 to R2.4). The last column names the bench run or layout run that covers
+each one. Bench runs are named as in ``design.json`` (tile) and
+``designs/rse_walker.json`` (walker).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 12 26 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Four R beats in a row to one walker. The walker takes a line every two
+       cycles, so the fourth beat's first write lands in cycle 6.
+     - blocks the 5-cycle bound
+     - The arbiter never grants one walker twice running. The router holds a
+       beat for at most one cycle, and ``axi_rready`` drops in the cycle after
+       a held beat.
+     - Tile run ``beats`` (reordering memory, four in a row). The router and
+       walker assertions check the bound on every line of every run.
+   * - 2
+     - ``axi_arready`` low for three cycles with six grants in flight, so a
+       later request waits 5 cycles.
+     - blocks the 4-cycle bound as first written
+     - The bound is 4 cycles plus the stall cycles since the grant. The AR
+       queue holds every grant in flight.
+     - Tile run ``arstall`` (random ``axi_arready``). The arbiter's assertion
+       checks the bound in that form on every request.
+   * - 3
+     - One domain's reset alone while an AHB access crosses. A toggle
+       handshake lost writes or made phantom ones.
+     - blocks the reset rules
+     - Four-phase request and acknowledge, idle at reset, each domain's reset
+       crossing to the other, ERROR while either is in reset.
+     - Tile runs ``rst``, ``hrst`` and ``bothrst``: the reset lands in every
+       phase of an access, then an access in the first cycle after it.
+   * - 4
+     - A scan with no record in range never freed its ID, so ``cmd_ready``
+       stayed low after 256 more commands.
+     - blocks the requirements
+     - Every scan ends with exactly one status record carrying done and the
+       end reason. Limit 0 is defined.
+     - Tile and walker runs ``edges`` (empty ranges, limit 0, read errors,
+       bad nodes) and tile run ``idwrap`` (600 commands).
+   * - 5
+     - ``rst_n`` while a context waits for a line behind a closed clock gate
+       left stale state that later issued reads.
+     - blocks the reset rules
+     - Every clock gate is opened by its domain's reset too.
+     - Tile runs ``rst`` and ``bothrst`` and walker run ``reset``: reset in
+       mid-traffic, then full rounds of scans checked record by record.
+   * - 6
+     - A line requested before ``rst_n`` returns after it and is taken by a
+       new scan.
+     - blocks the requirements
+     - ``rst_n`` resets the AXI side, and the memory controller must be reset
+       with it (integration notes).
+     - Tile run ``rst``, with the bench's memory model reset alongside.
+   * - 7
+     - ``res_ready`` falls while results stream and up to three records are
+       overwritten; ``cmd_ready`` lags the queue.
+     - blocks the requirements
+     - Credits on every valid and ready pair across registered stages, a
+       result FIFO at the pins, ``cmd_ready`` counting commands in flight.
+     - Tile run ``backpressure`` (random ``res_ready``, command bursts against
+       a full queue).
+   * - 8
+     - Channel B between W3 and W6 filled to 65 to 86% before clock and hold
+       cells.
+     - blocks the floorplan as drawn
+     - Commands along channel B, results along channel A, shared line banks
+       for facing walkers, no segment denser than 60%.
+     - First tile placement, with the density of each channel segment in
+       runs/.
+   * - 9
+     - Hold across a walker port at FF with 100 ps of port-register skew needs
+       about 26,000 delay cells.
+     - costs margin
+     - The top's tree lands the channel flops within about 20 ps of the
+       walkers' port flops.
+     - Flat timing at FF after the first full pass (not run yet).
+   * - 10
+     - The cell estimates were too small for about 5,000 walker flops and
+       12,000 top flops.
+     - costs margin
+     - Walker about 0.135 um2 a cell and 125 um square, top about 20,000
+       cells, four walker chains.
+     - First synthesis of both levels, counts in runs/; ``NCTX`` set from
+       them.
+   * - R2.1
+     - A final record did not show whether it carried a key. A data record
+       marked done needed to know that no key followed.
+     - blocks the requirements
+     - Data records are sent at once with done 0, and every scan ends with a
+       separate status record that has done set.
+     - Every run: each scan must end with exactly one status record, after
+       its data records.
+   * - R2.2
+     - A third line for the walker whose second line was held collided with
+       it, because the hold rule looked only at the previous beat on the pins.
+     - blocks the 5-cycle bound
+     - The rule compares each beat with the cycle in which the walker was
+       actually sent a line, holding included.
+     - Tile run ``beats``. The router's assertion that two lines to one walker
+       never leave in consecutive cycles.
+   * - R2.3
+     - An AHB write just after ``hrst_n`` rose met the slave still in reset
+       and was answered OKAY.
+     - blocks the reset rules
+     - A responder outside the ``hclk`` reset answers ERROR to an address
+       phase during the reset. The tile bench then found that a data phase
+       cut short by the reset also ended OKAY; the responder now ends it with
+       ERROR too.
+     - Tile runs ``hrst`` and ``bothrst``.
+   * - R2.4
+     - The tile's IR-drop check had no load for the eight walkers.
+     - could hide a real drop
+     - Each walker's own power, SRAMs included, is applied at its supply pins
+       in the tile's analysis (the sign-off command's default for a hardened
+       block).
+     - The tile's first whole sign-off (not run yet).
