@@ -26,3 +26,11 @@ PNR_SDC_FAULTS   = \[WARNING STA-[0-9]+\]
 # fails if a log holds a constraint fault: log, pattern
 log_check = if grep -E '$(2)' $(1) > $(1).faults; then \
 	  echo "constraint faults in $(1):"; head -20 $(1).faults; exit 1; fi
+
+# fails when a tool of the build is missing from the machine
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "build tools present: $(SYNTH) $(PNR) $(SIM) $(EQUIV)"
+
+.PHONY: tools-check
