@@ -61,13 +61,14 @@ if_changed = sum=$$($(call input_sum,$(2),$(3))); \
   else rm -f $(1); $(4); echo "$$sum" > $(1); fi
 
 kit_words = $(VTS) $(DONT_USE) $(PLATFORM_DIR) $(shell sha256sum $(SDC_READ_DIR)/sdc.tcl 2>/dev/null)
-flow_files = $(wildcard flow/lib/*.tcl) flow/$(1)/settings.tcl
+flow_files = $(wildcard flow/lib/*.tcl) $(wildcard flow/$(1)/*.tcl) $(wildcard scripts/*.py) \
+  $(call macro_lefs,$(1)) $(call macro_libs,$(1))
 pnr_words = $(PNR_VERSION) $(kit_words) $(call macro_lefs,$(1)) $(call macro_libs,$(1))
 
 # synthesis
 synth-%:
 	@mkdir -p $(BUILD)/$*/synth $(BUILD)/$*/logs $(BUILD)/$*/reports
-	@$(call if_changed,$(BUILD)/$*/synth.stamp,tools/synth.tcl $($*_RTL) $($*_SDC_FILES),$(SYNTH_VERSION) $(kit_words) $(call macro_libs,$*),\
+	@$(call if_changed,$(BUILD)/$*/synth.stamp,tools/synth.tcl $($*_RTL) $($*_SDC_FILES) $(call macro_libs,$*),$(SYNTH_VERSION) $(kit_words) $(call macro_libs,$*),\
 	  echo "synthesis of $* ($(THREADS) threads)"; \
 	  start=$$(date +%s); \
 	  $(call design_env,$*) SYNTH_DIR=$(BUILD)/$*/synth $(call synth_run,$(BUILD)/$*/logs/synth.log) \

@@ -3,6 +3,10 @@
 # Both resets are asynchronous at the pins and enter two-flop synchronizers. We bound the wire from each pin to
 # its first stage to one period of its clock, and drop the hold check, which has no meaning for an
 # asynchronous input.
+# A zero input delay ties each pin to its own clock, so that the synchronizer's first stage is a
+# constrained endpoint; the bound below is what times it.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock hclk [get_ports hrst_n]
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 3333 -from [get_ports hrst_n]

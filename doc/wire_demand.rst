@@ -8,8 +8,8 @@ the walker buses and the command and result buses all meet in the corner of the
 L. This page estimates how many wires cross out of that corner before any
 placement, compares them with the routing tracks there, and fixes the hub and
 channel widths that :doc:`floorplan` builds. The sizes used here are the
-estimates of the plan (walker side 125 um, channel 12 um, hub band 25 um). The
-as-built sizes are in :doc:`floorplan`.
+estimates made before the first synthesis (walker side 125 um, channel 12 um,
+hub band 25 um). The as-built sizes are in :doc:`floorplan`.
 
 Buses at the corner
 -------------------
@@ -104,9 +104,10 @@ side and the 6 um edge margin.
 Neither channel can carry its exit's buses alone: 771 tracks against 1,597 and
 1,319 wires. The long runs of the buses must therefore go over the walkers on
 M6 and M7 and drop into the channel only at their register banks. The walker's
-power straps stay on M5 and its abstract leaves M6 and M7 open. Vias of the
-top's power stacks take a few percent of those tracks, which still leaves both
-exits near half full.
+power straps stay on M5 and its abstract leaves M6 and M7 open. The stacks
+from the top's M8 straps down to the walkers' M5 straps close M6 in a band of
+4.2 um every 50 um, which takes the west exit to 54%, and the south exit stays
+near 43%.
 
 Rent's rule check
 -----------------
@@ -114,28 +115,28 @@ Rent's rule check
 Rent's rule gives the terminals ``T`` of a block of ``g`` cells as ``T = t
 g^p``, with ``t`` the average pins of one cell and ``p`` between 0.57 and 0.75
 for the logic that Landman and Russo measured (*Rent's rule*, concept entry,
-section "The idea"). The first synthesis of the top has about 27,400 cells with
-3.4 pins each on average. About 6,700 of them are the channel banks, the
-command input stage and the result FIFO, so the hub holds about ``g`` = 20,000
-cells.
+section "The idea"). The first synthesis of the top has 28,200 cells with 3.4
+pins each on average. The channel banks, the command input stage and the result
+FIFO take 12,700 of them (6,700 flops with the gates that feed and follow
+them), so the hub holds about ``g`` = 15,400 cells.
 
 Counted as nets, the hub has 646 broadcast wires, 8 x 157 walker wires, the
 command, result, AXI and AHB-Lite buses and the clocks and resets, about 3,100
-terminals in all. Solved for the exponent, 3,100 = 3.4 x 20,000^p gives ``p``
-= 0.69. That lies inside the measured range, so the hub is an ordinary block of
+terminals in all. Solved for the exponent, 3,100 = 3.4 x 15,400^p gives ``p``
+= 0.71. That lies inside the measured range, so the hub is an ordinary block of
 logic for its size, and its terminal count does not fall off the power law as
 the largest blocks of a design often do (*Rent's rule*, encyclopedia article,
 section "Region II of Rent's rule"). The corner gets no relief from that side.
-The walker, in contrast, has 803 pins for about 26,000 cells, ``p`` = 0.54 by
-the same sum, so a walker is a good partition and its channel bank is the
+The walker, in contrast, has 803 pins for the 20,700 cells of its first
+synthesis, ``p`` = 0.55 by the same sum, so a walker is a good partition and its channel bank is the
 narrowest point of every bus.
 
 The same rule also bounds the wiring inside the hub. In min-cut placement the
 nets that cross a cut line through a block of ``g`` cells number about ``t
 (g/2)^p`` (*Rent's rule*, concept entry, section "Where it is used"). For the
-hub that is 1,350 nets at ``p`` = 0.65 and 1,950 at 0.69. A cut across the hub
+hub that is 1,140 nets at ``p`` = 0.65 and 1,950 at 0.71. A cut across the hub
 band meets the band and the channel beside it, (25 + 12) x 64.2 = 2,380 tracks
-on M2 to M7, so a homogeneous hub would fill 57 to 82% of them. The hub is not
+on M2 to M7, so a homogeneous hub would fill 48 to 82% of them. The hub is not
 homogeneous: its five blocks exchange about 170 signals among themselves
 (register file, dispatcher, merge, AHB-Lite slave and reset), and their other
 terminals are the buses above, which leave at the exits. The Rent figure is
@@ -148,18 +149,19 @@ Conclusion
 - Channels stay at the 12 um cap. Their width is set by the cells, not by
   the wires, since the buses run over the walkers. The densest segment,
   channel B between W3 and W6, holds two walkers' port flops, the shared line
-  bank and the command input stage (about 1,400 scan flops, 515 um2 of 1,500
-  um2), 34% before buffers and hold cells, which leaves room under the 60%
-  limit. A 9 um channel would put the same segment near 46% before buffers.
+  bank and the command input stage (about 1,430 scan flops, 520 um2 of 1,500
+  um2), 35% before gates, buffers and hold cells, which leaves room under the
+  60% limit. A 9 um channel would put the same segment near 46% before
+  buffers.
 - The hub band stays at 25 um. With the vertical channel beside W7 and the
   part of channel B above W5 that W5's bank leaves free, the hub has about
-  8,800 um2 for about 4,100 um2 of cells (scan flops and 15% growth in repair
-  included), 47%. A narrower band would exceed the Rent bound above.
+  8,800 um2 for about 3,700 um2 of cells (scan flops and 15% growth in repair
+  included), 42%. A narrower band would exceed the Rent bound above.
 - Both exits need M6 and M7 over the walkers. The floorplan keeps every top
   signal on M2 to M7 and leaves M8 and M9 to the power mesh.
 - The R pins (525) fit on M5 and M7 within about 30 um of the inner corner at
   two tracks' spacing, and the AR pins (71) within about 4 um. Both register
   banks then sit in the corner of the hub, next to both exits.
 
-These are estimates from the plan's sizes and the first netlist. The channel
+These are estimates from the early sizes and the first netlist. The channel
 densities measured on the placed tile are in :doc:`floorplan`.

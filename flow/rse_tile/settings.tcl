@@ -1,0 +1,100 @@
+# rse_tile layout settings, by stage
+
+# floorplan
+set site asap7sc7p5t
+set row_height 0.27
+set channel_max 12.0
+set edge_margin 6.0
+set hub_width 25.0
+set core_inset 1.08
+set walker_master rse_walker
+set walker_halo 0.27
+
+# Walker origins go on a grid of both the site width and the M5 pitch, so that
+# every copy's pins land on the top's M5 tracks, mirrored or not.
+set walker_grid_x 0.432
+set walker_grid_y 0.27
+
+# walker slots: column, row, orientation (R0 has its pins north, MX south)
+set walker_slots {
+  u_walker_0 {0 0 R0}
+  u_walker_1 {1 0 R0}
+  u_walker_2 {2 0 R0}
+  u_walker_3 {0 1 R0}
+  u_walker_4 {1 1 R0}
+  u_walker_5 {2 1 R0}
+  u_walker_6 {0 2 MX}
+  u_walker_7 {1 2 MX}
+}
+
+# channel groups: channel (A between rows 0 and 1, B between rows 1 and 2),
+# column, and the instances that go there
+set channel_groups {
+  channel_a0 {A 0 {u_port_w0.* u_line_bank_w0.* u_merge.g_entry* u_merge.u_out.* u_merge.head*
+    u_merge.tail* u_merge.stored* u_merge.res_valid* u_merge.credit_back* u_merge.is_*}}
+  channel_a1 {A 1 {u_port_w1.* u_line_bank_w1.*}}
+  channel_a2 {A 2 {u_port_w2.* u_line_bank_w2.*}}
+  channel_b0 {B 0 {u_port_w3.* u_port_w6.* u_line_bank_w3_w6.* u_dispatch.u_input.* u_dispatch.held*
+    u_dispatch.cmd_ready* u_dispatch.credits*}}
+  channel_b1 {B 1 {u_port_w4.* u_port_w7.* u_line_bank_w4_w7.*}}
+  channel_b2 {B 2 {u_port_w5.* u_line_bank_w5.*}}
+}
+
+# The command input stage and the result FIFO, with the flops that answer
+# cmd_valid and res_ready, stand at the west pins.
+set west_groups {channel_a0 channel_b0}
+
+set hub_patterns {
+  u_dispatch.* u_merge.* u_arbiter.* u_router.* u_regs.* u_ahb.* u_reset.*
+}
+
+# numbered gates join the group of most of their neighbours on nets this small
+set group_vote_net_limit 24
+set group_vote_passes 40
+
+# pins
+set pin_length 0.4
+set pin_tracks 2
+set notch_pin_gap 0.2
+set notch_corner_keepout 1.0
+set r_pin_layers {M5 M7}
+set ar_pin_layers {M4 M6}
+set west_pin_layers {M4 M6}
+set south_pin_layers {M5 M7}
+set command_pins {cmd_*}
+set result_pins {res_*}
+set ahb_pins {ahb_*}
+set test_pins {clk hclk rst_n hrst_n scan_en scan_in* scan_out*}
+set west_span 30.0
+set ahb_span 40.0
+set test_span 12.0
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# grid
+set rail_width 0.018
+set strap_layer M3
+set strap_width 0.090
+set strap_spacing 0.144
+set strap_pitch 5.4
+set mesh_layers {M8 M9}
+set mesh_width 1.6
+set mesh_spacing 1.0
+set mesh_pitch 50.0
+set mesh_offset 10.0
+set walker_supply_layer M5
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# scan
+set scan_enable scan_en
+
+# placement
+set place_density 0.55
+set max_displacement 20
+set setup_margin 0
+set slvt_share_max 0.32
