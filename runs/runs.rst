@@ -1,0 +1,53 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 5% on-chip variation and the specification's uncertainty;
+before the clock tree the clocks are ideal. Hold is the worst hold slack at the
+same corner. Area is the die's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 2026-12-22 A
+     - walker
+     - synthesis, NCTX 32
+     - -0.136 (raw)
+     - -179.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`walker_first_synthesis`
+   * - 2026-12-22 B
+     - walker
+     - placement
+     - +0.068
+     - 0
+     - +0.024
+     - not measured
+     - n/a
+     - 17,424
+     - :doc:`walker_placement`
+   * - 2026-12-22 C
+     - tile
+     - placement
+     - +0.083 (clk), +1.028 (hclk)
+     - 0
+     - -0.008
+     - not measured
+     - n/a
+     - 173,860 (L)
+     - :doc:`tile_placement`
+
+Pictures: ``rse_walker_place.png`` (run B) and ``rse_tile_place.png`` (run C).
