@@ -41,6 +41,7 @@ SDC_READ_DIR ?= /opt/signoff
 # NAME_SDC_FILES (all that the SDC reads), NAME_MACROS (kit macros) or NAME_MACRO_LEFS and NAME_MACRO_LIBS.
 DESIGNS :=
 -include flow/*/rules.mk
+-include scripts/checks.mk
 
 macro_lefs = $(foreach m,$($(1)_MACROS),$(KIT_LEF_DIR)/$(m).lef) $($(1)_MACRO_LEFS)
 macro_libs = $(foreach m,$($(1)_MACROS),$(KIT_LIB_DIR)/$(m).lib) $($(1)_MACRO_LIBS)

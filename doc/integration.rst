@@ -55,7 +55,12 @@ Power
 The tile's mesh is on M8 and M9 and is fed at the chip's bump sites. We assume
 one bump on each rail every 50 um in both directions over the whole tile,
 which is the figure used for the static IR-drop analysis. The tile's share of
-the 3% drop per rail is 2% at the top level and 1% inside each walker.
+the 3% drop per rail is 2% at the top level and 1% inside each walker. In the
+tile's analysis each walker is a load at its M5 supply pins equal to its own
+power from the walker's sign-off run, SRAMs included (2 mW for each 256x64 and
+3 mW for each 64x256), so the top's mesh carries the current of all eight
+walkers and not only of its own cells. The analysis fails if that load is
+missing.
 
 Test
 ----
