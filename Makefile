@@ -26,6 +26,7 @@ corner_libs = $(foreach vt,$(VTS), \
   $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 SLOW_LIBS = $(call corner_libs,SS)
+FAST_LIBS = $(call corner_libs,FF)
 CELL_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VTS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 
@@ -48,7 +49,7 @@ macro_libs = $(foreach m,$($(1)_MACROS),$(KIT_LIB_DIR)/$(m).lib) $($(1)_MACRO_LI
 
 design_env = DESIGN=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
   LEF_FILES="$(CELL_LEFS) $(call macro_lefs,$(1))" \
-  CELL_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(call macro_libs,$(1))" DONT_USE="$(DONT_USE)" \
+  CELL_LIBS="$(SLOW_LIBS)" FAST_CELL_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(call macro_libs,$(1))" DONT_USE="$(DONT_USE)" \
   RTL_FILES="$($(1)_RTL)" SDC_FILE=$($(1)_SDC) SDC_READ_DIR=$(SDC_READ_DIR) NETLIST=$(BUILD)/$(1)/synth.v \
   RESULT_DIR=$(BUILD)/$(1) REPORT_DIR=$(BUILD)/$(1)/reports
 
@@ -88,30 +89,46 @@ place-%: floorplan-%
 	@$(call if_changed,$(BUILD)/$*/placed.stamp,$(call flow_files,$*) flow/$*/place.tcl $($*_SDC_FILES) $(BUILD)/$*/floorplan.def,$(call pnr_words,$*),\
 	  $(call pnr_stage,$*,place,floorplan) && $(call picture,$*,placed,place),$(call stage_results,$*,placed))
 
-# Later stages follow the same pattern: stage, result, previous stage, its result.
+# Later stages follow the same pattern: stage, result, previous stage, its
+# result. Each depends on the flow library, the settings and its own script
+# only, so that editing one stage reruns it and those after it.
+stage_files = $(wildcard flow/lib/*.tcl) flow/$(1)/settings.tcl flow/$(1)/$(2).tcl \
+  $(call macro_lefs,$(1)) $(call macro_libs,$(1))
 define later_stage
 $(1)-%: $(3)-%
 	@test -f flow/$$*/$(1).tcl || { echo "flow/$$*/$(1).tcl is not written yet"; exit 1; }
-	@$$(call if_changed,$(BUILD)/$$*/$(2).stamp,$$(call flow_files,$$*) flow/$$*/$(1).tcl $$($$*_SDC_FILES) $(BUILD)/$$*/$(4).def,$$(call pnr_words,$$*),\
-	  $$(call pnr_stage,$$*,$(1),$(4)),$$(call stage_results,$$*,$(2)))
+	@$$(call if_changed,$(BUILD)/$$*/$(2).stamp,$$(call stage_files,$$*,$(1)) $$($$*_SDC_FILES) $(BUILD)/$$*/$(4).def,$$(call pnr_words,$$*),\
+	  $$(call pnr_stage,$$*,$(1),$(4))$(if $(5), && $$(call picture,$$*,$(2),$(5))),$$(call stage_results,$$*,$(2)))
 endef
 $(eval $(call later_stage,clock,clocked,place,placed))
-$(eval $(call later_stage,route,routed,clock,clocked))
+$(eval $(call later_stage,route,routed,clock,clocked,route))
 $(eval $(call later_stage,finish,final,route,routed))
 
 stage_results = $(foreach kind,odb def v,$(BUILD)/$(1)/$(2).$(kind))
 
+# GDS of the final stage: the kit's cell layouts merged into the routed DEF,
+# cells kept as instances. Macros without a layout in the kit stay empty.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+gds-%: finish-%
+	@$(call if_changed,$(BUILD)/$*/gds.stamp,flow/lib/gds.py $(BUILD)/$*/final.def $(CELL_GDS) $(CELL_LEFS) $(call macro_lefs,$*),$($*_MACROS),\
+	  echo "gds of $*"; \
+	  $(GDS_PYTHON) flow/lib/gds.py --def $(BUILD)/$*/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(CELL_LEFS) $(call macro_lefs,$*) --gds $(CELL_GDS) --black-box $($*_MACROS) \
+	    --top $* --output $(BUILD)/$*/final.gds > $(BUILD)/$*/logs/gds.log 2>&1 \
+	    || { tail -5 $(BUILD)/$*/logs/gds.log; exit 1; }; tail -1 $(BUILD)/$*/logs/gds.log,$(BUILD)/$*/final.gds)
+
 # A partition's abstract and timing views, one corner a session, from the
-# stage named by VIEW_SOURCE (placed until the partition is routed).
-VIEW_SOURCE ?= placed
+# final stage with its extracted parasitics.
+VIEW_SOURCE ?= final
 VIEW_CORNERS = slow:SS typical:TT fast:FF
-views-%: place-%
-	@$(call if_changed,$(BUILD)/$*/views.stamp,$(call flow_files,$*) flow/$*/views.tcl $($*_SDC_FILES) $(BUILD)/$*/$(VIEW_SOURCE).def,$(call pnr_words,$*) $(VIEW_SOURCE),\
+views-%: finish-%
+	@$(call if_changed,$(BUILD)/$*/views.stamp,$(call stage_files,$*,views) $($*_SDC_FILES) $(BUILD)/$*/$(VIEW_SOURCE).def $(BUILD)/$*/$(VIEW_SOURCE).spef,$(call pnr_words,$*) $(VIEW_SOURCE),\
 	  for view in $(VIEW_CORNERS); do \
 	    role=$${view%%:*}; corner=$${view##*:}; \
 	    echo "$$role view of $* ($(THREADS) threads)"; \
 	    libs="$(call corner_libs,SS)"; libs=$${libs//_SS_/_$${corner}_}; \
-	    $(call design_env,$*) CELL_LIBS="$$libs" RSE_WRITE_VIEWS=1 VIEW_ROLE=$$role \
+	    $(call design_env,$*) CELL_LIBS="$$libs" RSE_WRITE_VIEWS=1 VIEW_ROLE=$$role VIEW_SPEF=$(BUILD)/$*/$(VIEW_SOURCE).spef \
 	      STAGE_IN=$(BUILD)/$*/$(VIEW_SOURCE).odb $(call pnr_run,flow/$*/views.tcl,$(BUILD)/$*/logs/views_$$role.log) \
 	      || { grep -E 'ERROR|Error' $(BUILD)/$*/logs/views_$$role.log | head; exit 1; }; \
 	  done,$(BUILD)/$*/$*.lef $(BUILD)/$*/$*_slow.lib $(BUILD)/$*/$*_fast.lib)
@@ -161,11 +178,18 @@ ci-early-rse_walker: place-rse_walker
 ci-early-rse_tile: views-rse_walker synth-rse_tile
 	$(SIGNOFF) run signoff/rse_tile.toml --early $(BUILD)/rse_tile/synth.v --out $(CI_OUT)/rse_tile_early
 
-ci: tools-check ci-model ci-function-rse_walker ci-function-rse_tile ci-flow ci-early-rse_walker ci-early-rse_tile
+ci: tools-check ci-model ci-function-rse_walker ci-function-rse_tile ci-flow ci-early-rse_walker ci-early-rse_tile ci-checks
+
+# Sign-off, outside CI: every level to GDS, the sign-off command on each
+# (walker first, since the tile's run needs its verdict), then the own checks.
+signoff: finish-rse_walker views-rse_walker finish-rse_tile
+	$(SIGNOFF) run signoff/rse_walker.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/rse_tile.toml -j $(THREADS)
+	$(MAKE) -k own-checks
 
 help:
-	@echo "targets: synth-NAME floorplan-NAME place-NAME clock-NAME route-NAME finish-NAME"
+	@echo "targets: synth-NAME floorplan-NAME place-NAME clock-NAME route-NAME finish-NAME gds-NAME"
 	@echo "         views-NAME equiv-NAME equiv-placed-NAME check-floorplan-NAME ci-flow ci"
 	@echo "designs: $(DESIGNS)   THREADS=$(THREADS)"
 
-.PHONY: ci ci-flow ci-model help
+.PHONY: ci ci-flow ci-model signoff help

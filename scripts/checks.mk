@@ -1,0 +1,124 @@
+# Own checks of the project, beside sign-off
+
+include tools/sim.mk
+
+CHECKS = $(BUILD)/checks
+YOSYS ?= yosys
+STA ?= sta
+
+# A run passes only on its own PASS line: log, word
+check_verdict = if grep -q '^$(2) PASS' $(1) && [ $$status -eq 0 ]; then grep '^$(2) PASS' $(1); \
+  else grep -m 20 -E '^($(2)|ERROR)' $(1); echo "$(2) FAIL: exit $$status, see $(1)"; exit 1; fi
+
+# A self-test passes only when its check fails on the bad input: log, word
+selftest_verdict = if grep -q '^$(2) FAIL' $(1); then echo "self-test: $$(grep -m1 '^$(2) FAIL' $(1))"; \
+  else echo "self-test FAIL: no $(2) FAIL line in $(1)"; exit 1; fi
+
+# simulation models of the macros and the clock gate
+SIM_MODELS = rtl/macros/fakeram7_64x256.sv rtl/macros/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
+
+# four-state reset from X
+fourstate_sources_rse_walker = $(rse_walker_RTL)
+fourstate_sources_rse_tile = $(rse_walker_RTL) $(filter-out $(rse_walker_RTL),$(rse_tile_RTL))
+FOURSTATE_ARGS ?=
+FOURSTATE_TAG ?=
+
+check-fourstate-%:
+	@mkdir -p $(CHECKS)
+	@status=0; $(call fourstate_run,$*_fourstate,$(CHECKS)/fourstate_$*$(FOURSTATE_TAG).log,\
+	  $(fourstate_sources_$*) $(SIM_MODELS) tests/fourstate/$*_fourstate.sv $(FOURSTATE_ARGS)) || status=$$?; \
+	  $(call check_verdict,$(CHECKS)/fourstate_$*$(FOURSTATE_TAG).log,FOURSTATE)
+
+selftest-fourstate-%:
+	@! $(MAKE) --no-print-directory check-fourstate-$* FOURSTATE_TAG=_noreset \
+	  FOURSTATE_ARGS="+reset_cycles=0 +bus_reset_cycles=0" > /dev/null 2>&1
+	@$(call selftest_verdict,$(CHECKS)/fourstate_$*_noreset.log,FOURSTATE)
+
+# scan shift through a level's netlist
+SCAN_STAGE ?= placed
+scan_clocks_rse_walker = clk
+scan_clocks_rse_tile = clk hclk
+scan_models_rse_tile = $(rse_tile_WALKER)/$(SCAN_STAGE).v
+
+# Cell models come from the slow Liberty files, whose functions every corner shares.
+$(CHECKS)/cell_models.v: $(SLOW_LIBS)
+	@mkdir -p $(CHECKS)
+	@echo "cell models from the slow Liberty files"
+	@$(YOSYS) -q -l $(CHECKS)/cell_models.log -p "$(foreach lib,$(SLOW_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# level, netlist, folder
+scan_run = test -f $(2) || { echo "SCAN FAIL: there is no netlist $(2)"; exit 1; }; \
+  $(PYTHON) scripts/scan_shift.py --netlist $(2) --top $(1) --chains $(BUILD)/$(1)/scan_chains.tsv \
+    --clocks $(scan_clocks_$(1)) --models $(CHECKS)/cell_models.v $(SIM_MODELS) $(scan_models_$(1)) \
+    --bench tests/scan/scan_shift_tb.sv --out $(3); \
+  status=0; $(call netlist_run,scan_shift_tb,$(3)/sim.log,$(3)/files.f) || status=$$?
+
+check-scan-%: $(CHECKS)/cell_models.v
+	@$(call scan_run,$*,$(BUILD)/$*/$(SCAN_STAGE).v,$(CHECKS)/scan_$*); \
+	  $(call check_verdict,$(CHECKS)/scan_$*/sim.log,SCAN)
+
+# The copy's chain 1 has one flop's scan input tied low.
+selftest-scan-%: $(CHECKS)/cell_models.v
+	@mkdir -p $(CHECKS)/scan_$*_broken
+	@$(PYTHON) tests/scan/break_chain.py --netlist $(BUILD)/$*/$(SCAN_STAGE).v --chains $(BUILD)/$*/scan_chains.tsv \
+	  --out $(CHECKS)/scan_$*_broken/netlist.v
+	@$(call scan_run,$*,$(CHECKS)/scan_$*_broken/netlist.v,$(CHECKS)/scan_$*_broken) > /dev/null; \
+	  $(call selftest_verdict,$(CHECKS)/scan_$*_broken/sim.log,SCAN)
+
+# SLVT share of each level and of the whole tile
+SLVT_STAGE ?= placed
+check-slvt:
+	$(PYTHON) scripts/check_slvt.py --top $(BUILD)/rse_tile/$(SLVT_STAGE).def \
+	  --block rse_walker=$(rse_tile_WALKER)/$(SLVT_STAGE).def:8 --max-share 32
+
+# channel width and segment density of the tile
+CHANNEL_STAGE ?= placed
+check-channels:
+	$(PYTHON) scripts/check_channels.py --def $(BUILD)/rse_tile/$(CHANNEL_STAGE).def \
+	  --lef $(CELL_LEFS) $(call macro_lefs,rse_tile) --max-width 12 --max-density 60
+
+# static drop of both levels added per rail
+IR_REPORTS ?= rse_walker=$(BUILD)/signoff/rse_walker/report.json rse_tile=$(BUILD)/signoff/rse_tile/report.json
+check-ir:
+	$(PYTHON) scripts/check_ir_sum.py --report $(IR_REPORTS) --rails VDD VSS --max-sum 3
+
+# Flat timing of the routed tile and walkers, one session for each mode and corner.
+FLAT_STAGE ?= final
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+FLAT_TOP_NETLIST ?= $(BUILD)/rse_tile/$(FLAT_STAGE).v
+FLAT_WALKER_NETLIST ?= $(rse_tile_WALKER)/$(FLAT_STAGE).v
+FLAT_TOP_SPEF ?= $(BUILD)/rse_tile/$(FLAT_STAGE)_CORNER.spef
+FLAT_WALKER_SPEF ?= $(rse_tile_WALKER)/$(FLAT_STAGE)_CORNER.spef
+FLAT_NO_PARASITICS ?= 0
+FLAT_MAX_SKEW_PS ?= 100
+
+flat-timing:
+	@mkdir -p $(CHECKS)/flat_timing
+	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  libs="$(call corner_libs,SS)"; libs=$${libs//_SS_/_$${corner}_}; \
+	  echo "flat timing: $$mode mode at $$corner ($(THREADS) threads)"; \
+	  FLAT_TOP=rse_tile FLAT_BLOCK=rse_walker FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  FLAT_CELL_LIBS="$$libs" FLAT_MACRO_LIBS="$(call macro_libs,rse_walker)" \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BLOCK_NETLIST=$(FLAT_WALKER_NETLIST) \
+	  FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) FLAT_BLOCK_SPEF=$(subst CORNER,$$corner,$(FLAT_WALKER_SPEF)) \
+	  FLAT_SDC=constraints/rse_tile_$$mode.sdc FLAT_REPORT_DIR=$(CHECKS)/flat_timing \
+	  FLAT_NO_PARASITICS=$(FLAT_NO_PARASITICS) FLAT_MAX_SKEW_PS=$(FLAT_MAX_SKEW_PS) \
+	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	    > $(CHECKS)/flat_timing/$${mode}_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(FLAT TIMING|setup WNS)' $(CHECKS)/flat_timing/$${mode}_$$corner.log \
+	    || { echo "FLAT TIMING FAIL: no verdict in $(CHECKS)/flat_timing/$${mode}_$$corner.log"; failed=1; }; \
+	done; done; exit $$failed
+
+# self-tests of the checks' scripts on bad inputs
+selftest-scripts:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_checks.py
+
+# the cheap checks for CI, and all of them for sign-off
+ci-checks: selftest-scripts check-fourstate-rse_walker check-fourstate-rse_tile \
+  selftest-fourstate-rse_walker selftest-fourstate-rse_tile
+
+own-checks: ci-checks check-scan-rse_walker selftest-scan-rse_walker check-slvt \
+  check-floorplan-rse_walker check-channels check-ir flat-timing
+
+.PHONY: check-slvt check-channels check-ir flat-timing selftest-scripts ci-checks own-checks

@@ -1,0 +1,156 @@
+# Flat timing of the tile with every walker's netlist, one mode and one corner a session
+
+proc env_list {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    puts "FLAT TIMING FAIL: $name is not set"
+    exit 1
+  }
+  return $::env($name)
+}
+
+proc need_file {path} {
+  if {![file exists $path]} {
+    puts "FLAT TIMING FAIL: there is no file $path"
+    exit 1
+  }
+  return $path
+}
+
+set top [env_list FLAT_TOP]
+set block [env_list FLAT_BLOCK]
+set mode [env_list FLAT_MODE]
+set corner [env_list FLAT_CORNER]
+set report_dir [env_list FLAT_REPORT_DIR]
+set max_skew_ps [env_list FLAT_MAX_SKEW_PS]
+set parasitics [expr {![info exists ::env(FLAT_NO_PARASITICS)] || $::env(FLAT_NO_PARASITICS) ne "1"}]
+file mkdir $report_dir
+set stem $report_dir/${mode}_$corner
+
+# libraries
+foreach lib [concat [env_list FLAT_CELL_LIBS] [env_list FLAT_MACRO_LIBS]] {
+  read_liberty [need_file $lib]
+}
+
+# netlists, the block's first so the top links to it
+read_verilog [need_file [env_list FLAT_BLOCK_NETLIST]]
+read_verilog [need_file [env_list FLAT_TOP_NETLIST]]
+link_design $top
+
+set instances [get_cells -filter "ref_name == $block" *]
+if {[llength $instances] == 0} {
+  puts "FLAT TIMING FAIL: $top holds no instance of $block"
+  exit 1
+}
+puts "flat timing of $top in $mode mode at $corner: [llength $instances] instances of $block"
+
+# parasitics, the block's once for each instance
+if {$parasitics} {
+  set block_spef [need_file [env_list FLAT_BLOCK_SPEF]]
+  foreach instance $instances {
+    read_spef -path [get_full_name $instance] $block_spef
+  }
+  read_spef [need_file [env_list FLAT_TOP_SPEF]]
+}
+
+# constraints of the top, with the built tree
+set ::clock_tree_built 1
+read_sdc [need_file [env_list FLAT_SDC]]
+set_propagated_clock [all_clocks]
+
+# setup and hold
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $stem.setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $stem.hold.rpt
+set setup_wns [sta::worst_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_tns [sta::total_negative_slack_cmd min]
+
+# Clock arrival at both ends of each walker port, from the worst path to each
+# endpoint through a walker pin. The port names come from the walker's
+# budgets, which the top's constraints read.
+set walker_pins {}
+foreach instance $instances {
+  set name [get_full_name $instance]
+  foreach port [concat [lsearch -all -inline -not $walker_input_ports rst_n] $walker_output_ports] {
+    lappend walker_pins {*}[get_pins $name/$port*]
+  }
+}
+set ends [find_timing_paths -through $walker_pins -path_delay max -group_path_count 10000000 \
+  -endpoint_path_count 4 -unique_paths_to_endpoint]
+
+set skew_file [open $stem.skew.tsv w]
+puts $skew_file "pin\tendpoint\tlaunch_ps\tcapture_ps\tskew_ps"
+# A leaf pin at a walker port sits on the walker's net of the port's name.
+set pin_names [dict create]
+foreach pin $walker_pins {
+  dict set pin_names [get_full_name $pin] 1
+}
+set paired [dict create]
+set worst_skew 0.0
+set worst_pin ""
+set skewed 0
+foreach end $ends {
+  set path [$end path]
+  set through ""
+  foreach pin [$path pins] {
+    if {[catch {get_nets -quiet -of_objects $pin} nets]} {
+      continue
+    }
+    foreach net $nets {
+      if {$net ne "NULL" && [dict exists $pin_names [get_full_name $net]]} {
+        set through [get_full_name $net]
+      }
+    }
+  }
+  if {$through eq "" || [dict exists $paired $through]} {
+    continue
+  }
+  dict set paired $through 1
+  set capture [expr {[$end target_clk_delay] * 1e12}]
+  set skew [expr {-[$end clk_skew] * 1e12}]
+  set launch [expr {$capture - $skew}]
+  puts $skew_file [format "%s\t%s\t%.1f\t%.1f\t%.1f" $through [get_full_name [$end pin]] $launch $capture $skew]
+  if {abs($skew) > abs($worst_skew)} {
+    set worst_skew $skew
+    set worst_pin $through
+  }
+  if {abs($skew) > $max_skew_ps} {
+    incr skewed
+  }
+}
+close $skew_file
+set unpaired [lmap pin $walker_pins {
+  set pin_name [get_full_name $pin]
+  if {[dict exists $paired $pin_name]} continue
+  set pin_name
+}]
+
+# verdict
+set faults {}
+if {$setup_wns < 0} {
+  lappend faults [format "setup WNS %.1f ps, TNS %.1f ps" [expr {$setup_wns * 1e12}] [expr {$setup_tns * 1e12}]]
+}
+if {$hold_wns < 0} {
+  lappend faults [format "hold WNS %.1f ps, TNS %.1f ps" [expr {$hold_wns * 1e12}] [expr {$hold_tns * 1e12}]]
+}
+if {$skewed > 0} {
+  lappend faults [format "%d walker pins with port-register skew over %s ps, worst %.1f ps at %s" \
+    $skewed $max_skew_ps $worst_skew $worst_pin]
+}
+if {[llength $unpaired] > 0} {
+  lappend faults "[llength $unpaired] walker pins on no timed path: [lrange $unpaired 0 4]"
+}
+if {!$parasitics} {
+  lappend faults "parasitics were left out, so this run is a trial only"
+}
+
+puts [format "setup WNS %.1f ps, hold WNS %.1f ps, worst port-register skew %.1f ps at %s" \
+  [expr {$setup_wns * 1e12}] [expr {$hold_wns * 1e12}] $worst_skew $worst_pin]
+foreach fault $faults {
+  puts "FLAT TIMING FAIL ($mode, $corner): $fault"
+}
+if {[llength $faults] > 0} {
+  exit 1
+}
+puts "FLAT TIMING PASS ($mode, $corner)"
+exit 0
