@@ -49,9 +49,9 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=beats +case=idwrap",
-      "+test=arstall +case=idwrap",
-      "+test=backpressure +case=idwrap",
+      "+test=beats +case=medium",
+      "+test=arstall +case=medium",
+      "+test=backpressure +case=medium",
       "+test=edges +case=edges",
       "+test=idwrap +case=idwrap",
       "+test=regs +case=idwrap",

@@ -36,6 +36,7 @@
     "plusargs": [
       "+test=workload +case=walker",
       "+test=small +case=small",
+      "+test=small +case=medium",
       "+test=edges +case=edges",
       "+test=credit +case=small",
       "+test=reset +case=small +verilator+rand+reset+2 +verilator+seed+6"

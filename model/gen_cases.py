@@ -170,6 +170,56 @@ def small_pairs(seed=2):
     return with_values(rng, keys)
 
 
+def sparse_bytes(rng, low, high):
+    """Between low and high child bytes, bunched into a few 16-byte groups of a bitmap.
+
+    Empty groups between full ones send the successor search to a later group,
+    and in two groups of three the lowest byte lies high in its group.
+    """
+    while True:
+        groups = rng.sample(range(16), rng.randint(max(1, low // 6), min(16, high // 2)))
+        picked = set()
+        for group in groups:
+            first = rng.choice((0, 7, 9))
+            for bit in rng.sample(range(first, 16), rng.randint(1, 5)):
+                picked.add(group << 4 | bit)
+        if low <= len(picked) <= high:
+            return sorted(picked)
+
+
+def bitmap_pairs(rng):
+    """A Node256 root over Node48 and Node256 children, most of their children leaves."""
+    keys = set()
+    for first in sparse_bytes(rng, 49, 70):
+        head, position = first, 1
+        if rng.random() < 0.2:
+            head, position = head << 8 | rng.getrandbits(8), 2
+        fanout = (17, 40) if rng.random() < 0.75 else (49, 64)
+        for second in sparse_bytes(rng, *fanout):
+            below = head << 8 | second
+            if rng.random() < 0.04:
+                for third in sparse_bytes(rng, 17, 30):
+                    tail = 8 * (16 - position - 2)
+                    keys.add((below << 8 | third) << tail | rng.getrandbits(tail))
+            else:
+                tail = 8 * (16 - position - 1)
+                keys.add(below << tail | rng.getrandbits(tail))
+    return with_values(rng, keys)
+
+
+def comb_pairs(rng, count):
+    """Keys that leave a common path at every byte, so that path holds 16 inner nodes."""
+    keys = set()
+    for _ in range(count):
+        base = rng.getrandbits(128)
+        keys.add(base)
+        for depth in range(16):
+            for _ in range(rng.randint(1, 2)):
+                byte = rng.getrandbits(8)
+                keys.add(base & ~(0xFF << 8 * (15 - depth)) | byte << 8 * (15 - depth))
+    return with_values(rng, keys)
+
+
 # Scans
 
 def common_bytes(first, second):
@@ -372,10 +422,60 @@ def make_edges():
     return case
 
 
+def make_medium():
+    rng = random.Random(7)
+    case = Case("medium")
+    memory = case.memory
+
+    # Sparse bitmaps. The keys fall into windows of eight, and the sixth leaf of
+    # every window is a read error. The first 288 scans each take a window, more
+    # than there are scan IDs, so every context of every walker fills while they
+    # run. Most send five records and end with reason 4. Scans 112 to 135 start
+    # at the error and send none, so in the middle contexts a failed line can
+    # stay flagged while the contexts above them read.
+    pairs = bitmap_pairs(rng)
+    keys = [key for key, _ in pairs]
+    root = case.tree(pairs)
+    windows = len(keys) // 8
+    for window in range(windows):
+        clean = scan(memory, {}, keys[8 * window + 5], keys[8 * window + 5], root, 1)
+        memory.errors[clean.reads[-1]] = rng.choice((1, 2))
+    for number, window in enumerate(rng.sample(range(windows), 288)):
+        first = keys[8 * window]
+        lower = rng.randint(keys[8 * window - 1] + 1, first) if window else first
+        if 112 <= number < 136:
+            lower = keys[8 * window + 5]
+        case.add(lower, keys[8 * window + 7], root)
+
+    # scans that start inside the gaps between children
+    later = []
+    for _ in range(150):
+        first = rng.randrange(len(keys))
+        last = min(first + rng.randint(0, 9), len(keys) - 1)
+        lower = rng.randint(keys[first - 1] + 1 if first else 0, keys[first])
+        upper = rng.randint(keys[last], keys[last + 1] - 1 if last + 1 < len(keys) else KEY_MAX)
+        later.append((lower, upper, root, rng.randint(1, 5) if rng.random() < 0.1 else LIMIT_MAX))
+
+    # 16 levels deep, so pops cross both stack banks
+    pairs = comb_pairs(rng, 2)
+    keys = [key for key, _ in pairs]
+    root = case.tree(pairs)
+    later.append((keys[len(keys) // 4], keys[3 * len(keys) // 4], root, LIMIT_MAX))
+    for _ in range(40):
+        first = rng.randrange(len(keys))
+        later.append((keys[first], keys[min(first + rng.randint(2, 12), len(keys) - 1)], root, LIMIT_MAX))
+
+    rng.shuffle(later)
+    for command in later:
+        case.add(*command)
+    return case
+
+
 MAKERS = {
     "small": make_small,
     "edges": make_edges,
     "idwrap": make_idwrap,
+    "medium": make_medium,
     "walker": make_walker,
     "workload": make_workload,
 }

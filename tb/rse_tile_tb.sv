@@ -907,15 +907,14 @@ module rse_tile_tb;
     check_error_register();
   endtask
 
-  // Hold res_ready low until the tile stops taking commands, then let records
-  // drain at random while commands keep coming in bursts.
-  task automatic test_backpressure();
+  // Hold res_ready low until the tile stops taking commands
+  task automatic hold_results(int rounds);
     logic [31:0] data;
     int previous;
     int steady;
     bursty_commands = 0;
     ready_mode = READY_HELD;
-    traffic_rounds = 2;
+    traffic_rounds = rounds;
     steady = 0;
     previous = -1;
     while (steady < 400) begin
@@ -928,9 +927,16 @@ module rse_tile_tb;
       fail($sformatf("STATUS reads %h with %0d scans live", data, live_count));
     end
     $display("backpressure: the tile held %0d live scans with res_ready low", live_count);
-    if (2 * u_case.command_count >= 256 && live_count != 256) begin
-      fail($sformatf("only %0d scans were taken before cmd_ready stayed low; 256 IDs are free", live_count));
+    if (cmd_valid && live_count != 256) begin
+      fail($sformatf("a command waits with only %0d scans live and res_ready low", live_count));
     end
+  endtask
+
+  // After the first hold, records drain at random while commands keep coming in
+  // bursts. A second hold then fills every context of every walker again, now
+  // that each has been released at least once.
+  task automatic test_backpressure();
+    hold_results(2);
     bursty_commands = 1;
     ready_mode = READY_BURSTY;
     wait_clk(2000);
@@ -939,6 +945,11 @@ module rse_tile_tb;
     while (rounds_done < traffic_rounds || cmd_valid || live_count > 0) wait_clk(16);
     ready_mode = READY_ALWAYS;
     check_counters(2);
+
+    hold_results(3);
+    ready_mode = READY_ALWAYS;
+    while (rounds_done < traffic_rounds || cmd_valid || live_count > 0) wait_clk(16);
+    check_counters(3);
     check_error_register();
   endtask
 
@@ -1115,6 +1126,10 @@ module rse_tile_tb;
       data_a = '0;
 
       while (calm_hclk_edges < 10) @(posedge hclk);
+      // the other limits leave their reset value, so the passes can see what each reset does to them
+      if (k % 4 == 0) begin
+        for (int w = 0; w < 7; w++) ahb_write(REG_CTX_LIMIT + 12'(4 * w), 32'(20 + w));
+      end
       ahb_write(REG_PROBE, 32'(earlier));
 
       fork
@@ -1175,6 +1190,10 @@ module rse_tile_tb;
       end
       if (with_rst) begin
         expect_register(REG_CTRL, 32'h1);
+      end
+      if (k % 4 == 0) begin
+        for (int w = 0; w < 7; w++) expect_register(REG_CTX_LIMIT + 12'(4 * w), with_rst ? 32'd32 : 32'(20 + w));
+        for (int w = 0; w < 7; w++) ahb_write(REG_CTX_LIMIT + 12'(4 * w), 32'd32);
       end
       ahb_write(REG_PROBE, 32'd32);
       wait_clk(250);

@@ -258,9 +258,18 @@ module rse_cmd_dispatch (
     .q(beat_data)
   );
 
+  // assertions
+  logic checks_armed;
+
+  rse_check_armed u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed) begin
       assert (!(held && queued == 3'(DEPTH)))
         else $error("dispatch: command queue overflow");
       assert (!(held && live[held_id]))

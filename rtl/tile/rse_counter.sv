@@ -55,8 +55,17 @@ module rse_counter #(
 
   assign count = segment;
 
+  // assertions
+  logic checks_armed;
+
+  rse_check_armed u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed) begin
       for (int s = 1; s < SEGMENTS; s++) begin
         assert (all_ones[s] == (segment[s] == '1))
           else $error("counter: all-ones flag out of step");

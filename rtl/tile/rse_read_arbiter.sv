@@ -199,9 +199,18 @@ module rse_read_arbiter #(
   assign axi_arsize = 3'd6;
   assign axi_arburst = 2'd1;
 
+  // assertions
+  logic checks_armed;
+
+  rse_check_armed u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   // checks of the grant rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed) begin
       assert ((grant & last_grant) == '0)
         else $error("arbiter: one walker granted in two consecutive cycles");
       assert ((grant & ~has_pending) == '0)
@@ -258,7 +267,7 @@ module rse_read_arbiter #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && out_load) begin
+    if (checks_armed && out_load) begin
       if (queue_empty) begin
         assert (stall == 1'b0)
           else $error("arbiter: AR register loaded while stalled");

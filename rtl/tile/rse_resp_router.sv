@@ -89,8 +89,17 @@ module rse_resp_router (
     end
   end
 
+  // assertions
+  logic checks_armed;
+
+  rse_check_armed u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed) begin
       assert (!held_before || send_valid)
         else $error("router: a beat waited more than one cycle");
       assert ((sent_now & sent_before) == '0)

@@ -262,9 +262,18 @@ module rse_result_merge #(
     end
   end
 
+  // assertions
+  logic checks_armed;
+
+  rse_check_armed u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed) begin
       assert (!(merged_valid && stored == COUNT_BITS'(FIFO_DEPTH)))
         else $error("merge: result FIFO overflow");
       for (int w = 0; w < NWALKERS; w++) begin

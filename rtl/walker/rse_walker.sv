@@ -399,15 +399,24 @@ module rse_walker
     lb_addr_seen <= lb_addr;
   end
 
+  // assertions
+  logic checks_armed;
+
+  rse_check_armed u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n && rs_valid_qq) begin
+    if (checks_armed && rs_valid_qq) begin
       assert (lb_write_seen && lb_addr_seen == {rs_ctx_q, 1'b0})
         else $error("first half of a line not written two cycles after rs_valid");
     end
-    if (rst_n && command_start) begin
+    if (checks_armed && command_start) begin
       assert (!wb_en) else $error("command start met a step write-back");
     end
-    if (rst_n && command_lower) begin
+    if (checks_armed && command_lower) begin
       assert (free_valid) else $error("command with no free context");
     end
   end

@@ -75,11 +75,20 @@ module rse_walker_fetch
     end
   end
 
+  // assertions
+  logic checks_armed;
+
+  rse_check_armed u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n && grant_q) begin
+    if (checks_armed && grant_q) begin
       assert (used != '0) else $error("read grant with the request queue empty");
     end
-    if (rst_n && push) begin
+    if (checks_armed && push) begin
       assert (used != (CTX_BITS + 1)'(NCTX)) else $error("request queue overflow");
     end
   end

@@ -37,8 +37,17 @@ module rse_walker_line_writer
   assign arrive_ctx = rs_ctx_q;
   assign arrive_err = rs_err_q;
 
+  // assertions
+  logic checks_armed;
+
+  rse_check_armed u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed) begin
       assert (!(rs_valid_q && second_q)) else $error("rs_valid in two consecutive cycles");
     end
   end

@@ -776,8 +776,17 @@ module rse_walker_pipe
     if (kill6) kill_mask = kill_mask | decode(s6_ctx);
   end
 
+  // assertions
+  logic checks_armed;
+
+  rse_check_armed u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed) begin
       assert (!(s7_emits && s8_emits)) else $error("two result records overlap");
     end
   end

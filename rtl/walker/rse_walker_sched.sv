@@ -151,8 +151,17 @@ module rse_walker_sched
     .any(free_valid)
   );
 
+  // assertions
+  logic checks_armed;
+
+  rse_check_armed u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n && pick_valid) begin
+    if (checks_armed && pick_valid) begin
       assert (!inflight[pick_ctx]) else $error("context %0d picked with a step in flight", pick_ctx);
     end
   end
