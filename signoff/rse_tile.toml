@@ -130,3 +130,9 @@ reason = "each domain's synchronized reset is seen by the other through a two-fl
 scheme = "qualified"
 from = ["u_ahb.access_word*", "u_ahb.access_write*", "u_ahb.u_wdata.q*", "u_regs.u_rdata.q*"]
 reason = "address, write data and read data are held while the synchronized request or acknowledge selects them"
+
+# coverage
+[[coverage.exclude]]
+module = "rse_ahb_slave"
+text = ["default: begin"]
+reason = "the transfer state holds one of its six named codes from reset on, so the default arm of its case never runs"
