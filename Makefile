@@ -90,9 +90,11 @@ place-%: floorplan-%
 	  $(call pnr_stage,$*,place,floorplan) && $(call picture,$*,placed,place),$(call stage_results,$*,placed))
 
 # Later stages follow the same pattern: stage, result, previous stage, its
-# result. Each depends on the flow library, the settings and its own script
-# only, so that editing one stage reruns it and those after it.
-stage_files = $(wildcard flow/lib/*.tcl) flow/$(1)/settings.tcl flow/$(1)/$(2).tcl \
+# result. Each depends on the flow library, the settings, its own script and
+# the layout tool's hooks only, so that editing one stage reruns it and those
+# after it.
+export PNR_HOOKS ?= tools/pnr_hooks.tcl
+stage_files = $(wildcard flow/lib/*.tcl) flow/$(1)/settings.tcl flow/$(1)/$(2).tcl $(PNR_HOOKS) \
   $(call macro_lefs,$(1)) $(call macro_libs,$(1))
 define later_stage
 $(1)-%: $(3)-%
@@ -170,7 +172,7 @@ ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/$*_function
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$*_function
 
 ci-early-rse_walker: place-rse_walker
 	$(SIGNOFF) run signoff/rse_walker.toml --early $(BUILD)/rse_walker/placed.def --out $(CI_OUT)/rse_walker_early

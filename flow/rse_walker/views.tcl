@@ -2,6 +2,7 @@
 
 set lib_dir [file dirname [file normalize [info script]]]/../lib
 source $lib_dir/flow.tcl
+source $lib_dir/corners.tcl
 source [file dirname [info script]]/settings.tcl
 
 set_thread_count [flow_env THREADS]
@@ -13,9 +14,10 @@ flow_read_kit
 read_db [flow_env STAGE_IN]
 flow_timing
 
-# Routed stages carry extracted parasitics; earlier ones take the placement estimate.
+# Routed stages carry extracted parasitics and a clock tree; earlier ones take the placement estimate.
 set spef [flow_env VIEW_SPEF none]
 if {$spef ne "none"} {
+  flow_timing_after_tree
   read_spef $spef
 } else {
   estimate_parasitics -placement
