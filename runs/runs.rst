@@ -50,4 +50,17 @@ same corner. Area is the die's.
      - 173,860 (L)
      - :doc:`tile_placement`
 
-Pictures: ``rse_walker_place.png`` (run B) and ``rse_tile_place.png`` (run C).
+   * - 2026-12-23 D
+     - walker
+     - routed, GDS, whole sign-off
+     - +0.039
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0 (router), DRC pass
+     - 17,424
+     - :doc:`rse_walker_first_pass`
+
+Pictures: ``rse_walker_place.png`` (run B), ``rse_tile_place.png`` (run C) and
+``rse_walker_route.png`` (run D). From run D on, slack and hold are sign-off's,
+with extracted parasitics and propagated clocks.
