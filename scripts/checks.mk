@@ -35,7 +35,7 @@ selftest-fourstate-%:
 	@$(call selftest_verdict,$(CHECKS)/fourstate_$*_noreset.log,FOURSTATE)
 
 # scan shift through a level's netlist
-SCAN_STAGE ?= placed
+SCAN_STAGE ?= final
 scan_clocks_rse_walker = clk
 scan_clocks_rse_tile = clk hclk
 scan_models_rse_tile = $(rse_tile_WALKER)/$(SCAN_STAGE).v
