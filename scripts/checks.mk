@@ -66,7 +66,7 @@ selftest-scan-%: $(CHECKS)/cell_models.v
 	  $(call selftest_verdict,$(CHECKS)/scan_$*_broken/sim.log,SCAN)
 
 # SLVT share of each level and of the whole tile
-SLVT_STAGE ?= placed
+SLVT_STAGE ?= final
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py --top $(BUILD)/rse_tile/$(SLVT_STAGE).def \
 	  --block rse_walker=$(rse_tile_WALKER)/$(SLVT_STAGE).def:8 --max-share 32
