@@ -22,3 +22,9 @@ proc pnr_quiet_corner_libraries {} {
   suppress_message STA 9719
   suppress_message STA 1122
 }
+
+# leaves out the repair's buffering, against crosstalk, of nets that run over
+# hardened blocks; the setting is kept in the database
+proc pnr_no_crosstalk_repair {} {
+  set_signoff_parts -noise_cures 0
+}
