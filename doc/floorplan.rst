@@ -12,16 +12,16 @@ right at the pins.
 ::
 
      y
-     432.3 +----------+----------+-+
+     464.1 +----------+----------+-+
            | W6  MX   | W7  MX   |h|
            |          |          |u|          notch
-     318.9 |          |          |b+-------------------+  inner corner
-     294.0 |====== channel B ======   hub               |  (318.4, 318.9)
+     350.7 |          |          |b+-------------------+  inner corner
+     325.9 |====== channel B ======   hub               |  (350.4, 350.7)
            | W3  R0   | W4  R0   |  W5  R0             |
-     150.1 |============== channel A ==================|
+     166.1 |============== channel A ==================|
            | W0  R0   | W1  R0   |  W2  R0             |
        0.0 +----------+----------+---------------------+
-           0.0       149.9      293.8      318.4    432.0  x
+           0.0       165.9      325.7      350.4    464.0  x
 
      west edge: commands, results     south edge: AHB-Lite, clocks, resets, scan
 
@@ -29,10 +29,12 @@ Walkers in rows 0 and 1 are placed R0 and have their pins on their north edge.
 Walkers in row 2 are placed MX, so their pins face south. Channel A, between
 rows 0 and 1, serves W0 to W2 and reaches the hub through the vertical channel
 east of the middle column. Channel B, between rows 1 and 2, serves W3 to W7
-and runs straight west from the hub. The wire demand that sets the channel and
-hub widths is worked out in :doc:`wire_demand`. The figures on this page come
-from one placement run of the flow in ``flow/rse_tile``, with the walker views
-and the constraint change that the last section describes.
+and runs straight west from the hub. The wire demand that first set the
+channel and hub widths is worked out in :doc:`wire_demand`. The channels are
+now more than twice as wide as that estimate, because routing showed that
+12 um channels cannot be wired (see "Channel width" below). The figures on
+this page come from one run of the flow in ``flow/rse_tile`` through the GDS
+(``make gds-rse_tile``), with the walker's views from its final database.
 
 Main sizes
 ----------
@@ -44,7 +46,8 @@ swapped for scan flops, and its four SRAMs take 4,517 um2. At 52% that needs
 each side with the rounding to rows and sites brings the walker to 131.976 x
 132.030 um.
 
-Every other size follows from the walker's.
+Every other size follows from the walker's and from the channel width, which
+the settings give as ``channel_max`` (28 um).
 
 .. list-table:: Sizes as built
    :header-rows: 1
@@ -53,10 +56,10 @@ Every other size follows from the walker's.
      - Value
      - Derivation
    * - Slot pitch
-     - 143.856 x 143.910 um
-     - walker side plus 12 um, rounded down to 0.432 um in x and 0.27 um in y
+     - 159.840 x 159.840 um
+     - walker side plus 28 um, rounded down to 0.432 um in x and 0.27 um in y
    * - Channels
-     - 11.880 um, both ways
+     - 27.864 um (vertical), 27.810 um (horizontal)
      - pitch less walker side
    * - Edge margin
      - 6.048 um (x), 6.210 um (y)
@@ -65,20 +68,20 @@ Every other size follows from the walker's.
      - 24.624 um (x), 24.840 um (y)
      - 25 um rounded down to the same grids
    * - Die
-     - 432.000 x 432.270 um
+     - 463.968 x 464.130 um
      - two margins, two pitches and one walker side
    * - Notch
-     - 113.616 x 113.400 um, from (318.384, 318.870)
+     - 113.616 x 113.400 um, from (350.352, 350.730)
      - die less the third slot's origin and the hub band
    * - Area of the L
-     - 173,857 um2
+     - 202,457 um2
      - die less notch, of which the walkers take 139,398 um2
 
 The grids are chosen so that every walker origin is a multiple of the site
 width (0.054 um) and of the M5 pitch (0.048 um) in x, and a multiple of the
 row height in y. The walker's pins are M5 shapes on its north edge, so every
 copy lands on the top's M5 tracks, mirrored or not. A channel can therefore be
-up to one grid step narrower than 12 um, never wider.
+up to one grid step narrower than ``channel_max``, never wider.
 
 Outline
 -------
@@ -130,25 +133,25 @@ tool inside a stretch of their edge.
      - 322
      - M4, M6
      - 30 um
-     - 432.3 um
+     - 464.1 um
    * - Results (``res_*``)
      - west, centred on channel A
      - 202
      - M4, M6
      - 30 um
-     - 432.3 um
+     - 464.1 um
    * - AHB-Lite (``ahb_*``)
      - south, east of the test pins
      - 86
      - M5, M7
      - 40 um
-     - 432.0 um
+     - 464.0 um
    * - Clocks, resets, scan
      - south, at the foot of the vertical channel
      - 101
      - M5, M7
      - 12 um
-     - 432.0 um
+     - 464.0 um
 
 Top signals use M2 to M7. M8 and M9 carry power only.
 
@@ -182,12 +185,35 @@ ns. The groups therefore steer global placement only, and are removed before
 repair. Legalization is then asked to keep each cell within 20 um of its
 place. After global placement a few cells moved up to 65 um.
 
+Before repair the placement stage stitches the top's own scan chains, then
+puts a buffer on every port. Each clock's flops form chains of their own, on
+the ``scan_in`` and ``scan_out`` bits that :doc:`integration` gives them.
+
+.. list-table:: Top scan chains
+   :header-rows: 1
+
+   * - Clock
+     - Bits
+     - Flops
+   * - ``clk``
+     - 32 to 46
+     - 903 or 904 each, 13,551 in all
+   * - ``hclk``
+     - 47
+     - 63
+
+No chain ends on a synchronizer's first stage. The walkers' own chains pass
+straight from the pins to the walkers (bits 4w to 4w+3). The chains are first
+stitched by place and stitched again in the clock tree's order once the tree
+stands (see "Clocking").
+
 The placement stage ends with the channel check
 (``scripts/check_channels.py``), which measures each channel segment between
-two facing walkers, and the strips of channel width along walker edges that
-face the hub, on the placed DEF. It fails the stage on a segment wider than 12
-um or denser than 60%. Fed a copy of the placed DEF with W1 moved 3 um east,
-it reported ``u_walker_0|u_walker_1: 14.880 um wide`` and failed.
+two facing walkers on the placed DEF, and fails the stage on a segment wider
+than ``channel_max`` or denser than 60%. Fed a copy of an earlier placed DEF
+with W1 moved 3 um east, it reported ``u_walker_0|u_walker_1: 14.880 um
+wide`` and failed. At 28 um the check no longer finds the strips along the
+walker edges that face the hub, so these are unmeasured.
 
 .. list-table:: Channel segments after placement
    :header-rows: 1
@@ -197,109 +223,191 @@ it reported ``u_walker_0|u_walker_1: 14.880 um wide`` and failed.
      - Cells (um2)
      - Density
    * - W0 to W3 (channel A, result FIFO)
-     - 11.880
-     - 820
-     - 52.3%
+     - 27.810
+     - 788
+     - 21.5%
    * - W1 to W4 (channel A)
-     - 11.880
-     - 414
-     - 26.4%
+     - 27.810
+     - 443
+     - 12.1%
    * - W2 to W5 (channel A)
-     - 11.880
-     - 356
-     - 22.7%
+     - 27.810
+     - 378
+     - 10.3%
    * - W3 to W6 (channel B, command stage)
-     - 11.880
-     - 676
-     - 43.1%
+     - 27.810
+     - 661
+     - 18.0%
    * - W4 to W7 (channel B)
-     - 11.880
-     - 728
-     - 46.4%
-   * - North of W5 (channel B under the hub)
-     - 11.880
-     - 496
-     - 31.6%
-   * - East of W7 (vertical channel beside the hub)
-     - 11.880
-     - 891
-     - 56.8%
+     - 27.810
+     - 685
+     - 18.7%
    * - Vertical channels between walkers (5 segments)
-     - 11.880
-     - 34 to 169
-     - 2.1% to 10.8%
+     - 27.864
+     - 45 to 192
+     - 1.2% to 5.2%
 
-The hub band and the strip beside W7 hold 3,599 um2 of cells on 8,010 um2,
-45%, which the estimate in :doc:`wire_demand` put at 42%.
+Channel width
+-------------
+
+Routing, not cells, sets the channel width. With the 11.88 um channels of the
+first floorplan, global routing overflowed by about 22,000 tracks, almost all
+in channel B between W4 and W7 and in the hub's end of it. The router found
+3,753 nets that had to leave a 66 um stretch of that segment across 3,372
+tracks. That segment holds both walkers' port flops, the shared line bank of
+W4 and W7 and the repeaters of every bus that runs on to W3 and W6, and both
+walkers' 803 pins face into it. A detailed route tried anyway left 250,000
+violations. Wider channels were then tried, each through detailed routing:
+
+.. list-table:: Channel width and routing
+   :header-rows: 1
+
+   * - Channel
+     - Global route overflow
+     - Detailed route
+   * - 12 um
+     - 21,734 tracks
+     - 247,607 violations
+   * - 16 um
+     - 8,474 tracks
+     - not tried
+   * - 20 um
+     - 19 gcells, one track each
+     - 7,425 violations, all in channel B by W4 and W7
+   * - 28 um
+     - none
+     - clean in 102 s
+
+The die grows from 432.0 x 432.3 um to 464.0 x 464.1 um. The walker's port
+budgets count on a channel flop within 12 um of its pin, and placement still
+puts the flops next to their pins, but the distance is now only checked by
+sign-off's timing. :doc:`wire_demand` gives why the buses need M6 and M7 over
+the walkers; its track count for a 12 um channel left out the repeaters and
+the pins, which are what fill channel B.
 
 Power grid
 ----------
 
-The grid is built for placement and keeps the structure of the final one. Rows
-have M1 and M2 rails. Narrow M3 straps (0.09 um, every 5.4 um) reach the short
-rows of the vertical channels, which no mesh strap crosses. The M8 and M9 mesh
-has straps of 1.6 um every 50 um, and each walker's M5 straps join the M8
-straps through stacked vias. The script moves the M8 straps up from 10 um
-until they and their stacks stay out of channels A and B, where they would cut
-the horizontal tracks. The mesh pitch and widths, and the feed from the bump
-sites, follow once the drop analysis runs.
+Rows have M1 and M2 rails. M3 straps of 0.162 um, a VDD and VSS pair every
+5.4 um, reach the rows of the channels and the hub. M8 carries a VDD and VSS
+pair (1.6 um each, 1.0 um apart) six times a slot pitch, every 26.64 um, so
+each walker row sees the same straps. One pair lies in the middle of each of
+channels A and B, and five cross each walker, where stacks join them to the
+walker's M5 straps (its supply pins). M9 straps of 2.0 um alternate VDD and
+VSS every 12.5 um, so each rail has a strap every 25 um.
+
+The chip's bumps sit on M9, one on each rail every 50 um in both directions
+(:doc:`integration`): VDD bumps on every second VDD strap from x = 3 um, at y
+= 25, 75, 125 um and so on, and VSS bumps 12.5 um east and 25 um north of
+them, so that the 16 um pads stay 28 um apart. Sign-off feeds each bump at
+nine points along the 16 um of strap under its pad, and ``make
+power-sources-rse_tile`` copies those points from the final layout into the
+tile's sign-off configuration.
+
+Three details of the grid were found by routing or are needed by the DRC deck:
+
+- The grid builder lays a pair of its own in every channel that has M3
+  straps and no M8 above them. With 12 um channels its stacks cut every
+  horizontal track in the middle of channel B (29,000 tracks of overflow). A
+  first grid moved the M8 pairs off the channels and deleted the builder's
+  pairs, but that left the channel rows fed only along their rails, and the
+  drop analysis read up to 260 mV there. At 28 um the channel pair stays.
+- The stacks from M3 and M5 to M8 use a cut pitch of 0.078 um, as V6 needs,
+  and the M8 to M9 vias one of 0.114 um.
+- The platform gives M8 and M9 no resistance. The finish stage sets them to
+  the extraction rules' 8.4e-3 and 8.9e-3 for its own drop analysis, after the
+  database is saved.
+
+The finish stage's drop analysis takes the slow corner (0.63 V), an input
+activity of 0.1 without a workload, and each walker as a load of 30.0 mW, its
+power in the walker's sign-off run. It read 5.54% on VDD and 5.62% on VSS,
+against the 2% that the tile may take. The worst points are top cells in
+channel B next to the hub (up to 35 mV) and the walkers' pins (12 to 22 mV).
+Sign-off's figure, at the typical corner with the workload, is in the run
+record.
 
 Clocking
 --------
 
 ``clk`` and ``hclk`` enter on the south edge at the foot of the vertical
-channel east of the middle column, next to the resets and the scan pins. From
-there the core clock runs north along that channel to the centre of the grid,
-where channel B crosses it, which is also the corner of the hub. The tree is
-not built yet, so placement is timed with ideal clocks. The top's tree is to
-land the channel flops within about 20 ps of the walkers' port flops, using
-the walker's insertion delay from its timing view, so that hold at the walker
-ports needs few delay cells.
-``scan_en`` is left free in the flow's constraints and gets a buffer tree from
-the south edge like the other high-fanout nets.
+channel east of the middle column, next to the resets and the scan pins. The
+walkers' timing views give their clock insertion delay, about 240 ps at the
+slow corner, and the tree builder takes it as the latency of each walker's
+``clk`` pin. The top's channel flops then land near the walkers' port flops,
+whose arrival is the pin's plus the view's insertion delay.
 
-Timing at placement
--------------------
-
-Timing is taken at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
-variation on cells and nets, ideal clocks and placement parasitics. Each row
-counts the paths of one group.
-
-.. list-table:: Placed timing
+.. list-table:: Clock trees (slow corner, after the tree)
    :header-rows: 1
 
-   * - Path group
-     - WNS
-     - TNS
-     - Endpoints
+   * - Clock
+     - Sinks
+     - Buffers
+     - Latency at the sinks
    * - ``clk``
-     - +0.083 ns
-     - 0
-     - 32,801
+     - 13,559 (8 of them walkers)
+     - 1,307
+     - 359 to 612 ps, the walkers' pins earliest
    * - ``hclk``
-     - +1.028 ns
-     - 0
-     - 66
-   * - crossings (``set_max_delay``)
-     - +0.267 ns
-     - 0
-     - 196
+     - 63
+     - 19
+     - 341 to 342 ps
 
-Placement left 42,519 cells (13,614 of them scan flops) with 7,514 um2 of cell
-area, 4.9% of the cells in SLVT. Synthesis of the top took 8 s, the
-floorplan 2 s and placement 20 s on four threads.
+In the final layout every channel flop lies within 32.6 ps of its walker's
+port flops (``finish_port_skew.txt``). The skew bound given to the tree
+builder is 25 ps and the slew bound at registers 45 ps.
+
+The flops carry about 640 ps of tree, and the 5% derates then cost a shift
+path whose two flops sit on branches that part near the root some 60 ps of
+hold. Chains stitched by place did this at every other flop: hold repair put
+9,600 buffers on scan inputs, and they filled channel B. The clock stage
+therefore stitches each chain again, with its length kept, in the order of a
+depth-first walk of the tree, so that neighbours share the tree down to their
+leaf buffer or nearly so. Hold repair after the tree then needed 3,286
+buffers, nearly all on the AXI R inputs, whose minimum input delay is 0 at
+the mean clock arrival.
+
+``scan_en`` reaches its 13,722 pins through a buffer and inverter tree of 28
+levels and at most 49 loads a net. The flow leaves it free, as the
+constraints ask, but cuts every path from it: hold at the scan enable pins
+alone took 10,700 delay buffers, and both sign-off modes hold it constant.
+Each scan output goes through an AND with the scan enable before its port
+buffer, so that it is 0 outside shift as in the RTL.
+
+Timing
+------
+
+Timing is taken at the slow corner (SS, 0.63 V, 100 C) and the fast corner
+(FF) together, with 5% on-chip variation on cells and nets and propagated
+clocks, after the tree, at global route and on the extracted final layout.
+
+.. list-table:: Flow timing of the final layout (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - Slow
+     - +0.056
+     - 0
+     - +0.027
+   * - Fast
+     - +0.255
+     - 0
+     - +0.006
+
+After placement, with ideal clocks, ``clk`` had +0.115 ns over 32,725
+endpoints, ``hclk`` +0.814 ns and the crossings (``set_max_delay``) +0.278
+ns. The final layout has 53,881 cells (13,614 scan flops) with 8,317 um2 of
+cell area, 9.0% of the cells in SLVT. Synthesis took 10 s, the floorplan 2 s,
+placement 17 s, the clock stage 17 s, routing 133 s and the finish stage 16 s
+on eight threads.
 
 What was run and what is open
 -----------------------------
 
-- The walker's abstract and slow timing view come from its placed database,
-  before its clock tree and routing, so the walker's port timing in them is
-  an estimate, and so are the figures of this page.
-- The tile's constraints leave the first stage of each reset synchronizer
-  unconstrained (no input delay on ``rst_n`` and ``hrst_n``), which stops the
-  floorplan's constraint check. The placement above added an input delay of 0
-  on both pins in a local copy of the constraints.
-- The top's scan flops are swapped in, but the top's own chains (bits 32 to 47)
-  are not stitched yet.
-- The clock tree, the full mesh with its bump feed, routing and the ECO stage
-  are later work.
+- The whole flow was run once through the GDS with the walker's final views.
+  Sign-off's first whole run of the tile is recorded in the run record of the
+  tile's first pass, with every item that failed.
+- The flow's own drop analysis is over the tile's 2% at the slow corner.
+- The channel check does not measure the strips beside the hub at 28 um.

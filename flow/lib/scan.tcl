@@ -81,6 +81,52 @@ proc scan_swap {enable_port} {
   return $swapped
 }
 
+# Clock port of a flop, traced back from its CLK pin through buffers,
+# inverters and clock gates; "" if the trace ends elsewhere.
+proc scan_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set inputs [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    if {[dict exists $inputs CLK]} {
+      set net [dict get $inputs CLK]
+    } elseif {[dict size $inputs] == 1} {
+      set net [lindex [dict values $inputs] 0]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Scan flops by clock port
+proc scan_flops_by_clock {} {
+  set groups [dict create]
+  foreach inst [[flow_block] getInsts] {
+    if {[scan_is_flop $inst]} {
+      dict lappend groups [scan_clock_port $inst] $inst
+    }
+  }
+  return $groups
+}
+
 proc scan_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -121,14 +167,18 @@ proc scan_order_strip {flops band} {
 # Splits the flops into balanced chains by strips of x, stitches each from
 # scan_in[c] to scan_out[c], and writes the chain list. SDFH has only QN, so
 # every stage inverts; an odd chain gets an inverter before its scan_out.
-proc scan_stitch {chains max_length in_port out_port sync_patterns inverter chain_file} {
+# A level with several clocks passes each clock's flops, the bit of its first
+# chain, and "a" to add to the chain list of an earlier call.
+proc scan_stitch {chains max_length in_port out_port sync_patterns inverter chain_file
+                  {flops {}} {first_chain 0} {file_mode w}} {
   set block [flow_block]
   set db [ord::get_db]
 
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {[scan_is_flop $inst]} {
-      lappend flops $inst
+  if {[llength $flops] == 0} {
+    foreach inst [$block getInsts] {
+      if {[scan_is_flop $inst]} {
+        lappend flops $inst
+      }
     }
   }
   set count [llength $flops]
@@ -146,11 +196,14 @@ proc scan_stitch {chains max_length in_port out_port sync_patterns inverter chai
   }
 
   set band [flow_dbu 2.16]
-  set out [open $chain_file w]
-  puts $out "chain\tposition\tinstance\tinverted"
+  set out [open $chain_file $file_mode]
+  if {$file_mode eq "w"} {
+    puts $out "chain\tposition\tinstance\tinverted"
+  }
   set first 0
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set last [expr {($chain + 1) * $count / $chains}]
+  for {set part 0} {$part < $chains} {incr part} {
+    set chain [expr {$first_chain + $part}]
+    set last [expr {($part + 1) * $count / $chains}]
     set order [scan_order_strip [lrange $by_x $first [expr {$last - 1}]] $band]
     set first $last
 
@@ -206,9 +259,12 @@ proc scan_drive_output {port_name net invert inverter} {
     scan_remove_dead_driver $old
   }
 
+  # Names without the port's brackets: sign-off's power check did not match
+  # an instance named scan_out[43]_scan_inv to its parasitics.
   if {$invert} {
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $inverter] "${port_name}_scan_inv"]
-    set driven [odb::dbNet_create $block "${port_name}_scan"]
+    set base [string map {[ _ ] ""} $port_name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $inverter] "${base}_scan_inv"]
+    set driven [odb::dbNet_create $block "${base}_scan"]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} {
@@ -220,8 +276,11 @@ proc scan_drive_output {port_name net invert inverter} {
         $iterm connect $driven
       }
     }
+    # beside the port, inside the core
     set box [$bterm getBBox]
-    $inst setLocation [$box xMin] [expr {[[$block getCoreArea] yMax] - [flow_dbu 1.0]}]
+    set core [$block getCoreArea]
+    set y [expr {min([$box yMin], [$core yMax] - [flow_dbu 1.0])}]
+    $inst setLocation [$box xMin] [expr {max($y, [$core yMin])}]
     $inst setPlacementStatus PLACED
     set net $driven
   }
@@ -256,4 +315,197 @@ proc scan_remove_dead_driver {net} {
     odb::dbNet_destroy $net
     set net [lindex [concat $inputs NULL] 0]
   }
+}
+
+# Flops of a clock in the order of its built tree: depth first from the port,
+# the loads of each net taken by place. Neighbours in this order share the
+# tree down to their leaf buffer, or nearly so.
+proc scan_tree_order {port_name} {
+  set order {}
+  set nets [list [[[flow_block] findBTerm $port_name] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      lappend loads [list $inst {*}[scan_centre $inst]]
+    }
+    set below {}
+    foreach entry [lsort -integer -index 2 [lsort -integer -index 1 $loads]] {
+      set inst [lindex $entry 0]
+      set master [[$inst getMaster] getName]
+      if {[scan_is_flop $inst]} {
+        lappend order $inst
+      } elseif {[regexp {^(BUF|INV|ICG|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend below [$output getNet]
+          }
+        }
+      }
+    }
+    # depth first: the first load's subtree is taken next
+    lappend nets {*}[lreverse $below]
+  }
+  return $order
+}
+
+# The input pin where a chain's own path to its scan output begins, traced
+# back from the port through buffers, inverters and the output gate (its A
+# pin) as long as each net feeds that path alone; NULL if the trace ends
+# elsewhere than at a flop. Repair buffers that also feed logic stay behind.
+proc scan_chain_tail {port_name} {
+  set net [[[flow_block] findBTerm $port_name] getNet]
+  set reader NULL
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {[scan_is_flop $driver] || ($reader ne "NULL" && $loads > 1)} {
+      return $reader
+    }
+    set reader [$driver findITerm A]
+    if {$reader eq "NULL"} {
+      return NULL
+    }
+    set net [$reader getNet]
+  }
+  return NULL
+}
+
+# Stitches the chains of a chain list again, each with as many flops as
+# before, in the order of the clock tree, so that a shift path seldom crosses
+# branches whose on-chip variation costs hold buffers. Each chain keeps the
+# net that feeds its first scan input and the cell that reads its last
+# output; buffers left with no load go.
+proc scan_restitch_by_tree {chain_file new_chain_file clock_ports sync_patterns out_port} {
+  set block [flow_block]
+  set lengths [dict create]
+  set first [dict create]
+  set last [dict create]
+  set file [open $chain_file]
+  gets $file header
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] chain position name
+    dict incr lengths $chain
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    flow_require {$inst ne "NULL"} "scan: no flop $name of chain $chain"
+    if {$position == 0} {
+      dict set first $chain $inst
+    }
+    dict set last $chain $inst
+  }
+  close $file
+
+  # heads, tails and clock of each chain
+  set heads [dict create]
+  set tails [dict create]
+  set chains_of [dict create]
+  dict for {chain inst} $first {
+    dict set heads $chain [[[$inst findITerm SI] getNet] getName]
+    dict lappend chains_of [scan_clock_port $inst] $chain
+  }
+  dict for {chain inst} $last {
+    set tail [scan_chain_tail $out_port\[$chain\]]
+    flow_require {$tail ne "NULL"} "scan: the path to $out_port\[$chain\] does not start at a flop"
+    dict set tails $chain $tail
+  }
+
+  # every scan input off its net, dead buffers removed
+  set old_nets {}
+  foreach clock $clock_ports {
+    foreach chain [dict get $chains_of $clock] {
+      lappend old_nets [[[dict get $tails $chain] getNet] getName]
+      [dict get $tails $chain] disconnect
+    }
+  }
+  foreach inst [[flow_block] getInsts] {
+    if {[scan_is_flop $inst] && [scan_clock_port $inst] in $clock_ports} {
+      set iterm [$inst findITerm SI]
+      if {[$iterm getNet] ne "NULL"} {
+        lappend old_nets [[$iterm getNet] getName]
+        $iterm disconnect
+      }
+    }
+  }
+  set count [llength [$block getInsts]]
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $name ni [dict values $heads]} {
+      scan_remove_dead_driver $net
+    }
+  }
+  set removed [expr {$count - [llength [$block getInsts]]}]
+
+  # chains of each clock, in the tree's order, with their former lengths
+  set out [open $new_chain_file w]
+  puts $out "chain\tposition\tinstance\tinverted"
+  foreach clock $clock_ports {
+    set order [scan_tree_order $clock]
+    set chains [lsort -integer [dict get $chains_of $clock]]
+    set total 0
+    foreach chain $chains {
+      incr total [dict get $lengths $chain]
+    }
+    flow_require {$total == [llength $order]} "scan: $clock has [llength $order] flops in its tree, its chains $total"
+    set start 0
+    foreach chain $chains {
+      set stop [expr {$start + [dict get $lengths $chain]}]
+      set part [lrange $order $start [expr {$stop - 1}]]
+      set start $stop
+
+      # A chain must not end on a synchronizer's first stage.
+      set end [expr {[llength $part] - 1}]
+      for {set index $end} {$index >= 0} {incr index -1} {
+        set matched 0
+        foreach pattern $sync_patterns {
+          if {[string match $pattern [[lindex $part $index] getName]]} {
+            set matched 1
+          }
+        }
+        if {!$matched} {
+          break
+        }
+      }
+      flow_require {$index >= 0} "scan: chain $chain holds synchronizer stages only"
+      if {$index != $end} {
+        set keep [lindex $part $index]
+        set part [lreplace $part $index $index]
+        lappend part $keep
+      }
+
+      set previous [$block findNet [dict get $heads $chain]]
+      set position 0
+      foreach inst $part {
+        [$inst findITerm SI] connect $previous
+        set qn [$inst findITerm QN]
+        set previous [$qn getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+          $qn connect $previous
+        }
+        puts $out "$chain\t$position\t[string map {\\ ""} [$inst getName]]\t[expr {$position % 2}]"
+        incr position
+      }
+      [dict get $tails $chain] connect $previous
+    }
+  }
+  close $out
+  puts "scan: chains of [join $clock_ports {, }] stitched again in tree order, $removed cells removed"
 }

@@ -3,11 +3,37 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 flow_load_stage
+tile_flow_exceptions
+
+# Repair would buffer every net that runs over a walker against crosstalk,
+# which no limit of the tile asks for: after global routing that took 22,700
+# buffers and overflowed 15,900 gcells. The setting stays in the database.
+pnr_no_crosstalk_repair
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # global placement
 global_placement -timing_driven -density $place_density
 flow_save_stage global_place
+
+# Each clock's flops form chains of their own, stitched by location.
+set chain_file [flow_env RESULT_DIR]/scan_chains.tsv
+set flops_by_clock [scan_flops_by_clock]
+dict for {clock flops} $flops_by_clock {
+  flow_require {[dict exists $scan_clock_chains $clock]} \
+    "scan: [llength $flops] flops on '$clock', which has no chains"
+}
+set file_mode w
+foreach {clock spec} $scan_clock_chains {
+  lassign $spec first_chain chains
+  scan_stitch $chains $scan_chain_max $scan_in_port $scan_out_port $sync_first_stage_patterns \
+    $scan_inverter $chain_file [dict get $flops_by_clock $clock] $first_chain $file_mode
+  set file_mode a
+}
+global_connect
+tile_check_constraints $report_dir/place_constraints.txt
+
+# Sign-off wants a buffer at every port; repair sizes them later.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # The groups have put the banks and the hub in place. Every group is a fence,
 # and a repair buffer joins the group of the cell that it was put in for, so a
@@ -49,7 +75,8 @@ flow_report_stage place
 # channel widths and densities on the placed DEF
 set checker [file join $tile_flow_dir .. .. scripts check_channels.py]
 set status [catch {exec python3 $checker --def [flow_env RESULT_DIR]/placed.def \
-  --lef {*}[flow_env LEF_FILES] --report $report_dir/place_channels.txt} output]
+  --lef {*}[flow_env LEF_FILES] --max-width $channel_max --max-density $channel_density_max \
+  --report $report_dir/place_channels.txt} output]
 puts $output
 flow_require {$status == 0} "channel check failed, see $report_dir/place_channels.txt"
 

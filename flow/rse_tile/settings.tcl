@@ -3,7 +3,11 @@
 # floorplan
 set site asap7sc7p5t
 set row_height 0.27
-set channel_max 12.0
+# Channels of 12 um overflowed global routing by 22,000 tracks in channel B
+# between W4 and W7, and 16 um by 8,500. At 20 um global routing passed but
+# detailed routing left 7,400 violations there; 28 um routed clean.
+set channel_max 28.0
+set channel_density_max 60.0
 set edge_margin 6.0
 set hub_width 25.0
 set core_inset 1.08
@@ -76,25 +80,76 @@ set tap_distance 25
 # grid
 set rail_width 0.018
 set strap_layer M3
-set strap_width 0.090
+set strap_width 0.162
 set strap_spacing 0.144
 set strap_pitch 5.4
 set mesh_layers {M8 M9}
 set mesh_width 1.6
 set mesh_spacing 1.0
-set mesh_pitch 50.0
-set mesh_offset 10.0
+set top_mesh_width 2.0
+set top_mesh_pitch 25.0
 set walker_supply_layer M5
+
+# M8 carries a VDD and VSS pair six times a walker slot, so every walker row
+# sees the same straps.
+set horizontal_pairs_per_slot 6
+
+# Bumps: each rail every 50 um both ways, on every second M9 strap of its
+# net. VSS bumps sit 12.5 um east of VDD ones and 25 um north, so the pads
+# (16 um across) stay 28 um apart.
+set mesh_offset 3.0
+set bump_pitch 50.0
+set bump_first_y 25.0
+set bump_vss_offset {12.5 25.0}
+set bump_pad 16.0
+set bump_points 9
+
+# drop analysis: M8 and M9 at the extraction rules' resistance, the walkers at
+# their sign-off power or this estimate, inputs at this activity
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set walker_signoff_report build/signoff/rse_walker/report.json
+set walker_power_mw 25.0
+set input_activity 0.1
+
+# Via cut pitches that the DRC deck needs in the stacks (V6) and on V8
+set stack_cut_pitch 0.078
+set mesh_cut_pitch 0.114
+
+# clock trees, with the walkers as sinks of clk
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root BUFx12_ASAP7_75t_L
+set clock_skew_max 25
+set clock_slew_max 45
+set scan_gate AND2x2_ASAP7_75t_R
+set scan_enable_fanout_max 64
+
+# repair after the tree
+set hold_margin 10
+set hold_buffer_percent 40
 
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set congestion_iterations 200
+set overflow_max 50
 
-# scan
+# scan: each clock's chains as first scan_in bit and count
 set scan_enable scan_en
+set scan_clock_chains {
+  clk  {32 15}
+  hclk {47 1}
+}
+set scan_chain_max 2000
+set scan_in_port scan_in
+set scan_out_port scan_out
+set sync_first_stage_patterns {*stage1*}
+set scan_inverter INVx2_ASAP7_75t_L
 
 # placement
 set place_density 0.55
+set port_buffer BUFx2_ASAP7_75t_L
 set max_displacement 20
 set setup_margin 0
 set slvt_share_max 0.32
