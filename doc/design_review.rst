@@ -78,15 +78,20 @@ each one. Bench runs are named as in ``design.json`` (tile) and
      - blocks the floorplan as drawn
      - Commands along channel B, results along channel A, shared line banks
        for facing walkers, no segment denser than 60%.
-     - First tile placement, with the density of each channel segment in
-       runs/.
+     - First tile placement: densest segment 56.8% in 11.88 um channels.
+       Routing then showed that 12 um channels cannot be wired, so the tile is
+       built with 28 um channels and the width target is open (see the
+       floorplan document and the pending list).
    * - 9
      - Hold across a walker port at FF with 100 ps of port-register skew needs
        about 26,000 delay cells.
      - costs margin
      - The top's tree lands the channel flops within about 20 ps of the
        walkers' port flops.
-     - Flat timing at FF after the first full pass (not run yet).
+     - Flat timing of the first routed tile (run record "Flat timing across
+       both levels"): hold met at FF (+3.1 ps), but the channel flops land
+       about 100 ps after the walkers' port flops instead of 20 ps, so the
+       skew target is open.
    * - 10
      - The cell estimates were too small for about 5,000 walker flops and
        12,000 top flops.

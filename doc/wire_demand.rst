@@ -165,3 +165,11 @@ Conclusion
 
 These are estimates from the early sizes and the first netlist. The channel
 densities measured on the placed tile are in :doc:`floorplan`.
+
+Routing proved the estimate wrong for channel B. It counted the wires that
+pass the corner and placed them over the walkers, but not the local wiring
+where two walkers' 803 pins each face one channel segment that also holds
+their port flops, their shared line bank and the repeaters of the buses that
+run on. Global routing of 12 um channels overflowed by about 22,000 tracks
+there, and only 28 um channels routed clean (:doc:`floorplan`, section
+"Channel width").

@@ -61,6 +61,27 @@ same corner. Area is the die's.
      - 17,424
      - :doc:`rse_walker_first_pass`
 
-Pictures: ``rse_walker_place.png`` (run B), ``rse_tile_place.png`` (run C) and
-``rse_walker_route.png`` (run D). From run D on, slack and hold are sign-off's,
+   * - 2026-12-23 E
+     - tile
+     - routed, GDS, first whole sign-off
+     - sign-off slack passes
+     - 0
+     - sign-off hold passes
+     - 0 (28 um channels)
+     - 0 (router)
+     - 202,460 (L in 464 x 464)
+     - :doc:`tile_first_pass`
+   * - 2026-12-23 F
+     - both, flat
+     - flat timing of E
+     - +0.0275
+     - 0
+     - +0.0031 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`flat_timing`
+
+Pictures: ``rse_walker_place.png`` (run B), ``rse_tile_place.png`` (run C),
+``rse_walker_route.png`` (run D) and ``rse_tile_route.png`` (run E). From run D on, slack and hold are sign-off's,
 with extracted parasitics and propagated clocks.
