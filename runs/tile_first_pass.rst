@@ -61,4 +61,9 @@ sign-off passed again. Power and IR drop did not run, because the scan
 inverters named after their ports carry brackets that the parasitics reader
 takes apart. Structure wants the constant address bits and the unread AHB-Lite
 bits listed with reasons, crossings wants the reset entries' modes, and 12 nets
-have no or partial parasitics. Each stands in ``signoff/pending``.
+have no or partial parasitics. DRC found 1,010 markers in three rules that
+stock blocks never break (maximum width of M4 and M6, and the enclosure of V7
+by M7), around the hub and channel B; the over-wide shapes are most likely the
+power stacks, which is not yet traced. The
+verdict is SIGNOFF FAIL with 20 checks passed. Each failure stands in
+``signoff/pending``, and the tile was not recorded in ``signoff.csv``.
