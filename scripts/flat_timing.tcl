@@ -75,47 +75,55 @@ foreach instance $instances {
     lappend walker_pins {*}[get_pins $name/$port*]
   }
 }
-set ends [find_timing_paths -through $walker_pins -path_delay max -group_path_count 10000000 \
-  -endpoint_path_count 4 -unique_paths_to_endpoint]
-
 set skew_file [open $stem.skew.tsv w]
 puts $skew_file "pin\tendpoint\tlaunch_ps\tcapture_ps\tskew_ps"
-# A leaf pin at a walker port sits on the walker's net of the port's name.
-set pin_names [dict create]
-foreach pin $walker_pins {
-  dict set pin_names [get_full_name $pin] 1
-}
+# Each walker pin is known by the leaf pins on its net inside the walker.
+# The worst path to every endpoint through a walker's pins then names the
+# pin that it crosses, and gives both clock arrivals.
 set paired [dict create]
 set worst_skew 0.0
 set worst_pin ""
 set skewed 0
-foreach end $ends {
-  set path [$end path]
-  set through ""
-  foreach pin [$path pins] {
-    if {[catch {get_nets -quiet -of_objects $pin} nets]} {
+foreach instance $instances {
+  set name [get_full_name $instance]
+  set inside [dict create]
+  set through_pins {}
+  foreach pin $walker_pins {
+    set pin_name [get_full_name $pin]
+    if {![string match $name/* $pin_name]} {
       continue
     }
-    foreach net $nets {
-      if {$net ne "NULL" && [dict exists $pin_names [get_full_name $net]]} {
-        set through [get_full_name $net]
-      }
+    foreach leaf [get_pins -quiet -of_objects [[$pin term] net]] {
+      dict set inside [get_full_name $leaf] $pin_name
+      lappend through_pins $leaf
     }
   }
-  if {$through eq "" || [dict exists $paired $through]} {
-    continue
-  }
-  dict set paired $through 1
-  set capture [expr {[$end target_clk_delay] * 1e12}]
-  set skew [expr {-[$end clk_skew] * 1e12}]
-  set launch [expr {$capture - $skew}]
-  puts $skew_file [format "%s\t%s\t%.1f\t%.1f\t%.1f" $through [get_full_name [$end pin]] $launch $capture $skew]
-  if {abs($skew) > abs($worst_skew)} {
-    set worst_skew $skew
-    set worst_pin $through
-  }
-  if {abs($skew) > $max_skew_ps} {
-    incr skewed
+  set ends [find_timing_paths -through $through_pins -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 16 -unique_paths_to_endpoint]
+  foreach end $ends {
+    set through ""
+    foreach pin [[$end path] pins] {
+      set pin_name [get_full_name $pin]
+      if {[dict exists $inside $pin_name]} {
+        set through [dict get $inside $pin_name]
+        break
+      }
+    }
+    if {$through eq "" || [dict exists $paired $through]} {
+      continue
+    }
+    dict set paired $through 1
+    set capture [expr {[$end target_clk_delay] * 1e12}]
+    set skew [expr {-[$end clk_skew] * 1e12}]
+    set launch [expr {$capture - $skew}]
+    puts $skew_file [format "%s\t%s\t%.1f\t%.1f\t%.1f" $through [get_full_name [$end pin]] $launch $capture $skew]
+    if {abs($skew) > abs($worst_skew)} {
+      set worst_skew $skew
+      set worst_pin $through
+    }
+    if {abs($skew) > $max_skew_ps} {
+      incr skewed
+    }
   }
 }
 close $skew_file
