@@ -111,18 +111,27 @@ what = "constant_output"
 names = ["axi_arlen", "axi_arsize", "axi_arburst"]
 reason = "every read is one 64-byte INCR beat, so these AXI fields are fixed"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]"]
+reason = "reads fetch whole 64-byte lines, so the low six address bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "every register is a 32-bit word, and a sequential transfer is served like a non-sequential one"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]"]
+reason = "writable fields lie in bits 5:0 (CTRL, CTX_LIMIT) and in bit 31 (ERROR), so bits 6 to 30 are never read"
+
 # reset pins
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hrst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and enter a two-flop synchronizer of their own clock"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hrst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizers' first stages take the chain through their scan muxes, and the resets are held high"
 
 # AHB access between hclk and clk
 [[crossing]]
