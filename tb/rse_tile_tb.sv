@@ -24,6 +24,7 @@ module rse_tile_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_HELD = 2;
   localparam int READY_BURSTY = 3;
+  localparam int READY_SPACED = 4;
 
   // clocks and resets
   real clk_period;
@@ -388,12 +389,14 @@ module rse_tile_tb;
   int ready_mode;
   int ready_percent;
   int ready_phase;
+  int ready_gap;
   logic [31:0] ready_rng;
 
   initial begin
     ready_mode = READY_ALWAYS;
     ready_percent = 100;
     ready_phase = 0;
+    ready_gap = 0;
     ready_rng = 32'h6C07_8965;
     res_ready = 0;
   end
@@ -404,6 +407,17 @@ module rse_tile_tb;
       READY_ALWAYS: res_ready <= 1'b1;
       READY_HELD: res_ready <= 1'b0;
       READY_RANDOM: res_ready <= (ready_rng[6:0] % 100) < ready_percent;
+      // one record, then ready_gap cycles low
+      READY_SPACED: begin
+        if (res_valid && res_ready) begin
+          res_ready <= 1'b0;
+          ready_phase = ready_gap;
+        end else if (ready_phase > 0) begin
+          ready_phase--;
+        end else begin
+          res_ready <= 1'b1;
+        end
+      end
       default: begin
         // long stalls and long open stretches
         if (ready_phase == 0) begin
@@ -433,6 +447,10 @@ module rse_tile_tb;
   logic held_valid;
   logic [191:0] held_record;
   logic [7:0] held_id;
+
+  // scan IDs of the records taken while the merge order is watched
+  bit order_watched;
+  int taken_order [$];
 
   // command index of each scan ID, kept across rst_n for the ERROR check
   int id_command_history [0:255];
@@ -464,6 +482,7 @@ module rse_tile_tb;
     last_status_cycle = -1;
     held_record = '0;
     held_id = '0;
+    order_watched = 0;
     for (int w = 0; w < 8; w++) begin
       context_bound[w] = -1;
       walker_seen[w] = 0;
@@ -548,6 +567,7 @@ module rse_tile_tb;
             end
           end
           if (verbose) $display("cycle %0d: scan ID %0d record %0d %h", cycle, id, position, res_record);
+          if (order_watched) taken_order.push_back(id);
           id_received[id] = position + 1;
           records_total++;
           if (!res_record[191]) begin
@@ -890,6 +910,66 @@ module rse_tile_tb;
     ahb_write(REG_ERROR, 32'h8000_0000);
     expect_register(REG_ERROR, 32'h0);
     expect_register(REG_COMMANDS, 32'(accepted));
+    check_merge_order();
+  endtask
+
+  // Merge order. Eight commands given at rest go to eight different walkers,
+  // since each goes to a walker with the most free contexts. Their records are
+  // then taken MERGE_GAP cycles apart, far slower than the walkers make them,
+  // so every walker has a record waiting at each pick, and round-robin must
+  // serve all eight in any eight records in a row. The first records were
+  // merged before the walkers had any waiting, so they are left out.
+  localparam int MERGE_GAP = 120;
+  localparam int MERGE_TAKEN = 48;
+  localparam int MERGE_CHECKED = 24;
+
+  task automatic check_merge_order();
+    int chosen [0:1];
+    int first;
+    int repeated;
+    int ids [0:7];
+
+    // full scans of the middle tree and of the tree with junk address bits
+    chosen = '{18, 27};
+    foreach (chosen[i]) begin
+      if (u_case.record_total[chosen[i]] < MERGE_TAKEN / 8 + 4 || u_case.end_reason(chosen[i]) != 3'd3) begin
+        fail($sformatf("edges command %0d is not a long scan", chosen[i]));
+        return;
+      end
+    end
+
+    wait_idle();
+    taken_order.delete();
+    order_watched = 1;
+    ready_gap = MERGE_GAP;
+    ready_phase = 0;
+    ready_mode = READY_SPACED;
+    for (int s = 0; s < 8; s++) begin
+      ids[s] = accepted % 256;
+      single_request = chosen[s % 2];
+      wait_clk(2);
+      while (single_request >= 0) wait_clk(1);
+    end
+    while (taken_order.size() < MERGE_TAKEN) wait_clk(16);
+    order_watched = 0;
+    ready_mode = READY_ALWAYS;
+
+    // a scan that has ended leaves its walker with nothing to merge
+    for (int s = 0; s < 8; s++) begin
+      if (!id_live[ids[s]]) fail($sformatf("scan ID %0d ended before the merge order was checked", ids[s]));
+    end
+    first = MERGE_TAKEN - MERGE_CHECKED;
+    repeated = -1;
+    for (int i = first + 1; i < MERGE_TAKEN && repeated < 0; i++) begin
+      for (int k = 1; k < 8 && i - k >= first; k++) begin
+        if (taken_order[i] == taken_order[i - k]) repeated = i;
+      end
+    end
+    if (repeated >= 0) begin
+      fail($sformatf("merge: scan ID %0d has two of eight records in a row (records %0d to %0d after the start)",
+                     taken_order[repeated], repeated - 7, repeated));
+    end
+    wait_idle();
   endtask
 
   task automatic test_beats();
