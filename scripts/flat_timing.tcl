@@ -76,14 +76,29 @@ foreach instance $instances {
   }
 }
 set skew_file [open $stem.skew.tsv w]
-puts $skew_file "pin\tendpoint\tlaunch_ps\tcapture_ps\tskew_ps"
+puts $skew_file "pin\tendpoint\tlaunch_ps\tcapture_ps\tskew_ps\tsetup_check_skew_ps"
+# Skew is the difference between the late clock arrivals at the two
+# registers. The setup check's own figure, early capture against late launch
+# with its pessimism removal, goes beside it: on-chip variation alone puts it
+# some 50 ps below the skew in either direction, and setup and hold above
+# already judge it.
+
+# clock pin of the register that holds a data pin
+proc clock_pin_of {data_pin} {
+  set cell [get_cells -of_objects $data_pin]
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] in {CLK clk}} {
+      return $pin
+    }
+  }
+  puts "FLAT TIMING FAIL: no clock pin on [get_full_name $cell]"
+  exit 1
+}
+
 # Each walker pin is known by the leaf pins on its net inside the walker.
 # The worst path to every endpoint through a walker's pins then names the
 # pin that it crosses, and gives both clock arrivals.
 set paired [dict create]
-set worst_skew 0.0
-set worst_pin ""
-set skewed 0
 foreach instance $instances {
   set name [get_full_name $instance]
   set inside [dict create]
@@ -101,8 +116,9 @@ foreach instance $instances {
   set ends [find_timing_paths -through $through_pins -path_delay max -group_path_count 1000000 \
     -endpoint_path_count 16 -unique_paths_to_endpoint]
   foreach end $ends {
+    set pins [[$end path] pins]
     set through ""
-    foreach pin [[$end path] pins] {
+    foreach pin $pins {
       set pin_name [get_full_name $pin]
       if {[dict exists $inside $pin_name]} {
         set through [dict get $inside $pin_name]
@@ -112,18 +128,39 @@ foreach instance $instances {
     if {$through eq "" || [dict exists $paired $through]} {
       continue
     }
-    dict set paired $through 1
-    set capture [expr {[$end target_clk_delay] * 1e12}]
-    set skew [expr {-[$end clk_skew] * 1e12}]
-    set launch [expr {$capture - $skew}]
-    puts $skew_file [format "%s\t%s\t%.1f\t%.1f\t%.1f" $through [get_full_name [$end pin]] $launch $capture $skew]
-    if {abs($skew) > abs($worst_skew)} {
-      set worst_skew $skew
-      set worst_pin $through
+    # the launch register's clock pin, the first met from the endpoint back
+    set launch_pin ""
+    foreach pin [lrange $pins 1 end] {
+      if {[get_property $pin lib_pin_name] in {CLK clk}} {
+        set launch_pin $pin
+        break
+      }
     }
-    if {abs($skew) > $max_skew_ps} {
-      incr skewed
+    if {$launch_pin eq ""} {
+      continue
     }
+    dict set paired $through [list $launch_pin [$end pin] [expr {-[$end clk_skew] * 1e12}]]
+  }
+}
+
+# Arrivals are read once every path is recorded, since reading them can
+# retime the design and free the paths.
+set worst_skew 0.0
+set worst_pin ""
+set skewed 0
+dict for {through figures} $paired {
+  lassign $figures start_pin end_pin check_skew
+  set launch [get_property $start_pin arrival_max_rise]
+  set capture [get_property [clock_pin_of $end_pin] arrival_max_rise]
+  set skew [expr {$capture - $launch}]
+  puts $skew_file [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f" $through [get_full_name $end_pin] \
+    $launch $capture $skew $check_skew]
+  if {abs($skew) > abs($worst_skew)} {
+    set worst_skew $skew
+    set worst_pin $through
+  }
+  if {abs($skew) > $max_skew_ps} {
+    incr skewed
   }
 }
 close $skew_file
