@@ -54,7 +54,10 @@ Power
 
 The tile's mesh is on M8 and M9 and is fed at the chip's bump sites. We assume
 one bump on each rail every 50 um in both directions over the whole tile,
-which is the figure used for the static IR-drop analysis. The tile's share of
+which is the figure used for the static IR-drop analysis. Counted from the
+die's south-west corner, VDD bumps sit at x = 9.25 + 50i and y = 25 + 50j um,
+and VSS bumps 18.75 um east and 25 um north of them. Each 16 um pad lies
+across two M9 straps of its own rail, 12.5 um apart, and feeds both. The tile's share of
 the 3% drop per rail is 2% at the top level and 1% inside each walker. In the
 tile's analysis each walker is a load at its M5 supply pins equal to its own
 power from the walker's sign-off run, SRAMs included (2 mW for each 256x64 and

@@ -356,11 +356,15 @@ proc scan_tree_order {port_name} {
 
 # The input pin where a chain's own path to its scan output begins, traced
 # back from the port through buffers, inverters and the output gate (its A
-# pin) as long as each net feeds that path alone; NULL if the trace ends
-# elsewhere than at a flop. Repair buffers that also feed logic stay behind.
+# pin) as long as each net feeds that path alone, and the number of inverters
+# between that pin and the chain's last flop. Repair buffers that also feed
+# logic stay behind, and so do their inversions. NULL if the trace ends
+# elsewhere than at a flop.
 proc scan_chain_tail {port_name} {
   set net [[[flow_block] findBTerm $port_name] getNet]
   set reader NULL
+  set inversions 0
+  set shared 0
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set driver NULL
     set loads 0
@@ -372,27 +376,35 @@ proc scan_chain_tail {port_name} {
       }
     }
     if {$driver eq "NULL"} {
-      return NULL
+      return [list NULL 0]
     }
-    if {[scan_is_flop $driver] || ($reader ne "NULL" && $loads > 1)} {
-      return $reader
+    if {[scan_is_flop $driver]} {
+      return [list $reader $inversions]
     }
-    set reader [$driver findITerm A]
-    if {$reader eq "NULL"} {
-      return NULL
+    if {$reader ne "NULL" && $loads > 1} {
+      set shared 1
     }
-    set net [$reader getNet]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return [list NULL 0]
+    }
+    set master [[$driver getMaster] getName]
+    if {!$shared} {
+      set reader $input
+    } elseif {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      return [list NULL 0]
+    }
+    set net [$input getNet]
   }
-  return NULL
+  return [list NULL 0]
 }
 
-# Stitches the chains of a chain list again, each with as many flops as
-# before, in the order of the clock tree, so that a shift path seldom crosses
-# branches whose on-chip variation costs hold buffers. Each chain keeps the
-# net that feeds its first scan input and the cell that reads its last
-# output; buffers left with no load go.
-proc scan_restitch_by_tree {chain_file new_chain_file clock_ports sync_patterns out_port} {
+proc scan_restitch_by_tree {chain_file new_chain_file clock_ports sync_patterns out_port inverter_master} {
   set block [flow_block]
+  set tail_inversions [dict create]
+  set added_inverters 0
   set lengths [dict create]
   set first [dict create]
   set last [dict create]
@@ -422,9 +434,10 @@ proc scan_restitch_by_tree {chain_file new_chain_file clock_ports sync_patterns 
     dict lappend chains_of [scan_clock_port $inst] $chain
   }
   dict for {chain inst} $last {
-    set tail [scan_chain_tail $out_port\[$chain\]]
+    lassign [scan_chain_tail $out_port\[$chain\]] tail inversions
     flow_require {$tail ne "NULL"} "scan: the path to $out_port\[$chain\] does not start at a flop"
     dict set tails $chain $tail
+    dict set tail_inversions $chain $inversions
   }
 
   # every scan input off its net, dead buffers removed
@@ -503,9 +516,25 @@ proc scan_restitch_by_tree {chain_file new_chain_file clock_ports sync_patterns 
         puts $out "$chain\t$position\t[string map {\\ ""} [$inst getName]]\t[expr {$position % 2}]"
         incr position
       }
+      # The cells left behind with the old last flop inverted the chain's
+      # output, so an inverter stands in for them.
+      if {[dict get $tail_inversions $chain] % 2 == 1} {
+        set tail [dict get $tails $chain]
+        set name [string map {[ _ ] ""} $out_port\[$chain\]]_tree_inv
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $inverter_master] $name]
+        set inverted [odb::dbNet_create $block ${name}_out]
+        [$inverter findITerm A] connect $previous
+        [$inverter findITerm Y] connect $inverted
+        lassign [[$tail getInst] getLocation] x y
+        $inverter setLocation $x $y
+        $inverter setPlacementStatus PLACED
+        set previous $inverted
+        incr added_inverters
+      }
       [dict get $tails $chain] connect $previous
     }
   }
   close $out
-  puts "scan: chains of [join $clock_ports {, }] stitched again in tree order, $removed cells removed"
+  puts "scan: chains of [join $clock_ports {, }] stitched again in tree order, $removed cells removed,\
+    $added_inverters inverters added"
 }

@@ -19,12 +19,13 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
   {*}[pnr_clock_bounds $clock_skew_max $clock_slew_max]
 tile_timing_after_tree
 tile_check_constraints $report_dir/clock_constraints.txt
+tile_balance_walker_clocks $walker_delay_buffer $walker_delay_min_gap $walker_delay_rounds
 
 # Chains stitched by place cross the tree's branches at every other flop, and
 # the on-chip variation of those branches cost 9,600 hold buffers on the
 # scan inputs. Stitched again in the tree's order, each chain keeps its length.
 scan_restitch_by_tree [flow_env RESULT_DIR]/scan_chains.tsv [flow_env RESULT_DIR]/scan_chains_tree.tsv \
-  [dict keys $scan_clock_chains] $sync_first_stage_patterns $scan_out_port
+  [dict keys $scan_clock_chains] $sync_first_stage_patterns $scan_out_port $scan_inverter
 
 # repair at both corners
 estimate_parasitics -placement

@@ -11,22 +11,36 @@ set core [[flow_block] getCoreArea]
 set core_x [flow_um [$core xMin]]
 set core_y [flow_um [$core yMin]]
 
-# M8 pairs repeat with the walker rows: one pair in the middle of each of
-# channels A and B, the rest over the walkers. The grid builder would lay a
-# pair of its own in every channel anyway to reach the channel's M3 straps.
-# Its stacks cut the horizontal tracks under it, which 12 um channels could
-# not spare (global routing overflowed by 29,000 tracks in channel B).
+# M8 pairs repeat with the walker rows, each row the same. Sign-off draws a
+# walker's current at the middle of each of its 0.12 um M5 supply pins, so a
+# group of four straps (VDD, VSS, VDD, VSS) lies across each walker's middle,
+# which brings a strap of either rail within 1.6 um of it. A group is one
+# stripe of two pairs, since the grid builder dropped a strap that stood this
+# close to a pair of another stripe. Further pairs cross the walkers, and two
+# lie in each of channels A and B, a quarter of the channel from its middle. The grid builder would lay a pair of its own
+# in every channel anyway to reach the channel's M3 straps. Offsets count
+# from the core's corner to the first strap's middle.
 set pair [expr {2 * $mesh_width + $mesh_spacing}]
-set horizontal_pitch [expr {$pitch_y / $horizontal_pairs_per_slot}]
-set channel_a_middle [expr {$margin_y + $walker_height + $channel_y / 2.0}]
-set first_middle [expr {$channel_a_middle - $pair / 2.0 + $mesh_width / 2.0}]
-set horizontal_offset [expr {fmod($first_middle - $core_y, $horizontal_pitch)}]
-puts [format "floorplan: %s pairs every %.3f um, first VDD strap at %.3f" $horizontal_layer \
-  $horizontal_pitch [expr {$core_y + $horizontal_offset}]]
+set step [expr {$mesh_width + $mesh_spacing}]
+set m8_pairs {}
+set m8_groups {}
+for {set row 0} {$row < 3} {incr row} {
+  set middle [expr {$margin_y + $row * $pitch_y + $walker_height / 2.0}]
+  lappend m8_groups [expr {$middle - $step - $group_gap / 2.0 - $mesh_width / 2.0}]
+  foreach distance $walker_pair_distances {
+    lappend m8_pairs [expr {$middle + $distance}] POWER [expr {$middle - $distance - $step}] GROUND
+  }
+  if {$row < 2} {
+    set channel_middle [expr {$middle + $walker_height / 2.0 + $channel_y / 2.0}]
+    foreach side {-1 1} {
+      lappend m8_pairs [expr {$channel_middle + $side * $channel_y / 4.0 - $step / 2.0}] POWER
+    }
+  }
+}
 
-# M9 straps run under the bumps, VSS half a pitch after VDD, and every
-# second strap of a rail has bumps. Offsets count from the core's corner to
-# a strap's middle.
+# M9 straps alternate VDD and VSS every half pitch, each bump pad between
+# two straps of its net. Offsets count from the core's corner to a strap's
+# middle.
 set vertical_offset [expr {$mesh_offset - $core_x}]
 set vertical_spacing [expr {$top_mesh_pitch / 2.0 - $top_mesh_width}]
 
@@ -36,17 +50,38 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset [expr {$strap_pitch / 2.0}]
-add_pdn_stripe -grid core -layer $horizontal_layer -width $mesh_width -spacing $mesh_spacing \
-  -pitch $horizontal_pitch -offset $horizontal_offset -starts_with POWER
+
+# The rows along the die's south and north edges lie under no pair of the
+# pattern, and the grid builder would lay narrow pairs of its own there,
+# 0.52 um apart, which breaks M8.S.8 (1 um beside any edge of 1 um or more).
+# Each edge band gets a pair of its own instead.
+set band [expr {$margin_y - $core_y}]
+set edge_width [flow_snap [expr {($band - $mesh_spacing) / 2.0 - $edge_strap_clearance}] 0.002]
+set north_band [expr {$margin_y + 2 * $pitch_y + $walker_height}]
+foreach first $m8_groups {
+  add_pdn_stripe -grid core -layer $horizontal_layer -width $mesh_width -spacing $mesh_spacing \
+    -pitch [expr {$pair + $group_gap}] -offset [expr {$first - $core_y}] -number_of_straps 2 -starts_with POWER
+}
+foreach {first net} $m8_pairs {
+  add_pdn_stripe -grid core -layer $horizontal_layer -width $mesh_width -spacing $mesh_spacing \
+    -pitch [expr {2 * $pitch_y}] -offset [expr {$first - $core_y}] -number_of_straps 1 -starts_with $net
+}
+foreach band_bottom [list $core_y $north_band] {
+  set offset [expr {$band_bottom - $core_y + ($band - 2 * $edge_width - $mesh_spacing) / 2.0}]
+  add_pdn_stripe -grid core -layer $horizontal_layer -width $edge_width -spacing $mesh_spacing \
+    -pitch [expr {2 * $pitch_y}] -offset $offset -number_of_straps 1 -starts_with POWER
+}
 add_pdn_stripe -grid core -layer $vertical_layer -width $top_mesh_width -spacing $vertical_spacing \
   -pitch $top_mesh_pitch -offset $vertical_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $strap_layer]
-add_pdn_connect -grid core -layers [list $strap_layer $horizontal_layer] -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers [list $strap_layer $horizontal_layer] -cut_pitch $stack_cut_pitch \
+  -max_rows $stack_rows
 add_pdn_connect -grid core -layers $mesh_layers -cut_pitch $mesh_cut_pitch
 
 # walkers: their M5 straps meet the M8 pairs through stacks
 define_pdn_grid -name walkers -voltage_domains CORE -macro -cells $walker_master
-add_pdn_connect -grid walkers -layers [list $walker_supply_layer $horizontal_layer] -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid walkers -layers [list $walker_supply_layer $horizontal_layer] -cut_pitch $stack_cut_pitch \
+  -max_rows $walker_stack_rows
 
 pdngen

@@ -46,3 +46,8 @@ set faults [pnr_wiring_faults]
 flow_require {$faults == 0} "route: $faults wiring faults"
 
 flow_save_stage routed
+
+# Parasitics of the routed layout for the ECO stage. Extraction drops the
+# router's patches, so it comes after the database is saved.
+extract_parasitics -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules
+write_spef [flow_env RESULT_DIR]/routed.spef

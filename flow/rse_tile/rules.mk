@@ -27,7 +27,8 @@ $(1)-rse_tile: $(3)-rse_tile
 endef
 $(eval $(call rse_tile_stage,clock,clocked,place,placed))
 $(eval $(call rse_tile_stage,route,routed,clock,clocked,route))
-$(eval $(call rse_tile_stage,finish,final,route,routed))
+$(eval $(call rse_tile_stage,eco,eco,route,routed))
+$(eval $(call rse_tile_stage,finish,final,eco,eco))
 
 # GDS: the kit's cells and the walker's own layout merged into the final DEF.
 # The walker's SRAMs have no layout and stay empty inside it.

@@ -84,23 +84,28 @@ set strap_width 0.162
 set strap_spacing 0.144
 set strap_pitch 5.4
 set mesh_layers {M8 M9}
-set mesh_width 1.6
+set mesh_width 2.0
 set mesh_spacing 1.0
 set top_mesh_width 2.0
-set top_mesh_pitch 25.0
+set top_mesh_pitch 12.5
 set walker_supply_layer M5
 
-# M8 carries a VDD and VSS pair six times a walker slot, so every walker row
-# sees the same straps.
-set horizontal_pairs_per_slot 6
+# Sign-off reads M8 and M9 at 0.4 ohm a square and the deck allows them 2 um
+# at most, so the mesh has many straps rather than wide ones. Besides the
+# group across each walker's middle and the channel pairs, M8 pairs cross
+# the walkers at these distances from the middle (the mirrored pair below).
+set walker_pair_distances {18 34 50}
+set group_gap 1.2
 
-# Bumps: each rail every 50 um both ways, on every second M9 strap of its
-# net. VSS bumps sit 12.5 um east of VDD ones and 25 um north, so the pads
-# (16 um across) stay 28 um apart.
+# Bumps: each rail every 50 um both ways. Each pad (16 um across) sits
+# midway between two M9 straps of its net, so it feeds both. VSS bumps sit
+# 18.75 um east of VDD ones and 25 um north, which keeps the pads 31 um apart.
+set edge_strap_clearance 0.1
 set mesh_offset 3.0
+set bump_first_x 9.25
 set bump_pitch 50.0
 set bump_first_y 25.0
-set bump_vss_offset {12.5 25.0}
+set bump_vss_offset {18.75 25.0}
 set bump_pad 16.0
 set bump_points 9
 
@@ -112,8 +117,14 @@ set walker_signoff_report build/signoff/rse_walker/report.json
 set walker_power_mw 25.0
 set input_activity 0.1
 
-# Via cut pitches that the DRC deck needs in the stacks (V6) and on V8
+# Via cut pitches that the DRC deck needs in the stacks (V6) and on V8. Stacks
+# under the M8 straps keep to five rows of cuts from M3 and seven from the
+# walkers' M5 pins, so that their M4 and M6 pads stay within those layers'
+# widest shapes across the track (0.48 and 0.64 um); full stacks broke
+# M4.W.2 and M6.W.2 at sign-off.
 set stack_cut_pitch 0.078
+set stack_rows 5
+set walker_stack_rows 7
 set mesh_cut_pitch 0.114
 
 # clock trees, with the walkers as sinks of clk
@@ -122,11 +133,22 @@ set clock_root BUFx12_ASAP7_75t_L
 set clock_skew_max 25
 set clock_slew_max 45
 set scan_gate AND2x2_ASAP7_75t_R
+# Flat timing read each walker's port flops about 20 ps earlier than the
+# estimate from its view, so delay buffers go before its clk pin until its
+# channel flops are at most 3 ps late by that estimate.
+set walker_delay_buffer BUFx4_ASAP7_75t_L
+set walker_delay_min_gap -3
+set walker_delay_rounds 6
 set scan_enable_fanout_max 64
 
 # repair after the tree
 set hold_margin 10
 set hold_buffer_percent 40
+
+# ECO on the routed database
+set eco_setup_margin 0
+set eco_hold_margin 4
+set eco_buffer_percent 5
 
 # routing
 set min_routing_layer M2

@@ -20,13 +20,13 @@ proc tile_flow_exceptions {} {
   set_false_path -from [get_ports $::scan_enable]
 }
 
-# Feed points of a rail's bumps: bump_points along the M9 strap under each
-# pad, for each bump whose middle lies on a strap. A pad lands on 16 um of strap, and one point at its middle would
-# overstate the drop.
+# Feed points of a rail's bumps: bump_points along each M9 strap of the rail
+# under each pad. A pad lands on 16 um of strap, and one point at its middle
+# would overstate the drop.
 proc tile_bump_points {net_name} {
-  global bump_first_y bump_pitch bump_pad bump_points bump_vss_offset mesh_layers mesh_offset
+  global bump_first_x bump_first_y bump_pitch bump_pad bump_points bump_vss_offset mesh_layers
   set block [flow_block]
-  set first_x $mesh_offset
+  set first_x $bump_first_x
   set first_y $bump_first_y
   if {$net_name eq "VSS"} {
     set first_x [expr {$first_x + [lindex $bump_vss_offset 0]}]
@@ -40,8 +40,8 @@ proc tile_bump_points {net_name} {
         continue
       }
       set x [flow_um [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set steps [expr {($x - $first_x) / $bump_pitch}]
-      if {abs($steps - round($steps)) * $bump_pitch > 1.0} {
+      set column [expr {$first_x + round(($x - $first_x) / $bump_pitch) * $bump_pitch}]
+      if {abs($x - $column) > $bump_pad / 2.0} {
         continue
       }
       set low [flow_um [$box yMin]]
@@ -62,7 +62,6 @@ proc tile_bump_points {net_name} {
   return $points
 }
 
-# Writes a rail's feed points as a source file of the drop analysis.
 proc tile_write_sources {net_name volts file_name} {
   set points [tile_bump_points $net_name]
   flow_require {[llength $points] > 0} "no bump of $net_name lies on its straps"
@@ -123,12 +122,11 @@ proc tile_walker_insertion {lib_file slew} {
 }
 
 # Clock arrival at each walker's port flops (its clk pin plus its own tree)
-# against the channel flops that face them, at the slow corner
-proc tile_report_port_skew {file_name} {
+# and at the channel flops that face them, at the slow corner: walker
+# arrival, lowest, mean and highest channel arrival, channel flops
+proc tile_port_arrivals {} {
   set lib_file [lindex [flow_env MACRO_LIBS] 0]
-  set out [open $file_name w]
-  puts $out [format "%-12s %10s %10s %10s %10s %8s" walker port_flops channel_min channel_mean channel_max flops]
-  set worst 0.0
+  set result [dict create]
   foreach inst [flow_insts_of $::walker_master] {
     set name [$inst getName]
     set pin [get_pins $name/clk]
@@ -144,9 +142,49 @@ proc tile_report_port_skew {file_name} {
     }
     flow_require {[llength $arrivals] > 0} "no channel flops of $name"
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set low [tcl::mathfunc::min {*}$arrivals]
-    set high [tcl::mathfunc::max {*}$arrivals]
-    puts $out [format "%-12s %10.1f %10.1f %10.1f %10.1f %8d" $name $walker_arrival $low $mean $high [llength $arrivals]]
+    dict set result $name [list $walker_arrival [tcl::mathfunc::min {*}$arrivals] $mean \
+      [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+  }
+  return $result
+}
+
+# The tree builder clocks each walker's pin early enough for its insertion
+# delay, but the channel flops sit behind clock gates and land 20 to 70 ps
+# after the walker's port flops. Buffers go before a walker's clk pin, one a
+# round, while its channel flops are more than min_gap late on average.
+proc tile_balance_walker_clocks {buffer_cell min_gap max_rounds} {
+  set added 0
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    estimate_parasitics -placement
+    set late {}
+    dict for {name figures} [tile_port_arrivals] {
+      lassign $figures walker_arrival low mean
+      if {$mean - $walker_arrival > $min_gap} {
+        lappend late $name
+      }
+    }
+    if {[llength $late] == 0} {
+      break
+    }
+    foreach name $late {
+      set iterm [[[flow_block] findInst $name] findITerm clk]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name/clk] \
+        -location [list [flow_um $x] [flow_um $y]] -buffer_name ${name}_clk_delay -net_name ${name}_clk_delay
+      incr added
+    }
+  }
+  puts "clock: $added delay buffers before the walkers' clk pins in $round rounds"
+  return $added
+}
+
+proc tile_report_port_skew {file_name} {
+  set out [open $file_name w]
+  puts $out [format "%-12s %10s %10s %10s %10s %8s" walker port_flops channel_min channel_mean channel_max flops]
+  set worst 0.0
+  dict for {name figures} [tile_port_arrivals] {
+    lassign $figures walker_arrival low mean high count
+    puts $out [format "%-12s %10.1f %10.1f %10.1f %10.1f %8d" $name $walker_arrival $low $mean $high $count]
     foreach edge [list $low $high] {
       set worst [expr {max($worst, abs($edge - $walker_arrival))}]
     }

@@ -1,0 +1,76 @@
+# rse_tile ECO: the last setup and hold misses, repaired on the routed database against its extracted parasitics
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join $tile_flow_dir .. lib corners.tcl]
+
+tile_load_corners
+tile_timing_after_tree
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+read_spef [file rootname [flow_env STAGE_IN]].spef
+flow_report_corners eco_before
+
+set block [flow_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# repair with the fill taken out
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+
+# Only new and resized cells move.
+foreach inst [$block getInsts] {
+  if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement -max_displacement $max_displacement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Every net on a new or resized cell is routed again.
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $nets] nets routed again"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $report_dir/eco_drc.rpt
+set markers [pnr_route_markers]
+flow_require {$markers == 0} "eco: $markers router violations left, see $report_dir/eco_drc.rpt"
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name $report_dir/eco_legality.rpt
+set faults [pnr_wiring_faults]
+flow_require {$faults == 0} "eco: $faults wiring faults"
+
+flow_save_stage eco
