@@ -39,6 +39,11 @@ SCAN_STAGE ?= final
 scan_clocks_rse_walker = clk
 scan_clocks_rse_tile = clk hclk
 scan_models_rse_tile = $(rse_tile_WALKER)/$(SCAN_STAGE).v
+scan_blocks_rse_tile = --block-chains $(rse_tile_WALKER)/scan_chains.tsv --block-copies 8
+# The tile's clock stage stitches its chains again in the tree's order.
+scan_chain_file = $(or $(scan_chains_$(1)),$(BUILD)/$(1)/scan_chains.tsv)
+scan_chains_rse_tile = $(BUILD)/rse_tile/scan_chains_tree.tsv
+scan_break_rse_tile = --chain 33
 
 # Cell models come from the slow Liberty files, whose functions every corner shares.
 $(CHECKS)/cell_models.v: $(SLOW_LIBS)
@@ -48,8 +53,8 @@ $(CHECKS)/cell_models.v: $(SLOW_LIBS)
 
 # level, netlist, folder
 scan_run = test -f $(2) || { echo "SCAN FAIL: there is no netlist $(2)"; exit 1; }; \
-  $(PYTHON) scripts/scan_shift.py --netlist $(2) --top $(1) --chains $(BUILD)/$(1)/scan_chains.tsv \
-    --clocks $(scan_clocks_$(1)) --models $(CHECKS)/cell_models.v $(SIM_MODELS) $(scan_models_$(1)) \
+  $(PYTHON) scripts/scan_shift.py --netlist $(2) --top $(1) --chains $(call scan_chain_file,$(1)) \
+    --clocks $(scan_clocks_$(1)) $(scan_blocks_$(1)) --models $(CHECKS)/cell_models.v $(SIM_MODELS) $(scan_models_$(1)) \
     --bench tests/scan/scan_shift_tb.sv --out $(3); \
   status=0; $(call netlist_run,scan_shift_tb,$(3)/sim.log,$(3)/files.f) || status=$$?
 
@@ -57,11 +62,11 @@ check-scan-%: $(CHECKS)/cell_models.v
 	@$(call scan_run,$*,$(BUILD)/$*/$(SCAN_STAGE).v,$(CHECKS)/scan_$*); \
 	  $(call check_verdict,$(CHECKS)/scan_$*/sim.log,SCAN)
 
-# The copy's chain 1 has one flop's scan input tied low.
+# The copy's chain 1 (the tile's 33) has one flop's scan input tied low.
 selftest-scan-%: $(CHECKS)/cell_models.v
 	@mkdir -p $(CHECKS)/scan_$*_broken
-	@$(PYTHON) tests/scan/break_chain.py --netlist $(BUILD)/$*/$(SCAN_STAGE).v --chains $(BUILD)/$*/scan_chains.tsv \
-	  --out $(CHECKS)/scan_$*_broken/netlist.v
+	@$(PYTHON) tests/scan/break_chain.py --netlist $(BUILD)/$*/$(SCAN_STAGE).v --chains $(call scan_chain_file,$*) \
+	  $(scan_break_$*) --out $(CHECKS)/scan_$*_broken/netlist.v
 	@$(call scan_run,$*,$(CHECKS)/scan_$*_broken/netlist.v,$(CHECKS)/scan_$*_broken) > /dev/null; \
 	  $(call selftest_verdict,$(CHECKS)/scan_$*_broken/sim.log,SCAN)
 
@@ -118,7 +123,7 @@ selftest-scripts:
 ci-checks: selftest-scripts check-fourstate-rse_walker check-fourstate-rse_tile \
   selftest-fourstate-rse_walker selftest-fourstate-rse_tile
 
-own-checks: ci-checks check-scan-rse_walker selftest-scan-rse_walker check-slvt \
+own-checks: ci-checks check-scan-rse_walker selftest-scan-rse_walker check-scan-rse_tile selftest-scan-rse_tile check-slvt \
   check-floorplan-rse_walker check-channels check-ir flat-timing
 
 .PHONY: check-slvt check-channels check-ir flat-timing selftest-scripts ci-checks own-checks

@@ -48,12 +48,19 @@ def main():
     parser.add_argument("--clocks", nargs="+", default=["clk"], help="clock ports, all driven by the shift clock")
     parser.add_argument("--models", nargs="*", default=[], help="cell and macro models")
     parser.add_argument("--bench", required=True, help="the shift harness")
+    parser.add_argument("--block-chains", help="chain list of a hardened block whose chains come first, each copy in turn")
+    parser.add_argument("--block-copies", type=int, default=0, help="instances of that block")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     text = Path(args.netlist).read_text()
     ports = read_ports(text, args.top)
     lengths = read_lengths(args.chains)
+    if args.block_chains:
+        block = read_lengths(args.block_chains)
+        for copy in range(args.block_copies):
+            for chain, length in block.items():
+                lengths[copy * len(block) + chain] = length
     for port in ["scan_en", "scan_in", "scan_out", *args.clocks]:
         if port not in ports:
             print(f"SCAN FAIL {args.top}: the netlist has no port {port}")
