@@ -184,7 +184,7 @@ ci: tools-check ci-model ci-function-rse_walker ci-function-rse_tile ci-flow ci-
 
 # Sign-off, outside CI: every level to GDS, the sign-off command on each
 # (walker first, since the tile's run needs its verdict), then the own checks.
-signoff: finish-rse_walker views-rse_walker finish-rse_tile
+signoff: gds-rse_walker views-rse_walker gds-rse_tile power-sources-rse_tile
 	$(SIGNOFF) run signoff/rse_walker.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/rse_tile.toml -j $(THREADS)
 	$(MAKE) -k own-checks

@@ -97,6 +97,7 @@ FLAT_TOP_SPEF ?= $(BUILD)/rse_tile/$(FLAT_STAGE)_CORNER.spef
 FLAT_WALKER_SPEF ?= $(rse_tile_WALKER)/$(FLAT_STAGE).spef
 FLAT_NO_PARASITICS ?= 0
 FLAT_MAX_SKEW_PS ?= 100
+FLAT_PAIRED_MODES ?= func
 
 flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing
@@ -108,7 +109,7 @@ flat-timing:
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BLOCK_NETLIST=$(FLAT_WALKER_NETLIST) \
 	  FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) FLAT_BLOCK_SPEF=$(subst CORNER,$$corner,$(FLAT_WALKER_SPEF)) \
 	  FLAT_SDC=constraints/rse_tile_$$mode.sdc FLAT_REPORT_DIR=$(CHECKS)/flat_timing \
-	  FLAT_NO_PARASITICS=$(FLAT_NO_PARASITICS) FLAT_MAX_SKEW_PS=$(FLAT_MAX_SKEW_PS) \
+	  FLAT_NO_PARASITICS=$(FLAT_NO_PARASITICS) FLAT_MAX_SKEW_PS=$(FLAT_MAX_SKEW_PS) FLAT_PAIRED_MODES="$(FLAT_PAIRED_MODES)" \
 	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
 	    > $(CHECKS)/flat_timing/$${mode}_$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(FLAT TIMING|setup WNS)' $(CHECKS)/flat_timing/$${mode}_$$corner.log \

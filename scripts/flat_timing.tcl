@@ -182,8 +182,12 @@ if {$skewed > 0} {
   lappend faults [format "%d walker pins with port-register skew over %s ps, worst %.1f ps at %s" \
     $skewed $max_skew_ps $worst_skew $worst_pin]
 }
-if {[llength $unpaired] > 0} {
+# Shift mode holds scan_en at 1, so the port registers take their scan
+# inputs and most walker pins are on no timed path there.
+if {[llength $unpaired] > 0 && $mode in [env_list FLAT_PAIRED_MODES]} {
   lappend faults "[llength $unpaired] walker pins on no timed path: [lrange $unpaired 0 4]"
+} elseif {[llength $unpaired] > 0} {
+  puts "note: $mode mode leaves [llength $unpaired] walker pins on no timed path"
 }
 if {!$parasitics} {
   lappend faults "parasitics were left out, so this run is a trial only"
