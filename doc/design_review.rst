@@ -88,10 +88,11 @@ each one. Bench runs are named as in ``design.json`` (tile) and
      - costs margin
      - The top's tree lands the channel flops within about 20 ps of the
        walkers' port flops.
-     - Flat timing of the first routed tile (run record "Flat timing across
-       both levels"): hold met at FF (+3.1 ps), but the channel flops land
-       about 100 ps after the walkers' port flops instead of 20 ps, so the
-       skew target is open.
+     - Flat timing of the routed tile (``make flat-timing``, run records
+       "Flat timing across both levels" and "Tile: second pass"). The first
+       layout read 126 ps of skew; with delay buffers before the walkers'
+       ``clk`` pins the second reads at most 79 ps over all 6,416 paired
+       walker pins, and hold at FF is +9.4 ps.
    * - 10
      - The cell estimates were too small for about 5,000 walker flops and
        12,000 top flops.
@@ -131,4 +132,6 @@ each one. Bench runs are named as in ``design.json`` (tile) and
      - Each walker's own power, SRAMs included, is applied at its supply pins
        in the tile's analysis (the sign-off command's default for a hardened
        block).
-     - The tile's first whole sign-off (not run yet).
+     - The tile's whole sign-off runs (``ir``): run H read 4.44% and 5.32%
+       at the walkers with that load, and the mesh was reworked for it (run
+       record "Tile: second pass").

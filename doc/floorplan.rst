@@ -289,20 +289,34 @@ Power grid
 ----------
 
 Rows have M1 and M2 rails. M3 straps of 0.162 um, a VDD and VSS pair every
-5.4 um, reach the rows of the channels and the hub. M8 carries a VDD and VSS
-pair (1.6 um each, 1.0 um apart) six times a slot pitch, every 26.64 um, so
-each walker row sees the same straps. One pair lies in the middle of each of
-channels A and B, and five cross each walker, where stacks join them to the
-walker's M5 straps (its supply pins). M9 straps of 2.0 um alternate VDD and
-VSS every 12.5 um, so each rail has a strap every 25 um.
+5.4 um, reach the rows of the channels and the hub. M8 and M9 carry the mesh,
+with straps of 2.0 um, the widest that the deck allows (M8.W.5 and M9.W.5).
+Sign-off reads both layers at 0.4 ohm a square, so the mesh is made of many
+straps rather than wide ones.
 
-The chip's bumps sit on M9, one on each rail every 50 um in both directions
-(:doc:`integration`): VDD bumps on every second VDD strap from x = 3 um, at y
-= 25, 75, 125 um and so on, and VSS bumps 12.5 um east and 25 um north of
-them, so that the 16 um pads stay 28 um apart. Sign-off feeds each bump at
-nine points along the 16 um of strap under its pad, and ``make
-power-sources-rse_tile`` copies those points from the final layout into the
-tile's sign-off configuration.
+M8 runs east to west and repeats with the walker rows, so each row sees the
+same straps. Across the middle of each walker lies a group of four straps
+(VDD, VSS, VDD, VSS, 1 um apart and 1.2 um between the two pairs). Sign-off
+draws a walker's current at the middle of each of its 0.12 um M5 supply
+pins, and the group brings a strap of each rail within 1.6 um of that point.
+Three more pairs cross each walker on either side, 18, 34 and 50 um from its
+middle, and two pairs lie in each of channels A and B, a quarter of the
+channel from its middle. Stacks join the M8 straps to the walkers' M5 pins
+and to the M3 straps of the channels and the hub. The rows along the die's
+south and north edges lie under no pair of this pattern, so each edge band
+gets a pair of its own (1.96 um straps). Without it the grid builder laid
+narrow pairs there, 0.52 um apart, against the 1 um that M8.S.8 asks beside
+any edge of 1 um or more.
+
+M9 runs south to north with VDD and VSS alternating every 6.25 um, so each
+rail has a strap every 12.5 um. The chip's bumps sit on M9, one on each rail
+every 50 um in both directions (:doc:`integration`): VDD bumps at x = 9.25 +
+50i and y = 25 + 50j um, and VSS bumps 18.75 um east and 25 um north of them,
+so that the 16 um pads stay 31 um apart. Each pad lies midway between two M9
+straps of its rail and feeds both. Sign-off feeds each bump at nine points
+along the 16 um of each of those straps, and ``make power-sources-rse_tile``
+copies the points from the final layout into the tile's sign-off
+configuration.
 
 Three details of the grid were found by routing or are needed by the DRC deck:
 
@@ -311,30 +325,34 @@ Three details of the grid were found by routing or are needed by the DRC deck:
   horizontal track in the middle of channel B (29,000 tracks of overflow). A
   first grid moved the M8 pairs off the channels and deleted the builder's
   pairs, but that left the channel rows fed only along their rails, and the
-  drop analysis read up to 260 mV there. At 28 um the channel pair stays.
-- The stacks from M3 and M5 to M8 use a cut pitch of 0.078 um, as V6 needs,
-  and the M8 to M9 vias one of 0.114 um.
+  drop analysis read up to 260 mV there. At 28 um the channel pairs stay.
+- The stacks use a cut pitch of 0.078 um, as V6 needs, and the M8 to M9 vias
+  one of 0.114 um. Stacks from M3 keep to five rows of cuts and those from
+  the walkers' M5 pins to seven, so that their M4 and M6 pads stay within
+  0.48 and 0.64 um across the track (M4.W.2, M6.W.2).
 - The platform gives M8 and M9 no resistance. The finish stage sets them to
   the extraction rules' 8.4e-3 and 8.9e-3 for its own drop analysis, after the
   database is saved.
 
-The finish stage's drop analysis takes the slow corner (0.63 V), an input
-activity of 0.1 without a workload, and each walker as a load of 30.0 mW, its
-power in the walker's sign-off run. It read 5.54% on VDD and 5.62% on VSS,
-against the 2% that the tile may take. The worst points are top cells in
-channel B next to the hub (up to 35 mV) and the walkers' pins (12 to 22 mV).
-Sign-off's figure, at the typical corner with the workload, is in the run
-record.
+The finish stage's own drop analysis (slow corner, 0.63 V, an input activity
+of 0.1 and each walker as a load of its sign-off power) is only a guide: it
+spreads a walker's current where sign-off draws it at the pins' middles.
+Sign-off's figures are in the run records.
 
 Clocking
 --------
 
 ``clk`` and ``hclk`` enter on the south edge at the foot of the vertical
 channel east of the middle column, next to the resets and the scan pins. The
-walkers' timing views give their clock insertion delay, about 240 ps at the
+walkers' timing views give their clock insertion delay, about 230 ps at the
 slow corner, and the tree builder takes it as the latency of each walker's
-``clk`` pin. The top's channel flops then land near the walkers' port flops,
-whose arrival is the pin's plus the view's insertion delay.
+``clk`` pin. That alone left the channel flops, which sit behind clock gates,
+20 to 70 ps after the walkers' port flops, and flat timing of the first
+routed layout read up to 126 ps of skew between them. After the tree the
+clock stage therefore puts delay buffers (BUFx4) before each walker's ``clk``
+pin, one a round, until its channel flops are at most 3 ps late on average
+by the view's estimate. That estimate reads about 20 ps later than flat
+timing, which the target allows for. Eleven buffers in two rounds did it.
 
 .. list-table:: Clock trees (slow corner, after the tree)
    :header-rows: 1

@@ -81,7 +81,57 @@ same corner. Area is the die's.
      - n/a
      - n/a
      - :doc:`flat_timing`
+   * - 2026-12-23 G
+     - walker
+     - rebuilt on a new machine, whole sign-off
+     - +0.039
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0 (router), DRC pass
+     - 17,424
+     - :doc:`tile_second_pass`
+   * - 2026-12-23 H
+     - tile
+     - rebuilt, second whole sign-off
+     - -0.015
+     - -0.144
+     - met
+     - 0 (28 um channels)
+     - 0 (router), DRC pass
+     - 202,460 (L in 464 x 464)
+     - :doc:`tile_second_pass`
+   * - 2026-12-23 I
+     - tile
+     - 12 um channels, global route
+     - n/a
+     - n/a
+     - n/a
+     - 16,873 tracks
+     - n/a
+     - L in 432.0 x 432.3
+     - :doc:`tile_second_pass`
+   * - 2026-12-23 K
+     - tile
+     - second layout, ECO, whole sign-off
+     - +0.052
+     - 0
+     - +0.010 (FF)
+     - 0 (28 um channels)
+     - 0 (router), DRC pass
+     - 202,460 (L in 464 x 464)
+     - :doc:`tile_second_pass`
+   * - 2026-12-23 L
+     - both, flat
+     - flat timing of K
+     - +0.0275
+     - 0
+     - +0.0094 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`tile_second_pass`
 
 Pictures: ``rse_walker_place.png`` (run B), ``rse_tile_place.png`` (run C),
-``rse_walker_route.png`` (run D) and ``rse_tile_route.png`` (run E). From run D on, slack and hold are sign-off's,
+``rse_walker_route.png`` (run D) and ``rse_tile_route.png`` (run K, earlier run E). From run D on, slack and hold are sign-off's,
 with extracted parasitics and propagated clocks.
