@@ -398,7 +398,7 @@ Timing is taken at the slow corner (SS, 0.63 V, 100 C) and the fast corner
 (FF) together, with 5% on-chip variation on cells and nets and propagated
 clocks, after the tree, at global route and on the extracted final layout.
 
-.. list-table:: Flow timing of the final layout (ns)
+.. list-table:: Flow timing of the final layout (ns), run K
    :header-rows: 1
 
    * - Corner
@@ -406,26 +406,30 @@ clocks, after the tree, at global route and on the extracted final layout.
      - Setup TNS
      - Hold WNS
    * - Slow
-     - +0.056
+     - +0.039
      - 0
-     - +0.027
+     - +0.031
    * - Fast
-     - +0.255
+     - +0.253
      - 0
-     - +0.006
+     - +0.011
 
-After placement, with ideal clocks, ``clk`` had +0.115 ns over 32,725
-endpoints, ``hclk`` +0.814 ns and the crossings (``set_max_delay``) +0.278
-ns. The final layout has 53,881 cells (13,614 scan flops) with 8,317 um2 of
-cell area, 9.0% of the cells in SLVT. Synthesis took 10 s, the floorplan 2 s,
-placement 17 s, the clock stage 17 s, routing 133 s and the finish stage 16 s
-on eight threads.
+Before the ECO stage the fast corner had two hold misses of under 1 ps. The
+ECO stage repairs setup and hold against the routed layout's own extraction
+with a 4 ps hold margin, lets only the new and resized cells move, and routes
+their nets again (333 cells and 534 nets in run K). The final layout has
+53,395 cells (13,614 scan flops) with 8,268 um2 of cell area, 9.1% of the
+cells in SLVT. On eight threads the floorplan took 3 s, placement 25 s, the
+clock stage 19 s, routing 190 s, the ECO stage 18 s and the finish
+stage 18 s.
 
 What was run and what is open
 -----------------------------
 
-- The whole flow was run once through the GDS with the walker's final views.
-  Sign-off's first whole run of the tile is recorded in the run record of the
-  tile's first pass, with every item that failed.
-- The flow's own drop analysis is over the tile's 2% at the slow corner.
+- The whole flow was run through the GDS with the walker's final views, and
+  sign-off's whole runs of the tile are in the run records of the tile's
+  first and second passes (runs E, H and K).
+- Sign-off's drop at the walkers' pins is over the tile's 2% (2.41% and
+  2.85% in run K), while the top's own cells stay near 1%.
+- The channels are 28 um wide, against the 12 um target.
 - The channel check does not measure the strips beside the hub at 28 um.
