@@ -81,8 +81,24 @@ channel held 583 port flops and 510 line-bank flops, but also 2,817
 ``rebuffer`` cells of timing repair, 358 ``load_slew`` and 172 ``remap``
 cells, the buffer trees of the broadcast R beat and the repeaters of the
 buses to W3 and W6, and every such cell brings its wires down into the
-channel. Keeping those buffers out of the stretch is the next floorplan
-step; the channel width stays in the pending list.
+channel.
+
+Eleven further runs at 12 um, in a separate checkout and not landed, kept
+those buffers out. Fences for the channel groups through repair, global
+placement without buffering of its own, a lower placement density, rounds
+that remove the bus repeaters and buffer again with the fences up, logic
+gates regrouped with the registers of their cones (545 moved to the hub),
+placement blockages over the hub crossing and two rows of stack cuts in the
+channels brought the first global route down to 2 gcells of overflow with
+placed WNS +0.079 ns, and the stretch between W4 and W7 then held 30 repair
+buffers instead of 3,451. But the bus nets took long detours, with 2.5 times
+the wire capacitance that placement assumes: setup at global route read
+-0.61 to -1.05 ns with 1,898 slew misses, the route stage's repair added
+12,212 buffers for slew and load and 9,455 for hold, and the second global
+route overflowed by 29,285. A 16 um run behaved the same way (second global
+route 1,160). No width below 28 um is known to route with this flow; the long
+bus paths themselves, not the channel alone, need work, and the width stays
+in the pending list.
 
 Results
 -------
