@@ -79,3 +79,9 @@ ir_drop_pct = 2.0
 [[goal]]
 figure = "bench_cycles_per_visit"
 max = 2.0
+
+# outline at RTL freeze: three walker sides, two channels of at most 12 um and
+# 6 um edges each way, 432.0 x 432.3 um as the bounding box of the L
+[[goal]]
+figure = "die_area_um2"
+max = 186800

@@ -34,3 +34,8 @@ macro_mw = { fakeram_256x64 = 2.0, fakeram7_64x256 = 3.0 }
 [[goal]]
 figure = "bench_cycles_per_visit"
 max = 16.0
+
+# outline at RTL freeze: 52% utilization gives 131.976 x 132.030 um
+[[goal]]
+figure = "die_area_um2"
+max = 17430
