@@ -135,3 +135,113 @@ each one. Bench runs are named as in ``design.json`` (tile) and
      - The tile's whole sign-off runs (``ir``): run H read 4.44% and 5.32%
        at the walkers with that load, and the mesh was reworked for it (run
        record "Tile: second pass").
+
+Review of the hub copies
+------------------------
+
+Run I showed that a 12 um channel between two walkers cannot hold both
+walkers' port flops, their shared line bank and the repeaters of the buses
+that pass it. The third structure therefore moves the six line banks and
+the eight command banks into the hub as two copies of each, one for walkers
+0 to 2 (side A) and one for walkers 3 to 7 (side B), which drive the
+walkers' ``cmd_data``, ``rs_ctx``, ``rs_err`` and ``rs_data`` pins straight
+across the tile. The strobes, the result banks and the request banks stay in
+the channels. This change was reviewed against the specification before its
+RTL was written, by a reviewer who had not designed it. Every cycle count
+stays as it was, since each copy takes the place of the channel stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 12 26 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The first budget of 700 ps for the four hub-fed walker inputs is not
+       backed by a layout. In run K the hub already reached the banks of W0,
+       W1 and W3/W6 793 to 803 ps after their port flops' clock.
+     - blocks the clock target
+     - The budget is set from both sides. The walker's slow view accepts data
+       up to about 840 ps after its mean register arrival, so the budget is
+       800 ps.
+     - The walker's whole sign-off at that budget, and the tile's placement,
+       route and sign-off timing with the walker's view.
+   * - H2
+     - The clock stage balanced each walker's clock against its channel flops
+       only, while 646 of its 651 input pins now start at a copy.
+     - could hide a skew miss
+     - The clock stage's port arrivals and skew report take the side's copies
+       with the channel flops.
+     - The clock and finish stages' port-skew reports, and flat timing over
+       every paired walker pin.
+   * - H3
+     - The walker bench holds ``cmd_data`` and ``rs_*`` steady between beats,
+       so it never shows a walker another walker's beat.
+     - could hide a bug
+     - The interface states that these pins are sampled only with their
+       valid. The walker bench drives noise on them in every other cycle.
+     - All walker runs.
+   * - H4
+     - Lines for two walkers of one side in consecutive cycles.
+     - none, works
+     - The router sends one line a cycle, so each copy has one writer.
+     - Tile run ``beats``, and an assertion that a walker's valid always
+       finds its side's copy loaded for that walker.
+   * - H5
+     - A copy loaded for the wrong side, or on every send, looks right at the
+       walker that samples it. Only power would show it.
+     - could hide a power bug
+     - An assertion that a copy changes only in the cycle after a line or beat
+       for its side.
+     - Every tile run.
+   * - H6
+     - A line now toggles its side's whole net, with the other walkers' pins
+       on it.
+     - cost only
+     - None. The pins add 1 to 9% to each net, and a line no longer toggles
+       the other side's tree. The tile has about 2,850 fewer flops.
+     - The tile's power at sign-off, before and after.
+   * - H7
+     - The W4/W7 stretch loses 780 of its 1,094 flops but still carries the
+       repeaters of side B's nets.
+     - blocks the channel target until shown
+     - A global route at 12 um judges the change before the rest of the flow.
+     - The wire-demand estimate per segment, and runs N to S at 12 um (record
+       "Tile: third pass"). Detailed routing still failed in channel B between
+       W4 and W7, and the tile is built with 28 um channels.
+   * - H8
+     - The budget's minimum assumed a long route at every walker, but W5's
+       pins lie about 30 um from the hub.
+     - cost only
+     - The minimum stays 0, which the walker's view holds, and the derivation
+       says so. The four inputs get an input slew at the top's limit.
+     - The walker's hold at FF at sign-off.
+   * - H9
+     - Resets with lines and commands in flight.
+     - none, works
+     - The copies have no reset and are read only with a valid, which resets.
+       The specification now says that data registers read only with their
+       valid have no reset.
+     - Tile runs ``rst`` and ``bothrst``, and the four-state check.
+   * - H10
+     - Scan and clock gating of the copies.
+     - none, works
+     - Each copy is a clock-gated register like the banks it replaces.
+     - The scan shift check of the routed tile, and equivalence.
+   * - H11
+     - The documents said that every top-side end of a walker port is a flop
+       in the channel.
+     - wording
+     - The interface, floorplan and wire-demand documents describe the
+       copies.
+     - This document set.
+   * - H12
+     - The R and AR bounds, throughput, the router's holding register and the
+       rule against two lines to one walker in consecutive cycles.
+     - none, unchanged
+     - None.
+     - The bench's assertions in every run, and the workload figure (1.96
+       cycles a visit with the copies).

@@ -303,7 +303,10 @@ Resets
 ------
 
 Both resets are active low, asynchronous at the tile's pins, and enter through
-a two-flop synchronizer of their own clock. Every flop is reset synchronously.
+a two-flop synchronizer of their own clock. Every reset acts synchronously.
+Data registers that are read only together with a valid that is reset (the
+router's line, the command beat, the hub's line and command copies, the
+walker's port data) have no reset.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -327,8 +330,13 @@ a two-flop synchronizer of their own clock. Every flop is reset synchronously.
 
 From the third rising edge of ``clk`` at which ``rst_n`` is low until the
 first rising edge after the synchronized reset ends, ``axi_arvalid``,
-``axi_rready``, ``cmd_ready`` and ``res_valid`` are 0. A command or an AHB
-access may start in the first cycle after a reset ends.
+``axi_rready``, ``cmd_ready`` and ``res_valid`` are 0. A command may start in
+the first cycle after a reset ends. An AHB access may start then too, but it
+ends with ERROR until each domain has seen the other leave reset through its
+synchronizer: for four ``hclk`` edges after ``hrst_n`` rises, and for two
+``clk`` edges and then two ``hclk`` edges after ``rst_n`` rises. A write that
+``hrst_n`` cuts short ends with ERROR but may still have been written, so
+software reads such a register back.
 
 The AHB-Lite slave hands each access to the register file on ``clk`` through a
 four-phase request and acknowledge whose reset value is idle. Each domain's

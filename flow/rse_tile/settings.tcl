@@ -3,9 +3,8 @@
 # floorplan
 set site asap7sc7p5t
 set row_height 0.27
-# Channels of 12 um overflowed global routing by 22,000 tracks in channel B
-# between W4 and W7, and 16 um by 8,500. At 20 um global routing passed but
-# detailed routing left 7,400 violations there; 28 um routed clean.
+# Three structures at 12 um failed detailed routing in channel B between W4
+# and W7 (runs I, O and R), so the channels stay at 28 um.
 set channel_max 28.0
 set channel_density_max 60.0
 set edge_margin 6.0
@@ -34,15 +33,18 @@ set walker_slots {
 # channel groups: channel (A between rows 0 and 1, B between rows 1 and 2),
 # column, and the instances that go there
 set channel_groups {
-  channel_a0 {A 0 {u_port_w0.* u_line_bank_w0.* u_merge.g_entry* u_merge.u_out.* u_merge.head*
+  channel_a0 {A 0 {u_port_w0.* u_merge.g_entry* u_merge.u_out.* u_merge.head*
     u_merge.tail* u_merge.stored* u_merge.res_valid* u_merge.credit_back* u_merge.is_*}}
-  channel_a1 {A 1 {u_port_w1.* u_line_bank_w1.*}}
-  channel_a2 {A 2 {u_port_w2.* u_line_bank_w2.*}}
-  channel_b0 {B 0 {u_port_w3.* u_port_w6.* u_line_bank_w3_w6.* u_dispatch.u_input.* u_dispatch.held*
+  channel_a1 {A 1 {u_port_w1.*}}
+  channel_a2 {A 2 {u_port_w2.*}}
+  channel_b0 {B 0 {u_port_w3.* u_port_w6.* u_dispatch.u_input.* u_dispatch.held*
     u_dispatch.cmd_ready* u_dispatch.credits*}}
-  channel_b1 {B 1 {u_port_w4.* u_port_w7.* u_line_bank_w4_w7.*}}
-  channel_b2 {B 2 {u_port_w5.* u_line_bank_w5.*}}
+  channel_b1 {B 1 {u_port_w4.* u_port_w7.*}}
+  channel_b2 {B 2 {u_port_w5.*}}
 }
+
+# walkers fed by the hub's side A line and command copies; the rest take side B
+set side_a_walkers {0 1 2}
 
 # The command input stage and the result FIFO, with the flops that answer
 # cmd_valid and res_ready, stand at the west pins.
@@ -50,6 +52,7 @@ set west_groups {channel_a0 channel_b0}
 
 set hub_patterns {
   u_dispatch.* u_merge.* u_arbiter.* u_router.* u_regs.* u_ahb.* u_reset.*
+  u_line_copy_* u_command_copy_*
 }
 
 # numbered gates join the group of most of their neighbours on nets this small

@@ -1,4 +1,4 @@
-// Channel flops at one walker's pins: every top-side end of the walker's ports
+// Channel flops at one walker's pins: its strobes, results and read requests
 module rse_walker_port (
   input  logic clk,
   input  logic rst_n,
@@ -7,12 +7,9 @@ module rse_walker_port (
 
   // from the top's blocks
   input  logic cmd_load,
-  input  logic [rse_pkg::CMD_BEAT_BITS-1:0] cmd_beat,
   input  logic res_credit_set,
   input  logic rq_grant_set,
   input  logic rs_send,
-  input  logic [rse_pkg::CTX_BITS-1:0] rs_ctx_in,
-  input  logic rs_err_in,
 
   // to the top's blocks
   output logic cmd_free,
@@ -27,7 +24,6 @@ module rse_walker_port (
   // walker pins
   output logic w_rst_n,
   output logic w_cmd_valid,
-  output logic [rse_pkg::CMD_BEAT_BITS-1:0] w_cmd_data,
   input  logic w_cmd_free,
   input  logic w_res_valid,
   input  logic [rse_pkg::RES_BEAT_BITS-1:0] w_res_data,
@@ -38,8 +34,6 @@ module rse_walker_port (
   input  logic [rse_pkg::CTX_BITS-1:0] w_rq_ctx,
   input  logic [rse_pkg::LINE_ADDR_BITS-1:0] w_rq_addr,
   output logic w_rs_valid,
-  output logic [rse_pkg::CTX_BITS-1:0] w_rs_ctx,
-  output logic w_rs_err,
   input  logic w_sts_visit
 );
 
@@ -73,21 +67,7 @@ module rse_walker_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    w_rs_ctx <= rs_ctx_in;
-    w_rs_err <= rs_err_in;
-  end
-
   // wide banks
-  rse_gated_reg #(.WIDTH(rse_pkg::CMD_BEAT_BITS)) u_cmd_bank (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .load(cmd_load),
-    .d(cmd_beat),
-    .q(w_cmd_data)
-  );
-
   rse_gated_reg #(.WIDTH(rse_pkg::RES_BEAT_BITS)) u_res_bank (
     .clk(clk),
     .rst_n(rst_n),
