@@ -1,73 +1,399 @@
 Integration notes
 =================
 
-These notes are for the team that places the tile next to its memory
-controller and fabric. Port lists and registers are in :doc:`interface`.
+The tile is a hard block in the shape of an L, placed so that the memory
+controller of the neighbouring DDR5 channel fills the notch in its north-east
+corner. Scan
+commands and results enter and leave on the west edge, the AHB-Lite port,
+clocks, resets and scan pins are on the south edge, and the AXI4 read port
+lies on the two notch edges right at the inner corner. Ports and registers are
+given in the Interface page, and the floorplan is derived in the Floorplan and
+clocking page.
+
+The layout is being redone with channels of 12 um, the line and command banks
+moved into the hub and wider supply pins on the walkers. Each figure below
+that depends on the layout comes from run K, the last complete layout, which
+has 28 um channels.
+
+.. run K figure
+
+In run K the die measures 463.968 x 464.130 um and the notch 113.616 x 113.400
+um, with its inner corner at (350.352, 350.730) from the south-west corner of
+the die.
+
+Pins
+----
+
+Pins sit on every second track of their two layers. The notch pins are 0.4 um
+long and are laid nearest the inner corner first, with 1 um kept free at the
+corner and at the die edge. The layout tool places the other groups within a
+stretch of their edge. ``make handoff-files`` writes the edge, layer and
+offset of each pin to CSV files under ``handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Layers
+     - Pins
+     - Stretch
+   * - AXI R (``axi_r*``)
+     - notch, horizontal
+     - M5, M7
+     - 525
+     - first 30 um from the inner corner
+   * - AXI AR (``axi_ar*``)
+     - notch, vertical
+     - M4, M6
+     - 71
+     - first 5 um from the inner corner
+   * - Commands (``cmd_*``)
+     - west, centred on channel B
+     - M4, M6
+     - 322
+     - 30 um
+   * - Results (``res_*``)
+     - west, centred on channel A
+     - M4, M6
+     - 202
+     - 30 um
+   * - AHB-Lite (``ahb_*``)
+     - south, east of the test pins
+     - M5, M7
+     - 86
+     - 40 um
+   * - Clocks, resets, scan
+     - south, at the foot of the vertical channel
+     - M5, M7
+     - 101
+     - 12 um
+
+Top-level signals use M2 to M7, and M8 and M9 carry power only.
 
 Memory controller
 -----------------
 
+The AR and R pins stop 0.2 um short of their notch edges, so the wires of the
+controller must reach 0.2 um into the outline of the tile to meet them. The
+router counts the notch as an obstruction and marks a pin that touches a notch
+edge as a spacing or short violation that no wire can mend. In a small test
+layout pins 0.05 um from the edge still had such marks and pins 0.1 um from it
+had none. The abstract of the tile keeps that gap free of obstruction.
+
 The tile reads 64-byte lines as single-beat AXI4 reads (``ARLEN`` 0,
 ``ARSIZE`` 6, ``ARBURST`` INCR). ``ARLOCK``, ``ARCACHE``, ``ARPROT``,
-``ARQOS`` and ``ARREGION`` are not ports, so the controller side must tie them
-to its defaults (normal, non-cacheable, unprivileged, secure data access).
-There is at most one read outstanding for each ``ARID`` value, so the
-controller may return lines in any order.
+``ARQOS`` and ``ARREGION`` are not ports, so the controller must tie them to
+its defaults (normal, non-cacheable, unprivileged, secure data access). There
+is at most one read outstanding for each ``ARID`` value, so the controller may
+return lines in any order. It must return only lines that were requested.
+
+``axi_rready`` drops for one cycle after two lines for the same walker arrive
+in consecutive cycles, so the controller must be able to hold a beat for a
+cycle. With in-order returns this never happens, because the arbiter never
+grants one walker in two consecutive cycles. A line returned with ``RRESP``
+other than OKAY, or with ``RLAST`` low, ends the scan that asked for it with
+reason "read error".
 
 The controller must be reset together with ``rst_n``. No ``RID`` bit is free to
 tell a line requested before a core reset from one requested after it, so a
-line that returns across the reset would be taken by the new scan on that
+line that returned across the reset would be taken by the new scan on that
 context.
 
-``axi_rready`` drops for one cycle after two lines for the same walker arrive
-back to back, so the controller must hold a beat for a cycle at times. With
-in-order returns this does not happen, because the tile's arbiter never grants
-one walker in two consecutive cycles.
+The credit return of the controller counts on two bounds, in ``clk`` cycles:
 
-A line returned with ``RRESP`` other than OKAY, or with ``RLAST`` low, ends the
-scan that asked for it with reason "read error".
-
-Fixed latencies
----------------
-
-The controller's credit return counts on two bounds, counted on ``clk``:
-
-- from an R beat accepted at the tile's pins to the first write of that line
-  into the walker's line buffer: at most 5 cycles;
-- from a walker's request at its own port to ``axi_arvalid``: at most 4 cycles
-  plus every cycle since the request's grant in which ``axi_arvalid`` was 1 and
+- from an R beat accepted at the pins to the first write of that line into the
+  line buffer of its walker, at most 5 cycles,
+- from a request at the walker port to ``axi_arvalid``, at most 4 cycles plus
+  each cycle since the grant of the request in which ``axi_arvalid`` was 1 and
   ``axi_arready`` was 0.
 
-Requests granted before the tile sees back-pressure queue behind those it
-holds, which is why the second bound grows with the stall cycles.
+The second bound grows with the stalls because requests granted before the tile
+sees back-pressure queue behind those it holds.
 
-Fabric
+Host and fabric
+---------------
+
+The AHB-Lite port runs on ``hclk`` and decodes ``ahb_haddr[11:2]``. The fabric
+drives ``ahb_hsel`` for the 4 KiB region of the tile. Only word accesses are
+supported. A register access crosses to ``clk`` and back and takes six or seven
+wait states for a read and one more for a write at 900 MHz and 300 MHz.
+
+The host must not make taking records depend on its next command being
+accepted. Scans stay live until their status records are accepted, so with
+``res_ready`` held at 0 the tile soon stops taking commands.
+
+Each port is timed against a budget outside the tile, counted from the mean
+arrival of its clock at the registers inside. Each input is assumed to be
+driven by a ``BUFx4_ASAP7_75t_R``.
+
+.. list-table:: Port budgets (both modes)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the tile, max
+     - Min
+     - Output load
+   * - ``axi_*``
+     - ``clk``
+     - 390 ps
+     - 0
+     - 5 fF
+   * - ``cmd_*``
+     - ``clk``
+     - 610 ps
+     - 0
+     - 10 fF
+   * - ``res_*``
+     - ``clk``
+     - 555 ps
+     - 0
+     - 10 fF
+   * - ``ahb_*``
+     - ``hclk``
+     - 1.5 ns
+     - 0
+     - 10 fF
+   * - ``scan_*``, ``scan_en``
+     - ``clk`` (bit 47 ``hclk``)
+     - 200 ps (``func``), 3.0 ns (``shift``)
+     - 0
+     - 10 fF
+
+Clocks
 ------
 
-The AHB-Lite port runs on ``hclk`` and decodes ``ahb_haddr[11:0]``. The fabric
-drives ``ahb_hsel`` for the tile's 4 KiB region. A register access crosses to
-``clk`` and back and takes about ten wait states. Only word accesses are
-supported.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - 900 MHz (1.111 ns)
+     - 100 MHz
+     - 33 ps, 8 ps
+   * - ``hclk``
+     - 300 MHz (3.333 ns)
+     - 100 MHz
+     - 100 ps, 8 ps
+
+The two clocks are asynchronous to each other in both modes. They enter on the
+south edge next to the resets and the scan pins. Timing uses 5% on-chip
+variation on cells and nets.
+
+Because the port budgets count from the mean arrival inside the tile, the
+clock tree of the chip must reach the clock pins of the tile early by its
+insertion delay, as for any hard block.
+
+.. run K figure
+
+In run K the mean arrival at the slow corner is 679 ps for ``clk`` and 306 ps
+for ``hclk`` (398 ps and 189 ps at the fast corner).
+
+Scans need ``clk`` only, and ``hclk`` may stop while no register access is in
+flight. A register access waits as long as ``clk`` is stopped outside reset,
+because the slave has no time-out.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 16 cycles of ``clk``
+     - Drops all scans, clears the command queue, the arbiter, the router and
+       the result FIFO, returns the registers to their reset values and
+       restarts scan IDs at 0. The memory controller must be reset with it.
+   * - ``hrst_n``
+     - 8 cycles of ``hclk``
+     - Clears the AHB-Lite slave and its half of the crossing. Scans go on and
+       the registers keep their values.
+
+Both resets are active low and may assert and release at any time, because each
+enters a two-flop synchronizer on its clock. From the third rising edge of
+``clk`` at which ``rst_n`` is low until the first rising edge after the
+synchronized reset ends, ``axi_arvalid``, ``axi_rready``, ``cmd_ready`` and
+``res_valid`` are 0. A command may start in the first cycle after that.
+
+Register accesses end with ERROR while either domain is in reset and for a few
+cycles after. After ``hrst_n`` rises, address phases at the first four
+``hclk`` edges end with ERROR. After ``rst_n`` rises, they do until two
+``clk`` edges and then two ``hclk`` edges have passed. An access cut short by
+``hrst_n`` ends with ERROR even if the register file has already carried it
+out, so software must read back a write that met an ``hrst_n``. The Interface
+page lists these cases under "Where requests meet".
 
 Power
 -----
 
-The tile's mesh is on M8 and M9 and is fed at the chip's bump sites. We assume
-one bump on each rail every 50 um in both directions over the whole tile,
-which is the figure used for the static IR-drop analysis. Counted from the
-die's south-west corner, VDD bumps sit at x = 9.25 + 50i and y = 25 + 50j um,
-and VSS bumps 18.75 um east and 25 um north of them. Each 16 um pad lies
-across two M9 straps of its own rail, 12.5 um apart, and feeds both. The tile's share of
-the 3% drop per rail is 2% at the top level and 1% inside each walker. In the
-tile's analysis each walker is a load at its M5 supply pins equal to its own
-power from the walker's sign-off run, SRAMs included (2 mW for each 256x64 and
-3 mW for each 64x256), so the top's mesh carries the current of all eight
-walkers and not only of its own cells. The analysis fails if that load is
-missing.
+The tile has one supply, VDD (0.7 V nominal, 0.63 V at the slow corner), and
+ground VSS. The mesh is on M8 and M9 and is fed at the bump sites of the
+chip. The drop analysis assumes one bump on each rail every 50 um in both
+directions over the whole tile. Counted from the south-west corner of the
+die, VDD bumps sit at x = 9.25 + 50i and y = 25 + 50j um, and VSS bumps
+18.75 um east and 25 um north of them, so that the 16 um pads stay 31 um
+apart. M9 alternates VDD and VSS
+straps every 6.25 um, so each rail has a strap every 12.5 um. Each pad lies
+across two M9 straps of its rail and feeds both.
+
+Of the 3% static drop per rail, the tile takes 2% at the top level and 1%
+inside each walker. In the analysis of the tile each walker is a load at its M5
+supply pins equal to the power from the sign-off run of the walker, SRAMs
+included (2 mW for each 256x64 and 3 mW for each 64x256). The mesh of the top
+therefore carries the current of all eight walkers and not only of the top
+cells, and the analysis fails if that load is missing.
+
+.. run K figure
+
+In run K each walker counts 30.03 mW and the tile 251.3 mW. The drop reads
+2.41% (16.9 mV) on VDD and 2.85% (20.0 mV) on VSS, both at walker supply pins,
+while the cells of the top stay at 0.84% and 1.08%. With the drop inside the
+walker added, VSS reaches 3.06% against the 3% per rail.
 
 Test
 ----
 
-``scan_en`` at 1 selects shift at 100 MHz on both clocks. Chains are numbered
-as ``scan_in``: four per walker, fifteen for the top's ``clk`` domain and one
-for its ``hclk`` domain. No chain mixes clocks.
+``scan_en`` at 1 selects shift, at 100 MHz on both clocks. The tile has 48
+chains, numbered as the bits of ``scan_in`` and ``scan_out``. No chain mixes
+clocks, and none ends on the first stage of a synchronizer. A scan flop has
+only an inverting output, and an odd chain gets an inverter before its output,
+so each chain shifts without inversion from ``scan_in`` to ``scan_out``. Each
+scan output is 0 while ``scan_en`` is 0.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Bits
+     - Clock
+     - Chains
+     - Flops per chain
+     - Order
+   * - ``4w`` to ``4w+3``
+     - ``clk``
+     - 4 in each walker ``w``
+     - .. run K figure
+
+       1,962
+     - ``scan_chains.tsv`` of the walker, its chain ``c`` on bit ``4w+c``
+   * - 32 to 46
+     - ``clk``
+     - 15
+     - .. run K figure
+
+       903 or 904 (13,551 in all)
+     - ``scan_chains_tree.tsv`` of the tile
+   * - 47
+     - ``hclk``
+     - 1
+     - .. run K figure
+
+       63
+     - ``scan_chains_tree.tsv`` of the tile
+
+The walker chains pass from the pins of the tile straight to each walker. The
+chain files lie in ``build/rse_walker/`` and ``build/rse_tile/`` and give, for
+every chain, its flops from ``scan_in`` (position 0) to ``scan_out`` and
+whether each flop holds the shifted bit inverted. The clock stage stitches the
+top chains again in the order of the clock tree, so their final order is in
+``scan_chains_tree.tsv``, not in ``scan_chains.tsv``.
+
+No path from ``scan_en`` is timed, because both modes hold it constant. The
+tester must let it settle before the first capture or shift edge.
+
+.. run K figure
+
+In run K it reaches 13,722 pins through a tree of 28 levels.
+
+Views
+-----
+
+``make handoff`` collects the views of both levels from their final layouts
+into ``build/handoff/rse_walker/`` and ``build/handoff/rse_tile/``. It runs no
+stage of the flow, so ``make gds-rse_walker views-rse_walker gds-rse_tile``
+must come first. ``make handoff-files`` writes the pin files of both levels
+and the port budgets of the walker to ``handoff/`` in the repository. The
+first line of each names its generator.
+
+.. list-table:: Files of each level (``NAME`` is ``rse_walker`` or ``rse_tile``)
+   :header-rows: 1
+
+   * - File
+     - Use
+     - Notes
+   * - ``NAME.gds``
+     - stream-in of the block
+     - The SRAM macros are empty, because the kit has no layout for them.
+   * - ``NAME.lef``
+     - placement and routing at the next level
+     - The abstract of the tile leaves the 0.2 um gap at the notch pins open.
+   * - ``NAME_slow.lib``, ``NAME_fast.lib``
+     - timing at SS and FF
+     - Paths through the SRAMs are estimates, because the SRAM models are
+       typical only.
+   * - ``NAME.v``
+     - LVS and gate-level simulation
+     - The walker is a cell in the netlist of the tile.
+   * - ``rse_tile_SS.spef``, ``rse_tile_FF.spef``, ``rse_walker.spef``
+     - flat timing
+     - The kit has one set of extraction rules, so every file holds the same
+       extraction for both corners.
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - timing of each mode
+     - Written by the layout tool on the final layout, with the budgets above.
+   * - ``NAME_floorplan.def``
+     - floorplan of the next level
+     - Outline, blocks, pins and power grid.
+   * - ``MANIFEST.tsv``
+     - record of the hand-off
+     - Each file with its size, checksum, make target, source and commit, and
+       whether it is final or an estimate.
+
+Sign-off status
+---------------
+
+The walker passed its whole sign-off in run G. The last whole sign-off of the
+tile is run K, and its open check is the static drop.
+
+.. run K figure
+
+In run K the setup slack of the tile is +0.052 ns (``func``, slow corner) and
+its hold slack +0.010 ns (fast corner). Flat timing of that layout across both
+levels (run L) gives +27.5 ps setup, +9.4 ps hold and at most 78.9 ps of skew
+at the port registers of the walkers. The final layout has 53,395 cells,
+13,614 of them scan flops, with 8,268 um2 of cell area.
+
+.. run K figure
+
+DRC passed in run K with no violation of the 258 rules it ran, but on 442 of
+the 2,209 windows of the die only (the walker run checked 40 of 196). A
+further 234,223 markers fall in 14 rules that the stock blocks of the kit break
+too, and these are not judged.
+
+.. run K figure
+
+LVS passed in run K with no short and none of 55,650 nets open, and all 1,309
+ports labelled on their pins. The kit has no LVS deck, so the metal and vias
+of the GDS are traced to the pins of the cells and no device is extracted. The
+inside of the walker is checked in its own run.
+
+What is open
+------------
+
+- The static drop is over the 2% of the top at the walker supply pins, and
+  VSS is over 3% with the drop inside the walker added (figures under
+  "Power").
+- .. run K figure
+
+  The channels are 28 um wide against the 12 um target, so the die area of
+  215,341 um2 is over the goal of 186,800 um2. The relayout with 12 um
+  channels is under way.
+- DRC runs on a sample of windows, and LVS traces metal only.
+- The SRAM macros have no layout and typical-only timing models.
+- The channel check cannot measure the strips beside the hub at 28 um.
