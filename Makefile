@@ -43,6 +43,8 @@ SDC_READ_DIR ?= /opt/signoff
 DESIGNS :=
 -include flow/*/rules.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
+-include scripts/handoff_files.mk
 
 macro_lefs = $(foreach m,$($(1)_MACROS),$(KIT_LEF_DIR)/$(m).lef) $($(1)_MACRO_LEFS)
 macro_libs = $(foreach m,$($(1)_MACROS),$(KIT_LIB_DIR)/$(m).lib) $($(1)_MACRO_LIBS)
@@ -184,9 +186,11 @@ ci: tools-check ci-model ci-function-rse_walker ci-function-rse_tile ci-flow ci-
 
 # Sign-off, outside CI: every level to GDS, the sign-off command on each
 # (walker first, since the tile's run needs its verdict), then the own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 signoff: gds-rse_walker views-rse_walker gds-rse_tile power-sources-rse_tile
-	$(SIGNOFF) run signoff/rse_walker.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/rse_tile.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/rse_walker.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/rse_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k own-checks
 
 help:

@@ -98,9 +98,11 @@ FLAT_WALKER_SPEF ?= $(rse_tile_WALKER)/$(FLAT_STAGE).spef
 FLAT_NO_PARASITICS ?= 0
 FLAT_MAX_SKEW_PS ?= 100
 FLAT_PAIRED_MODES ?= func
+# logs, path reports, skew tables and each port group's worst paths
+FLAT_DIR ?= $(CHECKS)/flat_timing
 
 flat-timing:
-	@mkdir -p $(CHECKS)/flat_timing
+	@mkdir -p $(FLAT_DIR)
 	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  libs="$(call corner_libs,SS)"; libs=$${libs//_SS_/_$${corner}_}; \
 	  echo "flat timing: $$mode mode at $$corner ($(THREADS) threads)"; \
@@ -108,12 +110,12 @@ flat-timing:
 	  FLAT_CELL_LIBS="$$libs" FLAT_MACRO_LIBS="$(call macro_libs,rse_walker)" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BLOCK_NETLIST=$(FLAT_WALKER_NETLIST) \
 	  FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) FLAT_BLOCK_SPEF=$(subst CORNER,$$corner,$(FLAT_WALKER_SPEF)) \
-	  FLAT_SDC=constraints/rse_tile_$$mode.sdc FLAT_REPORT_DIR=$(CHECKS)/flat_timing \
+	  FLAT_SDC=constraints/rse_tile_$$mode.sdc FLAT_REPORT_DIR=$(FLAT_DIR) \
 	  FLAT_NO_PARASITICS=$(FLAT_NO_PARASITICS) FLAT_MAX_SKEW_PS=$(FLAT_MAX_SKEW_PS) FLAT_PAIRED_MODES="$(FLAT_PAIRED_MODES)" \
 	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
-	    > $(CHECKS)/flat_timing/$${mode}_$$corner.log 2>&1 || failed=1; \
-	  grep -E '^(FLAT TIMING|setup WNS)' $(CHECKS)/flat_timing/$${mode}_$$corner.log \
-	    || { echo "FLAT TIMING FAIL: no verdict in $(CHECKS)/flat_timing/$${mode}_$$corner.log"; failed=1; }; \
+	    > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(FLAT TIMING|setup WNS)' $(FLAT_DIR)/$${mode}_$$corner.log \
+	    || { echo "FLAT TIMING FAIL: no verdict in $(FLAT_DIR)/$${mode}_$$corner.log"; failed=1; }; \
 	done; done; exit $$failed
 
 # self-tests of the checks' scripts on bad inputs

@@ -68,10 +68,18 @@ set hold_tns [sta::total_negative_slack_cmd min]
 # Clock arrival at both ends of each walker port, from the worst path to each
 # endpoint through a walker pin. The port names come from the walker's
 # budgets, which the top's constraints read.
+set walker_ports {}
+foreach list_name [concat walker_input_ports walker_output_ports [info globals walker_*_ports]] {
+  foreach port [set ::$list_name] {
+    if {$port ni $walker_ports && $port ne "rst_n"} {
+      lappend walker_ports $port
+    }
+  }
+}
 set walker_pins {}
 foreach instance $instances {
   set name [get_full_name $instance]
-  foreach port [concat [lsearch -all -inline -not $walker_input_ports rst_n] $walker_output_ports] {
+  foreach port $walker_ports {
     lappend walker_pins {*}[get_pins $name/$port*]
   }
 }
@@ -143,8 +151,22 @@ foreach instance $instances {
   }
 }
 
+# Port groups of the hand-off's reports, which take no part in the verdict.
+set port_groups {rs_ rq_ cmd_ res_ sts_ rst_n scan_}
+set walker_clock_ports {clk}
+
+proc port_group_of {port_name} {
+  foreach group $::port_groups {
+    if {[string match $group* $port_name]} {
+      return $group
+    }
+  }
+  return ""
+}
+
 # Arrivals are read once every path is recorded, since reading them can
 # retime the design and free the paths.
+set worst_group_skew [dict create]
 set worst_skew 0.0
 set worst_pin ""
 set skewed 0
@@ -159,6 +181,10 @@ dict for {through figures} $paired {
     set worst_skew $skew
     set worst_pin $through
   }
+  set key [list [file dirname $through] [port_group_of [file tail $through]]]
+  if {![dict exists $worst_group_skew $key] || abs($skew) > abs([lindex [dict get $worst_group_skew $key] 0])} {
+    dict set worst_group_skew $key [list $skew $through]
+  }
   if {abs($skew) > $max_skew_ps} {
     incr skewed
   }
@@ -169,6 +195,102 @@ set unpaired [lmap pin $walker_pins {
   if {[dict exists $paired $pin_name]} continue
   set pin_name
 }]
+
+# Worst setup and hold path through each walker port group of each
+# instance, with the group's worst skew from the table above. A path is
+# named by the walker pin where it crosses the instance's edge, the crossing
+# nearest its endpoint where it has two.
+proc crossing_port {pins instance inside} {
+  set previous ""
+  foreach pin $pins {
+    set pin_name [get_full_name $pin]
+    set in_instance [string match $instance/* $pin_name]
+    if {$previous ne "" && $in_instance != [string match $instance/* $previous]} {
+      foreach candidate [list $pin_name $previous] {
+        if {[dict exists $inside $candidate]} {
+          return [dict get $inside $candidate]
+        }
+      }
+    }
+    set previous $pin_name
+  }
+  return ""
+}
+
+# Path pins run from the endpoint back to the clock source. The start is the
+# launch register, or the input port where no register launches the path.
+proc path_start {pins} {
+  foreach pin [lrange $pins 1 end] {
+    if {[get_property $pin lib_pin_name] in {CLK clk}} {
+      return [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  return [get_full_name [lindex $pins end]]
+}
+
+set port_paths [open $stem.ports.tsv w]
+puts $port_paths [join {instance group pins setup_slack_ps setup_through setup_start setup_end \
+  hold_slack_ps hold_through hold_start hold_end worst_skew_ps worst_skew_pin} "\t"]
+set port_report $stem.ports.rpt
+close [open $port_report w]
+set ungrouped {}
+foreach instance $instances {
+  set name [get_full_name $instance]
+  set inside [dict create]
+  foreach pin [get_pins $name/*] {
+    set port_name [get_full_name $pin]
+    if {[file tail $port_name] in $walker_clock_ports || [get_property $pin direction] ni {input output}} {
+      continue
+    }
+    if {[port_group_of [file tail $port_name]] eq ""} {
+      lappend ungrouped $port_name
+      continue
+    }
+    set term [$pin term]
+    if {$term eq "NULL" || [$term net] eq "NULL"} {
+      continue
+    }
+    foreach leaf [get_pins -quiet -of_objects [$term net]] {
+      dict set inside [get_full_name $leaf] $port_name
+    }
+  }
+  foreach group $port_groups {
+    set pins [get_pins -quiet $name/$group*]
+    set row [list $name $group [llength $pins]]
+    foreach check {max min} label {setup hold} {
+      if {[llength $pins] == 0} {
+        lappend row "" "" "" ""
+        continue
+      }
+      set ends [find_timing_paths -through $pins -path_delay $check -group_path_count 1 \
+        -endpoint_path_count 1 -sort_by_slack]
+      if {[llength $ends] == 0} {
+        lappend row "no path" "" "" ""
+        continue
+      }
+      set end [lindex $ends 0]
+      set path_pins [[$end path] pins]
+      lappend row [format "%.1f" [expr {[$end slack] * 1e12}]] [crossing_port $path_pins $name $inside] \
+        [path_start $path_pins] [get_full_name [$end pin]]
+      set report [open $port_report a]
+      puts $report "\n==== $name $group $label"
+      close $report
+      report_checks -through $pins -path_delay $check -group_path_count 1 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 1 >> $port_report
+    }
+    if {[dict exists $worst_group_skew [list $name $group]]} {
+      lassign [dict get $worst_group_skew [list $name $group]] skew through
+      lappend row [format "%.1f" $skew] $through
+    } else {
+      lappend row "" ""
+    }
+    puts $port_paths [join $row "\t"]
+  }
+}
+close $port_paths
+if {[llength $ungrouped] > 0} {
+  puts "note: [llength $ungrouped] walker pins in no port group, such as [lrange $ungrouped 0 4]"
+}
 
 # verdict
 set faults {}
