@@ -3,8 +3,8 @@
 # Times are in ps and count from the mean clock arrival at the walker's registers. The part named here lies
 # outside the walker, and the walker keeps the rest of the cycle less the 33 ps of setup uncertainty.
 #
-# Every walker port is registered at the pin on the walker's side, and its other end at the top is a flop in
-# the channel beside the pin, at most 12 um away. So the outside part is that flop, a short wire and the skew
+# Every walker port is registered at the pin on the walker's side. Most have their other end at a flop in the
+# channel beside the pin, at most 12 um away, so the outside part is that flop, a short wire and the skew
 # between the top's clock and the walker's. We take the kit's DFFHQNx1 at SS with the 5% late derate for the
 # maximum, and the fastest flop of the kit (SLVT at FF) with the early derate for the minimum:
 #
@@ -15,12 +15,27 @@
 #
 # The wire is 12 um on M3 with a flop's D pin at its end (2.4 fF and 0.4 kOhm), about 1 ps, and we allow 5.
 # The skew is the 30 ps that sign-off allows any port register against its level's mean arrival on ASAP7.
+#
+# The command data and the line beats (cmd_data, rs_ctx, rs_err, rs_data) come straight from the hub's
+# copies, up to about 490 um across the tile, so their inputs get a budget of their own. The maximum is set
+# from both sides. In run K the hub reached the banks of W0, W1 and W3/W6 about 800 ps after their port flops'
+# clock, and the walker's slow view takes these inputs up to about 840 ps after its mean register arrival:
+#
+#   hub input max   800, which leaves the walker about 280 ps from pin to register
+#   hub input min   0: W5's pins sit about 30 um from the hub, so the wire adds little there, and the
+#                   walker's own view lets data change about 90 ps before its mean register arrival
+#
+# Sign-off wants a driving cell on every input, so these take the channel flop's drive too. The slew of the
+# repeated nets at these pins is left to the walker's timing views, whose setup and hold tables cover it.
 
 set walker_input_ports {rst_n cmd_valid cmd_data res_credit rq_grant rs_valid rs_ctx rs_err rs_data}
 set walker_output_ports {cmd_free res_valid res_data rq_want rq_valid rq_ctx rq_addr sts_visit}
 
 set walker_input_max_ps 130
 set walker_input_min_ps 0
+set walker_hub_input_ports {cmd_data rs_ctx rs_err rs_data}
+set walker_hub_input_max_ps 800
+set walker_hub_input_min_ps 0
 set walker_output_max_ps 70
 set walker_output_min_ps -40
 
@@ -47,24 +62,33 @@ proc walker_scan_budget_ps {mode} {
 proc walker_interface {mode} {
     global walker_input_ports walker_output_ports walker_driver walker_load_ff
     global walker_input_max_ps walker_input_min_ps walker_output_max_ps walker_output_min_ps
+    global walker_hub_input_ports walker_hub_input_max_ps walker_hub_input_min_ps
 
-    set inputs [get_ports $walker_input_ports]
+    set channel_inputs [get_ports [lmap port $walker_input_ports {
+        if {$port in $walker_hub_input_ports} continue
+        set port
+    }]]
+    set hub_inputs [get_ports $walker_hub_input_ports]
     set outputs [get_ports $walker_output_ports]
     set scan_inputs [get_ports {scan_en scan_in}]
     set scan_outputs [get_ports scan_out]
 
     # drivers and loads
-    set_driving_cell -lib_cell $walker_driver -pin Y $inputs
+    set_driving_cell -lib_cell $walker_driver -pin Y [concat $channel_inputs $hub_inputs]
     set_driving_cell -lib_cell $walker_driver -pin Y $scan_inputs
     set_load $walker_load_ff $outputs
     set_load $walker_load_ff $scan_outputs
 
     # channel ports
     set outside [at_mean_arrival clk]
-    set_input_delay {*}$outside -max $walker_input_max_ps $inputs
-    set_input_delay {*}$outside -min $walker_input_min_ps $inputs
+    set_input_delay {*}$outside -max $walker_input_max_ps $channel_inputs
+    set_input_delay {*}$outside -min $walker_input_min_ps $channel_inputs
     set_output_delay {*}$outside -max $walker_output_max_ps $outputs
     set_output_delay {*}$outside -min $walker_output_min_ps $outputs
+
+    # hub ports
+    set_input_delay {*}$outside -max $walker_hub_input_max_ps $hub_inputs
+    set_input_delay {*}$outside -min $walker_hub_input_min_ps $hub_inputs
 
     # scan ports
     set scan_budget [walker_scan_budget_ps $mode]

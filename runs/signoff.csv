@@ -14,15 +14,15 @@ rse_tile,synth_cells,28179
 rse_tile,timed_endpoints,65730
 rse_tile,wire_length_um,1.75693e+06
 rse_walker,bench_cycles_per_visit,8.32
-rse_walker,cell_area_um2,4958.99
+rse_walker,cell_area_um2,4960.42
 rse_walker,core_area_um2,16859.2
 rse_walker,die_area_um2,17424.8
 rse_walker,excepted_endpoints,0
 rse_walker,exceptions,2
-rse_walker,hold_slack_ns,0.009152
+rse_walker,hold_slack_ns,0.007925
 rse_walker,period_ns,1.111
-rse_walker,power_mw,30.0334
-rse_walker,setup_slack_ns,0.039488
-rse_walker,synth_cells,20717
+rse_walker,power_mw,30.1325
+rse_walker,setup_slack_ns,0.050382
+rse_walker,synth_cells,20720
 rse_walker,timed_endpoints,33100
-rse_walker,wire_length_um,242616
+rse_walker,wire_length_um,245053

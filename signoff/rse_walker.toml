@@ -14,8 +14,9 @@ sdc = ["constraints/rse_walker_func.sdc"]
 name = "shift"
 sdc = ["constraints/rse_walker_shift.sdc"]
 
-# Port budgets, derived in the constraints from a top-side flop in the channel beside each pin. Scan ports
-# run straight from the tile's pins, so they get the tile's budget plus a route across it.
+# Port budgets, derived in the constraints from a top-side flop in the channel beside each pin. The command
+# data and line beats come from the hub's registers across the tile instead. Scan ports run straight from the
+# tile's pins, so they get the tile's budget plus a route across it.
 [[timing.port]]
 name = "clk"
 driver = "BUFx4_ASAP7_75t_R"
@@ -35,6 +36,12 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
+
+# The hub ports' entry stands ahead of "*", since a later one could only tighten that.
+[[timing.port]]
+name = ["cmd_data", "rs_ctx", "rs_err", "rs_data"]
+input_ns = [0.0, 0.8]
+driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "*"

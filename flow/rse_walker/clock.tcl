@@ -42,7 +42,7 @@ flow_check_constraints $report_dir/clock_constraints.txt
 set hold_margin 10
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 global_connect

@@ -134,6 +134,12 @@ set trial [flow_area_figures]
 set tap_density [expr {[dict get $trial tap_area] / [dict get $trial core_area]}]
 set needed [expr {($cell_area + $scan_growth + $macro_area) / ($core_utilization - $tap_density)}]
 lassign [core_size $needed] width height
+if {[info exists die_frozen]} {
+  puts [format "floorplan: sized core %.3f x %.3f um, kept at the frozen die %s um" $width $height $die_frozen]
+  lassign $die_frozen frozen_width frozen_height
+  set width [expr {$frozen_width - 2 * $core_margin}]
+  set height [expr {$frozen_height - 2 * $core_margin}]
+}
 build_floorplan $width $height
 puts [format "floorplan: core %.3f x %.3f um, taps %.2f%% of the core" $width $height [expr {100 * $tap_density}]]
 
@@ -187,7 +193,7 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers [list M2 $strap_layer]
+add_pdn_connect -grid core -layers [list M2 $strap_layer] -max_columns $strap_via_columns
 
 # SRAM supplies are M4 bars across the macro: the core's straps pass over and join them.
 define_pdn_grid -name sram -macro -default -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] \

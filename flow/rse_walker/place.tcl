@@ -20,15 +20,18 @@ scan_stitch $scan_chains $scan_chain_max $scan_in_port $scan_out_port $sync_firs
 global_connect
 flow_check_constraints $report_dir/place_constraints.txt
 
-# Sign-off wants a buffer at every port; repair sizes them later.
+# Sign-off wants a buffer at every port. Timing repair rebuilt the buffers of
+# some hub-fed inputs into their logic once their budget left slack, so input
+# buffers are held and repair rebuilds no cones.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set_dont_touch [get_cells -quiet input*]
 
 detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 detailed_placement
 global_connect
 

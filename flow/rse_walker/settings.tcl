@@ -6,6 +6,8 @@ set row_height 0.27
 set site_width 0.054
 set core_utilization 0.52
 set utilization_tolerance 0.015
+# The tile places its copies by this outline, so the die keeps it when synthesis moves the cell area a little.
+set die_frozen {131.976 132.030}
 set core_margin 1.08
 set north_band_min 16.2
 set aspect_ratio 1.0
@@ -27,11 +29,13 @@ set east_orientation R0
 set west_orientation MY
 
 # pins: north edge, groups from west to east
+# At three tracks a pin the groups west of rs_ would need 5 um more than the edge has, so rq_ stands east of
+# it. The two sides then balance within 1 um and rs_ stays centred.
 set pin_layer M5
-set pin_pitch_tracks 2
+set pin_pitch_tracks 3
 set pin_length 0.4
 set pin_group_gap 1.0
-set pin_groups {scan_ rst_n clk cmd_ rq_ rs_ res_ sts_}
+set pin_groups {scan_ rst_n clk cmd_ rs_ rq_ res_ sts_}
 set pin_centre_group rs_
 
 # taps and grid
@@ -39,10 +43,15 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set rail_width 0.018
 set strap_layer M5
-set strap_width 0.12
+# The straps are the walker's supply pins, and the tile draws each copy's current at their middles. Their
+# width is on M5's width table and an odd multiple of 24 nm, as the deck wants.
+set strap_width 0.408
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
+# Two cuts a via from the rails up, as under narrow straps: full-width stacks put 0.38 um pads on M3 and M4
+# at every rail and close the tracks under the straps.
+set strap_via_columns 2
 
 # routing
 set min_routing_layer M2
