@@ -182,8 +182,10 @@ stays as it was, since each copy takes the place of the channel stage.
        so it never shows a walker another walker's beat.
      - could hide a bug
      - The interface states that these pins are sampled only with their
-       valid. The walker bench drives noise on them in every other cycle.
-     - All walker runs.
+       valid. A walker bench that drives noise on them in every other cycle
+       is not written yet, so this case is open.
+     - Open. In the tile, the runs that send lines to W3 and W4 in turn show
+       W6 and W7 each other's lines, and pass.
    * - H4
      - Lines for two walkers of one side in consecutive cycles.
      - none, works
@@ -217,7 +219,9 @@ stays as it was, since each copy takes the place of the channel stage.
        pins lie about 30 um from the hub.
      - cost only
      - The minimum stays 0, which the walker's view holds, and the derivation
-       says so. The four inputs get an input slew at the top's limit.
+       says so. An input slew at the top's limit was tried, but sign-off wants
+       a driving cell on every input, so the four keep the channel flop's
+       drive and their slew is left to the walker's views.
      - The walker's hold at FF at sign-off.
    * - H9
      - Resets with lines and commands in flight.

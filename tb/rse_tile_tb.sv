@@ -1033,6 +1033,24 @@ module rse_tile_tb;
     check_error_register();
   endtask
 
+  // Counters past bit 16. The workload case runs until every walker has made
+  // more than 2^16 visits, so each WALKER_VISITS counter has carried into its
+  // fifth segment, and then every counter is compared with the model.
+  localparam int COUNTER_ROUNDS = 18;
+  localparam logic [31:0] COUNTER_REACH = 32'h0001_0000;
+
+  task automatic test_counters();
+    logic [31:0] data;
+    run_rounds(COUNTER_ROUNDS);
+    check_counters(COUNTER_ROUNDS);
+    for (int w = 0; w < 8; w++) begin
+      ahb_read(REG_WALKER_VISITS + 12'(4 * w), data);
+      $display("counters: WALKER_VISITS[%0d] reads %0d", w, data);
+      if (data < COUNTER_REACH) fail($sformatf("WALKER_VISITS[%0d] reads %0d, below 2^16", w, data));
+    end
+    check_error_register();
+  endtask
+
   task automatic test_idwrap();
     if (u_case.command_count <= 256) fail("the idwrap case has 256 commands or fewer");
     run_rounds(1);
@@ -1040,15 +1058,7 @@ module rse_tile_tb;
     check_error_register();
   endtask
 
-  // Register file: reset values, decoding, sizes, CTX_LIMIT and CTRL.enable
-  task automatic test_registers();
-    logic [31:0] data;
-    bit error;
-    bit must_error;
-    bit must_okay;
-    int length;
-    int limits [0:7];
-
+  task automatic check_reset_values();
     expect_register(REG_ID, ID_VALUE);
     expect_register(REG_CTRL, 32'h1);
     expect_register(REG_STATUS, STATUS_IDLE);
@@ -1060,6 +1070,18 @@ module rse_tile_tb;
       expect_register(REG_CTX_LIMIT + 12'(4 * w), 32'd32);
       expect_register(REG_WALKER_VISITS + 12'(4 * w), 32'h0);
     end
+  endtask
+
+  // Register file: reset values, decoding, sizes, CTX_LIMIT and CTRL.enable
+  task automatic test_registers();
+    logic [31:0] data;
+    bit error;
+    bit must_error;
+    bit must_okay;
+    int length;
+    int limits [0:7];
+
+    check_reset_values();
 
     // unlisted addresses read 0 and drop writes; read-only registers keep their values
     ahb_write(12'h01C, 32'hFFFF_FFFF);
@@ -1170,6 +1192,9 @@ module rse_tile_tb;
     bit must_okay;
     int length;
     int passes;
+
+    // after a random start, the start-up reset must leave every register at its reset value
+    check_reset_values();
 
     traffic_rounds = 1000000;
     ready_mode = READY_RANDOM;
@@ -1341,6 +1366,7 @@ module rse_tile_tb;
       "edges": test_edges();
       "idwrap": test_idwrap();
       "regs": test_registers();
+      "counters": test_counters();
       "rst": test_resets(1, 0);
       "hrst": test_resets(0, 1);
       "bothrst": test_resets(1, 1);
@@ -1352,7 +1378,7 @@ module rse_tile_tb;
   // Watchdog
   initial begin
     longint limit;
-    if (!$value$plusargs("max_cycles=%d", limit)) limit = 300_000;
+    if (!$value$plusargs("max_cycles=%d", limit)) limit = $test$plusargs("test=counters") ? 1_500_000 : 300_000;
     wait (cycle >= limit);
     fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit));
     $display("accepted %0d, live %0d, rounds %0d of %0d, cmd_valid %b, AHB state %0d", accepted, live_count,
