@@ -4,7 +4,10 @@ include tools/sim.mk
 
 CHECKS = $(BUILD)/checks
 YOSYS ?= yosys
-STA ?= sta
+# Flat timing runs in the layout tool: sta kept only the driver's half of each
+# net that crosses a walker edge, which read walker outputs up to 145 ps
+# optimistic on setup.
+STA ?= $(PNR)
 
 # A run passes only on its own PASS line: log, word
 check_verdict = if grep -q '^$(2) PASS' $(1) && [ $$status -eq 0 ]; then grep '^$(2) PASS' $(1); \

@@ -63,7 +63,9 @@ handoff_agree = $(foreach top,$(call handoff_tops,$(1)),$(if $($(top)_MACRO_LEFS
 handoff-layout-%:
 	@$(call handoff_agree,$*)
 	@$(call handoff_dirs,$*)
-	@$(call handoff_fresh,$(BUILD)/$*/final.def,$(BUILD)/$*/final.gds $(BUILD)/$*/final.v $(call handoff_spefs,$*))
+	@# The GDS stage reruns only when the DEF's content changes, so the GDS may be older than the DEF.
+	@test -f $(BUILD)/$*/final.gds || { echo "hand-off: there is no $(BUILD)/$*/final.gds"; exit 1; }
+	@$(call handoff_fresh,$(BUILD)/$*/final.def,$(BUILD)/$*/final.v $(call handoff_spefs,$*))
 	@$(call handoff_copy,$*,$(BUILD)/$*/final.gds,$*.gds,$@)
 	@$(call handoff_copy,$*,$(BUILD)/$*/final.v,$*.v,$@)
 	@$(foreach spef,$(call handoff_spefs,$*),$(call handoff_copy,$*,$(spef),$(call handoff_spef_name,$*,$(spef)),$@);)

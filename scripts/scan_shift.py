@@ -76,10 +76,14 @@ def main():
     empty = sorted(set(re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(\s*\)\s*;", text, re.M)))
 
     # Liberty gives no function for the clock gates, and the clock tree resizes them.
+    # A block's netlist among the models may use gates that the top does not.
     modelled = set()
+    used = set(re.findall(r"^\s*(ICG\w+_ASAP7_75t_\w+)\s", text, re.M))
     for model in args.models:
-        modelled.update(re.findall(r"^\s*module\s+(\w+)", Path(model).read_text(), re.M))
-    gates = sorted(set(re.findall(r"^\s*(ICG\w+_ASAP7_75t_\w+)\s", text, re.M)) - modelled)
+        model_text = Path(model).read_text()
+        modelled.update(re.findall(r"^\s*module\s+(\w+)", model_text, re.M))
+        used.update(re.findall(r"^\s*(ICG\w+_ASAP7_75t_\w+)\s", model_text, re.M))
+    gates = sorted(used - modelled)
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
