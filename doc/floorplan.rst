@@ -158,17 +158,18 @@ Top signals use M2 to M7. M8 and M9 carry power only.
 Placement
 ---------
 
-The floorplan script finds the channel banks by instance name and makes one
+The floorplan script finds the channel flops by instance name and makes one
 placement group for each channel segment. Each walker's port flops
-(``u_port_wN``) go into the segment beside its pins, and each line bank into
-the segment of the walkers that it feeds, so the shared banks of W3 and W6 and
-of W4 and W7 sit in channel B between the two walkers that face each other.
-The command input stage and the result FIFO, with the flops that answer
-``cmd_valid`` and ``res_ready``, go into the west ends of channels B and A,
-next to their pins. Everything else of the dispatcher, the merge, the arbiter,
-the router, the register file, the AHB-Lite slave and the reset block goes into
-the hub group, whose region is the hub band together with the strip of the
-vertical channel beside W7.
+(``u_port_wN``: its strobes, its result bank and its request bank) go into
+the segment beside its pins. The line and command data reach the walkers from
+two copies in the hub, one for walkers 0 to 2 and one for walkers 3 to 7, over
+repeated nets that all walkers of a side share, so no line or command bank
+stands in a channel. The command input stage and the result FIFO, with the
+flops that answer ``cmd_valid`` and ``res_ready``, go into the west ends of
+channels B and A, next to their pins. Everything else of the dispatcher, the
+merge, the arbiter, the router, the register file, the AHB-Lite slave, the
+reset block and the copies goes into the hub group, whose region is the hub
+band together with the strip of the vertical channel beside W7.
 
 Synthesis names the registers by module but numbers the gates. The script
 therefore gives each numbered gate the group that most of its neighbours on
@@ -197,7 +198,7 @@ the ``scan_in`` and ``scan_out`` bits that :doc:`integration` gives them.
      - Flops
    * - ``clk``
      - 32 to 46
-     - 903 or 904 each, 13,551 in all
+     - 713 or 714 each, 10,699 in all
    * - ``hclk``
      - 47
      - 63
@@ -284,6 +285,14 @@ puts the flops next to their pins, but the distance is now only checked by
 sign-off's timing. :doc:`wire_demand` gives why the buses need M6 and M7 over
 the walkers; its track count for a 12 um channel left out the repeaters and
 the pins, which are what fill channel B.
+
+Three later structures were judged at 12 um (record "Tile: third pass"). The
+line and command copies in the hub took the global route from 16,873 tracks
+of overflow to 30 gcells, but detailed routing still ended with 4,789 to
+7,993 violations, all in channel B between W4 and W7 and on M6 and M7 over
+those walkers' edges, even with every flop taken out of the channels. That
+segment faces two walkers' pins and carries everything between the hub and
+W3 and W6, so the tile keeps 28 um channels with the copies in the hub.
 
 Power grid
 ----------
@@ -398,7 +407,7 @@ Timing is taken at the slow corner (SS, 0.63 V, 100 C) and the fast corner
 (FF) together, with 5% on-chip variation on cells and nets and propagated
 clocks, after the tree, at global route and on the extracted final layout.
 
-.. list-table:: Flow timing of the final layout (ns), run K
+.. list-table:: Flow timing of the final layout (ns), run T
    :header-rows: 1
 
    * - Corner
@@ -406,22 +415,22 @@ clocks, after the tree, at global route and on the extracted final layout.
      - Setup TNS
      - Hold WNS
    * - Slow
-     - +0.039
+     - +0.044
      - 0
-     - +0.031
+     - +0.035
    * - Fast
-     - +0.253
+     - +0.259
      - 0
-     - +0.011
+     - +0.012
 
-Before the ECO stage the fast corner had two hold misses of under 1 ps. The
-ECO stage repairs setup and hold against the routed layout's own extraction
-with a 4 ps hold margin, lets only the new and resized cells move, and routes
-their nets again (333 cells and 534 nets in run K). The final layout has
-53,395 cells (13,614 scan flops) with 8,268 um2 of cell area, 9.1% of the
-cells in SLVT. On eight threads the floorplan took 3 s, placement 25 s, the
-clock stage 19 s, routing 190 s, the ECO stage 18 s and the finish
-stage 18 s.
+The ECO stage repairs setup and hold against the routed layout's own
+extraction with a 4 ps hold margin, lets only the new and resized cells move,
+and routes their nets again (217 cells and 366 nets in run T). The final
+layout has 46,526 cells (10,762 scan flops) with 7,106 um2 of cell area. On
+ten threads the floorplan took 2 s, placement 18 s, the clock stage 20 s,
+routing 144 s, the ECO stage 16 s and the finish stage 16 s. Run K, before
+the copies, had 53,395 cells and 13,614 scan flops. The record of the tile's
+third pass counts what the added cells are.
 
 What was run and what is open
 -----------------------------

@@ -349,3 +349,57 @@ AHB-Lite slave cannot refuse an address phase.
 
 Clock gates are opened by their domain's synchronized reset as well as by their
 enable, so that a synchronous reset always reaches the flops behind them.
+
+Size
+----
+
+The plan estimated the top at about 16,000 cells, and the whole tile at about
+224,000 cells and 32 SRAMs. The first synthesis of the top gave 28,179 cells,
+since the channel banks, the merge's slots and the command queue came to some
+13,600 flops. With the line and command banks replaced by two copies in the
+hub, the top now synthesizes to 22,553 cells and ends at 46,526 after scan,
+the clock tree and repair (run T).
+
+.. list-table:: Synthesized top by block (run T)
+   :header-rows: 1
+
+   * - Block
+     - Flops
+     - Cells with their gates
+   * - result merge and result FIFO
+     - 4,485
+     - part of the hub, and 2,239 at the west end of channel A
+   * - dispatcher and command queue
+     - 2,185
+     - part of the hub, and 742 at the west end of channel B with W3's and
+       W6's port flops
+   * - port flops of the eight walkers
+     - 1,256 (157 a walker)
+     - 159 to 432 a channel segment
+   * - line copies (two)
+     - 1,036
+     - in the hub
+   * - response router
+     - 524
+     - in the hub
+   * - register file
+     - 518
+     - in the hub
+   * - read arbiter and AR queue
+     - 427
+     - in the hub
+   * - command copies (two)
+     - 256
+     - in the hub
+   * - AHB-Lite slave and reset block
+     - 75
+     - in the hub
+   * - all
+     - 10,762
+     - 22,553, of which 18,567 in the hub group
+
+Each walker synthesizes to 20,720 cells and ends at 29,369 routed, with four
+SRAMs. The whole tile as routed therefore holds about 281,500 cells
+(8 x 29,369 and 46,526) and 32 SRAMs, against the plan's 224,000. The routed
+count includes every scan, clock-tree, hold and repair cell; as placed,
+before the tree and hold repair, it is 222,879 (8 x 23,046 and 38,511).

@@ -131,6 +131,76 @@ same corner. Area is the die's.
      - n/a
      - n/a
      - :doc:`tile_second_pass`
+   * - 2026-12-23 M
+     - walker
+     - supply pins 0.408 um, pins on every third track, whole sign-off
+     - +0.050
+     - 0
+     - +0.008 (FF)
+     - 0
+     - 0 (router), DRC pass
+     - 17,425
+     - :doc:`tile_third_pass`
+   * - 2026-12-23 N
+     - tile
+     - 12 um, hub copies, walker of run G: global route
+     - +0.074 (placed)
+     - 0
+     - n/a
+     - 30 gcells, 2 tracks
+     - n/a
+     - 186,737 (bounding box)
+     - :doc:`tile_third_pass`
+   * - 2026-12-23 O
+     - tile
+     - 12 um, hub copies, walker of run M: detailed route
+     - -0.282 (global route)
+     - -27.19
+     - -0.025 (FF)
+     - 28 gcells, 1 track
+     - 7,993 (router)
+     - 186,737
+     - :doc:`tile_third_pass`
+   * - 2026-12-23 P
+     - tile
+     - 12 um, dispatcher beside channel B: global route
+     - +0.105 (placed)
+     - 0
+     - n/a
+     - 50 gcells, 2 tracks
+     - n/a
+     - 186,737
+     - :doc:`tile_third_pass`
+   * - 2026-12-23 Q
+     - tile
+     - 12 um, side B's line copy beside W7: global route
+     - +0.092 (placed)
+     - 0
+     - n/a
+     - 1,528 gcells, 20 tracks
+     - n/a
+     - 186,737
+     - :doc:`tile_third_pass`
+   * - 2026-12-23 R
+     - tile
+     - 12 um, port flops in the hub: detailed route
+     - -0.256 (global route)
+     - -2.14
+     - +0.003 (FF)
+     - 18 gcells, 1 track
+     - 5,083 (router)
+     - 186,737
+     - :doc:`tile_third_pass`
+   * - 2026-12-23 S
+     - tile
+     - 12 um, run R with the dispatcher beside channel B: detailed route
+     - -0.085 (global route)
+     - -1.79
+     - -0.0002 (FF)
+     - 9 gcells, 1 track
+     - 4,789 (router)
+     - 186,737
+     - :doc:`tile_third_pass`
 
 Pictures: ``rse_walker_place.png`` (run B), ``rse_tile_place.png`` (run C),
 ``rse_walker_route.png`` (run D) and ``rse_tile_route.png`` (run K, earlier run E). From run D on, slack and hold are sign-off's,
