@@ -5,6 +5,7 @@ source $lib_dir/flow.tcl
 source $lib_dir/pins.tcl
 source $lib_dir/scan.tcl
 source $lib_dir/reports.tcl
+source $lib_dir/pdn.tcl
 source [file dirname [info script]]/settings.tcl
 
 set report_dir [flow_env REPORT_DIR]
@@ -200,6 +201,7 @@ define_pdn_grid -name sram -macro -default -halo [list $macro_halo_x $macro_halo
   -voltage_domains CORE
 add_pdn_connect -grid sram -layers [list M4 $strap_layer]
 pdngen
+pdn_trim_macro_pads M4
 
 # scan flops in place of the plain ones, same names
 scan_swap $scan_enable
