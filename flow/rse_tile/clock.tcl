@@ -20,6 +20,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
 tile_timing_after_tree
 tile_check_constraints $report_dir/clock_constraints.txt
 tile_balance_walker_clocks $walker_delay_buffer $walker_delay_min_gap $walker_delay_rounds
+tile_balance_gate_clocks $walker_delay_buffer $gate_delay_max_gap $walker_delay_rounds
 
 # Chains stitched by place cross the tree's branches at every other flop, and
 # the on-chip variation of those branches cost 9,600 hold buffers on the

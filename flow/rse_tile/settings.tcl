@@ -142,6 +142,10 @@ set scan_gate AND2x2_ASAP7_75t_R
 set walker_delay_buffer BUFx4_ASAP7_75t_L
 set walker_delay_min_gap -3
 set walker_delay_rounds 6
+# A port bank's clock gate captures its walker's valid strobe: the tree may
+# put it at most this far ahead of the walker's port flops, by the estimate
+# at placement; flat timing's limit is 100 ps on the routed parasitics.
+set gate_delay_max_gap 65
 set scan_enable_fanout_max 64
 
 # repair after the tree

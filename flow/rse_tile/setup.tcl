@@ -179,6 +179,66 @@ proc tile_balance_walker_clocks {buffer_cell min_gap max_rounds} {
   return $added
 }
 
+# Clock arrival at each port bank's clock gate, with the arrival at its
+# walker's port flops: gate name, gate arrival, walker arrival. The gate's
+# enable is a walker output (res_valid, rq_valid), so the gate's clock pin
+# is that port's capturing register, and it sits one gate and the gated
+# branch ahead of the bank's flops.
+proc tile_gate_arrivals {} {
+  set result [dict create]
+  dict for {name figures} [tile_port_arrivals] {
+    set walker_arrival [lindex $figures 0]
+    regexp {(\d+)$} $name -> index
+    foreach gate [get_cells -quiet u_port_w${index}.*] {
+      if {![string match ICG* [get_property [get_property $gate liberty_cell] name]]} {
+        continue
+      }
+      set arrival [get_property [get_pins [get_full_name $gate]/CLK] arrival_max_rise]
+      dict set result [get_full_name $gate] [list $arrival $walker_arrival]
+    }
+  }
+  return $result
+}
+
+# Run T's flat timing read 122.7 ps from W5's rq_valid launch to its bank's
+# gate, against the 100 ps port-register skew limit: the tree had put that
+# gate 97 ps ahead of its own flops. Delay buffers go before a port bank's
+# gate, one a round, while the gate is more than max_gap ahead of its walker's
+# port flops; its gated flops move with it, and stay behind the walker's.
+proc tile_balance_gate_clocks {buffer_cell max_gap max_rounds} {
+  set added 0
+  for {set round 0} {$round < $max_rounds} {incr round} {
+    estimate_parasitics -placement
+    set early {}
+    dict for {gate figures} [tile_gate_arrivals] {
+      lassign $figures arrival walker_arrival
+      if {$walker_arrival - $arrival > $max_gap} {
+        lappend early $gate
+      }
+    }
+    if {[llength $early] == 0} {
+      break
+    }
+    foreach gate $early {
+      set iterm [[[flow_block] findInst $gate] findITerm CLK]
+      lassign [$iterm getAvgXY] found x y
+      set stem [regsub -all {[^A-Za-z0-9_]} $gate _]_clk_delay$round
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $gate/CLK] \
+        -location [list [flow_um $x] [flow_um $y]] -buffer_name $stem -net_name $stem
+      incr added
+    }
+  }
+  set worst 0.0
+  dict for {gate figures} [tile_gate_arrivals] {
+    lassign $figures arrival walker_arrival
+    set worst [expr {max($worst, $walker_arrival - $arrival)}]
+  }
+  puts [format "clock: %d delay buffers before port bank gates in %d rounds; largest lead %.1f ps" \
+    $added $round $worst]
+  flow_require {$worst <= $max_gap} "clock: a port bank gate still leads its walker by [format %.1f $worst] ps"
+  return $added
+}
+
 proc tile_report_port_skew {file_name} {
   set out [open $file_name w]
   puts $out [format "%-12s %10s %10s %10s %10s %8s" walker port_flops channel_min channel_mean channel_max flops]
