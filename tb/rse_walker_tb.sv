@@ -160,6 +160,26 @@ module rse_walker_tb;
 
   logic [31:0] rng;
 
+  // noise on data pins whose valid is low
+  bit pin_noise;
+  logic [31:0] noise_rng;
+  logic [127:0] noise_command;
+  logic [5:0] noise_response;
+  logic [511:0] noise_line;
+
+  task automatic next_noise();
+    for (int w = 0; w < 4; w++) begin
+      noise_rng = step(noise_rng);
+      noise_command[32*w+:32] = noise_rng;
+    end
+    for (int w = 0; w < 16; w++) begin
+      noise_rng = step(noise_rng);
+      noise_line[32*w+:32] = noise_rng;
+    end
+    noise_rng = step(noise_rng);
+    noise_response = noise_rng[5:0];
+  endtask
+
   task automatic clear_state();
     free_count = 32;
     for (int c = 0; c < 32; c++) begin
@@ -240,6 +260,7 @@ module rse_walker_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     rng = step(rng);
+    if (pin_noise) next_noise();
 
     // synchronous reset of the walker, with every input idle
     if (reset_request > 0 && rst_n) begin
@@ -255,9 +276,10 @@ module rse_walker_tb;
       end
       clear_state();
       cmd_valid <= 1'b0;
-      cmd_data <= '0;
+      cmd_data <= pin_noise ? noise_command : '0;
       rq_grant <= 1'b0;
       rs_valid <= 1'b0;
+      if (pin_noise) {rs_ctx, rs_err, rs_data} <= {noise_response, noise_line};
       res_credit <= 1'b0;
       reset_left--;
       if (reset_left <= 0) rst_n <= 1'b1;
@@ -375,6 +397,7 @@ module rse_walker_tb;
 
       // lines come back in request order, never in consecutive cycles
       rs_valid <= 1'b0;
+      if (pin_noise) {rs_ctx, rs_err, rs_data} <= {noise_response, noise_line};
       if (!line_last && line_count > 0 && line_due[line_head] <= cycle + 1) begin
         logic [15:0] line;
         line = line_index[line_head];
@@ -394,6 +417,7 @@ module rse_walker_tb;
 
       // commands: three beats in consecutive cycles into a free context
       cmd_valid <= 1'b0;
+      if (pin_noise) cmd_data <= noise_command;
       if (command_beat == 1) begin
         cmd_valid <= 1'b1;
         cmd_data <= u_case.upper(command_index);
@@ -465,7 +489,9 @@ module rse_walker_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
+    pin_noise = !$test$plusargs("no_noise");
     rng = step(32'(seed) * 32'h9E37_79B9 + 32'h1);
+    noise_rng = step(32'(seed) * 32'h85EB_CA6B | 32'h1);
 
     wait (u_case.loaded);
     reset_left = RESET_CYCLES;
