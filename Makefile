@@ -163,7 +163,7 @@ check-floorplan-%: place-%
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/$*/placed.def --settings flow/$*/settings.tcl \
 	  --chains $(BUILD)/$*/scan_chains.tsv --lef $(CELL_LEFS) $(call macro_lefs,$*)
 
-ci-flow: place-rse_walker check-floorplan-rse_walker equiv-rse_walker equiv-placed-rse_walker
+ci-flow: place-rse_walker check-floorplan-rse_walker equiv-rse_walker equiv-placed-rse_walker check-floorplan-rse_tile
 
 # CI: the model's tests, each level's bench and mutants, the walker flow
 # through placement, and each level's constraints held early to its limits

@@ -130,6 +130,15 @@ ci-checks: selftest-scripts check-fourstate-rse_walker check-fourstate-rse_tile 
   selftest-fourstate-rse_walker selftest-fourstate-rse_tile
 
 own-checks: ci-checks check-scan-rse_walker selftest-scan-rse_walker check-scan-rse_tile selftest-scan-rse_tile check-slvt \
-  check-floorplan-rse_walker check-channels check-ir flat-timing
+  check-floorplan-rse_walker check-floorplan-rse_tile check-channels check-ir flat-timing
 
 .PHONY: check-slvt check-channels check-ir flat-timing selftest-scripts ci-checks own-checks
+
+# floorplan targets of the tile, ahead of the generic rule that serves the walker
+check-floorplan-rse_tile: place-rse_tile
+	$(PYTHON) scripts/check_tile_floorplan.py --def $(BUILD)/rse_tile/placed.def \
+	  --settings flow/rse_tile/settings.tcl --walker-settings flow/rse_walker/settings.tcl \
+	  --chains $(BUILD)/rse_tile/scan_chains.tsv --walker-chains $(rse_tile_WALKER)/scan_chains.tsv \
+	  --lef $(CELL_LEFS) $(call macro_lefs,rse_tile)
+
+.PHONY: check-floorplan-rse_tile

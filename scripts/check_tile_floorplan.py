@@ -1,0 +1,788 @@
+#!/usr/bin/env python3
+"""Checks the placed tile against the floorplan targets of its settings."""
+
+import argparse
+import fnmatch
+import math
+import re
+import sys
+from collections import defaultdict
+
+from check_floorplan import layer_index, read_lef_sizes, read_settings, tcl_list
+
+ORIENTS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+SWAPPED = {"E", "W", "FE", "FW"}
+ITEMS = ("outline", "channels", "pins", "walkers", "layers", "scan")
+PASSES = ("BUF", "INV", "HB", "CKINV", "CKBUF")
+
+# The notch groups are named in the floorplan script, not in the settings.
+R_PATTERNS = ["axi_r*"]
+AR_PATTERNS = ["axi_ar*"]
+
+
+class InputError(Exception):
+    pass
+
+
+def setting(settings, name):
+    if name not in settings:
+        raise InputError("no setting %s" % name)
+    return settings[name]
+
+
+def number(settings, name):
+    try:
+        return float(setting(settings, name))
+    except ValueError:
+        raise InputError("setting %s is not a number: %s" % (name, settings[name]))
+
+
+def snap(value, step):
+    return math.floor(value / step + 1e-9) * step
+
+
+def snap_up(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
+def flat(text):
+    return text.replace("\\", "")
+
+
+# readers
+
+def read_tile_def(path):
+    design = {"units": None, "die": None, "tracks": defaultdict(list), "components": {},
+              "pins": {}, "nets": {}}
+    sections = set()
+    section = None
+    statement = []
+    with open(path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                statement.extend(words)
+                if words[-1] != ";" and statement[0] in ("UNITS", "DIEAREA", "TRACKS"):
+                    continue
+                head = statement[0]
+                if head == "UNITS":
+                    design["units"] = int(statement[3])
+                elif head == "DIEAREA":
+                    numbers = [int(w) for w in statement if re.fullmatch(r"-?\d+", w)]
+                    design["die"] = list(zip(numbers[0::2], numbers[1::2]))
+                elif head == "TRACKS":
+                    # TRACKS X start DO count STEP step LAYER name
+                    for layer in statement[statement.index("LAYER") + 1:-1]:
+                        design["tracks"][(layer, statement[1])].append(
+                            (int(statement[2]), int(statement[4]), int(statement[6])))
+                elif head in ("COMPONENTS", "PINS", "NETS"):
+                    section = head
+                    sections.add(head)
+                statement = []
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                statement = []
+                continue
+            statement.extend(words)
+            if words[-1] == ";":
+                if statement[0] == "-":
+                    read_statement(design, section, statement)
+                statement = []
+    missing = [name for name in ("COMPONENTS", "PINS", "NETS") if name not in sections]
+    if design["units"] is None:
+        missing.append("UNITS")
+    if not design["die"]:
+        missing.append("DIEAREA")
+    if missing:
+        raise InputError("%s has no %s" % (path, ", ".join(missing)))
+    return design
+
+
+def read_statement(design, section, words):
+    name = words[1]
+    if section == "COMPONENTS":
+        entry = {"master": words[2], "status": None, "location": None, "orient": None}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                entry["status"] = word
+                entry["location"] = (int(words[index + 2]), int(words[index + 3]))
+                entry["orient"] = words[index + 5]
+        design["components"][name] = entry
+    elif section == "PINS":
+        pin = {"use": "SIGNAL", "shapes": [], "location": None, "orient": "N", "net": None}
+        for index, word in enumerate(words):
+            if word == "NET":
+                pin["net"] = words[index + 1]
+            elif word == "USE":
+                pin["use"] = words[index + 1]
+            elif word == "LAYER":
+                numbers = [int(w) for w in words[index + 2:index + 12] if re.fullmatch(r"-?\d+", w)]
+                pin["shapes"].append((words[index + 1], numbers[:4]))
+            elif word in ("PLACED", "FIXED", "COVER"):
+                pin["location"] = (int(words[index + 2]), int(words[index + 3]))
+                pin["orient"] = words[index + 5]
+        # supply pins come once for each port
+        if name in design["pins"] and pin["use"] in ("POWER", "GROUND"):
+            design["pins"][name]["shapes"].extend(pin["shapes"])
+        else:
+            design["pins"][name] = pin
+    elif section == "NETS":
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+
+
+def read_lef_layers(paths):
+    routing = {}
+    for path in paths:
+        layer = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "LAYER" and words[-1] != ";":
+                    layer = words[1]
+                elif layer and words[:2] == ["TYPE", "ROUTING"]:
+                    routing.setdefault(layer, None)
+                elif layer and words and words[0] == "DIRECTION" and layer in routing:
+                    routing[layer] = words[1]
+                elif layer and words[:2] == ["END", layer]:
+                    layer = None
+    return routing
+
+
+def read_macro_pins(paths, macro):
+    pins = {}
+    for path in paths:
+        inside = False
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[:2] == ["MACRO", macro]:
+                    inside = True
+                elif inside and words[:2] == ["END", macro]:
+                    inside = False
+                elif inside and words[0] == "PIN":
+                    pin = words[1]
+                    pins[pin] = set()
+                elif inside and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif inside and words[0] == "OBS":
+                    pin = None
+                elif inside and pin and words[0] == "LAYER":
+                    pins[pin].add(words[1].rstrip(";"))
+    return pins
+
+
+def read_chain_list(path):
+    chains = defaultdict(list)
+    with open(path) as chain_file:
+        for line in chain_file:
+            words = line.rstrip("\n").split("\t")
+            if words[0].isdigit():
+                chains[int(words[0])].append(words[2])
+    if not chains:
+        raise InputError("%s lists no chain" % path)
+    return chains
+
+
+# geometry of the settings, as the floorplan script derives it
+
+def derive(settings, walker_size):
+    walker_width, walker_height = walker_size
+    channel = number(settings, "channel_max")
+    grid_x = number(settings, "walker_grid_x")
+    grid_y = number(settings, "walker_grid_y")
+    plan = {"walker_width": walker_width, "walker_height": walker_height,
+            "grid_x": grid_x, "grid_y": grid_y}
+    plan["pitch_x"] = snap(walker_width + channel, grid_x)
+    plan["pitch_y"] = snap(walker_height + channel, grid_y)
+    plan["channel_x"] = plan["pitch_x"] - walker_width
+    plan["channel_y"] = plan["pitch_y"] - walker_height
+    plan["margin_x"] = snap_up(number(settings, "edge_margin"), grid_x)
+    plan["margin_y"] = snap_up(number(settings, "edge_margin"), grid_y)
+    plan["die_x"] = snap_up(2 * plan["margin_x"] + 2 * plan["pitch_x"] + walker_width, grid_x)
+    plan["die_y"] = snap_up(2 * plan["margin_y"] + 2 * plan["pitch_y"] + walker_height, grid_y)
+    hub_x = plan["margin_x"] + 2 * plan["pitch_x"]
+    hub_y = plan["margin_y"] + 2 * plan["pitch_y"]
+    plan["notch_x"] = hub_x + snap(number(settings, "hub_width"), grid_x)
+    plan["notch_y"] = hub_y + snap(number(settings, "hub_width"), grid_y)
+    plan["channel_a_y"] = plan["margin_y"] + walker_height + plan["channel_y"] / 2
+    plan["channel_b_y"] = plan["margin_y"] + plan["pitch_y"] + walker_height + plan["channel_y"] / 2
+    plan["vertical_channel_x"] = plan["margin_x"] + plan["pitch_x"] + walker_width + plan["channel_x"] / 2
+    return plan
+
+
+def polygon_area(points):
+    total = 0.0
+    for index, (xa, ya) in enumerate(points):
+        xb, yb = points[(index + 1) % len(points)]
+        total += xa * yb - xb * ya
+    return abs(total) / 2
+
+
+class Tile:
+    def __init__(self, args):
+        self.args = args
+        self.settings = read_settings(args.settings)
+        self.walker_settings = read_settings(args.walker_settings)
+        self.sizes, self.classes = read_lef_sizes(args.lef)
+        self.routing = read_lef_layers(args.lef)
+        self.design = read_tile_def(args.def_file)
+        self.units = self.design["units"]
+        self.walker_master = setting(self.settings, "walker_master")
+        if self.walker_master not in self.sizes:
+            raise InputError("no LEF gives the size of %s" % self.walker_master)
+        self.walker_pins = read_macro_pins(args.lef, self.walker_master)
+        self.plan = derive(self.settings, self.sizes[self.walker_master])
+        self.die = [(x / self.units, y / self.units) for x, y in self.design["die"]]
+        self.walkers = {name: entry for name, entry in self.design["components"].items()
+                        if entry["master"] == self.walker_master}
+
+    def um(self, value):
+        return value / self.units
+
+    def walker_box(self, name):
+        entry = self.walkers[name]
+        width, height = self.sizes[self.walker_master]
+        if entry["orient"] in SWAPPED:
+            width, height = height, width
+        x, y = self.um(entry["location"][0]), self.um(entry["location"][1])
+        return (x, y, x + width, y + height)
+
+    def pin_box(self, pin, shape):
+        rect = shape[1]
+        corners = [transform(rect[0], rect[1], pin["orient"]), transform(rect[2], rect[3], pin["orient"])]
+        x, y = pin["location"]
+        xs = [x + corner[0] for corner in corners]
+        ys = [y + corner[1] for corner in corners]
+        return (self.um(min(xs)), self.um(min(ys)), self.um(max(xs)), self.um(max(ys)))
+
+
+def transform(x, y, orient):
+    return {"N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
+            "FN": (-x, y), "FS": (x, -y), "FW": (y, x), "FE": (-y, -x)}[orient]
+
+
+# items, each returning its summary and its problems
+
+def check_outline(tile):
+    plan = tile.plan
+    expected = {(0.0, 0.0), (plan["die_x"], 0.0), (plan["die_x"], plan["notch_y"]),
+                (plan["notch_x"], plan["notch_y"]), (plan["notch_x"], plan["die_y"]), (0.0, plan["die_y"])}
+    expected = {(round(x * tile.units), round(y * tile.units)) for x, y in expected}
+    found = set(tile.design["die"])
+    xs = [x for x, _y in tile.die]
+    ys = [y for _x, y in tile.die]
+    width, height = max(xs) - min(xs), max(ys) - min(ys)
+    area = polygon_area(tile.die)
+    notch = "notch %.3f x %.3f um from (%.3f, %.3f)" % (
+        plan["die_x"] - plan["notch_x"], plan["die_y"] - plan["notch_y"], plan["notch_x"], plan["notch_y"])
+    summary = "die %.3f x %.3f um, area %.0f um2, %s" % (width, height, area, notch)
+    problems = []
+    if found != expected:
+        problems.append("DIEAREA %s, the settings give %s" % (
+            " ".join("(%.3f %.3f)" % point for point in tile.die),
+            " ".join("(%.3f %.3f)" % (x / tile.units, y / tile.units) for x, y in sorted(expected))))
+    return summary, problems
+
+
+def overlap(low_a, high_a, low_b, high_b):
+    return min(high_a, high_b) - max(low_a, low_b)
+
+
+def facing_gap(box, others, direction):
+    """Nearest box beyond one side of a box that overlaps it across that side."""
+    axis = 0 if direction in ("east", "west") else 1
+    across = 1 - axis
+    best = None
+    for name, other in others.items():
+        if overlap(box[across], box[across + 2], other[across], other[across + 2]) <= 1e-6:
+            continue
+        if direction in ("east", "north"):
+            gap = other[axis] - box[axis + 2]
+        else:
+            gap = box[axis] - other[axis + 2]
+        if gap > -1e-6 and (best is None or gap < best[1]):
+            best = (name, gap)
+    return best
+
+
+def die_gap(box, die, direction):
+    """Nearest die edge beyond one side of a box, and whether it is an outer edge."""
+    axis = 0 if direction in ("east", "west") else 1
+    across = 1 - axis
+    low = min(point[axis] for point in die)
+    high = max(point[axis] for point in die)
+    best = None
+    for index, start in enumerate(die):
+        end = die[(index + 1) % len(die)]
+        if abs(start[axis] - end[axis]) > 1e-6:
+            continue
+        if overlap(box[across], box[across + 2], min(start[across], end[across]),
+                   max(start[across], end[across])) <= 1e-6:
+            continue
+        edge = start[axis]
+        gap = edge - box[axis + 2] if direction in ("east", "north") else box[axis] - edge
+        if gap > -1e-6 and (best is None or gap < best[0]):
+            best = (gap, abs(edge - low) < 1e-6 or abs(edge - high) < 1e-6)
+    return best
+
+
+def check_channels(tile):
+    # The specification's 12 um channel limit is held by check-channels, which
+    # fails while the 28 um channels are pending. Here the layout is held to
+    # its own settings. Walker origins snap to their grid, so a channel may be
+    # up to one step narrower than channel_max and a margin one step wider.
+    settings = tile.settings
+    plan = tile.plan
+    channel = number(settings, "channel_max")
+    margin = number(settings, "edge_margin")
+    hub = channel + number(settings, "hub_width")
+    boxes = {name: tile.walker_box(name) for name in tile.walkers if tile.walkers[name]["location"]}
+    channels, edges, hub_sides, problems = [], [], [], []
+    seen = set()
+    for name, box in sorted(boxes.items()):
+        others = {other: other_box for other, other_box in boxes.items() if other != name}
+        for direction in ("east", "north", "west", "south"):
+            step = plan["grid_x"] if direction in ("east", "west") else plan["grid_y"]
+            facing = facing_gap(box, others, direction)
+            if facing:
+                pair = tuple(sorted((name, facing[0])))
+                if pair in seen:
+                    continue
+                seen.add(pair)
+                channels.append(facing[1])
+                if not channel - step < facing[1] <= channel + 1e-6:
+                    problems.append("%s|%s: channel %.3f um, channel_max %.1f less up to %.3f" % (
+                        pair[0], pair[1], facing[1], channel, step))
+                continue
+            edge = die_gap(box, tile.die, direction)
+            if edge is None:
+                problems.append("%s: no die edge to its %s" % (name, direction))
+            elif edge[1]:
+                edges.append(edge[0])
+                if not margin - 1e-6 <= edge[0] < margin + step:
+                    problems.append("%s: %.3f um to the %s die edge, edge_margin %.1f plus up to %.3f" % (
+                        name, edge[0], direction, margin, step))
+            else:
+                hub_sides.append(edge[0])
+                if not hub - 2 * step < edge[0] <= hub + 1e-6:
+                    problems.append("%s: %.3f um to the notch on its %s, channel and hub %.1f less up to %.3f" % (
+                        name, edge[0], direction, hub, 2 * step))
+    if not boxes:
+        problems.append("no placed %s" % tile.walker_master)
+
+    def span(values):
+        return "%.3f to %.3f um" % (min(values), max(values)) if values else "none"
+
+    summary = ("%d channels %s (channel_max %.1f), %d edge gaps %s (edge_margin %.1f), "
+               "%d hub sides %s; the specification's 12 um is held by check-channels" % (
+                   len(channels), span(channels), channel, len(edges), span(edges), margin,
+                   len(hub_sides), span(hub_sides)))
+    return summary, problems
+
+
+def pin_groups(tile):
+    settings = tile.settings
+    plan = tile.plan
+    west = number(settings, "west_span") / 2
+    test = number(settings, "test_span") / 2
+    ahb_start = plan["vertical_channel_x"] + test + 1.0
+    keepout = number(settings, "notch_corner_keepout")
+    return [
+        ("command", tcl_list(setting(settings, "command_pins")), "west", "west_pin_layers",
+         (plan["channel_b_y"] - west, plan["channel_b_y"] + west)),
+        ("result", tcl_list(setting(settings, "result_pins")), "west", "west_pin_layers",
+         (plan["channel_a_y"] - west, plan["channel_a_y"] + west)),
+        ("test", tcl_list(setting(settings, "test_pins")), "south", "south_pin_layers",
+         (plan["vertical_channel_x"] - test, plan["vertical_channel_x"] + test)),
+        ("AHB", tcl_list(setting(settings, "ahb_pins")), "south", "south_pin_layers",
+         (ahb_start, ahb_start + number(settings, "ahb_span"))),
+        ("AXI AR", AR_PATTERNS, "notch vertical", "ar_pin_layers",
+         (plan["notch_y"] + keepout, plan["die_y"] - keepout)),
+        ("AXI R", R_PATTERNS, "notch horizontal", "r_pin_layers",
+         (plan["notch_x"] + keepout, plan["die_x"] - keepout)),
+    ]
+
+
+def on_track(tile, layer, axis, at):
+    """Whether a centre lies on a track of the layer; the tracks' step, or None."""
+    point = round(at * tile.units)
+    found = None
+    for start, count, step in tile.design["tracks"].get((layer, axis), []):
+        found = step
+        offset = point - start
+        if 0 <= offset <= (count - 1) * step and offset % step == 0:
+            return True, step
+    return False, found
+
+
+def check_pins(tile):
+    settings = tile.settings
+    plan = tile.plan
+    gap = number(settings, "notch_pin_gap")
+    tracks_apart = int(number(settings, "pin_tracks"))
+    groups = pin_groups(tile)
+    counts = defaultdict(int)
+    problems = []
+    along_edge = defaultdict(list)
+    notch_gaps = []
+    for name, pin in sorted(tile.design["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        port = flat(name)
+        group = next((g for g in groups if any(fnmatch.fnmatchcase(port, p) for p in g[1])), None)
+        if group is None:
+            problems.append("%s is in no pin group" % port)
+            continue
+        label, _patterns, edge, layers_key, stretch = group
+        counts[label] += 1
+        if pin["location"] is None or not pin["shapes"]:
+            problems.append("%s is not placed" % port)
+            continue
+        layers = tcl_list(setting(settings, layers_key))
+        for shape in pin["shapes"]:
+            layer = shape[0]
+            box = tile.pin_box(pin, shape)
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            if edge == "west":
+                off = abs(box[0] - min(x for x, _y in tile.die))
+                along, axis = centre[1], "Y"
+            elif edge == "south":
+                off = abs(box[1] - min(y for _x, y in tile.die))
+                along, axis = centre[0], "X"
+            elif edge == "notch vertical":
+                notch_gaps.append(plan["notch_x"] - box[2])
+                off = abs(notch_gaps[-1] - gap)
+                along, axis = centre[1], "Y"
+            else:
+                notch_gaps.append(plan["notch_y"] - box[3])
+                off = abs(notch_gaps[-1] - gap)
+                along, axis = centre[0], "X"
+            where = "%s pin %s on %s at (%.3f, %.3f)" % (label, port, layer, centre[0], centre[1])
+            if off > 1e-3:
+                if edge.startswith("notch"):
+                    problems.append("%s: %.3f um from the notch, notch_pin_gap %.3f" % (
+                        where, notch_gaps[-1], gap))
+                else:
+                    problems.append("%s: off the %s edge by %.3f um" % (where, edge, off))
+            if not stretch[0] - 1e-6 <= along <= stretch[1] + 1e-6:
+                problems.append("%s: outside %.3f to %.3f along the %s edge" % (
+                    where, stretch[0], stretch[1], edge))
+            if layer not in layers:
+                problems.append("%s: layer not in %s %s" % (where, layers_key, "/".join(layers)))
+            if layer not in tile.routing:
+                problems.append("%s: not a routing layer of the technology" % where)
+            aligned, step = on_track(tile, layer, axis, along)
+            if not aligned:
+                problems.append("%s: off the %s tracks" % (where, layer))
+            elif step:
+                along_edge[(edge, layer)].append((along, port, step))
+    for (edge, layer), entries in along_edge.items():
+        entries.sort()
+        for (first, first_port, step), (second, second_port, _step) in zip(entries, entries[1:]):
+            if second - first < tracks_apart * step / tile.units - 1e-6:
+                problems.append("%s and %s on %s only %.3f um apart on the %s edge" % (
+                    first_port, second_port, layer, second - first, edge))
+    for label, *_rest in groups:
+        if counts[label] == 0:
+            problems.append("no %s pins" % label)
+    summary = "%d signal pins (%s)" % (sum(counts.values()), ", ".join(
+        "%s %d" % (label, counts[label]) for label, *_rest in groups))
+    if notch_gaps:
+        summary += ", notch pins %.3f to %.3f um short of the notch (notch_pin_gap %.3f)" % (
+            min(notch_gaps), max(notch_gaps), gap)
+    return summary, problems
+
+
+def check_walkers(tile):
+    plan = tile.plan
+    slots = dict(zip(*[iter(tcl_list(setting(tile.settings, "walker_slots")))] * 2))
+    problems = []
+    for name in sorted(set(tile.walkers) - set(slots)):
+        problems.append("%s has no slot" % name)
+    for name, slot in sorted(slots.items()):
+        column, row, orientation = slot.split()
+        x = plan["margin_x"] + int(column) * plan["pitch_x"]
+        y = plan["margin_y"] + int(row) * plan["pitch_y"]
+        entry = tile.walkers.get(name)
+        if entry is None:
+            problems.append("%s is missing" % name)
+            continue
+        if entry["location"] is None:
+            problems.append("%s is not placed" % name)
+            continue
+        at = (tile.um(entry["location"][0]), tile.um(entry["location"][1]))
+        if abs(at[0] - x) > 1e-3 or abs(at[1] - y) > 1e-3:
+            problems.append("%s at (%.3f, %.3f), slot %s %s at (%.3f, %.3f)" % (
+                name, at[0], at[1], column, row, x, y))
+        if entry["orient"] != ORIENTS.get(orientation, orientation):
+            problems.append("%s placed %s, slot orientation %s (%s)" % (
+                name, entry["orient"], orientation, ORIENTS.get(orientation, orientation)))
+        if entry["status"] != "FIXED":
+            problems.append("%s is %s, not FIXED" % (name, entry["status"]))
+    good = [name for name in slots if not any(problem.startswith(name + " ") for problem in problems)]
+    summary = "%d of %d walkers at their slots, in their orientations and FIXED" % (len(good), len(slots))
+    return summary, problems
+
+
+def check_layers(tile):
+    settings = tile.settings
+    low = setting(settings, "min_routing_layer")
+    high = setting(settings, "max_routing_layer")
+    problems = []
+    for layer in (low, high):
+        if layer not in tile.routing:
+            problems.append("routing layer setting %s is no routing layer of the technology" % layer)
+
+    def inside(layer):
+        return layer_index(low) <= layer_index(layer) <= layer_index(high)
+
+    for key in ("west_pin_layers", "south_pin_layers", "r_pin_layers", "ar_pin_layers"):
+        for layer in tcl_list(setting(settings, key)):
+            if not inside(layer):
+                problems.append("%s holds %s, outside %s to %s" % (key, layer, low, high))
+    signal_layers = set()
+    supply_layers = set()
+    outside = []
+    for name, pin in tile.design["pins"].items():
+        layers = {shape[0] for shape in pin["shapes"]}
+        if pin["use"] in ("POWER", "GROUND"):
+            supply_layers |= layers
+            continue
+        signal_layers |= layers
+        outside += ["%s on %s" % (flat(name), layer) for layer in sorted(layers) if not inside(layer)]
+    if outside:
+        problems.append("%d signal pins outside %s to %s, such as %s" % (
+            len(outside), low, high, ", ".join(outside[:5])))
+    mesh = tcl_list(setting(settings, "mesh_layers"))
+    if supply_layers - set(mesh):
+        problems.append("supply pins on %s, off the mesh layers %s" % (
+            "/".join(sorted(supply_layers - set(mesh))), "/".join(mesh)))
+
+    pin_layer = setting(tile.walker_settings, "pin_layer")
+    if not tile.walker_pins:
+        problems.append("the LEF of %s has no pins" % tile.walker_master)
+    if not inside(pin_layer):
+        problems.append("walker pin_layer %s outside %s to %s" % (pin_layer, low, high))
+    stray = ["%s on %s" % (pin, "/".join(sorted(layers)))
+             for pin, layers in sorted(tile.walker_pins.items()) if layers != {pin_layer}]
+    if stray:
+        problems.append("%d walker pins off %s, such as %s" % (len(stray), pin_layer, ", ".join(stray[:5])))
+    summary = "signal pins on %s within %s to %s, supply pins on %s, %d walker pins on %s" % (
+        "/".join(sorted(signal_layers, key=layer_index)), low, high,
+        "/".join(sorted(supply_layers, key=layer_index)), len(tile.walker_pins), pin_layer)
+    return summary, problems
+
+
+def check_scan(tile):
+    settings = tile.settings
+    design = tile.design
+    in_port = setting(settings, "scan_in_port")
+    out_port = setting(settings, "scan_out_port")
+    longest = int(number(settings, "scan_chain_max"))
+    walker_chains = int(number(tile.walker_settings, "scan_chains"))
+    walker_longest = min(longest, int(number(tile.walker_settings, "scan_chain_max")))
+    sync_patterns = tcl_list(settings.get("sync_first_stage_patterns", ""))
+    problems = []
+
+    # chains of the top by clock, and the walkers' own at 4w to 4w+3
+    top_chains = []
+    for spec in tcl_list(setting(settings, "scan_clock_chains"))[1::2]:
+        first, count = (int(word) for word in spec.split())
+        top_chains += range(first, first + count)
+    walker_bits = {}
+    for name in tile.walkers:
+        index = int(re.search(r"(\d+)$", name).group(1))
+        for chain in range(walker_chains):
+            walker_bits[index * walker_chains + chain] = (name, chain)
+    expected = sorted(top_chains + list(walker_bits))
+    if len(set(expected)) != len(expected) or expected != list(range(len(expected))):
+        problems.append("chain bits of the walkers and the top overlap or leave gaps: %s" % expected)
+    for port in (in_port, out_port):
+        bits = sorted(int(match.group(1)) for name in design["pins"]
+                      for match in [re.fullmatch(r"%s\\?\[(\d+)\\?\]" % re.escape(port), name)] if match)
+        if bits != sorted(set(expected)):
+            problems.append("%s has bits %s, the settings give %d chains" % (
+                port, compress(bits), len(set(expected))))
+
+    readers = defaultdict(list)
+    net_of = defaultdict(dict)
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[inst][pin] = net
+            readers[net].append((inst, pin))
+    masters = {name: entry["master"] for name, entry in design["components"].items()}
+    flops = {name for name, master in masters.items() if master.startswith("SDF")}
+
+    def stops(net):
+        found = []
+        frontier = [net]
+        visited = set()
+        for _depth in range(64):
+            following = []
+            for current in frontier:
+                if current in visited:
+                    continue
+                visited.add(current)
+                for inst, pin in readers[current]:
+                    master = masters.get(inst, "")
+                    if inst == "PIN":
+                        found.append(("port", flat(pin)))
+                    elif inst in flops and pin == "SI":
+                        found.append(("flop", inst))
+                    elif master == tile.walker_master:
+                        found.append(("walker", (inst, flat(pin))))
+                    elif pin == "A" and master.startswith(PASSES) and "Y" in net_of[inst]:
+                        following.append(net_of[inst]["Y"])
+            frontier = following
+            if not frontier:
+                break
+        return found
+
+    def port_net(bit):
+        for name in ("%s[%d]" % (in_port, bit), "%s\\[%d\\]" % (in_port, bit)):
+            if name in design["pins"]:
+                return design["pins"][name]["net"]
+        return None
+
+    chain_list = read_chain_list(tile.args.chains)
+    walker_list = read_chain_list(tile.args.walker_chains)
+    lengths = {}
+    seen = set()
+    for bit in sorted(walker_bits):
+        walker, chain = walker_bits[bit]
+        net = port_net(bit)
+        port_out = "%s[%d]" % (out_port, bit)
+        reached = stops(net) if net else []
+        if ("walker", (walker, "%s[%d]" % (in_port, chain))) not in reached:
+            problems.append("chain %d: %s[%d] does not reach %s %s[%d]" % (
+                bit, in_port, bit, walker, in_port, chain))
+        walker_out = net_of[walker].get("%s[%d]" % (out_port, chain)) or \
+            net_of[walker].get("%s\\[%d\\]" % (out_port, chain))
+        if not walker_out or ("port", port_out) not in stops(walker_out):
+            problems.append("chain %d: %s %s[%d] does not reach %s" % (bit, walker, out_port, chain, port_out))
+        lengths[bit] = len(walker_list.get(chain, []))
+        if lengths[bit] == 0:
+            problems.append("chain %d: the walker chain list has no chain %d" % (bit, chain))
+        elif lengths[bit] > walker_longest:
+            problems.append("chain %d: %d flops in %s, over %d" % (bit, lengths[bit], walker, walker_longest))
+
+    for bit in top_chains:
+        net = port_net(bit)
+        port_out = "%s[%d]" % (out_port, bit)
+        order = []
+        reached = False
+        faults = []
+        while net is not None:
+            found = stops(net)
+            following = [inst for kind, inst in found if kind == "flop"]
+            if len(following) > 1:
+                faults.append("forks after %s" % (order[-1] if order else "%s[%d]" % (in_port, bit)))
+                break
+            if following:
+                if following[0] in seen:
+                    faults.append("loops at %s" % following[0])
+                    break
+                seen.add(following[0])
+                order.append(following[0])
+                net = net_of[following[0]].get("QN")
+                continue
+            reached = ("port", port_out) in found
+            break
+        lengths[bit] = len(order)
+        if not order:
+            faults.append("no flop")
+        if not reached:
+            faults.append("does not reach %s" % port_out)
+        if len(order) > longest:
+            faults.append("%d flops, over %d" % (len(order), longest))
+        if order and any(fnmatch.fnmatchcase(flat(order[-1]), p) for p in sync_patterns):
+            faults.append("ends on a synchronizer's first stage %s" % flat(order[-1]))
+        if [flat(name) for name in order] != chain_list.get(bit, []):
+            faults.append("%d flops in the DEF, %d in %s" % (len(order), len(chain_list.get(bit, [])),
+                                                               tile.args.chains))
+        if faults:
+            problems.append("chain %d: %s" % (bit, "; ".join(faults)))
+    extra = sorted(set(chain_list) - set(top_chains))
+    if extra:
+        problems.append("%s lists chains %s, which the settings do not give the top" % (
+            tile.args.chains, compress(extra)))
+    if flops - seen:
+        problems.append("%d scan flops of the top on no chain, such as %s" % (
+            len(flops - seen), flat(sorted(flops - seen)[0])))
+    top = [lengths.get(bit, 0) for bit in top_chains]
+    through = [lengths.get(bit, 0) for bit in walker_bits]
+    summary = "%d chains: %d through the walkers (%s flops), %d of the top (%s flops, %d in all), limit %d" % (
+        len(expected), len(walker_bits), spread(through), len(top_chains), spread(top), sum(top), longest)
+    return summary, problems
+
+
+def spread(values):
+    if not values:
+        return "none"
+    return "%d" % values[0] if min(values) == max(values) else "%d to %d" % (min(values), max(values))
+
+
+def compress(bits):
+    if not bits:
+        return "none"
+    runs = []
+    start = previous = bits[0]
+    for bit in bits[1:] + [None]:
+        if bit is not None and bit == previous + 1:
+            previous = bit
+            continue
+        runs.append("%d" % start if start == previous else "%d-%d" % (start, previous))
+        if bit is not None:
+            start = previous = bit
+    return ",".join(runs)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of the tile")
+    parser.add_argument("--settings", required=True, help="tile layout settings")
+    parser.add_argument("--walker-settings", required=True, help="walker layout settings")
+    parser.add_argument("--lef", nargs="+", action="extend", required=True, help="technology, cell and walker LEFs")
+    parser.add_argument("--chains", required=True, help="the top's chain list from placement")
+    parser.add_argument("--walker-chains", required=True, help="the walker's chain list")
+    args = parser.parse_args()
+
+    try:
+        tile = Tile(args)
+    except (OSError, InputError, ValueError, IndexError, KeyError) as error:
+        print("FAIL read: %s" % error)
+        print("FLOORPLAN FAIL: inputs unreadable")
+        return 1
+
+    failed = 0
+    for item, check in zip(ITEMS, (check_outline, check_channels, check_pins, check_walkers,
+                                   check_layers, check_scan)):
+        try:
+            summary, problems = check(tile)
+        except (OSError, InputError, ValueError, IndexError, KeyError) as error:
+            summary, problems = "could not be checked", [str(error)]
+        if problems:
+            failed += 1
+            print("FAIL %s: %s" % (item, summary))
+            for problem in problems[:12]:
+                print("     %s" % problem)
+            if len(problems) > 12:
+                print("     and %d more" % (len(problems) - 12))
+        else:
+            print("PASS %s: %s" % (item, summary))
+
+    if failed:
+        print("FLOORPLAN FAIL: %d of %d items" % (failed, len(ITEMS)))
+        return 1
+    print("FLOORPLAN PASS: %d items" % len(ITEMS))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
