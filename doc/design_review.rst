@@ -182,10 +182,13 @@ stays as it was, since each copy takes the place of the channel stage.
        so it never shows a walker another walker's beat.
      - could hide a bug
      - The interface states that these pins are sampled only with their
-       valid. A walker bench that drives noise on them in every other cycle
-       is not written yet, so this case is open.
-     - Open. In the tile, the runs that send lines to W3 and W4 in turn show
-       W6 and W7 each other's lines, and pass.
+       valid. The walker bench now drives random values on ``cmd_data`` and
+       ``rs_*`` in every cycle whose valid is low, in every run.
+     - Every walker run, in both simulators at several seeds. A walker copy
+       that loads ``rs_data`` without ``rs_valid`` fails all six runs with the
+       noise and passes them without it. In the tile, the runs that send
+       lines to W3 and W4 in turn show W6 and W7 each other's lines, and
+       pass.
    * - H4
      - Lines for two walkers of one side in consecutive cycles.
      - none, works
