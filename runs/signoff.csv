@@ -1,18 +1,18 @@
 name,figure,value
 rse_tile,bench_cycles_per_visit,1.96
-rse_tile,cell_area_um2,7106.25
+rse_tile,cell_area_um2,7214.02
 rse_tile,core_area_um2,213341
 rse_tile,die_area_um2,215341
 rse_tile,excepted_endpoints,524
 rse_tile,exceptions,10
-rse_tile,hold_slack_ns,0.010932
+rse_tile,hold_slack_ns,0.010389
 rse_tile,max_delays_ns,4.444
 rse_tile,period_ns,1.111
-rse_tile,power_mw,250.444
-rse_tile,setup_slack_ns,0.051624
+rse_tile,power_mw,252.804
+rse_tile,setup_slack_ns,0.040855
 rse_tile,synth_cells,22553
 rse_tile,timed_endpoints,54302
-rse_tile,wire_length_um,1.56207e+06
+rse_tile,wire_length_um,1.55936e+06
 rse_walker,bench_cycles_per_visit,8.32
 rse_walker,cell_area_um2,4960.42
 rse_walker,core_area_um2,16859.2
@@ -21,7 +21,7 @@ rse_walker,excepted_endpoints,0
 rse_walker,exceptions,2
 rse_walker,hold_slack_ns,0.007925
 rse_walker,period_ns,1.111
-rse_walker,power_mw,30.1325
+rse_walker,power_mw,30.4236
 rse_walker,setup_slack_ns,0.050382
 rse_walker,synth_cells,20720
 rse_walker,timed_endpoints,33100
