@@ -10,6 +10,7 @@ rse_tile_SDC_FILES = $(rse_tile_SDC) constraints/rse_walker_budgets.tcl constrai
 rse_tile_WALKER ?= $(BUILD)/rse_walker
 rse_tile_MACRO_LEFS = $(rse_tile_WALKER)/rse_walker.lef
 rse_tile_MACRO_LIBS = $(rse_tile_WALKER)/rse_walker_slow.lib
+synth-rse_tile: views-rse_walker
 
 # placement picture for the run records
 runs/rse_tile_place.png: place-rse_tile
