@@ -201,7 +201,37 @@ same corner. Area is the die's.
      - 4,789 (router)
      - 186,737
      - :doc:`tile_third_pass`
+   * - 2026-12-23 T
+     - tile
+     - 28 um, hub copies, walker of run M: whole sign-off
+     - +0.052
+     - 0
+     - +0.011 (FF)
+     - 0
+     - M4.W.3 2,599, M4.S.2 20 (inside the walkers)
+     - 215,341
+     - :doc:`tile_third_pass`
+   * - 2026-12-23 U
+     - walker
+     - closing run at 175d9c7: trimmed SRAM via pads, whole sign-off
+     - +0.050
+     - 0
+     - +0.008 (FF)
+     - 0
+     - 0 (router), DRC pass
+     - 17,425
+     - :doc:`closing_run`
+   * - 2026-12-23 U
+     - tile
+     - closing run at 175d9c7: port-bank gate delays, whole sign-off
+     - +0.041
+     - 0
+     - +0.010 (FF)
+     - 0
+     - 0 (router), DRC pass
+     - 215,341
+     - :doc:`closing_run`
 
 Pictures: ``rse_walker_place.png`` (run B), ``rse_tile_place.png`` (run C),
-``rse_walker_route.png`` (run D) and ``rse_tile_route.png`` (run K, earlier run E). From run D on, slack and hold are sign-off's,
+``rse_walker_route.png`` and ``rse_tile_route.png`` (run U; earlier runs D, E and K). From run D on, slack and hold are sign-off's,
 with extracted parasitics and propagated clocks.
