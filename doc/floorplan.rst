@@ -32,9 +32,10 @@ east of the middle column. Channel B, between rows 1 and 2, serves W3 to W7
 and runs straight west from the hub. The wire demand that first set the
 channel and hub widths is worked out in :doc:`wire_demand`. The channels are
 now more than twice as wide as that estimate, because routing showed that
-12 um channels cannot be wired (see "Channel width" below). The figures on
-this page come from one run of the flow in ``flow/rse_tile`` through the GDS
-(``make gds-rse_tile``), with the walker's views from its final database.
+12 um channels cannot be wired (see "Channel width" below). The figures of
+the final layout on this page come from run U, the closing run of the flow in
+``flow/rse_tile`` through the GDS (``make gds-rse_tile``), with the walker's
+views from its final database.
 
 Main sizes
 ----------
@@ -173,9 +174,9 @@ band together with the strip of the vertical channel beside W7.
 
 Synthesis names the registers by module but numbers the gates. The script
 therefore gives each numbered gate the group that most of its neighbours on
-small nets (24 pins or fewer) belong to, pass after pass. In the placement run
-below 43 cells out of 28,180 were left in no group, nearly all of them buffers
-and ties that synthesis put on ports.
+small nets (24 pins or fewer) belong to, pass after pass. In run U 42 cells
+out of 22,553 were left in no group after three passes, nearly all of them
+buffers and ties that synthesis put on ports.
 
 Every group is a fence for the layout tool, and a repair buffer joins the group
 of the cell that it was put in for. A bus from the hub to a bank across the
@@ -184,7 +185,8 @@ first placement of the synthesized top, where the command beat reached W0's
 bank through buffers held in the hub and in W0's segment and missed by 0.39
 ns. The groups therefore steer global placement only, and are removed before
 repair. Legalization is then asked to keep each cell within 20 um of its
-place. After global placement a few cells moved up to 65 um.
+place. In run U a few cells moved up to 62.8 um when legalized after global
+placement.
 
 Before repair the placement stage stitches the top's own scan chains, then
 puts a buffer on every port. Each clock's flops form chains of their own, on
@@ -214,9 +216,10 @@ two facing walkers on the placed DEF, and fails the stage on a segment wider
 than ``channel_max`` or denser than 60%. Fed a copy of an earlier placed DEF
 with W1 moved 3 um east, it reported ``u_walker_0|u_walker_1: 14.880 um
 wide`` and failed. At 28 um the check no longer finds the strips along the
-walker edges that face the hub, so these are unmeasured.
+walker edges that face the hub, so the placement stage leaves them unmeasured.
+The run of the same check in ``make signoff``, against 12 um, does find them.
 
-.. list-table:: Channel segments after placement
+.. list-table:: Channel segments after placement, run U
    :header-rows: 1
 
    * - Segment
@@ -225,28 +228,28 @@ walker edges that face the hub, so these are unmeasured.
      - Density
    * - W0 to W3 (channel A, result FIFO)
      - 27.810
-     - 788
-     - 21.5%
+     - 540
+     - 14.7%
    * - W1 to W4 (channel A)
      - 27.810
-     - 443
-     - 12.1%
+     - 185
+     - 5.0%
    * - W2 to W5 (channel A)
      - 27.810
-     - 378
-     - 10.3%
+     - 135
+     - 3.7%
    * - W3 to W6 (channel B, command stage)
      - 27.810
-     - 661
-     - 18.0%
+     - 331
+     - 9.0%
    * - W4 to W7 (channel B)
      - 27.810
-     - 685
-     - 18.7%
+     - 298
+     - 8.1%
    * - Vertical channels between walkers (5 segments)
      - 27.864
-     - 45 to 192
-     - 1.2% to 5.2%
+     - 43 to 200
+     - 1.2% to 5.4%
 
 Channel width
 -------------
@@ -361,9 +364,25 @@ routed layout read up to 126 ps of skew between them. After the tree the
 clock stage therefore puts delay buffers (BUFx4) before each walker's ``clk``
 pin, one a round, until its channel flops are at most 3 ps late on average
 by the view's estimate. That estimate reads about 20 ps later than flat
-timing, which the target allows for. Eleven buffers in two rounds did it.
+timing, which the target allows for. In run U 15 buffers in two rounds did
+it.
 
-.. list-table:: Clock trees (slow corner, after the tree)
+These buffers make a walker's port flops later but leave the clock gates of
+its port banks where the tree put them. The enable of a result or request
+bank's gate is the walker's valid strobe (``res_valid``, ``rq_valid``), so the
+gate's clock pin is the register that captures the strobe, and the tree puts
+it one gate and its gated branch ahead of the bank's flops. A gate far ahead
+of the walker's port flops turns into skew on the strobe's path. In run T flat
+timing read 122.7 ps from W5's ``rq_valid`` to its bank's gate, against flat
+timing's 100 ps limit, and that gate sat 97 ps ahead of its own flops. The
+clock stage therefore also puts a delay buffer before a port bank's gate, one
+a round, while the gate leads its walker's port flops by more than 65 ps by
+the estimate at placement (``gate_delay_max_gap``). The gated flops move with
+the gate and stay behind the walker's port flops. In run U 12 buffers in two
+rounds left a largest lead of 64.4 ps, and flat timing's worst port-register
+skew fell to 78.2 ps (W0's ``rq_valid``).
+
+.. list-table:: Clock trees (slow corner, after the tree, run U)
    :header-rows: 1
 
    * - Clock
@@ -371,17 +390,17 @@ timing, which the target allows for. Eleven buffers in two rounds did it.
      - Buffers
      - Latency at the sinks
    * - ``clk``
-     - 13,559 (8 of them walkers)
-     - 1,307
-     - 359 to 612 ps, the walkers' pins earliest
+     - 10,707 (8 of them walkers)
+     - 1,094
+     - 408 to 684 ps, the walkers' pins earliest
    * - ``hclk``
      - 63
      - 19
-     - 341 to 342 ps
+     - 328 to 331 ps
 
-In the final layout every channel flop lies within 32.6 ps of its walker's
-port flops (``finish_port_skew.txt``). The skew bound given to the tree
-builder is 25 ps and the slew bound at registers 45 ps.
+In the final layout of run U every channel flop lies within 49.0 ps of its
+walker's port flops (``finish_port_skew.txt``). The skew bound given to the
+tree builder is 25 ps and the slew bound at registers 45 ps.
 
 The flops carry about 640 ps of tree, and the 5% derates then cost a shift
 path whose two flops sit on branches that part near the root some 60 ps of
@@ -389,12 +408,13 @@ hold. Chains stitched by place did this at every other flop: hold repair put
 9,600 buffers on scan inputs, and they filled channel B. The clock stage
 therefore stitches each chain again, with its length kept, in the order of a
 depth-first walk of the tree, so that neighbours share the tree down to their
-leaf buffer or nearly so. Hold repair after the tree then needed 3,286
-buffers, nearly all on the AXI R inputs, whose minimum input delay is 0 at
-the mean clock arrival.
+leaf buffer or nearly so. Hold repair after the tree then needed 3,811
+buffers in run U, 3,056 of them on the AXI R inputs (counted in the
+clocked netlist), whose minimum
+input delay is 0 at the mean clock arrival.
 
-``scan_en`` reaches its 13,722 pins through a buffer and inverter tree of 28
-levels and at most 49 loads a net. The flow leaves it free, as the
+``scan_en`` reaches its 10,893 pins through a buffer and inverter tree of 29
+levels and at most 31 loads a net (run U). The flow leaves it free, as the
 constraints ask, but cuts every path from it: hold at the scan enable pins
 alone took 10,700 delay buffers, and both sign-off modes hold it constant.
 Each scan output goes through an AND with the scan enable before its port
@@ -407,7 +427,7 @@ Timing is taken at the slow corner (SS, 0.63 V, 100 C) and the fast corner
 (FF) together, with 5% on-chip variation on cells and nets and propagated
 clocks, after the tree, at global route and on the extracted final layout.
 
-.. list-table:: Flow timing of the final layout (ns), run T
+.. list-table:: Flow timing of the final layout (ns), run U
    :header-rows: 1
 
    * - Corner
@@ -415,30 +435,34 @@ clocks, after the tree, at global route and on the extracted final layout.
      - Setup TNS
      - Hold WNS
    * - Slow
-     - +0.044
+     - +0.046
      - 0
-     - +0.035
+     - +0.034
    * - Fast
-     - +0.259
+     - +0.242
      - 0
-     - +0.012
+     - +0.011
 
 The ECO stage repairs setup and hold against the routed layout's own
 extraction with a 4 ps hold margin, lets only the new and resized cells move,
-and routes their nets again (217 cells and 366 nets in run T). The final
-layout has 46,526 cells (10,762 scan flops) with 7,106 um2 of cell area. On
-ten threads the floorplan took 2 s, placement 18 s, the clock stage 20 s,
-routing 144 s, the ECO stage 16 s and the finish stage 16 s. Run K, before
+and routes their nets again (63 cells and 117 nets in run U). The final
+layout has 47,398 cells (10,762 scan flops) with 7,214 um2 of cell area. On
+twelve threads the floorplan took 2 s, placement 17 s, the clock stage 19 s,
+routing 78 s, the ECO stage 14 s and the finish stage 18 s. Run K, before
 the copies, had 53,395 cells and 13,614 scan flops. The record of the tile's
 third pass counts what the added cells are.
 
 What was run and what is open
 -----------------------------
 
-- The whole flow was run through the GDS with the walker's final views, and
-  sign-off's whole runs of the tile are in the run records of the tile's
-  first and second passes (runs E, H and K).
-- Sign-off's drop at the walkers' pins is over the tile's 2% (2.41% and
-  2.85% in run K), while the top's own cells stay near 1%.
+- In run U the whole flow ran through the GDS with the walker's final views,
+  and both levels went through sign-off. The walker passes. The tile passes
+  every check but the goals, because its die area of 215,341 um2 is over the
+  goal of 186,800 um2.
+- Sign-off's drop at the walkers' pins is within the tile's 2% (1.09% on VDD
+  and 1.40% on VSS in run U).
 - The channels are 28 um wide, against the 12 um target.
-- The channel check does not measure the strips beside the hub at 28 um.
+- The placement stage's channel check does not measure the strips beside the
+  hub at 28 um. The same check that ``make signoff`` runs against 12 um does
+  measure them, and in run U read 27.837 um for both, with W7's east strip
+  47.1% filled (1,729 um2 of cells).

@@ -10,14 +10,12 @@ lies on the two notch edges right at the inner corner. Ports and registers are
 given in the Interface page, and the floorplan is derived in the Floorplan and
 clocking page.
 
-The layout is being redone with channels of 12 um, the line and command banks
-moved into the hub and wider supply pins on the walkers. Each figure below
-that depends on the layout comes from run K, the last complete layout, which
-has 28 um channels.
+Each figure below that depends on the layout comes from run U, the closing
+run, which built both levels from commit 175d9c7 in an empty build folder and
+signed them off. The tile has 28 um channels, because 12 um channels could not
+be routed (Floorplan and clocking page, "Channel width").
 
-.. run K figure
-
-In run K the die measures 463.968 x 464.130 um and the notch 113.616 x 113.400
+In run U the die measures 463.968 x 464.130 um and the notch 113.616 x 113.400
 um, with its inner corner at (350.352, 350.730) from the south-west corner of
 the die.
 
@@ -188,10 +186,8 @@ Because the port budgets count from the mean arrival inside the tile, the
 clock tree of the chip must reach the clock pins of the tile early by its
 insertion delay, as for any hard block.
 
-.. run K figure
-
-In run K the mean arrival at the slow corner is 679 ps for ``clk`` and 306 ps
-for ``hclk`` (398 ps and 189 ps at the fast corner).
+In run U the mean arrival at the slow corner is 614 ps for ``clk`` and 309 ps
+for ``hclk`` (372 ps and 198 ps at the fast corner).
 
 Scans need ``clk`` only, and ``hclk`` may stop while no register access is in
 flight. A register access waits as long as ``clk`` is stopped outside reset,
@@ -250,12 +246,12 @@ included (2 mW for each 256x64 and 3 mW for each 64x256). The mesh of the top
 therefore carries the current of all eight walkers and not only of the top
 cells, and the analysis fails if that load is missing.
 
-.. run K figure
-
-In run K each walker counts 30.03 mW and the tile 251.3 mW. The drop reads
-2.41% (16.9 mV) on VDD and 2.85% (20.0 mV) on VSS, both at walker supply pins,
-while the cells of the top stay at 0.84% and 1.08%. With the drop inside the
-walker added, VSS reaches 3.06% against the 3% per rail.
+In run U each walker counts 30.42 mW and the tile 252.8 mW. The drop reads
+1.09% (7.65 mV) on VDD and 1.40% (9.81 mV) on VSS, both at walker supply pins
+(W7 and W3), while no cell of the top sees more than 0.98% and 1.30% (read from the
+voltage files of sign-off's drop analysis). The
+walker's own run reads 0.23% and 0.25%, so the sums are 1.32% on VDD and 1.65%
+on VSS, against the 3% per rail.
 
 Test
 ----
@@ -278,23 +274,17 @@ scan output is 0 while ``scan_en`` is 0.
    * - ``4w`` to ``4w+3``
      - ``clk``
      - 4 in each walker ``w``
-     - .. run K figure
-
-       1,962
+     - 1,962
      - ``scan_chains.tsv`` of the walker, its chain ``c`` on bit ``4w+c``
    * - 32 to 46
      - ``clk``
      - 15
-     - .. run K figure
-
-       903 or 904 (13,551 in all)
+     - 713 or 714 (10,699 in all)
      - ``scan_chains_tree.tsv`` of the tile
    * - 47
      - ``hclk``
      - 1
-     - .. run K figure
-
-       63
+     - 63
      - ``scan_chains_tree.tsv`` of the tile
 
 The walker chains pass from the pins of the tile straight to each walker. The
@@ -307,19 +297,21 @@ top chains again in the order of the clock tree, so their final order is in
 No path from ``scan_en`` is timed, because both modes hold it constant. The
 tester must let it settle before the first capture or shift edge.
 
-.. run K figure
-
-In run K it reaches 13,722 pins through a tree of 28 levels.
+In run U ``scan_en`` reaches 10,893 pins through a tree of 29 levels.
 
 Views
 -----
 
 ``make handoff`` collects the views of both levels from their final layouts
-into ``build/handoff/rse_walker/`` and ``build/handoff/rse_tile/``. It runs no
-stage of the flow, so ``make gds-rse_walker views-rse_walker gds-rse_tile``
-must come first. ``make handoff-files`` writes the pin files of both levels
-and the port budgets of the walker to ``handoff/`` in the repository. The
-first line of each names its generator.
+into ``build/handoff/rse_walker/`` and ``build/handoff/rse_tile/``. The tile's
+abstract, timing views and constraints are written there from its final
+database, and the walker's views are the ones the tile was built with. The
+hand-off runs no stage of the flow, so ``make gds-rse_walker views-rse_walker
+gds-rse_tile`` must come first (``make signoff`` runs all three). It then runs
+``make handoff-files``, which writes the pin files of both levels and the port
+budgets of the walker to ``handoff/`` in the repository, and flat timing across
+both levels, whose logs and reports go to ``build/handoff/flat_timing/``. The
+first line of each CSV file and manifest names its generator.
 
 .. list-table:: Files of each level (``NAME`` is ``rse_walker`` or ``rse_tile``)
    :header-rows: 1
@@ -352,33 +344,77 @@ first line of each names its generator.
      - Outline, blocks, pins and power grid.
    * - ``MANIFEST.tsv``
      - record of the hand-off
-     - Each file with its size, checksum, make target, source and commit, and
-       whether it is final or an estimate.
+     - Each file with its size, checksum, make target, source and its date,
+       commit, and whether it is final or an estimate.
+
+In run U the hand-off ran right after the sign-off, in the same clone. Both
+manifests give commit 175d9c7 marked ``dirty``, because the hand-off reads the
+state of the clone when it runs, and the sign-off's ``--record`` had already
+rewritten ``runs/signoff.csv`` by then. That file is no input of the flow, and
+the checksums of both GDS files and of the walker's abstract and slow view in
+the manifests are the ones in the sign-off reports.
 
 Sign-off status
 ---------------
 
-The walker passed its whole sign-off in run G. The last whole sign-off of the
-tile is run K, and its open check is the static drop.
+Both levels went through their whole sign-off in run U. The walker passes all
+27 checks that apply. Its lock check does not apply in a clean clone, because
+the lock file lies outside the repository, and ``signoff lock`` in the working
+tree gives LOCK PASS. The tile passes 27 checks and is open on one, the goals,
+whose die-area item fails (see "What is open").
 
-.. run K figure
+.. list-table:: Sign-off figures, run U
+   :header-rows: 1
 
-In run K the setup slack of the tile is +0.052 ns (``func``, slow corner) and
-its hold slack +0.010 ns (fast corner). Flat timing of that layout across both
-levels (run L) gives +27.5 ps setup, +9.4 ps hold and at most 78.9 ps of skew
-at the port registers of the walkers. The final layout has 53,395 cells,
-13,614 of them scan flops, with 8,268 um2 of cell area.
+   * - Figure
+     - ``rse_walker``
+     - ``rse_tile``
+   * - Setup slack, ``func``, slow and fast corner
+     - +0.050 ns, +0.163 ns
+     - +0.041 ns, +0.229 ns
+   * - Hold slack, ``func``, slow and fast corner
+     - +0.027 ns, +0.008 ns
+     - +0.033 ns, +0.010 ns
+   * - Setup slack, ``shift``, slow corner
+     - +5.716 ns
+     - +0.218 ns
+   * - Cells as routed, cell area
+     - 29,369, 4,960 um2
+     - 47,398, 7,214 um2
+   * - Scan flops
+     - 7,848
+     - 10,762
+   * - Wire length
+     - 245,053 um
+     - 1,559,359 um
+   * - Power (workload, typical corner)
+     - 30.42 mW
+     - 252.8 mW, walkers included
+   * - Static drop, VDD and VSS
+     - 0.23%, 0.25%
+     - 1.09%, 1.40%
+   * - DRC windows checked
+     - 40 of 196
+     - 442 of 2,209
+   * - LVS nets, ports
+     - 30,935, 815
+     - 49,639, 1,309
 
-.. run K figure
+Flat timing of the run U layout across both levels gives +29.9 ps setup and
++8.5 ps hold in ``func`` mode, and at most 78.2 ps of skew at the port
+registers of the walkers (W0's ``rq_valid``, against 100 ps). Run T had read
+122.7 ps there, at the clock gate of W5's request bank. The clock stage of the
+tile now delays a port bank's clock gate that runs too far ahead of its
+walker's port flops (Floorplan and clocking page, "Clocking").
 
-DRC passed in run K with no violation of the 258 rules it ran, but on 442 of
-the 2,209 windows of the die only (the walker run checked 40 of 196). A
-further 234,223 markers fall in 14 rules that the stock blocks of the kit break
-too, and these are not judged.
+DRC passed in run U with no violation of the 258 rules it ran, on 442 of the
+2,209 windows of the die (the walker run checked 40 of 196). A further 241,448
+markers fall in 15 rules that the stock blocks of the kit break too, and these
+are not judged (16,976 in 9 rules in the walker). The tile's DRC had failed in
+run T (M4.W.3, M4.S.2) at the walker's vias onto the SRAM supply bars, whose
+M4 pads now span only their cuts.
 
-.. run K figure
-
-LVS passed in run K with no short and none of 55,650 nets open, and all 1,309
+LVS passed in run U with no short and none of 49,639 nets open, and all 1,309
 ports labelled on their pins. The kit has no LVS deck, so the metal and vias
 of the GDS are traced to the pins of the cells and no device is extracted. The
 inside of the walker is checked in its own run.
@@ -386,14 +422,11 @@ inside of the walker is checked in its own run.
 What is open
 ------------
 
-- The static drop is over the 2% of the top at the walker supply pins, and
-  VSS is over 3% with the drop inside the walker added (figures under
-  "Power").
-- .. run K figure
-
-  The channels are 28 um wide against the 12 um target, so the die area of
-  215,341 um2 is over the goal of 186,800 um2. The relayout with 12 um
-  channels is under way.
-- DRC runs on a sample of windows, and LVS traces metal only.
+- The channels are 28 um wide against the 12 um target. The channel check
+  among sign-off's own checks fails on all 12 segments it measures (27.810 to
+  27.864 um).
+- The die area of 215,341 um2 is over the goal of 186,800 um2, which is what
+  keeps the tile's sign-off open. The outline shrinks only with the channels.
+- Sign-off's DRC checks a sample of windows (442 of 2,209 in the tile), and
+  LVS traces metal only.
 - The SRAM macros have no layout and typical-only timing models.
-- The channel check cannot measure the strips beside the hub at 28 um.

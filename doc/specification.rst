@@ -357,10 +357,10 @@ The plan estimated the top at about 16,000 cells, and the whole tile at about
 224,000 cells and 32 SRAMs. The first synthesis of the top gave 28,179 cells,
 since the channel banks, the merge's slots and the command queue came to some
 13,600 flops. With the line and command banks replaced by two copies in the
-hub, the top now synthesizes to 22,553 cells and ends at 46,526 after scan,
-the clock tree and repair (run T).
+hub, the top now synthesizes to 22,553 cells and ends at 47,398 after scan,
+the clock tree and repair (run U).
 
-.. list-table:: Synthesized top by block (run T)
+.. list-table:: Synthesized top by block (run U)
    :header-rows: 1
 
    * - Block
@@ -375,7 +375,7 @@ the clock tree and repair (run T).
        W6's port flops
    * - port flops of the eight walkers
      - 1,256 (157 a walker)
-     - 159 to 432 a channel segment
+     - 173 to 432 a channel segment
    * - line copies (two)
      - 1,036
      - in the hub
@@ -399,7 +399,7 @@ the clock tree and repair (run T).
      - 22,553, of which 18,567 in the hub group
 
 Each walker synthesizes to 20,720 cells and ends at 29,369 routed, with four
-SRAMs. The whole tile as routed therefore holds about 281,500 cells
-(8 x 29,369 and 46,526) and 32 SRAMs, against the plan's 224,000. The routed
+SRAMs. The whole tile as routed therefore holds 282,350 cells
+(8 x 29,369 and 47,398) and 32 SRAMs, against the plan's 224,000. The routed
 count includes every scan, clock-tree, hold and repair cell; as placed,
 before the tree and hold repair, it is 222,879 (8 x 23,046 and 38,511).
