@@ -188,14 +188,28 @@ ci: tools-check ci-model ci-function-rse_walker ci-function-rse_tile ci-flow ci-
 # (walker first, since the tile's run needs its verdict), then the own checks.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
-signoff: gds-rse_walker views-rse_walker gds-rse_tile power-sources-rse_tile
+signoff: tools-check python-check gds-rse_walker views-rse_walker gds-rse_tile power-sources-rse_tile
 	$(SIGNOFF) run signoff/rse_walker.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/rse_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k own-checks
+
+# Python 3.11 or later, the modules that the checks and the hand-off import,
+# KLayout's module for the GDS merge and the sign-off command. A long run
+# stops here rather than hours in.
+PYTHON_MODULES = pytest tomllib tkinter
+python-check:
+	@$(PYTHON) -c 'import sys; sys.exit(sys.version_info < (3, 11))' \
+	  || { echo "$(PYTHON) is older than 3.11"; exit 1; }
+	@for module in $(PYTHON_MODULES); do $(PYTHON) -c "import $$module" 2> /dev/null \
+	  || { echo "missing Python module: $$module (see README.rst, Using it)"; exit 1; }; done
+	@$(GDS_PYTHON) -c 'import klayout.db' 2> /dev/null \
+	  || { echo "missing Python module klayout.db in $(GDS_PYTHON) (see README.rst, Using it)"; exit 1; }
+	@command -v $(SIGNOFF) > /dev/null || { echo "missing command: $(SIGNOFF)"; exit 1; }
+	@echo "Python modules present: $(PYTHON_MODULES) klayout.db; sign-off command $(SIGNOFF)"
 
 help:
 	@echo "targets: synth-NAME floorplan-NAME place-NAME clock-NAME route-NAME finish-NAME gds-NAME"
 	@echo "         views-NAME equiv-NAME equiv-placed-NAME check-floorplan-NAME ci-flow ci"
 	@echo "designs: $(DESIGNS)   THREADS=$(THREADS)"
 
-.PHONY: ci ci-flow ci-model signoff help
+.PHONY: ci ci-flow ci-model signoff python-check help

@@ -156,9 +156,17 @@ handoff-%: handoff-layout-% handoff-views-% handoff-sdc-% handoff-floorplan-%
 	@mv $(HANDOFF)/$*/MANIFEST.tsv.part $(HANDOFF)/$*/MANIFEST.tsv
 	@echo "hand-off: $(HANDOFF)/$*/MANIFEST.tsv lists $(words $(call handoff_files,$*)) files"
 
-handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
+# The manifest names the commit that the files were built from, so a hand-off
+# starts only from a checkout with nothing uncommitted. After make signoff
+# with --record, commit runs/signoff.csv (and the tile's bump points, if they
+# moved) before make handoff.
+handoff-clean:
+	@changes=$$(GIT_OPTIONAL_LOCKS=0 git status --porcelain); test -z "$$changes" \
+	  || { echo "hand-off: uncommitted changes, commit them first:"; echo "$$changes" | head -20; exit 1; }
 
-.PHONY: handoff
+handoff: handoff-clean $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
+
+.PHONY: handoff handoff-clean
 
 # Timing at the walker pins of the tile with the walker's views and flat, on
 # the inputs of the flat timing check, and the two compared by port group.
