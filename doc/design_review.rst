@@ -252,3 +252,293 @@ stays as it was, since each copy takes the place of the channel stage.
      - None.
      - The bench's assertions in every run, and the workload figure (1.96
        cycles a visit with the copies).
+
+Review of the release 1.1 floorplan
+-----------------------------------
+
+Release 1.1 changes the tile's floorplan and nothing else. All eight walkers
+are placed R0, so that each horizontal channel faces exactly one pin row, and
+row 2 gets a channel C of its own along the die's north edge. From west to
+east the gaps are 6.048, 5.400, 11.880 and 1.080 um, and from south to north
+6.210 um and three channels of 11.880 um, which gives a die of 420.336 x
+437.940 um (184,082 um2 against the goal of 186,800 um2). Each port bank
+stays in the channel that its pins face, the command pins and the command
+input register move to the west edge beside W6, and each channel gets one
+named M8 pair. The walker, the RTL and the testbench stay as released. A
+first review of the change gave F1 to F5, and the architecture plan was
+corrected for them. The change was then reviewed once more against the
+specification and the interface, before its RTL or scripts were written, by
+working each case through the new geometry with numbers (G1 to G15). Track
+counts follow "Wire demand at the inner corner" (an 11.88 um channel has 696
+tracks along it, a walker side 1,915 on M6 and a walker edge 1,990 on M7),
+and stage delays its section "Repeater spacing". No layout was run for this
+review, so every figure below is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 12 26 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - V1 at 5.184 um (12 steps of 0.432 um) after a walker 305.5 steps wide
+       puts W1, W2, W4, W5 and W7 half a step off, and their 4,065 pins lie
+       0.024 um off the top's M5 tracks.
+     - blocks a requirement
+     - Every gap between two walkers is an odd number of half steps. V1 is
+       5.400 um and the die 420.336 x 437.940 um.
+     - Tile floorplan check in CI: every walker origin on the site and M5
+       grid.
+   * - F2
+     - Both 12 um grids of release 1.0 failed. The grid builder's own pair
+       in channel B gave 29,000 tracks of overflow, and without a pair the
+       channel rows dropped by up to 260 mV. Two pairs of 2 um straps do not
+       fit 11.88 um under M8.S.8, and the wire-demand count had no stacks in
+       the channels.
+     - blocks a requirement
+     - One named pair (2.0 um straps, 1.0 um apart) is centred in each of
+       channels A, B and C, with stacks of five rows of cuts at 0.078 um to
+       every M3 strap under it. V1, V2 and the margins get M3 straps, fed by
+       the M8 straps that cross them. The count includes the tracks that the
+       grid closes, and the drop is analysed on a placed 12 um floorplan
+       before routing.
+     - Wire-demand table with the grid's tracks. Placed drop record in
+       runs/, which also shows the drop of the channel rows. Sign-off grid
+       and IR checks at the closing run.
+   * - F3
+     - A third copy in the hub for W6 and W7 (646 flops and drivers, about
+       405 um2) takes the hub from 57% to about 62%, against 60%.
+     - blocks a requirement
+     - No third copy. Copy B's nets branch to W6 and W7, with repeaters at
+       planned sites (the route is revised by G1).
+     - Cells and density per hub and channel segment at placement, recorded
+       in runs/.
+   * - F4
+     - The east margin of 1.080 um moves the die's east edge off the VSS
+       bump column at x = 428 um, and the east 41 um of W2 and W5 hang on
+       M8 for VSS (about 1.95% against the tile's 2%).
+     - costs margin
+     - The bump map of the integration notes is restated for the new die
+       after the drop analysis of the placed floorplan.
+     - Placed drop record in runs/. Sign-off IR and the IR sum at the
+       closing run.
+   * - F5
+     - The command link along channel B (or C) meets W4's and W3's wires at
+       the hub end of the segment beside W4, 157 + 157 + 340 = 654 nets for
+       about 696 tracks, where the violations of release 1.0 stood.
+     - costs margin, and likely blocks routing
+     - The command pins move to the west edge at the height of row 2 and the
+       input register into the west margin beside W6. The link of about 340
+       nets runs on M6 straight east over W6 and W7 into the hub's vertical
+       band, with repeaters in V1 at row 2's height.
+     - Wire-demand table per segment. Global-route overflow map and
+       detailed-route markers by segment in runs/.
+   * - G1
+     - The change routes the copies by channel. Copy A runs along channel A,
+       reached through V2, and copy B west along channel B and up the hub's
+       band into channel C. A copy is 646 nets, and a channel has about 667
+       tracks along it once its M8 pair has closed its share (G13). At the
+       hub end of channel B, copy B and the own wires of W3 and W4 come to
+       960 nets, and at the hub end of channel C, with those of W6 and W7,
+       also 960. Copy A down V2 beside W4 and W5 meets the own wires of W0
+       and W1 and the result bus, 1,170 nets for 736 tracks. In runs N to S
+       channel A routed clean because copy A ran over the walkers.
+     - blocks a requirement
+     - The copies keep the routes of the hub broadcast. Copy A comes down on
+       M7 over W5 and runs west on M6 over W4 and W3, dropping over their
+       south edges into channel A. Copy B feeds W5 straight from the band
+       and runs one trunk west on M6 over W7 and W6. The trunk drops over
+       their south edges into channel B for W4 and W3 and over their north
+       edges into channel C for W7 and W6, since a walker's pin lies at the
+       same x as that of the walker below it. M6 over row 2 then carries 986
+       of 1,915 tracks with the link, and each walker edge of row 2 has 646
+       drops of 1,990. Only the walkers' own wires and the result bus run
+       along the channels, 314 nets at the hub ends of B and C.
+     - Wire-demand table per segment for release 1.1, with every bus's route
+       and repeater sites, before the scripts. Global-route overflow map and
+       detailed-route markers by segment in runs/.
+   * - G2
+     - The west margin has rows on 4.70 of its 6.048 um (core inset 1.08 um
+       and walker halo 0.27 um), room for three scan flops of 1.35 um a row
+       at most. The command input register (333 flops with its valid, ready
+       and credit flops) takes 450 um of row, and its clock leaf and hold
+       share, the 322 port buffers and a driver for each of the link's nets
+       bring it to about 770 um. Beside W6 the margin has 2,190 um of row
+       between end caps, so the cells fit at 35% but need about 78 um of
+       height at 60%, 2.6 times the 30 um stretch of the pins. The channel
+       check divides by the gap's box, so 60% there is 77% of the rows. The
+       flops are also among the last sinks of the clock tree, about 640 um
+       from the clock pins, and any hold buffers on the command inputs
+       (minimum input delay 0 at the mean arrival) go there too.
+     - costs margin
+     - The command pins are spread over about 80 um of the west edge beside
+       W6, so that each input flop stands beside its pin. Otherwise the west
+       margin grows, for which the outline has 2,718 um2 to spare (11.664 um
+       gives 425.952 x 437.940 um = 186,542 um2). The channel check measures
+       a gap's density against its rows.
+     - Channel check on the placed DEF, extended to the margins, and again
+       at sign-off after repair. Cells per segment at placement in runs/.
+   * - G3
+     - With the pins centred on row 2's middle, the link's 340 M6 tracks
+       (21.8 um) lie across the walkers' group of four M8 straps, whose
+       stacks close about 37 M6 tracks at that height (147 per walker side
+       over 16 straps) and also reach V1's M3 straps there. V1 has rows on
+       4.86 um. The link's 340 repeaters (0.176 um2 on average for stages of
+       this length in run K) take about 60 um2, 10% of V1 beside row 2
+       (about 610 um2) but about 52% of the 25 um of V1 that the link
+       crosses. Copy B's trunk (G1) adds 646 repeaters if they stand in V1
+       too.
+     - costs margin
+     - The link's tracks, and the command pins with them (G2), are spread
+       over row 2's height clear of the group. The repeater sites of the
+       link and of copy B are planned in the wire-demand table. Both sets in
+       V1 take about 174 um2, 28% of V1 beside row 2.
+     - Wire-demand table. Channel check of V1 on the placed DEF.
+   * - G4
+     - The result bus still runs along channel A. At the hub end of the
+       segment beside W1 it meets the own wires of W0 and W1, 524 nets for
+       about 667 tracks (79%). Runs N to S routed the same 524 nets clean
+       with no pair in the channel (75% of 696).
+     - costs margin
+     - None if the count holds. Otherwise the result bus joins copy A on M6
+       over row 1 (856 of 1,915 tracks) and drops over W3's south edge into
+       the west end of channel A.
+     - Wire-demand table, and global-route overflow by segment in runs/.
+   * - G5
+     - The VSS bump row at y = 450 um falls outside the shorter die as well.
+       Row 2 and channel C then lie up to 38 um north of the last VSS row
+       (y = 400 um), against 14 um in release 1.0. VDD had a gap like that
+       at the north edge of release 1.0 (39 um) and read its worst drop
+       there, at W7. With the east column gone too (F4), VSS has both gaps.
+     - costs margin
+     - The restated bump map (F4) covers the north edge as well as the east.
+     - Placed drop record in runs/. Sign-off IR and the IR sum at the
+       closing run.
+   * - G6
+     - An east margin of 2.376 um keeps the VSS column at x = 428 um only in
+       the architecture plan's second outline (V1 11.880 um, south margin
+       4.050 um, 428.112 x 435.780 um), and even there the column lies only
+       0.112 um inside the edge, with half of its 16 um pad outside. With V1
+       at 5.400 um the same margin gives a die 421.632 um wide, and the
+       column stays 6.4 um outside.
+     - costs margin
+     - The fallback for F4 is the second outline, whose south margin leaves
+       2.70 um of rows and a narrower edge pair, or a bump map restated for
+       the die.
+     - Placed drop record in runs/, which decides whether a fallback is
+       needed.
+   * - G7
+     - W6's ``clk`` pin (at the west end of its north edge) and its port bank
+       in channel C lie about 700 um from the clock pins at the foot of V2,
+       against about 630 um for the farthest walker pins of release 1.0, so
+       the tree grows there. The clock stage balances each walker's port
+       flops against its own channel flops, and both ends of W6's and W7's
+       ports lie in channel C, but the 5% derates act on every part of their
+       branches that they do not share. Run U read at most 78.2 ps against
+       100 ps, and +8.5 ps of hold at FF.
+     - costs margin
+     - None beyond the clock stage's delay buffers for walkers and port-bank
+       gates. If the port-skew report at placement reads more than run U,
+       the tree gets one branch up V2 into channel C for W6's and W7's
+       ``clk`` pins and banks.
+     - Port-skew reports of the clock and finish stages. Flat timing in func
+       and shift at SS and FF at the closing run, skew and hold.
+   * - G8
+     - Copy B drives W6's far ``rs_*`` and ``cmd_data`` pins, about 430 um
+       away, in one cycle. With planned stages of about 144 um (60 to 96 ps
+       each at SS) and the copy flop and its driver, that is roughly 0.3 to
+       0.45 ns against the hub-input budget of 800 ps. Copy A reached W0
+       over a longer route in release 1.0.
+     - none, works
+     - None.
+     - Flat timing in func at SS over every hub-fed pin of W6 and W7 at the
+       closing run.
+   * - G9
+     - The command link runs about 290 um each way in one cycle: the command
+       from the input register to the queue in the hub's band, and back
+       ``next_id``, the live bit of the next ID, the queue's pop and
+       ``CTRL.enable`` to the ``cmd_ready`` and credit flops. With one
+       repeater in V1 that is a stage of about 135 um from the flop and one
+       of about 150 um.
+     - none, works
+     - None.
+     - Timing at placement. Flat timing in func and shift at SS and FF at
+       the closing run.
+   * - G10
+     - The R and AR bounds are cycle counts of the unchanged RTL, and the
+       layout must keep each one-cycle hop. They still bind at W0. The R
+       pins are 487 um from W0's far ``rs_`` pin by Manhattan distance
+       (about 519 um as routed), and the copy A hop to it is about 400 um.
+       W0's request bank lies about 370 um from the AR pins. W6 is about
+       415 um from the R pins and its request bank about 310 um from the
+       arbiter, W7 less.
+     - none, works
+     - None.
+     - Tile runs ``beats`` and ``arstall`` with the router's and the
+       arbiter's assertions. Flat timing at the closing run.
+   * - G11
+     - W6's and W7's result banks in channel C feed their slots in the merge
+       in the hub in one cycle, about 300 um for W6, whose ``res_`` pins lie
+       at the east end of its north edge. The slot's credit returns the same
+       way. The merged record then reaches the result FIFO at the west end
+       of channel A in one cycle over about 440 um, against about 500 um in
+       release 1.0, where run K met that path with 383 ps to spare.
+     - none, works
+     - None.
+     - Tile run ``backpressure``. Flat timing in func at SS at the closing
+       run.
+   * - G12
+     - Two layers on every second track give 18.2 pins per um. The 525 R
+       pins need 28.8 um of the 106.4 um of horizontal notch edge between
+       the 1 um keep-outs, and the 71 AR pins 3.9 um of the vertical edge's
+       117.1 um. The 322 command pins need 17.7 um and the 202 result pins
+       11.1 um of their 30 um stretches. The south groups keep theirs.
+     - none, works
+     - None.
+     - Tile floorplan check in CI (pin sides and stretches), and the
+       floorplan stage's count of notch slots.
+   * - G13
+     - One pair takes 5.0 um of an 11.88 um channel and leaves 3.44 um on
+       each side. The nearest M8 strap over a walker lies 11 um inside its
+       edge, so M8.S.8 holds. The pair's stacks of five rows close
+       about 17 M4 and 12 M6 tracks along the channel (half of the figure
+       for two pairs in the wire-demand document) and leave about 667 of
+       696.
+     - none, works
+     - None beyond F2.
+     - Sign-off DRC. Wire-demand table with the grid's tracks.
+   * - G14
+     - Resets and scan at the new placements. The walker's ``rst_n`` takes
+       its second flop in channel C for W6 and W7, one cycle of about 400 um
+       from the reset block in the hub (about 500 um for W0 in release 1.0),
+       and no reset length depends on distance. The walkers' scan wires to
+       W6 and W7 run about 700 um from the south pins, against about 630 um
+       in release 1.0, and repair buffers them for slew. The flops in the
+       west margin and in channel C join the top's chains in the order of
+       the clock tree.
+     - none, works
+     - None.
+     - Tile runs ``rst``, ``hrst`` and ``bothrst`` and the four-state check.
+       Sign-off slew and capacitance checks, the scan shift check of the
+       routed tile and flat timing in shift at SS and FF at the closing run.
+   * - G15
+     - The documents describe release 1.0 (row 2 placed MX, command pins
+       centred on channel B, 28 um channels). The change gives the notch as
+       about 108 x 119 um from about (312.3, 319.1), while the grids put
+       its corner at (311.904, 318.870) and its size at 108.432 x 119.070 um.
+     - wording
+     - The floorplan, integration and wire-demand documents are brought to
+       release 1.1 with the snapped figures, and the integration notes give
+       the memory controller its new notch.
+     - This document set, and the tile floorplan check, which derives the
+       notch from the settings.
+
+G1, G2, G3 and G6 change the plan of the release beyond the change as first
+written: the routes and repeater sites of both copies, the stretch of the
+command pins or the width of the west margin, the height of the command link
+and the fallback for the bump column. The wire-demand table of release 1.1
+carries them, and the placement and global route of the new outline judge
+them (the tile's release 1.1 record in runs/).
