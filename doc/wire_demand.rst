@@ -2,117 +2,159 @@ Wire demand at the inner corner
 ===============================
 
 Every bus between the top and the walkers starts or ends in the hub, the
-L-shaped band of top logic along the two notch edges. The AXI R and AR pins sit
-on those edges next to the inner corner, so the line data, the read requests,
-the walker buses and the command and result buses all meet in the corner of the
-L. This page estimates how many wires cross out of that corner before any
-placement, compares them with the routing tracks there, and fixes the hub and
-channel widths that :doc:`floorplan` builds. The sizes used here are the
-estimates made before the first synthesis (walker side 125 um, channel 12 um,
-hub band 25 um). The as-built sizes are in :doc:`floorplan`.
+L-shaped band of top logic inside the two notch edges. In release 1.1 all
+eight walkers are placed R0, so each pin row faces north, and each horizontal
+channel faces exactly one pin row: channel A faces W0, W1 and W2, channel B
+faces W3, W4 and W5, and channel C, between row 2 and the die's north edge,
+faces W6 and W7. This page counts the cells and the routing tracks that every
+segment of the channels and margins needs for that outline, before any
+placement. The outline itself is derived in :doc:`floorplan`.
 
-The sections up to the first conclusion describe the first structure, in which
-the line banks and the walkers' command banks stood in the channels. The last
-section, "Hub broadcast at 12 um channels", estimates the structure that is to
-replace it.
+Outline
+-------
 
-Buses at the corner
--------------------
+The walker is 131.976 x 132.030 um. The gaps come from the settings of the
+floorplan stage (``gaps_x`` and ``gaps_y``), and every gap is at most the 12
+um of ``channel_max``.
 
-The widths come from :doc:`interface`. Each walker has 803 signal pins that
-face the top.
+.. list-table:: Gaps of the release 1.1 outline
+   :header-rows: 1
 
-.. list-table:: Walker buses (per walker)
+   * - Gap
+     - Width (um)
+     - Lies
+   * - west margin
+     - 6.048
+     - west of column 0
+   * - V1
+     - 5.400
+     - between columns 0 and 1
+   * - V2
+     - 11.880
+     - between columns 1 and 2
+   * - east margin
+     - 1.080
+     - east of column 2, the core inset only
+   * - south margin
+     - 6.210
+     - south of row 0
+   * - channel A
+     - 11.880
+     - between rows 0 and 1
+   * - channel B
+     - 11.880
+     - between rows 1 and 2
+   * - channel C
+     - 11.880
+     - between row 2 and the die's north edge
+
+The die is 420.336 x 437.940 um. The hub takes the band inside both notch
+edges, which starts at W2's west edge (x = 287.280) and W6's south edge (y =
+294.030), and V2's strip beside W7. With the hub width of 25 um snapped down
+to the 0.432 x 0.27 um grid, as the floorplan script does, the notch starts
+at (311.904, 318.870).
+
+We split channels A, B and C by the walker column beside them (A0 lies
+above W0, B2 above W5 and under the hub band), V1 and V2 by walker row, and
+the margins the same way. X1A, X1B, X1C, X2A and X2B are the crossings of V1
+and V2 with the channels. A0, B0 and C0 include the west margin's corner, and
+the south margin's segments include the feet of V1 and V2.
+
+Buses
+-----
+
+Each walker has 813 signal pins on its north edge, on every third M5 track
+from 4.3 to 128.3 um (counted from the walker's abstract). They fall into
+three groups:
+
+.. list-table:: Walker pins (per walker)
    :header-rows: 1
 
    * - Group
-     - Signals
-     - Wires
-   * - ``rs_``
-     - ``rs_valid``, ``rs_ctx``, ``rs_err``, ``rs_data``
-     - 519
-   * - ``rq_``
-     - ``rq_want``, ``rq_grant``, ``rq_valid``, ``rq_ctx``, ``rq_addr``
-     - 50
-   * - ``cmd_``
-     - ``cmd_valid``, ``cmd_data``, ``cmd_free``
-     - 130
-   * - ``res_``
-     - ``res_valid``, ``res_data``, ``res_credit``
-     - 102
-   * - ``sts_``, reset
-     - ``sts_visit``, ``rst_n``
-     - 2
+     - Pins
+     - Wires to the top
+   * - line and command beat (``rs_data``, ``rs_ctx``, ``rs_err``, ``cmd_data``)
+     - 646
+     - one net per bit from the hub's copy, with a pin on each walker it feeds
+   * - port bank (strobes, result and request banks, ``rst_n``)
+     - 157
+     - 157 flops in the channel beside the pins, and 157 wires on to the hub
+   * - clock and scan
+     - 10
+     - clock tree, and 8 scan wires to the south pins
 
-The tile's own buses add 525 pins of AXI R on the horizontal notch edge, 71
-pins of AXI AR on the vertical notch edge (13 of them constant), 322 command
-pins and 202 result pins on the west edge. Wired point to point, the eight
-walkers and the two west buses would put 8 x 803 + 323 + 202 = 6,949 wires
-through the corner.
+The hub holds two copies of the line and command beat, and both leave it over
+the walkers, as the hub broadcast of release 1.0 did. Since every walker is
+placed R0, a walker's pin lies at the same x as that of the walker below it,
+so a trunk over a walker row can drop at each pin's x to the pin row on either
+side of it.
 
-The top does not wire them point to point. The returned line (``rs_data``,
-``rs_ctx`` and ``rs_err``, 518 wires) and the command beat (128 wires) are
-broadcast. The hub drives one copy of each towards channel B and one down the
-vertical channel east of the middle column, and the six line banks and eight
-command banks in the channels tap them. That leaves 157 wires that belong to
-one walker alone.
+Copy A comes down on M7 over W5, straight through channel A onto W2's pins,
+and turns west on M6 in the south half of row 1. Over W4 and W3 it drops over
+their south edges into channel A for W1 and W0. Copy B feeds W5 straight from
+the band above B2 and runs one trunk west on M6 over W7 and W6. Over each
+walker of row 2 it drops over the south edge into channel B for W4 and W3 and
+over the north edge into channel C for W7 and W6. The command link (340 wires)
+runs from the command input register in the west margin on M6 over W6 and W7
+into the hub's vertical band. Its wires, with the command pins, are spread
+over 96 um of row 2's height, centred on the row's middle, clear of the group
+of four M8 straps there.
 
-Cut and tracks
---------------
+Only the walkers' own wires run along the channels. The port banks of W3 and
+W4 run east along channel B into the band, and those of W6 and W7 east along
+channel C to the north end of the hub's vertical band. W5's bank goes
+straight up into the band, and W2's goes up on M7 over W5 beside copy A. The
+banks of W0 and W1 run east along channel A and up V2. The result FIFO and
+merge output (1,011 flops) stand at channel A's west end, and its 210 wires
+come down V2 from the hub and run west along channel A. The AHB-Lite, clock,
+reset and scan pins (123) stand on the south edge at the foot of V2.
 
-We take the corner as the region north and east of the walkers W4 and W5, that
-is the hub band with the strips of channel B and of the vertical channel that
-run beside it. W5's channel flops lie inside this region. Everything else
-leaves it through one of two exits:
-
-- west, into channel B, for W3, W4, W6 and W7 and the command bus from the
-  west edge;
-- south, into the vertical channel and on through channel A, for W0, W1 and
-  W2 and the result bus to the west edge.
-
-The walkers route on M1 to M5, so over a walker the top has M6 (horizontal) and
-M7 (vertical). In a channel it has every layer from M2 to M7. With the ASAP7
-pitches of the technology LEF (M2 and M3 0.036 um, M4 and M5 0.048 um, M6 and
-M7 0.064 um), a 12 um channel carries 12 x (1/0.036 + 1/0.048 + 1/0.064) = 771
-tracks along its length, and a walker side of 125 um carries 125 / 0.064 =
-1,953 tracks on M6 or M7. Each exit line runs across one channel, one walker
-side and the 6 um edge margin.
-
-.. list-table:: Wires and tracks at the two exits
+.. list-table:: Routes counted
    :header-rows: 1
 
-   * - Exit
-     - Broadcast
-     - Walker wires
-     - Tile bus
+   * - Bus
      - Wires
-     - Tracks in the channel
-     - Tracks with M6/M7 over the walker
-     - Use
-   * - West (channel B)
+     - Route
+     - Repeaters
+   * - copy A
      - 646
-     - 4 x 157
-     - 323 (commands)
-     - 1,597
-     - 771
-     - 3,110
-     - 51%
-   * - South (vertical channel)
+     - M7 over W5 to W2's pins, M6 over the south half of row 1, drops over
+       W4's and W3's south edges across channel A
+     - driver in the hub, one a bit in V2-1 and in V1-1
+   * - copy B
      - 646
+     - from the band to W5's pins, M6 over row 2, drops over the south and
+       north edges of W7 and W6 across channels B and C
+     - driver in the hub, one a bit in V1-2
+   * - command link
+     - 340
+     - M6 over W6, V1-2 and W7 within the 96 um band
+     - driver in the west margin, one a bit in V1-2
+   * - results
+     - 210
+     - X2B, V2-1, X2A, then west along A1 and A0 to the FIFO
+     - at the measured spacing along the channel
+   * - port banks of W0 and W1
+     - 2 x 157
+     - east along channel A to X2A, then V2-1 and X2B
+     - at the measured spacing
+   * - port bank of W2
+     - 157
+     - M7 over W5 into the band
+     - none
+   * - port banks of W3, W4 and W5
      - 3 x 157
-     - 202 (results)
-     - 1,319
-     - 771
-     - 3,110
-     - 42%
-
-Neither channel can carry its exit's buses alone: 771 tracks against 1,597 and
-1,319 wires. The long runs of the buses must therefore go over the walkers on
-M6 and M7 and drop into the channel only at their register banks. The walker's
-power straps stay on M5 and its abstract leaves M6 and M7 open. The stacks
-from the top's M8 straps down to the walkers' M5 straps close M6 in a band of
-4.2 um every 50 um, which takes the west exit to 54%, and the south exit stays
-near 43%.
+     - east along channel B into the band above B2, W5's straight up
+     - at the measured spacing
+   * - port banks of W6 and W7
+     - 2 x 157
+     - east along channel C into the hub's vertical band
+     - at the measured spacing
+   * - south pins and scan
+     - 123 and 64
+     - V2-0, X2A, V2-1 and X2B, and each walker's scan and clock wires along
+       its channel
+     - at the measured spacing
 
 Rent's rule check
 -----------------
@@ -148,63 +190,8 @@ terminals are the buses above, which leave at the exits. The Rent figure is
 then an upper bound, and it says that the band must not be made narrower than
 25 um.
 
-Conclusion
-----------
-
-- Channels stay at the 12 um cap. Their width is set by the cells, not by
-  the wires, since the buses run over the walkers. The densest segment,
-  channel B between W3 and W6, holds two walkers' port flops, the shared line
-  bank and the command input stage (about 1,430 scan flops, 520 um2 of 1,500
-  um2), 35% before gates, buffers and hold cells, which leaves room under the
-  60% limit. A 9 um channel would put the same segment near 46% before
-  buffers.
-- The hub band stays at 25 um. With the vertical channel beside W7 and the
-  part of channel B above W5 that W5's bank leaves free, the hub has about
-  8,800 um2 for about 3,700 um2 of cells (scan flops and 15% growth in repair
-  included), 42%. A narrower band would exceed the Rent bound above.
-- Both exits need M6 and M7 over the walkers. The floorplan keeps every top
-  signal on M2 to M7 and leaves M8 and M9 to the power mesh.
-- The R pins (525) fit on M5 and M7 within about 30 um of the inner corner at
-  two tracks' spacing, and the AR pins (71) within about 4 um. Both register
-  banks then sit in the corner of the hub, next to both exits.
-
-These are estimates from the early sizes and the first netlist. The channel
-densities measured on the placed tile are in :doc:`floorplan`.
-
-Routing proved the estimate wrong for channel B. It counted the wires that
-pass the corner and placed them over the walkers, but not the local wiring
-where two walkers' 803 pins each face one channel segment that also holds
-their port flops, their shared line bank and the repeaters of the buses that
-run on. Global routing of 12 um channels overflowed by about 22,000 tracks
-there, and only 28 um channels routed clean (:doc:`floorplan`, section
-"Channel width").
-
-Hub broadcast at 12 um channels
--------------------------------
-
-In the hub broadcast the six line banks and the eight command banks leave the
-channels. The hub holds two copies of the returned line (518 bits: data 512,
-``rs_ctx`` 5 and ``rs_err`` 1) and two of the command beat (128 bits). Copy A
-drives the ``rs_`` and ``cmd_data`` pins of W2, W1 and W0, and copy B those of
-W5, W4, W7, W3 and W6. Each bit of a copy is one net with a pin on every
-walker of its group, and it has the walker's input budget for these pins, 700
-ps including 100 ps of skew. Each walker keeps 157 flops beside its pins: 10
-strobes, the 100-bit result bank and the 47-bit request bank. All 803 pins of
-a walker still face its channel, because the broadcast bits end at pins too.
-
-We count every segment at 12 um channels, for this structure and, as a check
-of the method, for the old one of run I. The floorplan script's arithmetic
-gives channels of 11.880 um and a die of 432.000 x 432.270 um. Channel A is
-split into A0, A1 and A2 beside W0, W1 and W2, and channel B into B0 (between
-W3 and W6), B1 (between W4 and W7) and B2 (between W5 and the hub band). A0
-and B0 include the west margin, where the result and command stages stand.
-The vertical channels V1 and V2 are split by row (V1-0 lies between W0 and
-W1), and X1A, X1B and X2A are their crossings with channels A and B. The
-crossing X2B, the strip of V2 beside W7 and the band along the notch edges
-form the hub.
-
 Repeater spacing
-~~~~~~~~~~~~~~~~
+----------------
 
 The spacing was measured on run K's routed tile, from its final database and
 slow-corner parasitics. The result record from ``u_merge.u_merged`` to the
@@ -259,589 +246,638 @@ on one layer, the figures are these:
 
 The delay of a stage hardly grows with its length at these spacings, because
 the driver and not the wire sets it. The flow's repair spaced the buses at the
-medians, and the old structure's repeaters are counted that way: a bus bit
-gets one repeater for each 73 um of its run on M6 or 97 um on M7 within a
-segment, each of the mean area of run K's repair cells (0.076 um2). The hub
-broadcast instead plans one repeater per walker pitch (144 um), like run K's
-stages of 110 um and more, whose drivers (mostly BUFx10 and BUFx12f) average
-0.176 um2. A planned stage then carries 145 to 260 um of wire. Run K's six
-bus stages of 153 to 183 um took 81 to 96 ps with 121 to 164 ps of slew, so
-copy A's path to W0, the longest with its flop and four stages, should take
-roughly 0.45 ns, which leaves room in the budget beside the skew.
+medians, so a bus bit that runs inside a channel gets one repeater for each 73
+um of its run on M6 or 97 um on M7 within a segment, each of the mean area of
+run K's repair cells (0.076 um2). A run over a walker cannot take a cell, so
+its stage is planned to end in the next channel, with run K's long-stage
+drivers (mostly BUFx10 and BUFx12f, 0.176 um2 on average). Run K's six bus
+stages of 153 to 183 um took 81 to 96 ps with 121 to 164 ps of slew.
 
 Counting
-~~~~~~~~
+--------
 
-Tracks. A channel of 11.88 um has 696 tracks along it (264 on M2, where one of
-each row's seven tracks lies under the rail, 247 on M4 and 185 on M6). A
-vertical channel has 736 (304 on M3 after the power straps, 247 on M5 and 185
-on M7). A wire can cross a walker's pin edge or back edge only on M7, whose
-2,062 tracks lose 72 to the walker's supply stacks, and a walker's side only
-on M6, which loses 147. Both closures were counted on run K's final layout. No
-M8 stacks are counted in the channels. The two pairs per channel that the grid
-lays at 28 um would close 34 M4 and 24 M6 tracks of each channel segment,
-about 8% of the tracks along it.
+Tracks. The pitches are those of the kit's technology LEF: 0.036 um on M2 and
+M3, 0.048 um on M4 and M5 and 0.064 um on M6 and M7. Along a horizontal
+segment the buses may use M4 and M6, and across it M5 and M7. M2 and M3 are
+left to the cells, and M2 loses one track of each row's seven to the rail. A
+vertical segment is the same with the directions swapped. Channel C and the
+margins lose the 1.08 um core inset at the die's edge.
 
-Nets leaving. A segment's nets leaving are compared with the tracks across its
-boundary, that is its walker edges and its open ends. This is the router's own
-measure. In run I it reported 3,753 nets leaving a 66 um stretch of B1 across
-3,372 tracks, and the same sum gives 3,382 tracks for such a stretch. A bit
-counts once where it ends in a segment (at a flop or a pin) and twice where it
-passes. In the old structure each repeater also counts twice, since run I
-showed the buses coming down from M6 to their repeaters in the channel. Edge
-wires are the nets that must use the walker edges, on M7 into channels A and
-B and on M6 into the vertical channels. For the old structure they are the
-nets leaving less the tracks at the segment's ends, and for the hub broadcast
-the drops that the plan needs. Edge use is the busiest edge's share (for the
-old structure, the mean of both edges).
+The grid closes these tracks:
 
-Cells. Flops are scan flops (SDFHx1, 0.3645 um2 in the kit's LEF) and clock
-gates take run K's mean of 0.618 um2. Every channel flop also brings run K's
-0.087 um2 of clock leaf buffers, hold buffers and output inverters. The sites
-are the segment's rows less the 0.27 um walker halos, one tap per 50 um of row
-and the end caps, against the 60% segment density limit. The hub has 7,908
-um2 of sites at 12 um. It holds run K's 3,919 um2 of hub cells, and in the new
-structure also the 1,292 copy flops with their share of buffers and copy B's
-drivers, less the repeaters of the old broadcasts inside the hub.
+- the M8 pair centred in each of channels A, B and C (straps of 2.0 um, 1.0
+  um apart) has a stack at every M3 strap under it, with five rows of cuts at
+  0.078 um pitch. Each stack's pads close 9.1 M4 and 7.2 M6 tracks across
+  it, so a channel loses 18 M4 and 14 M6 tracks along its length, and 5.3
+  M5 and 4.4 M7 tracks at each stack's x, two stacks every 5.4 um.
+- the M3 pairs (0.162 um straps 0.144 um apart, every 5.4 um) close 12 M3
+  tracks each, and in V1, V2 and the margins their stacks to the crossing M8
+  straps close the M5 and M7 tracks at their x along the segment.
+- over each walker the 16 M8 straps (the group of four and the pairs at 18,
+  34 and 50 um) have seven-row stacks to the walker's M5 pins, which close 155
+  of its 2,063 M6 tracks, and the 48 M5 pins close 394 of its 2,062 M7
+  tracks.
 
-Old structure
-~~~~~~~~~~~~~
+A bus bit takes one track along every segment it runs along and one across
+the edge it crosses. Each pin of the facing row holds its own M5 track.
+Buses fill M6 first and then M4 (M7 and then M5 across a channel, and along a
+vertical gap), and what is left over is shown on the upper layer. Over a
+walker, the trunks and drops are counted against the walker's free tracks
+after its own stacks: 1,908 on M6 and 1,668 on M7.
 
-With the line and command banks in the channels and the repeaters where
-repair put them, the method gives this:
+Repeaters. Cells can stand only in the channels, V1, V2, the margins and the
+hub, so a stage over a walker runs from one of these to the next. Every bus
+that crosses V1 or V2 on M6 gets one of run K's long-stage drivers a bit
+there, in the rows at the height where it crosses, and each copy bit gets one
+in the hub. Copy A's repeaters stand in the 66 um of V2-1 and V1-1 beside the
+south half of row 1, copy B's over the whole of V1-2 and the link's in the
+96 um of V1-2 beside its band. The link's drivers and the 322 input buffers of
+the command pins stand in the west margin beside W6. Each of a repeater's two
+pins takes a stack from M6 down to its row, which holds one M5 track along
+the gap over that row and one M4 track across the gap. The density of a gap
+is given over its whole length and over the rows of its planned repeaters.
+None of the drops needs a repeater of its own, because the cell would stand
+at the pin end of the drop.
 
-.. list-table:: Old structure at 12 um channels
+Cells. Port-bank flops are scan flops (SDFHx1, 0.3645 um2 in the kit's LEF)
+with two clock gates a walker at run K's mean of 0.618 um2. Every channel
+flop also brings run K's 0.087 um2 of clock leaf buffers, hold buffers and
+output inverters. The sites are the segment's rows less the 0.27 um walker
+halos, one tap per 50 um of row and two end caps a row, against the 60%
+density limit. The hub holds run K's 3,919 um2 of hub cells and the 1,292
+copy flops with their share of buffers and a driver each, less run K's
+repeaters of the old broadcasts.
+
+Segments
+--------
+
+``scripts/wire_demand.py`` counts every segment. The tables below are its
+output at the release 1.1 outline, made in the repository's top folder once
+the walker's views are built, with ``python3 scripts/wire_demand.py --rst``
+and ``PLATFORM_DIR`` set to the kit's platform folder as the Makefile names
+it. Each layer's cell gives the tracks used, the tracks available and their
+ratio. The script ends with a FAIL line and a non-zero exit status when a
+segment, the hub, an exit or a walker is over its limit, as it is here.
+
+.. list-table:: Segments at the release 1.1 outline (used/available tracks by layer)
    :header-rows: 1
 
    * - Segment
-     - Pins
      - Flops
-     - Gates
      - Repeaters
      - Cells (um2)
      - Density
-     - Nets leaving
-     - Tracks
-     - Use
-     - Edge wires
-     - Edge use
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
    * - A0
-     - 803
-     - 1,814
-     - 9
-     - 1,106
-     - 908
-     - 59%
-     - 3,224
-     - 5,312
-     - 61%
-     - 1,892
-     - 48%
-   * - A1
-     - 803
-     - 803
-     - 4
-     - 1,973
-     - 515
-     - 34%
-     - 4,750
-     - 5,372
-     - 88%
-     - 3,358
-     - 84%
-   * - A2
-     - 803
-     - 803
-     - 4
-     - 726
-     - 420
-     - 27%
-     - 2,255
-     - 5,342
-     - 42%
-     - 893
-     - 22%
-   * - B0
-     - 1,606
-     - 1,427
-     - 8
-     - 1,482
-     - 762
-     - 49%
-     - 4,265
-     - 5,312
-     - 80%
-     - 2,933
-     - 74%
-   * - B1
-     - 1,606
-     - 1,094
-     - 7
-     - 2,634
-     - 699
-     - 47%
-     - 6,228
-     - 5,372
-     - 116%
-     - 4,836
-     - 122%
-   * - B2
-     - 803
-     - 803
-     - 4
-     - 584
-     - 409
-     - 26%
-     - 1,971
-     - 11,829
-     - 17%
-     - 0
-     - 0%
-   * - V1-0
-     -
-     -
-     -
-     -
-     - 0
-     - 0%
-     - 0
-     - 4,566
-     - 0%
-     - 0
-     - 0%
-   * - V1-1
-     -
-     -
-     -
-     -
-     - 0
-     - 0%
-     - 0
-     - 5,302
-     - 0%
-     - 0
-     - 0%
-   * - V1-2
-     -
-     -
-     -
-     -
-     - 0
-     - 0%
-     - 0
-     - 4,566
-     - 0%
-     - 0
-     - 0%
-   * - V2-0
-     -
-     -
-     -
-     - 167
-     - 13
-     - 1%
-     - 463
-     - 4,566
-     - 10%
-     - 0
-     - 0%
-   * - V2-1
-     -
-     -
-     -
-     - 1,974
-     - 151
-     - 10%
-     - 4,027
-     - 5,302
-     - 76%
-     - 2,555
-     - 67%
-   * - X1A
-     -
-     -
-     -
-     - 165
-     - 13
-     - 9%
-     - 330
-     - 2,864
-     - 12%
-     -
-     -
-   * - X1B
-     -
-     -
-     -
-     - 212
-     - 16
-     - 11%
-     - 423
-     - 2,864
-     - 15%
-     -
-     -
-   * - X2A
-     -
-     -
-     -
-     - 231
-     - 18
-     - 13%
-     - 590
-     - 2,864
-     - 21%
-     -
-     -
-   * - hub
-     -
-     - 6,871
-     - 50
-     -
-     - 3,919
-     - 50%
-     -
-     -
-     -
-     -
-     -
-
-B1 is the only segment over its tracks, with 6,228 nets leaving against 5,372
-tracks (116%), where run I's router read 111% on the worst half of the same
-segment. B1 holds 1,094 flops, as run I's 583 port flops and 510 bank flops
-do, and 2,634 repeaters by the spacing rule, against the 3,347 repair cells
-(``rebuffer``, ``load_slew`` and ``remap``) that run I put there. The rule
-thus reads about 20% low. The density stays under 60% in every segment, with
-A0 at 59%, and the first placement at 11.88 um read 56.8% in its densest
-segment. So the method finds what run I found. Channel B between W4 and W7 is
-full of wires rather than of cells, and the wires are those that its flops and
-the passing buses' repeaters bring down through the walker edges.
-
-Hub broadcast
-~~~~~~~~~~~~~
-
-The plan keeps the long runs over the walkers, on M6 along a row and on M7
-down a column, and puts each repeater in the channel that its track crosses:
-a vertical channel under an M6 run, B2 under the M7 runs over W5, and the
-crossings for the buses that run along channel A. Such a repeater needs only
-a via stack, not a drop through a walker edge. Copy B's bit ``i`` comes down
-once over W7's south edge and serves both facing pins, because W7 (placed MX)
-has pin ``i`` at the same x as W4. With the pins on every third M5 track each
-pin has 2.25 M7 tracks above it, and the 116 um of pins offer about 1,750 of
-them for copy B's 646 drops. The own pins of W4 and W7 also face each other,
-so their flops go to the walker's own half of the channel.
-
-.. list-table:: Bus routes in the hub broadcast
-   :header-rows: 1
-
-   * - Bus
-     - Bits
-     - Route
-     - Repeaters per bit
-   * - Copy B (W5, W4, W7, W3, W6)
-     - 646
-     - W5 straight from the band, then M6 over W7 and W6, with one drop into
-       B1 and one into B0
-     - 1, in V1-2
-   * - Copy A (W2, W1, W0)
-     - 646
-     - M7 over W5 to W2, then M6 over W4 and W3, with one drop into A1 and
-       one into A0
-     - 3, in B2, V2-1 and V1-1
-   * - W5's own wires
-     - 157
-     - straight into the band
-     - none
-   * - W4's and W7's own wires
-     - 314
-     - along channel B into X2B
-     - none
-   * - W3's and W6's own wires
-     - 314
-     - up over W6, then M6 over W6 and W7
-     - 1, in V1-2
-   * - W2's own wires
-     - 157
-     - M7 over W5
-     - 1, in B2
-   * - W1's own wires
-     - 157
-     - along channel A, then up V2-1
-     - 1, in X2A
-   * - W0's own wires
-     - 157
-     - along channel A, then up V2-1
-     - 2, in X1A and X2A
-   * - Command stage to the hub
-     - 340
-     - up over W6, then M6 over W6 and W7
-     - 1, in V1-2
-   * - Hub to the result FIFO
-     - 210
-     - M7 over W5, M6 over W4 and W3, down over W3
-     - 3, in B2, V2-1 and V1-1
-   * - South pins to the hub
-     - 123
-     - up V2
-     - 2, in V2-0 and V2-1
-   * - Walkers' scan chains
-     - 64
-     - up V2 and along the channels
-     - none
-
-This gives 4,742 planned repeaters and the following segments:
-
-.. list-table:: Hub broadcast at 12 um channels
-   :header-rows: 1
-
-   * - Segment
-     - Pins
-     - Flops
-     - Gates
-     - Repeaters
-     - Cells (um2)
-     - Density
-     - Nets leaving
-     - Tracks
-     - Use
-     - Edge wires
-     - Edge use
-   * - A0
-     - 803
      - 1,168
-     - 7
-     -
-     - 531
-     - 34%
-     - 1,013
-     - 5,312
-     - 19%
-     - 856
-     - 43%
+     - 435
+     - 564
+     - 36%
+     - 0/264 0%
+     - 0/3,500 0%
+     - 206/229 90%
+     - 813/2,582 31%
+     - 171/171 100%
+     - 646/1,918 34%
    * - A1
-     - 803
      - 157
-     - 2
-     -
-     - 72
-     - 5%
-     - 1,117
-     - 5,372
-     - 21%
-     - 646
-     - 32%
+     - 738
+     - 128
+     - 9%
+     - 0/264 0%
+     - 0/3,373 0%
+     - 229/229 100%
+     - 813/2,489 33%
+     - 315/171 184%
+     - 646/1,848 35%
    * - A2
-     - 803
      - 157
-     - 2
-     -
+     - 1
      - 72
      - 5%
-     - 803
-     - 5,342
-     - 15%
-     - 803
-     - 40%
+     - 0/264 0%
+     - 0/3,373 0%
+     - 0/229 0%
+     - 813/2,489 33%
+     - 10/171 6%
+     - 803/1,848 43%
    * - B0
-     - 1,606
-     - 647
-     - 5
-     -
-     - 295
-     - 19%
-     - 1,300
-     - 5,312
-     - 24%
-     - 1,300
-     - 65%
-   * - B1
-     - 1,606
-     - 314
-     - 4
-     -
-     - 144
-     - 10%
-     - 960
-     - 5,372
-     - 18%
-     - 646
-     - 32%
-   * - B2
-     - 803
      - 157
-     - 2
-     - 1,013
-     - 250
-     - 16%
-     - 2,829
-     - 11,829
-     - 24%
-     - 1,013
-     - 51%
+     - 56
+     - 76
+     - 5%
+     - 0/264 0%
+     - 0/3,500 0%
+     - 0/229 0%
+     - 813/2,582 31%
+     - 167/171 98%
+     - 646/1,918 34%
+   * - B1
+     - 157
+     - 358
+     - 99
+     - 7%
+     - 0/264 0%
+     - 0/3,373 0%
+     - 163/229 71%
+     - 813/2,489 33%
+     - 171/171 100%
+     - 646/1,848 35%
+   * - B2
+     - 157
+     - 1
+     - 72
+     - 5%
+     - 0/264 0%
+     - 0/3,373 0%
+     - 153/229 67%
+     - 885/2,489 36%
+     - 171/171 100%
+     - 1,848/1,848 100%
+   * - C0
+     - 157
+     - 56
+     - 76
+     - 5%
+     - 0/240 0%
+     - 0/3,500 0%
+     - 13/207 6%
+     - 813/2,582 31%
+     - 154/154 100%
+     - 646/1,918 34%
+   * - C1
+     - 157
+     - 358
+     - 99
+     - 7%
+     - 0/240 0%
+     - 0/3,373 0%
+     - 180/207 87%
+     - 813/2,489 33%
+     - 154/154 100%
+     - 646/1,848 35%
    * - V1-0
      -
      -
-     -
-     -
      - 0
      - 0%
-     - 0
-     - 4,566
-     - 0%
-     - 0
-     - 0%
+     - 0/2,934 0%
+     - 0/138 0%
+     - 0/2,605 0%
+     - 0/102 0%
+     - 0/1,908 0%
+     - 0/76 0%
    * - V1-1
      -
-     -
-     -
-     - 856
-     - 151
-     - 10%
-     - 1,712
-     - 5,302
-     - 32%
-     - 1,712
-     - 45%
+     - 646
+     - 114
+     - 19% (37% in its band)
+     - 0/2,934 0%
+     - 0/138 0%
+     - 1,292/2,605 50%
+     - 5/102 5%
+     - 646/1,908 34%
+     - 0/76 0%
    * - V1-2
      -
-     -
-     -
-     - 1,300
-     - 229
-     - 16%
-     - 2,600
-     - 4,566
-     - 57%
-     - 2,600
-     - 68%
+     - 986
+     - 174
+     - 28% (32% in its band)
+     - 0/2,934 0%
+     - 0/138 0%
+     - 1,972/2,605 76%
+     - 5/102 4%
+     - 986/1,908 52%
+     - 0/76 0%
    * - V2-0
      -
-     -
-     -
-     - 123
-     - 22
+     - 255
+     - 19
      - 1%
-     - 374
-     - 4,566
-     - 8%
-     - 0
-     - 0%
+     - 0/2,934 0%
+     - 0/304 0%
+     - 0/2,605 0%
+     - 21/224 9%
+     - 0/1,908 0%
+     - 166/166 100%
    * - V2-1
      -
-     -
-     -
-     - 979
-     - 172
-     - 12%
-     - 2,666
-     - 5,302
-     - 50%
-     - 1,712
-     - 45%
+     - 1,581
+     - 185
+     - 13% (20% in its band)
+     - 0/2,934 0%
+     - 0/304 0%
+     - 1,292/2,605 50%
+     - 224/224 100%
+     - 646/1,908 34%
+     - 468/166 281%
    * - X1A
      -
      -
-     -
-     - 157
-     - 28
-     - 20%
-     - 314
-     - 2,864
-     - 11%
-     -
-     -
+     - 0
+     - 0%
+     - 0/264 0%
+     - 0/138 0%
+     - 206/229 90%
+     - 0/102 0%
+     - 171/171 100%
+     - 0/76 0%
    * - X1B
      -
      -
+     - 0
+     - 0%
+     - 0/264 0%
+     - 0/138 0%
+     - 0/229 0%
+     - 0/102 0%
+     - 167/171 98%
+     - 0/76 0%
+   * - X1C
      -
      -
      - 0
      - 0%
-     - 0
-     - 2,864
-     - 0%
-     -
-     -
+     - 0/240 0%
+     - 0/138 0%
+     - 13/207 6%
+     - 0/102 0%
+     - 154/154 100%
+     - 0/76 0%
    * - X2A
      -
      -
+     - 0
+     - 0%
+     - 0/264 0%
+     - 0/304 0%
+     - 229/229 100%
+     - 224/224 100%
+     - 325/171 190%
+     - 487/166 293%
+   * - X2B
      -
-     - 314
-     - 55
-     - 39%
-     - 1,002
-     - 2,864
-     - 35%
+     -
+     - 0
+     - 0%
+     - 0/264 0%
+     - 0/304 0%
+     - 173/229 75%
+     - 224/224 100%
+     - 171/171 100%
+     - 463/166 278%
+   * - west-0
      -
      -
+     - 0
+     - 0%
+     - 0/2,934 0%
+     - 0/127 0%
+     - 0/2,605 0%
+     - 0/94 0%
+     - 0/1,908 0%
+     - 0/70 0%
+   * - west-1
+     -
+     -
+     - 0
+     - 0%
+     - 0/2,934 0%
+     - 0/127 0%
+     - 0/2,605 0%
+     - 0/94 0%
+     - 0/1,908 0%
+     - 0/70 0%
+   * - west-2
+     - 333
+     - 662
+     - 235
+     - 40% (44% in its band)
+     - 0/2,934 0%
+     - 0/127 0%
+     - 340/2,605 13%
+     - 1/94 1%
+     - 340/1,908 18%
+     - 0/70 0%
+   * - south-0
+     -
+     -
+     - 0
+     - 0%
+     - 0/114 0%
+     - 0/3,500 0%
+     - 0/89 0%
+     - 0/2,582 0%
+     - 0/66 0%
+     - 0/1,918 0%
+   * - south-1
+     -
+     -
+     - 0
+     - 0%
+     - 0/114 0%
+     - 0/3,511 0%
+     - 0/89 0%
+     - 0/2,591 0%
+     - 0/66 0%
+     - 0/1,924 0%
+   * - south-2
+     -
+     -
+     - 0
+     - 0%
+     - 0/114 0%
+     - 0/3,676 0%
+     - 0/89 0%
+     - 187/2,713 7%
+     - 0/66 0%
+     - 0/2,015 0%
+   * - east-0
+     -
+     -
+     - 0
+     - 0%
+     - 0/0 -
+     - 0/0 -
+     - 0/0 -
+     - 0/0 -
+     - 0/0 -
+     - 0/0 -
+   * - east-1
+     -
+     -
+     - 0
+     - 0%
+     - 0/0 -
+     - 0/0 -
+     - 0/0 -
+     - 0/0 -
+     - 0/0 -
+     - 0/0 -
    * - hub
-     -
      - 8,163
-     - 54
-     -
-     - 4,520
-     - 57%
-     -
+     - 1,292
+     - 4,633
+     - 59.1%
      -
      -
      -
      -
-
-The drops onto M7 over the walkers are 856 over W3's south edge (A0), 646
-over W4's (A1), 803 over W5's (A2), 1,300 over W6's (B0) and 646 over W7's
-(B1), and 1,013 wires pass W5's north edge to their repeaters in B2. On M6,
-1,300 wires cross the sides of W6 and W7 at V1-2 and 856 those of W3, W4 and
-W5 at V1-1 and V2-1. The hub's exits carry the same bits as in the old
-structure, and copy B's 646 drivers stand at the west exit, in the hub's strip
-beside W7:
+     -
+     -
 
 .. list-table:: Hub exits
    :header-rows: 1
 
    * - Exit
+     - Wires
      - Tracks
-     - Old
      - Use
-     - New
+   * - M7 over W5's north edge
+     - 803
+     - 1,668
+     - 48%
+   * - M6 over W7's east edge
+     - 986
+     - 1,908
+     - 52%
+   * - X2B north side (V2 into the hub)
+     - 687
+     - 390
+     - 176%
+   * - channel C into the band (C1 east end)
+     - 334
+     - 361
+     - 93%
+
+.. list-table:: Tracks over the walkers (used/free)
+   :header-rows: 1
+
+   * - Walker
+     - M6 over it
+     - M7 over it
+   * - W0
+     - 0/1,908 0%
+     - 0/1,668 0%
+   * - W1
+     - 0/1,908 0%
+     - 0/1,668 0%
+   * - W2
+     - 0/1,908 0%
+     - 0/1,668 0%
+   * - W3
+     - 646/1,908 34%
+     - 646/1,668 39%
+   * - W4
+     - 646/1,908 34%
+     - 646/1,668 39%
+   * - W5
+     - 646/1,908 34%
+     - 803/1,668 48%
+   * - W6
+     - 986/1,908 52%
+     - 646/1,668 39%
+   * - W7
+     - 986/1,908 52%
+     - 646/1,668 39%
+
+.. list-table:: Planned stages, longest path of each
+   :header-rows: 1
+
+   * - Route
+     - Stage
+     - M6 (um)
+     - M7 (um)
+     - Longest path (um)
+     - Stages at run K's spacing
+     - Sinks
+   * - copy A
+     - hub to W2's pins
+     - 0
+     - 168
+     - 168
+     - 1.7
+     - 1
+   * - copy A
+     - hub to V2-1
+     - 109
+     - 156
+     - 265
+     - 3.1
+     - 1
+   * - copy A
+     - V2-1 to V1-1 and W1's pins
+     - 129
+     - 78
+     - 207
+     - 2.6
+     - 2
+   * - copy A
+     - V1-1 to W0's pins
+     - 126
+     - 78
+     - 204
+     - 2.5
+     - 1
+   * - copy B
+     - hub to V1-2, W7's and W4's pins
+     - 147
+     - 144
+     - 291
+     - 3.5
+     - 3
+   * - copy B
+     - V1-2 to W6's and W3's pins
+     - 126
+     - 144
+     - 270
+     - 3.2
+     - 2
+   * - command link
+     - west margin to V1-2
+     - 138
+     - 0
+     - 138
+     - 1.9
+     - 1
+   * - command link
+     - V1-2 to the hub's band
+     - 159
+     - 0
+     - 159
+     - 2.2
+     - 1
+
+The script's last lines at this outline are these:
+
+.. code-block:: text
+
+   M6 in the command link's 96 um band over row 2: 810 of 1384 free tracks (58%), with copy B's share
+   longest planned stage: copy B from hub to V1-2, W7's and W4's pins, 291 um against run K's longest of 183 um
+
+   FAIL: A1 M6 uses 315 of 171 tracks (184%)
+   FAIL: V2-1 M7 uses 468 of 166 tracks (281%)
+   FAIL: X2A M6 uses 325 of 171 tracks (190%)
+   FAIL: X2A M7 uses 487 of 166 tracks (293%)
+   FAIL: X2B M7 uses 463 of 166 tracks (278%)
+   FAIL: hub exit X2B north side (V2 into the hub) carries 687 wires on 390 tracks
+   FAIL: 6 items over their limit
+
+Result
+------
+
+The copies and the command link fit over the walkers. Row 2 carries copy B's
+trunk and the link on 986 of its 1,908 free M6 tracks (52%), and the link's
+band takes 810 of the 1,384 free tracks in its 96 um together with copy B's
+share. Row 1 carries copy A's trunk on 646 (34%). The drops take 646 of the
+1,668 free M7 tracks over every walker of rows 1 and 2, and W5, which also
+carries W2's bank, has the most at 803 (48%). Copy B's drops cross channels B
+and C and copy A's cross channel A on M7, where they take about a third of
+the tracks. B2, under the band, is the busiest crossing, with both copies,
+the banks of W2 and W5 and channel B's banks turning north (1,920 wires). It
+fills its 1,848 M7 tracks and uses 885 of 2,489 on M5 with the pins. Channel B
+and channel C carry only the banks of W3 and W4 and of
+W6 and W7 with their scan and clock wires, 334 wires at the hub end of each.
+That is 84% of the 400 M4 and M6 tracks along B1 and 93% of the 361 at C1's
+east end, which channel C loses to the core inset.
+
+The cells fit. The repeaters of copy B and the link take 28% of V1-2 (32% in
+the rows of the link's band), and copy A's take 19% of V1-1 and 13% of V2-1
+(37% and 20% beside the south half of row 1). Their stacks take 1,972 of the
+2,605 M4 tracks across V1-2 (76%) and 5 of the 102 M5 tracks along it. The
+west margin beside W6 is at 40% with the command register, its drivers and
+the pins' input buffers (44% beside the pins' stretch), A0 is at 36% with the
+result FIFO and merge, and the hub is at 59.1% with both copies' drivers.
+
+Channel A and V2 do not fit, because everything that channel A exchanges
+with the hub climbs V2. The result bus and the banks of W0 and W1 are 524
+wires, with the scan and clock wires 544 along A1 on 400 tracks (136%), and
+V2-1 carries them with the south pins and the scan wires of W3 to W7, 687
+wires and 5 stack tracks on 390 M5 and M7 tracks (177%). X2A and X2B, where
+they turn, are over in the same way, and so is the exit from X2B into the
+hub. A0 and X1A are at 94% with the result bus and W0's bank. The design
+review's G1 and G4 count M2 along the channels and M3 along V2, which this
+script leaves to the cells. Counted that way, A1 would use 544 of 664 tracks
+and V2-1 692 of 694, so V2 stays full even then.
+
+.. list-table:: Segments over their tracks
+   :header-rows: 1
+
+   * - Segment
+     - Wires
+     - Tracks
+   * - A1 (results, banks of W0 and W1)
+     - 544 along
+     - 400 (M4 and M6)
+   * - X2A
+     - 554 along and 711 across
+     - 400 and 390
+   * - V2-1
+     - 687 along and 5 stack tracks
+     - 390 (M5 and M7)
+   * - X2B and its north side into the hub
+     - 687 across
+     - 390
+
+G4's fallback, in which the result bus joins copy A on M6 over row 1 and
+drops over W3's south edge at the FIFO, moves 210 wires out of V2 and leaves
+477, still over its 390. With the banks of W0 and W1 on the same route (up on
+M7 over W4 and W3 to the trunk), ``--channel-a-over-row-1`` counts a pass:
+
+.. list-table:: Channel A's buses with copy A over row 1 (``--channel-a-over-row-1``)
+   :header-rows: 1
+
+   * - Item
      - Use
-     - New, by resource
-   * - West
-     - 2,611
-     - 1,614
-     - 62%
-     - 1,614
-     - 62%
-     - channel B end 314 of 696, M6 over W7 1,300 of 1,915
-   * - South
-     - 2,726
-     - 1,490
-     - 55%
-     - 1,490
-     - 55%
-     - V2-1 end 477 of 736, M7 over W5 1,013 of 1,990
+   * - M6 over W4 and W5, over W3
+     - 1,170 (61%), 1,013 (53%) of 1,908
+   * - M7 over W5, W3, W4
+     - 1,327 (80%), 1,013 (61%), 803 (48%) of 1,668
+   * - V2-1 along, M7
+     - 163 of 166 (98%)
+   * - V2-1 across, M4 taken by the stacks of 1,170 repeaters
+     - 2,340 of 2,605 (90%)
+   * - V1-1, cells
+     - 1,013 repeaters, 29% (58% in their band)
+   * - B2 across, M7 and M5
+     - 1,848 of 1,848 and 1,409 of 2,489
+   * - A0 along, M4 and M6
+     - 220 of 400
+   * - exit from X2B into the hub
+     - 163 of 390 (42%)
 
-Conclusion for the hub broadcast
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+That route is not the one the design review chose for release 1.1, so it
+must be decided before the scripts of the release take it.
 
-- Every segment fits under the 60% density limit. Channel segments lie
-  between 5 and 34% (A0, with the result stage, is the densest), vertical
-  channels at 16% or less and crossings at 39% or less (X2A). The hub is the
-  tight one at 57%, since the copies add 580 um2 to it.
-- With the repeaters where the plan puts them, no segment uses more than 57%
-  of its boundary tracks (V1-2), and no walker edge more than 68% (the M6
-  tracks over row 2). B1 falls from 116% to 18%.
-- The repeaters decide the result, not the banks. Repair as in run I would put
-  2,350 repeaters into B1 for the 1,300 bits that pass it (copy B, the own
-  wires of W3 and W6 and the command stage), and B1 would again need 105% of
-  its tracks. The flow must therefore place the 4,742 bus repeaters at their
-  planned sites in V1-2, V1-1, V2-1, V2-0, B2, X1A and X2A and keep repair off
-  those buses. The further runs at 12 um in the tile's second-pass record
-  kept buffers out of channel B without giving them such sites, and the
-  buses then took long detours.
-- The estimate leaves open the grid of 12 um channels (no M8 stacks are
-  counted in them), the local wiring inside a segment, which has only the
-  tracks along the channel that the buses leave free, and the 20% by which the
-  spacing rule undercounted run I's repair.
+Every planned stage over a walker is longer than run K's longest bus stage
+(183 um), as the stage table shows. Its column of stages at run K's spacing
+gives how many stages run K's median spacing would have made of the same
+path. Copy B's first stage, from the hub over
+W7 to a drop at W7's west end and on to W4's pin, is up to 291 um, and the
+command link's are 138 and 159 um. The figures take the farthest pin on
+the farthest trunk track, so they are worst cases. The count does not judge their delay
+and slew, which timing at placement must show.
 
-``scripts/wire_demand.py`` prints the tables of both structures and of the hub
-exits from the figures measured above.
+This count leaves open the local wiring inside a segment, the routes inside
+the hub, the spread of the result and command pins across the west margin,
+and the 20% by which the spacing rule undercounted run I's repair.
+
+Earlier estimates
+-----------------
+
+The first estimate, before synthesis, cut the corner north and east of W4 and
+W5 and found that neither exit's channel could carry its buses, so that the
+buses had to run over the walkers on M6 and M7. For release 1.0 the script
+counted every segment at 12 um channels with W6 and W7 placed MX. It read
+116% of the tracks across channel B between W4 and W7 for the structure with
+line banks in the channels, where run I's router read 111% on the worst half
+of that segment, and 18% after the hub copies, which detailed routing then
+did not confirm (:doc:`floorplan`, section "Channel width"). Those figures
+came from the script as released in 1.0, which counted nets leaving a segment
+against all tracks across its boundary and so included the tracks over the
+walkers beside it.

@@ -41,10 +41,6 @@ def snap(value, step):
     return math.floor(value / step + 1e-9) * step
 
 
-def snap_up(value, step):
-    return math.ceil(value / step - 1e-9) * step
-
-
 def flat(text):
     return text.replace("\\", "")
 
@@ -189,30 +185,65 @@ def read_chain_list(path):
     return chains
 
 
+def numbers(settings, name):
+    try:
+        return [float(word) for word in tcl_list(setting(settings, name))]
+    except ValueError:
+        raise InputError("setting %s is not a list of numbers: %s" % (name, settings[name]))
+
+
+def slot_table(settings):
+    words = tcl_list(setting(settings, "walker_slots"))
+    slots = {}
+    for name, spec in zip(words[0::2], words[1::2]):
+        fields = spec.split()
+        if len(fields) != 3 or not fields[0].isdigit() or not fields[1].isdigit():
+            raise InputError("walker_slots entry %s {%s} is not {column row orientation}" % (name, spec))
+        slots[name] = (int(fields[0]), int(fields[1]), fields[2])
+    if not slots or len(words) % 2:
+        raise InputError("walker_slots is not a list of names and slots")
+    return slots
+
+
+def gap_names(axis, count):
+    """Names of the gaps across one axis, west to east or south to north."""
+    if axis == "x":
+        return ["west margin"] + ["V%d" % index for index in range(1, count - 1)] + ["east margin"]
+    return ["south margin"] + ["channel %s" % chr(ord("A") + index) for index in range(count - 1)]
+
+
 # geometry of the settings, as the floorplan script derives it
 
 def derive(settings, walker_size):
     walker_width, walker_height = walker_size
-    channel = number(settings, "channel_max")
-    grid_x = number(settings, "walker_grid_x")
-    grid_y = number(settings, "walker_grid_y")
+    slots = slot_table(settings)
+    columns = max(column for column, _row, _orient in slots.values()) + 1
+    rows = max(row for _column, row, _orient in slots.values()) + 1
+    gaps_x = numbers(settings, "gaps_x")
+    gaps_y = numbers(settings, "gaps_y")
+    if columns < 2 or rows < 2:
+        raise InputError("walker_slots give %d columns and %d rows, the hub needs two of each" % (columns, rows))
+    if len(gaps_x) < columns or len(gaps_y) < rows:
+        raise InputError("gaps_x holds %d and gaps_y %d gaps, the slots need %d and %d at least" % (
+            len(gaps_x), len(gaps_y), columns, rows))
     plan = {"walker_width": walker_width, "walker_height": walker_height,
-            "grid_x": grid_x, "grid_y": grid_y}
-    plan["pitch_x"] = snap(walker_width + channel, grid_x)
-    plan["pitch_y"] = snap(walker_height + channel, grid_y)
-    plan["channel_x"] = plan["pitch_x"] - walker_width
-    plan["channel_y"] = plan["pitch_y"] - walker_height
-    plan["margin_x"] = snap_up(number(settings, "edge_margin"), grid_x)
-    plan["margin_y"] = snap_up(number(settings, "edge_margin"), grid_y)
-    plan["die_x"] = snap_up(2 * plan["margin_x"] + 2 * plan["pitch_x"] + walker_width, grid_x)
-    plan["die_y"] = snap_up(2 * plan["margin_y"] + 2 * plan["pitch_y"] + walker_height, grid_y)
-    hub_x = plan["margin_x"] + 2 * plan["pitch_x"]
-    hub_y = plan["margin_y"] + 2 * plan["pitch_y"]
-    plan["notch_x"] = hub_x + snap(number(settings, "hub_width"), grid_x)
-    plan["notch_y"] = hub_y + snap(number(settings, "hub_width"), grid_y)
-    plan["channel_a_y"] = plan["margin_y"] + walker_height + plan["channel_y"] / 2
-    plan["channel_b_y"] = plan["margin_y"] + plan["pitch_y"] + walker_height + plan["channel_y"] / 2
-    plan["vertical_channel_x"] = plan["margin_x"] + plan["pitch_x"] + walker_width + plan["channel_x"] / 2
+            "grid_x": number(settings, "walker_grid_x"), "grid_y": number(settings, "walker_grid_y"),
+            "slots": slots, "columns": columns, "rows": rows, "gaps_x": gaps_x, "gaps_y": gaps_y}
+    plan["column_x"] = [sum(gaps_x[:column + 1]) + column * walker_width for column in range(columns)]
+    plan["row_y"] = [sum(gaps_y[:row + 1]) + row * walker_height for row in range(rows)]
+    plan["die_x"] = sum(gaps_x) + columns * walker_width
+    plan["die_y"] = sum(gaps_y) + rows * walker_height
+
+    # the hub starts at the last column's west edge and the last row's south edge
+    hub_x = plan["column_x"][-1]
+    hub_y = plan["row_y"][-1]
+    plan["notch_x"] = hub_x + snap(number(settings, "hub_width"), plan["grid_x"])
+    plan["notch_y"] = hub_y + snap(number(settings, "hub_width"), plan["grid_y"])
+
+    # pin heights: commands beside the top row, results on channel A
+    plan["command_y"] = plan["row_y"][-1] + walker_height / 2
+    plan["channel_a_y"] = plan["row_y"][0] + walker_height + gaps_y[1] / 2
+    plan["vertical_channel_x"] = plan["column_x"][-1] - gaps_x[columns - 1] / 2
     return plan
 
 
@@ -281,7 +312,8 @@ def check_outline(tile):
     area = polygon_area(tile.die)
     notch = "notch %.3f x %.3f um from (%.3f, %.3f)" % (
         plan["die_x"] - plan["notch_x"], plan["die_y"] - plan["notch_y"], plan["notch_x"], plan["notch_y"])
-    summary = "die %.3f x %.3f um, area %.0f um2, %s" % (width, height, area, notch)
+    summary = "die %.3f x %.3f um, bounding box %.0f um2, area %.0f um2, %s" % (
+        width, height, width * height, area, notch)
     problems = []
     if found != expected:
         problems.append("DIEAREA %s, the settings give %s" % (
@@ -332,57 +364,109 @@ def die_gap(box, die, direction):
     return best
 
 
+def on_grid(value, step):
+    return abs(value / step - round(value / step)) < 1e-6
+
+
 def check_channels(tile):
-    # The specification's 12 um channel limit is held by check-channels, which
-    # fails while the 28 um channels are pending. Here the layout is held to
-    # its own settings. Walker origins snap to their grid, so a channel may be
-    # up to one step narrower than channel_max and a margin one step wider.
     settings = tile.settings
     plan = tile.plan
     channel = number(settings, "channel_max")
-    margin = number(settings, "edge_margin")
-    hub = channel + number(settings, "hub_width")
-    boxes = {name: tile.walker_box(name) for name in tile.walkers if tile.walkers[name]["location"]}
-    channels, edges, hub_sides, problems = [], [], [], []
-    seen = set()
+    problems = []
+
+    # the settings' gaps
+    listed = []
+    for axis, count in (("x", plan["columns"]), ("y", plan["rows"])):
+        gaps = plan["gaps_" + axis]
+        names = gap_names(axis, count + 1)
+        if axis == "y" and len(gaps) == count:
+            problems.append("gaps_y holds %d gaps for %d rows, so %s above the top row is missing" % (
+                len(gaps), count, names[-1]))
+        elif len(gaps) != count + 1:
+            problems.append("gaps_%s holds %d gaps, %d %s need %d" % (
+                axis, len(gaps), count, "columns" if axis == "x" else "rows", count + 1))
+        for name, gap in zip(names, gaps):
+            listed.append("%s %.3f" % (name, gap))
+            if gap <= 1e-6:
+                problems.append("gaps_%s: %s is %.3f um, no channel" % (axis, name, gap))
+            elif gap > channel + 1e-6:
+                problems.append("gaps_%s: %s is %.3f um, channel_max %.1f" % (axis, name, gap, channel))
+
+    # A gap that is an even number of half steps puts the next walker off
+    # the grid, because the walker is 305.5 grid steps wide.
+    for axis, origins, step, size in (("x", plan["column_x"], plan["grid_x"], plan["walker_width"]),
+                                      ("y", plan["row_y"], plan["grid_y"], plan["walker_height"])):
+        names = gap_names(axis, len(origins) + 1)
+        for index, origin in enumerate(origins):
+            if on_grid(origin, step):
+                continue
+            if index == 0:
+                cause = "%s %.3f um is no whole number of steps" % (names[0], plan["gaps_" + axis][0])
+            else:
+                cause = "%s %.3f um and the walker's %.3f um make no whole number of steps" % (
+                    names[index], plan["gaps_" + axis][index], size)
+            problems.append("%s %d origin %s = %.3f is off the %.3f um grid: %s" % (
+                "column" if axis == "x" else "row", index, axis, origin, step, cause))
+
+    # the placed walkers' gaps, named by their slots
+    boxes = {name: tile.walker_box(name) for name in tile.walkers
+             if tile.walkers[name]["location"] and name in plan["slots"]}
+    measured, hub_sides, seen = [], [], set()
     for name, box in sorted(boxes.items()):
+        column, row, _orient = plan["slots"][name]
         others = {other: other_box for other, other_box in boxes.items() if other != name}
-        for direction in ("east", "north", "west", "south"):
-            step = plan["grid_x"] if direction in ("east", "west") else plan["grid_y"]
+        for direction in ("west", "east", "south", "north"):
+            axis = "x" if direction in ("west", "east") else "y"
+            ahead = direction in ("east", "north")
+            place = column if axis == "x" else row
+            count = plan["columns"] if axis == "x" else plan["rows"]
+            index = place + 1 if ahead else place
+            names = gap_names(axis, count + 1)
+            label = names[index] if index < len(names) else "gap %s %d" % (axis, index)
+            gaps = plan["gaps_" + axis]
+            wanted = gaps[index] if index < len(gaps) else 0.0
             facing = facing_gap(box, others, direction)
-            if facing:
+            edge = die_gap(box, tile.die, direction)
+            if facing and (edge is None or facing[1] <= edge[0] + 1e-6):
                 pair = tuple(sorted((name, facing[0])))
                 if pair in seen:
                     continue
                 seen.add(pair)
-                channels.append(facing[1])
-                if not channel - step < facing[1] <= channel + 1e-6:
-                    problems.append("%s|%s: channel %.3f um, channel_max %.1f less up to %.3f" % (
-                        pair[0], pair[1], facing[1], channel, step))
-                continue
-            edge = die_gap(box, tile.die, direction)
-            if edge is None:
+                where, width = "%s %s|%s" % (label, pair[0], pair[1]), facing[1]
+            elif edge is None:
                 problems.append("%s: no die edge to its %s" % (name, direction))
+                continue
             elif edge[1]:
-                edges.append(edge[0])
-                if not margin - 1e-6 <= edge[0] < margin + step:
-                    problems.append("%s: %.3f um to the %s die edge, edge_margin %.1f plus up to %.3f" % (
-                        name, edge[0], direction, margin, step))
+                where, width = "%s %s|%s edge" % (label, name, direction), edge[0]
             else:
+                # beyond the channel lies the hub band up to the notch
+                if direction == "east":
+                    wanted = plan["notch_x"] - (plan["column_x"][column] + plan["walker_width"])
+                elif direction == "north":
+                    wanted = plan["notch_y"] - (plan["row_y"][row] + plan["walker_height"])
+                else:
+                    problems.append("%s: the notch lies to its %s" % (name, direction))
+                    continue
                 hub_sides.append(edge[0])
-                if not hub - 2 * step < edge[0] <= hub + 1e-6:
-                    problems.append("%s: %.3f um to the notch on its %s, channel and hub %.1f less up to %.3f" % (
-                        name, edge[0], direction, hub, 2 * step))
+                if abs(edge[0] - wanted) > 1e-3:
+                    problems.append("%s %s|hub: %.3f um to the notch, the settings give %.3f" % (
+                        label, name, edge[0], wanted))
+                continue
+            measured.append(width)
+            if width <= 1e-6:
+                problems.append("%s: no gap, the walker touches it" % where)
+            elif width > channel + 1e-6:
+                problems.append("%s: %.3f um, channel_max %.1f" % (where, width, channel))
+            if abs(width - wanted) > 1e-3:
+                problems.append("%s: %.3f um in the DEF, gaps_%s gives %.3f" % (where, width, axis, wanted))
     if not boxes:
-        problems.append("no placed %s" % tile.walker_master)
+        problems.append("no placed %s in a slot" % tile.walker_master)
 
     def span(values):
         return "%.3f to %.3f um" % (min(values), max(values)) if values else "none"
 
-    summary = ("%d channels %s (channel_max %.1f), %d edge gaps %s (edge_margin %.1f), "
-               "%d hub sides %s; the specification's 12 um is held by check-channels" % (
-                   len(channels), span(channels), channel, len(edges), span(edges), margin,
-                   len(hub_sides), span(hub_sides)))
+    summary = "settings %s um (channel_max %.1f); placed gaps %s in %d, hub sides %s in %d" % (
+        ", ".join(listed), channel, span(measured), len(measured), span(hub_sides), len(hub_sides))
     return summary, problems
 
 
@@ -390,12 +474,13 @@ def pin_groups(tile):
     settings = tile.settings
     plan = tile.plan
     west = number(settings, "west_span") / 2
+    command = number(settings, "command_span") / 2
     test = number(settings, "test_span") / 2
     ahb_start = plan["vertical_channel_x"] + test + 1.0
     keepout = number(settings, "notch_corner_keepout")
     return [
         ("command", tcl_list(setting(settings, "command_pins")), "west", "west_pin_layers",
-         (plan["channel_b_y"] - west, plan["channel_b_y"] + west)),
+         (plan["command_y"] - command, plan["command_y"] + command)),
         ("result", tcl_list(setting(settings, "result_pins")), "west", "west_pin_layers",
          (plan["channel_a_y"] - west, plan["channel_a_y"] + west)),
         ("test", tcl_list(setting(settings, "test_pins")), "south", "south_pin_layers",
@@ -501,14 +586,21 @@ def check_pins(tile):
 
 def check_walkers(tile):
     plan = tile.plan
-    slots = dict(zip(*[iter(tcl_list(setting(tile.settings, "walker_slots")))] * 2))
+    slots = plan["slots"]
+    required = tile.args.orient
     problems = []
+    steps = {}
+    for axis, key in (("x", "grid_x"), ("y", "grid_y")):
+        steps[axis] = round(plan[key] * tile.units)
+        if abs(plan[key] * tile.units - steps[axis]) > 1e-6:
+            raise InputError("walker_%s %.4f um is no whole number of database units" % (key, plan[key]))
     for name in sorted(set(tile.walkers) - set(slots)):
         problems.append("%s has no slot" % name)
-    for name, slot in sorted(slots.items()):
-        column, row, orientation = slot.split()
-        x = plan["margin_x"] + int(column) * plan["pitch_x"]
-        y = plan["margin_y"] + int(row) * plan["pitch_y"]
+    for name, (column, row, orientation) in sorted(slots.items()):
+        x = plan["column_x"][column]
+        y = plan["row_y"][row]
+        if orientation != required:
+            problems.append("%s slot orientation %s, every walker must be %s" % (name, orientation, required))
         entry = tile.walkers.get(name)
         if entry is None:
             problems.append("%s is missing" % name)
@@ -518,15 +610,20 @@ def check_walkers(tile):
             continue
         at = (tile.um(entry["location"][0]), tile.um(entry["location"][1]))
         if abs(at[0] - x) > 1e-3 or abs(at[1] - y) > 1e-3:
-            problems.append("%s at (%.3f, %.3f), slot %s %s at (%.3f, %.3f)" % (
+            problems.append("%s at (%.3f, %.3f), slot %d %d at (%.3f, %.3f)" % (
                 name, at[0], at[1], column, row, x, y))
-        if entry["orient"] != ORIENTS.get(orientation, orientation):
-            problems.append("%s placed %s, slot orientation %s (%s)" % (
-                name, entry["orient"], orientation, ORIENTS.get(orientation, orientation)))
+        for index, (axis, grid) in enumerate((("x", "site and M5"), ("y", "row"))):
+            if entry["location"][index] % steps[axis]:
+                problems.append("%s origin %s = %.3f is off the %.3f um %s grid" % (
+                    name, axis, at[index], plan["grid_" + axis], grid))
+        if entry["orient"] != ORIENTS.get(required, required):
+            problems.append("%s placed %s, every walker must be %s (%s)" % (
+                name, entry["orient"], required, ORIENTS.get(required, required)))
         if entry["status"] != "FIXED":
             problems.append("%s is %s, not FIXED" % (name, entry["status"]))
     good = [name for name in slots if not any(problem.startswith(name + " ") for problem in problems)]
-    summary = "%d of %d walkers at their slots, in their orientations and FIXED" % (len(good), len(slots))
+    summary = "%d of %d walkers at their slots, on the %.3f x %.3f um grid, %s and FIXED" % (
+        len(good), len(slots), plan["grid_x"], plan["grid_y"], required)
     return summary, problems
 
 
@@ -751,6 +848,7 @@ def main():
     parser.add_argument("--lef", nargs="+", action="extend", required=True, help="technology, cell and walker LEFs")
     parser.add_argument("--chains", required=True, help="the top's chain list from placement")
     parser.add_argument("--walker-chains", required=True, help="the walker's chain list")
+    parser.add_argument("--orient", default="R0", help="orientation of every walker slot")
     args = parser.parse_args()
 
     try:
