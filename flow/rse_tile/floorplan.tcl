@@ -10,28 +10,41 @@ flow_timing
 flow_check_constraints $report_dir/floorplan_constraints.txt
 set block [flow_block]
 
-# slot pitch from the walker's own size
+# walker origins from the gaps, each column and row in turn
 set walker [[ord::get_db] findMaster $walker_master]
 flow_require {$walker ne "NULL"} "no master $walker_master"
 set walker_width [flow_um [$walker getWidth]]
 set walker_height [flow_um [$walker getHeight]]
-set pitch_x [flow_snap [expr {$walker_width + $channel_max}] $walker_grid_x]
-set pitch_y [flow_snap [expr {$walker_height + $channel_max}] $walker_grid_y]
-set channel_x [expr {$pitch_x - $walker_width}]
-set channel_y [expr {$pitch_y - $walker_height}]
-flow_require {$channel_x > 0 && $channel_y > 0} "walker grid leaves no channel"
-set margin_x [flow_snap_up $edge_margin $walker_grid_x]
-set margin_y [flow_snap_up $edge_margin $walker_grid_y]
+flow_require {[llength $gaps_x] == 4 && [llength $gaps_y] == 4} "gaps_x and gaps_y need four gaps each"
+set column_x {}
+set row_y {}
+set at_x 0.0
+set at_y 0.0
+for {set index 0} {$index < 3} {incr index} {
+  set at_x [expr {$at_x + [lindex $gaps_x $index]}]
+  set at_y [expr {$at_y + [lindex $gaps_y $index]}]
+  lappend column_x $at_x
+  lappend row_y $at_y
+  set at_x [expr {$at_x + $walker_width}]
+  set at_y [expr {$at_y + $walker_height}]
+}
+foreach gap [concat $gaps_x $gaps_y] {
+  flow_require {$gap > 0 && $gap <= $channel_max + 1e-6} "gap $gap um is not within 0 to $channel_max um"
+}
+foreach x $column_x y $row_y {
+  flow_require {abs($x / $walker_grid_x - round($x / $walker_grid_x)) < 1e-6} "column at $x um is off the $walker_grid_x um grid"
+  flow_require {abs($y / $walker_grid_y - round($y / $walker_grid_y)) < 1e-6} "row at $y um is off the $walker_grid_y um grid"
+}
 
 # outline
-set die_x [flow_snap_up [expr {2 * $margin_x + 2 * $pitch_x + $walker_width}] $walker_grid_x]
-set die_y [flow_snap_up [expr {2 * $margin_y + 2 * $pitch_y + $walker_height}] $walker_grid_y]
-set hub_x [expr {$margin_x + 2 * $pitch_x}]
-set hub_y [expr {$margin_y + 2 * $pitch_y}]
+set die_x [expr {$at_x + [lindex $gaps_x 3]}]
+set die_y [expr {$at_y + [lindex $gaps_y 3]}]
+set hub_x [lindex $column_x 2]
+set hub_y [lindex $row_y 2]
 set notch_x [expr {$hub_x + [flow_snap $hub_width $walker_grid_x]}]
 set notch_y [expr {$hub_y + [flow_snap $hub_width $walker_grid_y]}]
-puts [format "floorplan: walker %.3f x %.3f, pitch %.3f x %.3f, channels %.3f x %.3f" \
-  $walker_width $walker_height $pitch_x $pitch_y $channel_x $channel_y]
+puts [format "floorplan: walker %.3f x %.3f, columns %s, rows %s" $walker_width $walker_height \
+  [lmap x $column_x {format %.3f $x}] [lmap y $row_y {format %.3f $y}]]
 puts [format "floorplan: die %.3f x %.3f, notch %.3f x %.3f from (%.3f, %.3f)" \
   $die_x $die_y [expr {$die_x - $notch_x}] [expr {$die_y - $notch_y}] $notch_x $notch_y]
 
@@ -54,8 +67,8 @@ foreach inst $walkers {
   set name [$inst getName]
   flow_require {[dict exists $walker_slots $name]} "walker $name has no slot"
   lassign [dict get $walker_slots $name] column row orient
-  set x [expr {$margin_x + $column * $pitch_x}]
-  set y [expr {$margin_y + $row * $pitch_y}]
+  set x [lindex $column_x $column]
+  set y [lindex $row_y $row]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
@@ -131,12 +144,13 @@ place_notch_pins [ports_matching {axi_rvalid axi_rready axi_rid* axi_rresp* axi_
 place_notch_pins [ports_matching {axi_arvalid axi_arready axi_arid* axi_araddr* axi_arlen* axi_arsize* axi_arburst*}] vertical $ar_pin_layers
 
 # west and south pins
-set channel_a_y [expr {$margin_y + $walker_height + $channel_y / 2.0}]
-set channel_b_y [expr {$margin_y + $pitch_y + $walker_height + $channel_y / 2.0}]
-set vertical_channel_x [expr {$margin_x + $pitch_x + $walker_width + $channel_x / 2.0}]
-set span [expr {$west_span / 2.0}]
+set channel_a_y [expr {[lindex $row_y 0] + $walker_height + [lindex $gaps_y 1] / 2.0}]
+set command_y [expr {[lindex $row_y $command_row] + $walker_height / 2.0}]
+set vertical_channel_x [expr {[lindex $column_x 2] - [lindex $gaps_x 2] / 2.0}]
+set span [expr {$command_span / 2.0}]
 set_io_pin_constraint -pin_names [ports_matching $command_pins] \
-  -region [format "left:%.3f-%.3f" [expr {$channel_b_y - $span}] [expr {$channel_b_y + $span}]]
+  -region [format "left:%.3f-%.3f" [expr {$command_y - $span}] [expr {$command_y + $span}]]
+set span [expr {$west_span / 2.0}]
 set_io_pin_constraint -pin_names [ports_matching $result_pins] \
   -region [format "left:%.3f-%.3f" [expr {$channel_a_y - $span}] [expr {$channel_a_y + $span}]]
 set span [expr {$test_span / 2.0}]
@@ -194,25 +208,30 @@ proc group_instances {name boxes patterns} {
 
 # channel banks beside their walkers' pins
 foreach {name spec} $channel_groups {
-  lassign $spec channel column patterns
-  set x1 [expr {$margin_x + $column * $pitch_x}]
+  lassign $spec row column patterns
+  set x1 [lindex $column_x $column]
   set x2 [expr {$x1 + $walker_width}]
   if {$name in $west_groups} {
     set x1 0
   }
-  set row [expr {$channel eq "A" ? 0 : 1}]
-  set y1 [expr {$margin_y + $row * $pitch_y + $walker_height}]
-  set y2 [expr {$y1 + $channel_y}]
+  set y1 [expr {[lindex $row_y $row] + $walker_height}]
+  set y2 [expr {$y1 + [lindex $gaps_y [expr {$row + 1}]]}]
   set count [group_instances $name [list [list $x1 $y1 $x2 $y2]] $patterns]
   flow_require {$count > 0} "group $name matched no instance"
 }
 
-# The hub takes the band inside both notch edges, the vertical channel beside
-# it and the crossing with channel B.
+# command input stage in the west margin beside its row
+set y1 [lindex $row_y $command_row]
+set count [group_instances command_input [list [list 0 $y1 [lindex $column_x 0] [expr {$y1 + $walker_height}]]] \
+  $command_group]
+flow_require {$count > 0} "group command_input matched no instance"
+
+# The hub takes the band inside both notch edges, V2 beside row 2 and the
+# crossing with channel B.
 set hub_boxes [list \
   [list $hub_x $hub_y $die_x $notch_y] \
   [list $hub_x $notch_y $notch_x $die_y] \
-  [list [expr {$hub_x - $channel_x}] [expr {$hub_y - $channel_y}] $hub_x $die_y]]
+  [list [expr {$hub_x - [lindex $gaps_x 2]}] [expr {$hub_y - [lindex $gaps_y 2]}] $hub_x $die_y]]
 set count [group_instances hub $hub_boxes $hub_patterns]
 flow_require {$count > 0} "hub group matched no instance"
 

@@ -100,3 +100,6 @@ foreach group [lsort [dict keys $groups]] {
   puts "place: $line"
 }
 close $summary
+
+# static drop of the placed floorplan, ahead of the tree and routing
+tile_drop_analysis place $report_dir

@@ -3,11 +3,14 @@
 # floorplan
 set site asap7sc7p5t
 set row_height 0.27
-# Three structures at 12 um failed detailed routing in channel B between W4
-# and W7 (runs I, O and R), so the channels stay at 28 um.
-set channel_max 28.0
+set channel_max 12.0
 set channel_density_max 60.0
-set edge_margin 6.0
+# Gaps between walkers and to the die edges, west to east (west margin, V1,
+# V2, east margin) and south to north (south margin, channels A, B and C).
+# The walker is 305.5 steps of 0.432 um wide, so every gap between two
+# walkers is an odd number of half steps to keep each origin on the M5 pitch.
+set gaps_x {6.048 5.400 11.880 1.080}
+set gaps_y {6.210 11.880 11.880 11.880}
 set hub_width 25.0
 set core_inset 1.08
 set walker_master rse_walker
@@ -18,7 +21,7 @@ set walker_halo 0.27
 set walker_grid_x 0.432
 set walker_grid_y 0.27
 
-# walker slots: column, row, orientation (R0 has its pins north, MX south)
+# walker slots: column, row, orientation (R0, pins on the north edge)
 set walker_slots {
   u_walker_0 {0 0 R0}
   u_walker_1 {1 0 R0}
@@ -26,29 +29,37 @@ set walker_slots {
   u_walker_3 {0 1 R0}
   u_walker_4 {1 1 R0}
   u_walker_5 {2 1 R0}
-  u_walker_6 {0 2 MX}
-  u_walker_7 {1 2 MX}
+  u_walker_6 {0 2 R0}
+  u_walker_7 {1 2 R0}
 }
 
-# channel groups: channel (A between rows 0 and 1, B between rows 1 and 2),
-# column, and the instances that go there
+# channel groups: the row whose pins the channel faces (channel A above row
+# 0, B above row 1, C above row 2), column, and the instances that go there
 set channel_groups {
-  channel_a0 {A 0 {u_port_w0.* u_merge.g_entry* u_merge.u_out.* u_merge.head*
+  channel_a0 {0 0 {u_port_w0.* u_merge.g_entry* u_merge.u_out.* u_merge.head*
     u_merge.tail* u_merge.stored* u_merge.res_valid* u_merge.credit_back* u_merge.is_*}}
-  channel_a1 {A 1 {u_port_w1.*}}
-  channel_a2 {A 2 {u_port_w2.*}}
-  channel_b0 {B 0 {u_port_w3.* u_port_w6.* u_dispatch.u_input.* u_dispatch.held*
-    u_dispatch.cmd_ready* u_dispatch.credits*}}
-  channel_b1 {B 1 {u_port_w4.* u_port_w7.*}}
-  channel_b2 {B 2 {u_port_w5.*}}
+  channel_a1 {0 1 {u_port_w1.*}}
+  channel_a2 {0 2 {u_port_w2.*}}
+  channel_b0 {1 0 {u_port_w3.*}}
+  channel_b1 {1 1 {u_port_w4.*}}
+  channel_b2 {1 2 {u_port_w5.*}}
+  channel_c0 {2 0 {u_port_w6.*}}
+  channel_c1 {2 1 {u_port_w7.*}}
 }
 
 # walkers fed by the hub's side A line and command copies; the rest take side B
 set side_a_walkers {0 1 2}
 
-# The command input stage and the result FIFO, with the flops that answer
-# cmd_valid and res_ready, stand at the west pins.
-set west_groups {channel_a0 channel_b0}
+# The result FIFO, with the flops that answer res_ready, stands at the west
+# pins at the end of channel A.
+set west_groups {channel_a0}
+
+# The command input stage, with the flops that answer cmd_valid, stands in the
+# west margin beside W6, and its link to the queue in the hub crosses row 2
+# on M6 rather than running along channel B, whose hub end is full with the
+# wires of W3 and W4.
+set command_group {u_dispatch.u_input.* u_dispatch.held* u_dispatch.cmd_ready* u_dispatch.credits*}
+set command_row 2
 
 set hub_patterns {
   u_dispatch.* u_merge.* u_arbiter.* u_router.* u_regs.* u_ahb.* u_reset.*
@@ -73,6 +84,7 @@ set result_pins {res_*}
 set ahb_pins {ahb_*}
 set test_pins {clk hclk rst_n hrst_n scan_en scan_in* scan_out*}
 set west_span 30.0
+set command_span 96.0
 set ahb_span 40.0
 set test_span 12.0
 
@@ -117,7 +129,7 @@ set bump_points 9
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 set walker_signoff_report build/signoff/rse_walker/report.json
-set walker_power_mw 25.0
+set walker_power_mw 30.42
 set input_activity 0.1
 
 # Via cut pitches that the DRC deck needs in the stacks (V6) and on V8. Stacks

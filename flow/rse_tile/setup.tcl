@@ -382,3 +382,34 @@ proc tile_write_power_sources {file_name} {
   }
   close $out
 }
+
+# Static drop at the bumps, each walker a load of its own power. The platform
+# gives M8 and M9 no resistance, so they take the extraction rules' values,
+# which the saved stage must not keep.
+proc tile_drop_analysis {stage result_dir {corner {}}} {
+  set scene [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  set report_dir $::report_dir
+  set_layer_rc -layer M8 -resistance $::m8_resistance
+  set_layer_rc -layer M9 -resistance $::m9_resistance
+  set_power_activity -input -activity $::input_activity
+  set walker_mw [tile_walker_power_mw]
+  foreach inst [flow_insts_of $::walker_master] {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$walker_mw * 1e-3}] {*}$scene
+  }
+  set drops {}
+  foreach {net_name volts} [list VDD [tile_supply_volts] VSS 0.0] {
+    set sources $result_dir/bumps_$net_name.vsrc
+    tile_write_sources $net_name $volts $sources
+    with_output_to_variable text {
+      analyze_power_grid -net $net_name {*}$scene -vsrc $sources \
+        -voltage_file $report_dir/${stage}_ir_$net_name.csv
+    }
+    set file [open $report_dir/${stage}_ir_$net_name.txt w]
+    puts $file $text
+    close $file
+    flow_require {[regexp {Percentage drop\s*:\s*([\d.]+)} $text -> pct]} "no drop reported for $net_name"
+    dict set drops ir_drop_${net_name}_pct $pct
+    puts [format "%s: %s drops %.2f%% with walkers at %.1f mW each" $stage $net_name $pct $walker_mw]
+  }
+  flow_write_summary $report_dir/${stage}_ir.txt $drops
+}
