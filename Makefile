@@ -65,7 +65,7 @@ if_changed = sum=$$($(call input_sum,$(2),$(3))); \
   else rm -f $(1); $(4); echo "$$sum" > $(1); fi
 
 kit_words = $(VTS) $(DONT_USE) $(PLATFORM_DIR) $(shell sha256sum $(SDC_READ_DIR)/sdc.tcl 2>/dev/null)
-flow_files = $(wildcard flow/lib/*.tcl) $(wildcard flow/$(1)/*.tcl) $(wildcard scripts/*.py) \
+flow_files = $(wildcard flow/lib/*.tcl) $(wildcard flow/$(1)/*.tcl) $($(1)_FLOW_SCRIPTS) \
   $(call macro_lefs,$(1)) $(call macro_libs,$(1))
 pnr_words = $(PNR_VERSION) $(kit_words) $(call macro_lefs,$(1)) $(call macro_libs,$(1))
 

@@ -15,9 +15,62 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
+# Hold slack of a pin in one scene
+proc eco_hold_slack {pin scene} {
+  set paths [find_timing_paths -path_delay min -to $pin -scene $scene]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+# The command inputs reach the west margin on a clock branch that lands 64 ps
+# after the mean register at FF and 68 ps before it at SS, so the hold
+# buffers that repair puts on them cost four times their fast delay in setup.
+# An earlier estimate left up to 83 ps more hold slack than they need. Buffers
+# come off a path that misses the setup margin while both corners keep
+# hold_keep of hold slack, counting each buffer at the largest fast delay.
+proc eco_trim_hold_buffers {setup_margin hold_keep buffer_delay} {
+  set trimmed {}
+  set nets {}
+  foreach path [find_timing_paths -path_delay max -scene slow -slack_max $setup_margin \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [$path pin]
+    set spare [expr {min([eco_hold_slack $endpoint fast], [eco_hold_slack $endpoint slow]) - $hold_keep}]
+    set count [expr {int(floor($spare / $buffer_delay))}]
+    foreach pin [[$path path] pins] {
+      if {$count <= 0} {
+        break
+      }
+      set inst [get_property $pin instance]
+      if {$inst eq "" || ![string match hold* [get_name $inst]] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_name $inst]
+      if {$name in $trimmed} {
+        continue
+      }
+      foreach iterm [[[flow_block] findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+      lappend trimmed $name
+      incr count -1
+    }
+  }
+  if {[llength $trimmed] > 0} {
+    remove_buffers {*}$trimmed
+  }
+  puts "eco: [llength $trimmed] hold buffers taken off paths within $setup_margin ps of setup"
+  return [lsort -unique $nets]
+}
+
 # repair with the fill taken out
 remove_fillers
 global_route -start_incremental
+set trimmed_nets [eco_trim_hold_buffers $eco_trim_setup_margin $eco_trim_hold_keep $hold_buffer_delay_max]
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
 
@@ -52,6 +105,12 @@ foreach inst $changed {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets [$net getName] $net
     }
+  }
+}
+foreach name $trimmed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set nets $name $net
   }
 }
 dict for {name net} $nets {

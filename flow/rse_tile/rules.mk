@@ -6,15 +6,22 @@ rse_tile_SDC ?= constraints/rse_tile.sdc
 rse_tile_SDC_FILES = $(rse_tile_SDC) constraints/rse_walker_budgets.tcl constraints/rse_derates.tcl \
   constraints/rse_tile_interfaces.tcl constraints/rse_tile_crossings.tcl
 
+# scripts that the tile's stages run
+rse_tile_FLOW_SCRIPTS = scripts/check_channels.py
+
 # The walker's abstract and slow timing view come from its own flow.
 rse_tile_WALKER ?= $(BUILD)/rse_walker
 rse_tile_MACRO_LEFS = $(rse_tile_WALKER)/rse_walker.lef
 rse_tile_MACRO_LIBS = $(rse_tile_WALKER)/rse_walker_slow.lib
 synth-rse_tile: views-rse_walker
 
-# placement picture for the run records
+# placement pictures for the run records, the second with every cell drawn
 runs/rse_tile_place.png: place-rse_tile
 	cp $(BUILD)/rse_tile/place.png $@
+
+runs/rse_tile_place_cells.png: place-rse_tile
+	$(GDS_PYTHON) scripts/place_picture.py --def $(BUILD)/rse_tile/placed.def \
+	  --lef $(CELL_LEFS) $(rse_tile_MACRO_LEFS) --output $@
 
 # The tile's later stages also hash its shared set-up script and every
 # corner's walker view, so they follow their own rules.

@@ -165,7 +165,10 @@ set hold_margin 10
 set hold_buffer_percent 40
 
 # ECO on the routed database
-set eco_setup_margin 0
+set eco_setup_margin 15
+set eco_trim_setup_margin 25
+set eco_trim_hold_keep 15
+set hold_buffer_delay_max 17
 set eco_hold_margin 4
 set eco_buffer_percent 5
 
