@@ -27,7 +27,9 @@ proc eco_hold_slack {pin scene} {
 # The command inputs reach the west margin on a clock branch that lands 64 ps
 # after the mean register at FF and 68 ps before it at SS, so the hold
 # buffers that repair puts on them cost four times their fast delay in setup.
-# An earlier estimate left up to 83 ps more hold slack than they need. Buffers
+# An earlier estimate left up to 83 ps more hold slack than they need, and
+# flat timing reads these inputs about 35 ps later at SS than the top does
+# (the walkers' registers move the mean arrival). Buffers
 # come off a path that misses the setup margin while both corners keep
 # hold_keep of hold slack, counting each buffer at the largest fast delay.
 proc eco_trim_hold_buffers {setup_margin hold_keep buffer_delay} {
@@ -66,10 +68,62 @@ proc eco_trim_hold_buffers {setup_margin hold_keep buffer_delay} {
   return [lsort -unique $nets]
 }
 
+# Flat timing takes each port's budget from the mean clock arrival of every
+# register, the walkers' own included. For the AXI outputs at the notch,
+# whose tree shares little with that register's, the required time lands
+# about 55 ps later at FF than in the top's own view (axi_rready read
+# +49.5 ps at the top and -5.9 ps flat). The result port's flops sit beside
+# W0 and lost nothing. Buffers go before such a port's own buffer until the
+# estimate covers min_slack.
+proc eco_output_hold {patterns min_slack buffer_cell step} {
+  set nets {}
+  set added 0
+  foreach port [get_ports -quiet $patterns] {
+    if {[get_property $port direction] ne "output"} {
+      continue
+    }
+    set slack [eco_hold_slack $port fast]
+    if {$slack >= $min_slack} {
+      continue
+    }
+    set bterm [[flow_block] findBTerm [get_name $port]]
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        set input $iterm
+      }
+    }
+    flow_require {$input ne ""} "eco: the driver of [get_name $port] has no input"
+    set count [expr {int(ceil(($min_slack - $slack) / $step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      lassign [$input getAvgXY] found x y
+      set stem [regsub -all {[^A-Za-z0-9_]} [get_name $port] _]_hold$index
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [$driver getName]/[[$input getMTerm] getName]] \
+        -location [list [flow_um $x] [flow_um $y]] -buffer_name $stem -net_name $stem
+      lappend nets $stem [[$input getNet] getName]
+      incr added
+    }
+    puts [format "eco: %s had %.1f ps of hold at FF, %d buffers before it" [get_name $port] $slack $count]
+  }
+  puts "eco: $added hold buffers before output ports"
+  return $nets
+}
+
 # repair with the fill taken out
 remove_fillers
 global_route -start_incremental
 set trimmed_nets [eco_trim_hold_buffers $eco_trim_setup_margin $eco_trim_hold_keep $hold_buffer_delay_max]
+lappend trimmed_nets {*}[eco_output_hold $eco_output_hold_ports $eco_output_hold_min $eco_output_hold_buffer \
+  $eco_output_hold_step]
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent

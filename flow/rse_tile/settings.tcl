@@ -166,8 +166,12 @@ set hold_buffer_percent 40
 
 # ECO on the routed database
 set eco_setup_margin 15
-set eco_trim_setup_margin 25
+set eco_trim_setup_margin 60
 set eco_trim_hold_keep 15
+set eco_output_hold_ports {axi_*}
+set eco_output_hold_min 70
+set eco_output_hold_buffer BUFx2_ASAP7_75t_R
+set eco_output_hold_step 12
 set hold_buffer_delay_max 17
 set eco_hold_margin 4
 set eco_buffer_percent 5
