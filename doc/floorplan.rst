@@ -2,40 +2,59 @@ Floorplan and clocking
 ======================
 
 The tile is an L, a 3 x 3 grid of walker slots without its north-east slot.
-Each slot holds one walker and the channel beside it. The top's own logic sits
-in the hub, a band about 25 um wide that runs along both edges of the notch,
-and the notch itself is left to the memory controller of the neighbouring
-channel. The AXI R pins lie on the notch's horizontal edge and the AR pins on
-its vertical edge, both next to the inner corner, so the hub's read path starts
-right at the pins.
+All eight walkers are placed R0, so every walker has its pins on its north
+edge, and each horizontal channel faces exactly one row of pins. Channel A,
+between rows 0 and 1, serves W0, W1 and W2. Channel B, between rows 1 and 2,
+serves W3, W4 and W5. Channel C runs along the die's north edge above row 2
+and serves W6 and W7. The top's own logic sits in the hub, a band about 25 um
+wide inside both edges of the notch, and the notch itself is left to the
+memory controller of the neighbouring channel. The AXI R pins lie on the
+notch's horizontal edge and the AR pins on its vertical edge, both next to
+the inner corner, so the hub's read path starts right at the pins.
 
 ::
 
-     y
-     464.1 +----------+----------+-+
-           | W6  MX   | W7  MX   |h|
-           |          |          |u|          notch
-     350.7 |          |          |b+-------------------+  inner corner
-     325.9 |====== channel B ======   hub               |  (350.4, 350.7)
-           | W3  R0   | W4  R0   |  W5  R0             |
-     166.1 |============== channel A ==================|
-           | W0  R0   | W1  R0   |  W2  R0             |
-       0.0 +----------+----------+---------------------+
-           0.0       165.9      325.7      350.4    464.0  x
+     y (um)
+    437.9 +----------------------+----------------------+----+
+          |               channel C                     |    |
+    426.1 |----------------------+----------------------|    |
+          | W6                   | W7                   |hub |
+          |                      |                      |    |      notch
+    318.9 |                      |                      |    +-----------------+
+          |                      |                      |      hub band        |
+    294.0 |----------------------+----------------------+----------------------|
+          |               channel B                                            |
+    282.2 |----------------------+----------------------+----------------------|
+          | W3                   | W4                   | W5                   |
+          |                      |                      |                      |
+    150.1 |----------------------+----------------------+----------------------|
+          |               channel A                                            |
+    138.2 |----------------------+----------------------+----------------------|
+          | W0                   | W1                   | W2                   |
+          |                      |                      |                      |
+      6.2 |----------------------+----------------------+----------------------|
+      0.0 +----------------------+----------------------+----------------------+
+          0.0                  143.4                  287.3 311.9            420.3  x
 
-     west edge: commands, results     south edge: AHB-Lite, clocks, resets, scan
+    west edge: results at channel A, commands beside W6
+    south edge: AHB-Lite, clocks, resets and scan at the foot of V2
+    every walker R0, pins on its north edge
 
-Walkers in rows 0 and 1 are placed R0 and have their pins on their north edge.
-Walkers in row 2 are placed MX, so their pins face south. Channel A, between
-rows 0 and 1, serves W0 to W2 and reaches the hub through the vertical channel
-east of the middle column. Channel B, between rows 1 and 2, serves W3 to W7
-and runs straight west from the hub. The wire demand that first set the
-channel and hub widths is worked out in :doc:`wire_demand`. The channels are
-now more than twice as wide as that estimate, because routing showed that
-12 um channels cannot be wired (see "Channel width" below). The figures of
-the final layout on this page come from run U, the closing run of the flow in
-``flow/rse_tile`` through the GDS (``make gds-rse_tile``), with the walker's
-views from its final database.
+V1 and V2 are the vertical gaps between the columns, V1 west of the middle
+column and V2 east of it. The hub is the band along both notch edges together
+with V2 beside W7 and the crossing of V2 with channel B. Each walker's port
+bank stands in the channel that its pins face, and the line and command data
+come from two copies in the hub. The command pins and the command input stage
+sit on the west edge beside W6, and the link from that stage to the
+dispatcher's queue crosses row 2 on M6. The results leave at the west end of
+channel A. The wire demand behind these routes is counted in "Wire demand at
+the inner corner".
+
+The figures on this page come from the release 1.1 layout (commit bab5113),
+built by the flow in ``flow/rse_tile`` through the GDS with the walker's
+views from its final database. The flow is deterministic, so the closing run
+of that commit builds the same layout. The tile's sign-off figures are given
+in the README's targets table.
 
 Main sizes
 ----------
@@ -45,10 +64,55 @@ The walker is sized by its own flow at 52% utilization. Its floorplan
 swapped for scan flops, and its four SRAMs take 4,517 um2. At 52% that needs
 16,757 um2 of core, a square of 129.4 um, and the core margin of 1.08 um on
 each side with the rounding to rows and sites brings the walker to 131.976 x
-132.030 um.
+132.030 um. That is 305.5 steps of 0.432 um by 489 rows of 0.27 um.
 
-Every other size follows from the walker's and from the channel width, which
-the settings give as ``channel_max`` (28 um).
+Every other size follows from the walker's and from the gaps, which the
+settings of the floorplan stage list from west to east (``gaps_x``) and from
+south to north (``gaps_y``). Column ``c`` starts at the sum of the first
+``c+1`` gaps of ``gaps_x`` plus ``c`` walker widths, row ``r`` likewise, and
+the die is the sum of all four gaps plus three walkers on each axis. The
+floorplan stage refuses a gap wider than ``channel_max`` (12 um) and a walker
+origin off the grid.
+
+.. list-table:: Gaps
+   :header-rows: 1
+
+   * - Gap
+     - Width (um)
+     - Grid steps
+     - Holds
+   * - west margin
+     - 6.048
+     - 14 x 0.432 um
+     - the command input stage, beside W6
+   * - V1
+     - 5.400
+     - 12.5 x 0.432 um
+     - repeaters of the buses that cross it
+   * - V2
+     - 11.880
+     - 27.5 x 0.432 um
+     - hub beside W7, the buses between channel A and the hub
+   * - east margin
+     - 1.080
+     - 2.5 x 0.432 um
+     - the core inset only, no rows
+   * - south margin
+     - 6.210
+     - 23 rows
+     - the grid's edge pair along the south edge
+   * - channels A, B and C
+     - 11.880
+     - 44 rows
+     - the port banks of the row below, one M8 pair
+
+The walker is 305.5 steps wide, so a gap between two walkers must be an odd
+number of half steps (0.216 um) for the next origin to land on the grid again.
+V1 is 25 half steps and V2 is 55. The channels and V2 are the widest gaps on
+their grids that stay within 12 um. V1 is kept narrow for the area goal,
+because at 11.880 um it would make the die 426.816 um wide and the bounding
+box 186,920 um2. No bus runs along V1, and the buses that cross it need room
+only for their repeaters.
 
 .. list-table:: Sizes as built
    :header-rows: 1
@@ -56,33 +120,33 @@ the settings give as ``channel_max`` (28 um).
    * - Size
      - Value
      - Derivation
-   * - Slot pitch
-     - 159.840 x 159.840 um
-     - walker side plus 28 um, rounded down to 0.432 um in x and 0.27 um in y
-   * - Channels
-     - 27.864 um (vertical), 27.810 um (horizontal)
-     - pitch less walker side
-   * - Edge margin
-     - 6.048 um (x), 6.210 um (y)
-     - 6 um rounded up to the same grids
+   * - Walker origins, x
+     - 6.048, 143.424, 287.280 um
+     - west margin, then walker and V1, then walker and V2
+   * - Walker origins, y
+     - 6.210, 150.120, 294.030 um
+     - south margin, then walker and channel A, then walker and channel B
+   * - Die
+     - 420.336 x 437.940 um
+     - four gaps and three walkers on each axis
+   * - Bounding box
+     - 184,082 um2
+     - against the goal of at most 186,800 um2
    * - Hub band
      - 24.624 um (x), 24.840 um (y)
-     - 25 um rounded down to the same grids
-   * - Die
-     - 463.968 x 464.130 um
-     - two margins, two pitches and one walker side
+     - ``hub_width`` (25 um) rounded down to the same grids
    * - Notch
-     - 113.616 x 113.400 um, from (350.352, 350.730)
-     - die less the third slot's origin and the hub band
+     - 108.432 x 119.070 um, from (311.904, 318.870)
+     - from W2's west edge and W6's south edge plus the hub band, to the die's
+       north-east corner
    * - Area of the L
-     - 202,457 um2
+     - 171,171 um2
      - die less notch, of which the walkers take 139,398 um2
 
-The grids are chosen so that every walker origin is a multiple of the site
-width (0.054 um) and of the M5 pitch (0.048 um) in x, and a multiple of the
-row height in y. The walker's pins are M5 shapes on its north edge, so every
-copy lands on the top's M5 tracks, mirrored or not. A channel can therefore be
-up to one grid step narrower than ``channel_max``, never wider.
+Every walker origin is a multiple of the site width (0.054 um) and of the M5
+pitch (0.048 um) in x, and a multiple of the row height in y. The walker's
+pins are M5 shapes on its north edge, so every copy lands on the top's M5
+tracks.
 
 Outline
 -------
@@ -103,10 +167,11 @@ tile's abstract must keep that gap open.
 Pins
 ----
 
-Pins sit on every second track of their layers, so two layers give 18.2 pins
-per micron of edge. The notch pins are laid by the floorplan script itself,
-nearest the inner corner first, and the other groups are placed by the layout
-tool inside a stretch of their edge.
+The tile has 1,307 signal pins. Pins sit on every second track of their
+layers, so two layers give 18.2 pins per micron of edge. The notch pins are
+laid by the floorplan script itself, nearest the inner corner first with 1 um
+kept free at the corner, and the other groups are placed by the layout tool
+inside a stretch of their edge.
 
 .. list-table:: Pin groups
    :header-rows: 1
@@ -122,37 +187,43 @@ tool inside a stretch of their edge.
      - 525
      - M5, M7
      - first 30 um from the corner
-     - 113.6 um
+     - 108.4 um
    * - AXI AR (``axi_ar*``)
      - notch, vertical
      - 71
      - M4, M6
      - first 5 um from the corner
-     - 113.4 um
+     - 119.1 um
    * - Commands (``cmd_*``)
-     - west, centred on channel B
+     - west, centred on row 2's middle (y = 360.045 um)
      - 322
      - M4, M6
-     - 30 um
-     - 464.1 um
+     - 96 um
+     - 437.9 um
    * - Results (``res_*``)
-     - west, centred on channel A
+     - west, centred on channel A (y = 144.180 um)
      - 202
      - M4, M6
      - 30 um
-     - 464.1 um
+     - 437.9 um
    * - AHB-Lite (``ahb_*``)
      - south, east of the test pins
      - 86
      - M5, M7
      - 40 um
-     - 464.0 um
+     - 420.3 um
    * - Clocks, resets, scan
-     - south, at the foot of the vertical channel
+     - south, centred on V2 (x = 281.340 um)
      - 101
      - M5, M7
      - 12 um
-     - 464.0 um
+     - 420.3 um
+
+The command pins need only 17.7 um of edge, but they are spread over 96 um
+beside W6 for two reasons. Each input flop of the command stage can then
+stand beside its pin in the narrow west margin, and the link's M6 tracks over
+row 2 are spread as well, which leaves room around the stacks of the group of
+four M8 straps across W6's and W7's middle.
 
 Top signals use M2 to M7. M8 and M9 carry power only.
 
@@ -160,23 +231,36 @@ Placement
 ---------
 
 The floorplan script finds the channel flops by instance name and makes one
-placement group for each channel segment. Each walker's port flops
-(``u_port_wN``: its strobes, its result bank and its request bank) go into
-the segment beside its pins. The line and command data reach the walkers from
-two copies in the hub, one for walkers 0 to 2 and one for walkers 3 to 7, over
-repeated nets that all walkers of a side share, so no line or command bank
-stands in a channel. The command input stage and the result FIFO, with the
-flops that answer ``cmd_valid`` and ``res_ready``, go into the west ends of
-channels B and A, next to their pins. Everything else of the dispatcher, the
-merge, the arbiter, the router, the register file, the AHB-Lite slave, the
-reset block and the copies goes into the hub group, whose region is the hub
-band together with the strip of the vertical channel beside W7.
+placement group for each channel segment, named by the row of pins that it
+faces and its column (``channel_groups`` in the settings). Each walker's port
+flops (``u_port_wN``: its strobes, its result bank and its request bank) go
+into the segment above the walker, so W0 to W2 have theirs in channel A, W3
+to W5 in channel B and W6 and W7 in channel C. W5's segment lies under the hub
+band.
+
+The line and command data reach the walkers from two copies in the hub.
+Side A feeds W0 to W2 and side B feeds W3 to W7, over repeated nets that all
+walkers of a side share, so no line or command bank stands in a channel. A
+third copy for W6 and W7 was left out, because by the plan's count it would
+have added about five points to the hub's density, which is about 59% as
+built. Side B's nets reach W6 and W7 from the hub's vertical band over row 2.
+The planned routes and repeater sites of both copies are in "Wire demand at
+the inner corner", section "Buses".
+
+Two groups stand at the west edge. The result FIFO and the merge output, with
+the flops that answer ``res_ready``, go into the west end of channel A beside
+the result pins, as in release 1.0. The command input stage
+(``u_dispatch.u_input``, the flops that answer ``cmd_valid`` with
+``cmd_ready``, and the credits) goes into the west margin beside W6. The rest
+of the dispatcher, the merge, the arbiter, the router, the register file, the
+AHB-Lite slave, the reset block and the copies go into the hub group, whose
+region is the hub band, V2 beside W7 and the crossing of V2 with channel B.
 
 Synthesis names the registers by module but numbers the gates. The script
 therefore gives each numbered gate the group that most of its neighbours on
-small nets (24 pins or fewer) belong to, pass after pass. In run U 42 cells
-out of 22,553 were left in no group after three passes, nearly all of them
-buffers and ties that synthesis put on ports.
+small nets (24 pins or fewer) belong to, pass after pass. Cells that no pass
+reaches, such as the buffers and ties that synthesis put on ports, stay in no
+group.
 
 Every group is a fence for the layout tool, and a repair buffer joins the group
 of the cell that it was put in for. A bus from the hub to a bank across the
@@ -185,12 +269,11 @@ first placement of the synthesized top, where the command beat reached W0's
 bank through buffers held in the hub and in W0's segment and missed by 0.39
 ns. The groups therefore steer global placement only, and are removed before
 repair. Legalization is then asked to keep each cell within 20 um of its
-place. In run U a few cells moved up to 62.8 um when legalized after global
-placement.
+place.
 
 Before repair the placement stage stitches the top's own scan chains, then
 puts a buffer on every port. Each clock's flops form chains of their own, on
-the ``scan_in`` and ``scan_out`` bits that :doc:`integration` gives them.
+the ``scan_in`` and ``scan_out`` bits that the integration notes give them.
 
 .. list-table:: Top scan chains
    :header-rows: 1
@@ -211,100 +294,81 @@ stitched by place and stitched again in the clock tree's order once the tree
 stands (see "Clocking").
 
 The placement stage ends with the channel check
-(``scripts/check_channels.py``), which measures each channel segment between
-two facing walkers on the placed DEF, and fails the stage on a segment wider
-than ``channel_max`` or denser than 60%. Fed a copy of an earlier placed DEF
-with W1 moved 3 um east, it reported ``u_walker_0|u_walker_1: 14.880 um
-wide`` and failed. At 28 um the check no longer finds the strips along the
-walker edges that face the hub, so the placement stage leaves them unmeasured.
-The run of the same check in ``make signoff``, against 12 um, does find them.
+(``scripts/check_channels.py``) on the placed DEF. It finds every gap around
+the walkers, the margins included, and fails the stage on a walker that is
+not R0, on a gap wider than ``channel_max`` and on a gap whose cells fill more
+than 60% of the rows inside it. Density counts against the rows, because the
+core inset and the walkers' halo leave part of every gap without any. Its
+self-tests fail on a mirrored walker, a wide gap or margin, a missing channel
+C and a DEF without rows.
 
-.. list-table:: Channel segments after placement, run U
+.. list-table:: Density of each gap after placement, release 1.1 layout
    :header-rows: 1
 
-   * - Segment
+   * - Gap
      - Width (um)
-     - Cells (um2)
-     - Density
-   * - W0 to W3 (channel A, result FIFO)
-     - 27.810
-     - 540
-     - 14.7%
-   * - W1 to W4 (channel A)
-     - 27.810
-     - 185
-     - 5.0%
-   * - W2 to W5 (channel A)
-     - 27.810
-     - 135
-     - 3.7%
-   * - W3 to W6 (channel B, command stage)
-     - 27.810
-     - 331
-     - 9.0%
-   * - W4 to W7 (channel B)
-     - 27.810
-     - 298
-     - 8.1%
-   * - Vertical channels between walkers (5 segments)
-     - 27.864
-     - 43 to 200
-     - 1.2% to 5.4%
+     - Density by segment
+   * - west margin
+     - 6.048
+     - 5.0% beside W0, 7.4% beside W3, 33.9% beside W6 (command stage)
+   * - V1
+     - 5.400
+     - 5.9%, 11.9%, 13.9% beside rows 0, 1 and 2
+   * - V2
+     - 11.880
+     - 3.5% beside W1 and W2, 13.6% beside W4 and W5, 57.0% beside W7 and
+       the hub
+   * - east margin
+     - 1.080
+     - no rows
+   * - south margin
+     - 6.210
+     - 0.6%, 1.0%, 1.5% below W0, W1 and W2
+   * - channel A
+     - 11.880
+     - 36.0% above W0 (result FIFO), 12.6% above W1, 10.0% above W2
+   * - channel B
+     - 11.880
+     - 7.6% above W3, 21.6% above W4, 12.8% above W5
+   * - channel C
+     - 11.880
+     - 6.7% above W6, 11.3% above W7
 
-Channel width
--------------
+The hub is about 59% full. V2 beside W7 belongs to the hub group, which is
+why it is the densest gap.
 
-Routing, not cells, sets the channel width. With the 11.88 um channels of the
-first floorplan, global routing overflowed by about 22,000 tracks, almost all
-in channel B between W4 and W7 and in the hub's end of it. The router found
-3,753 nets that had to leave a 66 um stretch of that segment across 3,372
-tracks. That segment holds both walkers' port flops, the shared line bank of
-W4 and W7 and the repeaters of every bus that runs on to W3 and W6, and both
-walkers' 803 pins face into it. A detailed route tried anyway left 250,000
-violations. Wider channels were then tried, each through detailed routing:
+Routing
+-------
 
-.. list-table:: Channel width and routing
-   :header-rows: 1
+Routing, not cells, sets how narrow a channel can be. A channel that faces one
+row of pins carries that row's port banks and little else, and such a channel
+routes at 12 um. The release 1.1 layout routed with no overflow in either
+round of global routing. Its tightest window asks for 124% of what detailed
+routing can fill, at (319, 279) um, the east end of channel B under the hub
+band, and 12.5% of the die is above 100%. Detailed routing left 18,680
+violations after its first pass and none after its ninth iteration, in about 2
+minutes.
 
-   * - Channel
-     - Global route overflow
-     - Detailed route
-   * - 12 um
-     - 21,734 tracks
-     - 247,607 violations
-   * - 16 um
-     - 8,474 tracks
-     - not tried
-   * - 20 um
-     - 19 gcells, one track each
-     - 7,425 violations, all in channel B by W4 and W7
-   * - 28 um
-     - none
-     - clean in 102 s
-
-The die grows from 432.0 x 432.3 um to 464.0 x 464.1 um. The walker's port
-budgets count on a channel flop within 12 um of its pin, and placement still
-puts the flops next to their pins, but the distance is now only checked by
-sign-off's timing. :doc:`wire_demand` gives why the buses need M6 and M7 over
-the walkers; its track count for a 12 um channel left out the repeaters and
-the pins, which are what fill channel B.
-
-Three later structures were judged at 12 um (record "Tile: third pass"). The
-line and command copies in the hub took the global route from 16,873 tracks
-of overflow to 30 gcells, but detailed routing still ended with 4,789 to
-7,993 violations, all in channel B between W4 and W7 and on M6 and M7 over
-those walkers' edges, even with every flop taken out of the channels. That
-segment faces two walkers' pins and carries everything between the hub and
-W3 and W6, so the tile keeps 28 um channels with the copies in the hub.
+Release 1.0 placed row 2 mirrored (MX), so W6 and W7 faced south into channel
+B, which then faced two pin rows and carried every wire between the hub and W3
+and W6. At 12 um its global route overflowed by some 22,000 tracks and
+detailed routing left about 250,000 violations. Three later structures, the
+hub copies among them, all still ended with thousands of violations in
+channel B between W4 and W7 (at best 4,789, run S), while channel A, facing
+one row, routed clean. Release 1.0 therefore shipped with channels of about
+28 um and a bounding box of 215,341 um2, over the goal. For comparison, run K
+at 28 um read 124% in its tightest window with 8.1% of the die over 100%, and
+run S at 12 um read 140% and 11.9%. The record "Tile: third pass" has the
+details.
 
 Power grid
 ----------
 
 Rows have M1 and M2 rails. M3 straps of 0.162 um, a VDD and VSS pair every
-5.4 um, reach the rows of the channels and the hub. M8 and M9 carry the mesh,
-with straps of 2.0 um, the widest that the deck allows (M8.W.5 and M9.W.5).
-Sign-off reads both layers at 0.4 ohm a square, so the mesh is made of many
-straps rather than wide ones.
+5.4 um, reach the rows of the channels, V1, V2, the margins and the hub. M8
+and M9 carry the mesh, with straps of 2.0 um, the widest that the deck allows
+(M8.W.5 and M9.W.5). Sign-off reads both layers at 0.4 ohm a square, so the
+mesh is made of many straps rather than wide ones.
 
 M8 runs east to west and repeats with the walker rows, so each row sees the
 same straps. Across the middle of each walker lies a group of four straps
@@ -312,20 +376,20 @@ same straps. Across the middle of each walker lies a group of four straps
 draws a walker's current at the middle of each of its 0.12 um M5 supply
 pins, and the group brings a strap of each rail within 1.6 um of that point.
 Three more pairs cross each walker on either side, 18, 34 and 50 um from its
-middle, and two pairs lie in each of channels A and B, a quarter of the
-channel from its middle. Stacks join the M8 straps to the walkers' M5 pins
-and to the M3 straps of the channels and the hub. The rows along the die's
-south and north edges lie under no pair of this pattern, so each edge band
-gets a pair of its own (1.96 um straps). Without it the grid builder laid
-narrow pairs there, 0.52 um apart, against the 1 um that M8.S.8 asks beside
-any edge of 1 um or more.
+middle. Stacks join the M8 straps to the walkers' M5 pins and to the M3 straps
+of the gaps and the hub, which is how V1, V2 and the margins are fed.
+
+Each of channels A, B and C has exactly one named pair of its own, centred in
+the channel (2.0 um straps, 1.0 um apart), with a stack at every M3 strap
+under it. Channel C's pair takes the place of release 1.0's pair along the
+north edge. The rows along the south edge lie under no pair of this pattern,
+so the south margin keeps a pair of its own, sized to the margin. Without it
+the grid builder laid narrow pairs there, 0.52 um apart, against the 1 um that
+M8.S.8 asks beside any edge of 1 um or more.
 
 M9 runs south to north with VDD and VSS alternating every 6.25 um, so each
-rail has a strap every 12.5 um. The chip's bumps sit on M9, one on each rail
-every 50 um in both directions (:doc:`integration`): VDD bumps at x = 9.25 +
-50i and y = 25 + 50j um, and VSS bumps 18.75 um east and 25 um north of them,
-so that the 16 um pads stay 31 um apart. Each pad lies midway between two M9
-straps of its rail and feeds both. Sign-off feeds each bump at nine points
+rail has a strap every 12.5 um. Each bump pad (16 um) lies midway between two
+M9 straps of its rail and feeds both. Sign-off feeds each bump at nine points
 along the 16 um of each of those straps, and ``make power-sources-rse_tile``
 copies the points from the final layout into the tile's sign-off
 configuration.
@@ -333,88 +397,111 @@ configuration.
 Three details of the grid were found by routing or are needed by the DRC deck:
 
 - The grid builder lays a pair of its own in every channel that has M3
-  straps and no M8 above them. With 12 um channels its stacks cut every
-  horizontal track in the middle of channel B (29,000 tracks of overflow). A
-  first grid moved the M8 pairs off the channels and deleted the builder's
-  pairs, but that left the channel rows fed only along their rails, and the
-  drop analysis read up to 260 mV there. At 28 um the channel pairs stay.
+  straps and no M8 above them. In release 1.0 at 12 um its stacks cut every
+  horizontal track in the middle of channel B (29,000 tracks of overflow),
+  and with no pair at all the channel rows dropped by up to 260 mV. Two pairs
+  of 2 um straps do not fit 11.88 um beside the 1 um that M8.S.8 asks, so
+  each channel gets the one centred pair above.
 - The stacks use a cut pitch of 0.078 um, as V6 needs, and the M8 to M9 vias
   one of 0.114 um. Stacks from M3 keep to five rows of cuts and those from
   the walkers' M5 pins to seven, so that their M4 and M6 pads stay within
   0.48 and 0.64 um across the track (M4.W.2, M6.W.2).
-- The platform gives M8 and M9 no resistance. The finish stage sets them to
-  the extraction rules' 8.4e-3 and 8.9e-3 for its own drop analysis, after the
-  database is saved.
+- The platform gives M8 and M9 no resistance. The drop analyses of the
+  placement and finish stages set them to the extraction rules' 8.4e-3 and
+  8.9e-3 for their own use, after the database is saved.
 
-The finish stage's own drop analysis (slow corner, 0.63 V, an input activity
-of 0.1 and each walker as a load of its sign-off power) is only a guide: it
-spreads a walker's current where sign-off draws it at the pins' middles.
-Sign-off's figures are in the run records.
+Bumps
+~~~~~
+
+The chip's bumps sit on M9. The drop analysis of release 1.0 assumed one bump
+on each rail every 50 um in both directions, counted from the tile's
+south-west corner. VDD bumps sit at x = 9.25 + 50i and y = 25 + 50j um, and
+VSS bumps 18.75 um east and 25 um north of them, so that the pads stay 31 um
+apart. Release 1.1 keeps that map on its smaller die.
+
+.. list-table:: Bump map on the release 1.1 die
+   :header-rows: 1
+
+   * - Rail
+     - Columns (x, um)
+     - Rows (y, um)
+     - Feed points
+   * - VDD
+     - 9, at 9.25 to 409.25
+     - 9, at 25 to 425
+     - 1,323
+   * - VSS
+     - 8, at 28 to 378
+     - 8, at 50 to 400
+     - 1,080
+
+The VSS column at x = 428 um and the VSS row at y = 450 um of release 1.0 now
+lie outside the die, so the east 41 um of W2 and W5 hang on M8 for VSS, and
+so do row 2's north edge and channel C, up to 38 um north of the last VSS
+row. Bumps over the notch feed nothing, and only the points that lie on an M9
+strap of the tile count.
+
+Sign-off's drop analysis of run V, on the layout before the last ECO change,
+read 1.328% on VDD at u_walker_6 (70.0, 360.1) um and 1.267% on VSS at
+u_walker_2 (350.8, 72.2) um, against the tile's 2%. The restated map
+therefore needs no new bump. The closing run's figures are in the README's
+targets table.
+
+The drop analyses of the placement and finish stages (slow corner, 0.63 V,
+an input activity of 0.1 and each walker as a load of its sign-off power,
+30.42 mW) are only a guide, because they spread a walker's current where
+sign-off draws it at the pins' middles. On the release 1.1 layout they read
+3.62% on VDD and 3.42% on VSS at placement and 4.49% and 3.54% at the finish
+stage. The release 1.0 layout read 4.08% and 3.27% at its finish stage, with
+walkers at 25 mW.
 
 Clocking
 --------
 
-``clk`` and ``hclk`` enter on the south edge at the foot of the vertical
-channel east of the middle column, next to the resets and the scan pins. The
-walkers' timing views give their clock insertion delay, about 230 ps at the
-slow corner, and the tree builder takes it as the latency of each walker's
-``clk`` pin. That alone left the channel flops, which sit behind clock gates,
-20 to 70 ps after the walkers' port flops, and flat timing of the first
-routed layout read up to 126 ps of skew between them. After the tree the
-clock stage therefore puts delay buffers (BUFx4) before each walker's ``clk``
-pin, one a round, until its channel flops are at most 3 ps late on average
-by the view's estimate. That estimate reads about 20 ps later than flat
-timing, which the target allows for. In run U 15 buffers in two rounds did
-it.
+``clk`` and ``hclk`` enter on the south edge at the foot of V2, next to the
+resets and the scan pins. The walkers' timing views give their clock
+insertion delay, about 230 ps at the slow corner, and the tree builder takes
+it as the latency of each walker's ``clk`` pin. That alone left the channel
+flops, which sit behind clock gates, 20 to 70 ps after the walkers' port
+flops, and flat timing of the first routed layout read up to 126 ps of skew
+between them. After the tree the clock stage therefore puts delay buffers
+(BUFx4) before each walker's ``clk`` pin, one a round, until its channel flops
+are at most 3 ps late on average by the view's estimate. That estimate reads
+about 20 ps later than flat timing, which the target allows for.
 
 These buffers make a walker's port flops later but leave the clock gates of
 its port banks where the tree put them. The enable of a result or request
 bank's gate is the walker's valid strobe (``res_valid``, ``rq_valid``), so the
 gate's clock pin is the register that captures the strobe, and the tree puts
 it one gate and its gated branch ahead of the bank's flops. A gate far ahead
-of the walker's port flops turns into skew on the strobe's path. In run T flat
-timing read 122.7 ps from W5's ``rq_valid`` to its bank's gate, against flat
-timing's 100 ps limit, and that gate sat 97 ps ahead of its own flops. The
-clock stage therefore also puts a delay buffer before a port bank's gate, one
-a round, while the gate leads its walker's port flops by more than 65 ps by
-the estimate at placement (``gate_delay_max_gap``). The gated flops move with
-the gate and stay behind the walker's port flops. In run U 12 buffers in two
-rounds left a largest lead of 64.4 ps, and flat timing's worst port-register
-skew fell to 78.2 ps (W0's ``rq_valid``).
+of the walker's port flops turns into skew on the strobe's path. In run T
+flat timing read 122.7 ps from W5's ``rq_valid`` to its bank's gate, against
+flat timing's 100 ps limit. The clock stage therefore also puts a delay buffer
+before a port bank's gate, one a round, while the gate leads its walker's port
+flops by more than 65 ps by the estimate at placement
+(``gate_delay_max_gap``). The gated flops move with the gate and stay behind
+the walker's port flops.
 
-.. list-table:: Clock trees (slow corner, after the tree, run U)
-   :header-rows: 1
+W6 and W7 are now the farthest sinks, about 700 um from the clock pins, and
+both ends of their ports lie in channel C. The tree has no branch of its own
+for them. In the release 1.1 layout the clock stage leaves every
+channel flop within 65.3 ps of its walker's port flops, and the routed
+layout's worst port-register skew across both levels is in the README's
+targets table. The skew bound given to the tree builder is 25 ps and the slew
+bound at registers 45 ps.
 
-   * - Clock
-     - Sinks
-     - Buffers
-     - Latency at the sinks
-   * - ``clk``
-     - 10,707 (8 of them walkers)
-     - 1,094
-     - 408 to 684 ps, the walkers' pins earliest
-   * - ``hclk``
-     - 63
-     - 19
-     - 328 to 331 ps
-
-In the final layout of run U every channel flop lies within 49.0 ps of its
-walker's port flops (``finish_port_skew.txt``). The skew bound given to the
-tree builder is 25 ps and the slew bound at registers 45 ps.
-
-The flops carry about 640 ps of tree, and the 5% derates then cost a shift
-path whose two flops sit on branches that part near the root some 60 ps of
-hold. Chains stitched by place did this at every other flop: hold repair put
-9,600 buffers on scan inputs, and they filled channel B. The clock stage
+The flops carry a deep tree (about 640 ps in release 1.0), and the 5% derates
+then cost a shift path whose two flops sit on branches that part near the
+root some 60 ps of hold. Chains stitched by place did this at every other
+flop, and in release 1.0 hold repair put 9,600 buffers on scan inputs, which
+filled channel B. The clock stage
 therefore stitches each chain again, with its length kept, in the order of a
 depth-first walk of the tree, so that neighbours share the tree down to their
-leaf buffer or nearly so. Hold repair after the tree then needed 3,811
-buffers in run U, 3,056 of them on the AXI R inputs (counted in the
-clocked netlist), whose minimum
-input delay is 0 at the mean clock arrival.
+leaf buffer or nearly so. The AXI R inputs need hold buffers of their own,
+because their minimum input delay is 0 at the mean clock arrival.
 
-``scan_en`` reaches its 10,893 pins through a buffer and inverter tree of 29
-levels and at most 31 loads a net (run U). The flow leaves it free, as the
+``scan_en`` reaches its pins through a buffer and inverter tree of at most
+64 loads a net (``scan_enable_fanout_max``). The flow leaves it free, as the
 constraints ask, but cuts every path from it: hold at the scan enable pins
 alone took 10,700 delay buffers, and both sign-off modes hold it constant.
 Each scan output goes through an AND with the scan enable before its port
@@ -427,42 +514,76 @@ Timing is taken at the slow corner (SS, 0.63 V, 100 C) and the fast corner
 (FF) together, with 5% on-chip variation on cells and nets and propagated
 clocks, after the tree, at global route and on the extracted final layout.
 
-.. list-table:: Flow timing of the final layout (ns), run U
+.. list-table:: Flow timing of the release 1.1 layout (ns)
    :header-rows: 1
 
-   * - Corner
+   * - Stage
      - Setup WNS
-     - Setup TNS
      - Hold WNS
-   * - Slow
-     - +0.046
-     - 0
-     - +0.034
-   * - Fast
-     - +0.242
-     - 0
-     - +0.011
+   * - placement (ideal clocks, SS)
+     - +0.021 (``clk``), +0.873 (``hclk``), TNS 0
+     - timed after the tree only
+   * - finish
+     - +0.038 (SS)
+     - +0.011 (FF)
 
-The ECO stage repairs setup and hold against the routed layout's own
-extraction with a 4 ps hold margin, lets only the new and resized cells move,
-and routes their nets again (63 cells and 117 nets in run U). The final
-layout has 47,398 cells (10,762 scan flops) with 7,214 um2 of cell area. On
-twelve threads the floorplan took 2 s, placement 17 s, the clock stage 19 s,
-routing 78 s, the ECO stage 14 s and the finish stage 18 s. Run K, before
-the copies, had 53,395 cells and 13,614 scan flops. The record of the tile's
-third pass counts what the added cells are.
+The ECO stage works on the routed layout with its own extraction. It first
+takes hold buffers off paths that come within 60 ps of setup, as long as both
+corners keep 15 ps of hold. This matters on the command inputs, whose clock
+branch to the west margin lands late at FF and early at SS, so that each hold
+buffer there costs several times its delay in setup. Before the AXI outputs
+at the notch it adds buffers until each keeps 70 ps of hold at FF in the
+top's view, because flat timing reads their required time later than the top
+does. Slew and load are then repaired, setup with a 15 ps margin and hold
+with 4 ps. Only the new and resized cells move, and their nets are routed
+again.
+
+.. list-table:: Routed top cells by origin (``scripts/cell_breakdown.py``)
+   :header-rows: 1
+
+   * - Origin
+     - Release 1.1 layout
+     - Run U (release 1.0)
+   * - synthesis and scan
+     - 21,292
+     - 21,682
+   * - timing repair
+     - 16,046
+     - 13,823
+   * - hold repair
+     - 7,334
+     - 6,797
+   * - slew, load and length repair
+     - 4,913
+     - 2,532
+   * - clock tree and delay buffers
+     - 1,156
+     - 1,140
+   * - port buffers
+     - 1,243
+     - 1,246
+   * - remapped and cloned
+     - 367
+     - 178
+   * - all
+     - 52,351
+     - 47,398
+
+SLVT cells are 16.6% of the top's cells, 1.72% of the walker's and 4.4% of the
+whole tile's, against the limit of 32%.
 
 What was run and what is open
 -----------------------------
 
-- In run U the whole flow ran through the GDS with the walker's final views,
-  and both levels went through sign-off. The walker passes. The tile passes
-  every check but the goals, because its die area of 215,341 um2 is over the
-  goal of 186,800 um2.
-- Sign-off's drop at the walkers' pins is within the tile's 2% (1.09% on VDD
-  and 1.40% on VSS in run U).
-- The channels are 28 um wide, against the 12 um target.
-- The placement stage's channel check does not measure the strips beside the
-  hub at 28 um. The same check that ``make signoff`` runs against 12 um does
-  measure them, and in run U read 27.837 um for both, with W7's east strip
-  47.1% filled (1,729 um2 of cells).
+- The release 1.1 layout ran through every stage of the flow to the GDS on a
+  development build of commit bab5113. Its closing run, from a clean clone of
+  the same commit, is still running, and the tile's sign-off figures (timing,
+  power, drop, DRC and LVS) are those of the README's targets table.
+- Run V, a whole sign-off of the layout before the last ECO change, gave the
+  drop figures that settled the bump map.
+- Every gap is at most 11.880 um, and the densest, V2 beside W7 and the hub at
+  57.0%, stays under the 60% limit with little to spare. So does the hub at
+  about 59%.
+- The wire-demand count still reads channel A's climb up V2 as over its
+  tracks, while the router found room for it. The count is an estimate made
+  before placement, and the routed layout is what decides.

@@ -3,21 +3,21 @@ Integration notes
 
 The tile is a hard block in the shape of an L, placed so that the memory
 controller of the neighbouring DDR5 channel fills the notch in its north-east
-corner. Scan
-commands and results enter and leave on the west edge, the AHB-Lite port,
-clocks, resets and scan pins are on the south edge, and the AXI4 read port
-lies on the two notch edges right at the inner corner. Ports and registers are
-given in the Interface page, and the floorplan is derived in the Floorplan and
-clocking page.
+corner. Scan commands and results enter and leave on the west edge, the
+commands beside the top row of walkers and the results low on the edge. The
+AHB-Lite port, clocks, resets and scan pins are on the south edge, and the
+AXI4 read port lies on the two notch edges right at the inner corner. Ports
+and registers are given in the Interface page, and the floorplan is derived
+in the Floorplan and clocking page.
 
-Each figure below that depends on the layout comes from run U, the closing
-run, which built both levels from commit 175d9c7 in an empty build folder and
-signed them off. The tile has 28 um channels, because 12 um channels could not
-be routed (Floorplan and clocking page, "Channel width").
+The die of release 1.1 measures 420.336 x 437.940 um, a bounding box of
+184,082 um2. The notch is 108.432 x 119.070 um, from its inner corner at
+(311.904, 318.870) um to the die's north-east corner, counted from the
+south-west corner of the die.
 
-In run U the die measures 463.968 x 464.130 um and the notch 113.616 x 113.400
-um, with its inner corner at (350.352, 350.730) from the south-west corner of
-the die.
+Each figure below that depends on the layout comes from the release 1.1
+layout (commit bab5113), which the closing run of that commit builds again.
+The sign-off figures of the tile are given in the README's targets table.
 
 Pins
 ----
@@ -47,30 +47,42 @@ offset of each pin to CSV files under ``handoff/``.
      - 71
      - first 5 um from the inner corner
    * - Commands (``cmd_*``)
-     - west, centred on channel B
+     - west
      - M4, M6
      - 322
-     - 30 um
+     - 96 um centred on y = 360.045 um
    * - Results (``res_*``)
-     - west, centred on channel A
+     - west
      - M4, M6
      - 202
-     - 30 um
+     - 30 um centred on y = 144.180 um
    * - AHB-Lite (``ahb_*``)
      - south, east of the test pins
      - M5, M7
      - 86
      - 40 um
    * - Clocks, resets, scan
-     - south, at the foot of the vertical channel
+     - south
      - M5, M7
      - 101
-     - 12 um
+     - 12 um centred on x = 281.340 um
+
+The tile has 1,307 signal pins. The command stretch lies beside the middle
+of the top walker row, and the result stretch beside the lowest channel. The
+test pins are centred on the gap east of the middle walker column, and the
+AHB-Lite stretch starts 1 um east of them.
 
 Top-level signals use M2 to M7, and M8 and M9 carry power only.
 
 Memory controller
 -----------------
+
+The notch that the controller fills is 108.432 um wide and 119.070 um tall,
+with its inner corner at (311.904, 318.870) um. The R pins lie on its
+horizontal edge and the AR pins on its vertical edge, each group starting 1
+um from the inner corner. Release 1.0 had a notch of 113.616 x 113.400 um
+from (350.352, 350.730) um, so the controller's outline must be drawn again
+for release 1.1.
 
 The AR and R pins stop 0.2 um short of their notch edges, so the wires of the
 controller must reach 0.2 um into the outline of the tile to meet them. The
@@ -186,8 +198,10 @@ Because the port budgets count from the mean arrival inside the tile, the
 clock tree of the chip must reach the clock pins of the tile early by its
 insertion delay, as for any hard block.
 
-In run U the mean arrival at the slow corner is 614 ps for ``clk`` and 309 ps
-for ``hclk`` (372 ps and 198 ps at the fast corner).
+The finish stage reports the mean arrival of each clock at each corner
+(``finish_latency.txt``). Release 1.0 read 614 ps for ``clk`` and 309 ps for
+``hclk`` at the slow corner (372 ps and 198 ps at the fast corner). The
+figures of release 1.1 come with its closing run.
 
 Scans need ``clk`` only, and ``hclk`` may stop while no register access is in
 flight. A register access waits as long as ``clk`` is stopped outside reset,
@@ -231,13 +245,35 @@ Power
 
 The tile has one supply, VDD (0.7 V nominal, 0.63 V at the slow corner), and
 ground VSS. The mesh is on M8 and M9 and is fed at the bump sites of the
-chip. The drop analysis assumes one bump on each rail every 50 um in both
-directions over the whole tile. Counted from the south-west corner of the
-die, VDD bumps sit at x = 9.25 + 50i and y = 25 + 50j um, and VSS bumps
-18.75 um east and 25 um north of them, so that the 16 um pads stay 31 um
-apart. M9 alternates VDD and VSS
-straps every 6.25 um, so each rail has a strap every 12.5 um. Each pad lies
-across two M9 straps of its rail and feeds both.
+chip. M9 alternates VDD and VSS straps every 6.25 um, so each rail has a
+strap every 12.5 um. Each 16 um pad lies across two M9 straps of its rail and
+feeds both.
+
+Release 1.1 keeps the bump map of release 1.0, one bump on each rail every 50
+um in both directions, counted from the south-west corner of the die. VDD
+bumps sit at x = 9.25 + 50i and y = 25 + 50j um, and VSS bumps 18.75 um east
+and 25 um north of them, so that the pads stay 31 um apart. On the smaller
+die that leaves the following bumps:
+
+.. list-table:: Bumps on the release 1.1 die
+   :header-rows: 1
+
+   * - Rail
+     - Columns (x, um)
+     - Rows (y, um)
+     - Feed points in sign-off
+   * - VDD
+     - 9, at 9.25 to 409.25
+     - 9, at 25 to 425
+     - 1,323
+   * - VSS
+     - 8, at 28 to 378
+     - 8, at 50 to 400
+     - 1,080
+
+The VSS column at x = 428 um and the VSS row at y = 450 um of release 1.0 fall
+outside the die, and bumps over the notch feed nothing in the tile. The drop
+figures below hold only if the chip's bump plan gives the tile these sites.
 
 Of the 3% static drop per rail, the tile takes 2% at the top level and 1%
 inside each walker. In the analysis of the tile each walker is a load at its M5
@@ -246,12 +282,13 @@ included (2 mW for each 256x64 and 3 mW for each 64x256). The mesh of the top
 therefore carries the current of all eight walkers and not only of the top
 cells, and the analysis fails if that load is missing.
 
-In run U each walker counts 30.42 mW and the tile 252.8 mW. The drop reads
-1.09% (7.65 mV) on VDD and 1.40% (9.81 mV) on VSS, both at walker supply pins
-(W7 and W3), while no cell of the top sees more than 0.98% and 1.30% (read from the
-voltage files of sign-off's drop analysis). The
-walker's own run reads 0.23% and 0.25%, so the sums are 1.32% on VDD and 1.65%
-on VSS, against the 3% per rail.
+Each walker counts 30.42 mW. Sign-off's drop analysis of run V, on the
+release 1.1 layout before its last ECO change, read 1.328% on VDD at
+u_walker_6 (70.0, 360.1) um and 1.267% on VSS at u_walker_2 (350.8, 72.2) um,
+against the tile's 2%, so the map above needs no new bump. With the walker's
+own 0.23% and 0.25% the sums are 1.56% and 1.52%, against the 3% per rail.
+The tile's power and the closing run's drop are in the README's targets
+table.
 
 Test
 ----
@@ -297,7 +334,8 @@ top chains again in the order of the clock tree, so their final order is in
 No path from ``scan_en`` is timed, because both modes hold it constant. The
 tester must let it settle before the first capture or shift edge.
 
-In run U ``scan_en`` reaches 10,893 pins through a tree of 29 levels.
+``scan_en`` reaches its pins through a buffer tree with at most 64 loads a
+net.
 
 Views
 -----
@@ -347,86 +385,37 @@ first line of each CSV file and manifest names its generator.
      - Each file with its size, checksum, make target, source and its date,
        commit, and whether it is final or an estimate.
 
-In run U the hand-off ran right after the sign-off, in the same clone. Both
-manifests give commit 175d9c7 marked ``dirty``, because the hand-off reads the
-state of the clone when it runs, and the sign-off's ``--record`` had already
-rewritten ``runs/signoff.csv`` by then. That file is no input of the flow, and
-the checksums of both GDS files and of the walker's abstract and slow view in
-the manifests are the ones in the sign-off reports.
+``make handoff`` starts only from a checkout with nothing uncommitted, so
+that its manifests name a clean commit. After ``make signoff`` the record it
+rewrites must be committed first.
 
 Sign-off status
 ---------------
 
-Both levels went through their whole sign-off in run U. The walker passes all
-27 checks that apply. Its lock check does not apply in a clean clone, because
-the lock file lies outside the repository, and ``signoff lock`` in the working
-tree gives LOCK PASS. The tile passes 27 checks and is open on one, the goals,
-whose die-area item fails (see "What is open").
+The walker is unchanged from release 1.0 and signs off again with SIGNOFF
+PASS, with setup +0.050 ns, hold +0.008 ns and 30.42 mW. Its lock check does
+not apply in a clean clone, because the lock file lies outside the repository,
+and ``signoff lock`` in the working tree passes. The tile of release 1.1 is
+signed off by its closing run, from a clean clone of commit bab5113, and its
+figures (timing in both modes, power, drop, DRC, LVS and flat timing across
+both levels) are in the README's targets table.
 
-.. list-table:: Sign-off figures, run U
-   :header-rows: 1
+The kit has no LVS deck, so LVS traces the metal and vias of the GDS to the
+pins of the cells and extracts no device. The inside of the walker is checked
+in its own run. DRC runs on a sample of the die's windows, and markers in the
+rules that the stock blocks of the kit break too are not judged.
 
-   * - Figure
-     - ``rse_walker``
-     - ``rse_tile``
-   * - Setup slack, ``func``, slow and fast corner
-     - +0.050 ns, +0.163 ns
-     - +0.041 ns, +0.229 ns
-   * - Hold slack, ``func``, slow and fast corner
-     - +0.027 ns, +0.008 ns
-     - +0.033 ns, +0.010 ns
-   * - Setup slack, ``shift``, slow corner
-     - +5.716 ns
-     - +0.218 ns
-   * - Cells as routed, cell area
-     - 29,369, 4,960 um2
-     - 47,398, 7,214 um2
-   * - Scan flops
-     - 7,848
-     - 10,762
-   * - Wire length
-     - 245,053 um
-     - 1,559,359 um
-   * - Power (workload, typical corner)
-     - 30.42 mW
-     - 252.8 mW, walkers included
-   * - Static drop, VDD and VSS
-     - 0.23%, 0.25%
-     - 1.09%, 1.40%
-   * - DRC windows checked
-     - 40 of 196
-     - 442 of 2,209
-   * - LVS nets, ports
-     - 30,935, 815
-     - 49,639, 1,309
-
-Flat timing of the run U layout across both levels gives +29.9 ps setup and
-+8.5 ps hold in ``func`` mode, and at most 78.2 ps of skew at the port
-registers of the walkers (W0's ``rq_valid``, against 100 ps). Run T had read
-122.7 ps there, at the clock gate of W5's request bank. The clock stage of the
-tile now delays a port bank's clock gate that runs too far ahead of its
-walker's port flops (Floorplan and clocking page, "Clocking").
-
-DRC passed in run U with no violation of the 258 rules it ran, on 442 of the
-2,209 windows of the die (the walker run checked 40 of 196). A further 241,448
-markers fall in 15 rules that the stock blocks of the kit break too, and these
-are not judged (16,976 in 9 rules in the walker). The tile's DRC had failed in
-run T (M4.W.3, M4.S.2) at the walker's vias onto the SRAM supply bars, whose
-M4 pads now span only their cuts.
-
-LVS passed in run U with no short and none of 49,639 nets open, and all 1,309
-ports labelled on their pins. The kit has no LVS deck, so the metal and vias
-of the GDS are traced to the pins of the cells and no device is extracted. The
-inside of the walker is checked in its own run.
+Release 1.0 (run U at commit 175d9c7) stayed open on the die-area goal alone.
+Its channels had to be about 28 um wide, so its bounding box of 215,341 um2
+was over the goal of 186,800 um2. Release 1.1 meets the goal with 184,082 um2
+and channels of 11.880 um.
 
 What is open
 ------------
 
-- The channels are 28 um wide against the 12 um target. The channel check
-  among sign-off's own checks fails on all 12 segments it measures (27.810 to
-  27.864 um).
-- The die area of 215,341 um2 is over the goal of 186,800 um2, which is what
-  keeps the tile's sign-off open. The outline shrinks only with the channels.
-- Sign-off's DRC checks a sample of windows (442 of 2,209 in the tile), and
-  LVS traces metal only.
+- The closing run of release 1.1 is still running. Its sign-off figures go
+  into the README's targets table.
+- Sign-off's DRC checks a sample of windows, and LVS traces metal only.
 - The SRAM macros have no layout and typical-only timing models.
+- The mean clock arrivals of release 1.1, which the chip's clock tree needs,
+  come with the closing run.

@@ -7,7 +7,8 @@ read port on the notch and has a small register file on an AHB-Lite port on
 its south edge. Inside, eight walker partitions (``rse_walker``) do the
 walking, and each talks to the top only through the walker port described at
 the end of this page. The node format, the scan rules and the record layout
-are in the tile specification.
+are in the tile specification, and the position of every pin group is given
+in the integration notes.
 
 A transfer on a valid and ready pair happens in the cycle whose rising edge
 samples both at 1. Cycles are counted on ``clk`` unless ``hclk`` is named. All
@@ -131,6 +132,9 @@ meet" below).
 Scan commands (west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The command pins lie on the west edge beside the top row of walkers (W6),
+next to the command input register.
+
 .. list-table::
    :header-rows: 1
 
@@ -173,6 +177,9 @@ rate, because a command takes three cycles to reach its walker anyway.
 
 Results (west edge)
 ~~~~~~~~~~~~~~~~~~~
+
+The result pins lie on the west edge beside the lowest channel, next to the
+result FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -434,10 +441,12 @@ check may rely on it.
 Walker port
 -----------
 
-All walker inputs and outputs are registered at the walker pins, except
-``rst_n``. It is a synchronous reset, active low, driven by the synchronized
-core reset of the top through two flops, the last of them in the channel beside
-the pin, and it fans out inside the walker as the reset of all its flops. While
+Every walker is placed R0, with all its signal pins on its north edge, so
+each walker's pins face the channel above it. All walker inputs and outputs
+are registered at the walker pins, except ``rst_n``. It is a synchronous
+reset, active low, driven by the synchronized core reset of the top through
+two flops, the last of them in the channel beside the pin, and it fans out
+inside the walker as the reset of all its flops. While
 it is low all walker outputs are 0.
 
 At the top, the strobes (``rst_n``, ``cmd_valid``, ``rs_valid``,

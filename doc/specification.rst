@@ -15,8 +15,8 @@ the scan command and result ports, the AHB-Lite register port, and the logic
 that joins them to the walkers. The core clock ``clk`` runs at 900 MHz, which
 is the DDR5-7200 channel's line rate of one 64-byte line per cycle.
 
-Ports and registers are listed in :doc:`interface`. The floorplan, clocking and
-the main sizes are in :doc:`floorplan`.
+Ports and registers are listed in the Interface page. The floorplan, clocking
+and the main sizes are in the Floorplan and clocking page.
 
 Keys and order
 --------------
@@ -357,49 +357,55 @@ The plan estimated the top at about 16,000 cells, and the whole tile at about
 224,000 cells and 32 SRAMs. The first synthesis of the top gave 28,179 cells,
 since the channel banks, the merge's slots and the command queue came to some
 13,600 flops. With the line and command banks replaced by two copies in the
-hub, the top now synthesizes to 22,553 cells and ends at 47,398 after scan,
-the clock tree and repair (run U).
+hub, the top synthesizes to 22,553 cells. In the release 1.1 layout (commit
+bab5113) it ends at 52,351 cells after scan, the clock tree and repair,
+against 47,398 in release 1.0. The Floorplan and clocking page counts them by
+origin (section "Timing").
 
-.. list-table:: Synthesized top by block (run U)
+.. list-table:: Synthesized top by block
    :header-rows: 1
 
    * - Block
      - Flops
-     - Cells with their gates
+     - Placed in
    * - result merge and result FIFO
      - 4,485
-     - part of the hub, and 2,239 at the west end of channel A
+     - the hub, with the result FIFO and merge output at the west end of
+       channel A
    * - dispatcher and command queue
      - 2,185
-     - part of the hub, and 742 at the west end of channel B with W3's and
-       W6's port flops
+     - the hub, with the command input stage in the west margin beside W6
    * - port flops of the eight walkers
      - 1,256 (157 a walker)
-     - 173 to 432 a channel segment
+     - the channel that the walker's pins face (A for W0 to W2, B for W3 to
+       W5, C for W6 and W7)
    * - line copies (two)
      - 1,036
-     - in the hub
+     - the hub
    * - response router
      - 524
-     - in the hub
+     - the hub
    * - register file
      - 518
-     - in the hub
+     - the hub
    * - read arbiter and AR queue
      - 427
-     - in the hub
+     - the hub
    * - command copies (two)
      - 256
-     - in the hub
+     - the hub
    * - AHB-Lite slave and reset block
      - 75
-     - in the hub
+     - the hub
    * - all
      - 10,762
-     - 22,553, of which 18,567 in the hub group
+     - 22,553 cells after synthesis
 
 Each walker synthesizes to 20,720 cells and ends at 29,369 routed, with four
-SRAMs. The whole tile as routed therefore holds 282,350 cells
-(8 x 29,369 and 47,398) and 32 SRAMs, against the plan's 224,000. The routed
-count includes every scan, clock-tree, hold and repair cell; as placed,
-before the tree and hold repair, it is 222,879 (8 x 23,046 and 38,511).
+SRAMs. The whole tile as routed therefore holds 287,303 cells (8 x 29,369 and
+52,351) and 32 SRAMs, against the plan's 224,000. The routed count includes
+every scan, clock-tree, hold and repair cell.
+
+The die is 420.336 x 437.940 um, a bounding box of 184,082 um2 against the
+goal of at most 186,800 um2. The eight walkers take 139,398 um2 of the L's
+171,171 um2, and the channels, margins and hub the rest.

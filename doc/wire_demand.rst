@@ -881,3 +881,10 @@ did not confirm (:doc:`floorplan`, section "Channel width"). Those figures
 came from the script as released in 1.0, which counted nets leaving a segment
 against all tracks across its boundary and so included the tracks over the
 walkers beside it.
+
+The layout did better than this count. The release 1.1 tile (commit bab5113)
+routed with no gcell over capacity in global routing and no violation left by
+the detailed router, V2 and channel A included; the router used 31% of M2,
+27% of M3 and 37% of M4 over the die (:doc:`../runs/tile_release_1_1`). The
+six items stay listed as the estimate's misses, and the script's self-test
+expects them.
