@@ -198,10 +198,10 @@ Because the port budgets count from the mean arrival inside the tile, the
 clock tree of the chip must reach the clock pins of the tile early by its
 insertion delay, as for any hard block.
 
-The finish stage reports the mean arrival of each clock at each corner
-(``finish_latency.txt``). Release 1.0 read 614 ps for ``clk`` and 309 ps for
-``hclk`` at the slow corner (372 ps and 198 ps at the fast corner). The
-figures of release 1.1 come with its closing run.
+Sign-off reports the mean arrival of each clock at each corner, which the
+port budgets count from. Run W of release 1.1 read 670 ps for ``clk`` and
+348 ps for ``hclk`` at the slow corner (414 ps and 215 ps at the fast
+corner), where release 1.0 read 614 ps and 309 ps (372 ps and 198 ps).
 
 Scans need ``clk`` only, and ``hclk`` may stop while no register access is in
 flight. A register access waits as long as ``clk`` is stopped outside reset,

@@ -8,7 +8,7 @@ channel faces exactly one pin row: channel A faces W0, W1 and W2, channel B
 faces W3, W4 and W5, and channel C, between row 2 and the die's north edge,
 faces W6 and W7. This page counts the cells and the routing tracks that every
 segment of the channels and margins needs for that outline, before any
-placement. The outline itself is derived in :doc:`floorplan`.
+placement. The outline itself is derived in the floorplan document.
 
 Outline
 -------
@@ -877,7 +877,7 @@ counted every segment at 12 um channels with W6 and W7 placed MX. It read
 116% of the tracks across channel B between W4 and W7 for the structure with
 line banks in the channels, where run I's router read 111% on the worst half
 of that segment, and 18% after the hub copies, which detailed routing then
-did not confirm (:doc:`floorplan`, section "Channel width"). Those figures
+did not confirm (floorplan document of release 1.0, section "Channel width"). Those figures
 came from the script as released in 1.0, which counted nets leaving a segment
 against all tracks across its boundary and so included the tracks over the
 walkers beside it.
@@ -885,6 +885,6 @@ walkers beside it.
 The layout did better than this count. The release 1.1 tile (commit bab5113)
 routed with no gcell over capacity in global routing and no violation left by
 the detailed router, V2 and channel A included; the router used 31% of M2,
-27% of M3 and 37% of M4 over the die (:doc:`../runs/tile_release_1_1`). The
+27% of M3 and 37% of M4 over the die (run record "Tile: release 1.1, one pin row per channel"). The
 six items stay listed as the estimate's misses, and the script's self-test
 expects them.

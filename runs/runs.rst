@@ -231,7 +231,40 @@ same corner. Area is the die's.
      - 0 (router), DRC pass
      - 215,341
      - :doc:`closing_run`
+   * - 2026-12-23 V
+     - tile
+     - release 1.1 outline, first build (4b3c59b with the ECO's slew
+       repair): whole sign-off
+     - +0.017
+     - 0
+     - +0.011 (FF)
+     - 0
+     - 0 (router), DRC pass
+     - 184,082
+     - :doc:`tile_release_1_1`
+   * - 2026-12-24 W
+     - walker
+     - closing run of release 1.1 at bab5113: whole sign-off
+     - +0.050
+     - 0
+     - +0.008 (FF)
+     - 0
+     - 0 (router), DRC pass
+     - 17,425
+     - :doc:`tile_release_1_1`
+   * - 2026-12-24 W
+     - tile
+     - closing run of release 1.1 at bab5113: whole sign-off
+     - +0.024
+     - 0
+     - +0.011 (FF)
+     - 0
+     - 0 (router), DRC pass
+     - 184,082
+     - :doc:`tile_release_1_1`
 
-Pictures: ``rse_walker_place.png`` (run B), ``rse_tile_place.png`` (run C),
-``rse_walker_route.png`` and ``rse_tile_route.png`` (run U; earlier runs D, E and K). From run D on, slack and hold are sign-off's,
+Pictures: ``rse_walker_place.png`` (run B), ``rse_walker_route.png`` (run U;
+the walker of run W is the same layout), ``rse_tile_place.png``,
+``rse_tile_place_cells.png`` and ``rse_tile_route.png`` (run W; earlier runs
+C, D, E, K and U). From run D on, slack and hold are sign-off's,
 with extracted parasitics and propagated clocks.

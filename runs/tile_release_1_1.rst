@@ -7,9 +7,9 @@ between W4 and W7, the one segment facing two pin rows. Release 1.1 places
 all eight walkers R0, so every pin row faces north, and gives row 2 a channel
 C of its own along the die's north edge. The walker, the RTL and the
 testbench did not change. The outline, the grid and the checks were reviewed
-before their scripts were written (:doc:`../doc/design_review`, F1 to F5 and
-G1 to G15), and the wire demand was counted for the new geometry
-(:doc:`../doc/wire_demand`).
+before their scripts were written (Design review, section "Review of the
+release 1.1 floorplan", F1 to F5 and G1 to G15), and the wire demand was counted for the new geometry
+(Wire demand at the inner corner, section "Result").
 
 Outline
 -------
@@ -48,8 +48,7 @@ um from (311.904, 318.870).
 Judged at placement and global route
 ------------------------------------
 
-The first build of the outline (commit 4b3c59b, run V below) was judged at
-placement before the tree was built. Densities count each gap's cells against
+The first build of the outline (commit 4b3c59b) was judged at placement before the tree was built. Densities count each gap's cells against
 its rows (the own channel check, ``make check-channels``):
 
 .. list-table::
@@ -110,50 +109,106 @@ minutes on 8 threads:
   18,680  12,134  10,084  6,379  4,434  595  161  1  0
 
 The wire-demand estimate still fails on six items, all where channel A's
-traffic climbs V2 to the hub (:doc:`../doc/wire_demand`). It counts no M2
+traffic climbs V2 to the hub (Wire demand at the inner corner, section "Result"). It counts no M2
 and M3 along the channels, and the router found room there: its usage was
 31% on M2, 27% on M3 and 37% on M4 over the die.
 
 Burn-down by class
 ------------------
 
-Run V's whole sign-off of the first build failed on three classes, each
-fixed in the ECO stage on the routed database:
+Three classes failed on the way, each fixed in the ECO stage on the routed
+database. A partial sign-off of the first build (4b3c59b, every check but
+DRC, LVS and the bench runs) failed slew and setup. Run V, the whole
+sign-off of 92bec8d with those fixes, passed every check but its record,
+and flat timing (the own check) then failed on the same build.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Run V (first build)
+     - Found in
      - Cause
      - Fix
      - After (commit bab5113)
    * - slew
-     - 9 pins over at SS, worst 0.351 ns against 0.32 ns (``rebuffer18261/A``,
+     - partial sign-off of 4b3c59b: 9 pins over at SS, worst 0.351 ns against 0.32 ns (``rebuffer18261/A``,
        ``u_walker_0/rs_data[388]``)
      - long copy nets that the route-stage repair left, read on extracted
        parasitics
      - ``repair_design`` in the ECO stage
      - 0 pins over
    * - setup, func SS (quick run)
-     - -0.00661 ns, ``cmd_valid`` to ``u_dispatch.held``
+     - partial sign-off of 4b3c59b: -0.00661 ns, ``cmd_valid`` to
+       ``u_dispatch.held``
      - seven hold buffers on the command inputs: their clock branch, long
        wires and few buffers, lands 64 ps after the mean register at FF and
        68 ps before it at SS
-     - hold buffers come off paths within 60 ps of setup while both corners
-       keep 15 ps of hold (395 buffers)
+     - hold buffers come off paths within 25 ps of setup while both corners
+       keep 15 ps of hold (92bec8d, 4 buffers), then within 60 ps (3b6a997,
+       395 buffers)
      - flow +0.038 ns; flat +2.4 ps
    * - flat timing hold, FF
-     - -5.9 ps at ``axi_rready`` (own check)
+     - flat timing of 92bec8d: -5.9 ps at ``axi_rready``, and setup -4.7 ps
+       on 20 command inputs
      - flat timing's reference register lies inside W0, 55 ps later at FF
        than the top's own, for a port whose tree shares little with it
      - AXI outputs keep 70 ps of hold at FF in the top's view (2 buffers)
      - +5.5 ps
 
-Run V's whole sign-off of the first build (4b3c59b with the slew repair)
-otherwise passed every check, DRC on 379 of 1,892 windows, LVS, IR (1.328%
-VDD at W6, 1.267% VSS at W2) and the goals (die area 184,082 um2), and
-failed only its record, whose figures had moved from release 1.0.
+Run V otherwise passed every check, DRC on 379 of 1,892 windows, LVS, IR
+(1.328% VDD at W6, 1.267% VSS at W2) and the goals (die area 184,082 um2),
+and failed only its record, whose figures had moved from release 1.0.
+
+Closing run W
+-------------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` ran from a clean clone of
+bab5113 on an empty build folder, started at 23:24 UTC on 2026-12-23 and
+ended 44 minutes later. Both levels gave SIGNOFF PASS (walker 28 checks,
+tile 29), and every own check passed: four-state and scan shift through
+every chain of both levels with their self-tests, the scripts' self-tests,
+SLVT, both floorplan checks, the channel check, the IR sum and flat timing
+in func and shift at SS and FF. The record (``runs/signoff.csv``) was
+committed as 4c054f4, and ``make handoff`` then ran from that clean commit.
+The final DEFs of both levels were byte-identical to those of the
+development build of bab5113.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run U (release 1.0)
+     - Run W (release 1.1)
+   * - tile die, bounding box
+     - 215,341 um2
+     - 184,082 um2
+   * - tile setup, SS
+     - +0.041 ns
+     - +0.024 ns (``res_ready`` to ``u_merge.status_taken``)
+   * - tile hold, FF
+     - +0.010 ns
+     - +0.011 ns
+   * - tile power
+     - 252.8 mW
+     - 253.7 mW
+   * - tile drop, VDD and VSS
+     - 1.09%, 1.40%
+     - 1.33%, 1.27%
+   * - drop summed with the walker's
+     - 1.32%, 1.65%
+     - 1.56%, 1.51%
+   * - flat setup and hold
+     - +29.9 ps, +8.5 ps
+     - +2.4 ps, +5.5 ps
+   * - port-register skew, SS and FF
+     - 78.2 ps, 47.5 ps
+     - 86.2 ps, 50.9 ps
+   * - routed top cells
+     - 47,398
+     - 52,351
+   * - SLVT share of the top
+     - 12.26%
+     - 16.68%
 
 Cells of the routed top
 -----------------------
