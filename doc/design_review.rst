@@ -542,3 +542,46 @@ command pins or the width of the west margin, the height of the command link
 and the fallback for the bump column. The wire-demand table of release 1.1
 carries them, and the placement and global route of the new outline judge
 them (the tile's release 1.1 record in runs/).
+
+What the runs showed for each row (run W at bab5113, or the development
+build of the same layout where named):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - #
+     - Result
+   * - F1
+     - The tile floorplan check passes: every walker R0, on the 0.432 um site
+       and M5 grid and the 0.27 um row grid. Its self-test fails on V1 at
+       5.616 um (an even number of half steps).
+   * - F2
+     - One pair per channel. The placed floorplan's own drop estimate read
+       3.62% VDD and 3.42% VSS (a guide), sign-off's ``grid`` passed, and
+       sign-off's drop read 1.328% VDD and 1.267% VSS against 2%.
+   * - F3
+     - No third copy. Densities at placement: hub about 59%, V2 beside W7
+       57.0%, every channel segment at most 36.0%.
+   * - F4, G5, G6
+     - The release 1.0 bump map was kept and restated for the new die in the
+       integration notes. VSS's worst drop is at W2 (1.267%), within 2%, so
+       no fallback outline was needed.
+   * - F5, G2, G3
+     - Command pins over 96 um beside W6, link over row 2. Global route had
+       no overflow and detailed routing left no violation. The west margin
+       beside W6 is 33.9% dense. Flat timing's worst setup path is the command
+       input (+2.4 ps), the thinnest margin of the release.
+   * - G1, G4
+     - The copies and the result bus routed as planned, with no overflow. The
+       wire-demand estimate still counts six items over their tracks where
+       channel A's traffic climbs V2; the router found room on M2 to M4.
+   * - G7
+     - Port-register skew 86.2 ps at SS (W5's ``rq_valid``) and 50.9 ps at
+       FF, against 100 ps; no extra tree branch was needed.
+   * - G8 to G11, G14
+     - Flat timing passes in func and shift at SS and FF with every walker
+       port paired, and both benches' bound assertions held in every run.
+   * - G12, G13, G15
+     - Pin counts fit (floorplan check), sign-off DRC passed on 379 of 1,892
+       windows, and the documents carry the snapped notch.
