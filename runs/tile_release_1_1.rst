@@ -248,7 +248,7 @@ Counted by ``scripts/cell_breakdown.py`` on the final DEF:
 
 The copies now cross whole walker rows on M6 and M7 to banks up to 430 um
 away, and timing repair grew by 2,200 cells and slew repair nearly doubled.
-Hold rose by 540. Before the ECO, the worst setup paths into the command
+Hold rose by 537. Before the ECO, the worst setup paths into the command
 input stage each carried 7 to 10 hold buffers. Synthesis gave the same
 22,553 cells as in run U; 390 fewer keep their synthesis names after routing,
 and this count does not trace what replaced them.
