@@ -170,8 +170,10 @@ ci-flow: place-rse_walker check-floorplan-rse_walker equiv-rse_walker equiv-plac
 SIGNOFF ?= signoff
 CI_OUT   = $(BUILD)/ci
 
+# The checks' self-tests read the built walker, so they run later, in
+# ci-checks (selftest-scripts).
 ci-model:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests --ignore=tests/test_checks.py
 
 ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$*_function
