@@ -585,3 +585,273 @@ build of the same layout where named):
    * - G12, G13, G15
      - Pin counts fit (floorplan check), sign-off DRC passed on 379 of 1,892
        windows, and the documents carry the snapped notch.
+
+Review of the release 1.2 fairness change
+-----------------------------------------
+
+Release 1.2 bounds how often a walker lets other contexts overtake a record
+that was refused a result credit (the tile specification, "Result fairness").
+It is a functional ECO on the routed walker of release 1.1, and no walker port,
+pin, pin order, LEF or budget changes. A new claim block beside stage 6 keeps
+a refused mark for every context, a registered flag that any mark is set, and
+a claim made of a valid bit and a 5-bit context number, 39 flops in all. A
+context is marked when its record-making step is refused in stage 6 (no
+credit, the second beat ahead, or another context's claim) and unmarked when
+one of its steps gets through stage 6. While a mark is set, a record-making
+step in stage 6 may take a credit only if its context holds the claim, and
+this term is ORed into the existing stage-6 kill. The claim goes to the lowest
+marked context above the last holder, or else to the lowest marked context,
+and is released when the holder's step gets through. Marked contexts other
+than the holder are masked out of the pick's requests by a mask taken from
+these registers. Reset clears the marks and the claim and sets the claim
+number to 0.
+
+A first review of the plan found E1 to E5, and the plan was corrected for
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 12 26 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A credit reserved for a context at the pick gives no bound, because
+       the pick order is what let one context be passed over again and again.
+     - blocks a requirement
+     - The credit is claimed in stage 6, in the claim's own round-robin over
+       the marked contexts. The pick stays the one-cycle round-robin of
+       release 1.1, with marked contexts other than the holder masked out.
+     - The directed case ``fair`` at ``CTX_LIMIT`` 6, 16 and 32, and the bound
+       monitor in every walker and tile run.
+   * - E2
+     - The bound must be ``CTX_LIMIT`` - 1, testable up to 32 contexts, and
+       shown in a mixed run with line writes, command starts and reset.
+     - blocks a requirement
+     - The specification states the bound in the cycles of refusal and
+       credit, one record of each other context, which is ``CTX_LIMIT`` - 1
+       with the limit unchanged. K12 below adds the case of a lowered limit.
+     - ``fair`` at ``CTX_LIMIT`` 6, 16 and 32, the mixed run ``claims``, and
+       the bound monitor in every walker and tile run.
+   * - E3
+     - The new flops must join the scan chains and the clock tree in the ECO.
+     - blocks a requirement
+     - The 39 flops are placed beside stage 6, stitched into the walker's four
+       chains and clocked from the existing tree.
+     - The scan shift runs of the walker and the tile after the ECO, and
+       sign-off of the ECO configurations.
+   * - E4
+     - The netlist change must stay small, one refusal term ORed into the
+       stage-6 kill, and must not copy fan-in cones.
+     - blocks the ECO
+     - The claim block is new logic that reads the existing stage-6 nets and
+       drives one term into the kill. The pick mask adds one gate to each
+       request (K16).
+     - Equivalence of the netlist after the ECO with a fresh synthesis of the
+       patched RTL, and sign-off of the ECO configurations.
+   * - E5
+     - The pick-order mutant survives unless the pick's own round-robin
+       property is asserted.
+     - could hide a bug
+     - A monitor on the masked requests and the grant checks that a context
+       whose request stays up is picked before any other context is picked
+       twice.
+     - The pick-property monitor in every walker and tile run, and the
+       mutants of the ECO configurations' sign-off.
+
+The mechanism as designed was then reviewed against the specification and the
+walker port rules, by working each case below through the pipeline by reading.
+Nothing was simulated, built or timed for this review, so the last column
+names the runs that still have to show each row. A step picked in cycle ``p``
+reaches stage 6 in cycle ``p+6``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 12 26 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - K1
+     - A marked context must come back with the same record-making step, or
+       the claim could sit on a context that has nothing to send.
+     - none, works
+     - None needed. A dropped step writes nothing back, a waiting context has
+       no line outstanding, and command beats write only free contexts. Its
+       line, key words and record are therefore unchanged, and its next step
+       is the same leaf or status record. An assertion in the claim block
+       checks that the claim is always on a marked context.
+     - The bound monitor in every walker and tile run, and ``claims``.
+   * - K2
+     - ``CTX_LIMIT`` 32 with every context marked.
+     - none, works
+     - None needed. The claim moves strictly upward from the last holder and
+       wraps once, and the waiting context stays marked, so the claim reaches
+       it before it can reach any other context twice. The worst case is a
+       context that held the claim last and is refused again at once. It waits
+       for 31 records, which is ``CTX_LIMIT`` - 1.
+     - ``fair`` at ``CTX_LIMIT`` 32, and the bound monitor.
+   * - K3
+     - A context refused while the claim passes. The holder gets through in
+       cycle ``t``, and the next holder, taken from the marks of ``t`` less
+       the holder's own, holds from ``t+1``.
+     - none, works
+     - None needed. A step refused in ``t`` is marked from ``t+1`` and joins
+       the round at its own place. If no other mark was set in ``t``, the
+       claim is free in ``t+1`` and taken from the marks of ``t+1``. While the
+       flag is set and no claim is held, no context can take a credit.
+     - ``fair`` at ``CTX_LIMIT`` 6, 16 and 32, and the bound monitor.
+   * - K4
+     - A context that becomes active after the holder starts waiting, also
+       one whose number was already served in the current round and was then
+       released and given a new scan.
+     - none, works
+     - None needed. A command takes the lowest free context, below
+       ``CTX_LIMIT``. Its first record-making step meets the flag, is refused
+       and is marked. A number already served lies at or below the claim
+       number, so it is served after the waiting context, and the bound counts
+       context numbers, not scans.
+     - ``claims`` and ``fair``, with the bound monitor.
+   * - K5
+     - Two credits after reset, and a refusal for the second beat ahead while
+       a credit is free.
+     - none, works
+     - None needed. The step refused in cycle ``t`` is marked like any
+       other. Its context is masked from ``t+1`` until it holds the claim,
+       which is ``t+2`` at the earliest, so the retried step reaches stage 6
+       no earlier than ``t+8``. The holder is never refused for the second
+       beat, because while a mark is set only the holder can get a record
+       through and it has one step in flight. A holder whose leaf step finds
+       no credit is refused again, keeps its mark and the claim, and runs
+       again.
+     - ``fair``, the record-heavy run, and the bound monitor.
+   * - K6
+     - A holder whose leaf step needs ``fit_node``. It requests only in cycles
+       with no node step in stages 1 to 3 and no line or command arriving, so
+       unmarked contexts' child, pop and node steps can be picked around it
+       and the pick pointer can pass it several times.
+     - none, works
+     - None needed. An unmarked context cannot send a record past the holder,
+       because its record-making step is refused and marked. Every unmarked
+       context in the end either waits for a line or reaches a record-making
+       step and is marked, and lines come at most every second cycle, so the
+       holder is picked. Only its latency grows. The mask comes from
+       registers and keeps the pick to one cycle.
+     - ``claims``, the record-heavy run and the pick-property monitor.
+   * - K7
+     - A holder whose step is a status record needs a credit in hand to be
+       picked at all.
+     - none, works
+     - None needed. Under back-pressure it is not picked until a credit comes
+       back, and no other context can take that credit. The top returns
+       credits as its slots drain, whatever the walker does.
+     - ``fair`` at ``CTX_LIMIT`` 6, 16 and 32.
+   * - K8
+     - The holder's step is dropped for a line write or a command key write.
+     - none, works
+     - None needed. A leaf step can be dropped only in stages 1 and 2, since
+       stage 4 drops inner nodes alone. A drop before stage 6 neither refuses
+       nor lets through, so the mark and the claim stay, and the holder is not
+       masked and is picked again. Lines come only for reads already
+       outstanding, at most one a context, so such drops end.
+     - ``claims`` (line writes against held claims).
+   * - K9
+     - The holder's step is dropped in stage 6 because a command is about to
+       start.
+     - none, works
+     - None needed. That drop is neither a refusal nor a pass, so the mark and
+       the claim stay. While the claim is held only the holder can get a
+       record through, so no context is released and at most as many commands
+       arrive as there are free contexts, one every three cycles at most.
+     - ``claims`` (command starts against held claims).
+   * - K10
+     - The holder's scan ends, and the context is released and given a new
+       scan.
+     - none, works
+     - None needed. The refused step is then the status record, and getting
+       through stage 6 clears its mark and releases the claim in the same
+       cycle, before ``cmd_free`` pulses and before the scheduler frees the
+       context. No mark or claim outlives a scan, and the new scan starts
+       unmarked.
+     - ``fair`` (scans of limit 0), ``claims``, and the claim block's
+       assertion.
+   * - K11
+     - Reset while a claim is held.
+     - none, works
+     - None needed. The walker's ``rst_n`` clears the marks, the flag and the
+       claim, sets the claim number to 0, and restores two credits and idle
+       contexts in the same cycles. ``hrst_n`` does not reach the walker.
+     - ``claims`` (resets with claims held), the walker run ``reset``, and the
+       tile runs ``rst`` and ``bothrst``.
+   * - K12
+     - ``CTX_LIMIT`` lowered below the walker's live scans. No live scan is
+       stopped, so with 32 live scans and ``CTX_LIMIT`` written to 6 a record
+       can wait for 31 others, against ``CTX_LIMIT`` - 1 = 5.
+     - blocks the bound as first written
+     - The specification states the bound per context, one record of each
+       other context, which is ``CTX_LIMIT`` - 1 only while the limit is
+       unchanged. The bound monitor counts records per context and checks the
+       total against the contexts that hold a scan during the wait, not
+       against the register. ``claims`` should lower the limit once with
+       scans live.
+     - The bound monitor in the tile runs ``rst``, ``hrst`` and ``bothrst``,
+       whose passes lower ``CTX_LIMIT`` in mid-traffic, and in ``claims``.
+   * - K13
+     - A record-making step dropped in stage 6 only by command starts is never
+       marked, and the pick pointer moves past it as in release 1.1.
+     - outside the bound
+     - None needed for the bound as specified, which counts refusals only.
+       Each such drop needs a command at that walker in the very cycle the
+       step is in stage 6. If it should count, marking a record-making step
+       dropped for a command start is safe, because such a drop is never a
+       pass.
+     - ``claims`` (command starts against record-making steps).
+   * - K14
+     - Throughput while a mark is set. After a holder gets through in cycle
+       ``t``, the next holder's step reaches stage 6 in ``t+8`` at the
+       earliest, so records leave at most one every eight cycles, against one
+       every two without marks. Every other record-making step that reaches
+       stage 6 in the meantime is refused and runs again, so a leaf visit can
+       use its four-cycle node slot twice. One refusal for the second beat is
+       enough to start this with credits free.
+     - costs margin
+     - The next claim is taken in the cycle of the pass, from the marks
+       less the holder's, which saves one cycle of the eight. Release 1.1
+       gave 8.32 cycles a visit against 16 for the walker and 1.96 against
+       2.0 for the tile.
+     - The walker's and the tile's workload runs and the record-heavy run.
+   * - K15
+     - Timing of the new terms. The kill gains a compare of the 5-bit claim
+       number with stage 6's context, and the kill fans out to the pick's
+       in-flight flags, the credit counter and stage 7. The mask decodes the
+       claim number ahead of the one-cycle pick, and the flag is the OR of the
+       32 next marks behind the stage-6 outcome. The walker closed with
+       +0.050 ns of setup at SS in run W.
+     - costs margin
+     - The search for the next holder keeps its round-robin mask in
+       registers, as the pick does, since a first ECO with the mask decoded
+       from the claim number missed setup by 0.36 ns at placement. Each
+       request still sees a single gate.
+     - Sign-off of the ECO configurations.
+   * - K16
+     - E4 allows one term ORed into the stage-6 kill, but the mask also puts
+       one gate in each of the 32 pick requests, and the block adds 71 flops
+       (marks, flag, claim and the round-robin mask of K15), two 32-bit
+       first-one finders and a 32-bit OR.
+     - cost only
+     - None needed, because none of it copies an existing cone. The block
+       reads the stage-6 context, the record flag, the credit count, the
+       second beat and the command start as they are. The change is 33
+       inserted gates and the new block, not one term.
+     - Equivalence of the netlist after the ECO with a fresh synthesis of the
+       patched RTL, and sign-off of the ECO configurations.
+
+No case was found in which the bound or progress fails for the mechanism as
+designed. K12 changes how the bound is stated and checked, and K13 is left
+outside it by the plan's definition of a refusal. K14 and K15 can only be
+settled by the record-heavy run and by sign-off of the ECO configurations.

@@ -587,7 +587,11 @@ revision. The dispatcher applies the context limit with its credits.
    * - ``res_valid``
      - After reset the walker may send two records (four beats) before its
        first ``res_credit``. The two beats of a record come in consecutive
-       cycles, and beats of different records never interleave.
+       cycles, and beats of different records never interleave. From release
+       1.2, while a record that was refused a credit waits, the walker sends
+       at most one record of each other context, so at most ``CTX_LIMIT`` - 1
+       while the limit is unchanged. The counting rule is in the tile
+       specification, "Result fairness".
    * - ``rq_want``, ``rq_grant``
      - ``rq_want`` pulses once for each request the walker queues. The top
        grants only announced requests, so a grant always finds a request

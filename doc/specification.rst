@@ -278,6 +278,76 @@ in cycle ``k+2`` and its second half in ``k+3``. The walker therefore accepts a
 line at most every second cycle, and the top never sends two lines to one
 walker in consecutive cycles.
 
+Result fairness
+---------------
+
+A record leaves a walker only with a result credit. The walker holds two
+credits after reset and gets one back with every ``res_credit`` pulse. The
+step that makes a record (a leaf in range, or the status record) takes its
+credit in stage 6 of the walker's pipeline, and the record's first beat is on
+``res_valid`` two cycles later. The step is refused in stage 6 if no credit is
+left, if the record one stage ahead still has its second beat to send, or, from
+release 1.2, if another context holds the claim described below. A refused
+step is dropped and its context is picked again later. Steps dropped earlier
+for line and command writes are not refused, and neither is a step dropped in
+stage 6 because a command is about to start.
+
+From release 1.2 on, a refused record can be overtaken only a bounded number of
+times. From the cycle in which a context's record is first refused until the
+cycle in which it takes a credit, the walker sends at most one record of each
+other context, counting a record in the cycle its step takes the credit. A
+context whose scan ends during the wait and which takes a new scan still counts
+once, and records of other walkers do not count. The dispatcher fills at most
+``CTX_LIMIT`` contexts of a walker and every command takes the lowest free one,
+so with ``CTX_LIMIT`` unchanged this is at most ``CTX_LIMIT`` - 1 records (31
+at the reset value). A write that lowers ``CTX_LIMIT`` stops no live scan, so
+after one the bound is one less than the number of contexts that hold a scan
+during the wait. Releases 1.0 and 1.1 have no bound. There, with scans of
+limit 0 under back-pressure and ``CTX_LIMIT`` at 6 to 16, one scan was
+overtaken by up to 254 later scans.
+
+The walker keeps the bound with a claim on the next credit. Every context
+whose record is refused is marked, and while any context is marked only the
+context that holds the claim may take a credit. The claim goes round the marked
+contexts in context order, starting above the last holder, and moves on when
+the holder's step gets through stage 6. Marked contexts other than the holder
+are left out of the pick, so their steps do not use up the pick's turns, and
+the pick itself is still the one-cycle round-robin described under "Walker".
+Reset clears the marks and the claim.
+
+Take a walker with ``CTX_LIMIT`` 6 whose contexts 0 to 5 each hold a scan of
+limit 0, so each has only its status record to send, under back-pressure that
+lets credits come back one at a time. When a credit comes back, several status
+records can reach stage 6 in a row, and at most one of them gets the credit.
+Say context 2 held the claim last, for its previous scan. Its new status
+record is then refused, and contexts 3, 4, 5, 0 and 1 are all marked by the
+time the next credits return. The credits then go out as in the table, and context 2's record
+waits for five others. That is ``CTX_LIMIT`` - 1, the worst case. A new scan
+that takes context 3 after credit 1 is marked when its own status record is
+refused, and that record waits until context 2's has been sent.
+
+.. list-table:: Credits returned while context 2 waits (``CTX_LIMIT`` 6)
+   :header-rows: 1
+
+   * - Credit
+     - Record sent
+   * - 1
+     - status record of context 3
+   * - 2
+     - status record of context 4
+   * - 3
+     - status record of context 5
+   * - 4
+     - status record of context 0
+   * - 5
+     - status record of context 1
+   * - 6
+     - status record of context 2
+
+The throughput limits are those of release 1.1. A walker needs at most 16
+cycles a visit in its workload run, and the tile at most 2.0 cycles a visit in
+its workload run (1.96 at release 1.1) and in the record-heavy run.
+
 Fixed latencies
 ---------------
 
