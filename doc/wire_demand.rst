@@ -794,16 +794,15 @@ west margin beside W6 is at 40% with the command register, its drivers and
 the pins' input buffers (44% beside the pins' stretch), A0 is at 36% with the
 result FIFO and merge, and the hub is at 59.1% with both copies' drivers.
 
-Channel A and V2 do not fit, because everything that channel A exchanges
-with the hub climbs V2. The result bus and the banks of W0 and W1 are 524
-wires, with the scan and clock wires 544 along A1 on 400 tracks (136%), and
-V2-1 carries them with the south pins and the scan wires of W3 to W7, 687
-wires and 5 stack tracks on 390 M5 and M7 tracks (177%). X2A and X2B, where
-they turn, are over in the same way, and so is the exit from X2B into the
-hub. A0 and X1A are at 94% with the result bus and W0's bank. The design
-review's G1 and G4 count M2 along the channels and M3 along V2, which this
-script leaves to the cells. Counted that way, A1 would use 544 of 664 tracks
-and V2-1 692 of 694, so V2 stays full even then.
+The script reads channel A and V2 as over their tracks, because in its plan
+everything that channel A exchanges with the hub climbs V2. The result bus
+and the banks of W0 and W1 are 524 wires, with the scan and clock wires 544
+along A1 on 400 tracks (136%), and V2-1 carries them with the south pins and
+the scan wires of W3 to W7, 687 wires and 5 stack tracks on 390 M5 and M7
+tracks (177%). X2A and X2B, where they turn, are over in the same way, and so
+is the exit from X2B into the hub. A0 and X1A are at 94% with the result bus
+and W0's bank. The router fitted all of them in run W, as the section
+"Against the router" shows.
 
 .. list-table:: Segments over their tracks
    :header-rows: 1
@@ -867,6 +866,243 @@ This count leaves open the local wiring inside a segment, the routes inside
 the hub, the spread of the result and command pins across the west margin,
 and the 20% by which the spacing rule undercounted run I's repair.
 
+Against the router
+------------------
+
+Run W, the closing run of release 1.1 at commit bab5113, routed the tile with
+no gcell over capacity in global routing and no violation left by the
+detailed router, channel A and V2 included (run record "Tile: release 1.1,
+one pin row per channel"). The figures below come from the routed database
+in the build folder, which is run W's rebuild at the same commit. The layout
+is the same at a fixed thread count, and the route log of that build (12
+threads) reads the same global-route usage over the die as run W's record
+(31% of M2, 27% of M3 and 37% of M4), the same tightest window (124% at
+(319.2, 279.3) um) and the same burn-down of the detailed router, from 18,680
+violations to none.
+
+``scripts/route_usage.tcl`` reads a copy of that database in the layout tool
+(``make route-usage``, run at 4 threads). For each box and each layer it counts the nets
+that cross every gcell boundary (0.57 um apart) in the layer's direction,
+once in the global router's guides and once in the detailed wires. A wire
+counts when its centre line lies in the box. The estimate puts the same bits
+on every cut of a segment, so it compares with the peak over the cuts, and
+the mean shows how even the load is. The free tracks are those of the
+database's track grid that no supply shape closes anywhere along the box. An
+excerpt of the output is kept in ``runs/wire_demand_router_usage.txt``.
+
+.. list-table:: The estimate against run W's router, per layer
+   :header-rows: 1
+
+   * - Segment
+     - Layer
+     - Estimate (used/available)
+     - Global route, peak
+     - Detailed route, peak (mean)
+     - Free tracks
+   * - A1 along
+     - M2
+     - 0/264
+     - 215
+     - 207 (169)
+     - 266
+   * -
+     - M4
+     - 229/229
+     - 192
+     - 231 (211)
+     - 230
+   * -
+     - M6
+     - 315/171
+     - 148
+     - 173 (160)
+     - 172
+   * -
+     - all
+     - 544/400
+     - 539
+     - 579 (540)
+     - 668
+   * - X2A along
+     - M2
+     - 0/264
+     - 138
+     - 109 (71)
+     - 264
+   * -
+     - M4
+     - 229/229
+     - 157
+     - 189 (172)
+     - 230
+   * -
+     - M6
+     - 325/171
+     - 127
+     - 162 (146)
+     - 172
+   * -
+     - all
+     - 554/400
+     - 422
+     - 459 (388)
+     - 666
+   * - X2A across
+     - M3
+     - 0/304
+     - 232
+     - 205 (157)
+     - 306
+   * -
+     - M5
+     - 224/224
+     - 184
+     - 189 (135)
+     - 233
+   * -
+     - M7
+     - 487/166
+     - 145
+     - 160 (119)
+     - 174
+   * -
+     - all
+     - 711/390
+     - 561
+     - 550 (410)
+     - 713
+   * - V2-1 along
+     - M3
+     - 0/304
+     - 253
+     - 262 (224)
+     - 306
+   * -
+     - M5
+     - 224/224
+     - 198
+     - 211 (188)
+     - 233
+   * -
+     - M7
+     - 468/166
+     - 166
+     - 170 (155)
+     - 174
+   * -
+     - all
+     - 692/390
+     - 610
+     - 629 (567)
+     - 713
+   * - X2B across
+     - M3
+     - 0/304
+     - 240
+     - 255 (234)
+     - 306
+   * -
+     - M5
+     - 224/224
+     - 198
+     - 203 (180)
+     - 233
+   * -
+     - M7
+     - 463/166
+     - 159
+     - 172 (155)
+     - 174
+   * -
+     - all
+     - 687/390
+     - 597
+     - 612 (569)
+     - 713
+   * - hub exit over X2B's north edge
+     - M3
+     - 0/304
+     - 234
+     - 247
+     - 306
+   * -
+     - M5 and M7
+     - 687/390
+     - 349
+     - 347
+     - 433
+   * -
+     - all
+     - 687/390
+     - 583
+     - 594
+     - 739
+
+The estimate's tracks agree with the database to within 5% on every layer
+(171 against 172 free M6 tracks along A1, 166 against 174 M7 tracks along
+V2-1, and 264 and 304 against 266 and 306 on M2 and M3). Its wrong assumption
+is that M2 and M3 are left to the cells. It gives the buses only M4 and M6
+along a channel and M5 and M7 along V2, and shows what is left over on the
+upper layer, so every segment it fails is over on M6 or M7. The router filled
+M4 and M6 along A1 and M7 along V2-1 up to their free tracks at the busiest
+cut (231, 173 and 170 wires) and took the rest on M2 along channel A (207
+wires at A1's busiest cut) and on M3 up V2 (262 at V2-1's), about a third of
+the wires in both places. The cells of A1 and V2-1 filled 12.6% and 13.6%
+of their sites at placement (same run record), so they leave most of M2 and
+M3 to the router.
+
+Counted in wires, the estimate is close in A1 and high in V2. Along A1 the
+router carried 540 wires on average and 579 at the busiest cut, against the
+estimate's 544. Up V2-1 it carried 567 and 629 against 692, across X2A 410
+and 550 against 711, and into the hub over X2B's north edge 594 against 687.
+On M2 to M7 the busiest cuts used 87% of A1's 668 free tracks, 88% of
+V2-1's 713 and 80% of the 739 at the hub exit.
+
+The wires are not the buses that the estimate plans. The script also traces
+the nets at the middle cut of A1, A2, V2-1 and the hub exit back through
+their repeaters to the block that drives them:
+
+.. list-table:: Nets at the middle cut, by driving block (run W)
+   :header-rows: 1
+
+   * - Cut
+     - Nets
+     - Largest groups
+   * - A1, x = 209.19 um
+     - 543
+     - copy A 333 (264 line, 69 command), ``u_merge`` 115, W0's bank 58,
+       W2's bank 24
+   * - A2, x = 353.40 um
+     - 359
+     - copy A's line bits 203, from W2's pins 145 (142 of them end in its
+       bank)
+   * - V2-1, y = 216.03 um
+     - 593
+     - ``u_merge`` 137, banks of W0, W1 and W2 236, copy A 117, ``u_ahb``
+       and top-level inputs 54
+   * - hub exit, y = 294.12 um
+     - 584
+     - ``u_merge`` 104, banks of W0 to W4 232, copy A 79, copy B 65,
+       top-level inputs 37, ``u_dispatch`` 28
+
+Copy A's bits run along channel A to W0 and W1, where the estimate runs them
+on M6 over row 1 and drops them across the channel, and 203 of its line bits
+run along A2 to W2's pins instead of dropping straight onto them. The result
+bus and W0's bank are 115 and 58 nets at A1's middle against 210 and 157 in
+the estimate, and the banks of W0 and W1 are 157 nets up V2-1 against 314.
+Another 79 nets of W2's bank climb V2 with them, where the estimate sends the
+whole bank over W5. The wires from W2's pins to its bank run along A2, which
+the estimate does not count at all. Run W routed channel A's traffic without
+G4's fallback.
+
+We keep the model. With M2 and M3 added and nothing else changed it would
+read V2-1 at 692 of 694 tracks and X2A at 711 of 694 across, which is no
+nearer the router, because the copies' real routes and the wiring from the
+walkers' pins to their banks are still missing from it. The estimate
+overcounts channel A and V2 for the release 1.1 outline by the figures
+above, and run W's router is the reference there. The six items stay listed
+as the estimate's misses, and its self-test expects them.
+
 Earlier estimates
 -----------------
 
@@ -881,10 +1117,3 @@ did not confirm (floorplan document of release 1.0, section "Channel width"). Th
 came from the script as released in 1.0, which counted nets leaving a segment
 against all tracks across its boundary and so included the tracks over the
 walkers beside it.
-
-The layout did better than this count. The release 1.1 tile (commit bab5113)
-routed with no gcell over capacity in global routing and no violation left by
-the detailed router, V2 and channel A included; the router used 31% of M2,
-27% of M3 and 37% of M4 over the die (run record "Tile: release 1.1, one pin row per channel"). The
-six items stay listed as the estimate's misses, and the script's self-test
-expects them.

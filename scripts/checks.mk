@@ -142,3 +142,14 @@ check-floorplan-rse_tile: place-rse_tile
 	  --lef $(CELL_LEFS) $(call macro_lefs,rse_tile)
 
 .PHONY: check-floorplan-rse_tile
+
+# Router usage per layer in channel A and V2 of the routed tile, for the
+# wire-demand document; it reads a copy of the database
+route-usage: route-rse_tile
+	@mkdir -p $(CHECKS)/route_usage
+	@cp $(BUILD)/rse_tile/routed.odb $(CHECKS)/route_usage/routed.odb
+	@USAGE_DB=$(CHECKS)/route_usage/routed.odb $(call pnr_run,scripts/route_usage.tcl,$(CHECKS)/route_usage/usage.txt) \
+	  || { tail -5 $(CHECKS)/route_usage/usage.txt; exit 1; }
+	@echo "router usage in $(CHECKS)/route_usage/usage.txt"
+
+.PHONY: route-usage
