@@ -45,6 +45,7 @@ DESIGNS :=
 -include scripts/checks.mk
 -include scripts/handoff.mk
 -include scripts/handoff_files.mk
+-include eco/rules.mk
 
 macro_lefs = $(foreach m,$($(1)_MACROS),$(KIT_LEF_DIR)/$(m).lef) $($(1)_MACRO_LEFS)
 macro_libs = $(foreach m,$($(1)_MACROS),$(KIT_LIB_DIR)/$(m).lib) $($(1)_MACRO_LIBS)
