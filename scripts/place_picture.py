@@ -19,6 +19,7 @@ KINDS = [
     ("buffer", 0x1f77b4),
     ("logic", 0x2ca02c),
     ("tap", 0x7f7f7f),
+    ("marked", 0xff7f0e),
 ]
 PREFIXES = [("SDF", "flop"), ("DFF", "flop"), ("ICG", "clock gate"), ("BUF", "buffer"), ("INV", "buffer"),
             ("HB", "buffer"), ("TAPCELL", "tap")]
@@ -39,6 +40,7 @@ def main():
     parser.add_argument("--lef", nargs="+", action="extend", required=True, help="LEFs with cell and walker sizes")
     parser.add_argument("--walker", default="rse_walker", help="walker master name")
     parser.add_argument("--width", type=int, default=1400, help="picture width in pixels")
+    parser.add_argument("--mark", nargs="*", default=[], help="instance name prefixes drawn in the marked colour")
     parser.add_argument("--output", required=True, help="PNG to write")
     args = parser.parse_args()
 
@@ -59,11 +61,15 @@ def main():
 
     counts = dict.fromkeys(layers, 0)
     missing = set()
-    for _name, master, x, y, orient in components:
+    for name, master, x, y, orient in components:
+        if master.startswith("FILLER"):
+            continue
         if master not in sizes:
             missing.add(master)
             continue
         kind = kind_of(master, args.walker)
+        if any(name.startswith(prefix) for prefix in args.mark):
+            kind = "marked"
         x1, y1, x2, y2 = box_of(x, y, orient, sizes[master])
         top.shapes(layers[kind]).insert(db.DBox(x1, y1, x2, y2))
         counts[kind] += 1
