@@ -344,9 +344,11 @@ refused, and that record waits until context 2's has been sent.
    * - 6
      - status record of context 2
 
-The throughput limits are those of release 1.1. A walker needs at most 16
-cycles a visit in its workload run, and the tile at most 2.0 cycles a visit in
-its workload run (1.96 at release 1.1) and in the record-heavy run.
+The throughput limits are those of release 1.1, both in the workload runs. A
+walker needs at most 16 cycles a visit, and the tile at most 2.0 (1.96 at
+release 1.1). The bound costs throughput only where records wait for credits
+or for each other, so a record-heavy run is measured before and after the
+change as well.
 
 Fixed latencies
 ---------------
