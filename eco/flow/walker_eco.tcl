@@ -435,6 +435,28 @@ proc eco_chain_inst {name} {
   return $inst
 }
 
+# A scan link between flops on different clock leaves gets a buffer: the
+# capture leaf can be 20 ps later than the launch leaf at FF, and a bare
+# QN to SI wire then holds by a few ps only.
+set hold_buffers {}
+proc eco_hold_link {net launch capture} {
+  global hold_buffers new_insts
+  if {[[$launch findITerm CLK] getNet] eq [[$capture findITerm CLK] getNet]} {
+    return $net
+  }
+  set base "eco_scan_hold_[llength $hold_buffers]"
+  set buffer [odb::dbInst_create [flow_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $base]
+  set driven [odb::dbNet_create [flow_block] "${base}_out"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $driven
+  $buffer setLocation {*}[$capture getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend hold_buffers $buffer
+  lappend new_insts $buffer
+  eco_touch $driven
+  return $driven
+}
+
 set by_x {}
 foreach inst $new_flops {
   lappend by_x [list $inst [lindex [$inst getLocation] 0]]
@@ -474,28 +496,48 @@ foreach group $groups {
   set chain [lindex [lindex $chain_rows $row] 0]
   lappend used_chains $chain
 
-  # a path from the link's first flop to each nearest flop in turn
+  # A path from the link's first flop through the group, one clock leaf after
+  # the other, each leaf's flops by nearest neighbour, so that few links
+  # cross leaves.
   set from [eco_chain_inst [lindex [lindex $chain_rows $row] 2]]
   set to [eco_chain_inst [lindex [lindex $chain_rows [expr {$row + 1}]] 2]]
+  set by_leaf [dict create]
+  foreach inst $flops {
+    dict lappend by_leaf [[[$inst findITerm CLK] getNet] getName] $inst
+  }
   set order {}
   set here [$from getLocation]
-  set left $flops
-  while {[llength $left] > 0} {
+  while {[dict size $by_leaf] > 0} {
     set entries {}
-    foreach inst $left {
-      lappend entries [list $inst {*}[$inst getLocation]]
+    dict for {leaf members} $by_leaf {
+      foreach inst $members {
+        lappend entries [list $inst {*}[$inst getLocation]]
+      }
     }
-    set inst [eco_nearest $entries {*}$here]
-    lappend order $inst
-    set left [lsearch -all -inline -not -exact $left $inst]
-    set here [$inst getLocation]
+    set first [eco_nearest $entries {*}$here]
+    set leaf [[[$first findITerm CLK] getNet] getName]
+    set left [dict get $by_leaf $leaf]
+    dict unset by_leaf $leaf
+    while {[llength $left] > 0} {
+      set entries {}
+      foreach inst $left {
+        lappend entries [list $inst {*}[$inst getLocation]]
+      }
+      set inst [eco_nearest $entries {*}$here]
+      lappend order $inst
+      set left [lsearch -all -inline -not -exact $left $inst]
+      set here [$inst getLocation]
+    }
   }
 
   # The group hangs on the net that fed the second flop, hold buffers and all.
   set previous [[$to findITerm SI] getNet]
   eco_touch $previous
+  set launch $from
   foreach inst $order {
+    set previous [eco_hold_link $previous $launch $inst]
     [$inst findITerm SI] connect $previous
+    set launch $inst
     set qn [$inst findITerm QN]
     set previous [$qn getNet]
     if {$previous eq "NULL"} {
@@ -526,11 +568,14 @@ foreach group $groups {
     set previous $driven
     eco_touch $driven
   }
+  set previous [eco_hold_link $previous $launch $to]
   [$to findITerm SI] disconnect
   [$to findITerm SI] connect $previous
   lappend insertions [list $row $order]
   puts "eco: [llength $order] flops into chain $chain after [$from getName][expr {$inverted ? ", with an inverter" : ""}]"
 }
+
+puts "eco: [llength $hold_buffers] buffers on scan links between clock leaves"
 
 # chain list with the new flops; positions and polarity counted again
 set out [open $result_dir/scan_chains.tsv w]
