@@ -108,4 +108,4 @@ views-rse_walker_eco: finish-rse_walker_eco
 # placed picture of the ECO'd walker, the ECO's cells in orange
 runs/rse_walker_eco_place.png: finish-rse_walker_eco
 	$(GDS_PYTHON) scripts/place_picture.py --def $(ECO_WALKER)/final.def --lef $(CELL_LEFS) $(call macro_lefs,rse_walker) \
-	  --mark u_pipe.u_claim. eco_claim eco_scan_inv --output $@
+	  --mark u_pipe.u_claim. eco_ --output $@
