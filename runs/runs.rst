@@ -268,3 +268,23 @@ the walker of run W is the same layout), ``rse_tile_place.png``,
 ``rse_tile_place_cells.png`` and ``rse_tile_route.png`` (run W; earlier runs
 C, D, E, K and U). From run D on, slack and hold are sign-off's,
 with extracted parasitics and propagated clocks.
+   * - 2026-12-24 X
+     - walker ECO
+     - release 1.2 claim logic in release 1.1's routed walker: whole sign-off
+     - +0.056
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0 (router), DRC pass
+     - 17,425
+     - :doc:`walker_eco_1_2`
+   * - 2026-12-24 Y
+     - walker ECO
+     - scan links between clock leaves buffered: frozen, equiv, slack
+     - +0.056
+     - 0
+     - +0.006 (FF)
+     - 3 (global, edits)
+     - 0 (router)
+     - 17,425
+     - :doc:`walker_eco_1_2`
