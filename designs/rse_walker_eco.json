@@ -45,7 +45,8 @@
       "+test=fair +case=eco/cases/fair +ctx_limit=16",
       "+test=fair +case=eco/cases/fair +ctx_limit=32",
       "+test=claims +case=medium",
-      "+test=records +case=eco/cases/records"
+      "+test=records +case=eco/cases/records",
+      "+test=batches +case=eco/cases/batches +ctx_limit=15"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,15 +57,26 @@
    end
 --- a/tb/rse_walker_tb.sv
 +++ b/tb/rse_walker_tb.sv
-@@ -113,6 +113,7 @@
+@@ -7,6 +7,8 @@
+   localparam int STALL_CYCLES = 20000;
+   localparam int MAX_FAILURES = 30;
+   localparam int RESET_CYCLES = 16;
++  localparam int HOLD_CYCLES = 3000;
++  localparam int OPENING_CYCLES = 2700;
+ 
+   real clk_period;
+   logic clk;
+@@ -113,6 +115,9 @@
    int credit_percent;
    int traffic_rounds;
    int reset_request;
 +  int ctx_limit;
++  int batch_size;
++  int stall_every;
  
    // port state
    int rounds_done;
-@@ -150,6 +151,13 @@
+@@ -150,6 +155,32 @@
    logic [99:0] first_beat;
    bit free_expected;
  
@@ -76,10 +87,29 @@
 +  int most_overtaken;
 +  int most_overtaken_serial;
 +
++  // batches: commands wait until no scan is live, then fill batch_size contexts
++  int batch_left;
++  bit batch_claims;
++  int batch_first;
++  int batches;
++  int most_batch_overtaken;
++  int context_serial [0:31];
++  longint last_read [int];
++
++  // credit stalls, and the contexts whose data record was refused in one
++  bit stalling;
++  bit opening;
++  longint stall_due;
++  int hold_left;
++  int stalls;
++  bit stall_waiting [0:31];
++  bit stall_sent [0:31];
++  int stall_waits;
++
    // results
    longint visits;
    longint reads;
-@@ -181,7 +189,7 @@
+@@ -181,7 +212,7 @@
    endtask
  
    task automatic clear_state();
@@ -88,29 +118,128 @@
      for (int c = 0; c < 32; c++) begin
        context_busy[c] = 0;
        context_releasing[c] = 0;
-@@ -192,7 +200,12 @@
+@@ -192,6 +223,22 @@
        id_command[i] = 0;
        id_context[i] = 0;
        id_received[i] = 0;
 +      id_serial[i] = 0;
-     end
++    end
 +    started = 0;
 +    serial_done.delete();
 +    most_overtaken = 0;
 +    most_overtaken_serial = -1;
++    last_read.delete();
++    batch_left = 0;
++    batch_claims = 0;
++    stalling = 0;
++    opening = 0;
++    stall_due = cycle + stall_every;
++    stall_waits = 0;
++    for (int c = 0; c < 32; c++) begin
++      stall_waiting[c] = 0;
++      stall_sent[c] = 0;
+     end
      credits = 2;
      held_records = 0;
-     announced = 0;
-@@ -248,6 +261,8 @@
+@@ -219,6 +266,83 @@
+     return -1;
+   endfunction
+ 
++  // A batch of limit-1 scans alone checks the pick order at full rate. Any
++  // other batch is a claim round under back-pressure. It opens with
++  // OPENING_CYCLES without a credit, which the bound is not checked after,
++  // because some scans are still on their way to their first record. A stall
++  // follows every 4000 cycles.
++  task automatic start_batch();
++    batch_left = batch_size;
++    batch_claims = 0;
++    for (int i = 0; i < batch_size; i++) begin
++      if (u_case.limit((next_command + i) % u_case.command_count) != 16'd1) batch_claims = 1;
++    end
++    credit_percent = batch_claims ? 3 : 100;
++    stall_every = batch_claims ? 4000 : 0;
++    stall_due = cycle + stall_every;
++    if (batch_claims) begin
++      stalling = 1;
++      opening = 1;
++      hold_left = OPENING_CYCLES;
++    end
++    batch_first = started;
++    batches++;
++  endtask
++
++  // In an order batch the contexts read their last line, the leaf, in about
++  // the order they started, since the pick takes every ready context in turn.
++  // Records play no part here, as the claim orders those.
++  task automatic judge_batch_order();
++    for (int first = batch_first; first < started; first++) begin
++      int overtaken;
++      overtaken = 0;
++      for (int later = first + 1; later < started; later++) overtaken += int'(last_read[later] < last_read[first]);
++      if (overtaken > most_batch_overtaken) most_batch_overtaken = overtaken;
++    end
++  endtask
++
++  // HOLD_CYCLES without a credit is long enough for every live scan to reach
++  // its next record, so each scan with a data record to send has been refused
++  // by then (a status record is not picked without a credit). Each of them
++  // must then send before any other context sends twice.
++  task automatic end_stall();
++    stalling = 0;
++    stall_due = cycle + stall_every;
++    if (opening) begin
++      opening = 0;
++      return;
++    end
++    stall_waits = 0;
++    for (int c = 0; c < 32; c++) begin
++      stall_waiting[c] = 0;
++      stall_sent[c] = 0;
++    end
++    for (int id = 0; id < 256; id++) begin
++      if (id_live[id] && id_received[id] + 1 < u_case.record_total[id_command[id]]) begin
++        stall_waiting[id_context[id]] = 1;
++        stall_waits++;
++      end
++    end
++    stalls++;
++  endtask
++
++  task automatic note_record_after_stall(int context_index);
++    if (stall_sent[context_index]) begin
++      for (int c = 0; c < 32; c++) begin
++        if (stall_waiting[c]) begin
++          fail($sformatf("context %0d sent a second record since the credit stall while context %0d still waits",
++                         context_index, c));
++          break;
++        end
++      end
++    end
++    stall_sent[context_index] = 1;
++    if (stall_waiting[context_index]) begin
++      stall_waiting[context_index] = 0;
++      stall_waits--;
++    end
++  endtask
++
+   function automatic bit chance(int percent);
+     rng = step(rng);
+     return int'(rng[15:0] % 16'd100) < percent;
+@@ -248,6 +372,13 @@
      last_status_cycle = -1;
      first_beat = '0;
      rng = 32'h3C6E_F372;
 +    if (!$value$plusargs("ctx_limit=%d", ctx_limit)) ctx_limit = 32;
 +    if (ctx_limit < 1 || ctx_limit > 32) ctx_limit = 32;
++    batch_size = 0;
++    batches = 0;
++    most_batch_overtaken = 0;
++    stall_every = 0;
++    stalls = 0;
      for (int i = 0; i < 32; i++) begin
        line_context[i] = '0;
        line_index[i] = '0;
-@@ -306,7 +321,7 @@
+@@ -306,7 +437,7 @@
            end
          end
        end
@@ -119,7 +248,13 @@
  
        // records: two beats in consecutive cycles, each record against a credit
        if (second_beat) begin
-@@ -339,6 +354,14 @@
+@@ -334,13 +465,23 @@
+                              record, u_case.record(index, position)));
+             end
+             id_received[id] = position + 1;
++            if (stall_waits > 0) note_record_after_stall(id_context[id]);
+             if (verbose) $display("cycle %0d: scan ID %0d record %0d %h", cycle, id, position, record);
+             if (record[191] && context_reading[id_context[id]]) begin
                fail($sformatf("scan ID %0d ended while context %0d still waits for a line", id, id_context[id]));
              end
              if (record[191]) begin
@@ -133,17 +268,63 @@
 +              end
                id_live[id] = 0;
                live_count--;
++              if (batch_size > 0 && live_count == 0 && !batch_claims) judge_batch_order();
                completed++;
-@@ -437,6 +460,8 @@
+               context_releasing[id_context[id]] = 1;
+               free_expected = 1;
+@@ -356,9 +497,17 @@
+         second_beat = 1;
+       end
+ 
+-      // the top frees room for records at its own pace
++      // the top frees room for records at its own pace, except in a stall
++      if (stall_every > 0 && !stalling && live_count > 0 && cycle >= stall_due) begin
++        stalling = 1;
++        hold_left = HOLD_CYCLES;
++      end
++      if (stalling) begin
++        if (credits == 0 || live_count == 0 || opening) hold_left--;
++        if (hold_left <= 0) end_stall();
++      end
+       res_credit <= 1'b0;
+-      if (held_records > 0 && chance(credit_percent)) begin
++      if (held_records > 0 && !stalling && chance(credit_percent)) begin
+         held_records--;
+         credits++;
+         res_credit <= 1'b1;
+@@ -379,6 +528,7 @@
+         end else begin
+           if (verbose) $display("cycle %0d: context %0d reads line %h", cycle, rq_ctx, rq_addr);
+           context_reading[rq_ctx] = 1;
++          last_read[context_serial[rq_ctx]] = cycle;
+           line_context[(line_head + line_count) % 32] = rq_ctx;
+           line_index[(line_head + line_count) % 32] = rq_addr[15:0];
+           line_due[(line_head + line_count) % 32] = cycle + LATENCY;
+@@ -427,8 +577,13 @@
+         cmd_data <= {56'h0, 8'(command_index % 256), u_case.limit(command_index), u_case.root(command_index)};
+         command_beat = 0;
+       end else if (rounds_done < traffic_rounds && free_count > 0 && !id_live[next_command % 256] &&
++                   (!stalling || opening) && (batch_size == 0 || batch_left > 0 || live_count == 0) &&
+                    chance(command_percent)) begin
+         int context_index;
++        if (batch_size > 0) begin
++          if (batch_left == 0) start_batch();
++          batch_left--;
++        end
+         context_index = lowest_free_context();
+         command_index = next_command;
+         free_count--;
+@@ -437,6 +592,9 @@
          id_command[command_index % 256] = command_index;
          id_context[command_index % 256] = context_index;
          id_received[command_index % 256] = 0;
 +        id_serial[command_index % 256] = started;
++        context_serial[context_index] = started;
 +        started++;
          live_count++;
          if (first_command_cycle < 0) first_command_cycle = cycle;
          if (verbose) $display("cycle %0d: command %0d into context %0d", cycle, command_index, context_index);
-@@ -480,7 +505,7 @@
+@@ -480,7 +638,7 @@
      if (reads != longint'(rounds) * u_case.total_reads) begin
        fail($sformatf("%0d line reads, the model gives %0d", reads, rounds * u_case.total_reads));
      end
@@ -152,7 +333,7 @@
      if (announced != granted) fail($sformatf("%0d requests announced, %0d granted at rest", announced, granted));
    endtask
  
-@@ -499,10 +524,10 @@
+@@ -499,10 +657,10 @@
      wait_clk(2);
  
      case (test_name)
@@ -165,14 +346,21 @@
                   last_status_cycle - first_command_cycle);
          $display("FIGURE cycles_per_visit %.2f",
                   real'(last_status_cycle - first_command_cycle) / real'(u_case.total_visits));
-@@ -532,6 +557,35 @@
-           reset_request = 1;
-           wait (rst_n === 1'b0);
-           wait (rst_n === 1'b1);
-+        end
-+        run_rounds(1);
-+        check_totals(1);
-+      end
+@@ -517,8 +675,10 @@
+       "credit": begin
+         // records drain slowly, in long stalls
+         credit_percent = 3;
++        stall_every = 10000;
+         run_rounds(1);
+         check_totals(1);
++        $display("credit: %0d stalls of %0d cycles without a credit", stalls, HOLD_CYCLES);
+       end
+       "reset": begin
+         command_percent = 60;
+@@ -536,6 +696,47 @@
+         run_rounds(1);
+         check_totals(1);
+       end
 +      "fair": begin
 +        // scans of equal work under result back-pressure
 +        credit_percent = 3;
@@ -198,6 +386,22 @@
 +          reset_request = 1;
 +          wait (rst_n === 1'b0);
 +          wait (rst_n === 1'b1);
-         end
-         run_rounds(1);
-         check_totals(1);
++        end
++        run_rounds(1);
++        check_totals(1);
++      end
++      "batches": begin
++        batch_size = ctx_limit;
++        run_rounds(1);
++        check_totals(1);
++        $display("batches: %0d batches of %0d scans, %0d stalls, a scan of an order batch overtaken by %0d at its leaf",
++                 batches, batch_size, stalls, most_batch_overtaken);
++        $display("FIGURE batch_overtaken %0d", most_batch_overtaken);
++        if (most_batch_overtaken > batch_size / 2) begin
++          fail($sformatf("a scan of an order batch read its leaf after %0d later scans, more than %0d",
++                         most_batch_overtaken, batch_size / 2));
++        end
++      end
+       default: fail({"unknown test ", test_name});
+     endcase
+     finish_run();

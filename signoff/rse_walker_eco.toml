@@ -38,7 +38,9 @@ max = 0
 
 # The monitors of the credit bound and of the pick's round robin are bound
 # into the walker's pipeline and scheduler, so they run as a bench of their
-# own, with every run of the walker's bench.
+# own, with every run of the walker's bench. The mutant check builds a
+# flattened walker, in which the binds find no module, so there the monitors
+# do not run and this bench judges the ports alone.
 [[extra_bench]]
 top = "rse_walker_tb"
 files = ["build/eco/tb/models/ICGx1_ASAP7_75t_R.sv", "build/eco/tb/rse_tb_case.sv", "build/eco/tb/rse_tb_line_store.sv", "build/eco/tb/rse_walker_tb.sv", "eco/tb/rse_tb_credit_bound.sv", "eco/tb/rse_tb_pick_order.sv"]
@@ -55,6 +57,7 @@ plusargs = [
   "+test=fair +case=eco/cases/fair +ctx_limit=32",
   "+test=claims +case=medium",
   "+test=records +case=eco/cases/records",
+  "+test=batches +case=eco/cases/batches +ctx_limit=15",
 ]
 
 [[mode]]
