@@ -185,19 +185,21 @@ ci-early-rse_walker: place-rse_walker
 ci-early-rse_tile: views-rse_walker synth-rse_tile
 	$(SIGNOFF) run signoff/rse_tile.toml --early $(BUILD)/rse_tile/synth.v --out $(CI_OUT)/rse_tile_early
 
-ci: tools-check ci-model ci-function-rse_walker ci-function-rse_tile ci-flow ci-early-rse_walker ci-early-rse_tile ci-checks
+ci: tools-check ci-model ci-function-rse_walker ci-function-rse_tile ci-eco ci-flow ci-early-rse_walker ci-early-rse_tile ci-checks
 
-# Sign-off, outside CI: every level to GDS, the sign-off command on each
-# (walker first, since the tile's run needs its verdict), then the own checks.
+# Sign-off, outside CI: every level of release 1.1 to GDS and the sign-off
+# command on each (walker first, since the tile's run needs its verdict), then
+# the same for release 1.2's ECO, then the own checks of both releases.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 signoff: tools-check python-check gds-rse_walker views-rse_walker gds-rse_tile power-sources-rse_tile
 	$(SIGNOFF) run signoff/rse_walker.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/rse_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) -k own-checks
+	$(MAKE) signoff-eco
+	$(MAKE) -k own-checks own-checks-eco
 
 # Python 3.11 or later, the modules that the checks and the hand-off import,
-# KLayout's module for the GDS merge and the sign-off command. A long run
+# KLayout's module for the GDS merge, the sign-off command and patch. A long run
 # stops here rather than hours in.
 PYTHON_MODULES = pytest tomllib tkinter
 python-check:
@@ -208,11 +210,14 @@ python-check:
 	@$(GDS_PYTHON) -c 'import klayout.db' 2> /dev/null \
 	  || { echo "missing Python module klayout.db in $(GDS_PYTHON) (see README.rst, Using it)"; exit 1; }
 	@command -v $(SIGNOFF) > /dev/null || { echo "missing command: $(SIGNOFF)"; exit 1; }
+	@command -v patch > /dev/null || { echo "missing command: patch, which makes the ECO's sources"; exit 1; }
 	@echo "Python modules present: $(PYTHON_MODULES) klayout.db; sign-off command $(SIGNOFF)"
 
 help:
 	@echo "targets: synth-NAME floorplan-NAME place-NAME clock-NAME route-NAME finish-NAME gds-NAME"
 	@echo "         views-NAME equiv-NAME equiv-placed-NAME check-floorplan-NAME ci-flow ci"
+	@echo "release 1.2: eco-sources gds-rse_walker_eco views-rse_walker_eco gds-rse_tile_eco signoff-eco own-checks-eco"
+	@echo "         make handoff (RELEASE=1.2, or RELEASE=1.1)"
 	@echo "designs: $(DESIGNS)   THREADS=$(THREADS)"
 
 .PHONY: ci ci-flow ci-model signoff python-check help

@@ -10,6 +10,20 @@ HANDOFF_WORK = $(HANDOFF)/work
 # of the flow, whose stamps would rebuild a level after any edit of its
 # scripts. Run make gds-NAME and views-NAME first.
 
+# Release 1.2 is release 1.1's routed top with the ECO'd walker, whose final
+# files lie in a folder of their own (make signoff builds them). RELEASE=1.1
+# hands off release 1.1 from the same build folder.
+RELEASE ?= 1.2
+handoff_walker_1.1 = $(BUILD)/rse_walker
+handoff_walker_1.2 = $(BUILD)/rse_walker_eco
+HANDOFF_WALKER = $(handoff_walker_$(RELEASE))
+HANDOFF_WALKER_LEF ?= $(HANDOFF_WALKER)/rse_walker.lef
+
+# A level's final files. The tile's GDS at release 1.2 is the one merged
+# with the ECO'd walker, and an ECO keeps the floorplan of the level it starts from.
+handoff_from = $(if $(filter rse_walker,$(1)),$(HANDOFF_WALKER),$(BUILD)/$(1))
+handoff_gds = $(if $(filter 1.2-rse_tile,$(RELEASE)-$(1)),$(BUILD)/rse_tile_eco/final.gds,$(call handoff_from,$(1))/final.gds)
+
 # A level that another one reads as a block hands off the views that level
 # was built with; the others get theirs written here.
 handoff_blocks = $(foreach level,$(DESIGNS),$(if $(filter %/$(level).lef,$(foreach top,$(DESIGNS),$($(top)_MACRO_LEFS))),$(level)))
@@ -19,9 +33,9 @@ handoff_sram_levels = $(foreach level,$(DESIGNS),$(if $($(level)_MACROS),$(level
 handoff_on_srams = $(or $($(1)_MACROS),$(filter $(foreach level,$(handoff_sram_levels),%/$(level)_slow.lib),$($(1)_MACRO_LIBS)))
 
 # parasitics: one file a corner where the flow writes them, else its one SPEF
-handoff_spefs = $(or $(wildcard $(BUILD)/$(1)/final_*.spef),$(BUILD)/$(1)/final.spef)
+handoff_spefs = $(or $(wildcard $(call handoff_from,$(1))/final_*.spef),$(call handoff_from,$(1))/final.spef)
 handoff_spef_name = $(1)$(patsubst final%.spef,%,$(notdir $(2))).spef
-handoff_corner_spef = $(or $(wildcard $(BUILD)/$(1)/final_$(2).spef),$(BUILD)/$(1)/final.spef)
+handoff_corner_spef = $(or $(wildcard $(call handoff_from,$(1))/final_$(2).spef),$(call handoff_from,$(1))/final.spef)
 
 handoff_files = $(1).gds $(1).v $(foreach spef,$(call handoff_spefs,$(1)),$(call handoff_spef_name,$(1),$(spef))) \
   $(1).lef $(1)_slow.lib $(1)_fast.lib $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1)_floorplan.def
@@ -52,28 +66,38 @@ handoff_dirs = mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
 # A level and the tops that read it as a block must agree: no block's views
 # or layout may be newer than the final database of a top built with them.
 handoff_tops = $(sort $(1) $(foreach top,$(DESIGNS),$(if $(filter %/$(1).lef,$($(top)_MACRO_LEFS)),$(top))))
-handoff_agree = $(foreach top,$(call handoff_tops,$(1)),$(if $($(top)_MACRO_LEFS),\
+handoff_agree_built = $(foreach top,$(call handoff_tops,$(1)),$(if $($(top)_MACRO_LEFS),\
   for file in $($(top)_MACRO_LEFS) $($(top)_MACRO_LIBS) $(patsubst %_slow.lib,%_fast.lib,$($(top)_MACRO_LIBS)) \
     $(foreach lef,$($(top)_MACRO_LEFS),$(dir $(lef))final.gds); do \
     test ! $$file -nt $(BUILD)/$(top)/final.odb \
       || { echo "hand-off: $$file changed after $(BUILD)/$(top)/final.odb was built"; exit 1; }; \
   done;)) true
 
+# At release 1.2 the top's database is release 1.1's, which was built with
+# release 1.1's walker abstract: the ECO'd walker's must equal it. The top's
+# GDS must be merged from the walker's files as they stand.
+handoff_agree_eco = cmp -s $(BUILD)/rse_walker/rse_walker.lef $(HANDOFF_WALKER)/rse_walker.lef \
+    || { echo "hand-off: $(HANDOFF_WALKER)/rse_walker.lef differs from the abstract that the top was built with"; exit 1; }; \
+  test "$$(cat $(ECO_TILE)/gds.stamp 2> /dev/null)" = "$$($(call input_sum,$(eco_tile_gds_inputs),$(rse_tile_SRAMS)))" \
+    || { echo "hand-off: $(ECO_TILE)/final.gds is not merged from the walker's files as they stand (make gds-rse_tile_eco)"; exit 1; }
+
+handoff_agree = $(if $(filter 1.2,$(RELEASE)),$(handoff_agree_eco),$(call handoff_agree_built,$(1)))
+
 # GDS, netlist and parasitics
 handoff-layout-%:
 	@$(call handoff_agree,$*)
 	@$(call handoff_dirs,$*)
 	@# The GDS stage reruns only when the DEF's content changes, so the GDS may be older than the DEF.
-	@test -f $(BUILD)/$*/final.gds || { echo "hand-off: there is no $(BUILD)/$*/final.gds"; exit 1; }
-	@$(call handoff_fresh,$(BUILD)/$*/final.def,$(BUILD)/$*/final.v $(call handoff_spefs,$*))
-	@$(call handoff_copy,$*,$(BUILD)/$*/final.gds,$*.gds,$@)
-	@$(call handoff_copy,$*,$(BUILD)/$*/final.v,$*.v,$@)
+	@test -f $(call handoff_gds,$*) || { echo "hand-off: there is no $(call handoff_gds,$*)"; exit 1; }
+	@$(call handoff_fresh,$(call handoff_from,$*)/final.def,$(call handoff_from,$*)/final.v $(call handoff_spefs,$*))
+	@$(call handoff_copy,$*,$(call handoff_gds,$*),$*.gds,$@)
+	@$(call handoff_copy,$*,$(call handoff_from,$*)/final.v,$*.v,$@)
 	@$(foreach spef,$(call handoff_spefs,$*),$(call handoff_copy,$*,$(spef),$(call handoff_spef_name,$*,$(spef)),$@);)
 
 # Abstract and timing views at the slow and fast corners, one a session, from
 # the final database and its extraction.
 HANDOFF_VIEW_CORNERS = slow:SS fast:FF
-handoff_view_inputs = $(call stage_files,$(1),views) $(wildcard flow/$(1)/setup.tcl) $($(1)_SDC_FILES) $(BUILD)/$(1)/final.odb \
+handoff_view_inputs = $(call stage_files,$(1),views) $(wildcard flow/$(1)/setup.tcl) $($(1)_SDC_FILES) $(call handoff_from,$(1))/final.odb \
   $(foreach corner,SS FF,$(call handoff_corner_spef,$(1),$(corner))) $(patsubst %_slow.lib,%_fast.lib,$(call macro_libs,$(1)))
 handoff_view_results = $(foreach name,$(1).lef $(1)_slow.lib $(1)_fast.lib,$(HANDOFF)/$(1)/$(name))
 
@@ -81,22 +105,22 @@ handoff-views-%:
 	@$(call handoff_agree,$*)
 	@$(call handoff_dirs,$*)
 	@$(if $(filter $*,$(handoff_blocks)),\
-	  $(call handoff_fresh,$(BUILD)/$*/final.odb,$(BUILD)/$*/$*.lef $(BUILD)/$*/$*_slow.lib $(BUILD)/$*/$*_fast.lib); \
-	  $(foreach name,$*.lef $*_slow.lib $*_fast.lib,$(call handoff_copy,$*,$(BUILD)/$*/$(name),$(name),$@);),\
+	  $(call handoff_fresh,$(call handoff_from,$*)/final.odb,$(foreach name,$*.lef $*_slow.lib $*_fast.lib,$(call handoff_from,$*)/$(name))); \
+	  $(foreach name,$*.lef $*_slow.lib $*_fast.lib,$(call handoff_copy,$*,$(call handoff_from,$*)/$(name),$(name),$@);),\
 	$(call if_changed,$(HANDOFF_WORK)/$*/views.stamp,$(call handoff_view_inputs,$*),$(call pnr_words,$*),\
 	  for view in $(HANDOFF_VIEW_CORNERS); do \
 	    role=$${view%%:*}; corner=$${view##*:}; \
 	    echo "hand-off: $$role view of $* ($(THREADS) threads)"; \
 	    libs="$(call corner_libs,SS)"; libs=$${libs//_SS_/_$${corner}_}; \
-	    spef=$(BUILD)/$*/final_$$corner.spef; test -f $$spef || spef=$(BUILD)/$*/final.spef; \
+	    spef=$(call handoff_from,$*)/final_$$corner.spef; test -f $$spef || spef=$(call handoff_from,$*)/final.spef; \
 	    $(call design_env,$*) CELL_LIBS="$$libs" RSE_WRITE_VIEWS=1 VIEW_ROLE=$$role VIEW_SPEF=$$spef \
-	      STAGE_IN=$(BUILD)/$*/final.odb RESULT_DIR=$(HANDOFF)/$* REPORT_DIR=$(HANDOFF_WORK)/$* \
+	      STAGE_IN=$(call handoff_from,$*)/final.odb RESULT_DIR=$(HANDOFF)/$* REPORT_DIR=$(HANDOFF_WORK)/$* \
 	      $(call pnr_run,flow/$*/views.tcl,$(HANDOFF_WORK)/$*/views_$$role.log) \
 	      || { grep -E 'FLOW-FAIL|ERROR|Error' $(HANDOFF_WORK)/$*/views_$$role.log | head; exit 1; }; \
 	    grep '^views:' $(HANDOFF_WORK)/$*/views_$$role.log || true; \
-	    $(call handoff_origin,$*,$*_$$role.lib,$@,$(BUILD)/$*/final.odb $$spef); \
+	    $(call handoff_origin,$*,$*_$$role.lib,$@,$(call handoff_from,$*)/final.odb $$spef); \
 	  done; \
-	  $(call handoff_origin,$*,$*.lef,$@,$(BUILD)/$*/final.odb),\
+	  $(call handoff_origin,$*,$*.lef,$@,$(call handoff_from,$*)/final.odb),\
 	  $(call handoff_view_results,$*)))
 
 # Constraints of each mode as the layout tool writes them for the final
@@ -110,15 +134,15 @@ handoff-sdc-%:
 	@$(call handoff_dirs,$*)
 	@$(foreach mode,$(HANDOFF_MODES),\
 	  $(call if_changed,$(HANDOFF_WORK)/$*/$*_$(mode).sdc.stamp,scripts/handoff_sdc.tcl $(wildcard flow/lib/*.tcl) \
-	    constraints/$*_$(mode).sdc $($*_SDC_FILES) $(BUILD)/$*/final.odb $(call handoff_corner_spef,$*,SS) $(call macro_libs,$*),\
+	    constraints/$*_$(mode).sdc $($*_SDC_FILES) $(call handoff_from,$*)/final.odb $(call handoff_corner_spef,$*,SS) $(call macro_libs,$*),\
 	    $(call pnr_words,$*),\
 	    echo "hand-off: $(mode) constraints of $*"; \
-	    $(call design_env,$*) SDC_FILE=constraints/$*_$(mode).sdc STAGE_IN=$(BUILD)/$*/final.odb \
+	    $(call design_env,$*) SDC_FILE=constraints/$*_$(mode).sdc STAGE_IN=$(call handoff_from,$*)/final.odb \
 	      HANDOFF_SPEF=$(call handoff_corner_spef,$*,SS) HANDOFF_SDC=$(HANDOFF)/$*/$*_$(mode).sdc \
 	      $(call pnr_run,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/$*/sdc_$(mode).log) \
 	      || { grep -E 'ERROR|Error' $(HANDOFF_WORK)/$*/sdc_$(mode).log | head; exit 1; }; \
 	    grep -E '$(PNR_SDC_FAULTS)' $(HANDOFF_WORK)/$*/sdc_$(mode).log || true; \
-	    $(call handoff_origin,$*,$*_$(mode).sdc,$@,$(BUILD)/$*/final.odb constraints/$*_$(mode).sdc),\
+	    $(call handoff_origin,$*,$*_$(mode).sdc,$@,$(call handoff_from,$*)/final.odb constraints/$*_$(mode).sdc),\
 	    $(HANDOFF)/$*/$*_$(mode).sdc);)
 
 # The floorplan stage saves the outline, the blocks in their slots, the pins,
@@ -127,7 +151,7 @@ handoff-sdc-%:
 handoff-floorplan-%:
 	@$(call handoff_agree,$*)
 	@$(call handoff_dirs,$*)
-	@test ! $(BUILD)/$*/floorplan.def -nt $(BUILD)/$*/final.odb \
+	@test ! $(BUILD)/$*/floorplan.def -nt $(call handoff_from,$*)/final.odb \
 	  || { echo "hand-off: $(BUILD)/$*/floorplan.def is newer than the final database"; exit 1; }
 	@grep -q '^SPECIALNETS' $(BUILD)/$*/floorplan.def \
 	  || { echo "hand-off: $(BUILD)/$*/floorplan.def holds no power grid"; exit 1; }
@@ -141,7 +165,7 @@ handoff-%: handoff-layout-% handoff-views-% handoff-sdc-% handoff-floorplan-%
 	  case " $(call handoff_files,$*) MANIFEST.tsv " in *" $$name "*) ;; \
 	    *) echo "hand-off: $$name is no file of this hand-off, removed"; rm -f "$$file";; esac; \
 	done
-	@{ printf '# written by scripts/handoff.mk (make handoff) from the final files of $*\n'; \
+	@{ printf '# written by scripts/handoff.mk (make handoff) from the final files of $* at release $(RELEASE)\n'; \
 	  printf '# status estimate: timing that rests on the typical-only SRAM views\n'; \
 	  printf 'file\tbytes\tsha256\ttarget\tsource\tsource_date\tcommit\tstatus\n'; \
 	  for name in $(call handoff_files,$*); do \
@@ -164,9 +188,19 @@ handoff-clean:
 	@changes=$$(GIT_OPTIONAL_LOCKS=0 git status --porcelain); test -z "$$changes" \
 	  || { echo "hand-off: uncommitted changes, commit them first:"; echo "$$changes" | head -20; exit 1; }
 
-handoff: handoff-clean $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
+handoff-release:
+	@test -n "$(HANDOFF_WALKER)" || { echo "hand-off: RELEASE is 1.1 or 1.2, not $(RELEASE)"; exit 1; }
+	@echo "hand-off of release $(RELEASE), walker from $(HANDOFF_WALKER)"
 
-.PHONY: handoff handoff-clean
+handoff: handoff-release handoff-clean $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
+
+# The tile's views, constraints and port timing read the walker of the
+# release, and so does the flat timing, which runs in a make of its own.
+handoff-views-rse_tile handoff-sdc-rse_tile handoff-port-timing: rse_tile_WALKER = $(HANDOFF_WALKER)
+handoff-flat-timing: export FLAT_WALKER_NETLIST = $(HANDOFF_WALKER)/$(FLAT_STAGE).v
+handoff-flat-timing: export FLAT_WALKER_SPEF = $(HANDOFF_WALKER)/$(FLAT_STAGE).spef
+
+.PHONY: handoff handoff-clean handoff-release
 
 # Timing at the walker pins of the tile with the walker's views and flat, on
 # the inputs of the flat timing check, and the two compared by port group.
