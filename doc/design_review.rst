@@ -594,7 +594,8 @@ that was refused a result credit (the tile specification, "Result fairness").
 It is a functional ECO on the routed walker of release 1.1, and no walker port,
 pin, pin order, LEF or budget changes. A new claim block beside stage 6 keeps
 a refused mark for every context, a registered flag that any mark is set, and
-a claim made of a valid bit and a 5-bit context number, 39 flops in all. A
+a claim made of a valid bit and a 5-bit context number, and (after K15 below)
+the claim's own round-robin mask, 71 flops in all. A
 context is marked when its record-making step is refused in stage 6 (no
 credit, the second beat ahead, or another context's claim) and unmarked when
 one of its steps gets through stage 6. While a mark is set, a record-making
@@ -639,8 +640,8 @@ them.
    * - E3
      - The new flops must join the scan chains and the clock tree in the ECO.
      - blocks a requirement
-     - The 39 flops are placed beside stage 6, stitched into the walker's four
-       chains and clocked from the existing tree.
+     - The 71 flops are placed beside stage 6, stitched into two of the
+       walker's four chains and clocked from leaves of the existing tree.
      - The scan shift runs of the walker and the tile after the ECO, and
        sign-off of the ECO configurations.
    * - E4
