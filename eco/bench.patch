@@ -1,3 +1,4 @@
+diff -ruN a/tb/rse_tb_case.sv b/tb/rse_tb_case.sv
 --- a/tb/rse_tb_case.sv
 +++ b/tb/rse_tb_case.sv
 @@ -58,9 +58,15 @@
@@ -17,6 +18,7 @@
      if (!file_exists(path)) begin
        fail({path, " not found"});
      end else if (name == "cmd.hex") begin
+diff -ruN a/tb/rse_tb_line_store.sv b/tb/rse_tb_line_store.sv
 --- a/tb/rse_tb_line_store.sv
 +++ b/tb/rse_tb_line_store.sv
 @@ -18,6 +18,11 @@
@@ -55,6 +57,83 @@
        failures++;
      end
    end
+diff -ruN a/tb/rse_tile_tb.sv b/tb/rse_tile_tb.sv
+--- a/tb/rse_tile_tb.sv
++++ b/tb/rse_tile_tb.sv
+@@ -455,6 +455,12 @@
+   // command index of each scan ID, kept across rst_n for the ERROR check
+   int id_command_history [0:255];
+ 
++  // fairness at the result port: accept order of each live scan, and the
++  // accept orders whose status record has come
++  int fair_order [0:255];
++  bit fair_done [int];
++  int fair_overtaken;
++
+   // CTX_LIMIT in force for the context check (-1: not checked)
+   int context_bound [0:7];
+   bit walker_seen [0:7];
+@@ -527,6 +533,7 @@
+         id_live[id] = 1;
+         id_command[id] = index;
+         id_received[id] = 0;
++        fair_order[id] = accepted;
+         accepted++;
+         commands_total++;
+         live_count++;
+@@ -573,6 +580,11 @@
+           if (!res_record[191]) begin
+             records_since_reset++;
+           end else begin
++            int later;
++            later = 0;
++            foreach (fair_done[order]) if (order > fair_order[id]) later++;
++            if (later > fair_overtaken) fair_overtaken = later;
++            fair_done[fair_order[id]] = 1;
+             id_live[id] = 0;
+             live_count--;
+             last_status_cycle = cycle;
+@@ -839,6 +851,31 @@
+ 
+   // Tests
+ 
++  // Scans of limit 0 to walker 0 alone, under result back-pressure. Each
++  // scan has one status record, and while one waits for a credit the walker
++  // sends at most one record of each other context, so no scan is overtaken
++  // by more than twice its other contexts (those it met waiting, and those
++  // that went ahead before its first refusal).
++  task automatic test_fair();
++    int limit;
++    if (!$value$plusargs("ctx_limit=%d", limit)) limit = 6;
++    for (int w = 1; w < 8; w++) ahb_write(REG_CTX_LIMIT + 12'(4 * w), 32'd0);
++    ahb_write(REG_CTX_LIMIT, 32'(limit));
++    ready_mode = READY_RANDOM;
++    ready_percent = 4;
++    fair_done.delete();
++    fair_overtaken = 0;
++    run_rounds(1);
++    ready_mode = READY_ALWAYS;
++    $display("fair: %0d scans on walker 0 with CTX_LIMIT %0d, overtaken by %0d later scans at most",
++             u_case.command_count, limit, fair_overtaken);
++    $display("FIGURE tile_most_overtaken %0d", fair_overtaken);
++    if (fair_overtaken > 2 * (limit - 1)) begin
++      fail($sformatf("a scan was overtaken by %0d later scans, more than %0d", fair_overtaken, 2 * (limit - 1)));
++    end
++    for (int w = 0; w < 8; w++) ahb_write(REG_CTX_LIMIT + 12'(4 * w), 32'd32);
++  endtask
++
+   task automatic test_workload();
+     real per_visit;
+     run_rounds(1);
+@@ -1360,6 +1397,7 @@
+ 
+     case (test_name)
+       "workload": test_workload();
++      "fair": test_fair();
+       "beats": test_beats();
+       "arstall": test_arstall();
+       "backpressure": test_backpressure();
+diff -ruN a/tb/rse_walker_tb.sv b/tb/rse_walker_tb.sv
 --- a/tb/rse_walker_tb.sv
 +++ b/tb/rse_walker_tb.sv
 @@ -7,6 +7,8 @@
