@@ -60,64 +60,86 @@ diff -ruN a/tb/rse_tb_line_store.sv b/tb/rse_tb_line_store.sv
 diff -ruN a/tb/rse_tile_tb.sv b/tb/rse_tile_tb.sv
 --- a/tb/rse_tile_tb.sv
 +++ b/tb/rse_tile_tb.sv
-@@ -455,6 +455,12 @@
+@@ -455,6 +455,15 @@
    // command index of each scan ID, kept across rst_n for the ERROR check
    int id_command_history [0:255];
  
 +  // fairness at the result port: accept order of each live scan, and the
 +  // accept orders whose status record has come
 +  int fair_order [0:255];
-+  bit fair_done [int];
++  int fair_walker_of [0:255];
++  int fair_done [int];
 +  int fair_overtaken;
++  int fair_walker;
++  int fair_walker_most [0:7];
 +
    // CTX_LIMIT in force for the context check (-1: not checked)
    int context_bound [0:7];
    bit walker_seen [0:7];
-@@ -527,6 +533,7 @@
+@@ -527,6 +536,8 @@
          id_live[id] = 1;
          id_command[id] = index;
          id_received[id] = 0;
 +        fair_order[id] = accepted;
++        fair_walker_of[id] = fair_walker;
          accepted++;
          commands_total++;
          live_count++;
-@@ -573,6 +580,11 @@
+@@ -573,6 +584,12 @@
            if (!res_record[191]) begin
              records_since_reset++;
            end else begin
 +            int later;
 +            later = 0;
-+            foreach (fair_done[order]) if (order > fair_order[id]) later++;
++            foreach (fair_done[order]) if (order > fair_order[id] && fair_done[order] == fair_walker_of[id]) later++;
 +            if (later > fair_overtaken) fair_overtaken = later;
-+            fair_done[fair_order[id]] = 1;
++            if (later > fair_walker_most[fair_walker_of[id]]) fair_walker_most[fair_walker_of[id]] = later;
++            fair_done[fair_order[id]] = fair_walker_of[id];
              id_live[id] = 0;
              live_count--;
              last_status_cycle = cycle;
-@@ -839,6 +851,31 @@
+@@ -839,6 +856,48 @@
  
    // Tests
  
-+  // Scans of limit 0 to walker 0 alone, under result back-pressure. Each
-+  // scan has one status record, and while one waits for a credit the walker
-+  // sends at most one record of each other context, so no scan is overtaken
-+  // by more than twice its other contexts (those it met waiting, and those
-+  // that went ahead before its first refusal).
++  // Scans of limit 0 under result back-pressure, an eighth of the case to
++  // each walker in turn, the others at CTX_LIMIT 0. Each scan has one status
++  // record, and while one waits for a credit its walker sends at most one
++  // record of each other context, so no scan is overtaken by more than twice
++  // its walker's other contexts (those it met waiting, and those that went
++  // ahead before its first refusal). Only scans of the same walker count.
 +  task automatic test_fair();
 +    int limit;
++    int share;
++    int start;
 +    if (!$value$plusargs("ctx_limit=%d", limit)) limit = 6;
++    share = u_case.command_count / 8;
 +    for (int w = 1; w < 8; w++) ahb_write(REG_CTX_LIMIT + 12'(4 * w), 32'd0);
 +    ahb_write(REG_CTX_LIMIT, 32'(limit));
++    fair_walker = 0;
 +    ready_mode = READY_RANDOM;
-+    ready_percent = 4;
++    ready_percent = 2;
 +    fair_done.delete();
 +    fair_overtaken = 0;
-+    run_rounds(1);
++    for (int w = 0; w < 8; w++) fair_walker_most[w] = 0;
++    start = accepted;
++    traffic_rounds = rounds_done + 1;
++    for (int w = 1; w < 8; w++) begin
++      while (accepted < start + w * share) wait_clk(1);
++      // no walker takes a command between the two writes
++      ahb_write(REG_CTX_LIMIT + 12'(4 * (w - 1)), 32'd0);
++      fair_walker = w;
++      ahb_write(REG_CTX_LIMIT + 12'(4 * w), 32'(limit));
++    end
++    while (rounds_done < traffic_rounds || cmd_valid || live_count > 0) wait_clk(16);
 +    ready_mode = READY_ALWAYS;
-+    $display("fair: %0d scans on walker 0 with CTX_LIMIT %0d, overtaken by %0d later scans at most",
-+             u_case.command_count, limit, fair_overtaken);
++    $display("fair: %0d scans, %0d on each walker in turn at CTX_LIMIT %0d, overtaken by %0d later scans at most",
++             u_case.command_count, share, limit, fair_overtaken);
++    $display("fair: most later scans overtaking one, by walker: %p", fair_walker_most);
 +    $display("FIGURE tile_most_overtaken %0d", fair_overtaken);
 +    if (fair_overtaken > 2 * (limit - 1)) begin
-+      fail($sformatf("a scan was overtaken by %0d later scans, more than %0d", fair_overtaken, 2 * (limit - 1)));
++      fail($sformatf("a scan was overtaken by %0d later scans of its walker, more than %0d", fair_overtaken,
++                     2 * (limit - 1)));
 +    end
 +    for (int w = 0; w < 8; w++) ahb_write(REG_CTX_LIMIT + 12'(4 * w), 32'd32);
 +  endtask
@@ -125,7 +147,7 @@ diff -ruN a/tb/rse_tile_tb.sv b/tb/rse_tile_tb.sv
    task automatic test_workload();
      real per_visit;
      run_rounds(1);
-@@ -1360,6 +1397,7 @@
+@@ -1360,6 +1419,7 @@
  
      case (test_name)
        "workload": test_workload();
