@@ -856,3 +856,70 @@ No case was found in which the bound or progress fails for the mechanism as
 designed. K12 changes how the bound is stated and checked, and K13 is left
 outside it by the plan's definition of a refusal. K14 and K15 can only be
 settled by the record-heavy run and by sign-off of the ECO configurations.
+
+Results of the release 1.2 review
+---------------------------------
+
+Each row's test or run, as the runs of release 1.2 left it (run records
+"Walker: release 1.2, fair record credits as an ECO" and the README's
+release 1.2 table; closing run Z at the commit that the README names).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Row
+     - Result
+   * - E1
+     - ``fair`` fails on release 1.1 at 6, 16 and 32 contexts (60, 94 and 116
+       later scans overtook one scan) and passes on release 1.2 (5, 8 and
+       24, limits 10, 30 and 62). The bound monitor reads at most 5, 15 and
+       31 records of other contexts while one waited, against 64, 107 and
+       143 on release 1.1. The tile's ``fair`` run reads at most 4 overtaking
+       scans on every walker, against 21 to 51 on release 1.1.
+   * - E2
+     - The bound is stated per context, ``CTX_LIMIT`` - 1 with the limit
+       unchanged. ``claims`` passes with refused records meeting 37 command
+       starts, 1,835 line writes and 2 resets, and the monitor reads 31 at
+       most.
+   * - E3
+     - The 71 new flops are scan flops on leaves of the frozen tree, six a
+       leaf at most, stitched into chains 1 and 2 (one inverter keeps chain
+       1's polarity). The scan shift runs pass through all 4 chains of the
+       ECO'd walker (1,962 to 1,998 flops) and all 48 of the tile. Sign-off's
+       frozen clock tree lists the 71 flops as the only change.
+   * - E4
+     - The ECO adds the claim logic (554 cells as synthesis wrote it alone),
+       one inverter and 17 scan-link buffers, and rewires 77 pins: one input
+       of the stage-6 kill and 76 request inputs. Nothing is removed, resized
+       or moved, and sign-off's equivalence with the resynthesized patched
+       RTL passes.
+   * - E5
+     - The pick-order mutant is not equivalent: it breaks the pick's round
+       robin, which the specification defines. The pick-order monitor
+       catches a hand-built copy in 8 of 11 walker runs, and since sign-off's
+       mutant copies run no monitor, the walker's ``batches`` run catches it
+       at the ports. Walker mutants of the patched RTL: 29 of 30 and 20 of 20,
+       the survivor the ``next_push`` mutant of release 1.1.
+   * - K1 to K11
+     - Worked by reading; the runs named in each row pass (``fair``,
+       ``claims``, the bound and pick-order monitors, the reset runs of both
+       benches, the tile's ``rst``, ``hrst`` and ``bothrst``).
+   * - K12
+     - The specification states the bound per context, and the bound
+       monitor counts the contexts that hold a scan during the wait. The
+       tile's reset runs, which lower ``CTX_LIMIT`` in mid-traffic, pass with
+       the monitor loaded.
+   * - K13
+     - Left outside the bound, as the plan defines a refusal. The monitor
+       counted 10 to 32 such drops in each ``fair`` run, and the bound held.
+   * - K14
+     - The record-heavy run takes 13.65 cycles a visit against 10.57 (limit
+       16), the walker's workload run 8.67 against 8.32, and the tile's
+       workload run 1.96 in both releases (limit 2.0).
+   * - K15
+     - With the registered mask and the claim logic synthesized for 650 ps,
+       the ECO'd walker's setup slack is +0.056 ns at SS and its hold +0.006
+       ns at FF. Flat timing of the tile with the ECO'd walker passes.
+   * - K16
+     - As E4.
