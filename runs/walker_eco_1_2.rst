@@ -144,6 +144,60 @@ monitor reads the most records of other contexts sent while one waited.
      - 116, 143 (fails)
      - 24, 31
 
+The tile with the ECO'd walker
+------------------------------
+
+The tile's top is release 1.1's routed database as it stands: no stage of
+the top runs again, and its GDS is merged anew with the ECO'd walker's
+(``make gds-rse_tile_eco``). The walker's abstract is byte for byte release
+1.1's, so the pins, their order and the outline that the top was built with
+still hold, and the pin and budget files regenerated with the ECO'd walker
+equal release 1.1's row for row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (W)
+     - Release 1.2
+   * - flat setup, func at SS (ps)
+     - +2.4
+     - +1.9
+   * - flat hold, FF (ps)
+     - +5.5
+     - +4.0
+   * - port-register skew, SS and FF (ps, limit 100)
+     - 86.2, 50.9
+     - 86.9, 51.3
+   * - tile power (mW)
+     - 253.7
+     - 254.6
+   * - tile drop, VDD and VSS (%)
+     - 1.328, 1.267
+     - 1.333, 1.271
+   * - drop summed with the walker's (%, limit 3)
+     - 1.555, 1.514
+     - 1.559, 1.516
+   * - SLVT share, walker and whole tile (%)
+     - 1.72, 4.44
+     - 1.84, 4.50
+   * - tile mutants
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+
+Flat timing passes in func and shift at SS and FF with the ECO'd walker's
+netlist and parasitics in all eight places. The scan shift runs pass through
+the ECO'd walker's four chains and the tile's 48, and the four-state runs
+pass on the patched RTL at both levels.
+
+Sign-off's frozen check cannot judge the tile's ECO configuration. It stops
+with "frozen.start is the final layout itself" whenever the start DEF equals
+the final DEF byte for byte, which an ECO that leaves the top untouched gives
+(a copy of the DEF under another path stops the same way), and the cell goals
+take their figures from that check. Both stay as pending rows whose reason
+starts with ``tool:``, and ``make check-frozen-rse_tile_eco`` stands in for
+them.
+
 What failed on the way
 ----------------------
 
@@ -164,6 +218,17 @@ What failed on the way
 - Bare scan links between new flops on different clock leaves held by 4.4 ps
   at FF (run X). Chaining by leaf and buffering the 17 links that still cross
   leaves gave 5.8 ps (run Y), the same margin as the rest of the walker.
+
+- The tile's mutants first caught 25 of 30 against the 85% bar. Sign-off
+  builds flattened mutant copies in which the bound monitors' binds find no
+  module, and a mutant that held walker 1's claim block in reset left the
+  walker as release 1.1 without any port check noticing. The tile bench got
+  a ``fair`` run; its first form sent every scan to walker 0 and missed the
+  mutant in walker 1, so it now gives an eighth of the scans to each walker
+  in turn (26 of 30).
+- The walker's mutants first left three claim and pick mutants for the same
+  reason; the ``credit`` stalls and the ``batches`` run now catch them at the
+  ports (29 of 30, the survivor that of release 1.1).
 
 Open
 ----
