@@ -288,3 +288,43 @@ with extracted parasitics and propagated clocks.
      - 0 (router)
      - 17,425
      - :doc:`walker_eco_1_2`
+   * - 2026-12-24 Z
+     - walker
+     - closing run of release 1.2 at 6e0f68d: release 1.1 rebuilt, whole sign-off
+     - +0.050
+     - 0
+     - +0.008 (FF)
+     - 0
+     - 0 (router), DRC pass
+     - 17,425
+     - :doc:`tile_release_1_1`
+   * - 2026-12-24 Z
+     - tile
+     - closing run of release 1.2 at 6e0f68d: release 1.1 rebuilt, whole sign-off
+     - +0.024
+     - 0
+     - +0.011 (FF)
+     - 0
+     - 0 (router), DRC pass
+     - 184,082
+     - :doc:`tile_release_1_1`
+   * - 2026-12-24 Z
+     - walker ECO
+     - closing run of release 1.2 at 6e0f68d: whole sign-off, SIGNOFF PASS
+     - +0.056
+     - 0
+     - +0.006 (FF)
+     - 3 (global, edits)
+     - 0 (router), DRC pass
+     - 17,425
+     - :doc:`walker_eco_1_2`
+   * - 2026-12-24 Z
+     - tile ECO
+     - closing run of release 1.2 at 6e0f68d: whole sign-off, SIGNOFF OPEN (frozen check, tool)
+     - +0.024
+     - 0
+     - +0.011 (FF)
+     - 0 (top unchanged)
+     - 0 (router), DRC pass
+     - 184,082
+     - :doc:`walker_eco_1_2`
