@@ -9,6 +9,9 @@ SYNTH_VERSION   = $(shell $(SYNTH) --version 2>/dev/null)
 PNR_VERSION     = $(shell $(PNR) --version 2>/dev/null)
 EQUIV_VERSION   = $(shell $(EQUIV) --version 2>/dev/null)
 
+# the top's clock trunk, beside the hooks of every stage
+export PNR_TRUNK_HOOKS ?= tools/pnr_trunk_hooks.tcl
+
 # synthesis: environment as for tools/synth.tcl, log file
 synth_run = $(SYNTH) tools/synth.tcl > $(1) 2>&1
 
