@@ -26,6 +26,37 @@ set parasitics [expr {![info exists ::env(FLAT_NO_PARASITICS)] || $::env(FLAT_NO
 file mkdir $report_dir
 set stem $report_dir/${mode}_$corner
 
+# Register groups of the arrival measure. Only clock_groups is taken from the
+# layout settings, in a safe interpreter, so the rest of the file has no effect.
+if {[info exists ::env(FLAT_CLOCK_GROUPS)] && [string trim $::env(FLAT_CLOCK_GROUPS)] ne ""} {
+  set clock_groups $::env(FLAT_CLOCK_GROUPS)
+} else {
+  set settings_file [need_file [env_list FLAT_SETTINGS]]
+  set settings [open $settings_file]
+  set clock_groups ""
+  set command ""
+  foreach line [split [read $settings] \n] {
+    append command $line \n
+    if {![info complete $command]} {
+      continue
+    }
+    if {[regexp {^\s*set\s+clock_groups\s} $command]} {
+      set reader [interp create -safe]
+      if {[catch {$reader eval $command} clock_groups]} {
+        puts "FLAT TIMING FAIL: clock_groups in $settings_file cannot be read: $clock_groups"
+        exit 1
+      }
+      interp delete $reader
+    }
+    set command ""
+  }
+  close $settings
+}
+if {[catch {dict size $clock_groups} group_count] || $group_count == 0} {
+  puts "FLAT TIMING FAIL: no register groups to measure (clock_groups)"
+  exit 1
+}
+
 # libraries
 foreach lib [concat [env_list FLAT_CELL_LIBS] [env_list FLAT_MACRO_LIBS]] {
   read_liberty [need_file $lib]
@@ -91,9 +122,8 @@ puts $skew_file "pin\tendpoint\tlaunch_ps\tcapture_ps\tskew_ps\tsetup_check_skew
 # some 50 ps below the skew in either direction, and setup and hold above
 # already judge it.
 
-# clock pin of the register that holds a data pin
-proc clock_pin_of {data_pin} {
-  set cell [get_cells -of_objects $data_pin]
+# clock pin of a register, and of the register that holds a data pin
+proc register_clock_pin {cell} {
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin lib_pin_name] in {CLK clk}} {
       return $pin
@@ -101,6 +131,10 @@ proc clock_pin_of {data_pin} {
   }
   puts "FLAT TIMING FAIL: no clock pin on [get_full_name $cell]"
   exit 1
+}
+
+proc clock_pin_of {data_pin} {
+  return [register_clock_pin [get_cells -of_objects $data_pin]]
 }
 
 # Each walker pin is known by the leaf pins on its net inside the walker.
@@ -292,6 +326,332 @@ if {[llength $ungrouped] > 0} {
   puts "note: [llength $ungrouped] walker pins in no port group, such as [lrange $ungrouped 0 4]"
 }
 
+# Clock measures of the top, beside the verdict: arrival per register
+# group, the common delay of the taps that exchange data, and the named paths.
+set measure_faults {}
+set measured_clock clk
+set walker_names [lmap instance $instances {get_full_name $instance}]
+
+# Each walker's port flops are the walker's ends of the pairs in the skew table.
+set port_flops [dict create]
+dict for {through figures} $paired {
+  lassign $figures start_pin end_pin
+  set walker [file dirname $through]
+  foreach pin [list $start_pin [clock_pin_of $end_pin]] {
+    if {[string match $walker/* [get_full_name $pin]]} {
+      dict set port_flops $walker [get_full_name $pin] $pin
+    }
+  }
+}
+
+# A register belongs to the group with the longest pattern that matches it.
+# A pattern that names a walker instance stands for that walker's port flops.
+set registers [all_registers -cells -edge_triggered -clock $measured_clock]
+set group_pins [dict create]
+dict for {group patterns} $clock_groups {
+  dict set group_pins $group [dict create]
+  foreach pattern $patterns {
+    set walker [regsub {/\*?$} $pattern ""]
+    if {$walker in $walker_names && [dict exists $port_flops $walker]} {
+      dict set group_pins $group [dict merge [dict get $group_pins $group] [dict get $port_flops $walker]]
+    }
+  }
+}
+set top_registers {}
+set outside_groups {}
+foreach register $registers {
+  set name [get_full_name $register]
+  if {[string first / $name] >= 0} {
+    continue
+  }
+  lappend top_registers $register
+  set best ""
+  set best_length -1
+  dict for {group patterns} $clock_groups {
+    foreach pattern $patterns {
+      if {[string length $pattern] > $best_length && [string match $pattern $name]} {
+        set best $group
+        set best_length [string length $pattern]
+      }
+    }
+  }
+  if {$best eq ""} {
+    lappend outside_groups $name
+    continue
+  }
+  set pin [register_clock_pin $register]
+  dict set group_pins $best [get_full_name $pin] $pin
+}
+dict for {group pins} $group_pins {
+  if {[dict size $pins] == 0} {
+    lappend measure_faults "register group '$group' holds no $measured_clock register"
+  }
+}
+if {[llength $outside_groups] > 0} {
+  puts "note: [llength $outside_groups] $measured_clock registers of the top in no group, such as [lrange $outside_groups 0 4]"
+}
+
+# Clock path of a pin, as the leaf output pins that drive it back to the
+# clock port. Each net's path is kept, since most registers share leaf nets.
+set clock_paths [dict create]
+proc clock_path {pin} {
+  set nets {}
+  set drivers {}
+  set path {}
+  while {[llength $nets] < 1000} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      break
+    }
+    set net_name [get_full_name $net]
+    if {[dict exists $::clock_paths $net_name]} {
+      set path [dict get $::clock_paths $net_name]
+      break
+    }
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {![get_property $candidate is_hierarchical]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    lappend nets $net_name
+    lappend drivers $driver
+    set pin ""
+    foreach input [get_pins -of_objects [$driver instance] -filter "direction == input"] {
+      if {[sta::is_clock $input]} {
+        set pin $input
+        break
+      }
+    }
+    if {$pin eq ""} {
+      break
+    }
+  }
+  foreach net_name [lreverse $nets] driver [lreverse $drivers] {
+    set path [linsert $path 0 $driver]
+    dict set ::clock_paths $net_name $path
+  }
+  return $path
+}
+
+# the tap of a clock path, and the part of the path from the tap back
+proc tap_part {path} {
+  for {set index 0} {$index < [llength $path]} {incr index} {
+    if {[string match ctap_* [get_full_name [[lindex $path $index] instance]]]} {
+      return [lrange $path $index end]
+    }
+  }
+  return {}
+}
+
+proc tap_name {part} {
+  if {[llength $part] == 0} {
+    return ""
+  }
+  return [get_full_name [[lindex $part 0] instance]]
+}
+
+# Taps are found by walking each register's clock path back to the first
+# ctap_ instance. Walker registers take the tap of the walker's clock pin.
+set tap_parts [dict create]
+set register_taps [dict create]
+set walker_taps [dict create]
+set tap_sources [dict create]
+set untapped {}
+set has_taps [expr {[llength [get_cells -quiet ctap_*]] > 0}]
+if {$has_taps} {
+  foreach register $top_registers {
+    set part [tap_part [clock_path [register_clock_pin $register]]]
+    set tap [tap_name $part]
+    if {$tap eq ""} {
+      lappend untapped [get_full_name $register]
+      continue
+    }
+    dict set tap_parts $tap $part
+    dict set register_taps [get_full_name $register] $tap
+    dict lappend tap_sources $tap $register
+  }
+  foreach walker $walker_names {
+    set part [tap_part [clock_path [get_pins $walker/[lindex $walker_clock_ports 0]]]]
+    set tap [tap_name $part]
+    if {$tap eq ""} {
+      lappend untapped $walker
+      continue
+    }
+    dict set tap_parts $tap $part
+    dict set walker_taps $walker $tap
+    if {[dict exists $port_flops $walker]} {
+      foreach pin [dict values [dict get $port_flops $walker]] {
+        dict lappend tap_sources $tap [$pin instance]
+      }
+    }
+  }
+  if {[llength $untapped] > 0} {
+    puts "note: [llength $untapped] $measured_clock registers and walkers under no ctap_ instance, such as [lrange $untapped 0 4]"
+  }
+}
+
+# Taps that exchange data: the setup check of every endpoint reached from
+# each tap's registers, in one search a tap.
+set exchanges [dict create]
+dict for {tap sources} $tap_sources {
+  set ends [find_timing_paths -from $sources -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+  foreach end $ends {
+    if {[$end check_role] ne "setup"} {
+      continue
+    }
+    set name [get_full_name [[$end pin] instance]]
+    set walker [lindex [split $name /] 0]
+    if {[dict exists $register_taps $name]} {
+      set other [dict get $register_taps $name]
+    } elseif {[string first / $name] >= 0 && [dict exists $walker_taps $walker]} {
+      set other [dict get $walker_taps $walker]
+    } else {
+      continue
+    }
+    set pair [lsort [list $tap $other]]
+    set direction [expr {$tap eq $other ? "own" : ($tap eq [lindex $pair 0] ? "forward" : "back")}]
+    dict set exchanges $pair $direction 1
+  }
+}
+
+# The named paths, with their clock paths expanded. Each must find a path.
+set register_names [dict create]
+foreach register $registers {
+  dict set register_names [get_full_name $register] 1
+}
+
+proc clk_registers {patterns} {
+  set cells {}
+  foreach cell [get_cells -quiet $patterns] {
+    if {[dict exists $::register_names [get_full_name $cell]]} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+set command_stage {u_dispatch.u_input.* u_dispatch.held* u_dispatch.cmd_ready* u_dispatch.credits*}
+set named_paths [list \
+  "R input to W0's line bank, setup (goal at SS)" max \
+    [list -from [clk_registers {u_line_copy_a.* u_line_copy_b.*}] -to [clk_registers {u_walker_0/rs_*_q*}]] \
+  "R input to W5's line bank, hold (goal at FF)" min \
+    [list -from [clk_registers {u_line_copy_a.* u_line_copy_b.*}] -to [clk_registers {u_walker_5/rs_*_q*}]] \
+  "cmd_valid into the command input stage, setup (goal at SS)" max \
+    [list -from [get_ports cmd_valid] -to [clk_registers $command_stage]] \
+  "result outputs res_*, hold (goal at FF)" min \
+    [list -to [get_ports -filter "direction == output" res_*]] \
+  "W0's request bank to the AR queue, setup (goal at SS)" max \
+    [list -from [clk_registers {u_port_w0.u_rq_bank.*}] -to [clk_registers {u_arbiter.g_entry*}]] \
+]
+set named_report [open $stem.named.rpt w]
+close $named_report
+foreach {title check ends} $named_paths {
+  set named_report [open $stem.named.rpt a]
+  puts $named_report "\n==== $title"
+  close $named_report
+  set found {}
+  if {[llength [lindex $ends 1]] > 0 && [llength [lindex $ends end]] > 0} {
+    set found [find_timing_paths {*}$ends -path_delay $check -group_path_count 1 -endpoint_path_count 1]
+  }
+  if {[llength $found] == 0} {
+    lappend measure_faults "no path for the named path '$title'"
+    set named_report [open $stem.named.rpt a]
+    puts $named_report "no path"
+    close $named_report
+    continue
+  }
+  report_checks {*}$ends -path_delay $check -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    >> $stem.named.rpt
+}
+
+# Arrivals are read from here on, once every path search is done.
+proc late_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+    puts "FLAT TIMING FAIL: no clock arrival at [get_full_name $pin]"
+    exit 1
+  }
+  return $arrival
+}
+
+set group_means [dict create]
+dict for {group pins} $group_pins {
+  set arrivals [lmap pin [dict values $pins] {late_arrival $pin}]
+  if {[llength $arrivals] > 0} {
+    dict set group_means $group [list [llength $arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+}
+set groups_file [open $stem.groups.tsv w]
+puts $groups_file "group\tregisters\tmean_ps\tmin_ps\tmax_ps\tspread_ps"
+set worst_spread 0.0
+set worst_spread_group ""
+if {[dict size $group_means] > 0} {
+  set overall [expr {[tcl::mathop::+ {*}[lmap figures [dict values $group_means] {lindex $figures 1}]] \
+    / [dict size $group_means]}]
+  dict for {group pins} $group_pins {
+    if {![dict exists $group_means $group]} {
+      puts $groups_file "$group\t0\t\t\t\t"
+      continue
+    }
+    lassign [dict get $group_means $group] count mean least most
+    set spread [expr {$mean - $overall}]
+    puts $groups_file [format "%s\t%d\t%.1f\t%.1f\t%.1f\t%+.1f" $group $count $mean $least $most $spread]
+    if {abs($spread) >= abs($worst_spread)} {
+      set worst_spread $spread
+      set worst_spread_group $group
+    }
+  }
+  puts $groups_file [format "mean of the groups\t\t%.1f\t\t\t" $overall]
+}
+close $groups_file
+
+set taps_file [open $stem.taps.tsv w]
+puts $taps_file "tap_a\ttap_b\tpaths\tlast_common\tcommon_ps\ttap_a_ps\ttap_b_ps"
+if {!$has_taps} {
+  puts $taps_file "# no ctap_ instance in $top, so there are no taps to pair"
+}
+foreach pair [lsort [dict keys $exchanges]] {
+  lassign $pair tap_a tap_b
+  set path_a [dict get $tap_parts $tap_a]
+  set path_b [dict get $tap_parts $tap_b]
+  set common ""
+  foreach pin_a [lreverse $path_a] pin_b [lreverse $path_b] {
+    if {$pin_a eq "" || $pin_b eq "" || [get_full_name $pin_a] ne [get_full_name $pin_b]} {
+      break
+    }
+    set common $pin_a
+  }
+  set directions [dict keys [dict get $exchanges $pair]]
+  set paths [expr {"own" in $directions ? "own" : ([llength $directions] == 2 ? "both" : \
+    ($directions eq "forward" ? "$tap_a to $tap_b" : "$tap_b to $tap_a"))}]
+  if {$common eq ""} {
+    lappend measure_faults "taps $tap_a and $tap_b share no trunk instance"
+    continue
+  }
+  puts $taps_file [format "%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $tap_a $tap_b $paths \
+    [get_full_name [$common instance]] [late_arrival $common] \
+    [late_arrival [lindex $path_a 0]] [late_arrival [lindex $path_b 0]]]
+}
+close $taps_file
+
+# Goals of the clock, recorded beside the verdict and never part of it
+set goal_lines [list \
+  [list [expr {abs($worst_spread) <= 10}] [format "worst group spread %+.1f ps (%s), goal 10 ps" $worst_spread $worst_spread_group]] \
+  [list [expr {abs($worst_skew) <= 60}] [format "worst port-register skew %.1f ps, goal 60 ps" $worst_skew]] \
+  [list [expr {$setup_wns * 1e12 >= 20}] [format "setup WNS %.1f ps, goal +20 ps" [expr {$setup_wns * 1e12}]]] \
+  [list [expr {$hold_wns * 1e12 >= 20}] [format "hold WNS %.1f ps, goal +20 ps" [expr {$hold_wns * 1e12}]]] \
+]
+foreach goal $goal_lines {
+  lassign $goal met text
+  puts "FLAT GOALS ($mode, $corner): $text, [expr {$met ? "met" : "missed"}]"
+}
+
 # verdict
 set faults {}
 if {$setup_wns < 0} {
@@ -314,6 +674,7 @@ if {[llength $unpaired] > 0 && $mode in [env_list FLAT_PAIRED_MODES]} {
 if {!$parasitics} {
   lappend faults "parasitics were left out, so this run is a trial only"
 }
+lappend faults {*}$measure_faults
 
 puts [format "setup WNS %.1f ps, hold WNS %.1f ps, worst port-register skew %.1f ps at %s" \
   [expr {$setup_wns * 1e12}] [expr {$hold_wns * 1e12}] $worst_skew $worst_pin]
