@@ -174,29 +174,36 @@ CI_OUT   = $(BUILD)/ci
 # The checks' self-tests read the built walker, so they run later, in
 # ci-checks (selftest-scripts).
 ci-model:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests --ignore=tests/test_checks.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests $(addprefix --ignore=,$(CHECK_TESTS))
+
+# The tile's configuration reads the patched RTL and bench.
+ci-function-rse_tile: eco-sources
 
 ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$*_function
 
+# patched walker with its mutants
+ci-eco: eco-sources
+	$(SIGNOFF) run signoff/rse_walker_eco.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/rse_walker_eco_function
+
 ci-early-rse_walker: place-rse_walker
 	$(SIGNOFF) run signoff/rse_walker.toml --early $(BUILD)/rse_walker/placed.def --out $(CI_OUT)/rse_walker_early
 
-ci-early-rse_tile: views-rse_walker synth-rse_tile
+ci-early-rse_tile: views-rse_walker_eco synth-rse_tile
 	$(SIGNOFF) run signoff/rse_tile.toml --early $(BUILD)/rse_tile/synth.v --out $(CI_OUT)/rse_tile_early
 
 ci: tools-check ci-model ci-function-rse_walker ci-function-rse_tile ci-eco ci-flow ci-early-rse_walker ci-early-rse_tile ci-checks
 
-# Sign-off, outside CI: every level of release 1.1 to GDS and the sign-off
-# command on each (walker first, since the tile's run needs its verdict), then
-# the same for release 1.2's ECO, then the own checks of both releases.
+# Sign-off, outside CI, one level at a time: release 1.1's walker, then
+# release 1.2's ECO on it, then release 1.3's top around the ECO'd walker,
+# then the own checks. The tile's run reads the ECO walker's verdict and power.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
-signoff: tools-check python-check gds-rse_walker views-rse_walker gds-rse_tile power-sources-rse_tile
+signoff: tools-check python-check gds-rse_walker gds-rse_walker_eco views-rse_walker_eco gds-rse_tile power-sources-rse_tile
 	$(SIGNOFF) run signoff/rse_walker.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/rse_walker_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/rse_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) signoff-eco
-	$(MAKE) -k own-checks own-checks-eco
+	$(MAKE) -k own-checks
 
 # Python 3.11 or later, the modules that the checks and the hand-off import,
 # KLayout's module for the GDS merge, the sign-off command and patch. A long run
@@ -215,9 +222,11 @@ python-check:
 
 help:
 	@echo "targets: synth-NAME floorplan-NAME place-NAME clock-NAME route-NAME finish-NAME gds-NAME"
-	@echo "         views-NAME equiv-NAME equiv-placed-NAME check-floorplan-NAME ci-flow ci"
-	@echo "release 1.2: eco-sources gds-rse_walker_eco views-rse_walker_eco gds-rse_tile_eco signoff-eco own-checks-eco"
-	@echo "         make handoff (RELEASE=1.2, or RELEASE=1.1)"
+	@echo "         views-NAME equiv-NAME equiv-placed-NAME check-floorplan-NAME ci-flow ci signoff"
+	@echo "walker:  eco-sources finish-rse_walker_eco gds-rse_walker_eco views-rse_walker_eco (release 1.2's ECO)"
+	@echo "checks:  own-checks ci-checks check-fourstate-NAME check-scan-NAME check-slvt check-channels check-ir flat-timing"
+	@echo "         (NAME_eco for the patched RTL or release 1.2's walker)"
+	@echo "hand-off: make handoff (release 1.3; release 1.1 and 1.2 are rebuilt from their own commits)"
 	@echo "designs: $(DESIGNS)   THREADS=$(THREADS)"
 
-.PHONY: ci ci-flow ci-model signoff python-check help
+.PHONY: ci ci-flow ci-model ci-eco signoff python-check help

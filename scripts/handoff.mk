@@ -10,19 +10,18 @@ HANDOFF_WORK = $(HANDOFF)/work
 # of the flow, whose stamps would rebuild a level after any edit of its
 # scripts. Run make gds-NAME and views-NAME first.
 
-# Release 1.2 is release 1.1's routed top with the ECO'd walker, whose final
-# files lie in a folder of their own (make signoff builds them). RELEASE=1.1
-# hands off release 1.1 from the same build folder.
-RELEASE ?= 1.2
-handoff_walker_1.1 = $(BUILD)/rse_walker
-handoff_walker_1.2 = $(BUILD)/rse_walker_eco
-HANDOFF_WALKER = $(handoff_walker_$(RELEASE))
+# Release 1.3 is the top laid out around release 1.2's ECO'd walker, whose
+# final files lie in a folder of their own. Earlier releases are rebuilt from
+# their own commits, whose make handoff delivers them.
+RELEASE ?= 1.3
+release_commit_1.1 = bab5113
+release_commit_1.2 = 6e0f68d
+HANDOFF_WALKER = $(rse_tile_WALKER)
 HANDOFF_WALKER_LEF ?= $(HANDOFF_WALKER)/rse_walker.lef
 
-# A level's final files. The tile's GDS at release 1.2 is the one merged
-# with the ECO'd walker, and an ECO keeps the floorplan of the level it starts from.
+# A level's final files. The walker's floorplan is release 1.1's, which its ECO keeps.
 handoff_from = $(if $(filter rse_walker,$(1)),$(HANDOFF_WALKER),$(BUILD)/$(1))
-handoff_gds = $(if $(filter 1.2-rse_tile,$(RELEASE)-$(1)),$(BUILD)/rse_tile_eco/final.gds,$(call handoff_from,$(1))/final.gds)
+handoff_gds = $(call handoff_from,$(1))/final.gds
 
 # A level that another one reads as a block hands off the views that level
 # was built with; the others get theirs written here.
@@ -73,15 +72,7 @@ handoff_agree_built = $(foreach top,$(call handoff_tops,$(1)),$(if $($(top)_MACR
       || { echo "hand-off: $$file changed after $(BUILD)/$(top)/final.odb was built"; exit 1; }; \
   done;)) true
 
-# At release 1.2 the top's database is release 1.1's, which was built with
-# release 1.1's walker abstract: the ECO'd walker's must equal it. The top's
-# GDS must be merged from the walker's files as they stand.
-handoff_agree_eco = cmp -s $(BUILD)/rse_walker/rse_walker.lef $(HANDOFF_WALKER)/rse_walker.lef \
-    || { echo "hand-off: $(HANDOFF_WALKER)/rse_walker.lef differs from the abstract that the top was built with"; exit 1; }; \
-  test "$$(cat $(ECO_TILE)/gds.stamp 2> /dev/null)" = "$$($(call input_sum,$(eco_tile_gds_inputs),$(rse_tile_SRAMS)))" \
-    || { echo "hand-off: $(ECO_TILE)/final.gds is not merged from the walker's files as they stand (make gds-rse_tile_eco)"; exit 1; }
-
-handoff_agree = $(if $(filter 1.2,$(RELEASE)),$(handoff_agree_eco),$(call handoff_agree_built,$(1)))
+handoff_agree = $(call handoff_agree_built,$(1))
 
 # GDS, netlist and parasitics
 handoff-layout-%:
@@ -189,16 +180,13 @@ handoff-clean:
 	  || { echo "hand-off: uncommitted changes, commit them first:"; echo "$$changes" | head -20; exit 1; }
 
 handoff-release:
-	@test -n "$(HANDOFF_WALKER)" || { echo "hand-off: RELEASE is 1.1 or 1.2, not $(RELEASE)"; exit 1; }
-	@echo "hand-off of release $(RELEASE), walker from $(HANDOFF_WALKER)"
+	@case "$(RELEASE)" in \
+	  1.3) echo "hand-off of release 1.3, walker from $(HANDOFF_WALKER)";; \
+	  1.1|1.2) echo "hand-off: release $(RELEASE) is rebuilt from its own commit: check out $(release_commit_$(RELEASE)), then run make signoff and make handoff there"; exit 1;; \
+	  *) echo "hand-off: RELEASE is 1.3, not $(RELEASE)"; exit 1;; \
+	esac
 
 handoff: handoff-release handoff-clean $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
-
-# The tile's views, constraints and port timing read the walker of the
-# release, and so does the flat timing, which runs in a make of its own.
-handoff-views-rse_tile handoff-sdc-rse_tile handoff-port-timing: rse_tile_WALKER = $(HANDOFF_WALKER)
-handoff-flat-timing: export FLAT_WALKER_NETLIST = $(HANDOFF_WALKER)/$(FLAT_STAGE).v
-handoff-flat-timing: export FLAT_WALKER_SPEF = $(HANDOFF_WALKER)/$(FLAT_STAGE).spef
 
 .PHONY: handoff handoff-clean handoff-release
 

@@ -1,7 +1,6 @@
 # Pin and budget files of the hand-off, and its flat timing reports
 
 HANDOFF_FILES_DIR ?= handoff
-HANDOFF_WALKER_LEF ?= $(rse_tile_WALKER)/rse_walker.lef
 HANDOFF_TILE_DEF ?= $(BUILD)/rse_tile/final.def
 HANDOFF_FLAT_DIR ?= $(BUILD)/handoff/flat_timing
 
