@@ -1,26 +1,63 @@
-# rse_tile clock trees, scan output gates and repair at both corners
+# rse_tile clock trunk and local trees, scan output gates and repair at both corners
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 foreach file {corners.tcl scan_outputs.tcl} {
   source [file join $tile_flow_dir .. lib $file]
 }
+source [file join $tile_flow_dir trunk.tcl]
 
 tile_load_corners
 tile_flow_exceptions
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # scan outputs at 0 outside shift, as the RTL ties them
 scan_gate_outputs $scan_enable $scan_out_port $scan_gate
 
-# The walkers' timing views carry their clock insertion delay, which the tree
-# builder takes as the latency of each walker's clk pin. The channel flops
-# then meet the walkers' port flops with little skew.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
+# trunk on its sites, every clk sink on its tap
+set trunk_walker_taps {}
+set trunk_nets [trunk_build [flow_env RESULT_DIR]/trunk_plan.tsv clk]
+dict for {tap count} $trunk_pads_first {
+  if {$count > 0} {
+    trunk_pad $tap $count
+  }
+}
+set_dont_touch [get_cells {ctrunk_* ctap_*}]
+set_dont_touch [get_nets [lmap node [dict keys $trunk_nets] {
+  if {[string match tap_* $node]} continue
+  [dict get $trunk_nets $node] getName
+}]]
+
+# Local trees below every tap, its ungated registers and every clock gate.
+trunk_split_gates
+set local_roots {}
+foreach {tap driver anchor cell} $trunk_taps {
+  if {$tap ni $trunk_walker_taps} {
+    lappend local_roots [lindex [dict get $trunk_pads $tap] 0]
+  }
+  lappend local_roots [lindex [dict get $trunk_pads ${tap}_flops] 0]
+}
+foreach inst [[flow_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend local_roots [$net getName]
+    }
+  }
+}
+lappend local_roots [[[[flow_block] findBTerm hclk] getNet] getName]
+clock_tree_synthesis -clk_nets $local_roots -buf_list $clock_buffers -root_buf $clock_root \
   {*}[pnr_clock_bounds $clock_skew_max $clock_slew_max]
 tile_timing_after_tree
 tile_check_constraints $report_dir/clock_constraints.txt
-tile_balance_walker_clocks $walker_delay_buffer $walker_delay_min_gap $walker_delay_rounds
-tile_balance_gate_clocks $walker_delay_buffer $gate_delay_max_gap $walker_delay_rounds
+estimate_parasitics -placement
+tile_report_groups $report_dir/clock_groups_tree.txt
+
+# every tap's registers padded to the walkers' depth below the taps
+tile_pad_walkers
+tile_pad_taps $trunk_pad_rounds
+tile_report_groups $report_dir/clock_groups.txt
+trunk_routing
 
 # Chains stitched by place cross the tree's branches at every other flop, and
 # the on-chip variation of those branches cost 9,600 hold buffers on the
@@ -46,4 +83,5 @@ flow_report_stage clock
 flow_report_corners clock
 report_clock_latency -include_internal_latency -digits 1 > $report_dir/clock_latency.txt
 tile_report_port_skew $report_dir/clock_port_skew.txt
+tile_report_groups $report_dir/clock_groups_repaired.txt
 tile_check_fanout_tree $scan_enable $scan_enable_fanout_max

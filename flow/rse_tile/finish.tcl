@@ -2,6 +2,7 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source [file join $tile_flow_dir .. lib corners.tcl]
+source [file join $tile_flow_dir trunk.tcl]
 set result_dir [flow_env RESULT_DIR]
 
 tile_load_corners
@@ -29,6 +30,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 flow_report_corners finish
 report_clock_latency -include_internal_latency -digits 1 > $report_dir/finish_latency.txt
 tile_report_port_skew $report_dir/finish_port_skew.txt
+tile_report_groups $report_dir/finish_groups.txt
 
 # Static drop at the bumps, after the database is saved
 tile_drop_analysis finish $result_dir slow

@@ -139,6 +139,10 @@ proc place_notch_pins {ports edge layers} {
 
 source [file join $tile_flow_dir pdn.tcl]
 
+# clock trunk sites and bands, kept free for the clock stage
+source [file join $tile_flow_dir trunk.tcl]
+trunk_reserve [trunk_frame] [flow_env RESULT_DIR]/trunk_plan.tsv
+
 # AXI pins on the notch edges
 place_notch_pins [ports_matching {axi_rvalid axi_rready axi_rid* axi_rresp* axi_rlast axi_rdata*}] horizontal $r_pin_layers
 place_notch_pins [ports_matching {axi_arvalid axi_arready axi_arid* axi_araddr* axi_arlen* axi_arsize* axi_arburst*}] vertical $ar_pin_layers

@@ -2,10 +2,13 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source [file join $tile_flow_dir .. lib corners.tcl]
+source [file join $tile_flow_dir trunk.tcl]
 
 tile_load_corners
 tile_timing_after_tree
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+trunk_routing
 
 # The router's model leaves a few gcells over by one track where the walkers'
 # pins meet their edges, whatever the rounds. Those are left to the detailed

@@ -9,11 +9,13 @@ rse_tile_SDC_FILES = $(rse_tile_SDC) constraints/rse_walker_budgets.tcl constrai
 # scripts that the tile's stages run
 rse_tile_FLOW_SCRIPTS = scripts/check_channels.py
 
-# The walker's abstract and slow timing view come from its own flow.
-rse_tile_WALKER ?= $(BUILD)/rse_walker
+# The walker is release 1.2's ECO on release 1.1's routed walker
+# (eco/rules.mk), with its abstract, timing views and layout.
+rse_tile_WALKER ?= $(BUILD)/rse_walker_eco
 rse_tile_MACRO_LEFS = $(rse_tile_WALKER)/rse_walker.lef
 rse_tile_MACRO_LIBS = $(rse_tile_WALKER)/rse_walker_slow.lib
-synth-rse_tile: views-rse_walker
+synth-rse_tile: views-rse_walker_eco
+gds-rse_tile: gds-rse_walker_eco
 
 # placement pictures for the run records, the second with every cell drawn
 runs/rse_tile_place.png: place-rse_tile
@@ -26,7 +28,7 @@ runs/rse_tile_place_cells.png: place-rse_tile
 # The tile's later stages also hash its shared set-up script and every
 # corner's walker view, so they follow their own rules.
 rse_tile_VIEWS = $(foreach view,slow typical fast,$(rse_tile_WALKER)/rse_walker_$(view).lib)
-rse_tile_stage_files = $(call stage_files,rse_tile,$(1)) flow/rse_tile/setup.tcl $(rse_tile_VIEWS)
+rse_tile_stage_files = $(call stage_files,rse_tile,$(1)) flow/rse_tile/setup.tcl flow/rse_tile/trunk.tcl $(PNR_TRUNK_HOOKS) $(rse_tile_VIEWS)
 
 define rse_tile_stage
 $(1)-rse_tile: $(3)-rse_tile
@@ -58,3 +60,11 @@ power-sources-rse_tile: finish-rse_tile
 	$(PYTHON) flow/rse_tile/splice_sources.py --sources $(BUILD)/rse_tile/power_sources.toml --config signoff/rse_tile.toml
 
 .PHONY: power-sources-rse_tile
+
+# The clock trunk alone on the empty floorplan, routed and extracted, with
+# each tap's arrival at both corners (reports/trunk_alone.txt).
+trunk-rse_tile: floorplan-rse_tile
+	@$(call if_changed,$(BUILD)/rse_tile/trunk_alone.stamp,$(call rse_tile_stage_files,trunk_alone) $(BUILD)/rse_tile/floorplan.def,$(call pnr_words,rse_tile),\
+	  $(call pnr_stage,rse_tile,trunk_alone,floorplan),$(call stage_results,rse_tile,trunk_alone))
+
+.PHONY: trunk-rse_tile

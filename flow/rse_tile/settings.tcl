@@ -142,22 +142,106 @@ set stack_rows 5
 set walker_stack_rows 7
 set mesh_cut_pitch 0.114
 
-# clock trees, with the walkers as sinks of clk
+# clock trunk: node, driving node, anchor {x y} and cell. The feed runs up V2
+# to channel B and west to the balance point at V1; the three branches go to
+# channel A (W0 to W2, results), back to V2 (W4, W5, hub) and up V1 beside
+# row 2 (W3, W6, W7, commands). See trunk.tcl for the anchors.
+set trunk_cell BUFx16f_ASAP7_75t_L
+set trunk_nodes [list \
+  root   ""     {v2 south} $trunk_cell \
+  feed_1 root   {v2 a}     $trunk_cell \
+  feed_2 feed_1 {v2 b}     $trunk_cell \
+  bal_a  feed_2 {v1 b}     $trunk_cell \
+  bal_h  feed_2 {v1 b}     $trunk_cell \
+  bal_c  feed_2 {v1 b}     $trunk_cell \
+  a_w0   bal_a  {v1 a}     $trunk_cell \
+  a_w1   bal_a  {v1 a}     $trunk_cell \
+  a_w2   bal_a  {v1 a}     $trunk_cell \
+  a_res  bal_a  {v1 a}     $trunk_cell \
+  h_w4   bal_h  {v2 b}     $trunk_cell \
+  h_w5   bal_h  {v2 b}     $trunk_cell \
+  c_w3   bal_c  {v1 row2}  $trunk_cell \
+  c_w6   bal_c  {v1 row2}  $trunk_cell \
+  c_w7   bal_c  {v1 row2}  $trunk_cell \
+  c_cmd  bal_c  {v1 row2}  $trunk_cell]
+
+# taps: name, driving node, anchor, cell
+set trunk_tap_cell BUFx12f_ASAP7_75t_L
+set trunk_taps [list \
+  w0  a_w0  {walker:u_walker_0 walker:u_walker_0} $trunk_tap_cell \
+  w1  a_w1  {walker:u_walker_1 walker:u_walker_1} $trunk_tap_cell \
+  w2  a_w2  {walker:u_walker_2 walker:u_walker_2} $trunk_tap_cell \
+  res a_res {res a}                               $trunk_tap_cell \
+  w4  h_w4  {walker:u_walker_4 walker:u_walker_4} $trunk_tap_cell \
+  w5  h_w5  {walker:u_walker_5 walker:u_walker_5} $trunk_tap_cell \
+  hub feed_2 {hub hub}                            $trunk_tap_cell \
+  w3  c_w3  {walker:u_walker_3 walker:u_walker_3} $trunk_tap_cell \
+  w6  c_w6  {walker:u_walker_6 walker:u_walker_6} $trunk_tap_cell \
+  w7  c_w7  {walker:u_walker_7 walker:u_walker_7} $trunk_tap_cell \
+  cmd c_cmd {west row2}                           $trunk_tap_cell]
+
+# cells of one anchor stand two abreast, in rows
+set trunk_site_pitch 1.35
+set trunk_site_margin 0.27
+set trunk_site_columns 2
+# V1 beside a walker row has room for one column between its end caps
+set trunk_narrow_sites {{v1 row2} 1}
+
+# Levels whose wires are matched in length, within trunk_match_um. The
+# nearest taps take detours on M6 and M7. The hub's tree is the deepest, so
+# its tap hangs on the feed beside the balance point's drivers, with no
+# stage of its own.
+set trunk_levels {
+  branch {bal_a bal_h bal_c}
+  tap    {a_w0 a_w1 a_w2 a_res h_w4 h_w5 c_w3 c_w6 c_w7 c_cmd}
+}
+set trunk_match_um 5
+
+# straight runs of the feed and the branches, each on a band of its layer
+# that the grid leaves free
+set trunk_runs {
+  feed_v2  {v2 south} {v2 b}    M7
+  feed_b   {v2 b}     {v1 b}    M6
+  branch_a {v1 b}     {v1 a}    M7
+  branch_c {v1 b}     {v1 row2} M7
+}
+set trunk_corridor_width 1.2
+set trunk_layers M6-M7
+set trunk_ndr trunk_double
+
+# register groups by instance pattern, first match wins, and the tap of each
+set clock_groups {
+  bank_w0 {u_port_w0.*}  bank_w1 {u_port_w1.*}  bank_w2 {u_port_w2.*}  bank_w3 {u_port_w3.*}
+  bank_w4 {u_port_w4.*}  bank_w5 {u_port_w5.*}  bank_w6 {u_port_w6.*}  bank_w7 {u_port_w7.*}
+  walker_w0 {u_walker_0} walker_w1 {u_walker_1} walker_w2 {u_walker_2} walker_w3 {u_walker_3}
+  walker_w4 {u_walker_4} walker_w5 {u_walker_5} walker_w6 {u_walker_6} walker_w7 {u_walker_7}
+  command {u_dispatch.u_input.* u_dispatch.held* u_dispatch.cmd_ready* u_dispatch.credits*}
+  result {u_merge.g_entry* u_merge.u_out.* u_merge.head* u_merge.tail* u_merge.stored*
+    u_merge.res_valid* u_merge.credit_back* u_merge.is_*}
+  link {u_command_copy_a.* u_command_copy_b.* u_merge.u_merged.*}
+  hub {*}
+}
+set clock_group_taps {
+  bank_w0 w0 bank_w1 w1 bank_w2 w2 bank_w3 w3 bank_w4 w4 bank_w5 w5 bank_w6 w6 bank_w7 w7
+  walker_w0 w0 walker_w1 w1 walker_w2 w2 walker_w3 w3 walker_w4 w4 walker_w5 w5 walker_w6 w6 walker_w7 w7
+  command cmd result res link hub hub hub
+}
+
+# Taps without a walker get padding buffers up to the walkers' insertion delay.
+set trunk_pad_cell BUFx4_ASAP7_75t_L
+set trunk_pads_first {hub 0 cmd 0 res 0}
+set trunk_pad_delay_ps 24
+set trunk_pad_rounds 5
+# load of a local tree at its tap, for the trunk built alone
+set trunk_alone_load_ff 20
+set trunk_alone_period 1111
+
+# local trees under the taps
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root BUFx12_ASAP7_75t_L
 set clock_skew_max 25
 set clock_slew_max 45
 set scan_gate AND2x2_ASAP7_75t_R
-# Flat timing read each walker's port flops about 20 ps earlier than the
-# estimate from its view, so delay buffers go before its clk pin until its
-# channel flops are at most 3 ps late by that estimate.
-set walker_delay_buffer BUFx4_ASAP7_75t_L
-set walker_delay_min_gap -3
-set walker_delay_rounds 6
-# A port bank's clock gate captures its walker's valid strobe: the tree may
-# put it at most this far ahead of the walker's port flops, by the estimate
-# at placement; flat timing's limit is 100 ps on the routed parasitics.
-set gate_delay_max_gap 65
 set scan_enable_fanout_max 64
 
 # repair after the tree

@@ -5,6 +5,7 @@ foreach file {flow.tcl scan.tcl reports.tcl} {
   source [file join $tile_flow_dir .. lib $file]
 }
 source [flow_env PNR_HOOKS]
+source [flow_env PNR_TRUNK_HOOKS]
 source [file join $tile_flow_dir settings.tcl]
 
 set_thread_count [flow_env THREADS]
@@ -76,7 +77,7 @@ proc tile_write_sources {net_name volts file_name} {
 
 # Slow and fast corners in one session. Each scene takes the walker's view of
 # its own corner, which sits beside the slow one that the stage reads.
-proc tile_load_corners {} {
+proc tile_load_corners {{constrained 1}} {
   foreach lef [flow_env LEF_FILES] {
     read_lef $lef
   }
@@ -93,7 +94,9 @@ proc tile_load_corners {} {
   define_scene fast -liberty [concat [flow_env FAST_CELL_LIBS] $fast_walker]
   read_db [flow_env STAGE_IN]
   flow_dont_use
-  flow_timing
+  if {$constrained} {
+    flow_timing
+  }
 }
 
 # Constraints once the tree stands, with the flow's own exception again
@@ -147,96 +150,6 @@ proc tile_port_arrivals {} {
       [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
   }
   return $result
-}
-
-# The tree builder clocks each walker's pin early enough for its insertion
-# delay, but the channel flops sit behind clock gates and land 20 to 70 ps
-# after the walker's port flops. Buffers go before a walker's clk pin, one a
-# round, while its channel flops are more than min_gap late on average.
-proc tile_balance_walker_clocks {buffer_cell min_gap max_rounds} {
-  set added 0
-  for {set round 0} {$round < $max_rounds} {incr round} {
-    estimate_parasitics -placement
-    set late {}
-    dict for {name figures} [tile_port_arrivals] {
-      lassign $figures walker_arrival low mean
-      if {$mean - $walker_arrival > $min_gap} {
-        lappend late $name
-      }
-    }
-    if {[llength $late] == 0} {
-      break
-    }
-    foreach name $late {
-      set iterm [[[flow_block] findInst $name] findITerm clk]
-      lassign [$iterm getAvgXY] found x y
-      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name/clk] \
-        -location [list [flow_um $x] [flow_um $y]] -buffer_name ${name}_clk_delay -net_name ${name}_clk_delay
-      incr added
-    }
-  }
-  puts "clock: $added delay buffers before the walkers' clk pins in $round rounds"
-  return $added
-}
-
-# Clock arrival at each port bank's clock gate, with the arrival at its
-# walker's port flops: gate name, gate arrival, walker arrival. The gate's
-# enable is a walker output (res_valid, rq_valid), so the gate's clock pin
-# is that port's capturing register, and it sits one gate and the gated
-# branch ahead of the bank's flops.
-proc tile_gate_arrivals {} {
-  set result [dict create]
-  dict for {name figures} [tile_port_arrivals] {
-    set walker_arrival [lindex $figures 0]
-    regexp {(\d+)$} $name -> index
-    foreach gate [get_cells -quiet u_port_w${index}.*] {
-      if {![string match ICG* [get_property [get_property $gate liberty_cell] name]]} {
-        continue
-      }
-      set arrival [get_property [get_pins [get_full_name $gate]/CLK] arrival_max_rise]
-      dict set result [get_full_name $gate] [list $arrival $walker_arrival]
-    }
-  }
-  return $result
-}
-
-# Run T's flat timing read 122.7 ps from W5's rq_valid launch to its bank's
-# gate, against the 100 ps port-register skew limit: the tree had put that
-# gate 97 ps ahead of its own flops. Delay buffers go before a port bank's
-# gate, one a round, while the gate is more than max_gap ahead of its walker's
-# port flops; its gated flops move with it, and stay behind the walker's.
-proc tile_balance_gate_clocks {buffer_cell max_gap max_rounds} {
-  set added 0
-  for {set round 0} {$round < $max_rounds} {incr round} {
-    estimate_parasitics -placement
-    set early {}
-    dict for {gate figures} [tile_gate_arrivals] {
-      lassign $figures arrival walker_arrival
-      if {$walker_arrival - $arrival > $max_gap} {
-        lappend early $gate
-      }
-    }
-    if {[llength $early] == 0} {
-      break
-    }
-    foreach gate $early {
-      set iterm [[[flow_block] findInst $gate] findITerm CLK]
-      lassign [$iterm getAvgXY] found x y
-      set stem [regsub -all {[^A-Za-z0-9_]} $gate _]_clk_delay$round
-      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $gate/CLK] \
-        -location [list [flow_um $x] [flow_um $y]] -buffer_name $stem -net_name $stem
-      incr added
-    }
-  }
-  set worst 0.0
-  dict for {gate figures} [tile_gate_arrivals] {
-    lassign $figures arrival walker_arrival
-    set worst [expr {max($worst, $walker_arrival - $arrival)}]
-  }
-  puts [format "clock: %d delay buffers before port bank gates in %d rounds; largest lead %.1f ps" \
-    $added $round $worst]
-  flow_require {$worst <= $max_gap} "clock: a port bank gate still leads its walker by [format %.1f $worst] ps"
-  return $added
 }
 
 proc tile_report_port_skew {file_name} {
