@@ -12,7 +12,7 @@ from check_floorplan import layer_index, read_lef_sizes, read_settings, tcl_list
 
 ORIENTS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 SWAPPED = {"E", "W", "FE", "FW"}
-ITEMS = ("outline", "channels", "pins", "walkers", "layers", "scan")
+ITEMS = ("outline", "channels", "pins", "walkers", "layers", "scan", "trunk plan", "trunk sites", "trunk corridors")
 PASSES = ("BUF", "INV", "HB", "CKINV", "CKBUF")
 
 # The notch groups are named in the floorplan script, not in the settings.
@@ -49,7 +49,7 @@ def flat(text):
 
 def read_tile_def(path):
     design = {"units": None, "die": None, "tracks": defaultdict(list), "components": {},
-              "pins": {}, "nets": {}}
+              "pins": {}, "nets": {}, "blockages": [], "special": [], "vias": {}}
     sections = set()
     section = None
     statement = []
@@ -73,7 +73,7 @@ def read_tile_def(path):
                     for layer in statement[statement.index("LAYER") + 1:-1]:
                         design["tracks"][(layer, statement[1])].append(
                             (int(statement[2]), int(statement[4]), int(statement[6])))
-                elif head in ("COMPONENTS", "PINS", "NETS"):
+                elif head in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES", "SPECIALNETS", "VIAS"):
                     section = head
                     sections.add(head)
                 statement = []
@@ -127,6 +127,12 @@ def read_statement(design, section, words):
             design["pins"][name] = pin
     elif section == "NETS":
         design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+    elif section == "BLOCKAGES":
+        design["blockages"].append(words)
+    elif section == "SPECIALNETS":
+        design["special"].append(words)
+    elif section == "VIAS":
+        design["vias"][name] = words
 
 
 def read_lef_layers(paths):
@@ -840,6 +846,481 @@ def compress(bits):
     return ",".join(runs)
 
 
+# clock trunk: the plan file, its sites and corridors
+
+PLAN_HEADER = ["kind", "name", "layer", "x1", "y1", "x2", "y2"]
+ROUTING_STATUS = ("ROUTED", "FIXED", "COVER", "SHIELD")
+
+
+def words_of(settings_path, settings, name):
+    """Words of a list setting, braced or written as [list ...] over several lines."""
+    value = setting(settings, name)
+    if not value.startswith("[list"):
+        return tcl_list(value)
+    text = open(settings_path).read()
+    match = re.search(r"^set\s+%s\s+\[list\s(.*?)\]\s*$" % re.escape(name), text, re.M | re.S)
+    if not match:
+        raise InputError("setting %s: no closing bracket" % name)
+    return tcl_list(match.group(1).replace("\\\n", " "))
+
+
+def anchor_name(text):
+    return " ".join(text.split())
+
+
+def trunk_cells(settings_path, settings):
+    """Trunk cell name -> anchor, from trunk_nodes and trunk_taps."""
+    cells = {}
+    for key, prefix in (("trunk_nodes", "ctrunk_"), ("trunk_taps", "ctap_")):
+        words = words_of(settings_path, settings, key)
+        if not words or len(words) % 4:
+            raise InputError("%s holds %d words, not groups of name, driver, anchor and cell" % (key, len(words)))
+        for name, _driver, anchor, _cell in zip(words[0::4], words[1::4], words[2::4], words[3::4]):
+            if prefix + name in cells:
+                raise InputError("%s names %s twice" % (key, name))
+            cells[prefix + name] = anchor_name(anchor)
+    return cells
+
+
+def read_trunk_plan(path):
+    sites, corridors = [], []
+    with open(path) as plan_file:
+        lines = plan_file.read().splitlines()
+    if not lines or lines[0].split("\t") != PLAN_HEADER:
+        raise InputError("%s does not start with the header %s" % (path, " ".join(PLAN_HEADER)))
+    for line_number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != 7 or fields[0] not in ("site", "corridor"):
+            raise InputError("%s line %d not understood: %s" % (path, line_number, line))
+        try:
+            box = tuple(float(field) for field in fields[3:])
+        except ValueError:
+            raise InputError("%s line %d has a coordinate that is no number: %s" % (path, line_number, line))
+        if box[0] >= box[2] or box[1] >= box[3]:
+            raise InputError("%s line %d: an empty box %s" % (path, line_number, line))
+        if fields[0] == "site":
+            sites.append({"cells": fields[1].split(","), "box": box, "line": line_number})
+        else:
+            corridors.append({"name": fields[1], "layer": fields[2], "box": box, "line": line_number})
+    if not sites or not corridors:
+        raise InputError("%s holds %d sites and %d corridors" % (path, len(sites), len(corridors)))
+    return sites, corridors
+
+
+def read_lef_vias(paths):
+    """Fixed vias of the LEFs: name -> [(layer, (x1, y1, x2, y2))] in microns."""
+    vias = {}
+    for path in paths:
+        name = layer = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.replace(";", " ; ").split()
+                if not words:
+                    continue
+                if words[0] == "VIA" and len(words) >= 2 and name is None:
+                    name, layer = words[1], None
+                    vias[name] = []
+                elif name and words[:2] == ["END", name]:
+                    name = None
+                elif name and words[0] == "LAYER":
+                    layer = words[1]
+                elif name and words[0] == "RECT" and layer:
+                    vias[name].append((layer, tuple(float(word) for word in words[1:5])))
+    return vias
+
+
+def points_of(words):
+    """Points ( x y ) in a list of words."""
+    values = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+    return list(zip(values[0::2], values[1::2]))
+
+
+def def_via_shapes(words):
+    """Shapes of a DEF via, fixed or generated from its rule, in database units."""
+    if "VIARULE" not in words:
+        shapes = []
+        for index, word in enumerate(words):
+            if word == "RECT":
+                corners = points_of(words[index + 2:index + 10])
+                shapes.append((words[index + 1], corners[0] + corners[1]))
+            elif word == "POLYGON":
+                raise InputError("via %s has a polygon" % words[1])
+        return shapes
+
+    def values(key, count, default=None):
+        if key not in words:
+            if default is None:
+                raise InputError("via %s has no %s" % (words[1], key))
+            return default
+        start = words.index(key) + 1
+        return [int(word) for word in words[start:start + count]]
+
+    bottom, _cut, top = words[words.index("LAYERS") + 1:words.index("LAYERS") + 4]
+    cut_x, cut_y = values("CUTSIZE", 2)
+    space_x, space_y = values("CUTSPACING", 2)
+    enclosure = values("ENCLOSURE", 4)
+    rows, columns = values("ROWCOL", 2, [1, 1])
+    origin = values("ORIGIN", 2, [0, 0])
+    offset = values("OFFSET", 4, [0, 0, 0, 0])
+    half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+    half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+    shapes = []
+    for layer, (enclose_x, enclose_y), (shift_x, shift_y) in ((bottom, enclosure[0:2], offset[0:2]),
+                                                              (top, enclosure[2:4], offset[2:4])):
+        x, y = origin[0] + shift_x, origin[1] + shift_y
+        shapes.append((layer, (x - half_x - enclose_x, y - half_y - enclose_y,
+                               x + half_x + enclose_x, y + half_y + enclose_y)))
+    return shapes
+
+
+def placed_shapes(shapes, x, y, orient):
+    placed = []
+    for layer, (x1, y1, x2, y2) in shapes:
+        corners = [transform(x1, y1, orient), transform(x2, y2, orient)]
+        xs = [x + corner[0] for corner in corners]
+        ys = [y + corner[1] for corner in corners]
+        placed.append((layer, (min(xs), min(ys), max(xs), max(ys))))
+    return placed
+
+
+def special_shapes(design, lef_vias, layers):
+    """Boxes of the special wiring on the given layers, with their net, in database units."""
+    units = design["units"]
+    vias = {name: [(layer, tuple(round(value * units) for value in rect)) for layer, rect in shapes]
+            for name, shapes in lef_vias.items()}
+    for name, words in design["vias"].items():
+        vias[name] = def_via_shapes(words)
+    found = []
+
+    def keep(net, layer, box):
+        if layer in layers:
+            found.append((net, layer, box))
+
+    def place_via(net, name, point, orient):
+        if name not in vias:
+            raise InputError("special net %s uses via %s, which neither the DEF nor the LEFs define" % (net, name))
+        for layer, box in placed_shapes(vias[name], point[0], point[1], orient):
+            keep(net, layer, box)
+
+    for words in design["special"]:
+        net = words[1]
+        index = 2
+        while index < len(words) and words[index] == "(":
+            index = words.index(")", index) + 1
+        while index < len(words) and words[index] != ";":
+            if words[index] == "NEW" or (words[index] == "+" and words[index + 1] in ROUTING_STATUS):
+                if words[index] == "+":
+                    index += 2
+                    if words[index - 1] == "SHIELD":
+                        index += 1
+                else:
+                    index += 1
+                if words[index] != "+":
+                    index = read_path(words, index, net, keep, place_via)
+            elif words[index] == "+" and words[index + 1] == "RECT":
+                layer = words[index + 2]
+                index += 3
+                if words[index] == "+" and words[index + 1] == "MASK":
+                    index += 3
+                corners = points_of(words[index:index + 8])
+                keep(net, layer, corners[0] + corners[1])
+                index += 8
+            elif words[index] == "+" and words[index + 1] == "POLYGON":
+                layer = words[index + 2]
+                end = index + 3
+                while end < len(words) and words[end] not in ("+", ";", "NEW"):
+                    end += 1
+                corners = points_of(words[index + 3:end])
+                xs, ys = [x for x, _y in corners], [y for _x, y in corners]
+                keep(net, layer, (min(xs), min(ys), max(xs), max(ys)))
+                index = end
+            elif words[index] == "+" and words[index + 1] == "VIA":
+                name = words[index + 2]
+                index += 3
+                orient = "N"
+                if words[index] in ORIENT_WORDS:
+                    orient = words[index]
+                    index += 1
+                while index < len(words) and words[index] == "(":
+                    place_via(net, name, points_of(words[index:index + 4])[0], orient)
+                    index += 4
+            elif words[index] == "+":
+                index += 2
+                while index < len(words) and words[index] not in ("+", ";"):
+                    index += 1
+            else:
+                raise InputError("special net %s: %s not understood" % (net, " ".join(words[index:index + 6])))
+    return found
+
+
+ORIENT_WORDS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
+
+
+def read_path(words, index, net, keep, place_via):
+    """One path of special wiring from its layer on; returns the index after it."""
+    layer = words[index]
+    width = int(words[index + 1])
+    index += 2
+    while words[index] == "+" and words[index + 1] in ("SHAPE", "STYLE", "MASK"):
+        index += 3
+    previous = None
+    while index < len(words) and words[index] not in ("+", ";", "NEW"):
+        word = words[index]
+        if word == "(":
+            end = words.index(")", index)
+            fields = words[index + 1:end]
+            x = previous[0] if fields[0] == "*" else int(fields[0])
+            y = previous[1] if fields[1] == "*" else int(fields[1])
+            extension = int(fields[2]) if len(fields) > 2 else 0
+            if previous is not None and width > 0:
+                keep(net, layer, wire_box(previous, (x, y), width, extension, net))
+            previous = (x, y)
+            index = end + 1
+        elif word == "MASK":
+            index += 2
+        elif previous is None:
+            raise InputError("special net %s: via %s before any point" % (net, word))
+        else:
+            orient = "N"
+            index += 1
+            if index < len(words) and words[index] in ORIENT_WORDS:
+                orient = words[index]
+                index += 1
+            if index < len(words) and words[index] == "DO":
+                raise InputError("special net %s: via arrays (DO ... BY) are not read" % net)
+            place_via(net, word, previous, orient)
+    return index
+
+
+def wire_box(start, end, width, extension, net):
+    """Special wires end flush at their points unless a point gives an extension."""
+    half = width / 2
+    if start[1] == end[1]:
+        return (min(start[0], end[0]) - extension, start[1] - half, max(start[0], end[0]) + extension, start[1] + half)
+    if start[0] == end[0]:
+        return (start[0] - half, min(start[1], end[1]) - extension, start[0] + half, max(start[1], end[1]) + extension)
+    raise InputError("special net %s: diagonal wire from %s to %s" % (net, start, end))
+
+
+def boxes_overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def covered(box, rects):
+    """Whether the union of rectangles covers a box."""
+    inside = [rect for rect in rects if boxes_overlap(rect, box)]
+    xs = sorted({box[0], box[2]} | {min(max(v, box[0]), box[2]) for rect in inside for v in (rect[0], rect[2])})
+    ys = sorted({box[1], box[3]} | {min(max(v, box[1]), box[3]) for rect in inside for v in (rect[1], rect[3])})
+    for x1, x2 in zip(xs, xs[1:]):
+        for y1, y2 in zip(ys, ys[1:]):
+            middle = ((x1 + x2) / 2, (y1 + y2) / 2)
+            if not any(r[0] <= middle[0] <= r[2] and r[1] <= middle[1] <= r[3] for r in inside):
+                return False
+    return True
+
+
+def inside_die(box, die):
+    """Whether a box lies inside the rectilinear die, slab by slab across x."""
+    if len(die) == 2:
+        (x1, y1), (x2, y2) = die
+        die = [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
+    edges = [(die[index], die[(index + 1) % len(die)]) for index in range(len(die))]
+    xs = sorted({x for x, _y in die} | {box[0], box[2]})
+    for x1, x2 in zip(xs, xs[1:]):
+        if x2 <= box[0] or x1 >= box[2]:
+            continue
+        middle = (x1 + x2) / 2
+        crossings = sorted(a[1] for a, b in edges if a[1] == b[1] and min(a[0], b[0]) < middle < max(a[0], b[0]))
+        if not any(low <= box[1] and box[3] <= high for low, high in zip(crossings[0::2], crossings[1::2])):
+            return False
+    return True
+
+
+class TrunkPlan:
+    def __init__(self, tile):
+        args = tile.args
+        self.sites, self.corridors = read_trunk_plan(args.trunk_plan)
+        self.cells = trunk_cells(args.settings, tile.settings)
+        settings = tile.settings
+        self.pitch = number(settings, "trunk_site_pitch")
+        self.margin = number(settings, "trunk_site_margin")
+        self.columns = int(number(settings, "trunk_site_columns"))
+        narrow = tcl_list(settings.get("trunk_narrow_sites", ""))
+        self.narrow = {anchor_name(anchor): int(count) for anchor, count in zip(narrow[0::2], narrow[1::2])}
+        self.row_height = number(settings, "row_height")
+        self.core_inset = number(settings, "core_inset")
+        runs = tcl_list(setting(settings, "trunk_runs"))
+        if not runs or len(runs) % 4:
+            raise InputError("trunk_runs holds %d words, not groups of name, start, end and layer" % len(runs))
+        self.runs = {name: layer for name, layer in zip(runs[0::4], runs[3::4])}
+        self.corridor_width = number(settings, "trunk_corridor_width")
+        low, high = setting(settings, "trunk_layers").split("-")
+        self.layers = [layer for layer in tile.routing if layer_index(low) <= layer_index(layer) <= layer_index(high)]
+
+
+def trunk_plan(tile):
+    if not hasattr(tile, "trunk"):
+        try:
+            tile.trunk = TrunkPlan(tile)
+        except (OSError, InputError, ValueError, IndexError, KeyError) as error:
+            tile.trunk = InputError(str(error))
+    if isinstance(tile.trunk, Exception):
+        raise tile.trunk
+    return tile.trunk
+
+
+def check_trunk_plan(tile):
+    trunk = trunk_plan(tile)
+    problems = []
+    named = defaultdict(list)
+    for site in trunk.sites:
+        for cell in site["cells"]:
+            named[cell].append(site["line"])
+    for cell, lines in sorted(named.items()):
+        if len(lines) > 1:
+            problems.append("%s stands in %d sites (lines %s)" % (cell, len(lines), ", ".join(map(str, lines))))
+        if cell not in trunk.cells:
+            problems.append("%s (line %d) is no trunk cell of the settings" % (cell, lines[0]))
+    missing = sorted(set(trunk.cells) - set(named))
+    if missing:
+        problems.append("%d trunk cells have no site: %s" % (len(missing), ", ".join(missing)))
+
+    # one site for each anchor, sized for its cells
+    anchors = defaultdict(list)
+    for cell, anchor in trunk.cells.items():
+        anchors[anchor].append(cell)
+    for site in trunk.sites:
+        where = "site of %s (line %d)" % (",".join(site["cells"]), site["line"])
+        found = {trunk.cells[cell] for cell in site["cells"] if cell in trunk.cells}
+        if len(found) > 1:
+            problems.append("%s mixes the anchors %s" % (where, ", ".join("{%s}" % a for a in sorted(found))))
+            continue
+        if not found:
+            continue
+        anchor = found.pop()
+        if sorted(site["cells"]) != sorted(anchors[anchor]):
+            problems.append("%s, the settings put %s at anchor {%s}" % (
+                where, ",".join(sorted(anchors[anchor])), anchor))
+        count = len(site["cells"])
+        columns = min(count, trunk.narrow.get(anchor, trunk.columns))
+        rows = -(-count // columns)
+        x1, y1, x2, y2 = site["box"]
+        width, height = columns * trunk.pitch + 2 * trunk.margin, rows * trunk.row_height
+        if abs(x2 - x1 - width) > 2e-3 or abs(y2 - y1 - height) > 2e-3:
+            problems.append("%s is %.3f x %.3f um, %d cells in %d columns need %.3f x %.3f" % (
+                where, x2 - x1, y2 - y1, count, columns, width, height))
+        if not on_grid(y1 - trunk.core_inset, trunk.row_height):
+            problems.append("%s starts at y = %.3f, off the %.3f um rows" % (where, y1, trunk.row_height))
+    if len(trunk.sites) != len(anchors):
+        problems.append("%d sites in the plan for the settings' %d anchors" % (len(trunk.sites), len(anchors)))
+    summary = "%d sites for %d cells in %s, the settings give %d anchors and %d cells (trunk_nodes and trunk_taps)" % (
+        len(trunk.sites), len(named), tile.args.trunk_plan, len(anchors), len(trunk.cells))
+    return summary, problems
+
+
+def check_trunk_sites(tile):
+    trunk = trunk_plan(tile)
+    design = tile.design
+    units = tile.units
+    hard, soft = [], []
+    for words in design["blockages"]:
+        if words[1] != "PLACEMENT":
+            continue
+        rects = []
+        for index, word in enumerate(words):
+            if word == "RECT":
+                corners = points_of(words[index + 1:index + 9])
+                rects.append(corners[0] + corners[1])
+            elif word == "POLYGON":
+                raise InputError("placement blockage polygons are not read: %s" % " ".join(words[:12]))
+        if not rects:
+            raise InputError("placement blockage not understood: %s" % " ".join(words[:12]))
+        (soft if "SOFT" in words or "PARTIAL" in words else hard).extend(rects)
+
+    boxes = []
+    unsized = defaultdict(int)
+    for name, entry in design["components"].items():
+        if entry["location"] is None:
+            continue
+        if entry["master"] not in tile.sizes:
+            unsized[entry["master"]] += 1
+            continue
+        width, height = (round(value * units) for value in tile.sizes[entry["master"]])
+        if entry["orient"] in SWAPPED:
+            width, height = height, width
+        x, y = entry["location"]
+        boxes.append((name, entry["master"], (x, y, x + width, y + height)))
+    problems = []
+    if unsized:
+        problems.append("no LEF gives the size of %s (%d components), so they could not be checked" % (
+            ", ".join(sorted(unsized)[:5]), sum(unsized.values())))
+
+    clear = 0
+    for site in trunk.sites:
+        box = tuple(round(value * units) for value in site["box"])
+        where = "site of %s at (%.3f, %.3f) to (%.3f, %.3f)" % (",".join(site["cells"]), *site["box"])
+        faults = len(problems)
+        if not covered(box, hard):
+            partial = covered(box, hard + soft)
+            problems.append("%s has %s" % (where, "only a soft or partial placement blockage" if partial
+                                             else "no placement blockage over all of it"))
+        if not inside_die(box, design["die"]):
+            problems.append("%s lies outside the die" % where)
+        for name, master, other in boxes:
+            if name not in site["cells"] and boxes_overlap(box, other):
+                problems.append("%s holds %s (%s) at (%.3f, %.3f)" % (
+                    where, flat(name), master, tile.um(other[0]), tile.um(other[1])))
+        clear += len(problems) == faults
+    summary = "%d of %d sites under a placement blockage and free of the %d placed components" % (
+        clear, len(trunk.sites), len(boxes))
+    return summary, problems
+
+
+def check_trunk_corridors(tile):
+    trunk = trunk_plan(tile)
+    design = tile.design
+    units = tile.units
+    problems = []
+    if not design["special"]:
+        problems.append("the DEF has no special nets, so the corridors cannot be held against the grid")
+    shapes = special_shapes(design, read_lef_vias(tile.args.lef), set(trunk.layers))
+    named = defaultdict(int)
+    clear = 0
+    for corridor in trunk.corridors:
+        name, layer = corridor["name"], corridor["layer"]
+        named[name] += 1
+        box = tuple(round(value * units) for value in corridor["box"])
+        where = "corridor %s on %s (line %d)" % (name, layer, corridor["line"])
+        faults = len(problems)
+        if layer not in trunk.layers:
+            problems.append("%s is off the trunk layers %s" % (where, "/".join(trunk.layers)))
+        if name in trunk.runs and trunk.runs[name] != layer:
+            problems.append("%s, trunk_runs gives %s" % (where, trunk.runs[name]))
+        across = min(corridor["box"][2] - corridor["box"][0], corridor["box"][3] - corridor["box"][1])
+        if abs(across - trunk.corridor_width) > 2e-3:
+            problems.append("%s is %.3f um across, trunk_corridor_width %.3f" % (where, across, trunk.corridor_width))
+        if not inside_die(box, design["die"]):
+            problems.append("%s leaves the die" % where)
+        hits = [(net, other) for net, other_layer, other in shapes
+                if other_layer == layer and boxes_overlap(box, other)]
+        for net, other in hits[:3]:
+            problems.append("%s is crossed by %s at (%.3f, %.3f) to (%.3f, %.3f)" % (
+                where, net, *(tile.um(value) for value in other)))
+        if len(hits) > 3:
+            problems.append("%s is crossed by %d more %s shapes" % (where, len(hits) - 3, layer))
+        clear += len(problems) == faults
+    for name in sorted(set(trunk.runs) | set(named)):
+        if name not in trunk.runs:
+            problems.append("corridor %s is no run of trunk_runs" % name)
+        elif named[name] != 1:
+            problems.append("run %s has %d corridors" % (name, named[name]))
+    summary = "%d of %d corridors on %s inside the die and clear of %d special shapes on those layers" % (
+        clear, len(trunk.corridors), "/".join(trunk.layers), len(shapes))
+    return summary, problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of the tile")
@@ -849,6 +1330,7 @@ def main():
     parser.add_argument("--chains", required=True, help="the top's chain list from placement")
     parser.add_argument("--walker-chains", required=True, help="the walker's chain list")
     parser.add_argument("--orient", default="R0", help="orientation of every walker slot")
+    parser.add_argument("--trunk-plan", required=True, help="clock trunk sites and corridors from the floorplan")
     args = parser.parse_args()
 
     try:
@@ -860,7 +1342,8 @@ def main():
 
     failed = 0
     for item, check in zip(ITEMS, (check_outline, check_channels, check_pins, check_walkers,
-                                   check_layers, check_scan)):
+                                   check_layers, check_scan, check_trunk_plan, check_trunk_sites,
+                                   check_trunk_corridors)):
         try:
             summary, problems = check(tile)
         except (OSError, InputError, ValueError, IndexError, KeyError) as error:

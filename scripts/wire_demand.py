@@ -108,6 +108,8 @@ def read_walker(path):
             continue
         if abs(rects[0][3] - height) > 1e-6:
             fail("signal pin %s is not on the north edge" % name)
+        if name == "clk":
+            walker["clock"] = (rects[0][0] + rects[0][2]) / 2
         group = name.split("[")[0]
         kind = "copy" if group in COPY_GROUPS else "test" if group in TEST_GROUPS else "own"
         walker[kind].append((rects[0][0] + rects[0][2]) / 2)
@@ -476,6 +478,235 @@ def plan(tile, over_row_1=False):
     tile.exit("channel C into the band (C1 east end)", 2 * test)
 
 
+# Clock trunk. Its wires run at double width and spacing on M6 and M7, which
+# we count as three tracks a wire.
+TRUNK_TRACKS = 3
+TRUNK_LAYER = {"h": "M6", "v": "M7"}
+STEP = 0.05
+
+
+def read_trunk(path):
+    from check_floorplan import read_settings, tcl_list
+    from check_tile_floorplan import InputError, anchor_name, words_of
+
+    read(path)
+    settings = read_settings(path)
+    try:
+        nodes = words_of(path, settings, "trunk_nodes")
+        taps = words_of(path, settings, "trunk_taps")
+        levels = tcl_list(settings["trunk_levels"])
+        runs = tcl_list(settings["trunk_runs"])
+        match = float(settings["trunk_match_um"])
+    except (InputError, KeyError, ValueError) as error:
+        fail("%s: the trunk settings are incomplete (%s)" % (path, error))
+    if len(nodes) % 4 or len(taps) % 4 or len(levels) % 2 or len(runs) % 4:
+        fail("%s: trunk_nodes, trunk_taps, trunk_levels or trunk_runs is not in whole groups" % path)
+    anchors = {}
+    drivers = []
+    for name, driver, anchor, _cell in zip(nodes[0::4], nodes[1::4], nodes[2::4], nodes[3::4]):
+        anchors[name] = anchor_name(anchor)
+        if driver != '""':
+            drivers.append((driver, name))
+    for name, driver, anchor, _cell in zip(taps[0::4], taps[1::4], taps[2::4], taps[3::4]):
+        anchors["tap_" + name] = anchor_name(anchor)
+        drivers.append((driver, "tap_" + name))
+    level_of = {driver: level for level, members in zip(levels[0::2], levels[1::2]) for driver in members.split()}
+    return {"anchors": anchors, "drivers": drivers, "level_of": level_of, "match": match,
+            "runs": [(name, anchor_name(start), anchor_name(end), layer)
+                     for name, start, end, layer in zip(runs[0::4], runs[1::4], runs[2::4], runs[3::4])]}
+
+
+def region(tile, x, y):
+    """Segment, walker or hub under a point."""
+    width, height = tile.walker["width"], tile.walker["height"]
+
+    def place(value, origins, size, gaps, outside):
+        if value < origins[0]:
+            return outside[0]
+        for index, origin in enumerate(origins):
+            if value < origin + size:
+                return index
+            if index + 1 < len(origins) and value < origins[index + 1]:
+                return gaps[index]
+        return outside[1]
+
+    column = place(x, tile.column_x, width, ("V1", "V2"), ("west", "east"))
+    row = place(y, tile.row_y, height, ("A", "B"), ("south", "C"))
+    if row == "south":
+        return {"west": "south-0", "V1": "south-1", "V2": "south-2", "east": "south-2"}.get(column, "south-%s" % column)
+    if isinstance(row, int):
+        if isinstance(column, int):
+            return "hub" if (column, row) == (2, 2) else "W%d" % (3 * row + column)
+        if column in ("V1", "V2"):
+            return "hub" if (column, row) == ("V2", 2) else "%s-%d" % (column, row)
+        return "hub" if row == 2 and column == "east" else "%s-%d" % (column, row)
+    if row == "C" and column in (2, "V2", "east"):
+        return "hub"
+    if column in ("V1", "V2"):
+        return "X%s%s" % (column[1], row)
+    return "%s%d" % (row, {"west": 0, "east": 2}.get(column, column))
+
+
+def cell_name(name):
+    return "ctap_" + name[4:] if name.startswith("tap_") else "ctrunk_" + name
+
+
+class Trunk:
+    def __init__(self, tile, settings_path):
+        self.spec = read_trunk(settings_path)
+        clock = tile.walker.get("clock")
+        if clock is None:
+            fail("the walker's abstract has no clk pin, which places the walker taps")
+        width, height = tile.walker["width"], tile.walker["height"]
+        left, bottom = tile.column_x, tile.row_y
+        right = [x + width for x in left]
+        top = [y + height for y in bottom]
+        self.frame = {"v1": (right[0] + left[1]) / 2, "v2": (right[1] + left[2]) / 2, "west": (left[0] + INSET) / 2,
+                      "south": (bottom[0] + INSET) / 2, "a": (top[0] + bottom[1]) / 2, "b": (top[1] + bottom[2]) / 2,
+                      "c": (top[2] + tile.die_y - INSET) / 2, "row2": (bottom[2] + top[2]) / 2,
+                      "hub_x": left[2] + HUB_WIDTH / 2, "hub_y": bottom[2] + HUB_WIDTH / 2,
+                      "res": (left[0] + right[0]) / 2}
+        self.clock = clock
+        self.tile = tile
+        self.nets = []
+        self.booked = {}
+        self.hub_length = 0.0
+
+    def point(self, anchor):
+        found = []
+        for axis, name in enumerate(anchor.split()):
+            if name.startswith("walker:"):
+                index = int(name.rsplit("_", 1)[1])
+                found.append(self.tile.column_x[index % 3] + self.clock if axis == 0 else self.frame["abc"[index // 3]])
+            elif name == "hub":
+                found.append(self.frame["hub_x" if axis == 0 else "hub_y"])
+            elif name in self.frame:
+                found.append(self.frame[name])
+            else:
+                fail("trunk anchor {%s} names nothing the count knows" % anchor)
+        return tuple(found)
+
+    def regions(self, start, end):
+        """Regions that a straight wire passes, with its length in each."""
+        lengths = {}
+        distance = abs(end[0] - start[0]) + abs(end[1] - start[1])
+        steps = max(int(distance / STEP), 1)
+        for step in range(steps):
+            share = (step + 0.5) / steps
+            name = region(self.tile, start[0] + share * (end[0] - start[0]), start[1] + share * (end[1] - start[1]))
+            lengths[name] = lengths.get(name, 0.0) + distance / steps
+        return lengths
+
+    def book(self, name, direction, wires, length):
+        tile = self.tile
+        tracks = wires * TRUNK_TRACKS
+        layer = TRUNK_LAYER[direction]
+        key = (name, layer)
+        self.booked[key] = self.booked.get(key, 0) + tracks
+        if name == "hub":
+            self.hub_length += length
+        elif name.startswith("W"):
+            tile.over_walker(int(name[1:]), layer, tracks)
+        else:
+            segment = tile.segments[name]
+            along = (segment.kind == "v") == (direction == "v")
+            if along:
+                segment.along_fixed[layer] = segment.along_fixed.get(layer, 0.0) + tracks
+            else:
+                segment.add_across(layer, tracks)
+
+    # Each net runs from its driver's site to each other site of its loads,
+    # down or up first and then across.
+    def route(self):
+        spec = self.spec
+        for name, start, end, layer in spec["runs"]:
+            a, b = self.point(start), self.point(end)
+            if TRUNK_LAYER["v" if abs(a[0] - b[0]) < 1e-6 else "h"] != layer:
+                fail("trunk run %s lies on %s, the count routes it on the other layer" % (name, layer))
+        loads = {}
+        for driver, load in spec["drivers"]:
+            target = spec["anchors"][load]
+            if target != spec["anchors"][driver]:
+                loads.setdefault(driver, {}).setdefault(target, []).append(cell_name(load))
+        for driver, targets in loads.items():
+            start = self.point(spec["anchors"][driver])
+            for target, cells in targets.items():
+                end = self.point(target)
+                corner = (start[0], end[1])
+                pieces = [(start, corner, "v"), (corner, end, "h")]
+                self.nets.append({"driver": cell_name(driver), "loads": cells, "pieces": pieces,
+                                  "length": abs(end[0] - start[0]) + abs(end[1] - start[1]),
+                                  "level": spec["level_of"].get(driver)})
+
+        # lengths matched within each level: the short ones take a hairpin
+        # over the walker beside their far end
+        for level in set(spec["level_of"].values()):
+            members = [net for net in self.nets if net["level"] == level]
+            if not members:
+                continue
+            longest = max(net["length"] for net in members)
+            for net in members:
+                net["detour"] = max(longest - spec["match"] - net["length"], 0.0)
+        for net in self.nets:
+            crossed = []
+            for start, end, direction in net["pieces"]:
+                for name, length in self.regions(start, end).items():
+                    if length > 1e-6:
+                        self.book(name, direction, 1, length)
+                        crossed.append(name)
+            if "X2B" in crossed and "hub" in crossed:
+                self.tile.exit("X2B north side (V2 into the hub)", TRUNK_TRACKS)
+            net["over"] = None
+            if net.get("detour", 0.0) > 1e-6:
+                self.hairpin(net)
+
+    def hairpin(self, net):
+        end = net["pieces"][-1][1]
+        for dx, dy, direction in ((0, -10, "v"), (10, 0, "h"), (0, 10, "v"), (-10, 0, "h")):
+            walker = region(self.tile, end[0] + dx, end[1] + dy)
+            if walker.startswith("W"):
+                net["over"] = walker
+                self.book(walker, direction, 2, net["detour"])
+                self.book(region(self.tile, *end), direction, 2, 0.0)
+                return
+        fail("no walker beside the end of trunk net %s at (%.1f, %.1f)" % (net["driver"], end[0], end[1]))
+
+
+def trunk_tables(trunk, base_rows, rows):
+    before = {segment.name: use for segment, _area, _density, _band, use, _capacity, _fits in base_rows}
+
+    def wires(name):
+        counts = [(trunk.booked.get((name, layer), 0) // TRUNK_TRACKS, layer) for layer in ("M6", "M7")]
+        return ", ".join("%d on %s" % (count, layer) for count, layer in counts if count)
+
+    table = []
+    for segment, _area, _density, _band, use, capacity, _fits in rows:
+        if not wires(segment.name):
+            continue
+        changed = ["%s %s to %s of %s" % (layer, number(before[segment.name][layer]), number(use[layer]),
+                                          number(capacity[layer]))
+                   for layer in sorted(use) if abs(use[layer] - before[segment.name][layer]) > 0.5]
+        table.append([segment.name, wires(segment.name), ", ".join(changed)])
+    for index in range(8):
+        name = "W%d" % index
+        if wires(name):
+            changed = ["%s %s to %s of %s" % (layer, number(trunk.tile.over_use.get((index, layer), 0.0) - tracks),
+                                              number(trunk.tile.over_use.get((index, layer), 0.0)),
+                                              number(trunk.tile.over[layer]))
+                       for layer in ("M6", "M7") for tracks in [trunk.booked.get((name, layer), 0)] if tracks]
+            table.append([name, wires(name), ", ".join(changed)])
+    table.append(["hub", wires("hub"), "%.0f um of trunk in the band, which has no track count" % trunk.hub_length])
+    nets = []
+    for net in trunk.nets:
+        nets.append([net["driver"], ", ".join(net["loads"]), net["level"] or "", "%.0f" % net["length"],
+                     "%.0f" % net.get("detour", 0.0) if net.get("detour") else "", net["over"] or ""])
+    return table, nets
+
+
+def failure_items(lines):
+    return {re.split(r" (?:uses|carries|density) ", line)[0] for line in lines}
+
+
 def layer_use(layers, capacity, bits, fixed):
     """Buses fill M6 or M7 first, then M4 or M5; M2 and M3 stay with the cells."""
     use = {layer: fixed.get(layer, 0.0) for layer in layers}
@@ -556,6 +787,8 @@ def main():
     parser.add_argument("--cell-lef")
     parser.add_argument("--channel-a-over-row-1", action="store_true",
                         help="route the result bus and the banks of W0 and W1 with copy A over row 1")
+    parser.add_argument("--trunk", action="store_true", help="count the clock trunk of the settings as well")
+    parser.add_argument("--settings", default="flow/rse_tile/settings.tcl", help="tile settings that hold the trunk")
     parser.add_argument("--rst", action="store_true", help="print the tables as reStructuredText")
     args = parser.parse_args()
 
@@ -565,8 +798,16 @@ def main():
     cell_lef = args.cell_lef or os.path.join(args.platform, "lef", "asap7sc7p5t_28_L_1x_220121a.lef")
     cell_text = read(cell_lef)
     cells = {"flop": cell_area(cell_text, "SDFHx1_ASAP7_75t_L"), "tap": cell_area(cell_text, "TAPCELL_ASAP7_75t_L")}
-    tile = Tile(args.gaps_x, args.gaps_y, read_walker(args.walker_lef), read_tech(tech_lef), cells)
+    walker, tech = read_walker(args.walker_lef), read_tech(tech_lef)
+    tile = Tile(args.gaps_x, args.gaps_y, walker, tech, cells)
     plan(tile, args.channel_a_over_row_1)
+    trunk = None
+    if args.trunk:
+        base = Tile(args.gaps_x, args.gaps_y, walker, tech, cells)
+        plan(base, args.channel_a_over_row_1)
+        base_rows, base_failures = evaluate(base)
+        trunk = Trunk(tile, args.settings)
+        trunk.route()
     rows, failures = evaluate(tile)
 
     walker = tile.walker
@@ -645,13 +886,26 @@ def main():
 
     stage_header = ["Route", "Stage", "M6 (um)", "M7 (um)", "Longest path (um)", "Stages at run K's spacing", "Sinks"]
     walker_header = ["Walker", "M6 over it", "M7 over it"]
+    title = "Segments at the release 1.1 outline (used/available tracks by layer)"
+    if trunk:
+        title = "Segments at the release 1.1 outline with the clock trunk (used/available tracks by layer)"
+        trunk_table, trunk_nets = trunk_tables(trunk, base_rows, rows)
+        trunk_header = ["Segment", "Trunk wires", "Tracks used before and with the trunk"]
+        net_header = ["Driver", "Loads", "Matched level", "Length (um)", "Detour (um)", "Detour over"]
     if args.rst:
-        print(list_table("Segments at the release 1.1 outline (used/available tracks by layer)", header, table))
+        print(list_table(title, header, table))
         print(list_table("Hub exits", ["Exit", "Wires", "Tracks", "Use"], exits))
         print(list_table("Tracks over the walkers (used/free)", walker_header, walkers))
         print(list_table("Planned stages, longest path of each", stage_header, stages))
+        if trunk:
+            print(list_table("Clock trunk nets", net_header, trunk_nets))
+            print(list_table("Clock trunk by segment (wires, and tracks used before and with the trunk)",
+                             trunk_header, trunk_table))
     else:
-        for rows_shown, head in ((table, header), (walkers, walker_header), (stages, stage_header)):
+        shown = [(table, header), (walkers, walker_header), (stages, stage_header)]
+        if trunk:
+            shown += [(trunk_nets, net_header), (trunk_table, trunk_header)]
+        for rows_shown, head in shown:
             widths = [max(len(str(row[column])) for row in [head] + rows_shown) for column in range(len(head))]
             for row in [head] + rows_shown:
                 print("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
@@ -665,6 +919,16 @@ def main():
     print("longest planned stage: %s from %s to %s, %.0f um against run K's longest of %.0f um" % (
         longest[0], longest[1], longest[2], longest[3] + longest[4], LONGEST_STAGE_K))
     print()
+    if trunk:
+        before = failure_items(base_failures)
+        before |= {"hub exit %s" % name for name, bits in base.exits.items() if bits > exit_capacity[name]}
+        before |= {"%s over W%d" % (layer, index) for (index, layer), used in base.over_use.items()
+                   if used > base.over[layer]}
+        if hub_density > DENSITY_MAX:
+            before.add("hub")
+        print("clock trunk: %d nets at %d tracks a wire, %d items over their limit that were not before" % (
+            len(trunk.nets), TRUNK_TRACKS, len(failure_items(failures) - before)))
+        print()
     for line in failures:
         print("FAIL: %s" % line)
     if failures:

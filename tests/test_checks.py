@@ -403,7 +403,8 @@ def write_tile(tmp_path, walkers=None, pins=None, chain_flops=2, settings=None, 
     words = []
     for option, path in files.items():
         words += [f"--{option}", path]
-    return words + ["--lef", *tile_lefs(tmp_path)]
+    from test_trunk_checks import add_trunk
+    return add_trunk(tmp_path, words + ["--lef", *tile_lefs(tmp_path)])
 
 
 def test_tile_floorplan_passes_on_synthetic_tile(tmp_path):
@@ -416,7 +417,7 @@ def test_tile_floorplan_passes_on_synthetic_tile(tmp_path):
             "placed gaps 1.080 to 11.880 um in 20, hub sides 36.504 to 36.720 um in 2") in output
     assert "PASS walkers: 8 of 8 walkers at their slots, on the 0.432 x 0.270 um grid, R0 and FIXED" in output
     assert "PASS scan: 10 chains" in output
-    assert "FLOORPLAN PASS: 6 items" in output
+    assert "FLOORPLAN PASS: 9 items" in output
 
 
 def test_tile_floorplan_passes_on_placed_tile(tmp_path):
@@ -424,11 +425,12 @@ def test_tile_floorplan_passes_on_placed_tile(tmp_path):
     kit = Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms/asap7/lef"
     inputs = [build / "rse_tile/placed.def", build / "rse_tile/scan_chains.tsv",
               build / "rse_walker/rse_walker.lef", build / "rse_walker/scan_chains.tsv",
-              kit / "asap7_tech_1x_201209.lef"]
+              kit / "asap7_tech_1x_201209.lef", build / "rse_tile/trunk_plan.tsv"]
     if all(path.exists() for path in inputs):
-        words = ["--def", inputs[0], "--chains", inputs[1], "--walker-chains", inputs[3],
+        words = ["--def", inputs[0], "--chains", inputs[1], "--walker-chains", inputs[3], "--trunk-plan", inputs[5],
                  "--settings", ROOT / "flow/rse_tile/settings.tcl",
-                 "--walker-settings", ROOT / "flow/rse_walker/settings.tcl", "--lef", inputs[4], inputs[2]]
+                 "--walker-settings", ROOT / "flow/rse_walker/settings.tcl", "--lef", inputs[4], inputs[2],
+                 *(kit / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL"))]
     else:
         words = write_tile(tmp_path)
     status, output = run("check_tile_floorplan.py", *words)
