@@ -22,6 +22,8 @@ dict for {tap count} $trunk_pads_first {
     trunk_pad $tap $count
   }
 }
+# The trunk's wide wires go into every estimate from here on.
+trunk_routing
 set_dont_touch [get_cells {ctrunk_* ctap_*}]
 set_dont_touch [get_nets [lmap node [dict keys $trunk_nets] {
   if {[string match tap_* $node]} continue
@@ -57,7 +59,6 @@ tile_report_groups $report_dir/clock_groups_tree.txt
 tile_pad_walkers
 tile_pad_taps $trunk_pad_rounds
 tile_report_groups $report_dir/clock_groups.txt
-trunk_routing
 
 # Chains stitched by place cross the tree's branches at every other flop, and
 # the on-chip variation of those branches cost 9,600 hold buffers on the

@@ -142,28 +142,31 @@ set stack_rows 5
 set walker_stack_rows 7
 set mesh_cut_pitch 0.114
 
-# clock trunk: node, driving node, anchor {x y} and cell. The feed runs up V2
-# to channel B and west to the balance point at V1; the three branches go to
-# channel A (W0 to W2, results), back to V2 (W4, W5, hub) and up V1 beside
-# row 2 (W3, W6, W7, commands). See trunk.tcl for the anchors.
+# clock trunk: node, driving node, anchor {x y} and cell. The feed runs west
+# along the south margin and up V1 to the balance point at channel B, clear
+# of the crossing of V2 and channel B, which the hub's wires fill. The three
+# branches go back down V1 to channel A (W0 to W2, results), east along
+# channel B to between W4 and W5, and up V1 beside row 2 (W3, W6, W7,
+# commands); the hub has a driver of its own at the balance point.
 set trunk_cell BUFx16f_ASAP7_75t_L
 set trunk_nodes [list \
-  root   ""     {v2 south} $trunk_cell \
-  feed_1 root   {v2 a}     $trunk_cell \
-  feed_2 feed_1 {v2 b}     $trunk_cell \
-  bal_a  feed_2 {v1 b}     $trunk_cell \
-  bal_h  feed_2 {v1 b}     $trunk_cell \
-  bal_c  feed_2 {v1 b}     $trunk_cell \
-  a_w0   bal_a  {v1 a}     $trunk_cell \
-  a_w1   bal_a  {v1 a}     $trunk_cell \
-  a_w2   bal_a  {v1 a}     $trunk_cell \
-  a_res  bal_a  {v1 a}     $trunk_cell \
-  h_w4   bal_h  {v2 b}     $trunk_cell \
-  h_w5   bal_h  {v2 b}     $trunk_cell \
-  c_w3   bal_c  {v1 row2}  $trunk_cell \
-  c_w6   bal_c  {v1 row2}  $trunk_cell \
-  c_w7   bal_c  {v1 row2}  $trunk_cell \
-  c_cmd  bal_c  {v1 row2}  $trunk_cell]
+  root    ""     {v2 south}   $trunk_cell \
+  feed_1  root   {v1 south}   $trunk_cell \
+  feed_2  feed_1 {v1 a}       $trunk_cell \
+  bal_a   feed_2 {v1 b}       $trunk_cell \
+  bal_h   feed_2 {v1 b}       $trunk_cell \
+  bal_c   feed_2 {v1 b}       $trunk_cell \
+  bal_hub feed_2 {v1 b}       $trunk_cell \
+  a_w0    bal_a  {v1 a}       $trunk_cell \
+  a_w1    bal_a  {v1 a}       $trunk_cell \
+  a_w2    bal_a  {v1 a}       $trunk_cell \
+  a_res   bal_a  {v1 a}       $trunk_cell \
+  h_w4    bal_h  {bmid b}     $trunk_cell \
+  h_w5    bal_h  {bmid b}     $trunk_cell \
+  c_w3    bal_c  {v1 row2}    $trunk_cell \
+  c_w6    bal_c  {v1 row2}    $trunk_cell \
+  c_w7    bal_c  {v1 row2}    $trunk_cell \
+  c_cmd   bal_c  {v1 row2}    $trunk_cell]
 
 # taps: name, driving node, anchor, cell
 set trunk_tap_cell BUFx12f_ASAP7_75t_L
@@ -174,7 +177,7 @@ set trunk_taps [list \
   res a_res {res a}                               $trunk_tap_cell \
   w4  h_w4  {walker:u_walker_4 walker:u_walker_4} $trunk_tap_cell \
   w5  h_w5  {walker:u_walker_5 walker:u_walker_5} $trunk_tap_cell \
-  hub feed_2 {hub hub}                            $trunk_tap_cell \
+  hub bal_hub {hub hub}                           $trunk_tap_cell \
   w3  c_w3  {walker:u_walker_3 walker:u_walker_3} $trunk_tap_cell \
   w6  c_w6  {walker:u_walker_6 walker:u_walker_6} $trunk_tap_cell \
   w7  c_w7  {walker:u_walker_7 walker:u_walker_7} $trunk_tap_cell \
@@ -189,21 +192,20 @@ set trunk_narrow_sites {{v1 row2} 1}
 
 # Levels whose wires are matched in length, within trunk_match_um. The
 # nearest taps take detours on M6 and M7. The hub's tree is the deepest, so
-# its tap hangs on the feed beside the balance point's drivers, with no
-# stage of its own.
+# its tap has no branch or tap stage: its driver stands at the balance point.
 set trunk_levels {
   branch {bal_a bal_h bal_c}
   tap    {a_w0 a_w1 a_w2 a_res h_w4 h_w5 c_w3 c_w6 c_w7 c_cmd}
 }
-set trunk_match_um 5
+set trunk_match_um 1
 
 # straight runs of the feed and the branches, each on a band of its layer
 # that the grid leaves free
 set trunk_runs {
-  feed_v2  {v2 south} {v2 b}    M7
-  feed_b   {v2 b}     {v1 b}    M6
-  branch_a {v1 b}     {v1 a}    M7
-  branch_c {v1 b}     {v1 row2} M7
+  feed_south {v2 south} {v1 south} M6
+  feed_v1    {v1 south} {v1 b}     M7
+  branch_h   {v1 b}     {bmid b}   M6
+  branch_c   {v1 b}     {v1 row2}  M7
 }
 set trunk_corridor_width 1.2
 set trunk_layers M6-M7

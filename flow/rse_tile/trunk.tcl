@@ -33,6 +33,7 @@ proc trunk_frame {} {
   dict set frame hub_x [expr {[dict get $frame left_2] + $hub_width / 2.0}]
   dict set frame hub_y [expr {[dict get $frame bottom_2] + $hub_width / 2.0}]
   dict set frame res [expr {([dict get $frame left_0] + [dict get $frame right_0]) / 2.0}]
+  dict set frame bmid [expr {([lindex [dict get $frame pin_u_walker_4] 0] + [lindex [dict get $frame pin_u_walker_5] 0]) / 2.0}]
   return $frame
 }
 
