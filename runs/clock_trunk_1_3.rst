@@ -1,0 +1,124 @@
+Release 1.3: the top's clock trunk
+==================================
+
+Release 1.3 replaces the top's stock clock tree with a trunk designed from
+the floorplan (floorplan document, "Clocking"). This record covers the
+development runs of 2026-12-24 on main, all with release 1.2's walker views.
+None of them reached a routed, clean top, so the layout goals of release 1.3
+(group arrivals, port-register skew, flat margins, hold cells, power) are not
+yet measured on a routed layout. Figures named "estimate" come from the
+clock stage's placement parasitics; the trunk built alone is routed and
+extracted.
+
+The first structure
+-------------------
+
+The plan's feed runs up V2 from the clock pin to channel B and west to the
+balance point at V1. In run D1 the hub's tap hung under the H branch beside
+W4 and W5, as the plan's fix for R1 asks. With its 7,643 registers and 48
+clock gates it landed 140 to 170 ps after the walkers' port flops before any
+padding, so its tap moved up to the feed at V2 and channel B. Padding that
+counted each unit from its own tap put the hub 47 ps early, because the
+hub's tap no longer has a matched stage. Units outside the matched level now
+aim at the latest matched tap. The padding buffers first went in with a
+delay of 14 ps each, which overshot the banks by 40 to 110 ps, and the
+BUFx4's delay at the gates' clock pins is about 24 ps at SS. A last fault
+was in the order of the stage: the trunk's wide-wire rule was set after the
+padding, so every matched tap moved 70 ps earlier once repair re-estimated.
+
+Run R1 routed that structure and stopped with 1,817 router violations left,
+1,027 of them in the 20 um square at the crossing of V2 and channel B, where
+the feed, the H branch, the hub's stage and the near taps' detours all meet
+the hub's own wires. Runs R2 (no length matching) and R3 (no wide-wire rule)
+stopped at 1,232 and 720 violations after ten rounds, so neither rule alone
+was the cause.
+
+The second structure
+--------------------
+
+The feed now runs west along the south margin and up V1, so that no trunk
+cell stands at the crossing of V2 and channel B. The hub's driver stands at
+the balance point, and the H branch ends between W4 and W5.
+
+.. list-table:: Run T2: the trunk alone on the empty floorplan, routed and extracted (no derate; taps without a walker loaded with 20 fF)
+   :header-rows: 1
+
+   * - Taps
+     - SS (ps)
+     - FF (ps)
+     - Tap stage (um)
+   * - W0, W1, W2, results (branch A)
+     - 281.5 to 291.3
+     - 198.4 to 203.6
+     - 198.9 to 199.0
+   * - W4, W5 (branch H)
+     - 272.7, 276.3
+     - 192.1, 195.7
+     - 198.9
+   * - W3, W6, W7, commands (branch C)
+     - 286.3 to 295.3
+     - 203.1 to 207.4
+     - 198.9 to 199.8
+   * - hub (own driver at the balance point)
+     - 227.0
+     - 157.2
+     - 175.3, not matched
+
+The three branch stages routed to 146.3 to 147.4 um, the shortest (C) from
+72 um direct, and no router violation was left. Branch H, with two drivers
+at its end against four on A and C, lands about 10 ps early; no dummy load
+evens it out yet.
+
+Run D2 took the same structure through the clock stage. After repair the
+estimate reads:
+
+.. list-table:: Run D2 at the clock stage, mean arrival against the walkers' port flops (ps, estimate)
+   :header-rows: 1
+
+   * - Group
+     - SS
+     - FF
+   * - walkers' port flops (each against their mean)
+     - -9.9 to +10.9
+     - -7.2 to +7.8
+   * - banks, each against its own walker
+     - -3.0 to +17.9
+     - -18.3 to -8.2
+   * - hub
+     - +56.7
+     - +2.1
+   * - link stages
+     - +64.5
+     - +3.8
+   * - command input stage
+     - -3.7
+     - -24.6
+   * - result stage
+     - +0.9
+     - -23.2
+
+The hub stays late at SS because its deepest unit is already later than the
+walkers' depth, and padding can only add delay. The padded groups land early
+at FF, because a chain of BUFx4 shrinks more from SS to FF than the
+walker's own tree does. Run R4 routed D2 and was stopped after ten rounds of
+detailed routing, at 1,115 violations and not converging. Global routing
+read setup 419 ps short at SS, on a hub path (``next_id_stepped`` to
+``next_id_live``) whose data alone takes 1,460 ps through long inverter
+chains. Runs X1 (no trunk routing rule at all) and X2 (layers only) read
+232 and 262 ps short at global routing on the same kind of path, so the
+setup miss is not the trunk's wires; see the note below for their detailed
+routing.
+
+What failed or went unchecked
+-----------------------------
+
+- No routed top of release 1.3 is clean, so flat timing, group arrivals at
+  both corners, port-register skew, hold cells by class, power and ``hclk``'s
+  coupling are not measured on release 1.3, and the sign-off command was not
+  run on it.
+- Placement with release 1.2's walker views reads -11 ps of setup at SS with
+  ideal clocks, where release 1.1's top placed at +21 ps.
+- ``hclk`` has no rule that keeps it away from the trunk; its route was not
+  measured on release 1.3.
+- The trunk's bands are recorded and checked free of the power grid, but the
+  router is not held to them.
