@@ -106,8 +106,14 @@ read setup 419 ps short at SS, on a hub path (``next_id_stepped`` to
 ``next_id_live``) whose data alone takes 1,460 ps through long inverter
 chains. Runs X1 (no trunk routing rule at all) and X2 (layers only) read
 232 and 262 ps short at global routing on the same kind of path, so the
-setup miss is not the trunk's wires; see the note below for their detailed
-routing.
+setup miss is not the trunk's wires. They were stopped after seven rounds
+of detailed routing at 892 and 798 violations, where release 1.1's top had
+595 after six and none after nine. The trunk's rules make routing somewhat
+harder (R4 had 1,115 after ten rounds), but most of the trouble comes with
+the new top as a whole. Its clock stage put in 4,617 hold buffers (release
+1.1's put in 5,566) and about 330 padding buffers, and the hub's paths miss
+setup, so repair crowds the hub's end of V2 and channel B. Which of these
+binds was not traced.
 
 What failed or went unchecked
 -----------------------------

@@ -328,3 +328,43 @@ with extracted parasitics and propagated clocks.
      - 0 (router), DRC pass
      - 184,082
      - :doc:`walker_eco_1_2`
+   * - 2026-12-24 T2
+     - tile trunk
+     - release 1.3 development: the clock trunk alone on the empty floorplan, routed and extracted
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - 184,082
+     - :doc:`clock_trunk_1_3`
+   * - 2026-12-24 R1
+     - tile
+     - release 1.3 development, first trunk structure: detailed route stopped with violations left
+     - -0.310 (global route)
+     - n/a
+     - +0.019
+     - 0
+     - 1,817 left
+     - 184,082
+     - :doc:`clock_trunk_1_3`
+   * - 2026-12-24 R4
+     - tile
+     - release 1.3 development, second trunk structure: detailed route stopped, not converging
+     - -0.419 (global route)
+     - n/a
+     - +0.020
+     - 0
+     - 1,115 after 10 rounds
+     - 184,082
+     - :doc:`clock_trunk_1_3`
+   * - 2026-12-24 X1
+     - tile
+     - as R4 with no routing rule on the trunk: detailed route stopped
+     - -0.232 (global route)
+     - n/a
+     - +0.033
+     - 0
+     - 892 after 7 rounds
+     - 184,082
+     - :doc:`clock_trunk_1_3`
