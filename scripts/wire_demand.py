@@ -565,7 +565,8 @@ class Trunk:
                       "south": (bottom[0] + INSET) / 2, "a": (top[0] + bottom[1]) / 2, "b": (top[1] + bottom[2]) / 2,
                       "c": (top[2] + tile.die_y - INSET) / 2, "row2": (bottom[2] + top[2]) / 2,
                       "hub_x": left[2] + HUB_WIDTH / 2, "hub_y": bottom[2] + HUB_WIDTH / 2,
-                      "res": (left[0] + right[0]) / 2}
+                      "res": (left[0] + right[0]) / 2,
+                      "bmid": (left[1] + left[2]) / 2 + clock}
         self.clock = clock
         self.tile = tile
         self.nets = []

@@ -226,9 +226,9 @@ def test_wire_demand_counts_trunk():
     status, output = run("wire_demand.py", *wire_words(), "--settings", ROOT / "flow/rse_tile/settings.tcl")
     assert status == 1, output
     assert "clock trunk: 17 nets at 3 tracks a wire, 0 items over their limit that were not before" in output
-    assert "ctrunk_a_w1    ctap_w1" in output
-    for line in ("FAIL: A1 M6 uses 321 of 171 tracks (187%)", "FAIL: X2A M7 uses 493 of 166 tracks (296%)",
-                 "FAIL: hub exit X2B north side (V2 into the hub) carries 690 wires on 390 tracks",
+    assert "ctrunk_a_w1     ctap_w1" in output
+    for line in ("FAIL: A1 M6 uses 321 of 171 tracks (187%)", "FAIL: X2A M7 uses 487 of 166 tracks (293%)",
+                 "FAIL: hub exit X2B north side (V2 into the hub) carries 687 wires on 390 tracks",
                  "FAIL: 6 items over their limit"):
         assert line in output
 
@@ -241,10 +241,10 @@ def test_wire_demand_counts_trunk():
 def test_wire_demand_fails_on_trunk_run_layer(tmp_path):
     settings = tmp_path / "settings.tcl"
     text = (ROOT / "flow/rse_tile/settings.tcl").read_text()
-    settings.write_text(re.sub(r"(feed_b\s+\{v2 b\}\s+\{v1 b\}\s+)M6", r"\1M7", text))
+    settings.write_text(re.sub(r"(feed_south\s+\{v2 south\}\s+\{v1 south\}\s+)M6", r"\1M7", text))
     status, output = run("wire_demand.py", *wire_words(), "--settings", settings)
     assert status == 1
-    assert "FAIL: trunk run feed_b lies on M7, the count routes it on the other layer" in output
+    assert "FAIL: trunk run feed_south lies on M7, the count routes it on the other layer" in output
 
 
 def test_wire_demand_fails_without_trunk_levels(tmp_path):
