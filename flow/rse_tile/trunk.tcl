@@ -711,7 +711,7 @@ proc tile_pad_walkers {} {
   foreach inst [flow_insts_of $walker_master] {
     regexp {(\d+)$} [$inst getName] -> index
     set late [expr {[lindex [dict get $groups bank_w$index] 2] - [lindex [dict get $groups walker_w$index] 2]}]
-    set needed [expr {int(round($late / $trunk_pad_delay_ps))}]
+    set needed [expr {max(0, int(round($late / $trunk_pad_delay_ps)))}]
     lassign [[$inst findITerm clk] getAvgXY] found x y
     for {set count 0} {$count < $needed} {incr count} {
       insert_buffer -buffer_cell $::trunk_pad_cell -load_pins [get_pins [$inst getName]/clk] \
