@@ -923,3 +923,238 @@ release 1.2 table; closing run Z at the commit that the README names).
        ns at FF. Flat timing of the tile with the ECO'd walker passes.
    * - K16
      - As E4.
+
+Review of the release 1.3 clock distribution
+--------------------------------------------
+
+Release 1.3 lays the top out again with a clock distribution designed from
+the floorplan and the data flow ("Floorplan and clocking", section
+"Clocking"). The walker is release 1.2's, and the top's RTL, constraints and
+pins do not change. ``clk`` runs as one common feed from its pin west along
+the south margin and up V1 to a balance point at channel B. Three branches
+of matched routed length go from there to ten taps, and the hub's tap has a
+driver of its own at the balance point. Every register group is padded below
+its tap to the walkers' insertion depth, and ``hclk`` keeps its own tree. The
+plan was reviewed and corrected for R1 to R4, and B1 to B9 were found while
+the trunk was built. A first structure, whose feed ran up V2 to channel B,
+did not route and was replaced by the present one (B9).
+
+Run names are those of the record "Release 1.3: the top's clock trunk". Run
+T2 is the trunk alone, routed and extracted, run D2 the clock stage (estimate
+at placement), and runs R1 to R4, X1 and X2 are the routed trials. Note that
+runs R1 to R4 are not the rows R1 to R4. Release 1.3 is not signed off, and
+no routed top of it is clean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 12 26 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Two taps padded to the same depth still part where their branches
+       leave the trunk, so a one-cycle path between them, such as the line
+       copies in the hub to a walker's line bank, carries the derates on most
+       of the trunk and on both local trees (about 54 ps where 30 ps were
+       counted).
+     - blocks the goals
+     - Taps are grouped by the data flow: W0 to W2 and the result stage on
+       branch A, W4 and W5 on branch H, W3, W6, W7 and the command input
+       stage on branch C. The padding that all units of a tap need goes on
+       the tap's chain, ahead of their split. The trunk is built for low
+       delay (BUFx16f, double width and spacing on M6 and M7). The hub parts
+       from W4 and W5 at the balance point rather than at one last stage
+       (B1).
+     - Flat timing at SS and FF with clock paths expanded
+       (``scripts/flat_timing.tcl``): R input to W0's line bank (setup) and
+       R input to W5's line bank (hold), both from the line copies, in
+       ``named.rpt``, and the common delay of every tap pair that exchanges
+       data in ``taps.tsv``.
+   * - R2
+     - A walker's port flops land one walker insertion delay below its tap,
+       so groups with a shallow local tree under matched taps land up to
+       that much early, which costs the command inputs setup and the result
+       outputs hold, and the link stages belonged to no tap.
+     - blocks the goals
+     - A walker's tap drives its ``clk`` pin and its bank's gates directly.
+       Every unit below a tap (its ungated registers, each clock gate) is
+       padded with BUFx4 until its mean arrival is its tap's arrival plus
+       the walkers' depth below their taps, about 245 ps at SS. The link
+       stages hang on the hub's tap as a group of their own. The delay
+       buffers of releases 1.0 to 1.2 before the walker pins and the port
+       banks' gates are gone.
+     - Arrival per register group at SS and FF (``groups.tsv`` of flat
+       timing), and in ``named.rpt`` ``cmd_valid`` into the command input
+       stage (setup, SS), the result outputs (hold, FF) and W0's request
+       bank to the AR queue (setup, SS).
+   * - R3
+     - Equal stage counts to taps between 216 and 700 um from the clock pin
+       make the far stages over three times longer than the near ones, and
+       their wire moves them against the near taps from SS to FF.
+     - blocks the tap goal
+     - A common feed of three stages, along the south margin and up V1
+       through channel A, branches of about 147 um and a tap stage of about
+       199 um, set by W3 and W6. The branch nets and the tap-stage nets are
+       each routed to the length of their level's longest within 1 um, on
+       M6 and M7. Every trunk cell is a BUFx16f, six to a walker's tap. No
+       dummy load is added, and branch H drives two cells where A and C
+       drive four (about 4.5 fF less).
+     - The trunk built alone on the empty floorplan and extracted, with
+       each tap's arrival at SS and FF (``make trunk-rse_tile``). The
+       routed length of every trunk net by level on the routed layout.
+   * - R4
+     - ``hclk`` climbs V2 beside the ``clk`` trunk to the AHB slave, and an
+       asynchronous neighbour couples onto a trunk that every tap shares, at
+       any phase.
+     - costs margin
+     - ``hclk`` keeps its own tree to its 63 registers in the hub band south
+       of the notch. The trunk's feed no longer runs up V2, so by the plan's
+       geometry ``hclk``'s path up V2 meets the trunk only at the pins and
+       where W5's tap stage and the hub's stage cross V2 in channel B. No
+       rule keeps ``hclk`` away from the trunk or a stated spacing from it.
+     - ``hclk``'s route and its extracted coupling to the trunk
+       (``scripts/clock_coupling.py``).
+   * - B1
+     - The hub's local tree (7,643 registers, 48 clock gates) is the
+       deepest. As a sibling of W4 and W5 under branch H in run D1 it landed
+       140 to 170 ps after the walkers' port flops before any padding.
+     - costs margin
+     - A deviation from R1's fix. The hub's tap has its own driver
+       ``ctrunk_bal_hub`` at the balance point, a stage of 175 um that is
+       matched to no level. The hub and W4 or W5 now part at the balance
+       point, so on the paths between them the derates also cover one
+       branch stage on each side.
+     - The hub's common delay with W4 and with W5 in ``taps.tsv``, and R
+       input to W5's line bank (hold, FF) in ``named.rpt``.
+   * - B2
+     - Padding that counted each unit from its own tap put the hub 47 ps
+       early, because the hub's tap has no matched stage.
+     - costs margin
+     - Units below a tap outside the matched level aim at the latest
+       matched tap.
+     - Arrival per register group (``groups.tsv``).
+   * - B3
+     - The padding buffers first went in at 14 ps each and overshot the
+       banks by 40 to 110 ps, because a BUFx4 takes about 24 ps at SS at
+       the gates' clock pins.
+     - blocks the goals
+     - Padding counts 24 ps a buffer (``trunk_pad_delay_ps``).
+     - The clock stage's group arrivals after padding and after repair.
+   * - B4
+     - The trunk's wide-wire rule was set after the padding, so every
+       matched tap moved 70 ps earlier once repair estimated the wires
+       again.
+     - blocks the goals
+     - The rule is set as soon as the trunk stands, before the first
+       estimate.
+     - The clock stage's group arrivals after padding and after repair.
+   * - B5
+     - A padding buffer is about 24 ps at SS, so a unit lands only within
+       about 12 ps of its aim by the estimate, more than the 10 ps allowed
+       for a group mean.
+     - costs margin
+     - None yet. Each unit takes the nearest whole number of buffers, and a
+       group's mean averages the errors of its units.
+     - Arrival per register group at SS and FF (``groups.tsv``).
+   * - B6
+     - The tree builder builds each clock gate's net on its own, so it does
+       not balance the hub's gated branches against the hub's ungated
+       registers.
+     - costs margin
+     - Every gate, and the chain of a tap's ungated registers, is a unit of
+       its own and is padded to the same aim.
+     - Lowest and highest arrival per group in ``groups.tsv``, and hold
+       inside the hub in flat timing at FF.
+   * - B7
+     - Routing each level to one length puts detours on M6 and M7 at double
+       width and spacing into the near taps' stages and into branches H and
+       C.
+     - being judged
+     - None beyond the present structure.
+     - Routed length per level and router violations on the routed layout.
+   * - B8
+     - A chain of BUFx4 shrinks more from SS to FF than the walker's own
+       tree, so every padded group lands early at FF.
+     - blocks the goals
+     - None yet.
+     - Arrival per register group at FF (``groups.tsv``).
+   * - B9
+     - The router does not converge on the new top. In the first structure
+       run R1 left 1,817 violations, 1,027 of them in the 20 um square at the
+       crossing of V2 and channel B, and runs R2 (no length matching) and R3
+       (no wide-wire rule) left 1,232 and 720 after ten rounds. The present
+       structure left 1,115 after ten rounds in run R4, and runs X1 (no
+       trunk routing rule) and X2 (layers only) did not route clean either.
+       Global routing misses setup at SS on hub paths in runs R4, X1 and X2.
+     - blocks the release
+     - The feed runs along the south margin and up V1, so that no trunk cell
+       stands at the crossing of V2 and channel B. None yet for the rest.
+     - A clean detailed route of the top, then the sign-off command.
+
+Status of the release 1.3 review
+--------------------------------
+
+Each row as the development runs of release 1.3 left it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Row
+     - Status
+   * - R1
+     - Not run. Flat timing with clock paths expanded needs a routed,
+       extracted top, and none is clean (B9).
+   * - R2
+     - Estimate only, run D2 after repair. Against the mean of the walkers'
+       port flops, each walker's port flops lie within -9.9 to +10.9 ps at
+       SS and -7.2 to +7.8 ps at FF. The banks lie -3.0 to +17.9 ps (SS) and
+       -18.3 to -8.2 ps (FF) from their own walkers. The hub reads +56.7 and
+       +2.1 ps, the link stages +64.5 and +3.8 ps, the command input stage
+       -3.7 and -24.6 ps and the result stage +0.9 and -23.2 ps.
+       ``groups.tsv`` and the three named paths are not run.
+   * - R3
+     - Run T2, done. The trunk alone routed with no violation left, the feed
+       to 141.9, 142.4 and 147.3 um, the branches to 146.3 to 147.4 um and
+       the tap stages to 198.9 to 199.8 um. The ten matched taps land at
+       272.7 to 295.3 ps at SS and 192.1 to 207.4 ps at FF (no derate, 20 fF
+       on each tap without a walker), and branch H's two taps about 10 ps
+       before the others. The hub's tap lands at 227.0 and 157.2 ps. The
+       routed lengths on the whole top wait for a clean route.
+   * - R4
+     - Not run on release 1.3, and no rule keeps ``hclk`` from the trunk.
+   * - B1
+     - Run D2 (estimate): the hub still lands late at SS, +56.7 ps (+2.1 ps
+       at FF), because its deepest unit already lands later than the
+       walkers' depth and padding can only add delay. The common delay with W4 and
+       W5 is not measured.
+   * - B2
+     - Fixed in the clock stage. The hub no longer lands early in run D2
+       (B1).
+   * - B3
+     - Fixed in the clock stage. In run D2 the banks lie -3.0 to +17.9 ps
+       from their walkers at SS.
+   * - B4
+     - Fixed in the clock stage. In run D2 the group means barely move
+       from padding to repair.
+   * - B5
+     - Open, and not measured on a routed layout.
+   * - B6
+     - Open. Flat timing is not run.
+   * - B7
+     - Run T2 routed every detour alone with no violation left. On the whole
+       top the router does not converge (B9).
+   * - B8
+     - Open. In run D2 the command input stage lands 24.6 ps and the result
+       stage 23.2 ps early at FF, and the banks 8.2 to 18.3 ps before their
+       walkers.
+   * - B9
+     - Open. Global routing reads setup 419 ps short at SS in run R4 on a
+       hub path (``next_id_stepped`` to ``next_id_live``, whose data alone
+       takes 1,460 ps through long inverter chains), and 232 and 262 ps
+       short in X1 and X2 on the same kind of path, so the miss is not the
+       trunk's wires. No routed top is clean, and the sign-off command has
+       not run on release 1.3.

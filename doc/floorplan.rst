@@ -459,46 +459,332 @@ Clocking
 --------
 
 ``clk`` and ``hclk`` enter on the south edge at the foot of V2, next to the
-resets and the scan pins. The walkers' timing views give their clock
-insertion delay, about 230 ps at the slow corner, and the tree builder takes
-it as the latency of each walker's ``clk`` pin. That alone left the channel
-flops, which sit behind clock gates, 20 to 70 ps after the walkers' port
-flops, and flat timing of the first routed layout read up to 126 ps of skew
-between them. After the tree the clock stage therefore puts delay buffers
-(BUFx4) before each walker's ``clk`` pin, one a round, until its channel flops
-are at most 3 ps late on average by the view's estimate. That estimate reads
-about 20 ps later than flat timing, which the target allows for.
+resets and the scan pins. From release 1.3 on, ``clk`` reaches its registers
+through a trunk of buffers that the clock stage lays out from the floorplan
+(``flow/rse_tile/trunk.tcl``). The trunk ends in eleven taps, one for each
+walker and one each for the hub, the command input stage and the result
+stage, and the tree builder makes small local trees below them.
 
-These buffers make a walker's port flops later but leave the clock gates of
-its port banks where the tree put them. The enable of a result or request
-bank's gate is the walker's valid strobe (``res_valid``, ``rq_valid``), so the
-gate's clock pin is the register that captures the strobe, and the tree puts
-it one gate and its gated branch ahead of the bank's flops. A gate far ahead
-of the walker's port flops turns into skew on the strobe's path. In run T
-flat timing read 122.7 ps from W5's ``rq_valid`` to its bank's gate, against
-flat timing's 100 ps limit. The clock stage therefore also puts a delay buffer
-before a port bank's gate, one a round, while the gate leads its walker's port
-flops by more than 65 ps by the estimate at placement
-(``gate_delay_max_gap``). The gated flops move with the gate and stay behind
-the walker's port flops.
+Release 1.3 is not signed off, and no routed top of it is clean yet. Unlike
+the rest of this page, the figures in this section therefore come from the
+development runs of release 1.3, and each names its run in the record
+"Release 1.3: the top's clock trunk". Run T2 is the trunk alone, routed and
+extracted. Run D2 is the clock stage of the whole top, whose figures are
+estimates at placement. Runs R1 to R4, X1 and X2 are the routed trials (see
+"Routed trials" below).
 
-W6 and W7 are now the farthest sinks, about 700 um from the clock pins, and
-both ends of their ports lie in channel C. The tree has no branch of its own
-for them. In the release 1.1 layout the clock stage leaves every
-channel flop within 65.3 ps of its walker's port flops, and the routed
-layout's worst port-register skew across both levels is in the README's
-targets table. The skew bound given to the tree builder is 25 ps and the slew
-bound at registers 45 ps.
+Trunk
+~~~~~
 
-The flops carry a deep tree (about 640 ps in release 1.0), and the 5% derates
-then cost a shift path whose two flops sit on branches that part near the
-root some 60 ps of hold. Chains stitched by place did this at every other
-flop, and in release 1.0 hold repair put 9,600 buffers on scan inputs, which
-filled channel B. The clock stage
-therefore stitches each chain again, with its length kept, in the order of a
-depth-first walk of the tree, so that neighbours share the tree down to their
-leaf buffer or nearly so. The AXI R inputs need hold buffers of their own,
-because their minimum input delay is 0 at the mean clock arrival.
+::
+
+    ctrunk_root      foot of V2, beside the clk pin
+      |  west along the south margin on M6, 142 um
+    ctrunk_feed_1    V1 at the south margin
+      |  up V1 on M7, 142 um
+    ctrunk_feed_2    V1 x channel A
+      |  up V1 on M7, 147 um
+    balance point    V1 x channel B
+      +- ctrunk_bal_a    down V1 to channel A, 147 um           a_w0 a_w1 a_w2 a_res
+      +- ctrunk_bal_h    east along channel B to bmid, 146 um   h_w4 h_w5
+      +- ctrunk_bal_c    up V1 beside row 2, 146 um             c_w3 c_w6 c_w7 c_cmd
+      +- ctrunk_bal_hub  to the hub's tap, 175 um, not matched
+
+    lengths as routed in run T2
+    every driver ctrunk_<branch>_<tap> feeds its tap ctap_<tap>
+
+The trunk starts at ``ctrunk_root`` beside the clock pin and runs west along
+the south margin on M6 to ``ctrunk_feed_1``, where V1 meets the margin. It
+then climbs V1 on M7, through ``ctrunk_feed_2`` at channel A, to the balance
+point where V1 crosses channel B. Four drivers stand there side by side.
+Three of them start the branches. Branch A runs back down V1 to channel A,
+branch H runs east along channel B to the point midway between the ``clk``
+pins of W4 and W5 (anchor ``bmid``), and branch C runs up V1 to the height
+of row 2's middle. The fourth driver, ``ctrunk_bal_hub``, feeds the hub's tap
+alone. At the end of each branch stands one driver for every tap of the
+branch, and branch A's four drivers share their site with ``ctrunk_feed_2``.
+Each driver feeds one tap buffer, and a walker's tap stands in the channel at
+the walker's ``clk`` pin.
+
+The taps are grouped by the data flow. The 5% derates apply to every part of
+two clock paths below the point where they part, so taps joined by one-cycle
+paths should part as late as the floorplan allows. W0, W1, W2 and the result
+stage share branch A, W4 and W5 share branch H, and W3, W6, W7 and the
+command input stage share branch C.
+
+.. list-table:: Taps
+   :header-rows: 1
+
+   * - Tap
+     - Site (um)
+     - Driver
+     - Registers served
+   * - ``ctap_w0``
+     - channel A at W0's ``clk`` pin, x = 13.8
+     - ``ctrunk_a_w0``, V1 x channel A
+     - ``u_walker_0/clk`` and W0's bank (157)
+   * - ``ctap_w1``
+     - channel A at W1's ``clk`` pin, x = 152.3
+     - ``ctrunk_a_w1``, V1 x channel A
+     - ``u_walker_1/clk`` and W1's bank (157)
+   * - ``ctap_w2``
+     - channel A at W2's ``clk`` pin, x = 295.0
+     - ``ctrunk_a_w2``, V1 x channel A
+     - ``u_walker_2/clk`` and W2's bank (157)
+   * - ``ctap_res``
+     - channel A above the middle of W0, x = 72.0
+     - ``ctrunk_a_res``, V1 x channel A
+     - result stage (1,011)
+   * - ``ctap_w4``
+     - channel B at W4's ``clk`` pin, x = 151.2
+     - ``ctrunk_h_w4``, channel B at x = 223.1
+     - ``u_walker_4/clk`` and W4's bank (157)
+   * - ``ctap_w5``
+     - channel B at W5's ``clk`` pin, x = 295.0
+     - ``ctrunk_h_w5``, channel B at x = 223.1
+     - ``u_walker_5/clk`` and W5's bank (157)
+   * - ``ctap_w3``
+     - channel B at W3's ``clk`` pin, x = 13.8
+     - ``ctrunk_c_w3``, V1 beside row 2
+     - ``u_walker_3/clk`` and W3's bank (157)
+   * - ``ctap_w6``
+     - channel C at W6's ``clk`` pin, x = 13.8
+     - ``ctrunk_c_w6``, V1 beside row 2
+     - ``u_walker_6/clk`` and W6's bank (157)
+   * - ``ctap_w7``
+     - channel C at W7's ``clk`` pin, x = 151.2
+     - ``ctrunk_c_w7``, V1 beside row 2
+     - ``u_walker_7/clk`` and W7's bank (157)
+   * - ``ctap_cmd``
+     - west margin at row 2's middle, y = 360.0
+     - ``ctrunk_c_cmd``, V1 beside row 2
+     - command input stage (333)
+   * - ``ctap_hub``
+     - hub band near the notch's inner corner, (299.7, 306.5)
+     - ``ctrunk_bal_hub``, V1 x channel B
+     - hub (7,643) and link stages (456)
+
+The hub's tap is the exception to the grouping. The hub's local tree (7,643
+registers and 48 clock gates) is the deepest of all. In run D1 its tap hung
+under branch H beside W4 and W5, as the plan asks, and its registers
+landed 140 to 170 ps after the walkers' port flops before any padding. The
+hub's tap therefore has a driver of its own at the balance point, and its
+stage of 175 um is matched to no level. This is a deviation from the plan,
+in which the hub, W4 and W5 part at one last stage. They now part at the
+balance point, so on the paths between the hub and W4 or W5 the derates also
+cover one branch stage on each side. The hub still lands late at SS in run
+D2 (see "Local trees").
+
+We got here from a first structure, whose feed ran up V2 from the clock pin
+to channel B and west along channel B to the balance point. Its
+``ctrunk_feed_2`` stood at the crossing of V2 and channel B, branch H ended
+back at V2, and the hub's tap hung on the feed there. Run R1 routed it and
+stopped with 1,817 router violations left, 1,027 of them in the 20 um square
+at that crossing, where the feed, branch H, the hub's stage and the near
+taps' detours all met the hub's own wires. No trunk cell stands at that
+crossing now. By their direct paths only W5's tap stage and the hub's stage
+still cross V2 there.
+
+The floorplan stage finds the walkers, the gaps and the channels by query and
+reserves a hard placement blockage on every trunk site. The cells of a site
+stand two abreast at a pitch of 1.35 um, and one column only in V1 beside row
+2, which has no room for more between its end caps. For each straight run the
+floorplan also picks a band 1.2 um wide on M6 or M7 that the power grid
+leaves free. Sites and bands go into ``trunk_plan.tsv`` in the stage's
+results, which the floorplan check reads. The clock stage releases the
+blockages and places the trunk's cells on the sites. Branch A has no band of
+its own, because it runs back down the feed's band between channels A and B,
+so that stretch of V1 carries two trunk wires. The router keeps the trunk on
+M6 and M7, but the bands are not a routing rule.
+
+.. list-table:: Trunk bands in the plan file of runs T2 and D2
+   :header-rows: 1
+
+   * - Run
+     - Layer
+     - Band (um)
+   * - feed along the south margin (``feed_south``)
+     - M6
+     - y = 2.745 to 3.945, from x = 140.724 to 281.340
+   * - feed up V1 (``feed_v1``)
+     - M7
+     - x = 140.124 to 141.324, from y = 3.645 to 288.090
+   * - branch H along channel B (``branch_h``)
+     - M6
+     - y = 287.490 to 288.690, from x = 140.724 to 223.140
+   * - branch C up V1 (``branch_c``)
+     - M7
+     - x = 140.124 to 141.324, from y = 288.090 to 360.045
+
+Stages and buffers
+~~~~~~~~~~~~~~~~~~
+
+The stage lengths follow from the floorplan. From the clock pin to the
+balance point the feed covers 140.6 um west along the south margin and
+284.4 um up V1, which gives three stages of 140 to 144 um, split at V1 and
+at channel A. From the balance point, channel A lies 143.9 um down V1, the
+middle between W4's and W5's ``clk`` pins 82.4 um east along channel B, and
+row 2's middle 72.0 um up V1. Branches H and C are routed to the length of
+branch A. In run T2 the three feed stages routed to 141.9, 142.4 and
+147.3 um and the branches to 146.3 to 147.4 um.
+
+The tap stage is set by the farthest tap from its driver. W3's and W6's taps
+lie about 199 um from the drivers in V1 beside row 2 (72 um along V1 and
+127 um along channel B or C), so every tap stage is routed to about 199 um.
+The near taps take detours on M6 and M7 for it. W1's tap lies about 12 um
+from its driver, the result stage's 69 um, W4's and W5's 72 um and W7's
+82 um. The hub's stage runs about 177 um from the balance point into the hub
+band.
+
+The platform gives M6 11.9 ohm/um and 0.176 fF/um, and M7 12.5 ohm/um and
+0.147 fF/um. A 200 um stage on M6 is then about 2.4 kohm and 35 fF at single
+width, which is some 40 ps of wire delay (RC/2) before any load. The trunk's
+nets are therefore routed with double width and spacing on M5 to M7 (rule
+``trunk_double``), which halves the resistance, and are held to M6 and M7.
+Every trunk cell is a BUFx16f (LVT), the strongest buffer that fits the site
+pitch (1.188 um wide, where a BUFx24 takes 1.62 um). At SS it drives 46 fF in
+about 38 ps from a 20 ps input slew. The taps are BUFx12f, so the trunk has
+28 cells. A walker's tap is six cells from the clock pin: the root, two feed
+drivers, a driver at the balance point, one at the branch's end and the tap.
+The hub's tap is the fifth cell.
+
+Each level is matched in routed length, not only in stage count, because wire
+delay does not scale with the cell corner. The BUFx16f above takes 38 ps at
+SS and 23 ps at FF for the same load, while the wire's RC is the same at both
+corners. A branch with more wire than the others therefore falls behind them
+from SS to FF. In release 1.2 the command input stage sat at the end of a
+long branch with few buffers, and it landed 68 ps before the mean register at
+SS and 64 ps after it at FF. The router is asked to route the three branch
+nets to the length of the longest within 1 um, and the ten tap-stage nets
+likewise (``trunk_levels``, ``trunk_match_um``). No dummy load is added.
+Branch H drives two cells where A and C drive four, about 4.5 fF less, and
+in run T2 its taps land about 10 ps before the others.
+
+The trunk can also be built, routed and extracted alone on the empty
+floorplan (``make trunk-rse_tile``), which reports each tap's arrival at both
+corners and the routed length of every trunk net. Run T2 did this with no
+router violation left. It loads each tap without a walker with 20 fF and
+applies no derate.
+
+.. list-table:: Run T2, the trunk alone, arrival at the taps
+   :header-rows: 1
+
+   * - Taps
+     - SS (ps)
+     - FF (ps)
+     - Tap stage (um)
+   * - W0, W1, W2, results (branch A)
+     - 281.5 to 291.3
+     - 198.4 to 203.6
+     - 198.9 to 199.0
+   * - W4, W5 (branch H)
+     - 272.7, 276.3
+     - 192.1, 195.7
+     - 198.9
+   * - W3, W6, W7, commands (branch C)
+     - 286.3 to 295.3
+     - 203.1 to 207.4
+     - 198.9 to 199.8
+   * - hub (own driver at the balance point)
+     - 227.0
+     - 157.2
+     - 175.3, not matched
+
+Local trees
+~~~~~~~~~~~
+
+A walker's tap drives the walker's ``clk`` pin and the clock gates of the
+walker's bank directly, with no tree between them, so the tree builder never
+sees the insertion delay of the walker's pin. Each tap's ungated registers
+move onto a chain of their own, headed by a buffer ``cpad_<tap>_flops``. The
+tree builder then builds a tree below every tap without a walker, every such
+chain and every clock gate, with a skew bound of 25 ps and a slew bound of
+45 ps at the registers.
+
+By the walker view's insertion delay, the walkers' port flops lie about
+245 ps below their taps at SS. Every clock unit below a tap, that is the
+tap's ungated registers or one clock gate with its registers, is padded with
+BUFx4 buffers (about 24 ps each at SS) until its mean arrival lands at its
+tap's arrival plus that depth. The hub's tap is outside the matched level,
+so the hub's units aim at the latest matched tap instead. The chain of a tap
+without a walker first takes the padding that its latest unit lacks, ahead of
+the point where its units part, and each unit then takes its own rest. The
+trunk's routing rule is set before any of this, so that every estimate sees
+the trunk's wide wires.
+
+This replaces the delay buffers of releases 1.0 to 1.2. The buffers before
+the walkers' ``clk`` pins are gone, because the walker pins hang on their
+taps and the padding goes on the banks instead. The buffers before the port
+banks' clock gates are gone too, because every gate is padded to the walkers'
+depth from below, which also keeps a gate from leading its walker's port
+flops. The clock stage still compares each bank with its walker after the
+tree and pads the walker's pin if the bank lands later.
+
+.. list-table:: Run D2 after repair, mean arrival against the walkers' port flops (ps, estimate at placement)
+   :header-rows: 1
+
+   * - Group
+     - SS
+     - FF
+   * - walkers' port flops, each against their mean
+     - -9.9 to +10.9
+     - -7.2 to +7.8
+   * - banks, each against its own walker
+     - -3.0 to +17.9
+     - -18.3 to -8.2
+   * - hub
+     - +56.7
+     - +2.1
+   * - link stages
+     - +64.5
+     - +3.8
+   * - command input stage
+     - -3.7
+     - -24.6
+   * - result stage
+     - +0.9
+     - -23.2
+
+The hub and the link stages below its tap stay late at SS, because the
+hub's deepest unit already lands later than the walkers' depth and padding
+can only add delay. The padded groups land early at FF, the command and
+result stages by 23 to 25 ps and the banks by 8 to 18 ps against their
+walkers, because a chain of BUFx4 shrinks more from SS to FF than the
+walker's own tree does. These are estimates, and the group arrivals of a
+routed layout are not measured yet.
+
+``hclk``
+~~~~~~~~
+
+``hclk`` keeps its own small tree from its pin at the foot of V2 to the AHB
+slave's and the reset block's bus-side registers, 63 in all, which stand in
+the hub band south of the notch. Its route therefore climbs V2 from the pins
+to channel B. The ``clk`` trunk no longer runs up V2 at all, because its feed
+leaves the pins westward along the south margin. Apart from the pins
+themselves, where ``ctrunk_root`` stands beside the ``clk`` pin, ``hclk``'s
+path up V2 meets the trunk only where W5's tap stage of branch H and the
+hub's stage cross V2 in channel B. This is the plan's geometry and not a
+measurement. An asynchronous neighbour couples onto the trunk at any phase,
+and no rule keeps ``hclk`` away from the trunk or a stated spacing from it.
+Its route and coupling (``scripts/clock_coupling.py``) were not measured on
+release 1.3.
+
+Scan
+~~~~
+
+The tree is still deep. In run T2 the walkers' taps lie 273 to 295 ps from
+the clock pin at SS, and the walkers' port flops lie about 245 ps below
+them. The 5% derates then cost a shift path whose two flops sit on branches
+that part near the root tens of picoseconds of hold. Chains stitched by place
+did this at every other flop, and in release 1.0 hold repair put 9,600
+buffers on scan inputs, which filled channel B. The clock stage therefore
+stitches each chain again, with its length kept, in the order of a
+depth-first walk of the tree. Neighbours then share the tree down to their
+leaf buffer or nearly so, and a chain crosses from one tap to another only
+where the walk moves from one tap's subtree to the next. The top has 15
+``clk`` chains and one ``hclk`` chain, 48 with the walkers'. The AXI R inputs
+need hold buffers of their own, because their minimum input delay is 0 at the
+mean clock arrival.
 
 ``scan_en`` reaches its pins through a buffer and inverter tree of at most
 64 loads a net (``scan_enable_fanout_max``). The flow leaves it free, as the
@@ -506,6 +792,54 @@ constraints ask, but cuts every path from it: hold at the scan enable pins
 alone took 10,700 delay buffers, and both sign-off modes hold it constant.
 Each scan output goes through an AND with the scan enable before its port
 buffer, so that it is 0 outside shift as in the RTL.
+
+Routed trials
+~~~~~~~~~~~~~
+
+No routed top of release 1.3 is clean. Every trial stopped with router
+violations left, so flat timing, the group arrivals at both corners,
+port-register skew, hold cells by class, power and ``hclk``'s coupling are
+not measured on release 1.3, and the sign-off command has not run on it.
+
+.. list-table:: Routed trials of release 1.3
+   :header-rows: 1
+
+   * - Run
+     - Trunk and routing rules
+     - Router violations left
+     - Setup at global routing (SS)
+   * - R1
+     - first structure, every rule
+     - 1,817, of which 1,027 at V2 x channel B
+     - not recorded
+   * - R2
+     - first structure, no length matching
+     - 1,232 after ten rounds
+     - not recorded
+   * - R3
+     - first structure, no wide-wire rule
+     - 720 after ten rounds
+     - not recorded
+   * - R4
+     - second structure (run D2), every rule
+     - 1,115 after ten rounds, not converging
+     - 419 ps short
+   * - X1
+     - second structure, no trunk routing rule
+     - not clean
+     - 232 ps short
+   * - X2
+     - second structure, layers only
+     - not clean
+     - 262 ps short
+
+R2 and R3 show that neither trunk rule alone caused R1's violations. The
+setup miss lies on hub paths. In R4 it is ``next_id_stepped`` to
+``next_id_live``, whose data alone takes 1,460 ps through long inverter
+chains, and X1 and X2 miss on the same kind of path without the trunk's
+rules, so the miss does not come from the trunk's wires. Note that placement
+with release 1.2's walker views already reads -11 ps of setup at SS with
+ideal clocks, where release 1.1's top placed at +21 ps.
 
 Timing
 ------
