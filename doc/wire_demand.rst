@@ -1103,6 +1103,279 @@ overcounts channel A and V2 for the release 1.1 outline by the figures
 above, and run W's router is the reference there. The six items stay listed
 as the estimate's misses, and its self-test expects them.
 
+Clock trunk
+-----------
+
+From release 1.3 the top's clk is carried by a hand-built trunk on M6 and
+M7. The feed runs west along the south margin from the clock pin to V1 and
+up V1 to the balance point at channel B. Three drivers there start the
+branches: down V1 to channel A for W0, W1, W2 and the result stage, east
+along channel B to the middle between W4 and W5, and up V1 beside row 2 for
+W3, W6, W7 and the command stage. The hub's tap has a driver of its own at
+the balance point. Each tap stage runs from its branch point to a buffer
+beside a walker's clk pin (or in the hub, at the result FIFO or at the
+command register), and the router matches the wires of each level to within
+1 um of the longest, so the near stages take detours.
+
+The tables and the script's lines below are for the trunk's second
+structure, as ``flow/rse_tile/settings.tcl`` gives it.
+
+Every trunk wire is routed at twice the width and twice the spacing. On M6
+and M7 (0.032 um wide at a 0.064 um pitch) such a wire and its spacing on
+both sides span 0.064 + 2 x 0.064 = 0.192 um, so we count three tracks a
+wire.
+
+With ``--trunk`` the script reads the trunk from the layout settings
+(``trunk_nodes``, ``trunk_taps``, ``trunk_levels``, ``trunk_match_um`` and
+``trunk_runs``) and finds every anchor the way the floorplan does, from the
+outline and the walker's clk pin, which lies 7.788 um from the walker's west
+edge. The sites that the floorplan wrote for a placed release 1.3 tile lie
+within 1.2 um of these points. Each net runs from its driver to every other
+site of its loads, first along V1 on M7 and then east or west on M6, and it
+takes one wire in every segment, walker and hub region it passes.
+A net that is shorter than the longest of its level by more than the
+tolerance gets the difference as a hairpin over the walker beside its far
+end. The hairpin's two legs are M7 wires when they leave a channel and M6
+wires when they leave V1 or the west margin, and they also cross the segment
+they leave. The router may put a detour anywhere along its net, but the walker
+beside the tap has the most free tracks, so we count it there. A wire that
+ends at a buffer inside a segment counts there as a whole wire, which
+overcounts the crossings at the branch points by one wire at most.
+
+.. list-table:: Clock trunk nets
+   :header-rows: 1
+
+   * - Driver
+     - Loads
+     - Matched level
+     - Length (um)
+     - Detour (um)
+     - Detour over
+   * - ctrunk_root
+     - ctrunk_feed_1
+     -
+     - 141
+     -
+     -
+   * - ctrunk_feed_1
+     - ctrunk_feed_2
+     -
+     - 141
+     -
+     -
+   * - ctrunk_feed_2
+     - ctrunk_bal_a, ctrunk_bal_h, ctrunk_bal_c, ctrunk_bal_hub
+     -
+     - 144
+     -
+     -
+   * - ctrunk_bal_a
+     - ctrunk_a_w0, ctrunk_a_w1, ctrunk_a_w2, ctrunk_a_res
+     - branch
+     - 144
+     -
+     -
+   * - ctrunk_bal_h
+     - ctrunk_h_w4, ctrunk_h_w5
+     - branch
+     - 82
+     - 60
+     - W4
+   * - ctrunk_bal_c
+     - ctrunk_c_w3, ctrunk_c_w6, ctrunk_c_w7, ctrunk_c_cmd
+     - branch
+     - 72
+     - 71
+     - W7
+   * - ctrunk_a_w0
+     - ctap_w0
+     - tap
+     - 127
+     - 71
+     - W0
+   * - ctrunk_a_w1
+     - ctap_w1
+     - tap
+     - 10
+     - 187
+     - W1
+   * - ctrunk_a_w2
+     - ctap_w2
+     - tap
+     - 154
+     - 43
+     - W2
+   * - ctrunk_a_res
+     - ctap_res
+     - tap
+     - 69
+     - 129
+     - W0
+   * - ctrunk_h_w4
+     - ctap_w4
+     - tap
+     - 72
+     - 126
+     - W4
+   * - ctrunk_h_w5
+     - ctap_w5
+     - tap
+     - 72
+     - 126
+     - W5
+   * - ctrunk_bal_hub
+     - ctap_hub
+     -
+     - 177
+     -
+     -
+   * - ctrunk_c_w3
+     - ctap_w3
+     - tap
+     - 199
+     -
+     -
+   * - ctrunk_c_w6
+     - ctap_w6
+     - tap
+     - 198
+     -
+     -
+   * - ctrunk_c_w7
+     - ctap_w7
+     - tap
+     - 82
+     - 116
+     - W7
+   * - ctrunk_c_cmd
+     - ctap_cmd
+     - tap
+     - 137
+     - 61
+     - W6
+
+The trunk adds wires to 19 segments and 7 walkers, and it puts no item over
+its limit that was not over before. Two of the six items that the count
+already misses grow, with the stages from V1 to W1 and W2. A1 goes from 315 to
+321 of its 171 M6 tracks and X2A from 325 to 328 on M6. No trunk wire runs up
+V2 or enters the hub across X2B, so the other four stay as they were, with
+V2-1 at 468 of 166 M7 tracks, X2A and X2B at 487 and 463 of 166 on M7 and the
+hub exit over X2B at 687 wires. Where M6 along a channel is already full (A0,
+B1, B2, C0, C1 and the crossings), the trunk's tracks push bus wires down to
+M4, so those rows change on M4. X1A is the fullest of them, at 218 of its 229
+M4 tracks (95%). Over the walkers the trunk takes at most 12 free M7 tracks,
+over W0 with the hairpins of the stages to W0 and the result stage and over W4
+with those of branch H and the stage to W4. The hub's tap wire crosses W7 on
+M6 into the band, and the count does not add it to the exit over W7's east
+edge, which has 922 tracks to spare. With ``--channel-a-over-row-1`` the count
+still passes with the trunk.
+
+.. list-table:: Clock trunk by segment (wires, and tracks used before and with the trunk)
+   :header-rows: 1
+
+   * - Segment
+     - Trunk wires
+     - Tracks used before and with the trunk
+   * - A0
+     - 2 on M6, 4 on M7
+     - M4 206 to 212 of 229, M7 646 to 658 of 1,918
+   * - A1
+     - 2 on M6, 2 on M7
+     - M6 315 to 321 of 171, M7 646 to 652 of 1,848
+   * - A2
+     - 1 on M6, 2 on M7
+     - M6 10 to 13 of 171, M7 803 to 809 of 1,848
+   * - B0
+     - 1 on M6
+     - M6 167 to 170 of 171
+   * - B1
+     - 3 on M6, 4 on M7
+     - M4 163 to 172 of 229, M7 646 to 658 of 1,848
+   * - B2
+     - 1 on M6, 2 on M7
+     - M4 153 to 156 of 229, M5 885 to 891 of 2,489
+   * - C0
+     - 1 on M6
+     - M4 13 to 16 of 207
+   * - C1
+     - 1 on M6, 2 on M7
+     - M4 180 to 183 of 207, M7 646 to 652 of 1,848
+   * - V1-0
+     - 1 on M7
+     - M7 0 to 3 of 76
+   * - V1-1
+     - 2 on M7
+     - M7 0 to 6 of 76
+   * - V1-2
+     - 4 on M6, 5 on M7
+     - M6 986 to 998 of 1,908, M7 0 to 15 of 76
+   * - X1A
+     - 4 on M6, 3 on M7
+     - M4 206 to 218 of 229, M7 0 to 9 of 76
+   * - X1B
+     - 2 on M6, 5 on M7
+     - M4 0 to 2 of 229, M6 167 to 171 of 171, M7 0 to 15 of 76
+   * - X1C
+     - 2 on M6, 2 on M7
+     - M4 13 to 19 of 207, M7 0 to 6 of 76
+   * - X2A
+     - 1 on M6
+     - M6 325 to 328 of 171
+   * - X2B
+     - 1 on M6
+     - M4 173 to 176 of 229
+   * - west-2
+     - 3 on M6
+     - M6 340 to 349 of 1,908
+   * - south-1
+     - 1 on M6, 1 on M7
+     - M6 0 to 3 of 66, M7 0 to 3 of 1,924
+   * - south-2
+     - 1 on M6
+     - M6 0 to 3 of 66
+   * - W0
+     - 4 on M7
+     - M7 0 to 12 of 1,668
+   * - W1
+     - 2 on M7
+     - M7 0 to 6 of 1,668
+   * - W2
+     - 2 on M7
+     - M7 0 to 6 of 1,668
+   * - W4
+     - 4 on M7
+     - M7 646 to 658 of 1,668
+   * - W5
+     - 2 on M7
+     - M7 803 to 809 of 1,668
+   * - W6
+     - 3 on M6
+     - M6 986 to 995 of 1,908
+   * - W7
+     - 3 on M6, 2 on M7
+     - M6 986 to 995 of 1,908, M7 646 to 652 of 1,668
+   * - hub
+     - 1 on M6
+     - 24 um of trunk in the band, which has no track count
+
+The script's last lines with ``--trunk`` are these:
+
+.. code-block:: text
+
+   clock trunk: 17 nets at 3 tracks a wire, 0 items over their limit that were not before
+
+   FAIL: A1 M6 uses 321 of 171 tracks (187%)
+   FAIL: V2-1 M7 uses 468 of 166 tracks (281%)
+   FAIL: X2A M6 uses 328 of 171 tracks (191%)
+   FAIL: X2A M7 uses 487 of 166 tracks (293%)
+   FAIL: X2B M7 uses 463 of 166 tracks (278%)
+   FAIL: hub exit X2B north side (V2 into the hub) carries 687 wires on 390 tracks
+   FAIL: 6 items over their limit
+
+The trunk's 28 buffers stand in the sites that the floorplan keeps free for
+them and are not counted as cells, and neither are the local trees below the
+taps. The count does not judge the trunk's delay or skew.
+
 Earlier estimates
 -----------------
 
