@@ -811,35 +811,50 @@ not measured on release 1.3, and the sign-off command has not run on it.
    * - R1
      - first structure, every rule
      - 1,817, of which 1,027 at V2 x channel B
-     - not recorded
+     - 310 ps short
    * - R2
      - first structure, no length matching
      - 1,232 after ten rounds
-     - not recorded
+     - 206 ps short
    * - R3
      - first structure, no wide-wire rule
      - 720 after ten rounds
-     - not recorded
+     - 267 ps short
    * - R4
      - second structure (run D2), every rule
      - 1,115 after ten rounds, not converging
      - 419 ps short
    * - X1
      - second structure, no trunk routing rule
-     - not clean
+     - 892 after seven rounds
      - 232 ps short
    * - X2
      - second structure, layers only
-     - not clean
+     - 798 after seven rounds
      - 262 ps short
+   * - X3
+     - second structure, every rule, no padding
+     - 1,946 after seven rounds
+     - 260 ps short
+   * - X4
+     - release 1.2's flow and stock tree (32359e3) with release 1.2's
+       walker views, 4 threads
+     - 1,451 after six rounds
+     - 315 ps short
 
-R2 and R3 show that neither trunk rule alone caused R1's violations. The
-setup miss lies on hub paths. In R4 it is ``next_id_stepped`` to
-``next_id_live``, whose data alone takes 1,460 ps through long inverter
-chains, and X1 and X2 miss on the same kind of path without the trunk's
-rules, so the miss does not come from the trunk's wires. Note that placement
-with release 1.2's walker views already reads -11 ps of setup at SS with
-ideal clocks, where release 1.1's top placed at +21 ps.
+R2 and R3 show that neither trunk rule alone caused R1's violations, and X1
+to X3 that neither the trunk's rules nor the padding cause R4's. X4 builds
+the top exactly as release 1.2 does, but with release 1.2's walker views in
+place of release 1.1's, and it fails the same way, where release 1.1's top
+had 161 violations after seven rounds and none after nine. The trouble
+therefore comes with the new walker views or with the thread count (release
+1.1's top was built with 12 threads), not with the trunk. The setup miss lies
+on hub paths. In R4 it is ``next_id_stepped`` to ``next_id_live``, whose
+data runs from the hub to the command input stage and back and takes
+1,460 ps through long inverter chains. Placement with release 1.2's walker
+views already reads -11 ps of setup at SS with ideal clocks, where release
+1.1's top placed at +21 ps, although the walkers' port timing moved by at
+most 12 ps (``rq_addr``) and ``rst_n`` by 53 ps.
 
 Timing
 ------

@@ -102,7 +102,7 @@ walkers' depth, and padding can only add delay. The padded groups land early
 at FF, because a chain of BUFx4 shrinks more from SS to FF than the
 walker's own tree does. Run R4 routed D2 and was stopped after ten rounds of
 detailed routing, at 1,115 violations and not converging. Global routing
-read setup 419 ps short at SS, on a hub path (``next_id_stepped`` to
+read setup 419 ps short at SS (R1: 310, R2: 206, R3: 267), on a hub path (``next_id_stepped`` to
 ``next_id_live``) whose data alone takes 1,460 ps through long inverter
 chains. Runs X1 (no trunk routing rule at all) and X2 (layers only) read
 232 and 262 ps short at global routing on the same kind of path, so the
@@ -114,6 +114,17 @@ the new top as a whole. Its clock stage put in 4,617 hold buffers (release
 1.1's put in 5,566) and about 330 padding buffers, and the hub's paths miss
 setup, so repair crowds the hub's end of V2 and channel B. Which of these
 binds was not traced.
+
+Run X3, the second structure with every rule but no padding, was stopped
+after seven rounds at 1,946 violations (260 ps short at global routing), so
+the padding is not the cause either. Run X4 built the top with release 1.2's
+own flow and stock tree (32359e3), but with release 1.2's walker views, at 4
+threads. Its clock stage read 198 ps short, global routing 315 ps short, and
+detailed routing had 1,451 violations after six rounds, where release 1.1's
+top had 595 after six and none after nine. The trouble comes with the new
+walker views, or with the thread count (release 1.1's top used 12), and not
+with the trunk. The walker views' port timing moved by at most 12 ps
+(``rq_addr``), and ``rst_n``'s by 53 ps.
 
 What failed or went unchecked
 -----------------------------

@@ -368,3 +368,23 @@ with extracted parasitics and propagated clocks.
      - 892 after 7 rounds
      - 184,082
      - :doc:`clock_trunk_1_3`
+   * - 2026-12-24 X3
+     - tile
+     - as R4 with no padding buffers: detailed route stopped
+     - -0.260 (global route)
+     - n/a
+     - +0.035
+     - 0
+     - 1,946 after 7 rounds
+     - 184,082
+     - :doc:`clock_trunk_1_3`
+   * - 2026-12-24 X4
+     - tile
+     - release 1.2's flow and stock tree (32359e3) with release 1.2's walker views, 4 threads: detailed route stopped
+     - -0.315 (global route)
+     - n/a
+     - +0.032
+     - 0
+     - 1,451 after 6 rounds
+     - 184,082
+     - :doc:`clock_trunk_1_3`
