@@ -846,9 +846,10 @@ R2 and R3 show that neither trunk rule alone caused R1's violations, and X1
 to X3 that neither the trunk's rules nor the padding cause R4's. X4 builds
 the top exactly as release 1.2 does, but with release 1.2's walker views in
 place of release 1.1's, and it fails the same way, where release 1.1's top
-had 161 violations after seven rounds and none after nine. The trouble
-therefore comes with the new walker views or with the thread count (release
-1.1's top was built with 12 threads), not with the trunk. The setup miss lies
+had 161 violations after seven rounds and none after nine. X5 repeated X4
+at 12 threads, as release 1.1's top was built, with the same figures, and
+placed 173 ps short with ideal clocks. The trouble therefore comes with the
+new walker views, not with the trunk or the thread count. The setup miss lies
 on hub paths. In R4 it is ``next_id_stepped`` to ``next_id_live``, whose
 data runs from the hub to the command input stage and back and takes
 1,460 ps through long inverter chains. Placement with release 1.2's walker

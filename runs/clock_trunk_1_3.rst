@@ -121,9 +121,12 @@ the padding is not the cause either. Run X4 built the top with release 1.2's
 own flow and stock tree (32359e3), but with release 1.2's walker views, at 4
 threads. Its clock stage read 198 ps short, global routing 315 ps short, and
 detailed routing had 1,451 violations after six rounds, where release 1.1's
-top had 595 after six and none after nine. The trouble comes with the new
-walker views, or with the thread count (release 1.1's top used 12), and not
-with the trunk. The walker views' port timing moved by at most 12 ps
+top had 595 after six and none after nine. Run X5 repeated X4 at 12
+threads, as release 1.1's top was built, and gave the same figures (placement
+173 ps short with ideal clocks, the clock stage 198 ps short, 38,592 and
+4,741 violations in the first two rounds), so the thread count is not the
+cause. The trouble comes with release 1.2's walker views, and not with the
+trunk; release 1.3's flow even places them better (11 ps short). The walker views' port timing moved by at most 12 ps
 (``rq_addr``), and ``rst_n``'s by 53 ps.
 
 What failed or went unchecked

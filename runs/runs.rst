@@ -388,3 +388,13 @@ with extracted parasitics and propagated clocks.
      - 1,451 after 6 rounds
      - 184,082
      - :doc:`clock_trunk_1_3`
+   * - 2026-12-24 X5
+     - tile
+     - X4 at 12 threads: the same figures, stopped after two rounds of detailed routing
+     - -0.173 (placement, ideal clocks)
+     - n/a
+     - n/a
+     - 0
+     - 4,741 after 2 rounds
+     - 184,082
+     - :doc:`clock_trunk_1_3`
