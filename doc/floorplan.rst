@@ -855,7 +855,10 @@ data runs from the hub to the command input stage and back and takes
 1,460 ps through long inverter chains. Placement with release 1.2's walker
 views already reads -11 ps of setup at SS with ideal clocks, where release
 1.1's top placed at +21 ps, although the walkers' port timing moved by at
-most 12 ps (``rq_addr``) and ``rst_n`` by 53 ps.
+most 12 ps (``rq_addr``), ``rst_n`` by 53 ps and the clock insertion by
+1.1 ps. Release 1.1's own netlist placed with the new views reads 57 ps short
+(run X6), so the top's placement is sensitive to small changes in its
+inputs, and what makes it so is not traced.
 
 Timing
 ------

@@ -126,7 +126,14 @@ threads, as release 1.1's top was built, and gave the same figures (placement
 173 ps short with ideal clocks, the clock stage 198 ps short, 38,592 and
 4,741 violations in the first two rounds), so the thread count is not the
 cause. The trouble comes with release 1.2's walker views, and not with the
-trunk; release 1.3's flow even places them better (11 ps short). The walker views' port timing moved by at most 12 ps
+trunk; release 1.3's flow even places them better (11 ps short). Yet the two
+views differ very little: the ports' timing moved by at most 12 ps
+(``rq_addr``) and ``rst_n``'s by 53 ps, and the clock insertion by 1.1 ps.
+Run X6 placed release 1.1's own synthesized netlist with the new views in
+release 1.3's flow and read 57 ps short. The top's placement is that
+sensitive to small changes in its inputs, and release 1.1's +21 ps at
+placement is one outcome of it rather than a margin. What makes it so was
+not traced. The walker views' port timing moved by at most 12 ps
 (``rq_addr``), and ``rst_n``'s by 53 ps.
 
 What failed or went unchecked

@@ -398,3 +398,13 @@ with extracted parasitics and propagated clocks.
      - 4,741 after 2 rounds
      - 184,082
      - :doc:`clock_trunk_1_3`
+   * - 2026-12-24 X6
+     - tile
+     - release 1.3's flow with release 1.1's synthesized netlist and release 1.2's walker views: placement
+     - -0.058 (placement, ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 184,082
+     - :doc:`clock_trunk_1_3`
