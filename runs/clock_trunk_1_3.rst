@@ -132,8 +132,10 @@ views differ very little: the ports' timing moved by at most 12 ps
 Run X6 placed release 1.1's own synthesized netlist with the new views in
 release 1.3's flow and read 57 ps short. The top's placement is that
 sensitive to small changes in its inputs, and release 1.1's +21 ps at
-placement is one outcome of it rather than a margin. What makes it so was
-not traced. The walker views' port timing moved by at most 12 ps
+placement is one outcome of it rather than a margin. Two more placements
+of run D2's netlist show the same: a density of 0.50 in place of 0.55 read
+215 ps short (run P1), and placement without timing 194 ps short (run P2).
+What makes the top's placement so sensitive was not traced. The walker views' port timing moved by at most 12 ps
 (``rq_addr``), and ``rst_n``'s by 53 ps.
 
 What failed or went unchecked
