@@ -941,7 +941,7 @@ did not route and was replaced by the present one (B9).
 
 Run names are those of the record "Release 1.3: the top's clock trunk". Run
 T2 is the trunk alone, routed and extracted, run D2 the clock stage (estimate
-at placement), and runs R1 to R4, X1 and X2 are the routed trials. Note that
+at placement), and runs R1 to R4 and X1 to X5 are the routed trials. Note that
 runs R1 to R4 are not the rows R1 to R4. Release 1.3 is not signed off, and
 no routed top of it is clean.
 
@@ -1087,11 +1087,16 @@ no routed top of it is clean.
        crossing of V2 and channel B, and runs R2 (no length matching) and R3
        (no wide-wire rule) left 1,232 and 720 after ten rounds. The present
        structure left 1,115 after ten rounds in run R4, and runs X1 (no
-       trunk routing rule) and X2 (layers only) did not route clean either.
-       Global routing misses setup at SS on hub paths in runs R4, X1 and X2.
+       trunk routing rule), X2 (layers only) and X3 (no padding) did not
+       route clean either. Global routing misses setup at SS on hub paths in
+       every trial. Release 1.2's own flow and stock tree with release 1.2's
+       walker views fail the same way (runs X4 and X5), so the cause lies
+       with the top's sensitivity to the walker views, which differ by at
+       most 12 ps at the ports, and not with the trunk.
      - blocks the release
      - The feed runs along the south margin and up V1, so that no trunk cell
-       stands at the crossing of V2 and channel B. None yet for the rest.
+       stands at the crossing of V2 and channel B. None yet for the top's
+       sensitivity, whose cause is not traced.
      - A clean detailed route of the top, then the sign-off command.
 
 Status of the release 1.3 review
