@@ -470,8 +470,8 @@ the rest of this page, the figures in this section therefore come from the
 development runs of release 1.3, and each names its run in the record
 "Release 1.3: the top's clock trunk". Run T2 is the trunk alone, routed and
 extracted. Run D2 is the clock stage of the whole top, whose figures are
-estimates at placement. Runs R1 to R4, X1 and X2 are the routed trials (see
-"Routed trials" below).
+estimates at placement. Runs R1 to R4 and X1 to X6 are the routed and
+placed trials (see "Routed trials" below).
 
 Trunk
 ~~~~~
