@@ -135,7 +135,13 @@ sensitive to small changes in its inputs, and release 1.1's +21 ps at
 placement is one outcome of it rather than a margin. Two more placements
 of run D2's netlist show the same: a density of 0.50 in place of 0.55 read
 215 ps short (run P1), and placement without timing 194 ps short (run P2).
-What makes the top's placement so sensitive was not traced. The walker views' port timing moved by at most 12 ps
+What makes the top's placement so sensitive was not traced, but in X4, R4
+and D2 alike the worst path is the same loop: from the dispatcher's
+``next_id_stepped`` in the hub to logic beside the command input stage at
+the west edge and back to ``next_id_live``, some 540 um each way along
+channel C. The loop's logic lands either near the hub or near the command
+pins, and the placement decides which, so the loop is the first thing to
+look at. The walker views' port timing moved by at most 12 ps
 (``rq_addr``), and ``rst_n``'s by 53 ps.
 
 What failed or went unchecked
