@@ -141,7 +141,11 @@ and D2 alike the worst path is the same loop: from the dispatcher's
 the west edge and back to ``next_id_live``, some 540 um each way along
 channel C. The loop's logic lands either near the hub or near the command
 pins, and the placement decides which, so the loop is the first thing to
-look at. The walker views' port timing moved by at most 12 ps
+look at. It is the dispatcher's look-ahead of the next scan ID's live bit
+(``next_id_live <= live[held ? next_id_stepped : next_id]``), whose select
+``held`` is a flop of the command input stage at the west edge, while the
+256 live bits and both IDs sit in the hub. In R4 the cells that repair
+remapped on it (``remap*``) stand beside the command input stage. The walker views' port timing moved by at most 12 ps
 (``rq_addr``), and ``rst_n``'s by 53 ps.
 
 What failed or went unchecked
