@@ -57,8 +57,10 @@ set west_groups {channel_a0}
 # The command input stage, with the flops that answer cmd_valid, stands in the
 # west margin beside W6, and its link to the queue in the hub crosses row 2
 # on M6 rather than running along channel B, whose hub end is full with the
-# wires of W3 and W4.
-set command_group {u_dispatch.u_input.* u_dispatch.held* u_dispatch.cmd_ready* u_dispatch.credits*}
+# wires of W3 and W4. The held flag stays in the hub: it selects the ID whose
+# live bit the dispatcher looks up a cycle ahead, and at the west edge that
+# lookup ran 540 um out and back along channel C (runs R4, X4 and E1).
+set command_group {u_dispatch.u_input.* u_dispatch.cmd_ready* u_dispatch.credits*}
 set command_row 2
 
 set hub_patterns {
