@@ -219,7 +219,7 @@ set clock_groups {
   bank_w4 {u_port_w4.*}  bank_w5 {u_port_w5.*}  bank_w6 {u_port_w6.*}  bank_w7 {u_port_w7.*}
   walker_w0 {u_walker_0} walker_w1 {u_walker_1} walker_w2 {u_walker_2} walker_w3 {u_walker_3}
   walker_w4 {u_walker_4} walker_w5 {u_walker_5} walker_w6 {u_walker_6} walker_w7 {u_walker_7}
-  command {u_dispatch.u_input.* u_dispatch.held* u_dispatch.cmd_ready* u_dispatch.credits*}
+  command {u_dispatch.u_input.* u_dispatch.cmd_ready* u_dispatch.credits*}
   result {u_merge.g_entry* u_merge.u_out.* u_merge.head* u_merge.tail* u_merge.stored*
     u_merge.res_valid* u_merge.credit_back* u_merge.is_*}
   link {u_command_copy_a.* u_command_copy_b.* u_merge.u_merged.*}
