@@ -4,9 +4,9 @@ Release 1.3: the top's clock trunk
 Release 1.3 replaces the top's stock clock tree with a trunk designed from
 the floorplan (floorplan document, "Clocking"). This record covers the
 development runs of 2026-12-24 on main, all with release 1.2's walker views.
-None of them reached a routed, clean top, so the layout goals of release 1.3
-(group arrivals, port-register skew, flat margins, hold cells, power) are not
-yet measured on a routed layout. Figures named "estimate" come from the
+Only the last, run E1, reached a routed top with no router violation, and
+its figures stand against the goals at the end of this record; the sign-off
+command was not run on it. Figures named "estimate" come from the
 clock stage's placement parasitics; the trunk built alone is routed and
 extracted.
 
@@ -148,16 +148,85 @@ look at. It is the dispatcher's look-ahead of the next scan ID's live bit
 remapped on it (``remap*``) stand beside the command input stage. The walker views' port timing moved by at most 12 ps
 (``rq_addr``), and ``rst_n``'s by 53 ps.
 
+The loop fixed: run E1
+----------------------
+
+Run E1 took the second structure with the dispatcher's ``held`` flag in the
+hub rather than in the command input stage, so that the look-ahead's select
+and both IDs sit with the live bits. The top placed with +24.5 ps at SS
+(ideal clocks, worst path ``cmd_valid`` into ``held``), global routing read
+55 ps short and detailed routing converged (21,583, 454, 123, 14 and, after
+eight rounds, no violation). The ECO and finish stages then ran to the end:
++9.5 ps of setup at SS and +5.1 ps of hold at FF in the flow's own view. In
+this run the command tap still clocked ``held``, 540 um away, which the next
+commit corrects (run E2).
+
+.. list-table:: Run E1, routed and extracted, against release 1.2 (run Z)
+   :header-rows: 1
+
+   * - Measure
+     - Goal
+     - E1
+     - Release 1.2
+   * - flat setup, func at SS
+     - at least +20 ps
+     - +22.1 ps
+     - +1.9 ps
+   * - flat hold, func at FF
+     - at least +20 ps
+     - -1.0 ps (``cmd_root[1]`` into the command input stage), fails
+     - +4.0 ps
+   * - flat hold, func at SS
+     - at least +20 ps
+     - +25.4 ps
+     -
+   * - port-register skew across the hierarchy
+     - at most 60 ps (limit 100)
+     - 143.7 ps at SS, 81.1 ps at FF (W5's ``res_valid`` into its bank's
+       gate), fails the limit at SS
+     - 86.9 ps, 51.3 ps
+   * - group means against the mean of all groups
+     - within 10 ps at SS and FF
+     - walkers' port flops -36.9 to +25.4 ps, banks -47.5 to +26.1 ps, command
+       input stage +85.8 ps (SS)
+     - not measured
+   * - hold-repair cells in the top (``scripts/hold_classes.py``)
+     - at most 3,700
+     - 9,307: scan links 23, AXI inputs 3,497, command inputs 2,658,
+       walker-to-bank 0, other 3,129
+     - 7,334: 30, 4,163, 2,147, 563, 431
+   * - ``hclk``'s route and its coupling to the trunk
+     -
+     - 379 um (306 um on M7), 52.5 fF, no coupling to the 28 trunk nets
+     - 554 um, no trunk
+   * - top cells
+     -
+     - 53,631 (22,545 from synthesis)
+     - 52,351
+
+Three things cost the goals. First, the router matched the tap and branch
+stages only where it had room: in the whole top ``ctrunk_a_w1`` routed
+11.3 um, ``ctrunk_a_res`` 69.9 um, ``ctrunk_a_w2`` 163.7 um, ``ctrunk_bal_h``
+83.3 um and the H tap stages 74 and 79 um, where every other stage reached
+its level's length (199 and 147 um). W1, W4 and W5 and their banks therefore
+land 35 to 48 ps early. Second, a bank's clock gate is itself the register
+that captures its walker's valid strobe, and padding the gate's registers up
+to the walkers' depth left the gate's clock pin about a gate and its tree
+ahead of the walker's port flops, which is the 143.7 ps of skew. Third,
+``held`` was still clocked from the command tap. The flow's drop analysis at
+the finish stage read 5.11% (VDD) and 4.05% (VSS), against 4.50% and 3.54%
+for release 1.1's layout, whose sign-off read 1.33% and 1.27%; the sign-off
+command was not run on E1.
+
 What failed or went unchecked
 -----------------------------
 
-- No routed top of release 1.3 is clean, so flat timing, group arrivals at
-  both corners, port-register skew, hold cells by class, power and ``hclk``'s
-  coupling are not measured on release 1.3, and the sign-off command was not
-  run on it.
+- Only run E1 routed clean, and it misses the goals (see its table); power
+  was not measured, and the sign-off command was not run on it.
 - Placement with release 1.2's walker views reads -11 ps of setup at SS with
   ideal clocks, where release 1.1's top placed at +21 ps.
-- ``hclk`` has no rule that keeps it away from the trunk; its route was not
-  measured on release 1.3.
+- ``hclk`` has no rule that keeps it away from the trunk; in E1 it couples
+  to no trunk net, which only the geometry ensures.
 - The trunk's bands are recorded and checked free of the power grid, but the
-  router is not held to them.
+  router is not held to them, and in the whole top it did not lengthen
+  every matched stage (E1).

@@ -408,3 +408,13 @@ with extracted parasitics and propagated clocks.
      - n/a
      - 184,082
      - :doc:`clock_trunk_1_3`
+   * - 2026-12-24 E1
+     - tile
+     - second structure with the held flag in the hub: routed, ECO and finish; flat timing with the ECO'd walkers
+     - +0.022 (flat, func)
+     - 0
+     - -0.001 (flat, FF)
+     - 0
+     - 0 (router)
+     - 184,082
+     - :doc:`clock_trunk_1_3`
