@@ -941,7 +941,7 @@ did not route and was replaced by the present one (B9).
 
 Run names are those of the record "Release 1.3: the top's clock trunk". Run
 T2 is the trunk alone, routed and extracted, run D2 the clock stage (estimate
-at placement), and runs R1 to R4 and X1 to X5 are the routed trials. Note that
+at placement), and runs R1 to R4, X1 to X5 and E1 are the routed trials. Note that
 runs R1 to R4 are not the rows R1 to R4. Release 1.3 is not signed off, and
 no routed top of it is clean.
 
@@ -1095,9 +1095,11 @@ no routed top of it is clean.
        most 12 ps at the ports, and not with the trunk.
      - blocks the release
      - The feed runs along the south margin and up V1, so that no trunk cell
-       stands at the crossing of V2 and channel B. None yet for the top's
-       sensitivity, whose cause is not traced.
-     - A clean detailed route of the top, then the sign-off command.
+       stands at the crossing of V2 and channel B. The worst path in every
+       trial was the dispatcher's look-ahead of the next ID's live bit, whose
+       select ``held`` stood at the west edge; it stays in the hub now.
+     - Run E1: no router violation after eight rounds, +24.5 ps at
+       placement. The sign-off command has not run on it.
 
 Status of the release 1.3 review
 --------------------------------

@@ -796,10 +796,16 @@ buffer, so that it is 0 outside shift as in the RTL.
 Routed trials
 ~~~~~~~~~~~~~
 
-No routed top of release 1.3 is clean. Every trial stopped with router
-violations left, so flat timing, the group arrivals at both corners,
-port-register skew, hold cells by class, power and ``hclk``'s coupling are
-not measured on release 1.3, and the sign-off command has not run on it.
+Only run E1 routed clean. Every trial before it stopped with router
+violations left, and the cause was neither the trunk nor its rules but the
+dispatcher's look-ahead of the next scan ID's live bit
+(``next_id_live <= live[held ? next_id_stepped : next_id]``). Its select
+``held`` stood with the command input stage at the west edge while the live
+bits and both IDs sit in the hub, and the placement put the loop's logic at
+either end, some 540 um apart along channel C. ``held`` is therefore kept in
+the hub now (``command_group`` leaves it out), and its clock comes from the
+hub's tap. E1's figures against the goals are in the run record; the
+sign-off command was not run on it.
 
 .. list-table:: Routed trials of release 1.3
    :header-rows: 1
@@ -841,6 +847,11 @@ not measured on release 1.3, and the sign-off command has not run on it.
        walker views, 4 threads
      - 1,451 after six rounds
      - 315 ps short
+   * - E1
+     - second structure, every rule, the dispatcher's ``held`` flag in the
+       hub
+     - none after eight rounds
+     - 55 ps short, repaired: +9.5 ps at the finish stage
 
 R2 and R3 show that neither trunk rule alone caused R1's violations, and X1
 to X3 that neither the trunk's rules nor the padding cause R4's. X4 builds
@@ -848,8 +859,9 @@ the top exactly as release 1.2 does, but with release 1.2's walker views in
 place of release 1.1's, and it fails the same way, where release 1.1's top
 had 161 violations after seven rounds and none after nine. X5 repeated X4
 at 12 threads, as release 1.1's top was built, with the same figures, and
-placed 173 ps short with ideal clocks. The trouble therefore comes with the
-new walker views, not with the trunk or the thread count. The setup miss lies
+placed 173 ps short with ideal clocks. The new walker views therefore only
+tipped where the placement put the look-ahead loop, and neither the trunk
+nor the thread count caused the trouble. The setup miss lies
 on hub paths. In R4 it is ``next_id_stepped`` to ``next_id_live``, whose
 data runs from the hub to the command input stage and back and takes
 1,460 ps through long inverter chains. Placement with release 1.2's walker
