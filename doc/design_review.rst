@@ -1113,8 +1113,11 @@ Each row as the development runs of release 1.3 left it.
    * - Row
      - Status
    * - R1
-     - Not run. Flat timing with clock paths expanded needs a routed,
-       extracted top, and none is clean (B9).
+     - Run E1, flat with the ECO'd walkers: R input to W0's line bank
+       +116.2 ps (setup, SS) and to W5's line bank +92.7 ps (hold, FF), both
+       with clock paths expanded (``named.rpt``); 30 tap pairs with their
+       common delays (``taps.tsv``), the command input stage and the hub for
+       example parting at ``ctrunk_feed_2`` after 133.4 ps at SS.
    * - R2
      - Estimate only, run D2 after repair. Against the mean of the walkers'
        port flops, each walker's port flops lie within -9.9 to +10.9 ps at
@@ -1122,7 +1125,13 @@ Each row as the development runs of release 1.3 left it.
        -18.3 to -8.2 ps (FF) from their own walkers. The hub reads +56.7 and
        +2.1 ps, the link stages +64.5 and +3.8 ps, the command input stage
        -3.7 and -24.6 ps and the result stage +0.9 and -23.2 ps.
-       ``groups.tsv`` and the three named paths are not run.
+       Run E1, flat: the walkers' port flops spread from -36.9 to +25.4 ps
+       against the mean of all groups, the banks -47.5 to +26.1 ps and the
+       command input stage +85.8 ps (SS), so the goal of 10 ps is missed; the
+       router lengthened only some matched stages (B9). The three named
+       paths meet +20 ps: ``cmd_valid`` +34.7 ps (setup, SS), the result
+       outputs +27.5 ps (hold, FF) and W0's request bank to the AR queue
+       +119.7 ps (setup, SS).
    * - R3
      - Run T2, done. The trunk alone routed with no violation left, the feed
        to 141.9, 142.4 and 147.3 um, the branches to 146.3 to 147.4 um and
@@ -1130,9 +1139,12 @@ Each row as the development runs of release 1.3 left it.
        272.7 to 295.3 ps at SS and 192.1 to 207.4 ps at FF (no derate, 20 fF
        on each tap without a walker), and branch H's two taps about 10 ps
        before the others. The hub's tap lands at 227.0 and 157.2 ps. The
-       routed lengths on the whole top wait for a clean route.
+       In the whole top (run E1) six matched stages stayed short, the
+       shortest ``ctrunk_a_w1`` at 11.3 um.
    * - R4
-     - Not run on release 1.3, and no rule keeps ``hclk`` from the trunk.
+     - Run E1: ``hclk`` routes 379 um (306 um on M7) and couples to none of
+       the 28 trunk nets (``scripts/clock_coupling.py``); only the geometry
+       keeps it so, no rule does.
    * - B1
      - Run D2 (estimate): the hub still lands late at SS, +56.7 ps (+2.1 ps
        at FF), because its deepest unit already lands later than the

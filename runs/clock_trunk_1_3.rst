@@ -190,6 +190,19 @@ commit corrects (run E2).
      - walkers' port flops -36.9 to +25.4 ps, banks -47.5 to +26.1 ps, command
        input stage +85.8 ps (SS)
      - not measured
+   * - the five named paths, with their clock paths expanded
+     - at least +20 ps
+     - R input to W0's line bank +116.2 ps (setup, SS), R input to W5's
+       line bank +92.7 ps (hold, FF), ``cmd_valid`` into the command input
+       stage +34.7 ps (setup, SS), result outputs +27.5 ps (hold, FF), W0's
+       request bank to the AR queue +119.7 ps (setup, SS)
+     - ``cmd_valid`` +1.9 ps, result outputs +4.0 ps
+   * - common delay of tap pairs that exchange data
+     -
+     - 30 pairs; for example the command input stage and the hub part at
+       ``ctrunk_feed_2`` after 133.4 ps (SS), W7 and the command input stage
+       at ``ctrunk_bal_c`` after 209.4 ps
+     - no taps
    * - hold-repair cells in the top (``scripts/hold_classes.py``)
      - at most 3,700
      - 9,307: scan links 23, AXI inputs 3,497, command inputs 2,658,
