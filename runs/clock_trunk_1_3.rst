@@ -231,6 +231,53 @@ the finish stage read 5.11% (VDD) and 4.05% (VSS), against 4.50% and 3.54%
 for release 1.1's layout, whose sign-off read 1.33% and 1.27%; the sign-off
 command was not run on E1.
 
+Run E2: ``held`` clocked from the hub
+--------------------------------------
+
+Run E2 is main's layout: E1 with ``held`` clocked from the hub's tap. It
+routed with no violation as well and ran to the end of the flow.
+
+.. list-table:: Runs E2 and E1, flat with the ECO'd walkers
+   :header-rows: 1
+
+   * - Measure
+     - Goal
+     - E2
+     - E1
+   * - flat setup, func at SS
+     - at least +20 ps
+     - -16.4 ps (``cmd_valid`` into ``cmd_ready``), fails
+     - +22.1 ps
+   * - flat hold, func at FF
+     - at least +20 ps
+     - +0.8 ps (``cmd_lower[55]`` into the command input stage)
+     - -1.0 ps, fails
+   * - port-register skew
+     - at most 60 ps (limit 100)
+     - 142.1 ps at SS (W5's ``res_valid``), 79.7 ps at FF
+     - 143.7 ps, 81.1 ps
+   * - group means against the mean of all groups
+     - within 10 ps
+     - +47.8 ps at SS (link stages), -32.8 ps at FF (W5's bank); command
+       input stage -10.0 and -2.9 ps
+     - +85.8 ps (command input stage, SS)
+   * - named paths at their corners
+     - at least +20 ps
+     - 109.2, 93.7, -16.4, 32.4 and 134.2 ps
+     - 116.2, 92.7, 34.7, 27.5 and 119.7 ps
+   * - hold-repair cells in the top
+     - at most 3,700
+     - 7,927 (scan links 19, AXI inputs 3,314, command inputs 1,254,
+       walker-to-bank 0, other 3,340)
+     - 9,307
+
+The command inputs pull the command input stage's clock both ways:
+``cmd_valid``'s setup at SS wants it late, and the command bits' hold at FF
+early. E1's stage landed 86 ps late at SS with ``held`` on its tap and met
+setup but not hold; E2's lands 10 ps early and meets hold by 0.8 ps but
+misses setup by 16.4 ps. The padding shrinks more from SS to FF than the
+walkers' trees do, which narrows that window further.
+
 What failed or went unchecked
 -----------------------------
 

@@ -418,3 +418,13 @@ with extracted parasitics and propagated clocks.
      - 0 (router)
      - 184,082
      - :doc:`clock_trunk_1_3`
+   * - 2026-12-24 E2
+     - tile
+     - E1 with held clocked from the hub's tap (main): routed, ECO and finish; flat timing with the ECO'd walkers
+     - -0.016 (flat, func)
+     - -0.016
+     - +0.001 (flat, FF)
+     - 0
+     - 0 (router)
+     - 184,082
+     - :doc:`clock_trunk_1_3`
