@@ -235,7 +235,10 @@ Run E2: ``held`` clocked from the hub
 --------------------------------------
 
 Run E2 is main's layout: E1 with ``held`` clocked from the hub's tap. It
-routed with no violation as well and ran to the end of the flow.
+routed with no violation as well and ran to the end of the flow. Its routed
+picture is ``rse_tile_route_e2.png`` beside this record (every net drawn, the
+trunk not singled out); ``rse_tile_trunk_alone.png`` shows the trunk of run
+T2 alone.
 
 .. list-table:: Runs E2 and E1, flat with the ECO'd walkers
    :header-rows: 1
