@@ -796,7 +796,7 @@ buffer, so that it is 0 outside shift as in the RTL.
 Routed trials
 ~~~~~~~~~~~~~
 
-Only run E1 routed clean. Every trial before it stopped with router
+Runs E1 and E2 routed clean. Every trial before them stopped with router
 violations left, and the cause was neither the trunk nor its rules but the
 dispatcher's look-ahead of the next scan ID's live bit
 (``next_id_live <= live[held ? next_id_stepped : next_id]``). Its select
@@ -852,6 +852,10 @@ sign-off command was not run on it.
        hub
      - none after eight rounds
      - 55 ps short, repaired: +9.5 ps at the finish stage
+   * - E2
+     - as E1, ``held`` clocked from the hub's tap (main)
+     - none
+     - repaired to -49.6 ps at the finish stage, -16.4 ps flat
 
 R2 and R3 show that neither trunk rule alone caused R1's violations, and X1
 to X3 that neither the trunk's rules nor the padding cause R4's. X4 builds

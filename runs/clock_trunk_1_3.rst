@@ -4,9 +4,9 @@ Release 1.3: the top's clock trunk
 Release 1.3 replaces the top's stock clock tree with a trunk designed from
 the floorplan (floorplan document, "Clocking"). This record covers the
 development runs of 2026-12-24 on main, all with release 1.2's walker views.
-Only the last, run E1, reached a routed top with no router violation, and
-its figures stand against the goals at the end of this record; the sign-off
-command was not run on it. Figures named "estimate" come from the
+Only the last two, runs E1 and E2, reached a routed top with no router
+violation, and their figures stand against the goals at the end of this
+record; the sign-off command was not run on them. Figures named "estimate" come from the
 clock stage's placement parasitics; the trunk built alone is routed and
 extracted.
 
@@ -284,8 +284,9 @@ walkers' trees do, which narrows that window further.
 What failed or went unchecked
 -----------------------------
 
-- Only run E1 routed clean, and it misses the goals (see its table); power
-  was not measured, and the sign-off command was not run on it.
+- Only runs E1 and E2 routed clean, and both miss the goals (see their
+  tables); power was not measured, and the sign-off command was not run on
+  either.
 - Placement with release 1.2's walker views reads -11 ps of setup at SS with
   ideal clocks, where release 1.1's top placed at +21 ps.
 - ``hclk`` has no rule that keeps it away from the trunk; in E1 it couples
