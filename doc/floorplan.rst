@@ -854,8 +854,8 @@ sign-off command was not run on it.
      - 55 ps short, repaired: +9.5 ps at the finish stage
    * - E2
      - as E1, ``held`` clocked from the hub's tap (main)
-     - none
-     - repaired to -49.6 ps at the finish stage, -16.4 ps flat
+     - none after eighteen rounds
+     - 137 ps short, repaired: -49.6 ps at the finish stage, -16.4 ps flat
 
 R2 and R3 show that neither trunk rule alone caused R1's violations, and X1
 to X3 that neither the trunk's rules nor the padding cause R4's. X4 builds
