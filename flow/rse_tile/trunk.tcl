@@ -653,7 +653,14 @@ proc tile_pad_taps {rounds} {
       }
       set tap_arrival [get_property [get_pins ctap_$tap/Y] arrival_max_rise]
       set aim [expr {[tile_tap_matched $tap] ? $tap_arrival : $matched}]
-      set early [expr {$aim + $depth - [tile_mean_arrival $registers]}]
+      set mean [tile_mean_arrival $registers]
+      set early [expr {$aim + $depth - $mean}]
+      # A bank's gate captures its walker's valid strobe, so the gate's clock
+      # pin and its registers straddle the walkers' depth.
+      if {$kind eq "gate" && $tap in $::trunk_walker_taps} {
+        set gate_arrival [get_property [get_pins $pin] arrival_max_rise]
+        set early [expr {$early + ($mean - $gate_arrival) / 2.0}]
+      }
       dict set lacks $unit $early
       if {![dict exists $lacks tap_$tap] || $early < [dict get $lacks tap_$tap]} {
         dict set lacks tap_$tap $early
