@@ -796,7 +796,7 @@ buffer, so that it is 0 outside shift as in the RTL.
 Routed trials
 ~~~~~~~~~~~~~
 
-Runs E1 and E2 routed clean. Every trial before them stopped with router
+Runs E1 to E3 routed clean. Every trial before them stopped with router
 violations left, and the cause was neither the trunk nor its rules but the
 dispatcher's look-ahead of the next scan ID's live bit
 (``next_id_live <= live[held ? next_id_stepped : next_id]``). Its select
@@ -853,9 +853,13 @@ sign-off command was not run on it.
      - none after eight rounds
      - 55 ps short, repaired: +9.5 ps at the finish stage
    * - E2
-     - as E1, ``held`` clocked from the hub's tap (main)
+     - as E1, ``held`` clocked from the hub's tap
      - none after eighteen rounds
      - 137 ps short, repaired: -49.6 ps at the finish stage, -16.4 ps flat
+   * - E3
+     - as E2, the bank gates straddling the walkers' depth (main)
+     - none after fifteen rounds
+     - -73.0 ps at the finish stage, -12.1 ps flat
 
 R2 and R3 show that neither trunk rule alone caused R1's violations, and X1
 to X3 that neither the trunk's rules nor the padding cause R4's. X4 builds

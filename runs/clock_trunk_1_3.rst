@@ -4,7 +4,7 @@ Release 1.3: the top's clock trunk
 Release 1.3 replaces the top's stock clock tree with a trunk designed from
 the floorplan (floorplan document, "Clocking"). This record covers the
 development runs of 2026-12-24 on main, all with release 1.2's walker views.
-Only the last two, runs E1 and E2, reached a routed top with no router
+Only the last three, runs E1 to E3, reached a routed top with no router
 violation, and their figures stand against the goals at the end of this
 record; the sign-off command was not run on them. Figures named "estimate" come from the
 clock stage's placement parasitics; the trunk built alone is routed and
@@ -234,11 +234,9 @@ command was not run on E1.
 Run E2: ``held`` clocked from the hub
 --------------------------------------
 
-Run E2 is main's layout: E1 with ``held`` clocked from the hub's tap. It
-routed with no violation as well and ran to the end of the flow. Its routed
-picture is ``rse_tile_route_e2.png`` beside this record (every net drawn, the
-trunk not singled out); ``rse_tile_trunk_alone.png`` shows the trunk of run
-T2 alone.
+Run E2 is E1 with ``held`` clocked from the hub's tap. It
+routed with no violation as well and ran to the end of the flow. ``rse_tile_trunk_alone.png`` beside this record shows the trunk of run T2
+alone.
 
 .. list-table:: Runs E2 and E1, flat with the ECO'd walkers
    :header-rows: 1
@@ -281,12 +279,70 @@ setup but not hold; E2's lands 10 ps early and meets hold by 0.8 ps but
 misses setup by 16.4 ps. The padding shrinks more from SS to FF than the
 walkers' trees do, which narrows that window further.
 
+Run E3: the bank gates straddle the walkers' depth
+--------------------------------------------------
+
+A bank's clock gate is itself the register that captures its walker's valid
+strobe, and padding only its registers up to the walkers' depth left the
+gate's clock pin a gate and its tree early, which was the 142 to 144 ps of
+skew in E1 and E2. Run E3, main's layout, pads each bank gate by half that
+difference more, so that the gate's clock pin and its registers straddle the
+walkers' depth. It routed with no violation after fifteen rounds. Its routed
+picture is ``rse_tile_route_e3.png`` beside this record (every net drawn,
+the trunk not singled out).
+
+.. list-table:: Run E3 against E2 and release 1.2, flat with the ECO'd walkers
+   :header-rows: 1
+
+   * - Measure
+     - Goal
+     - E3
+     - E2
+     - Release 1.2
+   * - flat setup, func at SS
+     - at least +20 ps
+     - -12.1 ps (``cmd_valid`` into ``cmd_ready``), fails
+     - -16.4 ps
+     - +1.9 ps
+   * - flat hold, func at FF
+     - at least +20 ps
+     - -12.0 ps (``cmd_upper[65]`` into the command input stage, TNS
+       -68.3 ps), fails
+     - +0.8 ps
+     - +4.0 ps
+   * - port-register skew
+     - at most 60 ps (limit 100)
+     - 98.1 ps at SS (W0's ``rs_data``), 56.6 ps at FF, within the limit
+     - 142.1 ps, 79.7 ps
+     - 86.9 ps, 51.3 ps
+   * - group means against the mean of all groups, SS
+     - within 10 ps
+     - walkers -57.6 to +7.7 ps, banks -12.5 to +57.9 ps, command input
+       stage -32.9 ps, result stage -41.3 ps, hub +21.1 ps
+     - within 47.8 ps
+     - not measured
+   * - named paths at their corners
+     - at least +20 ps
+     - 141.5, 95.3, -12.1, 47.6 and 95.4 ps
+     - 109.2, 93.7, -16.4, 32.4 and 134.2 ps
+     - 1.9 (``cmd_valid``), 4.0 (results)
+   * - hold-repair cells in the top
+     - at most 3,700
+     - 7,280
+     - 7,927
+     - 7,334
+
+The skew limit now holds, and hold repair is below release 1.2's. What is
+left at the limits lies on the command inputs alone, whose setup at SS and
+hold at FF both miss by about 12 ps; the walkers' port flops still spread
+over 65 ps because the router left W1's, W4's and W5's stages short.
+
 What failed or went unchecked
 -----------------------------
 
-- Only runs E1 and E2 routed clean, and both miss the goals (see their
+- Only runs E1 to E3 routed clean, and all miss the goals (see their
   tables); power was not measured, and the sign-off command was not run on
-  either.
+  any of them.
 - Placement with release 1.2's walker views reads -11 ps of setup at SS with
   ideal clocks, where release 1.1's top placed at +21 ps.
 - ``hclk`` has no rule that keeps it away from the trunk; in E1 it couples

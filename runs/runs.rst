@@ -420,10 +420,20 @@ with extracted parasitics and propagated clocks.
      - :doc:`clock_trunk_1_3`
    * - 2026-12-24 E2
      - tile
-     - E1 with held clocked from the hub's tap (main): routed, ECO and finish; flat timing with the ECO'd walkers
+     - E1 with held clocked from the hub's tap: routed, ECO and finish; flat timing with the ECO'd walkers
      - -0.016 (flat, func)
      - -0.016
      - +0.001 (flat, FF)
+     - 0
+     - 0 (router)
+     - 184,082
+     - :doc:`clock_trunk_1_3`
+   * - 2026-12-24 E3
+     - tile
+     - E2 with the bank gates straddling the walkers' depth (main): routed, ECO and finish; flat timing with the ECO'd walkers
+     - -0.012 (flat, func)
+     - -0.012
+     - -0.012 (flat, FF)
      - 0
      - 0 (router)
      - 184,082
