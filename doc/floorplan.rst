@@ -712,12 +712,20 @@ the point where its units part, and each unit then takes its own rest. The
 trunk's routing rule is set before any of this, so that every estimate sees
 the trunk's wide wires.
 
+A bank's clock gate is an exception. Its enable is the walker's valid
+strobe (``res_valid``, ``rq_valid``), so the gate's clock pin is the register
+that captures the strobe, and it sits a gate and its tree ahead of the
+gate's own registers. Each bank gate is therefore padded by half that
+difference more, so that its clock pin and its registers straddle the
+walkers' depth. In run E2 without this rule the skew at W5's ``res_valid``
+was 142.1 ps; in run E3 the worst port-register skew is 98.1 ps.
+
 This replaces the delay buffers of releases 1.0 to 1.2. The buffers before
 the walkers' ``clk`` pins are gone, because the walker pins hang on their
 taps and the padding goes on the banks instead. The buffers before the port
 banks' clock gates are gone too, because every gate is padded to the walkers'
-depth from below, which also keeps a gate from leading its walker's port
-flops. The clock stage still compares each bank with its walker after the
+depth from below, and a bank's gate straddles that depth with its
+registers, which keeps it from leading its walker's port flops by much. The clock stage still compares each bank with its walker after the
 tree and pads the walker's pin if the bank lands later.
 
 .. list-table:: Run D2 after repair, mean arrival against the walkers' port flops (ps, estimate at placement)
