@@ -1131,7 +1131,12 @@ Each row as the development runs of release 1.3 left it.
        router lengthened only some matched stages (B9). The three named
        paths meet +20 ps: ``cmd_valid`` +34.7 ps (setup, SS), the result
        outputs +27.5 ps (hold, FF) and W0's request bank to the AR queue
-       +119.7 ps (setup, SS).
+       +119.7 ps (setup, SS). In E1 and E2 a bank's gate, the register that
+       captures its walker's valid strobe, led the walker's port flops by up
+       to 143.7 ps; run E3 pads each bank gate so that it and its registers
+       straddle the walkers' depth, and the worst port-register skew falls
+       to 98.1 ps (SS) and 56.6 ps (FF), but ``cmd_valid`` then misses setup
+       by 12.1 ps and the command inputs hold at FF by 12.0 ps.
    * - R3
      - Run T2, done. The trunk alone routed with no violation left, the feed
        to 141.9, 142.4 and 147.3 um, the branches to 146.3 to 147.4 um and
