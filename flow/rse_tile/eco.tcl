@@ -108,7 +108,7 @@ proc eco_output_hold {patterns min_slack buffer_cell step} {
       lassign [$input getAvgXY] found x y
       set stem [regsub -all {[^A-Za-z0-9_]} [get_name $port] _]_hold$index
       insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [$driver getName]/[[$input getMTerm] getName]] \
-        -location [list [flow_um $x] [flow_um $y]] -buffer_name $stem -net_name $stem
+        -location [list [flow_um $x] [flow_um $y]] -buffer_name $stem -net_name ${stem}_net
       lappend nets $stem [[$input getNet] getName]
       incr added
     }

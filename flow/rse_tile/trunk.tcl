@@ -274,8 +274,16 @@ proc trunk_connect {inst net} {
   }
 }
 
+# A trunk cell's output net is named apart from the cell: a parasitics file
+# names an inner node NET:INDEX, and a timer that finds a cell of that name
+# takes the node for a pin and drops it (net ctap_w0 beside cell ctap_w0 lost
+# its wire in sign-off's timing of run E3).
+proc trunk_net_name {inst_name} {
+  return ${inst_name}_net
+}
+
 proc trunk_output_net {inst} {
-  set net [odb::dbNet_create [flow_block] [$inst getName]]
+  set net [odb::dbNet_create [flow_block] [trunk_net_name [$inst getName]]]
   $net setSigType CLOCK
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -332,7 +340,7 @@ proc trunk_build {plan_file port_name {every_tap_loaded 1}} {
     trunk_connect $inst [dict get $nets $driver]
     dict set nets tap_$tap [trunk_output_net $inst]
     dict set roots $tap [dict get $nets tap_$tap]
-    dict set ::trunk_pads $tap [list ctap_$tap 0]
+    dict set ::trunk_pads $tap [list [trunk_net_name ctap_$tap] 0]
   }
 
   # sinks onto their taps
@@ -387,7 +395,7 @@ proc trunk_pad {key count} {
   for {set added 0} {$added < $count} {incr added} {
     unset_dont_touch [get_nets $net_name]
     set buffer [insert_buffer -buffer_cell $::trunk_pad_cell -net $net_name \
-      -location [list [flow_um $x] [flow_um $y]] -buffer_name cpad_${key}_$index -net_name cpad_${key}_$index]
+      -location [list [flow_um $x] [flow_um $y]] -buffer_name cpad_${key}_$index -net_name [trunk_net_name cpad_${key}_$index]]
     set net_name [get_name [get_nets -of_objects [get_pins [get_name $buffer]/Y]]]
     incr index
   }
@@ -428,12 +436,12 @@ proc trunk_routing {} {
   }
   set all {}
   foreach {node parent anchor cell} $trunk_nodes {
-    lappend all ctrunk_$node
-    assign_ndr -ndr $trunk_ndr -net ctrunk_$node
+    lappend all [trunk_net_name ctrunk_$node]
+    assign_ndr -ndr $trunk_ndr -net [trunk_net_name ctrunk_$node]
   }
   pnr_trunk_layers $all $trunk_layers
   foreach {level members} $trunk_levels {
-    pnr_match_lengths [lmap node $members {string cat ctrunk_ $node}] $trunk_match_um
+    pnr_match_lengths [lmap node $members {trunk_net_name ctrunk_$node}] $trunk_match_um
   }
 }
 
@@ -695,7 +703,7 @@ proc tile_pad_taps {rounds} {
         for {set index 0} {$index < $needed} {incr index} {
           set stem [regsub -all {[^A-Za-z0-9_]} $gate _]_cpad
           insert_buffer -buffer_cell $trunk_pad_cell -load_pins [get_pins $pin] \
-            -location [list [flow_um $x] [flow_um $y]] -buffer_name $stem -net_name $stem
+            -location [list [flow_um $x] [flow_um $y]] -buffer_name $stem -net_name [trunk_net_name $stem]
         }
       }
       incr padded $needed
@@ -722,7 +730,7 @@ proc tile_pad_walkers {} {
     lassign [[$inst findITerm clk] getAvgXY] found x y
     for {set count 0} {$count < $needed} {incr count} {
       insert_buffer -buffer_cell $::trunk_pad_cell -load_pins [get_pins [$inst getName]/clk] \
-        -location [list [flow_um $x] [flow_um [expr {$y + 540}]]] -buffer_name cpad_walker_$index -net_name cpad_walker_$index
+        -location [list [flow_um $x] [flow_um [expr {$y + 540}]]] -buffer_name cpad_walker_$index -net_name [trunk_net_name cpad_walker_$index]
     }
     puts [format "clock: %d padding buffers before %s/clk, its bank %.1f ps later" $needed [$inst getName] $late]
     incr added $needed

@@ -26,7 +26,7 @@ foreach net [$block getNets] {
 }
 foreach {tap driver anchor cell} $trunk_taps {
   if {$tap ni $trunk_walker_taps} {
-    set_load $trunk_alone_load_ff [get_nets ctap_$tap]
+    set_load $trunk_alone_load_ff [get_nets [trunk_net_name ctap_$tap]]
   }
 }
 create_clock -name clk -period $trunk_alone_period [get_ports clk]
@@ -65,14 +65,14 @@ foreach {tap driver anchor cell} $trunk_taps {
   set early [get_property $pin arrival_min_rise]
   lappend slow $late
   lappend fast $early
-  set length [expr {[dict exists $lengths ctrunk_$driver] ? [dict get $lengths ctrunk_$driver] : 0.0}]
+  set length [expr {[dict exists $lengths [trunk_net_name ctrunk_$driver]] ? [dict get $lengths [trunk_net_name ctrunk_$driver]] : 0.0}]
   puts $out [format "%-6s %-8s %10.1f %10.1f %10.1f" $tap $driver $late $early $length]
 }
 puts $out [format "taps from %.1f to %.1f ps at the slow corner, %.1f to %.1f ps at the fast one" \
   [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
 puts $out "\nrouted length of each trunk net (um)"
 foreach {node parent anchor cell} $trunk_nodes {
-  puts $out [format "%-10s %10.1f" ctrunk_$node [expr {[dict exists $lengths ctrunk_$node] ? [dict get $lengths ctrunk_$node] : 0.0}]]
+  puts $out [format "%-10s %10.1f" ctrunk_$node [expr {[dict exists $lengths [trunk_net_name ctrunk_$node]] ? [dict get $lengths [trunk_net_name ctrunk_$node]] : 0.0}]]
 }
 close $out
 puts [format "trunk: taps at %.1f to %.1f ps (slow) and %.1f to %.1f ps (fast)" \
