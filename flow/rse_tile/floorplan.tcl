@@ -239,6 +239,44 @@ set hub_boxes [list \
 set count [group_instances hub $hub_boxes $hub_patterns]
 flow_require {$count > 0} "hub group matched no instance"
 
+# The gates that an input port reaches within a few levels join the group of
+# its stage: the vote below put cmd_ready's five-input gate beside the hub,
+# whose flags are its other inputs, and cmd_valid then ran 270 um out and back
+# within its cycle (run E3, -73 ps at SS).
+foreach {name ports} $port_cone_groups {
+  set group [$block findGroup $name]
+  flow_require {$group ne "NULL"} "no group $name for the gates behind $ports"
+  set nets {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    flow_require {$bterm ne "NULL"} "no port $port"
+    lappend nets [$bterm getNet]
+  }
+  set joined 0
+  for {set level 0} {$level < $port_cone_depth} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]
+            || [regexp {^(SDF|DFF|ICG)} $master]} {
+          continue
+        }
+        $group addInst $inst
+        incr joined
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  puts "floorplan: $joined gates behind $ports join group $name"
+}
+
 # Synthesis names the registers by module but numbers the gates, and the placer
 # keeps cells of no group out of every region. Each free gate therefore joins
 # the group that most of its neighbours on small nets belong to, pass after

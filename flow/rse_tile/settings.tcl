@@ -62,6 +62,9 @@ set west_groups {channel_a0}
 # lookup ran 540 um out and back along channel C (runs R4, X4 and E1).
 set command_group {u_dispatch.u_input.* u_dispatch.cmd_ready* u_dispatch.credits*}
 set command_row 2
+# gates within this many levels of these inputs go with their stage
+set port_cone_groups {command_input {cmd_valid}}
+set port_cone_depth 3
 
 set hub_patterns {
   u_dispatch.* u_merge.* u_arbiter.* u_router.* u_regs.* u_ahb.* u_reset.*
