@@ -234,7 +234,9 @@ set clock_group_taps {
   command cmd result res link hub hub hub
 }
 
-# Taps without a walker get padding buffers up to the walkers' insertion delay.
+# Taps without a walker get padding buffers up to the walkers' insertion
+# delay; the result stage's tap up to the mean arrival of the top's registers.
+set port_stage_taps {res}
 set trunk_pad_cell BUFx4_ASAP7_75t_L
 set trunk_pads_first {hub 0 cmd 0 res 0}
 set trunk_pad_delay_ps 24

@@ -642,6 +642,24 @@ proc tile_matched_tap_arrival {} {
   return $latest
 }
 
+# Mean late arrival of the top's own clk registers, the walkers' port flops
+# left out: the reference that the port budgets count from in the top's
+# timing, sign-off's included
+proc tile_register_mean {} {
+  set sum 0.0
+  set count 0
+  dict for {group figures} [tile_group_arrivals] {
+    if {[string match walker_* $group]} {
+      continue
+    }
+    lassign $figures tap registers mean
+    set sum [expr {$sum + $registers * $mean}]
+    incr count $registers
+  }
+  flow_require {$count > 0} "clock: no registers of the top on clk"
+  return [expr {$sum / $count}]
+}
+
 # Pads the clock units up to the walkers' depth below their taps. A tap
 # outside the matched level aims at the latest matched tap instead of its own. Each tap's
 # chain first takes what its latest unit lacks, then each unit its own rest:
@@ -652,6 +670,7 @@ proc tile_pad_taps {rounds} {
     estimate_parasitics -placement
     set depth [tile_walker_depth]
     set matched [tile_matched_tap_arrival]
+    set reference [tile_register_mean]
     set lacks [dict create]
     set units [tile_clock_units]
     dict for {unit figures} $units {
@@ -663,6 +682,13 @@ proc tile_pad_taps {rounds} {
       set aim [expr {[tile_tap_matched $tap] ? $tap_arrival : $matched}]
       set mean [tile_mean_arrival $registers]
       set early [expr {$aim + $depth - $mean}]
+      # The registers of a port stage are timed against the port budgets'
+      # reference, the mean arrival of the top's registers, which the hub's
+      # deep tree holds later than the walkers' depth (run E3: command input
+      # setup -73 ps and the result gate's enable -39 ps at SS).
+      if {$tap in $::port_stage_taps} {
+        set early [expr {$reference - $mean}]
+      }
       # A bank's gate captures its walker's valid strobe, so the gate's clock
       # pin and its registers straddle the walkers' depth.
       if {$kind eq "gate" && $tap in $::trunk_walker_taps} {
@@ -708,7 +734,8 @@ proc tile_pad_taps {rounds} {
       }
       incr padded $needed
     }
-    puts [format "clock: round %d, %d padding buffers, walkers %.1f ps below their taps" $round $padded $depth]
+    puts [format "clock: round %d, %d padding buffers, walkers %.1f ps below their taps, top's registers at %.1f ps" \
+      $round $padded $depth $reference]
     if {$padded == 0} {
       break
     }
