@@ -70,7 +70,16 @@ scan_restitch_by_tree [flow_env RESULT_DIR]/scan_chains.tsv [flow_env RESULT_DIR
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# Flat timing counts the input budgets from the mean arrival of every
+# register, the walkers' own included, and so reads the data inputs' hold 25
+# to 39 ps lower than the top's view (runs E5 and E3). Their hold is repaired
+# here, where the buffers still find room beside the stage, with a lower
+# minimum input delay; the constraints are then read again, and the ECO on
+# the routed database mends what flat timing still finds.
+set core_reference [at_mean_arrival clk]
+set_input_delay {*}$core_reference -min [expr {-$input_hold_extra}] [get_ports $input_hold_ports]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+tile_timing_after_tree
 detailed_placement -max_displacement $max_displacement
 global_connect
 

@@ -256,6 +256,9 @@ set scan_enable_fanout_max 64
 # repair after the tree
 set hold_margin 10
 set hold_buffer_percent 40
+# extra hold on the data inputs at the tree stage, for flat timing's reference
+set input_hold_ports {cmd_lower* cmd_upper* cmd_root* cmd_limit* cmd_valid axi_arready axi_rvalid axi_rdata* axi_rid* axi_rresp* axi_rlast res_ready}
+set input_hold_extra 30
 
 # ECO on the routed database
 set eco_setup_margin 15
