@@ -111,6 +111,8 @@ FLAT_WALKER_NETLIST ?= $(rse_tile_WALKER)/$(FLAT_STAGE).v
 FLAT_TOP_SPEF ?= $(BUILD)/rse_tile/$(FLAT_STAGE)_CORNER.spef
 FLAT_WALKER_SPEF ?= $(rse_tile_WALKER)/$(FLAT_STAGE).spef
 FLAT_NO_PARASITICS ?= 0
+# 1: write each port's worst slack (MODE_CORNER.io.tsv) and stop
+FLAT_IO_ONLY ?= 0
 FLAT_MAX_SKEW_PS ?= 100
 FLAT_PAIRED_MODES ?= func
 # logs, path reports, skew tables and each port group's worst paths
@@ -126,7 +128,7 @@ flat-timing:
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BLOCK_NETLIST=$(FLAT_WALKER_NETLIST) \
 	  FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) FLAT_BLOCK_SPEF=$(subst CORNER,$$corner,$(FLAT_WALKER_SPEF)) \
 	  FLAT_SDC=constraints/rse_tile_$$mode.sdc FLAT_REPORT_DIR=$(FLAT_DIR) \
-	  FLAT_NO_PARASITICS=$(FLAT_NO_PARASITICS) FLAT_MAX_SKEW_PS=$(FLAT_MAX_SKEW_PS) FLAT_PAIRED_MODES="$(FLAT_PAIRED_MODES)" FLAT_SETTINGS=flow/rse_tile/settings.tcl \
+	  FLAT_NO_PARASITICS=$(FLAT_NO_PARASITICS) FLAT_IO_ONLY=$(FLAT_IO_ONLY) FLAT_MAX_SKEW_PS=$(FLAT_MAX_SKEW_PS) FLAT_PAIRED_MODES="$(FLAT_PAIRED_MODES)" FLAT_SETTINGS=flow/rse_tile/settings.tcl \
 	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
 	    > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(FLAT TIMING|FLAT GOALS|setup WNS)' $(FLAT_DIR)/$${mode}_$$corner.log \

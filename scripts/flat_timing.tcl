@@ -88,6 +88,29 @@ set ::clock_tree_built 1
 read_sdc [need_file [env_list FLAT_SDC]]
 set_propagated_clock [all_clocks]
 
+# Worst hold and setup slack of the paths from each data input and to each
+# output, for the layout's ECO, which takes the ports' budgets as flat timing
+# counts them
+set io_file [open $stem.io.tsv w]
+puts $io_file "port\tdirection\thold_ps\tsetup_ps"
+set port_count 0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set direction [get_property $port direction]
+  set figures {}
+  foreach check {min max} {
+    set paths [expr {$direction eq "input" ? [find_timing_paths -path_delay $check -from $port]
+      : [find_timing_paths -path_delay $check -to $port]}]
+    lappend figures [expr {[llength $paths] == 0 ? "" : [format %.1f [expr {[[lindex $paths 0] slack] * 1e12}]]}]
+  }
+  puts $io_file "[get_full_name $port]\t$direction\t[join $figures \t]"
+  incr port_count
+}
+close $io_file
+if {[info exists ::env(FLAT_IO_ONLY)] && $::env(FLAT_IO_ONLY) eq "1"} {
+  puts "FLAT TIMING PORTS ($mode, $corner): $port_count ports in $stem.io.tsv"
+  exit 0
+}
+
 # setup and hold
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $stem.setup.rpt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $stem.hold.rpt

@@ -10,10 +10,16 @@ read_spef [file rootname [flow_env STAGE_IN]].spef
 flow_report_corners eco_before
 
 set block [flow_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+
+# Cells and their placement status by name
+proc eco_snapshot {} {
+  set cells [dict create]
+  foreach inst [[flow_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+  return $cells
 }
+
 
 # Hold slack of a pin in one scene
 proc eco_hold_slack {pin scene} {
@@ -118,67 +124,277 @@ proc eco_output_hold {patterns min_slack buffer_cell step} {
   return $nets
 }
 
-# repair with the fill taken out
-remove_fillers
-global_route -start_incremental
-set trimmed_nets [eco_trim_hold_buffers $eco_trim_setup_margin $eco_trim_hold_keep $hold_buffer_delay_max]
-lappend trimmed_nets {*}[eco_output_hold $eco_output_hold_ports $eco_output_hold_min $eco_output_hold_buffer \
-  $eco_output_hold_step]
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
-
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+# Each port's hold and setup slack in flat timing of the routed database:
+# port -> {direction hold setup}
+proc eco_flat_ports {flat_file} {
+  flow_require {[file exists $flat_file]} "eco: no flat timing of the ports, $flat_file"
+  set ports [dict create]
+  set file [open $flat_file]
+  gets $file
+  while {[gets $file line] >= 0} {
+    dict set ports {*}[lrange [split $line \t] 0 0] [lrange [split $line \t] 1 3]
   }
-}
-puts "eco: [llength $changed] new or resized cells"
-
-# Only new and resized cells move.
-foreach inst [$block getInsts] {
-  if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement -max_displacement $max_displacement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq "PLACED"} {
-    $inst setPlacementStatus PLACED
-  }
+  close $file
+  flow_require {[dict size $ports] > 0} "eco: $flat_file has no port"
+  return $ports
 }
 
-# Every net on a new or resized cell is routed again.
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+# Worst slack of the paths from a pin in one scene
+proc eco_slack_from {pin check scene} {
+  set paths [find_timing_paths -path_delay $check -from $pin -scene $scene]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+# Flat timing counts the input budgets from the mean arrival of every
+# register, the walkers' own included, which lies earlier than the top's own
+# mean: at FF the inputs read 39 ps less hold there than in the top's view in
+# run E3 (cmd_upper[65] +27.3 ps at the top, -12.0 ps flat), and the gap moves
+# with the top's tree. Each input whose hold in flat timing of the routed
+# database (flat_file) falls short of min_slack gets buffers between its pin
+# and its port buffer, as many as its slow setup slack in the top's view
+# leaves room for above setup_margin.
+proc eco_input_hold {flat_file patterns min_slack buffer_cell fast_step slow_step setup_margin} {
+  set flat [dict create]
+  dict for {name figures} [eco_flat_ports $flat_file] {
+    lassign $figures direction hold setup
+    if {$direction eq "input" && $hold ne ""} {
+      dict set flat $name $hold
     }
   }
-}
-foreach name $trimmed_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set nets $name $net
+  set nets {}
+  set added 0
+  set short 0
+  foreach port [get_ports -quiet $patterns] {
+    if {[get_property $port direction] ne "input" || ![dict exists $flat [get_name $port]]} {
+      continue
+    }
+    set hold [dict get $flat [get_name $port]]
+    if {$hold >= $min_slack} {
+      continue
+    }
+    set setup [eco_slack_from $port max slow]
+    set wanted [expr {int(ceil(($min_slack - $hold) / $fast_step))}]
+    set room [expr {max(0, int(floor(($setup - $setup_margin) / $slow_step)))}]
+    set count [expr {min($wanted, $room)}]
+    if {$count < $wanted} {
+      incr short
+      puts [format "eco: %s has %.1f ps of flat hold at FF and %.1f ps of setup at SS, room for %d of %d buffers" \
+        [get_name $port] $hold $setup $count $wanted]
+    }
+    if {$count == 0} {
+      continue
+    }
+    set bterm [[flow_block] findBTerm [get_name $port]]
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    flow_require {[llength $loads] > 0} "eco: input [get_name $port] drives no pin"
+    set first [lindex [[$bterm getNet] getITerms] 0]
+    flow_require {$first ne ""} "eco: input [get_name $port] drives no cell"
+    lassign [[$first getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set stem [regsub -all {[^A-Za-z0-9_]} [get_name $port] _]_in_hold$index
+      insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
+        -location [list [flow_um $x] [flow_um $y]] -buffer_name $stem -net_name ${stem}_net
+      set loads [get_pins -of_objects [get_nets -of_objects [get_ports [get_name $port]]] -filter "direction == input"]
+      incr added
+    }
+    lappend nets [[$bterm getNet] getName]
   }
+  puts "eco: $added hold buffers after input ports, $short inputs short of room"
+  return $nets
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# The router leaves some matched tap stages short in the whole tile (run E3:
+# W1, W4 and W5 with 11 to 78 um where 199 were planned), so those walkers'
+# port flops land up to 65 ps before the others' at SS. Each walker tap that
+# lands more than half a pad before the latest walker tap gets pads after it,
+# ahead of its walker pin, its bank's gates and its registers alike.
+proc eco_pad_walker_taps {pad_cell pad_delay} {
+  set lib_file [lindex [flow_env MACRO_LIBS] 0]
+  set arrivals [dict create]
+  foreach inst [flow_insts_of $::walker_master] {
+    regexp {(\d+)$} [$inst getName] -> index
+    set pin [get_pins [$inst getName]/clk]
+    dict set arrivals $index [expr {[get_property $pin arrival_max_rise] \
+      + [tile_walker_insertion $lib_file [get_property $pin slew_max_rise]]}]
   }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set nets {}
+  set added 0
+  dict for {index arrival} $arrivals {
+    set count [expr {int(floor(($latest - $arrival) / $pad_delay + 0.5))}]
+    puts [format "eco: walker %d port flops at %.1f ps, %.1f ps before the latest, %d pads after its tap" \
+      $index $arrival [expr {$latest - $arrival}] $count]
+    set tap [[flow_block] findInst ctap_w$index]
+    flow_require {$tap ne "NULL"} "eco: no tap ctap_w$index"
+    lassign [$tap getLocation] x y
+    set net_name [[[$tap findITerm Y] getNet] getName]
+    lappend nets $net_name
+    if {$count > 0} {
+      unset_dont_touch [get_cells ctap_w$index]
+    }
+    for {set pad 0} {$pad < $count} {incr pad} {
+      unset_dont_touch [get_nets $net_name]
+      set buffer [insert_buffer -buffer_cell $pad_cell -net $net_name \
+        -location [list [flow_um $x] [flow_um $y]] -buffer_name cpad_eco_w${index}_$pad -net_name cpad_eco_w${index}_${pad}_net]
+      set net_name [get_name [get_nets -of_objects [get_pins [get_name $buffer]/Y]]]
+      lappend nets $net_name
+      incr added
+    }
+  }
+  puts "eco: $added pads after walker taps"
+  return $nets
 }
-puts "eco: [dict size $nets] nets routed again"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $report_dir/eco_drc.rpt
-set markers [pnr_route_markers]
-flow_require {$markers == 0} "eco: $markers router violations left, see $report_dir/eco_drc.rpt"
+
+# repair with the fill taken out
+set before [eco_snapshot]
+remove_fillers
+global_route -start_incremental
+set trimmed_nets [eco_pad_walker_taps $trunk_pad_cell $trunk_pad_delay_ps]
+lappend trimmed_nets {*}[eco_trim_hold_buffers $eco_trim_setup_margin $eco_trim_hold_keep $hold_buffer_delay_max]
+lappend trimmed_nets {*}[eco_output_hold $eco_output_hold_ports $eco_output_hold_min $eco_output_hold_buffer \
+  $eco_output_hold_step]
+# The result stage stands at the top's mean arrival, and its outputs' hold
+# came out 0.2 ps short after routing (run E7); they keep a few ps more.
+lappend trimmed_nets {*}[eco_output_hold $eco_result_hold_ports $eco_result_hold_min $eco_output_hold_buffer \
+  $eco_output_hold_step]
+lappend trimmed_nets {*}[eco_input_hold [flow_env REPORT_DIR]/flat_routed/func_FF.io.tsv $eco_input_hold_ports $eco_input_hold_min $eco_output_hold_buffer \
+  $eco_output_hold_step $eco_input_hold_slow_step $eco_input_hold_setup_margin]
+# The router's detours after the ECO took a few nets past the slew limit
+# (run E7: 6 pins up to 372 ps at SS against 320), so slew is repaired with
+# a margin.
+repair_design -slew_margin $eco_slew_margin_pct
+# Flat timing counts the output budgets from an earlier reference than the
+# top's view does, by about 42 ps at SS (run E7: res_scan_id[1] +32.3 ps at
+# the top, -10.1 ps flat). Each output whose flat setup slack falls short of
+# eco_flat_setup_min has its budget raised by the shortfall while setup is
+# repaired, and the constraints are read again after.
+set raised 0
+set core_reference [at_mean_arrival clk]
+dict for {name figures} [eco_flat_ports [flow_env REPORT_DIR]/flat_routed/func_SS.io.tsv] {
+  lassign $figures direction hold setup
+  if {$direction ne "output" || $setup eq "" || $setup >= $eco_flat_setup_min} {
+    continue
+  }
+  set budget ""
+  foreach {pattern value} $eco_output_budgets {
+    if {[string match $pattern $name]} {
+      set budget $value
+      break
+    }
+  }
+  if {$budget eq ""} {
+    continue
+  }
+  set_output_delay {*}$core_reference -max [expr {$budget + $eco_flat_setup_min - $setup}] [get_ports $name]
+  incr raised
+}
+puts "eco: $raised outputs short of setup in flat timing, their budgets raised for repair"
+repair_timing -setup -setup_margin $eco_setup_margin
+tile_timing_after_tree
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
+
+# Legalizes the new and resized cells since the snapshot, the others locked,
+# and routes again every net on them and the extra nets, inside an
+# incremental global route that the caller has started.
+proc eco_route_changes {before extra_nets round} {
+  global max_displacement report_dir min_routing_layer max_routing_layer
+  set block [flow_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  puts "eco: [llength $changed] new or resized cells in round $round"
+
+  # Only new and resized cells move.
+  foreach inst [$block getInsts] {
+    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement $max_displacement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Every net on a new or resized cell is routed again.
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach name $extra_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $nets] nets routed again in round $round"
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion_$round.rpt
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $report_dir/eco_drc_$round.rpt
+  set markers [pnr_route_markers]
+  flow_require {$markers == 0} "eco: $markers router violations left, see $report_dir/eco_drc_$round.rpt"
+  return [llength $changed]
+}
+
+eco_route_changes $before $trimmed_nets 1
+
+# Slew violations on the extracted wires, from the timer's report
+proc eco_slew_violations {round} {
+  set file_name $::report_dir/eco_slew_$round.txt
+  report_check_types -max_slew -violators > $file_name
+  set file [open $file_name]
+  set text [read $file]
+  close $file
+  return [regexp -all {VIOLATED} $text]
+}
+
+# The router's detours round the new cells took a few nets past the slew
+# limit (run E8: 17 pins, up to 513 ps at SS against 320, on nets routed 4
+# to 8 times their span). Slew is repaired again on the extracted wires,
+# which now hold the detours, until none is left.
+set round 1
+while {1} {
+  extract_parasitics -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules
+  write_spef [flow_env RESULT_DIR]/eco_round.spef
+  read_spef [flow_env RESULT_DIR]/eco_round.spef
+  file delete [flow_env RESULT_DIR]/eco_round.spef
+  set violations [eco_slew_violations $round]
+  puts "eco: $violations slew violations after round $round"
+  if {$violations == 0} {
+    break
+  }
+  flow_require {$round < $eco_slew_rounds} "eco: $violations slew violations left after $round rounds"
+  incr round
+  set before [eco_snapshot]
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin_pct
+  eco_route_changes $before {} $round
+}
 
 filler_placement $fill_cells
 global_connect

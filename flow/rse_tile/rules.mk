@@ -32,11 +32,23 @@ rse_tile_stage_files = $(call stage_files,rse_tile,$(1)) flow/rse_tile/setup.tcl
 
 define rse_tile_stage
 $(1)-rse_tile: $(3)-rse_tile
-	@$$(call if_changed,$$(BUILD)/rse_tile/$(2).stamp,$$(call rse_tile_stage_files,$(1)) $$(rse_tile_SDC_FILES) $$(BUILD)/rse_tile/$(4).def,$$(call pnr_words,rse_tile),\
+	@$$(call if_changed,$$(BUILD)/rse_tile/$(2).stamp,$$(call rse_tile_stage_files,$(1)) $$(rse_tile_SDC_FILES) $$(rse_tile_$(1)_INPUTS) $$(BUILD)/rse_tile/$(4).def,$$(call pnr_words,rse_tile),\
 	  $$(call pnr_stage,rse_tile,$(1),$(4))$(if $(5), && $$(call picture,rse_tile,$(2),$(5))),$$(call stage_results,rse_tile,$(2)))
 endef
 $(eval $(call rse_tile_stage,clock,clocked,place,placed))
 $(eval $(call rse_tile_stage,route,routed,clock,clocked,route))
+# Flat timing of the routed tile with the walkers' netlists, at SS and FF,
+# whose ports' slack the ECO takes (reports/flat_routed/func_CORNER.io.tsv):
+# it counts the port budgets from every register's mean arrival, the walkers'
+# own included, which the top's view cannot see.
+rse_tile_FLAT_PORTS = $(foreach corner,SS FF,$(BUILD)/rse_tile/reports/flat_routed/func_$(corner).io.tsv)
+flat-ports-rse_tile: route-rse_tile
+	@$(call if_changed,$(BUILD)/rse_tile/flat_ports.stamp,scripts/flat_timing.tcl $(rse_tile_SDC_FILES) constraints/rse_tile_func.sdc $(BUILD)/rse_tile/routed.v $(BUILD)/rse_tile/routed.spef $(rse_tile_WALKER)/final.v $(rse_tile_WALKER)/final.spef,$(call pnr_words,rse_tile),\
+	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS="SS FF" FLAT_IO_ONLY=1 FLAT_DIR=$(BUILD)/rse_tile/reports/flat_routed \
+	    FLAT_TOP_NETLIST=$(BUILD)/rse_tile/routed.v FLAT_TOP_SPEF=$(BUILD)/rse_tile/routed.spef \
+	    FLAT_WALKER_NETLIST=$(rse_tile_WALKER)/final.v FLAT_WALKER_SPEF=$(rse_tile_WALKER)/final.spef,$(rse_tile_FLAT_PORTS))
+eco-rse_tile: flat-ports-rse_tile
+rse_tile_eco_INPUTS = $(rse_tile_FLAT_PORTS)
 $(eval $(call rse_tile_stage,eco,eco,route,routed))
 $(eval $(call rse_tile_stage,finish,final,eco,eco))
 
@@ -59,7 +71,7 @@ runs/rse_tile_route.png: route-rse_tile
 power-sources-rse_tile: finish-rse_tile
 	$(PYTHON) flow/rse_tile/splice_sources.py --sources $(BUILD)/rse_tile/power_sources.toml --config signoff/rse_tile.toml
 
-.PHONY: power-sources-rse_tile
+.PHONY: power-sources-rse_tile flat-ports-rse_tile
 
 # The clock trunk alone on the empty floorplan, routed and extracted, with
 # each tap's arrival at both corners (reports/trunk_alone.txt).

@@ -268,6 +268,17 @@ set eco_output_hold_ports {axi_*}
 set eco_output_hold_min 70
 set eco_output_hold_buffer BUFx2_ASAP7_75t_R
 set eco_output_hold_step 12
+set eco_result_hold_ports {res_*}
+set eco_result_hold_min 12
+# the output budgets of the tile's limits (ps), and the flat setup slack kept
+set eco_output_budgets {res_* 555 cmd_ready 610 axi_* 390}
+set eco_flat_setup_min 10
+set eco_slew_margin_pct 20
+set eco_slew_rounds 4
+set eco_input_hold_ports {cmd_* axi_* res_ready}
+set eco_input_hold_min 8
+set eco_input_hold_slow_step 25
+set eco_input_hold_setup_margin 40
 set hold_buffer_delay_max 17
 set eco_hold_margin 4
 set eco_buffer_percent 5
