@@ -363,6 +363,11 @@ proc eco_route_changes {before extra_nets round} {
 
 eco_route_changes $before $trimmed_nets 1
 
+# Worst slack of one check in one scene, in ps
+proc eco_worst_slack {check scene} {
+  return [expr {[flow_ns [worst_slack -$check -scene $scene]] * 1e3}]
+}
+
 # Slew violations on the extracted wires, from the timer's report
 proc eco_slew_violations {round} {
   set file_name $::report_dir/eco_slew_$round.txt
@@ -375,8 +380,9 @@ proc eco_slew_violations {round} {
 
 # The router's detours round the new cells took a few nets past the slew
 # limit (run E8: 17 pins, up to 513 ps at SS against 320, on nets routed 4
-# to 8 times their span). Slew is repaired again on the extracted wires,
-# which now hold the detours, until none is left.
+# to 8 times their span). Slew, and then setup and hold that the repair
+# moved (run E9: -3.1 ps), are repaired again on the extracted wires, which
+# now hold the detours, until nothing is left.
 set round 1
 while {1} {
   extract_parasitics -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules
@@ -384,15 +390,20 @@ while {1} {
   read_spef [flow_env RESULT_DIR]/eco_round.spef
   file delete [flow_env RESULT_DIR]/eco_round.spef
   set violations [eco_slew_violations $round]
-  puts "eco: $violations slew violations after round $round"
-  if {$violations == 0} {
+  set setup [eco_worst_slack max slow]
+  set hold [eco_worst_slack min fast]
+  puts [format "eco: %d slew violations, setup %.1f ps at SS, hold %.1f ps at FF after round %d" \
+    $violations $setup $hold $round]
+  if {$violations == 0 && $setup >= 0 && $hold >= 0} {
     break
   }
-  flow_require {$round < $eco_slew_rounds} "eco: $violations slew violations left after $round rounds"
+  flow_require {$round < $eco_slew_rounds} "eco: $violations slew violations, setup $setup ps, hold $hold ps left after $round rounds"
   incr round
   set before [eco_snapshot]
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin_pct
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 0 -max_buffer_percent $eco_buffer_percent
   eco_route_changes $before {} $round
 }
 
