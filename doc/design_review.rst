@@ -1101,6 +1101,55 @@ no routed top of it is clean.
      - Run E1: no router violation after eight rounds, +24.5 ps at
        placement. The sign-off command has not run on it.
 
+   * - B10
+     - Each trunk cell and its output net had one name, and sign-off's
+       timer read the net's inner nodes in the parasitics file as pins of
+       the cell and dropped them: the trunk's wires went unannotated, and
+       sign-off timed run E3 with a nearly ideal trunk (setup -42.9 ps, hold
+       -16.7 ps at FF, where the flow read -73.0 and +4.5 ps).
+     - blocked sign-off
+     - Trunk and padding nets take the suffix ``_net`` (``trunk_net_name``).
+     - Run E5 onwards: sign-off's parasitics check passes, no such warning,
+       and its slack equals the flow's within 6 ps.
+   * - B11
+     - The group vote put ``cmd_ready``'s five-input gate beside the hub,
+       whose flags are its other inputs, so ``cmd_valid`` ran 270 um out and
+       back within its cycle (-73 ps at SS in E3's top-level view).
+     - blocked sign-off
+     - The gates within three levels of ``cmd_valid`` join the command
+       stage's group (``port_cone_groups``).
+     - Run E5: +109 ps at placement; ``cmd_valid`` into the input stage's
+       gate +19.8 ps at SS in E8.
+   * - B12
+     - The result stage stood at the walkers' depth, about 60 ps before the
+       mean arrival of the top's registers that its budgets count from, and
+       ``res_ready`` missed the result output gate by 39 ps at SS (E3).
+     - blocked sign-off
+     - The result stage's tap is padded to the mean arrival of the top's
+       registers (``port_stage_taps``).
+     - Run E7: +33 ps.
+   * - B13
+     - Flat timing counts the port budgets from the mean arrival of every
+       register, the walkers' own included, which lies earlier than the
+       top's own mean. The data inputs read a uniform 24.9 to 39.3 ps less
+       hold at FF flat than in the top's view, and the outputs about 42 ps
+       less setup at SS; the top's view alone cannot see either.
+     - blocked flat timing
+     - The clock stage repairs the inputs' hold with 30 ps more; the ECO
+       takes each port's slack from flat timing of the routed database
+       (``flat-ports-rse_tile``) and adds input buffers or raises output
+       budgets while it repairs.
+     - Run E8: flat setup +37.9 ps and hold +6.5 ps, both modes and
+       corners.
+   * - B14
+     - The ECO's new cells crowd the hub and the notch, and the router
+       detours some of their nets to 4 to 8 times their span, past the slew
+       limit (E8: 10 pins up to 482 ps at SS against 320).
+     - blocked sign-off
+     - The ECO repairs slew again on the extracted wires, with a wider
+       margin each round, until none is left (at most four rounds).
+     - Run E9.
+
 Status of the release 1.3 review
 --------------------------------
 
@@ -1182,3 +1231,14 @@ Each row as the development runs of release 1.3 left it.
        short in X1 and X2 on the same kind of path, so the miss is not the
        trunk's wires. No routed top is clean, and the sign-off command has
        not run on release 1.3.
+   * - B10
+     - Fixed (run E5 onwards).
+   * - B11
+     - Fixed (run E5 onwards).
+   * - B12
+     - Fixed (run E7 onwards).
+   * - B13
+     - Fixed by the ECO (run E8 onwards); the flat hold goal of +20 ps is
+       not reached (+6.5 ps in E8).
+   * - B14
+     - Run E9.

@@ -337,6 +337,79 @@ left at the limits lies on the command inputs alone, whose setup at SS and
 hold at FF both miss by about 12 ps; the walkers' port flops still spread
 over 65 ps because the router left W1's, W4's and W5's stages short.
 
+Sign-off's view of E3, and runs E4 to E8
+----------------------------------------
+
+``signoff run --only slack,clocks`` on E3 read setup -42.9 ps (``cmd_valid``)
+and hold -16.7 ps at FF (W7's result bank into the merge stage), where the
+flow read -73.0 and +4.5 ps. Its timer logged 1,000 warnings of the form
+"pin ctap_cmd:15 not found": each trunk cell and its output net had one name,
+so the timer took the net's inner nodes in the parasitics file for pins of
+the cell and dropped them, and the trunk's wires went unannotated (2 fF where
+the net holds 16 fF; a trunk stage 11 ps at FF against 32 in the flow). The
+nets are now named apart from their cells (``ctap_w0_net``); from run E5 on,
+sign-off's parasitics check passes and its slack equals the flow's within
+6 ps.
+
+Three faults in E3's top-level view remained, each at its cause:
+
+- ``cmd_valid`` into ``cmd_ready`` (-73 ps): the group vote put
+  ``cmd_ready``'s five-input gate beside the hub, whose flags are its other
+  inputs, and ``cmd_valid`` ran 270 um out and back. The gates within three
+  levels of ``cmd_valid`` now join the command stage's group (placement +109
+  ps in E5, the path no longer among the worst after the tree).
+- ``res_ready`` into the result stage's output gate (-39 ps): the result
+  stage stood at the walkers' depth, 60 ps before the mean arrival of the
+  top's registers that its budgets count from. Its tap is now padded to that
+  mean (E7: +33 ps).
+- Flat timing counts the port budgets from the mean arrival of every
+  register, the walkers' own included, which lies earlier than the top's own
+  mean: the data inputs read a uniform 39.3 ps (E3) or 24.9 ps (E5) less hold
+  at FF flat than in the top's view, and the outputs about 42 ps less setup
+  at SS. The clock stage repairs the inputs' hold with 30 ps more (a lower
+  minimum input delay while repair runs), and the ECO takes each port's slack
+  from flat timing of the routed database: inputs below +8 ps of flat hold
+  get buffers before their port buffer, and outputs below +10 ps of flat
+  setup get their budget raised while setup is repaired.
+
+The ECO also pads the walker taps whose stages the router left short: each
+walker whose port flops land more than half a pad before the latest walker's
+gets pads after its tap (E7: two on W1 and W4, three on W5).
+
+.. list-table:: Runs E4 to E8 (the top's view is the flow's, equal to
+   sign-off's from E5 on; flat with the ECO'd walkers)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - E4
+     - command and result stages padded to the top's mean
+     - ``cmd_valid`` still -50 ps after the tree (the long path); ECO input
+       buffers placed from a wrong location, -486 ps
+   * - E5
+     - E4 with the gates behind ``cmd_valid`` in the command group
+     - +109 ps placed, +15.8 ps after the tree; the ECO's 1,421 input
+       buffers crowd the west margin and the notch (33 router violations
+       left); flat skew 125.5 ps (hub 25 ps later than in E3)
+   * - E6
+     - command stage back at the walkers' depth, result stage at the mean,
+       walker tap pads, ECO inputs from flat timing
+     - +9.9 ps after the tree; 1,124 ECO input buffers, 50 router violations
+       left
+   * - E7
+     - E6 with 30 ps more input hold at the tree stage
+     - 232 ECO input buffers, routed clean; sign-off slack passed, flat setup
+       -10.1 ps (``res_scan_id[1]``, 32.3 ps in the top's view), flat hold
+       +6.5 ps, skew 80.9 ps; 6 pins over the slew limit
+   * - E8
+     - E7 with the ECO's output budgets from flat timing, a result output
+       hold floor and a slew margin
+     - flat timing passes in both modes at both corners (setup +37.9 ps,
+       hold +6.5 ps, skew 81.5 ps); sign-off slack and parasitics pass,
+       electrical fails on 10 pins (up to 482 ps), nets that the ECO's
+       router detoured to 4 to 8 times their span
+
 What failed or went unchecked
 -----------------------------
 
