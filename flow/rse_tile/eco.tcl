@@ -401,9 +401,19 @@ while {1} {
   incr round
   set before [eco_snapshot]
   global_route -start_incremental
-  repair_design -slew_margin $eco_slew_margin_pct
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0 -max_buffer_percent $eco_buffer_percent
+  # Slew first, on its own; timing only once slew is clean, and then only
+  # what misses: a round that repaired all three at once moved 157 cells
+  # into the crowd beside W5's tap and left 17 router violations (run E10).
+  if {$violations > 0} {
+    repair_design -slew_margin $eco_slew_margin_pct
+  } else {
+    if {$setup < 0} {
+      repair_timing -setup -setup_margin 0
+    }
+    if {$hold < 0} {
+      repair_timing -hold -hold_margin 0 -max_buffer_percent $eco_buffer_percent
+    }
+  }
   eco_route_changes $before {} $round
 }
 
