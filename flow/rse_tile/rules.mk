@@ -67,6 +67,11 @@ gds-rse_tile: finish-rse_tile
 runs/rse_tile_route.png: route-rse_tile
 	cp $(BUILD)/rse_tile/route.png $@
 
+# the final layout with the clock trunk's wires, taps and pads drawn
+runs/rse_tile_trunk_route.png: finish-rse_tile
+	$(GDS_PYTHON) scripts/trunk_picture.py --def $(BUILD)/rse_tile/final.def \
+	  --lef $(CELL_LEFS) $(rse_tile_MACRO_LEFS) --output $@
+
 # bump feed points of the final layout into the sign-off configuration
 power-sources-rse_tile: finish-rse_tile
 	$(PYTHON) flow/rse_tile/splice_sources.py --sources $(BUILD)/rse_tile/power_sources.toml --config signoff/rse_tile.toml
