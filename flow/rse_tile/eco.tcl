@@ -354,10 +354,33 @@ proc eco_route_changes {before extra_nets round} {
   }
   puts "eco: [dict size $nets] nets routed again in round $round"
   global_route -end_incremental -congestion_report_file $report_dir/eco_congestion_$round.rpt
-  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $report_dir/eco_drc_$round.rpt
-  set markers [pnr_route_markers]
-  flow_require {$markers == 0} "eco: $markers router violations left, see $report_dir/eco_drc_$round.rpt"
+  # A call of the router can stop with a few violations left (the closing
+  # run's fourth round: two shorts beside W5's tap after seven rounds); the
+  # nets that they name lose their wires and are routed again.
+  for {set attempt 1} {1} {incr attempt} {
+    set drc_file $report_dir/eco_drc_${round}_$attempt.rpt
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+      -output_drc $drc_file
+    set markers [pnr_route_markers]
+    if {$markers == 0} {
+      break
+    }
+    flow_require {$attempt < $::eco_route_attempts} "eco: $markers router violations left, see $drc_file"
+    set file [open $drc_file]
+    set names [lsort -unique [lmap {all name} [regexp -all -inline {net:(\S+)} [read $file]] {
+      string map [list "\\" ""] $name
+    }]]
+    close $file
+    puts "eco: $markers router violations in round $round, [llength $names] nets routed again"
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion_${round}_$attempt.rpt
+  }
   return [llength $changed]
 }
 

@@ -275,6 +275,7 @@ set eco_output_budgets {res_* 555 cmd_ready 610 axi_* 390}
 set eco_flat_setup_min 10
 set eco_slew_margin_pct 20
 set eco_slew_rounds 6
+set eco_route_attempts 3
 set eco_input_hold_ports {cmd_* axi_* res_ready}
 set eco_input_hold_min 8
 set eco_input_hold_slow_step 25
