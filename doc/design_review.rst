@@ -1148,7 +1148,7 @@ no routed top of it is clean.
      - blocked sign-off
      - The ECO repairs slew again on the extracted wires, with a wider
        margin each round, until none is left (at most four rounds).
-     - Run E9.
+     - Runs E9 (three rounds, no slew miss left) and the closing run.
 
 Status of the release 1.3 review
 --------------------------------
@@ -1241,4 +1241,5 @@ Each row as the development runs of release 1.3 left it.
      - Fixed by the ECO (run E8 onwards); the flat hold goal of +20 ps is
        not reached (+6.5 ps in E8).
    * - B14
-     - Run E9.
+     - Fixed in run E9 (three rounds, sign-off's electrical check passes);
+       see the run record for the closing run.

@@ -409,6 +409,23 @@ gets pads after its tap (E7: two on W1 and W4, three on W5).
        hold +6.5 ps, skew 81.5 ps); sign-off slack and parasitics pass,
        electrical fails on 10 pins (up to 482 ps), nets that the ECO's
        router detoured to 4 to 8 times their span
+   * - E9
+     - E8 with slew repaired again on the extracted wires until none is
+       left (three rounds)
+     - sign-off's slack, electrical and parasitics checks pass; flat setup
+       -3.1 ps at SS on the core reset synchronizer into W0's bank, a path
+       that the slew rounds' buffers lengthened (the top's view reads the
+       same -3.1 ps)
+   * - E10
+     - E9 with setup and hold repaired in every slew round
+     - the second round moved 157 cells into the crowd beside W5's tap, and
+       the third stopped with 17 router violations
+   * - closing 1
+     - slew first and alone, setup or hold only where they miss (commit
+       8262110), ``make signoff`` from a clean clone
+     - the fourth ECO round (one resized cell for the -3.1 ps) stopped with
+       two router shorts beside W5's tap; the router is now called again on
+       the nets that its violations name
 
 What failed or went unchecked
 -----------------------------
