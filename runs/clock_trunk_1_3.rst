@@ -426,6 +426,17 @@ gets pads after its tap (E7: two on W1 and W4, three on W5).
      - the fourth ECO round (one resized cell for the -3.1 ps) stopped with
        two router shorts beside W5's tap; the router is now called again on
        the nets that its violations name
+   * - closing 2
+     - commit 7eed7d7, ``make signoff THREADS=12 SIGNOFF_FLAGS=--record``
+       from a clean clone on an empty build folder with an empty HOME
+     - the fourth ECO round's router call left two shorts, the second call
+       closed them; ``rse_walker`` SIGNOFF PASS (28 checks),
+       ``rse_walker_eco`` SIGNOFF PASS (29), ``rse_tile`` SIGNOFF FAIL on
+       ``clocks`` alone (28 passed): 321 of 1,136 registers on port paths lie
+       more than 55.55 ps (5% of the period) from the mean arrival at SS and
+       TT, the worst the command input stage's (94.5 ps at SS). Setup +31.1
+       ps and hold +12.1 ps, power 256.0 mW, drop 1.33%, no DRC violation
+       (sign-off's figures)
 
 What failed or went unchecked
 -----------------------------

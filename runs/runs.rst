@@ -438,3 +438,53 @@ with extracted parasitics and propagated clocks.
      - 0 (router)
      - 184,082
      - :doc:`clock_trunk_1_3`
+   * - 2026-12-24 E5
+     - tile
+     - E4 (command and result stages at the top's mean) with the gates behind cmd_valid in the command group: ECO
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 33 (router, ECO)
+     - 184,082
+     - :doc:`clock_trunk_1_3`
+   * - 2026-12-24 E7
+     - tile
+     - command stage at the walkers' depth, result stage at the mean, 30 ps more input hold at the tree, ECO inputs from flat timing, walker tap pads; flat with the ECO'd walkers
+     - -0.010 (flat, func)
+     - -0.010
+     - +0.007 (flat, FF)
+     - 0
+     - 0 (router)
+     - 184,082
+     - :doc:`clock_trunk_1_3`
+   * - 2026-12-24 E8
+     - tile
+     - E7 with output budgets from flat timing in the ECO; flat with the ECO'd walkers
+     - +0.038 (flat, func)
+     - 0
+     - +0.007 (flat, FF)
+     - 0
+     - 0 (router); 10 pins over the slew limit
+     - 184,082
+     - :doc:`clock_trunk_1_3`
+   * - 2026-12-24 E9
+     - tile
+     - E8 with slew rounds in the ECO; flat with the ECO'd walkers
+     - -0.003 (flat, func)
+     - -0.003
+     - +0.007 (flat, FF)
+     - 0
+     - 0 (router)
+     - 184,082
+     - :doc:`clock_trunk_1_3`
+   * - 2026-12-24 closing 2
+     - tile
+     - 7eed7d7 from a clean clone, make signoff THREADS=12 SIGNOFF_FLAGS=--record: rse_walker and rse_walker_eco SIGNOFF PASS, rse_tile SIGNOFF FAIL (clocks); flat with the ECO'd walkers
+     - +0.031 (sign-off); +0.038 (flat)
+     - 0
+     - +0.012 (sign-off, FF); +0.007 (flat, FF)
+     - 0
+     - 0 (sign-off)
+     - 184,082
+     - :doc:`clock_trunk_1_3`
