@@ -1150,6 +1150,20 @@ no routed top of it is clean.
        margin each round, until none is left (at most four rounds).
      - Runs E9 (three rounds, no slew miss left) and the closing run.
 
+   * - B15
+     - The command input stage is padded to the walkers' depth while the
+       hub, most of the top's registers, lands about 55 ps later, so the
+       stage's registers lie up to 94.5 ps from the mean arrival at SS;
+       sign-off's ``clocks`` check allows 5% of the period (55.55 ps) for
+       registers on port paths. The flat check's own port-register measure
+       (walker pins, limit 100 ps) did not show it.
+     - blocks the release
+     - The command stage's tap is padded to the mean arrival of the top's
+       registers too (``port_stage_taps``); the inputs' hold then needs
+       more buffers.
+     - Closing run 2 (fails, 321 of 1,136 port registers over at SS and
+       TT); run E12 tries the fix.
+
 Status of the release 1.3 review
 --------------------------------
 
@@ -1243,3 +1257,5 @@ Each row as the development runs of release 1.3 left it.
    * - B14
      - Fixed in run E9 (three rounds, sign-off's electrical check passes);
        see the run record for the closing run.
+   * - B15
+     - Open: closing run 2 fails sign-off's ``clocks`` check on it.
