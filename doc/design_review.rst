@@ -1162,7 +1162,7 @@ no routed top of it is clean.
        registers too (``port_stage_taps``); the inputs' hold then needs
        more buffers.
      - Closing run 2 (fails, 321 of 1,136 port registers over at SS and
-       TT); run E12 tries the fix.
+       TT); run E12 tried the fix and did not route (see the run record).
 
 Status of the release 1.3 review
 --------------------------------
@@ -1258,4 +1258,6 @@ Each row as the development runs of release 1.3 left it.
      - Fixed in run E9 (three rounds, sign-off's electrical check passes);
        see the run record for the closing run.
    * - B15
-     - Open: closing run 2 fails sign-off's ``clocks`` check on it.
+     - Open: closing run 2 fails sign-off's ``clocks`` check on it; the fix
+       tried in run E12 left the ECO's input buffers crowding the command
+       stage.

@@ -437,6 +437,16 @@ gets pads after its tap (E7: two on W1 and W4, three on W5).
        TT, the worst the command input stage's (94.5 ps at SS). Setup +31.1
        ps and hold +12.1 ps, power 256.0 mW, drop 1.33%, no DRC violation
        (sign-off's figures)
+   * - E12
+     - closing 2's flow with the command stage padded to the mean as well
+       (B15's fix), not committed
+     - the command stage lands at the mean (647.4 ps at SS after repair,
+       the hub 644.6), but flat timing then asks for 799 input buffers in
+       the ECO, whose incremental global route overflowed (227) beside the
+       command stage; after three rounds setup read -437.5 ps at SS in the
+       top's view, and the run was stopped. The inputs' extra hold at the
+       tree stage (30 ps) has to grow with the stage's lateness, so that the
+       buffers are placed before routing
 
 What failed or went unchecked
 -----------------------------
