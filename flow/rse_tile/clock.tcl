@@ -77,8 +77,12 @@ repair_timing -setup -setup_margin $setup_margin
 # minimum input delay; the constraints are then read again, and the ECO on
 # the routed database mends what flat timing still finds.
 set core_reference [at_mean_arrival clk]
-set_input_delay {*}$core_reference -min [expr {-$input_hold_extra}] [get_ports $input_hold_ports]
+foreach {ports extra} $input_hold_extra {
+  set_input_delay {*}$core_reference -min [expr {-$extra}] [get_ports $ports]
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set kept [tile_keep_input_hold_buffers $input_hold_kept 1]
+puts "clock: $kept hold buffers on the data inputs kept through the route stage's repair"
 tile_timing_after_tree
 detailed_placement -max_displacement $max_displacement
 global_connect

@@ -8,6 +8,9 @@ tile_timing_after_tree
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 read_spef [file rootname [flow_env STAGE_IN]].spef
 flow_report_corners eco_before
+# The command inputs' hold buffers, kept since the tree stage, are the ECO's
+# to trim and resize again.
+puts "eco: [tile_keep_input_hold_buffers $input_hold_kept 0] kept hold buffers released"
 
 set block [flow_block]
 

@@ -235,8 +235,13 @@ set clock_group_taps {
 }
 
 # Taps without a walker get padding buffers up to the walkers' insertion
-# delay; the result stage's tap up to the mean arrival of the top's registers.
-set port_stage_taps {res}
+# delay; the port stages' taps up to the mean arrival of the top's registers,
+# each with its offset (ps). Sign-off's clocks check holds the registers on
+# port paths within 5% of the period (55.55 ps) of that mean; the command
+# stage stays 20 ps before it, since flat timing counts its inputs' hold from
+# an earlier reference (closing run 2: 94.5 ps from the mean at the walkers'
+# depth; run E12: at the mean, 799 ECO input buffers).
+set port_stage_taps {cmd -20 res 0}
 set trunk_pad_cell BUFx4_ASAP7_75t_L
 set trunk_pads_first {hub 0 cmd 0 res 0}
 set trunk_pad_delay_ps 24
@@ -256,9 +261,16 @@ set scan_enable_fanout_max 64
 # repair after the tree
 set hold_margin 10
 set hold_buffer_percent 40
-# extra hold on the data inputs at the tree stage, for flat timing's reference
-set input_hold_ports {cmd_lower* cmd_upper* cmd_root* cmd_limit* cmd_valid axi_arready axi_rvalid axi_rdata* axi_rid* axi_rresp* axi_rlast res_ready}
-set input_hold_extra 30
+# extra hold (ps) on the data inputs at the tree stage, for flat timing's
+# reference, by port list. The command inputs' hold buffers are kept as the
+# tree stage sized them (run E13: the route stage's repair resized them and
+# 64 ps of hold went at FF), so their extra aims at about 30 ps of flat hold
+# at FF with the stage 20 ps before the mean.
+set input_hold_extra {
+  {cmd_lower* cmd_upper* cmd_root* cmd_limit* cmd_valid} 45
+  {axi_arready axi_rvalid axi_rdata* axi_rid* axi_rresp* axi_rlast res_ready} 30
+}
+set input_hold_kept {cmd_lower* cmd_upper* cmd_root* cmd_limit* cmd_valid}
 
 # ECO on the routed database
 set eco_setup_margin 15

@@ -107,6 +107,36 @@ proc tile_timing_after_tree {} {
 
 # Clock insertion delay inside the walker, from its view's max_clock_tree_path
 # table of the clk pin at the given input slew (rising edge)
+# Marks the hold buffers in the buffer cone of the given input ports, or
+# releases them (keep 0). The route stage's setup repair resized the command
+# inputs' hold buffers to its fastest small cell (run E13: BUFx4 at 16 ps to
+# BUFx2 SLVT at 8.5 ps at FF, 64 ps of hold lost on an input).
+proc tile_keep_input_hold_buffers {patterns keep} {
+  set count 0
+  foreach port [get_ports $patterns] {
+    set nets [list [[[flow_block] findBTerm [get_name $port]] getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        if {[string match hold* [$inst getName]]} {
+          $inst setDoNotTouch $keep
+          incr count
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $count
+}
+
 proc tile_walker_insertion {lib_file slew} {
   set text [read [set file [open $lib_file]]]
   close $file

@@ -686,8 +686,8 @@ proc tile_pad_taps {rounds} {
       # reference, the mean arrival of the top's registers, which the hub's
       # deep tree holds later than the walkers' depth (run E3: command input
       # setup -73 ps and the result gate's enable -39 ps at SS).
-      if {$tap in $::port_stage_taps} {
-        set early [expr {$reference - $mean}]
+      if {[dict exists $::port_stage_taps $tap]} {
+        set early [expr {$reference + [dict get $::port_stage_taps $tap] - $mean}]
       }
       # A bank's gate captures its walker's valid strobe, so the gate's clock
       # pin and its registers straddle the walkers' depth.
