@@ -256,11 +256,89 @@ proc eco_pad_walker_taps {pad_cell pad_delay} {
   return $nets
 }
 
+# Outputs that the design holds constant leave through a port buffer fed by
+# a tie cell. The flow's timer reads such a buffer as a constant, with no
+# slew, but sign-off times its slew all the same. Where the tie also feeds
+# inner logic, placement drew the buffer up to 154 um from its port (run E15:
+# axi_arlen[5] at 335 ps against 320 at SS, alone among them). Each such port
+# gets a buffer and a tie of its own beside its pin; the old buffer goes.
+proc eco_constant_outputs {max_distance} {
+  set block [flow_block]
+  set core [$block getCoreArea]
+  set edge [expr {2 * [$block getDbUnitsPerMicron]}]
+  set nets {}
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set input [[$buffer findITerm A] getNet]
+    set tie ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tie $iterm
+      }
+    }
+    if {$tie eq ""} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - $edge, ([$pin xMin] + [$pin xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $edge, ([$pin yMin] + [$pin yMax]) / 2))}]
+    lassign [$buffer getLocation] bx by
+    set distance [flow_um [expr {abs($bx - $x) + abs($by - $y)}]]
+    if {$distance <= $max_distance} {
+      continue
+    }
+    # a new buffer beside the pin drives the port, and a new tie beside it
+    # drives the buffer; the old buffer goes, and the old tie if it fed only
+    # that buffer
+    set stem [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]_const
+    set new_buffer [$block findInst [get_name [insert_buffer -buffer_cell [[$buffer getMaster] getName] \
+      -net [get_nets [$net getName]] -location [list [flow_um $x] [flow_um $y]] \
+      -buffer_name ${stem}_buf -net_name ${stem}_mid]]]
+    set middle [[$new_buffer findITerm A] getNet]
+    set new_tie [odb::dbInst_create $block [[$tie getInst] getMaster] ${stem}_tie]
+    set tie_net [odb::dbNet_create $block ${stem}_tie_net]
+    [$new_tie findITerm [[$tie getMTerm] getName]] connect $tie_net
+    [$new_buffer findITerm A] disconnect
+    [$new_buffer findITerm A] connect $tie_net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $middle
+    if {[llength [$input getITerms]] == 1} {
+      odb::dbInst_destroy [$tie getInst]
+      odb::dbNet_destroy $input
+    } else {
+      lappend nets [$input getName]
+    }
+    $new_tie setLocation $x $y
+    $new_tie setPlacementStatus PLACED
+    puts [format "eco: %s's constant buffer stood %.1f um from its pin, now one beside it" [$bterm getName] $distance]
+    lappend nets [$net getName]
+    incr moved
+  }
+  puts "eco: $moved constant outputs given a buffer and a tie beside their pins"
+  return $nets
+}
+
 # repair with the fill taken out
 set before [eco_snapshot]
 remove_fillers
 global_route -start_incremental
 set trimmed_nets [eco_pad_walker_taps $trunk_pad_cell $trunk_pad_delay_ps]
+lappend trimmed_nets {*}[eco_constant_outputs $eco_constant_output_distance]
 lappend trimmed_nets {*}[eco_trim_hold_buffers $eco_trim_setup_margin $eco_trim_hold_keep $hold_buffer_delay_max]
 lappend trimmed_nets {*}[eco_output_hold $eco_output_hold_ports $eco_output_hold_min $eco_output_hold_buffer \
   $eco_output_hold_step]
@@ -408,7 +486,9 @@ proc eco_slew_violations {round} {
 # limit (run E8: 17 pins, up to 513 ps at SS against 320, on nets routed 4
 # to 8 times their span). Slew, and then setup and hold that the repair
 # moved (run E9: -3.1 ps), are repaired again on the extracted wires, which
-# now hold the detours, until nothing is left.
+# now hold the detours, until nothing is left. Setup keeps a few ps, since
+# sign-off's extraction read it up to 4.5 ps lower than the flow's (run E15:
+# +13.3 against +8.8 ps at SS).
 set round 1
 while {1} {
   extract_parasitics -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules
@@ -420,7 +500,7 @@ while {1} {
   set hold [eco_worst_slack min fast]
   puts [format "eco: %d slew violations, setup %.1f ps at SS, hold %.1f ps at FF after round %d" \
     $violations $setup $hold $round]
-  if {$violations == 0 && $setup >= 0 && $hold >= 0} {
+  if {$violations == 0 && $setup >= $eco_round_setup_min && $hold >= 0} {
     break
   }
   flow_require {$round < $eco_slew_rounds} "eco: $violations slew violations, setup $setup ps, hold $hold ps left after $round rounds"
@@ -433,8 +513,8 @@ while {1} {
   if {$violations > 0} {
     repair_design -slew_margin $eco_slew_margin_pct
   } else {
-    if {$setup < 0} {
-      repair_timing -setup -setup_margin 0
+    if {$setup < $eco_round_setup_min} {
+      repair_timing -setup -setup_margin $eco_round_setup_min
     }
     if {$hold < 0} {
       repair_timing -hold -hold_margin 0 -max_buffer_percent $eco_buffer_percent

@@ -287,7 +287,11 @@ set eco_output_budgets {res_* 555 cmd_ready 610 axi_* 390}
 set eco_flat_setup_min 10
 set eco_slew_margin_pct 20
 set eco_slew_rounds 6
+# setup slack (ps) at SS that the ECO's last rounds keep
+set eco_round_setup_min 10
 set eco_route_attempts 3
+# farthest that a constant output's buffer may stand from its pin (um)
+set eco_constant_output_distance 20
 set eco_input_hold_ports {cmd_* axi_* res_ready}
 set eco_input_hold_min 8
 set eco_input_hold_slow_step 25
