@@ -1,18 +1,19 @@
 name,figure,value
 rse_tile,bench_cycles_per_visit,1.96
-rse_tile,cell_area_um2,7637.4
+rse_tile,bench_tile_most_overtaken,4
+rse_tile,cell_area_um2,7879
 rse_tile,core_area_um2,182233
 rse_tile,die_area_um2,184082
 rse_tile,excepted_endpoints,524
 rse_tile,exceptions,10
-rse_tile,hold_slack_ns,0.010614
+rse_tile,hold_slack_ns,0.010309
 rse_tile,max_delays_ns,4.444
 rse_tile,period_ns,1.111
-rse_tile,power_mw,253.709
-rse_tile,setup_slack_ns,0.024125
-rse_tile,synth_cells,22553
+rse_tile,power_mw,255.981
+rse_tile,setup_slack_ns,0.027513
+rse_tile,synth_cells,22545
 rse_tile,timed_endpoints,54302
-rse_tile,wire_length_um,1.76162e+06
+rse_tile,wire_length_um,1.83914e+06
 rse_tile_eco,bench_cycles_per_visit,1.96
 rse_tile_eco,bench_tile_most_overtaken,4
 rse_tile_eco,cell_area_um2,7637.4
