@@ -1158,11 +1158,61 @@ no routed top of it is clean.
        registers on port paths. The flat check's own port-register measure
        (walker pins, limit 100 ps) did not show it.
      - blocks the release
-     - The command stage's tap is padded to the mean arrival of the top's
-       registers too (``port_stage_taps``); the inputs' hold then needs
-       more buffers.
+     - The command stage's tap is padded to 20 ps before the mean arrival
+       of the top's registers (``port_stage_taps``); the clock stage repairs
+       its inputs' hold with 45 ps more and keeps those buffers (B16).
      - Closing run 2 (fails, 321 of 1,136 port registers over at SS and
-       TT); run E12 tried the fix and did not route (see the run record).
+       TT); run E12 (at the mean) did not route; run E15: sign-off's
+       ``clocks`` check passes, the command stage's worst register 46.7 ps
+       from the mean at SS.
+   * - B16
+     - The route stage's setup repair resized the hold buffers that the
+       clock stage had put on the command inputs, from BUFx4 at 16 ps to
+       BUFx2 SLVT at 8.5 ps at FF, so that up to 64 ps of an input's hold
+       went before routing; more hold margin at the clock stage bought
+       nothing (run E13: 65 ps more, and flat hold still -5 ps on average).
+     - blocked flat timing
+     - The clock stage marks the command inputs' hold buffers to be kept
+       (``input_hold_kept``), and the ECO releases them after its trim.
+     - Run E15: the route stage left them as sized; flat hold on the
+       command inputs +23.5 ps at FF at worst after the ECO, which added no
+       input buffer (E13: 530).
+   * - B17
+     - An output that the design holds constant leaves through a port
+       buffer fed by a tie cell. The flow's timer reads that buffer as a
+       constant with no slew, and sign-off times its slew all the same.
+       Where the tie also feeds inner logic, placement drew five such
+       buffers 134 to 154 um from their pins, and ``axi_arlen[5]``'s read
+       335 ps at SS against 320 (run E15); closing run 2 passed on the same
+       distances.
+     - blocks the release
+     - The ECO gives each such port whose buffer stands more than 20 um
+       from its pin a new buffer and a new tie beside the pin
+       (``eco_constant_outputs``).
+     - Run E16: five ports rebuilt; sign-off's electrical check passes on
+       E17 and closing run 3.
+   * - B18
+     - The ECO's rounds stopped once setup read 0 ps or more in the flow,
+       and sign-off's extraction read setup up to 4.5 ps lower (E15: +13.3
+       in the flow, +8.8 ps in sign-off); in E16 the rounds ended at
+       +4.1 ps on the line copy into W0.
+     - risks the release
+     - The rounds repair setup until 10 ps are left at SS
+       (``eco_round_setup_min``).
+     - Run E17 and closing run 3: +21.8 ps in the flow, +27.5 ps in
+       sign-off.
+   * - B19
+     - The ECO pads a walker's tap counting 24 ps a pad, but the first pad
+       takes over the tap's whole load and adds 34 to 68 ps at SS, each
+       later one about 25. W1, W4 and W5, 62 to 68 ps early after routing,
+       took three pads each and landed 41 to 58 ps late; the walkers' port
+       flops spread over 72 ps at SS in closing run 3.
+     - misses a goal (group arrivals)
+     - Run E18 timed each pad as it went in and kept it only if it brought
+       the walker nearer the latest; the walkers then spread over 21.5 ps
+       at SS, but the worst group at FF, the flat skew at SS and flat setup
+       read worse. Not taken.
+     - Closing run 3 (the miss), run E18 (the trial).
 
 Status of the release 1.3 review
 --------------------------------
@@ -1200,6 +1250,10 @@ Each row as the development runs of release 1.3 left it.
        straddle the walkers' depth, and the worst port-register skew falls
        to 98.1 ps (SS) and 56.6 ps (FF), but ``cmd_valid`` then misses setup
        by 12.1 ps and the command inputs hold at FF by 12.0 ps.
+       Closing run 3, flat: the groups lie -60.2 to +58.3 ps from the mean
+       of all groups at SS and -25.2 to +28.5 ps at FF, the port-register
+       skew is 75.1 ps at SS and 47.0 ps at FF, and the named paths pass;
+       the 10 ps goal stays missed (B19, and the banks and hub late at SS).
    * - R3
      - Run T2, done. The trunk alone routed with no violation left, the feed
        to 141.9, 142.4 and 147.3 um, the branches to 146.3 to 147.4 um and
@@ -1258,6 +1312,14 @@ Each row as the development runs of release 1.3 left it.
      - Fixed in run E9 (three rounds, sign-off's electrical check passes);
        see the run record for the closing run.
    * - B15
-     - Open: closing run 2 fails sign-off's ``clocks`` check on it; the fix
-       tried in run E12 left the ECO's input buffers crowding the command
-       stage.
+     - Fixed: sign-off's ``clocks`` check passes in run E15 (46.7 ps at SS
+       against 55.55) and in closing run 3 (47.2 ps).
+   * - B16
+     - Fixed in run E15; closing run 3 adds no ECO input buffer.
+   * - B17
+     - Fixed: sign-off's electrical check passes in E17 and closing run 3.
+   * - B18
+     - Fixed: closing run 3 signs off at +27.5 ps of setup.
+   * - B19
+     - Open: the walkers' port flops spread over 72 ps at SS in closing run
+       3; the trial fix (E18) was not taken.

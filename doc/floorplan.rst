@@ -720,6 +720,26 @@ difference more, so that its clock pin and its registers straddle the
 walkers' depth. In run E2 without this rule the skew at W5's ``res_valid``
 was 142.1 ps; in run E3 the worst port-register skew is 98.1 ps.
 
+The two port stages are the other exception. Their registers time the
+tile's ports, whose budgets count from the mean clock arrival of the top's
+own registers, and the sign-off command holds every register on a port path
+within 5% of the period (55.55 ps) of that mean at every corner. The hub,
+with most of the top's registers, lands about 55 ps after the walkers'
+depth at SS, so a port stage padded to that depth lay up to 94.5 ps from the
+mean (closing run 2). The result stage's tap is therefore padded to the mean
+itself, and the command input stage's to 20 ps before it
+(``port_stage_taps``). The command stage keeps those 20 ps because flat
+timing counts the command inputs' hold from the mean of every register, the
+walkers' own included, which lies about 32 ps earlier at FF; at the mean,
+the stage needed about 800 more input buffers after routing (run E12). The
+clock stage repairs the command inputs' hold with 45 ps more than their
+budget, and the AXI read inputs and ``res_ready`` with 30 ps more, and keeps
+the command inputs' hold buffers as sized until the ECO, since the route
+stage's setup repair had shrunk them to half their delay (run E13). In
+closing run 3 the command stage's worst register lies 47.2 ps from the mean
+at SS in sign-off's measure, and the command inputs keep at least 21.5 ps
+of flat hold at FF.
+
 This replaces the delay buffers of releases 1.0 to 1.2. The buffers before
 the walkers' ``clk`` pins are gone, because the walker pins hang on their
 taps and the padding goes on the banks instead. The buffers before the port
@@ -758,8 +778,12 @@ hub's deepest unit already lands later than the walkers' depth and padding
 can only add delay. The padded groups land early at FF, the command and
 result stages by 23 to 25 ps and the banks by 8 to 18 ps against their
 walkers, because a chain of BUFx4 shrinks more from SS to FF than the
-walker's own tree does. These are estimates, and the group arrivals of a
-routed layout are not measured yet.
+walker's own tree does. These are estimates. On the routed layout of
+closing run 3, flat with the walkers, the groups lie -60.2 to +58.3 ps from
+the mean of all groups at SS and -25.2 to +28.5 ps at FF: the ECO's pads
+after the taps of W1, W4 and W5 overshoot (design review, B19), and the
+banks and the hub stay late at SS (run record "Release 1.3: the top's clock
+trunk", section "Closing run 3 and release 1.3").
 
 ``hclk``
 ~~~~~~~~

@@ -3,12 +3,11 @@ Release 1.3: the top's clock trunk
 
 Release 1.3 replaces the top's stock clock tree with a trunk designed from
 the floorplan (floorplan document, "Clocking"). This record covers the
-development runs of 2026-12-24 on main, all with release 1.2's walker views.
-Only the last three, runs E1 to E3, reached a routed top with no router
-violation, and their figures stand against the goals at the end of this
-record; the sign-off command was not run on them. Figures named "estimate" come from the
-clock stage's placement parasitics; the trunk built alone is routed and
-extracted.
+development runs of 2026-12-24 and 2026-12-25 on main, all with release
+1.2's walker views, up to closing run 3, which signed off release 1.3 (its
+section near the end compares it with release 1.2). Figures named
+"estimate" come from the clock stage's placement parasitics; the trunk built
+alone is routed and extracted.
 
 The first structure
 -------------------
@@ -447,13 +446,203 @@ gets pads after its tap (E7: two on W1 and W4, three on W5).
        top's view, and the run was stopped. The inputs' extra hold at the
        tree stage (30 ps) has to grow with the stage's lateness, so that the
        buffers are placed before routing
+   * - E13
+     - the command stage padded to 20 ps before the mean, its inputs' hold
+       repaired at the tree stage with 65 ps more (8 threads)
+     - 530 ECO input buffers, setup -8.9 ps at SS after six rounds (the run
+       stopped). The tree stage had met the 65 ps (+75.9 ps of hold at FF
+       on ``cmd_lower[5]``), but the route stage's setup repair resized the
+       inputs' hold buffers from BUFx4 (16.4 ps at FF) to BUFx2 SLVT
+       (8.5 ps): +25.1 ps in the top's view after routing, -7.3 ps flat
+   * - E14
+     - the command stage at the mean, 85 ps more (7 threads)
+     - 951 ECO input buffers, setup -347 ps after four rounds; stopped
+   * - E15
+     - E13's padding with 45 ps more, and the command inputs' hold buffers
+       kept as sized until the ECO (12 threads)
+     - no ECO input buffer; the ECO's trim took 778 hold buffers off,
+       setup +13.3 ps at SS in the flow. Flat with the ECO'd walkers: setup
+       +13.3 ps (func, SS), hold +6.5 ps (func, FF, inside W0), command
+       inputs +23.5 ps of hold at FF at worst, every mode and corner passing.
+       Sign-off (``--only slack,clocks,parasitics,electrical``):
+       ``clocks`` passes (46.7 ps at SS, 31.9 at TT, 28.1 at FF, against
+       55.55), slack passes (+8.8 ps setup, +10.3 ps hold), parasitics
+       pass, electrical fails on one pin: ``axi_arlen[5]``'s constant port
+       buffer, 143 um from its pin, at 335 ps against 320
+   * - E16
+     - E15 with a buffer and a tie of their own beside the pin of each
+       constant output whose buffer stands more than 20 um away
+     - routed database identical to E15's (same digests up to routing at
+       12 threads); five ports rebuilt; the ECO's rounds ended at +4.1 ps
+       of setup at SS (line copy A into W0's ``rs_data[234]``)
+   * - E17
+     - E16 with the ECO's last rounds repairing setup until 10 ps are left
+       (commit ce784c4)
+     - the fifth round took setup to +21.8 ps at SS in the flow. Sign-off
+       (``--only slack,clocks,parasitics,electrical``): all four pass,
+       setup +27.5 ps, hold +10.3 ps, ``clocks`` 46.7 ps at SS. Flat:
+       setup +34.7 ps (func, SS), hold +6.5 ps (FF, inside W0)
+   * - closing 3
+     - commit ce784c4, ``make signoff THREADS=12 SIGNOFF_FLAGS=--record``
+       from a clean clone on an empty build folder with an empty HOME
+     - ``rse_walker``, ``rse_walker_eco`` and ``rse_tile`` SIGNOFF PASS (28,
+       29 and 29 checks), every own check passing, 62 minutes; the tile's
+       figures equal to E17's. Record 37d8bf3, hand-off from it, and
+       ``signoff run --release`` on both configurations (section "Closing
+       run 3 and release 1.3")
+   * - E18
+     - closing 3's routed database with each walker-tap pad timed as it
+       goes in and taken out again unless it brings the walker nearer the
+       latest, not committed
+     - one pad each on W1, W4 and W5 where closing 3 has three (the first
+       pad takes over the tap's whole load and adds 34 to 68 ps at SS, each
+       later one about 25, where 24 were counted). The walkers' port flops
+       spread over 21.5 ps at SS against 72.0 in closing 3, but flat
+       timing reads worse elsewhere: the worst group -32.9 ps at FF (W5)
+       against +28.5, port-register skew 79.6 ps at SS against 75.1, setup
+       +17.0 ps against +34.7. Not taken; the release keeps closing 3's
+       layout
+
+Closing run 3 and release 1.3
+-----------------------------
+
+A clean clone of ce784c4 on an empty build folder with an empty HOME ran
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` in 62 minutes (exit 0):
+``rse_walker`` SIGNOFF PASS (28 checks), ``rse_walker_eco`` SIGNOFF PASS
+(29) and ``rse_tile`` SIGNOFF PASS (29), then every own check, flat timing
+in both modes at both corners included. Its record is commit 37d8bf3; ``make
+handoff`` ran from that commit and rewrote the tile's pin file (commit
+6f41830, see below). ``signoff run --release`` then ran on
+``rse_walker_eco`` and ``rse_tile`` in the same checkout (results in
+``runs/signoff_1_3_closing3.txt``). ``runs/rse_tile_trunk_route.png`` is its
+routed tile with the trunk's and taps' wires, the trunk buffers, taps and
+padding buffers drawn.
+
+.. list-table:: Closing run 3 against release 1.2 (run Z); flat figures with the ECO'd walker in all eight places
+   :header-rows: 1
+
+   * - Figure
+     - Goal or limit
+     - Release 1.2 (run Z)
+     - Release 1.3 (closing run 3)
+   * - tile sign-off
+     - SIGNOFF PASS
+     - OPEN (``rse_tile_eco``: the frozen check and cell goals, ``tool:``)
+     - PASS (``rse_tile``, 29 checks)
+   * - tile setup and hold (sign-off)
+     - at least 0 ps
+     - +24.1 ps, +10.6 ps
+     - +27.5 ps (``res_ready`` to the status gate), +10.3 ps (a scan link
+       in the command stage)
+   * - registers on port paths against the mean arrival (sign-off's
+       ``clocks``)
+     - at most 55.55 ps at every corner
+     - 40.5 ps (SS), 22.8 (TT), 23.3 (FF)
+     - 47.2 ps (SS, the command stage), 32.3 (TT), 28.4 (FF)
+   * - each group's mean arrival against the mean of all groups (flat)
+     - within 10 ps at SS and FF
+     - not measured by group; the command input branch 68 ps early at SS
+       and 64 ps late at FF
+     - -60.2 to +58.3 ps at SS (W6's port flops, W1's bank), -25.2 to
+       +28.5 ps at FF (W6's port flops, W7's bank); missed
+   * - port-register skew across the hierarchy (flat measure)
+     - at most 60 ps (limit 100)
+     - 86.9 ps (SS), 51.3 ps (FF)
+     - 75.1 ps (SS, W6's ``rs_ctx[4]``), 47.0 ps (FF); missed at SS
+   * - flat setup, both modes and corners
+     - at least +20 ps
+     - +1.9 ps (``cmd_valid``, func, SS)
+     - +34.7 ps (func, SS); met
+   * - flat hold, both modes and corners
+     - at least +20 ps
+     - +4.0 ps (result outputs, FF)
+     - +6.5 ps (FF), a path inside W0 (``u_sched.inflight``) that the
+       walker's own sign-off reads at +5.8 ps; missed. The command inputs
+       keep at least +21.5 ps
+   * - walker port paths in budget, all eight placements
+     - every path
+     - pass
+     - pass
+   * - hold-repair cells in the top
+     - at most 3,700
+     - 7,334
+     - 8,053 from repair (AXI inputs 3,554, command inputs 1,819,
+       walker-to-bank 405, scan links 30, other 2,245) and 108 port hold
+       buffers from the ECO; missed
+   * - top power (sign-off, workload, TT)
+     - at most 254.6 mW
+     - 254.6 mW
+     - 256.0 mW (255.98); missed
+   * - die
+     - 420.336 x 437.940 um (184,082 um2)
+     - 184,082 um2
+     - 184,082 um2
+   * - gaps
+     - at most 12 um
+     - 1.080 to 11.880 um
+     - 1.080 to 11.880 um
+   * - IR drop summed over walker and top
+     - at most 3%
+     - 1.559% (VDD), 1.516% (VSS)
+     - 1.560% (VDD), 1.516% (VSS)
+   * - SLVT share
+     - at most 32%
+     - top 16.68%, whole tile 4.44%
+     - top 19.76%, whole tile 5.15%
+   * - walker pin, placement and budget files
+     - equal row for row
+     - release 1.1's
+     - equal row for row
+   * - cells of the top
+     - ceiling 32,000 synthesized
+     - 22,553 synthesized, 52,351 routed
+     - 22,545 synthesized, 54,168 routed
+   * - scan chains
+     - every chain shifts
+     - 48 of 48
+     - 48 of 48
+   * - tile mutants, all and control
+     - 85% and 70%
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20 (survivors 10, 11, 17, 20; 94, 102)
+
+The hand-off rewrote the tile's pin file: 536 of its 1,308 rows differ from
+release 1.2's, each pin on its old edge, layer pair and stretch (the
+command pins moved up to 75.6 um within their 96 um stretch, the result
+pins up to 16.0 um, the AXI pins not at all). The walker's pin, placement
+and budget files are equal row for row.
+
+The goals missed, with their causes:
+
+- Group arrivals within 10 ps: the walkers' port flops spread over 72 ps
+  at SS because the ECO's walker-tap pads were counted at 24 ps each, while
+  the first pad, which takes over the tap's whole load, adds 34 to 68 ps
+  (run E18 timed each pad and narrowed the walkers to 21.5 ps, but lost at
+  FF and on setup, see its row); and the banks, the hub and the link stages
+  land 35 to 60 ps after the walkers' depth at SS and with it at FF,
+  because the BUFx4 padding shrinks more from SS to FF than the walker's
+  own tree does. The command stage stands 20 ps before the mean by design
+  (B15). Three structures (the first and the second trunk, and the second
+  with the hub's tap on the feed) and runs E1 to E18 missed it.
+- Port-register skew at most 60 ps in the flat measure: 75.1 ps at SS
+  between W6's port flops and the top's registers across its pins, from the
+  same spread.
+- Flat hold +20 ps: the worst path lies inside W0, whose own hold is
+  +5.8 ps in the walker's sign-off, and the walker is frozen.
+- Hold cells at most 3,700: the AXI and command inputs need hold for flat
+  timing's earlier reference (B13), and the command stage's lateness adds
+  to it (B15, B16).
+- Power at most 254.6 mW: about 830 more hold buffers than release 1.2
+  and the padding buffers of the local trees; 256.0 mW.
 
 What failed or went unchecked
 -----------------------------
 
-- Only runs E1 to E3 routed clean, and all miss the goals (see their
-  tables); power was not measured, and the sign-off command was not run on
-  any of them.
+- Runs E1 to E3 routed clean but missed the goals; sign-off ran first on E3
+  (``--only``) and in full only in the closing runs.
+- The hold-cell count by class (``scripts/hold_classes.py``) counts the
+  cells that repair names ``hold``; the ECO's port hold buffers (108 in
+  closing run 3) are counted apart, from their names in the routed netlist.
 - Placement with release 1.2's walker views reads -11 ps of setup at SS with
   ideal clocks, where release 1.1's top placed at +21 ps.
 - ``hclk`` has no rule that keeps it away from the trunk; in E1 it couples

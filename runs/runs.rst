@@ -488,3 +488,43 @@ with extracted parasitics and propagated clocks.
      - 0 (sign-off)
      - 184,082
      - :doc:`clock_trunk_1_3`
+   * - 2026-12-25 E15
+     - tile
+     - command stage 20 ps before the mean, its inputs' hold buffers kept until the ECO; sign-off --only slack,clocks,parasitics,electrical; flat with the ECO'd walkers
+     - +0.009 (sign-off); +0.013 (flat)
+     - 0
+     - +0.010 (sign-off, FF); +0.007 (flat, FF)
+     - 0
+     - 0 (router); one pin over the slew limit (a constant output)
+     - 184,082
+     - :doc:`clock_trunk_1_3`
+   * - 2026-12-25 E17
+     - tile
+     - E15 with constant outputs rebuilt beside their pins and 10 ps of setup kept by the ECO's rounds; sign-off --only slack,clocks,parasitics,electrical; flat with the ECO'd walkers
+     - +0.028 (sign-off); +0.035 (flat)
+     - 0
+     - +0.010 (sign-off, FF); +0.007 (flat, FF)
+     - 0
+     - 0 (router)
+     - 184,082
+     - :doc:`clock_trunk_1_3`
+   * - 2026-12-25 closing 3
+     - tile
+     - ce784c4 from a clean clone, make signoff THREADS=12 SIGNOFF_FLAGS=--record: rse_walker, rse_walker_eco and rse_tile SIGNOFF PASS; flat with the ECO'd walkers; release 1.3
+     - +0.028 (sign-off); +0.035 (flat)
+     - 0
+     - +0.010 (sign-off, FF); +0.007 (flat, FF)
+     - 0
+     - 0 (sign-off)
+     - 184,082
+     - :doc:`clock_trunk_1_3`
+   * - 2026-12-25 E18
+     - tile
+     - closing 3's routed database with each walker-tap pad timed as it goes in (not taken); flat with the ECO'd walkers
+     - +0.017 (flat)
+     - 0
+     - +0.007 (flat, FF)
+     - 0
+     - 0 (router)
+     - 184,082
+     - :doc:`clock_trunk_1_3`
