@@ -1266,7 +1266,8 @@ Each row as the development runs of release 1.3 left it.
    * - R4
      - Run E1: ``hclk`` routes 379 um (306 um on M7) and couples to none of
        the 28 trunk nets (``scripts/clock_coupling.py``); only the geometry
-       keeps it so, no rule does.
+       keeps it so, no rule does. Closing run 3: 380.0 um (274.8 um on M7),
+       0.000 fF to the trunk.
    * - B1
      - Run D2 (estimate): the hub still lands late at SS, +56.7 ps (+2.1 ps
        at FF), because its deepest unit already lands later than the

@@ -798,8 +798,10 @@ path up V2 meets the trunk only where W5's tap stage of branch H and the
 hub's stage cross V2 in channel B. This is the plan's geometry and not a
 measurement. An asynchronous neighbour couples onto the trunk at any phase,
 and no rule keeps ``hclk`` away from the trunk or a stated spacing from it.
-Its route and coupling (``scripts/clock_coupling.py``) were not measured on
-release 1.3.
+On closing run 3's final layout (``scripts/clock_coupling.py`` on its DEF
+and SPEF), ``hclk``'s tree routes 380.0 um, 274.8 um of it on M7, and
+couples 0.000 fF of its 54.15 fF to the 28 nets of the ``clk`` trunk; only
+the geometry keeps it so.
 
 Scan
 ~~~~

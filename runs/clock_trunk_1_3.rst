@@ -488,8 +488,8 @@ gets pads after its tap (E7: two on W1 and W4, three on W5).
      - ``rse_walker``, ``rse_walker_eco`` and ``rse_tile`` SIGNOFF PASS (28,
        29 and 29 checks), every own check passing, 62 minutes; the tile's
        figures equal to E17's. Record 37d8bf3, hand-off from it, and
-       ``signoff run --release`` on both configurations (section "Closing
-       run 3 and release 1.3")
+       ``signoff run --release`` SIGNOFF PASS on both configurations
+       (section "Closing run 3 and release 1.3")
    * - E18
      - closing 3's routed database with each walker-tap pad timed as it
        goes in and taken out again unless it brings the walker nearer the
@@ -512,9 +512,9 @@ A clean clone of ce784c4 on an empty build folder with an empty HOME ran
 (29) and ``rse_tile`` SIGNOFF PASS (29), then every own check, flat timing
 in both modes at both corners included. Its record is commit 37d8bf3; ``make
 handoff`` ran from that commit and rewrote the tile's pin file (commit
-6f41830, see below). ``signoff run --release`` then ran on
-``rse_walker_eco`` and ``rse_tile`` in the same checkout (results in
-``runs/signoff_1_3_closing3.txt``). ``runs/rse_tile_trunk_route.png`` is its
+6f41830, see below). ``signoff run --release`` then passed on
+``rse_walker_eco`` (30 checks) and ``rse_tile`` (30) in the same checkout,
+each with its record compared (excerpts in ``runs/signoff_1_3_closing3.txt``). ``runs/rse_tile_trunk_route.png`` is its
 routed tile with the trunk's and taps' wires, the trunk buffers, taps and
 padding buffers drawn.
 
