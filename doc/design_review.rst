@@ -942,8 +942,8 @@ did not route and was replaced by the present one (B9).
 Run names are those of the record "Release 1.3: the top's clock trunk". Run
 T2 is the trunk alone, routed and extracted, run D2 the clock stage (estimate
 at placement), and runs R1 to R4, X1 to X5 and E1 are the routed trials. Note that
-runs R1 to R4 are not the rows R1 to R4. Release 1.3 is not signed off, and
-no routed top of it is clean.
+runs R1 to R4 are not the rows R1 to R4. Runs E1 to E18 route the whole top,
+and closing run 3 signs off release 1.3.
 
 .. list-table::
    :header-rows: 1

@@ -465,10 +465,9 @@ through a trunk of buffers that the clock stage lays out from the floorplan
 walker and one each for the hub, the command input stage and the result
 stage, and the tree builder makes small local trees below them.
 
-Release 1.3 is not signed off, and no routed top of it is clean yet. Unlike
-the rest of this page, the figures in this section therefore come from the
-development runs of release 1.3, and each names its run in the record
-"Release 1.3: the top's clock trunk". Run T2 is the trunk alone, routed and
+Unlike the rest of this page, the figures in this section come from the
+runs of release 1.3, and each names its run in the record "Release 1.3: the
+top's clock trunk"; closing run 3 signs release 1.3 off. Run T2 is the trunk alone, routed and
 extracted. Run D2 is the clock stage of the whole top, whose figures are
 estimates at placement. Runs R1 to R4 and X1 to X6 are the routed and
 placed trials (see "Routed trials" below).
