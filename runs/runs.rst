@@ -262,12 +262,6 @@ same corner. Area is the die's.
      - 0 (router), DRC pass
      - 184,082
      - :doc:`tile_release_1_1`
-
-Pictures: ``rse_walker_place.png`` (run B), ``rse_walker_route.png`` (run U;
-the walker of run W is the same layout), ``rse_tile_place.png``,
-``rse_tile_place_cells.png`` and ``rse_tile_route.png`` (run W; earlier runs
-C, D, E, K and U). From run D on, slack and hold are sign-off's,
-with extracted parasitics and propagated clocks.
    * - 2026-12-24 X
      - walker ECO
      - release 1.2 claim logic in release 1.1's routed walker: whole sign-off
@@ -528,3 +522,10 @@ with extracted parasitics and propagated clocks.
      - 0 (router)
      - 184,082
      - :doc:`clock_trunk_1_3`
+
+Pictures: ``rse_walker_place.png`` (run B), ``rse_walker_route.png`` (run U;
+the walker of run W is the same layout), ``rse_tile_place.png``,
+``rse_tile_place_cells.png`` and ``rse_tile_route.png`` (run W; earlier runs
+C, D, E, K and U); ``rse_tile_trunk_route.png`` is closing run 3's routed
+tile of release 1.3 with the clock trunk drawn. From run D on, slack and
+hold are sign-off's, with extracted parasitics and propagated clocks.
