@@ -3,11 +3,11 @@ kind = "block"
 kit = "asap7"
 cells = 32000                   # ceiling: twice the top's own estimate of 16,000 cells
 
-# core clock 900 MHz; setup uncertainty 33 ps, hold 8 ps
+# core clock 1.0 GHz, the DDR5-8000 grade (it meets the 900 MHz of DDR5-7200 too); setup uncertainty 33 ps, hold 8 ps
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.0
 uncertainty_ns = [0.008, 0.033]
 
 # AHB-Lite fabric clock 300 MHz, asynchronous; setup uncertainty 100 ps, hold 8 ps
