@@ -160,6 +160,24 @@ equiv-placed-%: place-%
 	@$(call if_changed,$(BUILD)/$*/equiv_placed.stamp,$(BUILD)/$*/placed.v $($*_RTL) tools/equiv.sh,$(EQUIV_VERSION) $(SYNTH_VERSION),\
 	  $(call design_env,$*) $(call equiv_run,$*,$(BUILD)/$*/placed.v,$(BUILD)/$*/equiv_placed,1),)
 
+# Release 2.0 folds release 1.2's claim patch into rtl/. This proves it the same
+# logic: release 1.2's patched walker RTL, taken from release 1.3's record commit
+# and patched as release 1.2 did, is synthesized and proved equal to rtl/.
+FOLD_BASE ?= 37d8bf3
+FOLD_DIR   = $(BUILD)/fold
+fold_rtl   = $(subst rtl/,$(FOLD_DIR)/src/rtl/,$(rse_walker_RTL))
+equiv-fold:
+	@rm -rf $(FOLD_DIR); mkdir -p $(FOLD_DIR)/src $(FOLD_DIR)/synth
+	git archive $(FOLD_BASE) rtl eco/rse_walker_claim.patch | tar -x -C $(FOLD_DIR)/src
+	patch -d $(FOLD_DIR)/src -p1 --batch --no-backup-if-mismatch < $(FOLD_DIR)/src/eco/rse_walker_claim.patch
+	@if diff -r $(FOLD_DIR)/src/rtl rtl > $(FOLD_DIR)/rtl.diff; then echo "release 1.2's patched RTL and rtl/ are the same text"; \
+	  else echo "release 1.2's patched RTL and rtl/ differ:"; head -20 $(FOLD_DIR)/rtl.diff; fi
+	@$(call design_env,rse_walker) RTL_FILES="$(fold_rtl)" NETLIST=$(FOLD_DIR)/synth.v SYNTH_DIR=$(FOLD_DIR)/synth \
+	  $(call synth_run,$(FOLD_DIR)/synth.log)
+	@$(call design_env,rse_walker) $(call equiv_run,rse_walker,$(FOLD_DIR)/synth.v,$(FOLD_DIR)/equiv,0)
+
+.PHONY: equiv-fold
+
 check-floorplan-%: place-%
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/$*/placed.def --settings flow/$*/settings.tcl \
 	  --chains $(BUILD)/$*/scan_chains.tsv --lef $(CELL_LEFS) $(call macro_lefs,$*)

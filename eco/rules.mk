@@ -1,10 +1,10 @@
 # Release 1.2: the walker's functional ECO on release 1.1
 
-# The locked sources of release 1.1 stay as they are. The patched RTL and
-# bench are copies in the build folder, made again whenever a patch or a
-# source changes.
+# Release 2.0 holds the claim logic in rtl/, so only release 1.2's bench
+# patch is applied. The patched bench and a copy of the RTL stand in the build
+# folder, made again whenever the patch or a source changes.
 ECO_SRC = $(BUILD)/eco
-ECO_RTL_PATCH = eco/rse_walker_claim.patch
+ECO_RTL_PATCH =
 ECO_BENCH_PATCH = $(wildcard eco/bench.patch)
 ECO_COPIED = rtl tb tests/cases
 eco_copied_files = $(shell find $(ECO_COPIED) -type f | sort)

@@ -174,6 +174,7 @@ module rse_walker
   context_t wb_record;
   logic wb_request;
   logic wb_visit;
+  logic [NCTX-1:0] claim_clear;
   logic res_load;
   logic [RES_BEAT_BITS-1:0] res_beat;
 
@@ -190,6 +191,7 @@ module rse_walker
     .release_en(freed[1]),
     .release_ctx(freed_ctx[1]),
     .kill_mask(kill_mask),
+    .claim_clear(claim_clear),
     .fit_node(fit_node),
     .fit_child(fit_child),
     .fit_pop(fit_pop),
@@ -232,6 +234,7 @@ module rse_walker
     .fit_pop(fit_pop),
     .fit_end(fit_end),
     .kill_mask(kill_mask),
+    .claim_clear(claim_clear),
     .line_arriving(rs_valid_q),
     .line_load(lb_load),
     .command_arriving(cmd_valid_q),

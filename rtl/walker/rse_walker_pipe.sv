@@ -27,6 +27,7 @@ module rse_walker_pipe
   output logic fit_pop,
   output logic fit_end,
   output logic [NCTX-1:0] kill_mask,
+  output logic [NCTX-1:0] claim_clear,
 
   // other users of the memories and of the record bus
   input  logic line_arriving,
@@ -545,12 +546,29 @@ module rse_walker_pipe
     end
   end
 
-  // A record may go out only with a credit in hand, and only if the record
-  // one stage ahead is not sending its second beat in the same cycle.
+  // A record may go out only with a credit in hand, only if the record one
+  // stage ahead is not sending its second beat in the same cycle, and only if
+  // no other context holds the claim on the next credit.
+  logic credit_free;
+  logic claim_block;
+
   assign s6_emits = s6_valid
                   && ((s6_step == STEP_NODE && !s6_err && s6_leaf && !s6_pop_low && !s6_above_upper)
                   || s6_step == STEP_END);
-  assign kill6 = s6_valid && (command_start_soon || (s6_emits && (credits == '0 || s7_emits)));
+  assign credit_free = credits != '0 && !s7_emits;
+  assign kill6 = s6_valid && (command_start_soon || (s6_emits && (credits == '0 || s7_emits || claim_block)));
+
+  rse_walker_claim #(.NCTX(NCTX)) u_claim (
+    .clk(clk),
+    .rst_n(rst_n),
+    .s6_valid(s6_valid),
+    .s6_ctx(s6_ctx),
+    .s6_emits(s6_emits),
+    .credit_free(credit_free),
+    .command_start_soon(command_start_soon),
+    .claim_block(claim_block),
+    .claim_clear(claim_clear)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

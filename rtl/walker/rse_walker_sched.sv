@@ -1,7 +1,8 @@
 // Context scheduler. Each context's record sits in its own clock-gated bank
 // and is written only by the step that owns the context, or by a new command.
 // A context is ready when its line has arrived or it has a pop or an end
-// record to do, and one ready context whose step fits the pipeline this
+// record to do and no other context holds the claim on the next result
+// credit while it waits for one, and one ready context whose step fits the pipeline this
 // cycle is picked round-robin. The step kind of each context is exported,
 // so the pipeline can select the picked one a cycle later.
 module rse_walker_sched
@@ -26,6 +27,7 @@ module rse_walker_sched
   input  logic release_en,
   input  logic [CTX_BITS-1:0] release_ctx,
   input  logic [NCTX-1:0] kill_mask,
+  input  logic [NCTX-1:0] claim_clear,
 
   // pick
   input  logic fit_node,
@@ -116,7 +118,7 @@ module rse_walker_sched
       wants_child = records[c].mode == MODE_WAIT_CHILD;
       wants_pop = records[c].mode == MODE_POP;
       wants_end = records[c].mode == MODE_END;
-      request[c] = !inflight[c]
+      request[c] = !inflight[c] & claim_clear[c]
                  & ((arrived[c] & !wants_child & fit_node)
                  | (arrived[c] & wants_child & fit_child)
                  | (wants_pop & fit_pop)
