@@ -1,11 +1,11 @@
-# Tile top level at 900 MHz core and 300 MHz fabric clocks, read by the flow with scan_en free
+# Tile top level at 1.0 GHz core and 300 MHz fabric clocks, read by the flow with scan_en free
 
 set constraints_dir [file dirname [file normalize [info script]]]
 source /opt/signoff/sdc.tcl
 source $constraints_dir/rse_walker_budgets.tcl
 
 # core clock
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

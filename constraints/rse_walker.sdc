@@ -1,11 +1,11 @@
-# Walker partition at 900 MHz, read by the flow with scan_en free
+# Walker partition at 1.0 GHz, read by the flow with scan_en free
 
 set constraints_dir [file dirname [file normalize [info script]]]
 source /opt/signoff/sdc.tcl
 source $constraints_dir/rse_walker_budgets.tcl
 
 # core clock
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -18,10 +18,11 @@
 #
 # The command data and the line beats (cmd_data, rs_ctx, rs_err, rs_data) come straight from the hub's
 # copies, up to about 490 um across the tile, so their inputs get a budget of their own. The maximum is set
-# from both sides. In run K the hub reached the banks of W0, W1 and W3/W6 about 800 ps after their port flops'
-# clock, and the walker's slow view takes these inputs up to about 840 ps after its mean register arrival:
+# from both sides. At 1.111 ns the hub reached the banks of W0, W1 and W3/W6 about 800 ps after their port
+# flops' clock. At 1.0 ns every port path loses 111 ps, which the two sides share, so the hub keeps 725 ps
+# (the floorplan document derives the hops):
 #
-#   hub input max   800, which leaves the walker about 280 ps from pin to register
+#   hub input max   725, which leaves the walker about 240 ps from pin to register
 #   hub input min   0: W5's pins sit about 30 um from the hub, so the wire adds little there, and the
 #                   walker's own view lets data change about 90 ps before its mean register arrival
 #
@@ -34,7 +35,7 @@ set walker_output_ports {cmd_free res_valid res_data rq_want rq_valid rq_ctx rq_
 set walker_input_max_ps 130
 set walker_input_min_ps 0
 set walker_hub_input_ports {cmd_data rs_ctx rs_err rs_data}
-set walker_hub_input_max_ps 800
+set walker_hub_input_max_ps 725
 set walker_hub_input_min_ps 0
 set walker_output_max_ps 70
 set walker_output_min_ps -40
@@ -47,9 +48,9 @@ set walker_load_ff 3
 # at the walker is the tile's budget at its pins plus a route across the tile, so both levels take them from
 # here. In func mode they only matter to the flow, which leaves scan_en free and so times shift paths at the
 # core clock's period.
-set tile_scan_budget_ps(func) 200
+set tile_scan_budget_ps(func) 150
 set tile_scan_budget_ps(shift) 3000
-set tile_scan_route_ps(func) 300
+set tile_scan_route_ps(func) 250
 set tile_scan_route_ps(shift) 1000
 
 proc walker_scan_budget_ps {mode} {

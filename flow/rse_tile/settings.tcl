@@ -248,7 +248,7 @@ set trunk_pad_delay_ps 24
 set trunk_pad_rounds 5
 # load of a local tree at its tap, for the trunk built alone
 set trunk_alone_load_ff 20
-set trunk_alone_period 1111
+set trunk_alone_period 1000
 
 # local trees under the taps
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
