@@ -39,7 +39,8 @@ flow_timing_after_tree
 flow_check_constraints $report_dir/clock_constraints.txt
 
 # repair at both corners
-set hold_margin 10
+# Hold inside a walker reads a few ps worse in the tile's flat timing than alone, and the tile wants +10 ps there.
+set hold_margin 14
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap

@@ -18,7 +18,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 # repair on global routes
-set hold_margin 10
+# Hold inside a walker reads a few ps worse in the tile's flat timing than alone, and the tile wants +10 ps there.
+set hold_margin 14
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
