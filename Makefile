@@ -45,7 +45,6 @@ DESIGNS :=
 -include scripts/checks.mk
 -include scripts/handoff.mk
 -include scripts/handoff_files.mk
--include eco/rules.mk
 
 macro_lefs = $(foreach m,$($(1)_MACROS),$(KIT_LEF_DIR)/$(m).lef) $($(1)_MACRO_LEFS)
 macro_libs = $(foreach m,$($(1)_MACROS),$(KIT_LIB_DIR)/$(m).lib) $($(1)_MACRO_LIBS)
@@ -184,6 +183,23 @@ check-floorplan-%: place-%
 
 ci-flow: place-rse_walker check-floorplan-rse_walker equiv-rse_walker equiv-placed-rse_walker check-floorplan-rse_tile
 
+# The bench as release 1.2 signed it off: the locked testbench with the bench
+# patch of eco/ applied, in the build folder, made again whenever the patch or
+# a source changes
+BENCH_SRC = $(BUILD)/bench
+BENCH_PATCH = eco/bench.patch
+bench_files = $(shell find tb -type f | sort)
+
+bench-sources:
+	@mkdir -p $(BENCH_SRC)
+	@$(call if_changed,$(BENCH_SRC)/sources.stamp,$(BENCH_PATCH) $(bench_files),,\
+	  echo "patched bench in $(BENCH_SRC)"; \
+	  rm -rf $(BENCH_SRC)/tb; cp -r tb $(BENCH_SRC)/; \
+	  patch -d $(BENCH_SRC) -p1 --batch --forward --no-backup-if-mismatch < $(BENCH_PATCH) > $(BENCH_SRC)/bench.patch.log \
+	    || { cat $(BENCH_SRC)/bench.patch.log; exit 1; },$(BENCH_SRC)/tb/rse_tile_tb.sv)
+
+.PHONY: bench-sources
+
 # CI: the model's tests, each level's bench and mutants, the walker flow
 # through placement, and each level's constraints held early to its limits
 SIGNOFF ?= signoff
@@ -194,32 +210,23 @@ CI_OUT   = $(BUILD)/ci
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests $(addprefix --ignore=,$(CHECK_TESTS))
 
-# The tile's configuration reads the patched RTL and bench.
-ci-function-rse_tile: eco-sources
-
-ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$*_function
-
-# patched walker with its mutants
-ci-eco: eco-sources
-	$(SIGNOFF) run signoff/rse_walker_eco.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/rse_walker_eco_function
+ci-function-%: bench-sources
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/$*_function
 
 ci-early-rse_walker: place-rse_walker
 	$(SIGNOFF) run signoff/rse_walker.toml --early $(BUILD)/rse_walker/placed.def --out $(CI_OUT)/rse_walker_early
 
-ci-early-rse_tile: views-rse_walker_eco synth-rse_tile
+ci-early-rse_tile: views-rse_walker synth-rse_tile
 	$(SIGNOFF) run signoff/rse_tile.toml --early $(BUILD)/rse_tile/synth.v --out $(CI_OUT)/rse_tile_early
 
-ci: tools-check ci-model ci-function-rse_walker ci-function-rse_tile ci-eco ci-flow ci-early-rse_walker ci-early-rse_tile ci-checks
+ci: tools-check ci-model ci-function-rse_walker ci-function-rse_tile ci-flow ci-early-rse_walker ci-early-rse_tile ci-checks
 
-# Sign-off, outside CI, one level at a time: release 1.1's walker, then
-# release 1.2's ECO on it, then release 1.3's top around the ECO'd walker,
-# then the own checks. The tile's run reads the ECO walker's verdict and power.
+# Sign-off, outside CI, one level at a time: the walker, then the top around
+# it, then the own checks. The tile's run reads the walker's verdict and power.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
-signoff: tools-check python-check gds-rse_walker gds-rse_walker_eco views-rse_walker_eco gds-rse_tile power-sources-rse_tile
+signoff: tools-check python-check bench-sources gds-rse_walker views-rse_walker gds-rse_tile power-sources-rse_tile
 	$(SIGNOFF) run signoff/rse_walker.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/rse_walker_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/rse_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k own-checks
 
@@ -235,16 +242,15 @@ python-check:
 	@$(GDS_PYTHON) -c 'import klayout.db' 2> /dev/null \
 	  || { echo "missing Python module klayout.db in $(GDS_PYTHON) (see README.rst, Using it)"; exit 1; }
 	@command -v $(SIGNOFF) > /dev/null || { echo "missing command: $(SIGNOFF)"; exit 1; }
-	@command -v patch > /dev/null || { echo "missing command: patch, which makes the ECO's sources"; exit 1; }
+	@command -v patch > /dev/null || { echo "missing command: patch, which makes the patched bench"; exit 1; }
 	@echo "Python modules present: $(PYTHON_MODULES) klayout.db; sign-off command $(SIGNOFF)"
 
 help:
 	@echo "targets: synth-NAME floorplan-NAME place-NAME clock-NAME route-NAME finish-NAME gds-NAME"
 	@echo "         views-NAME equiv-NAME equiv-placed-NAME check-floorplan-NAME ci-flow ci signoff"
-	@echo "walker:  eco-sources finish-rse_walker_eco gds-rse_walker_eco views-rse_walker_eco (release 1.2's ECO)"
+	@echo "bench:   bench-sources (release 1.2's bench patch on tb/), equiv-fold (the claim logic's fold into rtl/)"
 	@echo "checks:  own-checks ci-checks check-fourstate-NAME check-scan-NAME check-slvt check-channels check-ir flat-timing"
-	@echo "         (NAME_eco for the patched RTL or release 1.2's walker)"
-	@echo "hand-off: make handoff (release 1.3; release 1.1 and 1.2 are rebuilt from their own commits)"
+	@echo "hand-off: make handoff (release 2.0; releases 1.1 to 1.3 are rebuilt from their own commits)"
 	@echo "designs: $(DESIGNS)   THREADS=$(THREADS)"
 
-.PHONY: ci ci-flow ci-model ci-eco signoff python-check help
+.PHONY: ci ci-flow ci-model signoff python-check help

@@ -36,15 +36,16 @@
   "bench": {
     "top": "rse_tile_tb",
     "files": [
-      "tb/models/ICGx1_ASAP7_75t_R.sv",
-      "tb/rse_tb_case.sv",
-      "tb/rse_tb_line_store.sv",
-      "tb/rse_tb_axi_memory.sv",
-      "tb/rse_tile_tb.sv"
+      "build/bench/tb/models/ICGx1_ASAP7_75t_R.sv",
+      "build/bench/tb/rse_tb_case.sv",
+      "build/bench/tb/rse_tb_line_store.sv",
+      "build/bench/tb/rse_tb_axi_memory.sv",
+      "build/bench/tb/rse_tile_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "eco/cases"
     ],
     "seconds": 30,
     "plusargs": [
@@ -57,7 +58,8 @@
       "+test=regs +case=idwrap",
       "+test=rst +case=idwrap +verilator+rand+reset+2 +verilator+seed+3",
       "+test=hrst +case=idwrap +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=bothrst +case=idwrap +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=bothrst +case=idwrap +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=fair +case=eco/cases/fair +ctx_limit=6"
     ]
   },
   "spec": "doc/specification.rst",

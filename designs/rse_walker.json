@@ -23,14 +23,15 @@
   "bench": {
     "top": "rse_walker_tb",
     "files": [
-      "tb/models/ICGx1_ASAP7_75t_R.sv",
-      "tb/rse_tb_case.sv",
-      "tb/rse_tb_line_store.sv",
-      "tb/rse_walker_tb.sv"
+      "build/bench/tb/models/ICGx1_ASAP7_75t_R.sv",
+      "build/bench/tb/rse_tb_case.sv",
+      "build/bench/tb/rse_tb_line_store.sv",
+      "build/bench/tb/rse_walker_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "eco/cases"
     ],
     "seconds": 5,
     "plusargs": [
@@ -39,7 +40,13 @@
       "+test=small +case=medium",
       "+test=edges +case=edges",
       "+test=credit +case=small",
-      "+test=reset +case=small +verilator+rand+reset+2 +verilator+seed+6"
+      "+test=reset +case=small +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=fair +case=eco/cases/fair +ctx_limit=6",
+      "+test=fair +case=eco/cases/fair +ctx_limit=16",
+      "+test=fair +case=eco/cases/fair +ctx_limit=32",
+      "+test=claims +case=medium",
+      "+test=records +case=eco/cases/records",
+      "+test=batches +case=eco/cases/batches +ctx_limit=15"
     ]
   },
   "spec": "doc/specification.rst",

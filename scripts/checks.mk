@@ -20,24 +20,16 @@ selftest_verdict = if grep -q '^$(2) FAIL' $(1); then echo "self-test: $$(grep -
 # simulation models of the macros and the clock gate
 SIM_MODELS = rtl/macros/fakeram7_64x256.sv rtl/macros/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
 
-# A check named NAME_eco runs on release 1.2's walker or on the patched RTL,
-# with the bench or chains of the level NAME.
-level_of = $(patsubst %_eco,%,$(1))
-
-# four-state reset from X, on release 1.1's RTL or on the patched copy
+# four-state reset from X on the RTL
 fourstate_sources_rse_walker = $(rse_walker_RTL)
 fourstate_sources_rse_tile = $(rse_walker_RTL) $(filter-out $(rse_walker_RTL),$(rse_tile_RTL))
-fourstate_sources_rse_walker_eco = $(rse_walker_eco_RTL)
-fourstate_sources_rse_tile_eco = $(rse_walker_eco_RTL) $(addprefix $(ECO_SRC)/,$(filter-out $(rse_walker_RTL),$(rse_tile_RTL)))
 FOURSTATE_ARGS ?=
 FOURSTATE_TAG ?=
 
-check-fourstate-rse_walker_eco check-fourstate-rse_tile_eco: eco-sources
-
 check-fourstate-%:
 	@mkdir -p $(CHECKS)
-	@status=0; $(call fourstate_run,$(call level_of,$*)_fourstate,$(CHECKS)/fourstate_$*$(FOURSTATE_TAG).log,\
-	  $(fourstate_sources_$*) $(SIM_MODELS) tests/fourstate/$(call level_of,$*)_fourstate.sv $(FOURSTATE_ARGS)) || status=$$?; \
+	@status=0; $(call fourstate_run,$*_fourstate,$(CHECKS)/fourstate_$*$(FOURSTATE_TAG).log,\
+	  $(fourstate_sources_$*) $(SIM_MODELS) tests/fourstate/$*_fourstate.sv $(FOURSTATE_ARGS)) || status=$$?; \
 	  $(call check_verdict,$(CHECKS)/fourstate_$*$(FOURSTATE_TAG).log,FOURSTATE)
 
 selftest-fourstate-%:
@@ -55,10 +47,7 @@ scan_blocks_rse_tile = --block-chains $(rse_tile_WALKER)/scan_chains.tsv --block
 scan_chain_file = $(or $(scan_chains_$(1)),$(BUILD)/$(1)/scan_chains.tsv)
 scan_chains_rse_tile = $(BUILD)/rse_tile/scan_chains_tree.tsv
 scan_break_rse_tile = --chain 33
-# release 1.2's walker alone: its final netlist and restitched chains
-scan_folder = $(or $(scan_folder_$(1)),$(BUILD)/$(1))
-scan_folder_rse_walker_eco = $(ECO_WALKER)
-check-scan-rse_walker_eco selftest-scan-rse_walker_eco: scan_chains_rse_walker = $(ECO_WALKER)/scan_chains.tsv
+scan_folder = $(BUILD)/$(1)
 
 # Cell models come from the slow Liberty files, whose functions every corner shares.
 $(CHECKS)/cell_models.v: $(SLOW_LIBS)
@@ -74,15 +63,15 @@ scan_run = test -f $(2) || { echo "SCAN FAIL: there is no netlist $(2)"; exit 1;
   status=0; $(call netlist_run,scan_shift_tb,$(3)/sim.log,$(3)/files.f) || status=$$?
 
 check-scan-%: $(CHECKS)/cell_models.v
-	@$(call scan_run,$(call level_of,$*),$(call scan_folder,$*)/$(SCAN_STAGE).v,$(CHECKS)/scan_$*); \
+	@$(call scan_run,$*,$(call scan_folder,$*)/$(SCAN_STAGE).v,$(CHECKS)/scan_$*); \
 	  $(call check_verdict,$(CHECKS)/scan_$*/sim.log,SCAN)
 
 # The copy's chain 1 (the tile's 33) has one flop's scan input tied low.
 selftest-scan-%: $(CHECKS)/cell_models.v
 	@mkdir -p $(CHECKS)/scan_$*_broken
 	@$(PYTHON) tests/scan/break_chain.py --netlist $(call scan_folder,$*)/$(SCAN_STAGE).v \
-	  --chains $(call scan_chain_file,$(call level_of,$*)) $(scan_break_$(call level_of,$*)) --out $(CHECKS)/scan_$*_broken/netlist.v
-	@$(call scan_run,$(call level_of,$*),$(CHECKS)/scan_$*_broken/netlist.v,$(CHECKS)/scan_$*_broken) > /dev/null; \
+	  --chains $(call scan_chain_file,$*) $(scan_break_$*) --out $(CHECKS)/scan_$*_broken/netlist.v
+	@$(call scan_run,$*,$(CHECKS)/scan_$*_broken/netlist.v,$(CHECKS)/scan_$*_broken) > /dev/null; \
 	  $(call selftest_verdict,$(CHECKS)/scan_$*_broken/sim.log,SCAN)
 
 # SLVT share of each level and of the whole tile
@@ -98,7 +87,7 @@ check-channels:
 	  --lef $(CELL_LEFS) $(call macro_lefs,rse_tile) --max-width 12 --max-density 60
 
 # static drop of both levels added per rail
-IR_REPORTS ?= rse_walker_eco=$(BUILD)/signoff/rse_walker_eco/report.json rse_tile=$(BUILD)/signoff/rse_tile/report.json
+IR_REPORTS ?= rse_walker=$(BUILD)/signoff/rse_walker/report.json rse_tile=$(BUILD)/signoff/rse_tile/report.json
 check-ir:
 	$(PYTHON) scripts/check_ir_sum.py --report $(IR_REPORTS) --rails VDD VSS --max-sum 3
 
@@ -140,13 +129,11 @@ CHECK_TESTS = tests/test_checks.py tests/test_clock_checks.py tests/test_trunk_c
 selftest-scripts:
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(CHECK_TESTS)
 
-# The cheap checks go into CI, and all of them into sign-off. Release 1.3's
-# RTL is the patched copy, and its top holds release 1.2's walker. The walker's
-# floorplan check reads release 1.1's placement, which the ECO keeps.
-ci-checks: selftest-scripts check-fourstate-rse_walker_eco check-fourstate-rse_tile_eco \
-  selftest-fourstate-rse_walker_eco selftest-fourstate-rse_tile_eco
+# The cheap checks go into CI, and all of them into sign-off.
+ci-checks: selftest-scripts check-fourstate-rse_walker check-fourstate-rse_tile \
+  selftest-fourstate-rse_walker selftest-fourstate-rse_tile
 
-own-checks: ci-checks check-scan-rse_walker_eco selftest-scan-rse_walker_eco check-scan-rse_tile selftest-scan-rse_tile \
+own-checks: ci-checks check-scan-rse_walker selftest-scan-rse_walker check-scan-rse_tile selftest-scan-rse_tile \
   check-slvt check-floorplan-rse_walker check-floorplan-rse_tile check-channels check-ir flat-timing
 
 .PHONY: check-slvt check-channels check-ir flat-timing selftest-scripts ci-checks own-checks

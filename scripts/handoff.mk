@@ -10,16 +10,16 @@ HANDOFF_WORK = $(HANDOFF)/work
 # of the flow, whose stamps would rebuild a level after any edit of its
 # scripts. Run make gds-NAME and views-NAME first.
 
-# Release 1.3 is the top laid out around release 1.2's ECO'd walker, whose
-# final files lie in a folder of their own. Earlier releases are rebuilt from
-# their own commits, whose make handoff delivers them.
-RELEASE ?= 1.3
+# Release 2.0 is the walker built from rtl/ and the top around it. Earlier
+# releases are rebuilt from their own commits, whose make handoff delivers them.
+RELEASE ?= 2.0
 release_commit_1.1 = bab5113
 release_commit_1.2 = 6e0f68d
+release_commit_1.3 = 37d8bf3
 HANDOFF_WALKER = $(rse_tile_WALKER)
 HANDOFF_WALKER_LEF ?= $(HANDOFF_WALKER)/rse_walker.lef
 
-# A level's final files. The walker's floorplan is release 1.1's, which its ECO keeps.
+# a level's final files
 handoff_from = $(if $(filter rse_walker,$(1)),$(HANDOFF_WALKER),$(BUILD)/$(1))
 handoff_gds = $(call handoff_from,$(1))/final.gds
 
@@ -181,9 +181,9 @@ handoff-clean:
 
 handoff-release:
 	@case "$(RELEASE)" in \
-	  1.3) echo "hand-off of release 1.3, walker from $(HANDOFF_WALKER)";; \
-	  1.1|1.2) echo "hand-off: release $(RELEASE) is rebuilt from its own commit: check out $(release_commit_$(RELEASE)), then run make signoff and make handoff there"; exit 1;; \
-	  *) echo "hand-off: RELEASE is 1.3, not $(RELEASE)"; exit 1;; \
+	  2.0) echo "hand-off of release 2.0, walker from $(HANDOFF_WALKER)";; \
+	  1.1|1.2|1.3) echo "hand-off: release $(RELEASE) is rebuilt from its own commit: check out $(release_commit_$(RELEASE)), then run make signoff and make handoff there"; exit 1;; \
+	  *) echo "hand-off: RELEASE is 2.0, not $(RELEASE)"; exit 1;; \
 	esac
 
 handoff: handoff-release handoff-clean $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))

@@ -782,7 +782,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gaps-x", type=float, nargs=4, default=[6.048, 5.400, 11.880, 1.080])
     parser.add_argument("--gaps-y", type=float, nargs=4, default=[6.210, 11.880, 11.880, 11.880])
-    parser.add_argument("--walker-lef", default="build/rse_walker_eco/rse_walker.lef")
+    parser.add_argument("--walker-lef", default="build/rse_walker/rse_walker.lef")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
     parser.add_argument("--tech-lef")
     parser.add_argument("--cell-lef")

@@ -424,7 +424,7 @@ def test_tile_floorplan_passes_on_placed_tile(tmp_path):
     build = ROOT / "build"
     kit = Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms/asap7/lef"
     inputs = [build / "rse_tile/placed.def", build / "rse_tile/scan_chains.tsv",
-              build / "rse_walker_eco/rse_walker.lef", build / "rse_walker_eco/scan_chains.tsv",
+              build / "rse_walker/rse_walker.lef", build / "rse_walker/scan_chains.tsv",
               kit / "asap7_tech_1x_201209.lef", build / "rse_tile/trunk_plan.tsv"]
     if all(path.exists() for path in inputs):
         words = ["--def", inputs[0], "--chains", inputs[1], "--walker-chains", inputs[3], "--trunk-plan", inputs[5],
@@ -568,7 +568,7 @@ def test_channels_fail_without_rows(tmp_path):
 
 def test_wire_demand_fails_on_narrow_channel_and_over_v2():
     platform = os.environ.get("PLATFORM_DIR") or str(Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms/asap7")
-    words = ["--walker-lef", ROOT / "build/rse_walker_eco/rse_walker.lef", "--platform", platform]
+    words = ["--walker-lef", ROOT / "build/rse_walker/rse_walker.lef", "--platform", platform]
 
     status, output = run("wire_demand.py", *words, "--gaps-y", 6.210, 6.0, 11.880, 11.880)
     assert status == 1, output

@@ -219,7 +219,7 @@ def test_trunk_fails_without_plan_option(tmp_path):
 def wire_words():
     platform = os.environ.get("PLATFORM_DIR") or str(Path(os.environ.get("FLOW_HOME", "/nonexistent"))
                                                      / "platforms/asap7")
-    return ["--walker-lef", ROOT / "build/rse_walker_eco/rse_walker.lef", "--platform", platform, "--trunk"]
+    return ["--walker-lef", ROOT / "build/rse_walker/rse_walker.lef", "--platform", platform, "--trunk"]
 
 
 def test_wire_demand_counts_trunk():

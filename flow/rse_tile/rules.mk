@@ -9,13 +9,12 @@ rse_tile_SDC_FILES = $(rse_tile_SDC) constraints/rse_walker_budgets.tcl constrai
 # scripts that the tile's stages run
 rse_tile_FLOW_SCRIPTS = scripts/check_channels.py
 
-# The walker is release 1.2's ECO on release 1.1's routed walker
-# (eco/rules.mk), with its abstract, timing views and layout.
-rse_tile_WALKER ?= $(BUILD)/rse_walker_eco
+# the walker's abstract, timing views and layout
+rse_tile_WALKER ?= $(BUILD)/rse_walker
 rse_tile_MACRO_LEFS = $(rse_tile_WALKER)/rse_walker.lef
 rse_tile_MACRO_LIBS = $(rse_tile_WALKER)/rse_walker_slow.lib
-synth-rse_tile: views-rse_walker_eco
-gds-rse_tile: gds-rse_walker_eco
+synth-rse_tile: views-rse_walker
+gds-rse_tile: gds-rse_walker
 
 # placement pictures for the run records, the second with every cell drawn
 runs/rse_tile_place.png: place-rse_tile
