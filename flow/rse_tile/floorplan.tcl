@@ -147,23 +147,24 @@ trunk_reserve [trunk_frame] [flow_env RESULT_DIR]/trunk_plan.tsv
 place_notch_pins [ports_matching {axi_rvalid axi_rready axi_rid* axi_rresp* axi_rlast axi_rdata*}] horizontal $r_pin_layers
 place_notch_pins [ports_matching {axi_arvalid axi_arready axi_arid* axi_araddr* axi_arlen* axi_arsize* axi_arburst*}] vertical $ar_pin_layers
 
-# west and south pins
-set channel_a_y [expr {[lindex $row_y 0] + $walker_height + [lindex $gaps_y 1] / 2.0}]
-set command_y [expr {[lindex $row_y $command_row] + $walker_height / 2.0}]
-set vertical_channel_x [expr {[lindex $column_x 2] - [lindex $gaps_x 2] / 2.0}]
-set span [expr {$command_span / 2.0}]
-set_io_pin_constraint -pin_names [ports_matching $command_pins] \
-  -region [format "left:%.3f-%.3f" [expr {$command_y - $span}] [expr {$command_y + $span}]]
-set span [expr {$west_span / 2.0}]
-set_io_pin_constraint -pin_names [ports_matching $result_pins] \
-  -region [format "left:%.3f-%.3f" [expr {$channel_a_y - $span}] [expr {$channel_a_y + $span}]]
-set span [expr {$test_span / 2.0}]
-set_io_pin_constraint -pin_names [ports_matching $test_pins] \
-  -region [format "bottom:%.3f-%.3f" [expr {$vertical_channel_x - $span}] [expr {$vertical_channel_x + $span}]]
-set ahb_start [expr {$vertical_channel_x + $span + 1.0}]
-set_io_pin_constraint -pin_names [ports_matching $ahb_pins] \
-  -region [format "bottom:%.3f-%.3f" $ahb_start [expr {$ahb_start + $ahb_span}]]
-place_pins -hor_layers $west_pin_layers -ver_layers $south_pin_layers -min_distance $pin_tracks -min_distance_in_tracks
+# west and south pins from the pin file
+set pin_rows [open $pin_file]
+set placed_from_file 0
+while {[gets $pin_rows line] >= 0} {
+  if {[string match "#*" $line] || [string match "pin,*" $line]} {
+    continue
+  }
+  lassign [split $line ,] port direction layer edge offset gap x y
+  if {$edge ni $pin_file_edges} {
+    continue
+  }
+  flow_require {[$block findBTerm $port] ne "NULL"} "pin file names $port, which the netlist does not have"
+  place_pin -pin_name $port -layer $layer -location [list $x $y]
+  incr placed_from_file
+}
+close $pin_rows
+flow_require {$placed_from_file > 0} "no west or south pin in $pin_file"
+puts "floorplan: $placed_from_file west and south pins placed from $pin_file"
 
 set unplaced 0
 foreach term [$block getBTerms] {

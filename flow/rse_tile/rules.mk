@@ -6,8 +6,8 @@ rse_tile_SDC ?= constraints/rse_tile.sdc
 rse_tile_SDC_FILES = $(rse_tile_SDC) constraints/rse_walker_budgets.tcl constraints/rse_derates.tcl \
   constraints/rse_tile_interfaces.tcl constraints/rse_tile_crossings.tcl
 
-# scripts that the tile's stages run
-rse_tile_FLOW_SCRIPTS = scripts/check_channels.py
+# scripts and files that the tile's stages read
+rse_tile_FLOW_SCRIPTS = scripts/check_channels.py handoff/rse_tile_pins.csv
 
 # the walker's abstract, timing views and layout
 rse_tile_WALKER ?= $(BUILD)/rse_walker

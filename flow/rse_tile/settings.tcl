@@ -93,6 +93,11 @@ set command_span 96.0
 set ahb_span 40.0
 set test_span 12.0
 
+# The west and south pins stand where release 1.3's layout put them, row for row from its pin file, so that
+# no later layout moves them. The spans above still bound them in the floorplan check.
+set pin_file handoff/rse_tile_pins.csv
+set pin_file_edges {west south}
+
 # taps
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
