@@ -861,8 +861,9 @@ Results of the release 1.2 review
 ---------------------------------
 
 Each row's test or run, as the runs of release 1.2 left it (run records
-"Walker: release 1.2, fair record credits as an ECO" and the README's
-release 1.2 table; closing run Z at the commit that the README names).
+"Walker: release 1.2, fair record credits as an ECO" and "Releases",
+section "Release 1.2"; closing run Z at the commit that the README's
+release table names).
 
 .. list-table::
    :header-rows: 1

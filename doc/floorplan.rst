@@ -53,8 +53,9 @@ the inner corner".
 The figures on this page come from the release 1.1 layout (commit bab5113),
 built by the flow in ``flow/rse_tile`` through the GDS with the walker's
 views from its final database. The flow is deterministic, so the closing run
-of that commit builds the same layout. The tile's sign-off figures are given
-in the README's targets table.
+of that commit builds the same layout. The tile's sign-off figures for it are
+given in "Releases", section "Release 1.1", and those of the release that
+stands in the README's targets table.
 
 Main sizes
 ----------
@@ -444,8 +445,8 @@ strap of the tile count.
 Sign-off's drop analysis of run V, on the layout before the last ECO change,
 read 1.328% on VDD at u_walker_6 (70.0, 360.1) um and 1.267% on VSS at
 u_walker_2 (350.8, 72.2) um, against the tile's 2%. The restated map
-therefore needs no new bump. The closing run's figures are in the README's
-targets table.
+therefore needs no new bump. The closing run's figures are in
+"Releases", section "Release 1.1".
 
 The drop analyses of the placement and finish stages (slow corner, 0.63 V,
 an input activity of 0.1 and each walker as a load of its sign-off power,
@@ -984,7 +985,7 @@ What was run and what is open
 - The release 1.1 layout ran through every stage of the flow to the GDS on a
   development build of commit bab5113. Its closing run, from a clean clone of
   the same commit, is still running, and the tile's sign-off figures (timing,
-  power, drop, DRC and LVS) are those of the README's targets table.
+  power, drop, DRC and LVS) are those of "Releases", section "Release 1.1".
 - Run V, a whole sign-off of the layout before the last ECO change, gave the
   drop figures that settled the bump map.
 - Every gap is at most 11.880 um, and the densest, V2 beside W7 and the hub at

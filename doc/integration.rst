@@ -17,7 +17,9 @@ south-west corner of the die.
 
 Each figure below that depends on the layout comes from the release 1.1
 layout (commit bab5113), which the closing run of that commit builds again.
-The sign-off figures of the tile are given in the README's targets table.
+The sign-off figures of that layout are given in "Releases", section
+"Release 1.1", and those of the release that stands in the README's targets
+table.
 
 Pins
 ----
@@ -287,8 +289,8 @@ release 1.1 layout before its last ECO change, read 1.328% on VDD at
 u_walker_6 (70.0, 360.1) um and 1.267% on VSS at u_walker_2 (350.8, 72.2) um,
 against the tile's 2%, so the map above needs no new bump. With the walker's
 own 0.23% and 0.25% the sums are 1.56% and 1.52%, against the 3% per rail.
-The tile's power and the closing run's drop are in the README's targets
-table.
+The tile's power and the closing run's drop are in "Releases", section
+"Release 1.1".
 
 Test
 ----
@@ -398,7 +400,7 @@ not apply in a clean clone, because the lock file lies outside the repository,
 and ``signoff lock`` in the working tree passes. The tile of release 1.1 is
 signed off by its closing run, from a clean clone of commit bab5113, and its
 figures (timing in both modes, power, drop, DRC, LVS and flat timing across
-both levels) are in the README's targets table.
+both levels) are in "Releases", section "Release 1.1".
 
 The kit has no LVS deck, so LVS traces the metal and vias of the GDS to the
 pins of the cells and extracts no device. The inside of the walker is checked
@@ -414,7 +416,7 @@ What is open
 ------------
 
 - The closing run of release 1.1 is still running. Its sign-off figures go
-  into the README's targets table.
+  into "Releases", section "Release 1.1".
 - Sign-off's DRC checks a sample of windows, and LVS traces metal only.
 - The SRAM macros have no layout and typical-only timing models.
 - The mean clock arrivals of release 1.1, which the chip's clock tree needs,

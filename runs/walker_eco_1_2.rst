@@ -76,7 +76,7 @@ Figures
 Release 1.1 is run W. Release 1.2's are run X (whole sign-off of the first
 ECO, without the scan-link buffers) and run Y (``frozen``, ``equiv``,
 ``slack`` and ``electrical`` after the buffers were added); the closing run's
-figures are in the README.
+figures are in "Releases", section "Release 1.2".
 
 .. list-table::
    :header-rows: 1
