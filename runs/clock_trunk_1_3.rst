@@ -635,14 +635,85 @@ The goals missed, with their causes:
 - Power at most 254.6 mW: about 830 more hold buffers than release 1.2
   and the padding buffers of the local trees; 256.0 mW.
 
+Hold cells by class
+~~~~~~~~~~~~~~~~~~~
+
+``make hold-classes`` (``scripts/hold_classes.py``) reads the top's final
+DEF and classes every hold cell by name and by what its chain connects.
+Repair's own cells (``holdN``) are classed by the driver and the loads
+behind their chain, and the ECO's port hold buffers by the port they carry
+in their name (``PORT_holdN`` before an output, ``PORT_in_holdN`` after an
+input). A cell whose name is already in the clock or route stage's DEF is
+counted there as well. On closing run 3's final DEF it finds the 8,053 cells
+of repair and the 108 of the ECO that the goal row gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Final
+     - After the clock stage
+     - After the route stage
+   * - repair, AXI inputs
+     - 3,554
+     - 3,554
+     - 3,554
+   * - repair, command inputs
+     - 1,819
+     - 1,466
+     - 1,466
+   * - repair, other inputs (``res_ready``)
+     - 5
+     - 4
+     - 4
+   * - repair, scan links
+     - 30
+     - 21
+     - 25
+   * - repair, walker-to-bank
+     - 405
+     - 284
+     - 405
+   * - repair, other
+     - 2,240
+     - 844
+     - 1,963
+   * - ECO, after input ports
+     - 0
+     - 0
+     - 0
+   * - ECO, before output ports
+     - 108
+     - 0
+     - 0
+   * - all
+     - 8,161
+     - 6,173
+     - 7,417
+
+The input ports carry 5,378 of repair's cells. Every AXI input buffer and
+1,466 of the command inputs' were put in at the clock stage, which repairs
+those inputs against a lower minimum input delay for flat timing's
+reference; the other 353 on the command inputs came from the ECO's repair.
+The split of the old count matches: scan links 30, AXI inputs 3,554,
+command inputs 1,819, walker-to-bank 405 and other 2,245 (now 2,240 and the
+5 on ``res_ready``).
+
+Of the top's 54,168 cells without taps, fillers and walkers, 21,312 come
+from synthesis and scan, 16,825 from timing repair, 8,161 are hold cells,
+5,083 come from slew and length repair, 1,224 are port buffers and the
+constant outputs' buffers and ties, 811 belong to the clock tree, 497 are
+trunk buffers, taps and pads, and 255 are remapped.
+
 What failed or went unchecked
 -----------------------------
 
 - Runs E1 to E3 routed clean but missed the goals; sign-off ran first on E3
   (``--only``) and in full only in the closing runs.
-- The hold-cell count by class (``scripts/hold_classes.py``) counts the
-  cells that repair names ``hold``; the ECO's port hold buffers (108 in
-  closing run 3) are counted apart, from their names in the routed netlist.
+- The hold-cell count by class (``scripts/hold_classes.py``) counted the
+  cells that repair names ``hold`` in the routed netlist, and the ECO's port
+  hold buffers (108 in closing run 3) apart, from their names. It now reads
+  the final DEF and counts both, by class (section "Hold cells by class").
 - Placement with release 1.2's walker views reads -11 ps of setup at SS with
   ideal clocks, where release 1.1's top placed at +21 ps.
 - ``hclk`` has no rule that keeps it away from the trunk; in E1 it couples

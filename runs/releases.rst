@@ -163,7 +163,9 @@ Open items at release 1.3
   placement and budget files are unchanged.
 - The count of hold cells by class (``scripts/hold_classes.py``) counts only
   the cells that repair names ``hold``; the ECO's port hold buffers are
-  counted from their names apart.
+  counted from their names apart. After the release the script counts every
+  hold cell by class in one report (run record "Release 1.3: the top's clock
+  trunk", section "Hold cells by class").
 - The project's port-register skew in flat timing (walker pins against the
   registers across them, limit 100 ps) is not the measure of sign-off's
   ``clocks`` check (registers on port paths against the mean arrival, at

@@ -125,7 +125,7 @@ flat-timing:
 	done; done; exit $$failed
 
 # self-tests of the checks' scripts on bad inputs
-CHECK_TESTS = tests/test_checks.py tests/test_clock_checks.py tests/test_trunk_checks.py
+CHECK_TESTS = tests/test_checks.py tests/test_clock_checks.py tests/test_trunk_checks.py tests/test_hold_classes.py
 selftest-scripts:
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(CHECK_TESTS)
 
@@ -146,6 +146,15 @@ check-floorplan-rse_tile: place-rse_tile
 	  --trunk-plan $(BUILD)/rse_tile/trunk_plan.tsv --lef $(CELL_LEFS) $(call macro_lefs,rse_tile)
 
 .PHONY: check-floorplan-rse_tile
+
+# Hold cells of the final top by class, with those already there after the
+# clock and route stages, and every cell by kind. A report, with no limit.
+hold-classes: finish-rse_tile
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/hold_classes.py --def $(BUILD)/rse_tile/final.def \
+	  --earlier clock=$(BUILD)/rse_tile/clocked.def route=$(BUILD)/rse_tile/routed.def | tee $(CHECKS)/hold_classes.txt
+
+.PHONY: hold-classes
 
 # Router usage per layer in channel A and V2 of the routed tile, for the
 # wire-demand document; it reads a copy of the database
