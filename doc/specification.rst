@@ -12,8 +12,9 @@ scan ended.
 Eight walkers do the walking, each with its own scan contexts, SRAMs and
 pipeline. The top level holds the AXI4 read port towards the memory controller,
 the scan command and result ports, the AHB-Lite register port, and the logic
-that joins them to the walkers. The core clock ``clk`` runs at 900 MHz, which
-is the DDR5-7200 channel's line rate of one 64-byte line per cycle.
+that joins them to the walkers. From release 2.0 the core clock ``clk`` runs
+at 1.0 GHz, the line rate of a DDR5-8000 channel, so the tile takes one 64-byte
+line per cycle (section "Clocks").
 
 Ports and registers are listed in the Interface page. The floorplan, clocking
 and the main sizes are in the Floorplan and clocking page.
@@ -370,6 +371,41 @@ the previous cycle waits one cycle in that register, and ``axi_rready`` is 0 in
 the cycle after such a beat is accepted, so no beat arrives while it waits. The walker
 arbiter never grants one walker in two consecutive cycles, so in-order returns
 do not wait.
+
+Clocks
+------
+
+Release 2.0 is the tile's DDR5-8000 grade. That channel moves 64 GB/s, one
+64-byte line every 1.0 ns, so ``clk`` runs at 1.0 GHz (1.0 ns) in ``func``
+mode at both levels, in the walker and in the top. Releases 1.0 to 1.3 ran it
+at 900 MHz (1.111 ns), the line rate of DDR5-7200. ``hclk`` stays at 300 MHz
+(3.333 ns), asynchronous to ``clk``, and both clocks shift at 100 MHz (10 ns)
+in ``shift`` mode.
+
+What this page gives in cycles stays in cycles. The R bound of 5 cycles and
+the AR bound of 4 cycles plus stalls (section "Fixed latencies"), one visit
+every 16 cycles for a walker and every 2.0 cycles for the tile, and the
+fairness bound (section "Result fairness") are unchanged, and so are the reset
+lengths. At 1.0 GHz the tile therefore retires one visit in every 2.0 ns.
+
+What is given in picoseconds stays in picoseconds. The neighbours' input and
+output delays at the tile's pins, the clock uncertainty of 33 ps for setup and
+8 ps for hold, the 5% derates and the limit of 100 ps on skew at port
+registers across the hierarchy do not scale with the clock. Every port path
+of the tile and of the walkers therefore has 111 ps less inside than at
+900 MHz. The Floorplan and clocking page derives the budgets at 1.0 ns
+(section "Release 2.0 at 1.0 GHz").
+
+Sign-off holds every register on a port path within 5% of the period of the
+mean clock arrival at each corner. That is 50 ps at 1.0 ns, where it was
+55.55 ps at 900 MHz.
+
+A layout signed off at 1.0 ns also meets 1.111 ns. Every setup slack grows by
+exactly 111 ps, because the I/O delays and the uncertainty stay as they are,
+and neither hold nor shift timing depends on the core period. The bounds on
+the ``rst_n`` input and on the ``hclk`` crossing are one core period, so they
+are tighter at 1.0 ns than at 1.111 ns. Release 2.0 therefore serves both
+channel grades and replaces release 1.3.
 
 Resets
 ------
