@@ -30,7 +30,7 @@ Clocks, resets and test (south edge)
    * - ``clk``
      - in
      - 1
-     - core clock, 900 MHz (``func``), 100 MHz (``shift``)
+     - core clock, 1.0 GHz (``func``), 100 MHz (``shift``)
    * - ``hclk``
      - in
      - 1
@@ -267,9 +267,14 @@ defined, and burst and protection signals are not ports.
      - read data
 
 Each access crosses to ``clk`` through a four-phase request and acknowledge and
-back. At 900 MHz and 300 MHz a read takes six or seven ``hclk`` wait states and
-a write one more. An access with ``ahb_hsize`` other than 2 ends with ERROR
-and has no effect. IDLE and BUSY transfers get a zero-wait OKAY.
+back. At 1.0 GHz and 300 MHz a read takes six or seven ``hclk`` wait states and
+a write one more, as at 900 MHz. The core side of each half of the handshake
+(two synchronizer stages and the access or the release) takes up to three
+``clk`` cycles, which is 3.0 ns at 1.0 GHz and 3.333 ns at 900 MHz, within one
+``hclk`` period either way, so the count does not change with the grade. The
+held address and data reach the other domain within one core period, as the
+constraints bound them, and stay stable until the acknowledge falls. An access
+with ``ahb_hsize`` other than 2 ends with ERROR and has no effect. IDLE and BUSY transfers get a zero-wait OKAY.
 
 Registers
 ---------
