@@ -52,10 +52,14 @@ the inner corner".
 
 The figures on this page come from the release 1.1 layout (commit bab5113),
 built by the flow in ``flow/rse_tile`` through the GDS with the walker's
-views from its final database. The flow is deterministic, so the closing run
-of that commit builds the same layout. The tile's sign-off figures for it are
-given in "Releases", section "Release 1.1", and those of the release that
-stands in the README's targets table.
+views from its final database, except in two sections. The section
+"Clocking" gives release 1.3's, from the runs of the record "Release 1.3: the
+top's clock trunk" up to closing run 3 (commit ce784c4), and the section
+"Release 2.0 at 1.0 GHz" derives release 2.0's budgets from closing run 3.
+The flow is deterministic, so the closing run of a commit builds the same
+layout. The tile's sign-off figures for release 1.1 are given in "Releases",
+section "Release 1.1", and those of the standing release in the README's
+targets table.
 
 Main sizes
 ----------
@@ -994,3 +998,721 @@ What was run and what is open
 - The wire-demand count still reads channel A's climb up V2 as over its
   tracks, while the router found room for it. The count is an estimate made
   before placement, and the routed layout is what decides.
+
+Release 2.0 at 1.0 GHz
+----------------------
+
+Release 2.0 closes the same design at ``clk`` = 1.0 ns, in the same outline,
+with the same pins and the same cycle counts (specification, "Clocks"). The
+port budgets stay in picoseconds, so every one-cycle path and every port path
+loses 111 ps. This section sets the budgets of the grade before the layouts
+are rebuilt. The walker and the top are laid out again, and release 1.3's
+trunk and taps carry over.
+
+The figures of release 1.3 come from closing run 3 (commit ce784c4): its flat
+timing reports (``make flat-timing``: ``named.rpt``, ``io.tsv``,
+``groups.tsv``), sign-off's reports of ``rse_tile`` and ``rse_walker_eco``,
+and the committed hand-off files. The paths of each hop were read in a flat
+session set up as the flat timing check's, on closing run 3's final netlists
+and parasitics with release 1.3's constraints, and in a second session with
+the derates at 1.0, which gives the nominal clock arrivals. A third session
+with main's constraints at 1.0 ns read every hop below exactly 111 ps lower.
+Figures are setup at SS unless a corner is named.
+
+Note that the plan's margins for the R and AR bounds (+116.2 and +119.7 ps at
+1.111 ns, so about +5 and +9 ps at 1.0 ns) are run E1's. Closing run 3, the
+layout that signed off, reads +35.3 and +106.5 ps on the same named paths, and
+four other paths read between +34.7 and +37.9 ps (design review, D6). The
+budgets below start from closing run 3.
+
+Inside times of the top's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port's budget counts from the mean clock arrival at the registers. On a port
+path at SS the timer reads the reference register's clock late and the
+capturing register's clock early, each by 5% of some 600 ps of tree, and it
+credits back no common part of the two clock paths. On ``cmd_upper[104]`` in
+closing run 3 the reference arrives 30.9 ps late and the capture 28.9 ps early
+against their nominal arrivals, about 60 ps in all. With about 15 ps of setup
+the inside times at 1.0 ns are those of the table, for a capturing register at
+the mean arrival.
+
+.. list-table:: Inside times at 1.0 ns (SS) against release 1.3's longest paths
+   :header-rows: 1
+
+   * - Ports
+     - Outside (ps)
+     - 1000 - outside - 33
+     - Inside, less derates and setup
+     - Longest path in closing run 3 (its data, ps)
+     - Slack at 1.0 ns if nothing changes
+   * - command inputs
+     - 610
+     - 357
+     - about 280
+     - ``cmd_valid`` into the dispatcher's ``held`` in the hub (303.3), and
+       ``cmd_upper[104]`` into the input stage (282.3)
+     - -58.0 and -42.4
+   * - ``res_ready``
+     - 555
+     - 412
+     - about 335
+     - into ``u_merge.status_taken`` in the hub (379.4)
+     - -76.3
+   * - AXI inputs
+     - 390
+     - 577
+     - about 500
+     - ``axi_rvalid`` into the enable of the beat registers (465.2), and
+       ``axi_arready`` into the AR queue's state (445.2)
+     - +21.3 and +40.6
+   * - result outputs
+     - 555
+     - 412
+     - about 340
+     - ``u_merge.u_out.q[57]`` to ``res_record[57]`` (400.5)
+     - -60.7
+   * - ``cmd_ready``
+     - 610
+     - 357
+     - about 290
+     - its flop through four hold buffers to the pin (319.3)
+     - -28.1
+
+Release 1.3 spends 379 ps on ``res_ready``, 303 ps on ``cmd_valid`` and 445 ps
+on ``axi_arready`` because each of them drives a wide enable or a cone in the
+hub, about 440 and 310 um from the pins in the first two cases. In release
+2.0 the top's RTL gives each handshake pin a small stage of its own beside its
+pins (design review, D1 and D2):
+
+- ``res_ready`` and ``axi_arready`` belong to ports where the tile is the
+  sender, and valid/ready asks the sender to move on in the cycle of the
+  transfer, so they cannot be registered first. Each drives only its own
+  two-entry output stage: the pin register, one register beside it, their
+  enables and the valid flop. The result FIFO, the AR queue, the credits and
+  the taken flags see the transfer from a flop one cycle later.
+- ``axi_rready`` and the router's wait decision stay computed from
+  ``axi_rvalid`` and ``axi_rid`` at the pins, about four gates. In closing
+  run 3 ``axi_rid[7]`` reaches ``axi_rready``'s flop in 394.4 ps, +92.4 ps at
+  1.0 ns. The R input register loads whenever the wait flop is 0, so no pin
+  drives the enable of its 512 data bits.
+- ``cmd_valid`` feeds only the next state of ``cmd_ready`` and one valid flop.
+  The command register loads on an enable from flops, which the rule that
+  ``cmd_ready`` is 0 in the two cycles after each accepted command allows
+  without a skid buffer.
+- Every output leaves a flop beside its pin. ``u_merge.u_out.q[57]`` stands
+  90 um from its pin and drives three inverters and the port buffer, so the
+  result outputs must take about 60 ps less than in release 1.3.
+
+R fan-out and request path
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both bounds were planned for W0, the walker farthest from the hub. The R
+beat accepted at edge 0 is written into W0's line buffer at edge 4, and a
+request in W0's ``rq_`` register at edge 0 is in the AR output register at
+edge 2. Neither path has a free cycle, so a hop that does not fit is shortened
+by placement, layer and repeaters, not by a stage. On closing run 3 the
+request paths of W1 and W2 read worse than W0's, because their banks were
+clocked late, so the table gives all three.
+
+.. list-table:: R fan-out into W0 (closing run 3, SS)
+   :header-rows: 1
+
+   * - Edge
+     - Hop
+     - Worst path
+     - Data (ps)
+     - Slack at 1.111 ns
+     - At 1.0 ns if nothing changes
+   * - 0
+     - ``axi_r*`` pins into the R input register
+     - ``axi_rdata[383]`` (``axi_rvalid`` into the registers' enable)
+     - 361.2 (465.2)
+     - +251.9 (+132.3)
+     - +140.9 (+21.3)
+   * - 1
+     - R input register into copies A and B
+     - ``u_router.u_line.q[350]`` to ``u_line_copy_a.q[350]``
+     - 255.4
+     - +739.1
+     - +628.1
+   * - 2
+     - copy A across the tile into W0's ``rs_data_q``
+     - ``u_line_copy_a.q[20]`` to ``u_walker_0/rs_data_q[20]``
+     - 888.5
+     - +35.3
+     - -75.7
+   * - 3
+     - ``rs_data_q`` into the line buffer's input register
+     - ``u_walker_0/rs_data_q[23]`` to ``u_line_buffer.wdata_q[23]``
+     - 291.5
+     - +738.8
+     - +627.8
+   * - 4
+     - input register into the macro (first half written)
+     - ``wdata_q[9]`` to ``u_macro/wd_in[9]``, 50 ps of setup
+     - 274.1
+     - +752.0
+     - +641.0
+
+.. list-table:: Request path from W0, W1 and W2 (closing run 3, SS)
+   :header-rows: 1
+
+   * - Edge
+     - Hop
+     - Worst path
+     - Data (ps)
+     - Slack at 1.111 ns
+     - At 1.0 ns if nothing changes
+   * - 0
+     - the walker's fetch logic into its ``rq_`` register
+     - ``u_walker_0/u_fetch.head[1]`` to ``u_fetch.rq_addr[39]``
+     - 816.0
+     - +215.3
+     - +104.3
+   * - 1
+     - ``rq_`` pins into the request bank in channel A
+     - ``u_walker_0/u_fetch.rq_addr[28]`` to ``u_port_w0.u_rq_bank.q[28]``
+     - 510.6
+     - +544.1
+     - +433.1
+   * - 2
+     - W0's bank into the AR queue
+     - ``u_port_w0.u_rq_bank.q[23]`` to ``u_arbiter.g_entry[0].u_entry.q[23]``
+     - 873.3
+     - +106.5
+     - -4.5
+   * - 2
+     - W0's bank into the AR output register
+     - ``u_port_w0.u_rq_bank.q[23]`` to ``u_arbiter.u_out.q[23]``
+     - 910.3
+     - +75.3
+     - -35.7
+   * - 2
+     - W1's bank into the AR output register
+     - ``u_port_w1.u_rq_bank.q[18]`` to ``u_arbiter.u_out.q[18]``
+     - 896.4
+     - +36.5
+     - -74.5
+   * - 2
+     - W2's bank into the AR queue
+     - ``u_port_w2.u_rq_bank.q[15]`` to ``u_arbiter.g_entry[4].u_entry.q[15]``
+     - 909.6
+     - +36.9
+     - -74.1
+   * - 3
+     - AR queue into the AR output register
+     - ``u_arbiter.g_entry[2].u_entry.q[3]`` to ``u_arbiter.u_out.q[3]``
+     - 266.7
+     - +744.4
+     - +633.4
+   * - out
+     - AR output register to the ``axi_ar*`` pins (390 ps outside)
+     - ``u_arbiter.u_out.q[21]`` to ``axi_araddr[27]``
+     - 318.4
+     - +319.5
+     - +208.5
+
+Apart from the port hops above and the walker's own, every hop has over
+400 ps to spare at 1.0 ns. What misses is the long hop at edge 2 on
+both paths, from a register in the hub to one beside a far walker or back. The
+table splits each into its terms. The clock terms are read from the two
+sessions: the nominal one gives the launch register's lateness against the
+capture register, and the rest of the clock difference is the derates below
+``ctrunk_feed_2``, where both paths' clocks part.
+
+.. list-table:: The long hops at 1.0 ns (SS, ps)
+   :header-rows: 1
+
+   * - Term
+     - Copy A into W0, closing run 3
+     - Its budget at 1.0 ns
+     - W0's bank into the AR queue, closing run 3
+     - Its budget at 1.0 ns
+   * - period
+     - 1111
+     - 1000
+     - 1111
+     - 1000
+   * - setup uncertainty
+     - 33
+     - 33
+     - 33
+     - 33
+   * - setup time
+     - 22.5
+     - 22.5
+     - 27.0
+     - 27.0
+   * - launch after capture, nominal
+     - 83.9
+     - 20 at most
+     - 22.0
+     - 20 at most
+   * - derates on the clock below ``ctrunk_feed_2``
+     - 47.8
+     - 48
+     - 49.2
+     - 49
+   * - data, with the late derate
+     - 888.5
+     - 830 at most
+     - 873.3
+     - 830 at most
+   * - slack
+     - +35.3
+     - +46 at least
+     - +106.5
+     - +41 at least
+
+The clock term of 20 ps is what the offsets below allow, two groups that each
+land within 10 ps of the mean. In release 1.3 the hub's copies were clocked
+83.9 ps after W0's port flops, which costs the R hop most of its loss, and
+W1's bank 69.5 ps after the AR output register.
+
+The data budget of 830 ps is met as follows:
+
+- Copy A stands in the hub at (286.4, 294.3) um, and its line runs about
+  400 um down V2 and west along channel A to W0's pin at (38.3, 138.0) um.
+  It takes 74.3 ps of clock-to-output, 685.2 ps through nine cells of INVx1
+  to INVx3 and BUFx2 with slews up to 151 ps, and 129.0 ps inside W0 (its input buffer 50.9, the
+  line register's load mux 41.1 and a hold buffer 37.0). Copy A moves down V2
+  towards channel A, which hands about 150 um of the line to edge 1, where
+  628 ps are left at 1.0 ns, and the line is laid on M6 and M7 with
+  repeaters sized for its length. Copy B takes the same care for W6 (872.9 ps,
+  -65.3 at 1.0 ns) and W3 (840.7, -11.1).
+- The request paths of W0 to W2 carry 114 to 143 ps of hold buffers after the
+  gates where the banks' bits merge (W0 113.9, W1 143.3, W2 136.1). Every path
+  through them keeps at least 75.3 ps of hold at FF, so they serve nothing
+  (design review, D7). Without them W0's paths take 759.4 ps into the queue
+  and 796.4 ps into the output register, W1's 753.1 ps and W2's 773.5 ps.
+
+.. list-table:: The long hop of each walker (closing run 3, SS, ps)
+   :header-rows: 1
+
+   * - Walker
+     - Copy
+     - Copy into ``rs_data_q``, slack at 1.111 ns
+     - At 1.0 ns
+     - Request bank into the arbiter, slack at 1.111 ns
+     - At 1.0 ns
+   * - W0
+     - A
+     - +35.3
+     - -75.7
+     - +75.3
+     - -35.7
+   * - W1
+     - A
+     - +248.3
+     - +137.3
+     - +36.5
+     - -74.5
+   * - W2
+     - A
+     - +208.0
+     - +97.0
+     - +36.9
+     - -74.1
+   * - W3
+     - B
+     - +99.9
+     - -11.1
+     - +298.9
+     - +187.9
+   * - W4
+     - B
+     - +272.4
+     - +161.4
+     - +511.2
+     - +400.2
+   * - W5
+     - B
+     - +304.3
+     - +193.3
+     - +539.7
+     - +428.7
+   * - W6
+     - B
+     - +45.7
+     - -65.3
+     - +155.4
+     - +44.4
+   * - W7
+     - B
+     - +140.8
+     - +29.8
+     - +221.5
+     - +110.5
+
+Walker port budgets
+~~~~~~~~~~~~~~~~~~~
+
+The walker's port budgets are set from both sides, as in the walker's budget
+constraints. Every walker port is registered at the pin on the walker's side,
+and most have their other end at a channel flop beside the pin, so the outside
+part is a flop, a short wire and the skew between the two levels' registers.
+
+.. list-table:: Walker port budgets at 1.0 ns (ps)
+   :header-rows: 1
+
+   * - Budget
+     - Value
+     - Derivation
+     - At 1.0 ns
+   * - input max
+     - 130
+     - clock-to-output 88 x 1.05 + wire 5 + skew 30 = 127.4
+     - holds, since no term depends on the period, and the walker keeps
+       1000 - 130 - 33 = 837 ps from pin to register
+   * - input min
+     - 0
+     - clock-to-output 28 x 0.95 - skew 30 = -3.4
+     - holds
+   * - output max
+     - 70
+     - wire 5 + setup 33 x 1.05 + skew 30 = 69.7
+     - holds, and the walker keeps 897 ps from register to pin
+   * - output min
+     - -40
+     - 0 - hold 10 x 1.05 - skew 30 = -40.5
+     - holds
+   * - hub input max (``cmd_data``, ``rs_ctx``, ``rs_err``, ``rs_data``)
+     - 725 (800 at 1.111 ns)
+     - the rest of the long hop after the walker's side
+     - holds, see below
+   * - hub input min
+     - 0
+     - W5's pins lie about 30 um from the hub
+     - holds, and copy B into W5 keeps +50.5 ps of hold at FF in closing
+       run 3
+   * - scan inputs and outputs in ``func``
+     - 400 (500)
+     - the tile's budget of 150 (200) and 250 (300) for the route across the
+       tile
+     - lowered with the period, since the flow times ``scan_en`` into
+       ``scan_out`` in ``func``
+
+The offsets below keep the skew term of 30 ps, since the walkers' port flops
+and their banks each land within 10 ps of the mean and so within 20 ps of
+each other. The hub input budget of 725 ps counts from W0's mean arrival to W0's
+pins and leaves the walker 1000 - 725 - 33 = 242 ps from pin to register.
+Less its 22.5 ps of setup and about 20 ps of derates on its own tree (5% of
+the 217 ps below its pin, on each side), the walker has about 200 ps, where
+release 1.3's W0 took 129.0 ps. The top's side gets 725 ps less the copy's
+lateness (20 ps at most) and the late derate on its clock below
+``ctrunk_feed_2`` (about 26 ps), so about 680 ps for the copy's
+clock-to-output and the line. Release 1.3 took 759.5 ps, so the line into W0
+has to shed about 80 ps, and that into W6 about 65 ps, as planned above.
+
+Walker flops and area
+~~~~~~~~~~~~~~~~~~~~~
+
+The walker's outline (131.976 x 132.030 um), SRAM places and pin file do not
+change, so its flops and area are budgeted before the rebuild (design review,
+D4).
+
+The project's chain check allows four chains of at most 2,000 flops, 8,000 in
+all. Release 1.2's walker holds 7,919 flops (7,848 of release 1.1 and 71 of the
+claim logic) on chains of 1,962 to 1,998, and the walker laid out from main
+at 1.0 ns, before spare cells, holds the same 7,919. That leaves 81 flops,
+about 20 a chain once the chains are balanced again. A long path is therefore
+split with a few registered flags, not with a pipeline stage, since one stage
+of about 270 bits would break the chain limit. The spare scan flops sit on no
+chain, since the chain check skips their prefix (design review, D5).
+
+Utilization has two measures, and both count cells, taps and SRAMs over the
+same core of 16,859.2 um2 (129.816 x 129.870 um):
+
+- The floorplan check reads the placed walker, after the scan swap and before
+  the clock tree and repair, and holds it to 52% within 1.5 points, so at most
+  53.5%. Release 1.1's walker placed at 53.1% in the run record "Walker:
+  floorplan and placement" and at 53.0% in run W, the README's figure.
+- Sign-off reads the routed walker with every cell of the tree and repair.
+  Release 1.1's walker reads 56.5% (4,960.4 um2 of cells), release 1.3's
+  ECO'd walker 56.9% (5,032.6 um2), and the walker laid out at 1.0 ns 56.8%
+  (29,630 cells, 5,013.8 um2).
+
+The specification's 52% is the outline's figure at RTL freeze. 4,197 um2 of
+cells with scan flops and 4,517 um2 of SRAMs over 0.52 gave the core of
+16,757 um2 that the outline rounds up (section "Main sizes"). The speed change
+has so far cost no area by sign-off's measure, 0.1 point below release 1.3.
+
+.. list-table:: The walker's area budget by the floorplan check's measure
+   :header-rows: 1
+
+   * - Item
+     - Points
+     - Derivation
+   * - release 1.1's walker, placed
+     - 53.1
+     - run record "Walker: floorplan and placement"
+   * - claim logic of release 1.2 (71 flops, 554 cells)
+     - +0.43
+     - 72.2 um2, sign-off's 56.93% against 56.50%
+   * - spare cells
+     - +0.14
+     - about 23 um2 (subsection "Spare cells")
+   * - registered flags on long paths, at most 81 flops with their gates
+     - +0.2
+     - 81 x 0.3645 um2 (SDFHx1) and about 5 um2 of gates
+   * - budget
+     - 53.9
+     - against the check's 53.5
+
+The check's band is 0.4 points short of the budget before any sizing. Vt
+changes cost no area, since ASAP7's Vt flavours share footprints, so the
+walker takes a faster Vt before a larger cell. If the rebuilt walker places
+above 53.5%, the check's tolerance moves from 1.5 to 2.0 points with this
+table as its derivation, and anything beyond that comes back to the table
+first. The README reports both figures against the specification's 52%.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers of both levels carry spare cells, so that a later fix can be
+made in metal alone. A set stands about every 30 um across the walker's logic
+and along the channels and the hub at the top, about 1% of each level's
+cells. Each set holds inverters, buffers, NAND2, NOR2, AOI and OAI gates, a
+two-input multiplexer, scan flops and a tie cell. Logic inputs are tied and
+outputs left open, and the spare flops take their clock from the nearest leaf
+of the tree with D, scan-in and scan-enable tied (design review, D5). ASAP7's
+library has no MUX2 cell, so the set's multiplexer is an AO22x1 with an INVx1
+on its select (design review, D8).
+
+In the walker about 13 sets fit the 11,800 um2 that the SRAMs and their halos
+leave, at about 16 cells and 1.8 um2 a set. That is about 210 cells and 23 um2,
+the 0.14 points of the area budget. The set's cells and the count at each
+level are those of the spare-cell script's report of the built layout, and
+this subsection takes its figures from that report.
+
+Clock offsets
+~~~~~~~~~~~~~
+
+Every register group that the clock stage names (``clock_groups`` in the
+settings) gets a designed offset from the mean arrival and must land within
+10 ps of it at SS and FF, as release 1.3's goal asked. The offset is zero
+unless a reason is given. Pads are timed at SS and at FF as they go in, and a
+pad is built to track the walker's own tree from SS to FF, a buffer and a wire
+a stage, since chains of bare BUFx4 shrank more than the walker's tree and
+overshot (design review, B8 and B19).
+
+.. list-table:: Register groups, their offsets and release 1.3's arrivals
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Tap
+     - Offset in release 2.0 (ps)
+     - Closing run 3, SS / FF (ps from the mean of all groups)
+   * - ``bank_w0``
+     - 157
+     - ``ctap_w0``
+     - 0
+     - +7.4 / +17.1
+   * - ``bank_w1``
+     - 157
+     - ``ctap_w1``
+     - 0
+     - +58.3 / +23.0
+   * - ``bank_w2``
+     - 157
+     - ``ctap_w2``
+     - 0
+     - +34.2 / +25.5
+   * - ``bank_w3``
+     - 157
+     - ``ctap_w3``
+     - 0
+     - +1.5 / +19.1
+   * - ``bank_w4``
+     - 157
+     - ``ctap_w4``
+     - 0
+     - +57.6 / +16.6
+   * - ``bank_w5``
+     - 157
+     - ``ctap_w5``
+     - 0
+     - +44.5 / +5.2
+   * - ``bank_w6``
+     - 157
+     - ``ctap_w6``
+     - 0
+     - -15.7 / +1.5
+   * - ``bank_w7``
+     - 157
+     - ``ctap_w7``
+     - 0
+     - +42.7 / +28.5
+   * - ``walker_w0``
+     - 800 port flops
+     - ``ctap_w0``
+     - 0
+     - -52.2 / -20.1
+   * - ``walker_w1``
+     - 800
+     - ``ctap_w1``
+     - 0
+     - +11.4 / -7.0
+   * - ``walker_w2``
+     - 800
+     - ``ctap_w2``
+     - 0
+     - -27.6 / -2.5
+   * - ``walker_w3``
+     - 800
+     - ``ctap_w3``
+     - 0
+     - -49.6 / -14.8
+   * - ``walker_w4``
+     - 800
+     - ``ctap_w4``
+     - 0
+     - +9.3 / -12.9
+   * - ``walker_w5``
+     - 800
+     - ``ctap_w5``
+     - 0
+     - -5.7 / -16.3
+   * - ``walker_w6``
+     - 800
+     - ``ctap_w6``
+     - 0
+     - -60.2 / -25.2
+   * - ``walker_w7``
+     - 800
+     - ``ctap_w7``
+     - 0
+     - +1.9 / +5.1
+   * - ``command``
+     - 332
+     - ``ctap_cmd``
+     - 0 (-20 in release 1.3)
+     - -34.7 / -15.1
+   * - ``result``
+     - 1,011
+     - ``ctap_res``
+     - 0
+     - -16.3 / -8.6
+   * - ``link``
+     - 456
+     - ``ctap_hub``
+     - 0
+     - -0.6 / -9.4
+   * - ``hub``
+     - 7,644
+     - ``ctap_hub``
+     - 0
+     - -6.2 / -9.8
+
+The arrivals are closing run 3's flat figures (``groups.tsv``, mean of the
+groups 666.9 ps at SS and 435.2 ps at FF). Sign-off's mean arrival of ``clk``,
+in the top's own view, read 631.0 and 412.4 ps. Once every group lands within
+10 ps of one point, the two means agree within 10 ps.
+
+Sign-off's bar falls to 50 ps. It applies to every register that sign-off
+counts on a port path, 1,136 in closing run 3, whose worst lay in the command
+stage at SS and in W7's request bank at FF. We keep each of them within 40 ps
+of the mean at SS, TT and FF. A group may land 10 ps from its offset, so such
+a register may lie at most 30 ps, less the size of its group's offset, from
+its group's mean. In closing run 3 the hub's registers spread from 28.2 ps
+below its mean to 22.1 ps above at SS, and the command stage's worst register
+(``u_dispatch.u_input.q[116]``) lay 27.2 ps before the stage's designed
+-20 ps in sign-off's measure, 47.2 ps from the mean.
+
+No group is listed with sign-off as a timing offset, and the command bits'
+hold at FF is repaired with buffers rather than with more offset (design
+review, D3). The command stage's offset is therefore 0 ps:
+
+.. list-table:: The command stage's offset (SS and FF, ps)
+   :header-rows: 1
+
+   * - Offset
+     - Release 1.3's worst register would lie at
+     - Left to the 40 ps bound
+     - Command inputs' hold need at FF, pin to flop
+   * - -20
+     - 47.2
+     - -7.2
+     - about 34 to 44
+   * - -10
+     - 37.2
+     - 2.8
+     - about 44 to 54
+   * - 0
+     - 27.2
+     - 12.8
+     - about 54 to 64
+
+The hold need is the derates on both clocks at FF (5% of about 400 ps each,
+40 ps), 8 ps of uncertainty and 6 ps of hold time, plus the stage's offset
+and up to 10 ps of its landing. Closing run 3's tightest command input,
+``cmd_root[7]``, needed 63.9 ps. At 0 ps the clock stage's extra hold on the
+command inputs grows by the 20 ps that the stage moves, from 45 to 65 ps, and
+the buffers are kept as the clock stage sizes them. Each picosecond of hold at
+FF costs about 2.6 ps at SS in these buffers (a BUFx2 took 30.2 ps at SS and
+11.6 ps at FF in closing run 3), so 64 ps from pin to flop takes about 170 ps
+at SS against the 280 ps inside. Closing run 3's longest command input chain
+(``cmd_upper[104]``, four BUFx4 and two BUFx2 kept as sized) took 235 ps at SS
+for about 90 ps at FF, more than its hold asked for, and would not fit at
+1.0 ns.
+
+Pins
+~~~~
+
+The top's west and south pins are placed from release 1.3's committed pin
+file (``handoff/rse_tile_pins.csv``, commit 6f41830), row for row, so the pin
+placer no longer moves them between layouts. In release 1.3 it had moved 536
+rows against release 1.2's, the command pins by up to 75.6 um. The AXI pins
+on the notch edges are placed by the floorplan script, as before.
+
+.. list-table:: Rows of release 1.3's pin file
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Rows
+     - Layers
+     - Offsets (um)
+     - Placed in release 2.0 by
+   * - west
+     - commands
+     - 322
+     - M4 189, M6 133
+     - 312.060 to 398.748 from the south end
+     - the pin file
+   * - west
+     - results
+     - 202
+     - M4 111, M6 91
+     - 142.544 to 159.132 from the south end
+     - the pin file
+   * - south
+     - clocks, resets, scan
+     - 101
+     - M5 56, M7 45
+     - 275.388 to 287.312 from the west end
+     - the pin file
+   * - south
+     - AHB-Lite
+     - 86
+     - M5 50, M7 36
+     - 288.348 to 328.284 from the west end
+     - the pin file
+   * - notch, horizontal
+     - AXI R
+     - 525
+     - M5 300, M7 225
+     - 1.008 to 29.724 from the inner corner
+     - the floorplan script
+   * - notch, vertical
+     - AXI AR
+     - 71
+     - M4 41, M6 30
+     - 1.014 to 4.854 from the inner corner
+     - the floorplan script
+
+Of the 1,307 rows, the 711 on the west and south edges come from the file and
+the 596 on the notch edges from the script. Release 2.0's hand-off must write
+a pin file equal to release 1.3's row for row.
