@@ -1325,3 +1325,167 @@ Each row as the development runs of release 1.3 left it.
    * - B19
      - Open: the walkers' port flops spread over 72 ps at SS in closing run
        3; the trial fix (E18) was not taken.
+
+Review of release 2.0, the 1.0 GHz grade
+----------------------------------------
+
+Release 2.0 closes the same design at ``clk`` = 1.0 ns in the same outline,
+with the same pins and the same cycle counts, and puts spare cells into both
+levels (specification, "Clocks"). The walker is synthesized and laid out again
+from ``rtl/`` with release 1.2's claim logic folded in, and the top is laid
+out again with release 1.3's trunk. One reviewer read the requirements and the
+whole plan and worked the move from 1.111 ns to 1.0 ns through the budgets,
+the limits and the mode changes. The plan was corrected for D1 to D5. D6 to D9
+were found while the floorplan document's budgets were derived from closing
+run 3 ("Floorplan and clocking", section "Release 2.0 at 1.0 GHz").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 12 26 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The plan took every handshake input into a flop first, the result and
+       AR ports included, where the tile is the sender. Record A is shown with
+       ``res_valid`` at 1 and taken at edge t, but the outputs for t+1 were
+       set without ``res_ready(t)``. A is then shown again and taken twice
+       when ``res_ready`` stays 1, or the next record replaces A while
+       ``res_ready(t)`` was 0, and the testbench fails on an extra or a
+       changed record. On AR one ``ARID`` goes out twice, where at most one
+       read is outstanding for each ``ARID``.
+     - high, blocks the interface rules
+     - ``res_ready`` and ``axi_arready`` drive only their own two-entry
+       output stage beside the pins (the pin register, one register beside
+       it, their enables and the valid flop). The result FIFO, the AR queue,
+       the credits and the taken flags see the transfer from a flop a cycle
+       later.
+     - Locked tile bench runs ``backpressure`` and ``arstall`` (random
+       ready) on RTL and netlists; flat setup of ``res_ready`` and
+       ``axi_arready`` into their output stages at SS.
+   * - D2
+     - ``axi_rvalid`` and ``axi_rid`` registered first: beats b0, b1 and b2
+       for W3 arrive in cycles 0, 1 and 2, and ``axi_rready(2)`` is decided
+       without b1, so b2 is accepted. b1 leaves in cycle 3 and b2 in cycle 5,
+       written in cycle 8 against the bound of 5, or b2 overwrites the
+       waiting b1. Dropping ``axi_rready`` after every beat halves the line
+       rate (about 3.9 cycles a visit against 2.0). A skid buffer on the
+       command port would break the rule that ``cmd_ready`` is 0 in the two
+       cycles after each accepted command.
+     - high, blocks the R bound or the throughput
+     - ``axi_rready`` and the router's wait decision stay computed from the
+       pins (about four gates). The R input register loads whenever the
+       internal wait flop is 0, so no pin drives its enable. ``cmd_valid``
+       feeds only the next state of ``cmd_ready`` and one valid flop, the
+       command register's enable comes from flops, and there is no skid
+       buffer.
+     - Locked tile bench runs ``beats`` and ``workload`` (the R bound
+       asserted on every transfer, 1.96 cycles a visit); flat setup of
+       ``axi_rvalid`` and ``axi_rid`` into ``axi_rready`` and of
+       ``cmd_valid`` into ``cmd_ready`` at SS.
+   * - D3
+     - Sign-off's bar on registers on port paths falls from 55.55 to 50 ps,
+       and release 1.3's ``u_dispatch.u_input.q[116]`` already lies 47.2 ps
+       from the mean at SS. A designed offset of -20 ps with 10 ps of
+       tolerance allows that register at 57.2 ps, and registering the
+       command inputs would pull the stage earlier still for their hold at
+       FF.
+     - medium, blocks sign-off's ``clocks``
+     - Offsets and the spread inside each group keep every port register
+       within 40 ps of the mean at SS, TT and FF. The command bits' hold is
+       repaired with buffers, not with offset, and no group is listed with
+       sign-off as a timing offset. The command stage's offset is 0 ps.
+     - Sign-off's ``clocks`` at SS, TT and FF; the per-group arrivals of
+       flat timing (``groups.tsv``) at SS and FF against the designed
+       offsets.
+   * - D4
+     - The walker's outline and chains are nearly full. Four chains of at
+       most 2,000 flops hold 7,919 flops, so one pipeline stage of about 270
+       bits breaks the chain check. Release 1.1's 53.1% at placement with the
+       claim logic (+0.42 points) and the spares (+0.14) already passes the
+       check's 53.5% before any sizing.
+     - medium, blocks the walker's floorplan check
+     - The floorplan document states the flop and area budget before the
+       rebuild (81 flops, 53.9 points against 53.5). Long paths are split
+       with a few registered flags, not whole stages, and Vt comes before
+       upsizing. A chain limit or a utilization figure moves only with its
+       derivation, and the README reports utilization against 52%.
+     - CI floorplan check of the walker (utilization, chains); scan shift
+       simulation through all four chains.
+   * - D5
+     - Spare scan flops with every input tied, the clock included, are
+       unclocked registers with unconstrained D, scan-in and scan-enable,
+       which fails sign-off's constraint check at both levels. The project's
+       chain check faults a scan flop on no chain, and equivalence finds no
+       partner for them in the synthesized netlist.
+     - medium, blocks sign-off
+     - Spare flops take the nearest leaf's clock with D, scan-in and
+       scan-enable tied, and their load counts in the tree. The chain check
+       skips the spare prefix, with its reason. One spare set goes through
+       equivalence, the RTL match, the structure, constraint and scan checks
+       before the base layers are built, and is instantiated behind a
+       wrapper in the RTL if the netlist checks need it.
+     - Trial sign-off (``--only equiv,rtl,structure,constrained``) on a
+       placed walker with one spare set; CI floorplan and scan checks.
+   * - D6
+     - The plan's margins at 1.0 ns on the R and AR named paths (+5.2 and
+       +8.7 ps) come from run E1. On closing run 3, the layout that signed
+       off, copy A into W0's ``rs_data_q`` reads +35.3 ps and W0's request
+       bank into the AR queue +106.5 ps at 1.111 ns, so -75.7 and -4.5 ps at
+       1.0 ns. W1's bank into the AR output register (+36.5), W2's into the
+       queue (+36.9), ``res_ready`` into the merge (+34.7) and a path inside
+       every walker (+37.9) fall to between -73.1 and -76.3 ps. Most of the R
+       hop's loss is clock: the copy was clocked 83.9 ps after W0's port
+       flops at SS, with 47.8 ps of derates on top.
+     - high, blocks setup at 1.0 ns
+     - The floorplan document budgets every hop from closing run 3. Every
+       register group lands within 10 ps of the mean, copy A moves down V2
+       towards channel A, and the long lines go on M6 and M7 with repeaters
+       sized for them, so that each long hop takes at most 830 ps of data.
+     - Flat setup at SS of the named paths, with W1's and W2's request
+       banks into the arbiter among them; per-group arrivals at SS and FF.
+   * - D7
+     - The request paths of W0 to W2 carry 114 to 143 ps of hold buffers
+       after the gates where the banks' bits merge, and every path through
+       them keeps at least 75.3 ps of hold at FF. The ECO's trim counts an
+       endpoint's own hold slack, which the AR queue's path into
+       ``u_arbiter.u_out.q[18]`` sets at 26.1 ps, so it cannot take them off.
+       At 1.0 ns they cost W1's and W2's hops their whole margin.
+     - medium, costs setup on the AR bound
+     - The trim counts the hold slack through each buffer, the worst
+       minimum path through its output. Hold repair puts its cells on the
+       short path's own leg, before a merge.
+     - Flat setup of W0's to W2's request banks into the arbiter at SS and
+       flat hold of W4's and W5's at FF; hold cells by class before and
+       after.
+   * - D8
+     - The spare set names a MUX2, and ASAP7's standard-cell library has no
+       multiplexer cell, so a spare-cell script that asks for one finds no
+       master.
+     - low, blocks the spare set as written
+     - The set's multiplexer is an AO22x1 with an INVx1 on its select.
+     - The spare-cell script's report of the built layout at both levels;
+       the trial sign-off of one spare set (D5).
+   * - D9
+     - The plan puts a command input at about 300 ps inside the tile, a
+       result input at 360 ps and an AXI input at 540 ps. On a port path the
+       timer reads the reference register's clock late and the capture
+       register's early over the whole tree, with no common path credited
+       back, and closing run 3's ``cmd_upper[104]`` shows that as 30.9 and
+       28.9 ps. The inside times at 1.0 ns are about 280, 335 and 500 ps.
+     - costs margin
+     - The floorplan document's port budgets use these figures. Handshake
+       pins drive only their own stages (D1, D2), and every output leaves a
+       flop beside its pin.
+     - Flat setup of every port at SS in ``func`` (``io.tsv``), the command
+       inputs with the stage at 0 ps.
+
+The review also found sound the channel and scan budgets, which do not
+depend on the period, IR drop scaled with power (about 1.84% summed), the
+power goals scaled from release 1.3 (298.6 and 35.6 mW), the reset lengths
+against the ``hclk`` crossing, and hold and shift timing. It took the R and AR
+margins from run E1, which D6 corrects, and the inside times of the ports
+before derates, which D9 completes.
