@@ -21,14 +21,75 @@ The sign-off figures of that layout are given in "Releases", section
 "Release 1.1", and those of the release that stands in the README's targets
 table.
 
+Release 2.0
+-----------
+
+Release 2.0 is the tile's DDR5-8000 grade. ``clk`` runs at 1.0 GHz (1.0 ns)
+in ``func``, where releases 1.0 to 1.3 ran it at 900 MHz, and the outline, the
+pins and every cycle count are those of release 1.3. A part signed off at
+1.0 ns also meets 1.111 ns (specification, "Clocks"), so release 2.0 serves
+DDR5-7200 channels as well. For the next level the changes are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 2.0
+   * - ``clk`` in ``func``
+     - 900 MHz (1.111 ns)
+     - 1.0 GHz (1.0 ns)
+   * - ``hclk`` in ``func``, both clocks in ``shift``
+     - 300 MHz, 100 MHz
+     - unchanged
+   * - budgets outside the tile on AXI, commands, results and AHB-Lite
+     - 390, 610 and 555 ps, 1.5 ns
+     - unchanged, in picoseconds
+   * - ``scan_*`` and ``scan_en`` in ``func`` at the tile's pins
+     - 200 ps
+     - 150 ps
+   * - walker hub inputs (``cmd_data``, ``rs_ctx``, ``rs_err``,
+       ``rs_data``), max
+     - 800 ps
+     - 725 ps
+   * - walker scan ports in ``func``
+     - 500 ps
+     - 400 ps
+   * - other walker budgets (input 130 and 0 ps, output 70 and -40 ps)
+     - as listed
+     - unchanged
+   * - tile pin file (``handoff/rse_tile_pins.csv``)
+     - written from closing run 3's layout (commit 6f41830)
+     - equal to release 1.3's row for row, since the west and south pins
+       are placed from it and the notch pins by the same script
+   * - walker pin and placement files
+     - release 1.1's
+     - equal row for row
+   * - AHB-Lite wait states
+     - six or seven for a read, one more for a write
+     - unchanged
+   * - spare cells
+     - none
+     - in the base layers of both levels, for fixes in metal alone
+   * - hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)
+     - release 1.3's
+     - rebuilt from release 2.0's layouts
+
+The walker's budget file (``handoff/rse_walker_budgets.csv``) changes in its
+hub input and scan rows only. The mean clock arrivals that the chip's clock
+tree needs change with the new layouts. Release 1.3's closing run read
+631.0 ps for ``clk`` and 270.8 ps for ``hclk`` at the slow corner (412.4 and
+169.1 ps at the fast corner), and release 2.0's come with its closing run.
+
 Pins
 ----
 
 Pins sit on every second track of their two layers. The notch pins are 0.4 um
 long and are laid nearest the inner corner first, with 1 um kept free at the
 corner and at the die edge. The layout tool places the other groups within a
-stretch of their edge. ``make handoff-files`` writes the edge, layer and
-offset of each pin to CSV files under ``handoff/``.
+stretch of their edge, and from release 2.0 on it takes the west and south
+pins from release 1.3's pin file, row for row. ``make handoff-files`` writes
+the edge, layer and offset of each pin to CSV files under ``handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +190,8 @@ Host and fabric
 The AHB-Lite port runs on ``hclk`` and decodes ``ahb_haddr[11:2]``. The fabric
 drives ``ahb_hsel`` for the 4 KiB region of the tile. Only word accesses are
 supported. A register access crosses to ``clk`` and back and takes six or seven
-wait states for a read and one more for a write at 900 MHz and 300 MHz.
+wait states for a read and one more for a write at 1.0 GHz and 300 MHz, as at
+900 MHz.
 
 The host must not make taking records depend on its next command being
 accepted. Scans stay live until their status records are accepted, so with
@@ -169,7 +231,7 @@ driven by a ``BUFx4_ASAP7_75t_R``.
      - 10 fF
    * - ``scan_*``, ``scan_en``
      - ``clk`` (bit 47 ``hclk``)
-     - 200 ps (``func``), 3.0 ns (``shift``)
+     - 150 ps (``func``), 3.0 ns (``shift``)
      - 0
      - 10 fF
 
@@ -184,7 +246,7 @@ Clocks
      - ``shift``
      - Uncertainty (setup, hold)
    * - ``clk``
-     - 900 MHz (1.111 ns)
+     - 1.0 GHz (1.0 ns)
      - 100 MHz
      - 33 ps, 8 ps
    * - ``hclk``
