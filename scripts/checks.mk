@@ -94,35 +94,46 @@ check-ir:
 # Flat timing of the routed tile and walkers, one session for each mode and corner.
 FLAT_STAGE ?= final
 FLAT_MODES ?= func shift
-FLAT_CORNERS ?= SS FF
+FLAT_CORNERS ?= SS TT FF
 FLAT_TOP_NETLIST ?= $(BUILD)/rse_tile/$(FLAT_STAGE).v
 FLAT_WALKER_NETLIST ?= $(rse_tile_WALKER)/$(FLAT_STAGE).v
 FLAT_TOP_SPEF ?= $(BUILD)/rse_tile/$(FLAT_STAGE)_CORNER.spef
 FLAT_WALKER_SPEF ?= $(rse_tile_WALKER)/$(FLAT_STAGE).spef
+# The kit has one set of extraction rules, and the finish stage writes the
+# top's SPEF under SS and FF only, so TT reads the SS file.
+FLAT_SPEF_CORNER_TT ?= SS
 FLAT_NO_PARASITICS ?= 0
 # 1: write each port's worst slack (MODE_CORNER.io.tsv) and stop
 FLAT_IO_ONLY ?= 0
 FLAT_MAX_SKEW_PS ?= 100
 FLAT_PAIRED_MODES ?= func
-# logs, path reports, skew tables and each port group's worst paths
+# goal across corners, and the corners it covers
+FLAT_CORNER_GOAL ?= port registers against the mean arrival
+FLAT_GOAL_CORNERS ?= SS TT FF
+# logs, path reports, the group, tap, skew and port-register tables, and each port group's worst paths
 FLAT_DIR ?= $(CHECKS)/flat_timing
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  libs="$(call corner_libs,SS)"; libs=$${libs//_SS_/_$${corner}_}; \
+	  spef_corner=$$corner; [ $$corner != TT ] || spef_corner=$(FLAT_SPEF_CORNER_TT); \
 	  echo "flat timing: $$mode mode at $$corner ($(THREADS) threads)"; \
 	  FLAT_TOP=rse_tile FLAT_BLOCK=rse_walker FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	  FLAT_CELL_LIBS="$$libs" FLAT_MACRO_LIBS="$(call macro_libs,rse_walker)" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BLOCK_NETLIST=$(FLAT_WALKER_NETLIST) \
-	  FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) FLAT_BLOCK_SPEF=$(subst CORNER,$$corner,$(FLAT_WALKER_SPEF)) \
+	  FLAT_TOP_SPEF=$(subst CORNER,$$spef_corner,$(FLAT_TOP_SPEF)) FLAT_BLOCK_SPEF=$(subst CORNER,$$spef_corner,$(FLAT_WALKER_SPEF)) \
 	  FLAT_SDC=constraints/rse_tile_$$mode.sdc FLAT_REPORT_DIR=$(FLAT_DIR) \
 	  FLAT_NO_PARASITICS=$(FLAT_NO_PARASITICS) FLAT_IO_ONLY=$(FLAT_IO_ONLY) FLAT_MAX_SKEW_PS=$(FLAT_MAX_SKEW_PS) FLAT_PAIRED_MODES="$(FLAT_PAIRED_MODES)" FLAT_SETTINGS=flow/rse_tile/settings.tcl \
 	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
 	    > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(FLAT TIMING|FLAT GOALS|setup WNS)' $(FLAT_DIR)/$${mode}_$$corner.log \
 	    || { echo "FLAT TIMING FAIL: no verdict in $(FLAT_DIR)/$${mode}_$$corner.log"; failed=1; }; \
-	done; done; exit $$failed
+	done; done; \
+	if [ "$(FLAT_IO_ONLY)" != 1 ]; then \
+	  $(PYTHON) scripts/flat_goals.py --dir $(FLAT_DIR) --modes $(FLAT_MODES) --run $(FLAT_CORNERS) \
+	    --corners $(FLAT_GOAL_CORNERS) --goal "$(FLAT_CORNER_GOAL)" || failed=1; \
+	fi; exit $$failed
 
 # self-tests of the checks' scripts on bad inputs
 CHECK_TESTS = tests/test_checks.py tests/test_clock_checks.py tests/test_trunk_checks.py tests/test_hold_classes.py

@@ -25,25 +25,24 @@ set max_skew_ps [env_list FLAT_MAX_SKEW_PS]
 set parasitics [expr {![info exists ::env(FLAT_NO_PARASITICS)] || $::env(FLAT_NO_PARASITICS) ne "1"}]
 file mkdir $report_dir
 set stem $report_dir/${mode}_$corner
+set measure_faults {}
 
-# Register groups of the arrival measure. Only clock_groups is taken from the
-# layout settings, in a safe interpreter, so the rest of the file has no effect.
-if {[info exists ::env(FLAT_CLOCK_GROUPS)] && [string trim $::env(FLAT_CLOCK_GROUPS)] ne ""} {
-  set clock_groups $::env(FLAT_CLOCK_GROUPS)
-} else {
-  set settings_file [need_file [env_list FLAT_SETTINGS]]
-  set settings [open $settings_file]
-  set clock_groups ""
+# Register groups of the arrival measure and their designed offsets. Only
+# these two variables are taken from the layout settings, each in a safe
+# interpreter, so the rest of the file has no effect.
+proc settings_value {path name} {
+  set settings [open $path]
+  set value ""
   set command ""
   foreach line [split [read $settings] \n] {
     append command $line \n
     if {![info complete $command]} {
       continue
     }
-    if {[regexp {^\s*set\s+clock_groups\s} $command]} {
+    if {[regexp "^\\s*set\\s+$name\\s" $command]} {
       set reader [interp create -safe]
-      if {[catch {$reader eval $command} clock_groups]} {
-        puts "FLAT TIMING FAIL: clock_groups in $settings_file cannot be read: $clock_groups"
+      if {[catch {$reader eval $command} value]} {
+        puts "FLAT TIMING FAIL: $name in $path cannot be read: $value"
         exit 1
       }
       interp delete $reader
@@ -51,10 +50,36 @@ if {[info exists ::env(FLAT_CLOCK_GROUPS)] && [string trim $::env(FLAT_CLOCK_GRO
     set command ""
   }
   close $settings
+  return $value
+}
+
+if {[info exists ::env(FLAT_CLOCK_GROUPS)] && [string trim $::env(FLAT_CLOCK_GROUPS)] ne ""} {
+  set clock_groups $::env(FLAT_CLOCK_GROUPS)
+  set clock_group_offsets {}
+} else {
+  set settings_file [need_file [env_list FLAT_SETTINGS]]
+  set clock_groups [settings_value $settings_file clock_groups]
+  set clock_group_offsets [settings_value $settings_file clock_group_offsets]
 }
 if {[catch {dict size $clock_groups} group_count] || $group_count == 0} {
   puts "FLAT TIMING FAIL: no register groups to measure (clock_groups)"
   exit 1
+}
+
+# A group left out of the offsets is designed to sit at the mean of all groups.
+if {[catch {dict size $clock_group_offsets}]} {
+  puts "FLAT TIMING FAIL: clock_group_offsets is not a list of groups and offsets: $clock_group_offsets"
+  exit 1
+}
+dict for {group offset} $clock_group_offsets {
+  if {![dict exists $clock_groups $group]} {
+    puts "FLAT TIMING FAIL: clock_group_offsets names '$group', which is not a group of clock_groups"
+    exit 1
+  }
+  if {![string is double -strict $offset]} {
+    puts "FLAT TIMING FAIL: the designed offset of group '$group' is not a number: '$offset'"
+    exit 1
+  }
 }
 
 # libraries
@@ -285,9 +310,16 @@ proc path_start {pins} {
   return [get_full_name [lindex $pins end]]
 }
 
+# A port group is in budget when its worst paths meet the release's setup
+# and hold goals (ps).
+set setup_goal_ps 0
+set hold_goal_ps 10
+set over_budget {}
+set budget_groups 0
+
 set port_paths [open $stem.ports.tsv w]
 puts $port_paths [join {instance group pins setup_slack_ps setup_through setup_start setup_end \
-  hold_slack_ps hold_through hold_start hold_end worst_skew_ps worst_skew_pin} "\t"]
+  hold_slack_ps hold_through hold_start hold_end worst_skew_ps worst_skew_pin budget} "\t"]
 set port_report $stem.ports.rpt
 close [open $port_report w]
 set ungrouped {}
@@ -314,20 +346,28 @@ foreach instance $instances {
   foreach group $port_groups {
     set pins [get_pins -quiet $name/$group*]
     set row [list $name $group [llength $pins]]
-    foreach check {max min} label {setup hold} {
-      if {[llength $pins] == 0} {
-        lappend row "" "" "" ""
-        continue
-      }
+    if {[llength $pins] == 0} {
+      puts $port_paths [join [concat $row [lrepeat 11 ""]] "\t"]
+      continue
+    }
+    incr budget_groups
+    set over {}
+    foreach check {max min} label {setup hold} goal [list $setup_goal_ps $hold_goal_ps] {
       set ends [find_timing_paths -through $pins -path_delay $check -group_path_count 1 \
         -endpoint_path_count 1 -sort_by_slack]
       if {[llength $ends] == 0} {
+        lappend measure_faults "no $label path through the $group pins of $name"
         lappend row "no path" "" "" ""
+        lappend over "$label not timed"
         continue
       }
       set end [lindex $ends 0]
+      set slack [expr {[$end slack] * 1e12}]
+      if {$slack < $goal} {
+        lappend over [format "%s %.1f ps" $label $slack]
+      }
       set path_pins [[$end path] pins]
-      lappend row [format "%.1f" [expr {[$end slack] * 1e12}]] [crossing_port $path_pins $name $inside] \
+      lappend row [format "%.1f" $slack] [crossing_port $path_pins $name $inside] \
         [path_start $path_pins] [get_full_name [$end pin]]
       set report [open $port_report a]
       puts $report "\n==== $name $group $label"
@@ -341,6 +381,12 @@ foreach instance $instances {
     } else {
       lappend row "" ""
     }
+    if {[llength $over] > 0} {
+      lappend row "over: [join $over {, }]"
+      lappend over_budget "$name $group [join $over {, }]"
+    } else {
+      lappend row "in budget"
+    }
     puts $port_paths [join $row "\t"]
   }
 }
@@ -350,8 +396,8 @@ if {[llength $ungrouped] > 0} {
 }
 
 # Clock measures of the top, beside the verdict: arrival per register
-# group, the common delay of the taps that exchange data, and the named paths.
-set measure_faults {}
+# group, the common delay of the taps that exchange data, the named paths and
+# the port registers against the mean arrival.
 set measured_clock clk
 set walker_names [lmap instance $instances {get_full_name $instance}]
 
@@ -558,18 +604,63 @@ proc clk_registers {patterns} {
   return $cells
 }
 
-set command_stage {u_dispatch.u_input.* u_dispatch.held* u_dispatch.cmd_ready* u_dispatch.credits*}
+# Register patterns of the named paths. The port stages' names still follow
+# the top's RTL as it changes, so every path that can follows its pins
+# instead, and only these patterns name registers.
+set named_registers {
+  line_copies     {u_line_copy_a.* u_line_copy_b.*}
+  w0_line_bank    {u_walker_0/rs_*_q*}
+  w5_line_bank    {u_walker_5/rs_*_q*}
+  command_stage   {u_dispatch.u_input.* u_dispatch.held* u_dispatch.cmd_ready* u_dispatch.credits*}
+  command_valid   {u_dispatch.held*}
+  w0_request_bank {u_port_w0.u_rq_bank.*}
+  ar_queue        {u_arbiter.g_entry*}
+  router_wait     {u_router.beat_wait*}
+}
+
+proc named {key} {
+  return [clk_registers [dict get $::named_registers $key]]
+}
+
+# the registers that drive the given output ports
+proc output_stage {ports} {
+  set cells {}
+  set ports [get_ports -quiet $ports]
+  if {[llength $ports] == 0} {
+    return {}
+  }
+  foreach pin [get_fanin -to $ports -startpoints_only -flat] {
+    if {![$pin is_top_level_port] && [dict exists $::register_names [get_full_name [$pin instance]]]} {
+      lappend cells [$pin instance]
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+set r_inputs [get_ports -quiet {axi_rvalid axi_rid*}]
 set named_paths [list \
   "R input to W0's line bank, setup (goal at SS)" max \
-    [list -from [clk_registers {u_line_copy_a.* u_line_copy_b.*}] -to [clk_registers {u_walker_0/rs_*_q*}]] \
+    [list -from [named line_copies] -to [named w0_line_bank]] \
   "R input to W5's line bank, hold (goal at FF)" min \
-    [list -from [clk_registers {u_line_copy_a.* u_line_copy_b.*}] -to [clk_registers {u_walker_5/rs_*_q*}]] \
+    [list -from [named line_copies] -to [named w5_line_bank]] \
   "cmd_valid into the command input stage, setup (goal at SS)" max \
-    [list -from [get_ports cmd_valid] -to [clk_registers $command_stage]] \
+    [list -from [get_ports -quiet cmd_valid] -to [named command_stage]] \
   "result outputs res_*, hold (goal at FF)" min \
-    [list -to [get_ports -filter "direction == output" res_*]] \
+    [list -to [get_ports -quiet -filter "direction == output" res_*]] \
   "W0's request bank to the AR queue, setup (goal at SS)" max \
-    [list -from [clk_registers {u_port_w0.u_rq_bank.*}] -to [clk_registers {u_arbiter.g_entry*}]] \
+    [list -from [named w0_request_bank] -to [named ar_queue]] \
+  "res_ready into its output stage, setup (goal at SS)" max \
+    [list -from [get_ports -quiet res_ready] -to $top_registers] \
+  "axi_arready into its output stage, setup (goal at SS)" max \
+    [list -from [get_ports -quiet axi_arready] -to $top_registers] \
+  "axi_rvalid and axi_rid into axi_rready, setup (goal at SS)" max \
+    [list -from $r_inputs -to [output_stage axi_rready]] \
+  "axi_rvalid and axi_rid into the router's wait flop, setup (goal at SS)" max \
+    [list -from $r_inputs -to [named router_wait]] \
+  "cmd_valid into cmd_ready's next state, setup (goal at SS)" max \
+    [list -from [get_ports -quiet cmd_valid] -to [output_stage cmd_ready]] \
+  "cmd_valid into its valid flop, setup (goal at SS)" max \
+    [list -from [get_ports -quiet cmd_valid] -to [named command_valid]] \
 ]
 set named_report [open $stem.named.rpt w]
 close $named_report
@@ -592,10 +683,55 @@ foreach {title check ends} $named_paths {
     >> $stem.named.rpt
 }
 
+# Port registers: the top's registers that a top-level port reaches or that
+# reach one, which sign-off's clocks check holds against the mean arrival of
+# all the top's registers. Arcs that case analysis disables are not
+# followed, so the scan inputs' first flops count in shift mode only.
+set top_register_cells [dict create]
+foreach register [all_registers -cells -edge_triggered] {
+  if {[string first / [get_full_name $register]] < 0} {
+    dict set top_register_cells [get_full_name $register] $register
+  }
+}
+set port_sides [dict create]
+set data_inputs [all_inputs -no_clocks]
+set data_outputs [all_outputs]
+set reached [dict create input {} output {}]
+if {[llength $data_inputs] > 0} {
+  dict set reached input [get_fanout -from $data_inputs -endpoints_only -flat -trace_arcs enabled]
+}
+if {[llength $data_outputs] > 0} {
+  dict set reached output [get_fanin -to $data_outputs -startpoints_only -flat -trace_arcs enabled]
+}
+dict for {side pins} $reached {
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set name [get_full_name [$pin instance]]
+    if {![dict exists $top_register_cells $name]} {
+      continue
+    }
+    if {[dict exists $port_sides $name] && [dict get $port_sides $name] ne $side} {
+      dict set port_sides $name both
+    } else {
+      dict set port_sides $name $side
+    }
+  }
+}
+
 # Arrivals are read from here on, once every path search is done.
-proc late_arrival {pin} {
+proc clock_arrival {pin} {
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+    return ""
+  }
+  return $arrival
+}
+
+proc late_arrival {pin} {
+  set arrival [clock_arrival $pin]
+  if {$arrival eq ""} {
     puts "FLAT TIMING FAIL: no clock arrival at [get_full_name $pin]"
     exit 1
   }
@@ -611,26 +747,29 @@ dict for {group pins} $group_pins {
   }
 }
 set groups_file [open $stem.groups.tsv w]
-puts $groups_file "group\tregisters\tmean_ps\tmin_ps\tmax_ps\tspread_ps"
-set worst_spread 0.0
-set worst_spread_group ""
+puts $groups_file "group\tregisters\tmean_ps\tmin_ps\tmax_ps\tspread_ps\tdesigned_ps\tdeviation_ps"
+set worst_deviation ""
+set worst_deviation_group ""
 if {[dict size $group_means] > 0} {
   set overall [expr {[tcl::mathop::+ {*}[lmap figures [dict values $group_means] {lindex $figures 1}]] \
     / [dict size $group_means]}]
   dict for {group pins} $group_pins {
+    set designed [expr {[dict exists $clock_group_offsets $group] ? [dict get $clock_group_offsets $group] : 0.0}]
     if {![dict exists $group_means $group]} {
-      puts $groups_file "$group\t0\t\t\t\t"
+      puts $groups_file [format "%s\t0\t\t\t\t\t%+.1f\t" $group $designed]
       continue
     }
     lassign [dict get $group_means $group] count mean least most
     set spread [expr {$mean - $overall}]
-    puts $groups_file [format "%s\t%d\t%.1f\t%.1f\t%.1f\t%+.1f" $group $count $mean $least $most $spread]
-    if {abs($spread) >= abs($worst_spread)} {
-      set worst_spread $spread
-      set worst_spread_group $group
+    set deviation [expr {$spread - $designed}]
+    puts $groups_file [format "%s\t%d\t%.1f\t%.1f\t%.1f\t%+.1f\t%+.1f\t%+.1f" $group $count $mean $least $most \
+      $spread $designed $deviation]
+    if {$worst_deviation eq "" || abs($deviation) >= abs($worst_deviation)} {
+      set worst_deviation $deviation
+      set worst_deviation_group $group
     }
   }
-  puts $groups_file [format "mean of the groups\t\t%.1f\t\t\t" $overall]
+  puts $groups_file [format "mean of the groups\t\t%.1f\t\t\t\t\t" $overall]
 }
 close $groups_file
 
@@ -663,12 +802,102 @@ foreach pair [lsort [dict keys $exchanges]] {
 }
 close $taps_file
 
-# Goals of the clock, recorded beside the verdict and never part of it
+# Port registers against the mean arrival of the top's registers. One whose
+# arrival can't be read, or that no clock reaches, fails the measure.
+set port_goal_ps 40
+set port_rows {}
+set unread {}
+set other_clock 0
+if {[llength $top_registers] == 0} {
+  lappend measure_faults "the top has no $measured_clock register, so there is no mean arrival"
+} else {
+  set top_arrivals [lmap register $top_registers {late_arrival [register_clock_pin $register]}]
+  set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+  dict for {name side} $port_sides {
+    set pin [register_clock_pin [dict get $top_register_cells $name]]
+    if {![dict exists $register_names $name] && [llength [get_property $pin clocks]] > 0} {
+      incr other_clock
+      continue
+    }
+    set arrival [expr {[dict exists $register_names $name] ? [clock_arrival $pin] : ""}]
+    if {$arrival eq ""} {
+      lappend unread $name
+      lappend port_rows [list $name $side "" ""]
+    } else {
+      lappend port_rows [list $name $side $arrival [expr {$arrival - $top_mean}]]
+    }
+  }
+}
+set port_rows [lsort -real -decreasing -index 4 [lmap row $port_rows {
+  linsert $row end [expr {[lindex $row 3] eq "" ? 1e9 : abs([lindex $row 3])}]
+}]]
+set port_file [open $stem.port_registers.tsv w]
+puts $port_file "register\tside\tarrival_ps\tfrom_mean_ps"
+set worst_port ""
+set ports_over 0
+foreach row $port_rows {
+  lassign $row name side arrival from_mean
+  if {$arrival eq ""} {
+    puts $port_file "$name\t$side\tno $measured_clock arrival\t"
+    continue
+  }
+  puts $port_file [format "%s\t%s\t%.1f\t%+.1f" $name $side $arrival $from_mean]
+  if {$worst_port eq ""} {
+    set worst_port $row
+  }
+  if {abs($from_mean) > $port_goal_ps} {
+    incr ports_over
+  }
+}
+if {[info exists top_mean]} {
+  puts $port_file [format "mean of the top's %d registers\t\t%.1f\t" [llength $top_registers] $top_mean]
+}
+close $port_file
+if {[llength $unread] > 0} {
+  lappend measure_faults [format "%d port registers without a %s arrival, such as %s" \
+    [llength $unread] $measured_clock [join [lrange $unread 0 4] {, }]]
+}
+if {[info exists top_mean] && $worst_port eq "" && [llength $unread] == 0} {
+  lappend measure_faults "no $measured_clock register of the top is on a port path"
+}
+if {$other_clock > 0} {
+  puts "note: $other_clock port registers of other clocks than $measured_clock are left out of the mean arrival"
+}
+
+# Goals, recorded beside the verdict and never part of it
+if {$worst_deviation eq ""} {
+  set group_goal [list 0 "group arrivals against their designed offsets: not measured, goal 10 ps"]
+} else {
+  set group_goal [list [expr {abs($worst_deviation) <= 10}] \
+    [format "group arrivals against their designed offsets: worst %+.1f ps (%s), goal 10 ps" \
+      $worst_deviation $worst_deviation_group]]
+}
+if {$worst_port eq "" || [llength $unread] > 0} {
+  set port_goal [list 0 [format "%s: not measured (%d without an arrival), goal %d ps" \
+    "port registers against the mean arrival" [llength $unread] $port_goal_ps]]
+} else {
+  lassign $worst_port name side arrival from_mean
+  set port_goal [list [expr {$ports_over == 0}] \
+    [format "%s: worst %+.1f ps (%s at %.1f ps, mean %.1f ps), %d of %d over %d ps, goal %d ps" \
+      "port registers against the mean arrival" $from_mean $name $arrival $top_mean \
+      $ports_over [llength $port_rows] $port_goal_ps $port_goal_ps]]
+}
+set budget_text [format "%s (setup at least %d ps, hold at least %d ps): %d of %d port groups over" \
+  "walker port paths in budget" $setup_goal_ps $hold_goal_ps [llength $over_budget] $budget_groups]
+if {[llength $over_budget] > 10} {
+  append budget_text " ([join [lrange $over_budget 0 9] {; }]; and more in ports.tsv)"
+} elseif {[llength $over_budget] > 0} {
+  append budget_text " ([join $over_budget {; }])"
+}
 set goal_lines [list \
-  [list [expr {abs($worst_spread) <= 10}] [format "worst group spread %+.1f ps (%s), goal 10 ps" $worst_spread $worst_spread_group]] \
-  [list [expr {abs($worst_skew) <= 60}] [format "worst port-register skew %.1f ps, goal 60 ps" $worst_skew]] \
-  [list [expr {$setup_wns * 1e12 >= 20}] [format "setup WNS %.1f ps, goal +20 ps" [expr {$setup_wns * 1e12}]]] \
-  [list [expr {$hold_wns * 1e12 >= 20}] [format "hold WNS %.1f ps, goal +20 ps" [expr {$hold_wns * 1e12}]]] \
+  $group_goal \
+  $port_goal \
+  [list [expr {abs($worst_skew) <= 100}] [format "worst port-register skew %.1f ps, goal 100 ps" $worst_skew]] \
+  [list [expr {$setup_wns * 1e12 >= $setup_goal_ps}] \
+    [format "setup WNS %.1f ps, goal at least %d ps" [expr {$setup_wns * 1e12}] $setup_goal_ps]] \
+  [list [expr {$hold_wns * 1e12 >= $hold_goal_ps}] \
+    [format "hold WNS %.1f ps, goal at least %d ps" [expr {$hold_wns * 1e12}] $hold_goal_ps]] \
+  [list [expr {[llength $over_budget] == 0 && $budget_groups > 0}] "$budget_text, goal none over"] \
 ]
 foreach goal $goal_lines {
   lassign $goal met text

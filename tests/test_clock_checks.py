@@ -187,12 +187,20 @@ endmodule
 """
 
 TOP_NETLIST = """\
-module rse_tile (clk, cmd_valid, res_valid);
+module rse_tile (clk, cmd_valid, cmd_ready, res_valid, res_ready, axi_arvalid, axi_arready, axi_rvalid, axi_rid,
+  axi_rready);
   input clk;
   input cmd_valid;
+  output cmd_ready;
   output res_valid;
-  wire ctrunk_root, ctrunk_bal_h, ctrunk_a_w0, ctrunk_h_w5, ctrunk_h_hub, ctap_w0, ctap_w5, ctap_hub;
-  wire hub_clk, bank_clk, c1, l0, r0, r5, b0, b5, a0, a1;
+  input res_ready;
+  output axi_arvalid;
+  input axi_arready;
+  input axi_rvalid;
+  input axi_rid;
+  output axi_rready;
+  wire ctrunk_root, ctrunk_bal_h, ctrunk_a_w0, ctrunk_h_w5, ctrunk_h_hub, ctap_w0, ctap_w5, ctap_hub, ctap_port;
+  wire hub_clk, bank_clk, c1, l0, r0, r5, b0, b5, a0, a1, h1, o1, w1;
   BUFx4_ASAP7_75t_R ctrunk_root (.A(clk), .Y(ctrunk_root));
   BUFx4_ASAP7_75t_R ctrunk_a_w0 (.A(ctrunk_root), .Y(ctrunk_a_w0));
   BUFx4_ASAP7_75t_R ctrunk_bal_h (.A(ctrunk_root), .Y(ctrunk_bal_h));
@@ -202,8 +210,11 @@ module rse_tile (clk, cmd_valid, res_valid);
   BUFx4_ASAP7_75t_R ctap_w5 (.A(ctrunk_h_w5), .Y(ctap_w5));
   BUFx4_ASAP7_75t_R ctap_hub (.A(ctrunk_h_hub), .Y(ctap_hub));
   BUFx4_ASAP7_75t_R cpad_hub_1 (.A(ctap_hub), .Y(hub_clk));
+  BUFx4_ASAP7_75t_R ctap_port (.A(ctrunk_root), .Y(ctap_port));
   ICGx1_ASAP7_75t_R \\u_port_w0.u_rq_bank.u_gate  (.CLK(ctap_w0), .ENA(c1), .SE(1'b0), .GCLK(bank_clk));
   DFFHQNx1_ASAP7_75t_R \\u_dispatch.u_input.q[0]$_DFF_P_  (.CLK(hub_clk), .D(cmd_valid), .QN(c1));
+  DFFHQNx1_ASAP7_75t_R \\u_dispatch.held$_DFF_P_  (.CLK(ctap_port), .D(cmd_valid), .QN(h1));
+  DFFHQNx1_ASAP7_75t_R \\u_dispatch.cmd_ready$_DFF_P_  (.CLK(ctap_port), .D(cmd_valid), .QN(cmd_ready));
   DFFHQNx1_ASAP7_75t_R \\u_line_copy_a.q[0]$_DFF_P_  (.CLK(hub_clk), .D(c1), .QN(l0));
   rse_walker u_walker_0 (.clk(ctap_w0), .rs_data(l0), .rq_valid(r0));
   rse_walker u_walker_5 (.clk(ctap_w5), .rs_data(l0), .rq_valid(r5));
@@ -211,7 +222,11 @@ module rse_tile (clk, cmd_valid, res_valid);
   DFFHQNx1_ASAP7_75t_R \\u_port_w5.u_rq_bank.q[0]$_DFF_P_  (.CLK(ctap_w5), .D(r5), .QN(b5));
   DFFHQNx1_ASAP7_75t_R \\u_arbiter.g_entry[0].u_entry.q[0]$_DFF_P_  (.CLK(hub_clk), .D(b0), .QN(a0));
   DFFHQNx1_ASAP7_75t_R \\u_arbiter.g_entry[1].u_entry.q[0]$_DFF_P_  (.CLK(hub_clk), .D(b5), .QN(a1));
+  DFFHQNx1_ASAP7_75t_R \\u_arbiter.axi_arvalid$_DFF_P_  (.CLK(ctap_port), .D(axi_arready), .QN(axi_arvalid));
   DFFHQNx1_ASAP7_75t_R \\u_merge.u_out.q[0]$_DFF_P_  (.CLK(hub_clk), .D(a0), .QN(res_valid));
+  DFFHQNx1_ASAP7_75t_R \\u_merge.u_out.q[1]$_DFF_P_  (.CLK(ctap_port), .D(res_ready), .QN(o1));
+  DFFHQNx1_ASAP7_75t_R \\u_router.axi_rready$_DFF_P_  (.CLK(ctap_port), .D(axi_rvalid), .QN(axi_rready));
+  DFFHQNx1_ASAP7_75t_R \\u_router.beat_wait$_DFF_P_  (.CLK(ctap_port), .D(axi_rid), .QN(w1));
 endmodule
 """
 
@@ -219,8 +234,8 @@ TOP_SDC = """\
 set walker_input_ports {rs_data}
 set walker_output_ports {rq_valid}
 create_clock -name clk -period 1000 [get_ports clk]
-set_input_delay 200 -clock clk [get_ports cmd_valid]
-set_output_delay 100 -clock clk [get_ports res_valid]
+set_input_delay 200 -clock clk [get_ports {cmd_valid res_ready axi_arready axi_rvalid axi_rid}]
+set_output_delay 100 -clock clk [get_ports {res_valid cmd_ready axi_arvalid axi_rready}]
 """
 
 SPEF_HEADER = """\
@@ -259,6 +274,12 @@ set clock_groups {
 }
 """
 
+CLOCK_OFFSETS = """\
+set clock_group_offsets {
+  command -20
+}
+"""
+
 
 def timer():
     return os.environ.get("STA") or shutil.which("sta") or "sta"
@@ -272,8 +293,9 @@ def cell_libraries():
             f"{libraries}/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"), f"{libraries}/fakeram_256x64.lib"
 
 
-def flat_session(tmp_path, top=TOP_NETLIST, settings=CLOCK_GROUPS):
-    (tmp_path / "block.v").write_text(BLOCK_NETLIST)
+def flat_session(tmp_path, top=TOP_NETLIST, settings=CLOCK_GROUPS + CLOCK_OFFSETS, block=BLOCK_NETLIST,
+                 cells=None):
+    (tmp_path / "block.v").write_text(block)
     (tmp_path / "top.v").write_text(top)
     (tmp_path / "top.sdc").write_text(TOP_SDC)
     (tmp_path / "settings.tcl").write_text("set site asap7sc7p5t\n" + settings + "set place_density 0.55\n")
@@ -281,9 +303,9 @@ def flat_session(tmp_path, top=TOP_NETLIST, settings=CLOCK_GROUPS):
                                                             driver="rs_data_q:QN", load="inner_q:D"))
     (tmp_path / "top.spef").write_text(SPEF_HEADER.format(design="rse_tile", net="ctrunk_root",
                                                           driver="ctrunk_root:Y", load="ctrunk_a_w0:A"))
-    cells, macros = cell_libraries()
+    kit_cells, macros = cell_libraries()
     environment = dict(os.environ, FLAT_TOP="rse_tile", FLAT_BLOCK="rse_walker", FLAT_MODE="func",
-                       FLAT_CORNER="SS", FLAT_CELL_LIBS=cells, FLAT_MACRO_LIBS=macros,
+                       FLAT_CORNER="SS", FLAT_CELL_LIBS=cells or kit_cells, FLAT_MACRO_LIBS=macros,
                        FLAT_TOP_NETLIST="top.v", FLAT_BLOCK_NETLIST="block.v", FLAT_TOP_SPEF="top.spef",
                        FLAT_BLOCK_SPEF="block.spef", FLAT_SDC="top.sdc", FLAT_REPORT_DIR="out",
                        FLAT_MAX_SKEW_PS="100", FLAT_PAIRED_MODES="func", FLAT_SETTINGS="settings.tcl")
@@ -301,14 +323,19 @@ def test_flat_timing_writes_groups_taps_and_named_paths(tmp_path):
     status, output, out = flat_session(tmp_path)
     assert status == 0, output
     assert "FLAT TIMING PASS (func, SS)" in output
-    assert output.count("FLAT GOALS (func, SS): ") == 4
+    assert output.count("FLAT GOALS (func, SS): ") == 6
 
     groups = {row[0]: row[1:] for row in rows(out / "func_SS.groups.tsv")[1:]}
     assert groups["walker_w0"][0] == "2" and groups["walker_w5"][0] == "2"
-    assert groups["bank_w0"][0] == "1" and groups["command"][0] == "1" and groups["result"][0] == "1"
-    assert groups["hub"][0] == "3"
+    assert groups["bank_w0"][0] == "1" and groups["command"][0] == "1" and groups["result"][0] == "2"
+    assert groups["hub"][0] == "8"
     spreads = [float(figures[4]) for name, figures in groups.items() if name != "mean of the groups"]
     assert abs(sum(spreads)) < 0.5
+    assert groups["command"][5] == "-20.0" and groups["hub"][5] == "+0.0"
+    assert abs(float(groups["command"][6]) - float(groups["command"][4]) - 20) < 0.11
+    worst = max((figures for name, figures in groups.items() if name != "mean of the groups"),
+                key=lambda figures: abs(float(figures[6])))
+    assert f"group arrivals against their designed offsets: worst {worst[6]} ps" in output
 
     taps = {(row[0], row[1]): row[2:] for row in rows(out / "func_SS.taps.tsv")[1:]}
     assert set(taps) == {("ctap_hub", "ctap_hub"), ("ctap_hub", "ctap_w0"), ("ctap_hub", "ctap_w5"),
@@ -319,9 +346,101 @@ def test_flat_timing_writes_groups_taps_and_named_paths(tmp_path):
     assert float(taps[("ctap_hub", "ctap_w0")][2]) < float(taps[("ctap_hub", "ctap_w5")][2])
 
     named = (out / "func_SS.named.rpt").read_text()
-    assert named.count("\n==== ") == 5
-    assert named.count("slack (") == 5
+    assert named.count("\n==== ") == 11
+    assert named.count("slack (") == 11
     assert "ctrunk_bal_h/Y" in named and "Endpoint: u_walker_5/rs_data_q" in named
+    for title, end in [("res_ready into its output stage", "u_merge.u_out.q[1]"),
+                       ("axi_arready into its output stage", "u_arbiter.axi_arvalid"),
+                       ("axi_rvalid and axi_rid into axi_rready", "u_router.axi_rready"),
+                       ("axi_rvalid and axi_rid into the router's wait flop", "u_router.beat_wait"),
+                       ("cmd_valid into cmd_ready's next state", "u_dispatch.cmd_ready"),
+                       ("cmd_valid into its valid flop", "u_dispatch.held")]:
+        section = named.split(f"==== {title}")[1].split("\n==== ")[0]
+        assert f"Endpoint: {end}" in section, title
+
+
+def test_flat_timing_measures_port_registers_against_the_mean(tmp_path):
+    status, output, out = flat_session(tmp_path)
+    assert status == 0, output
+    table = rows(out / "func_SS.port_registers.tsv")
+    assert table[0] == ["register", "side", "arrival_ps", "from_mean_ps"]
+    sides = {row[0].split("$")[0]: row[1] for row in table[1:-1]}
+    assert sides == {"u_dispatch.u_input.q[0]": "input", "u_dispatch.held": "input",
+                     "u_dispatch.cmd_ready": "both", "u_arbiter.axi_arvalid": "both",
+                     "u_merge.u_out.q[0]": "output", "u_merge.u_out.q[1]": "input",
+                     "u_router.axi_rready": "both", "u_router.beat_wait": "input"}
+    assert table[-1][0] == "mean of the top's 13 registers"
+    mean = float(table[-1][2])
+    for row in table[1:-1]:
+        assert abs(float(row[2]) - mean - float(row[3])) < 0.11
+    offsets = [abs(float(row[3])) for row in table[1:-1]]
+    assert offsets == sorted(offsets, reverse=True)
+    over = sum(1 for offset in offsets if offset > 40)
+    assert f"port registers against the mean arrival: worst {table[1][3]} ps ({table[1][0]} at {table[1][2]} ps, " \
+           f"mean {mean:.1f} ps), {over} of 8 over 40 ps, goal 40 ps, {'missed' if over else 'met'}" in output
+
+
+def test_flat_timing_reports_walker_port_groups_in_budget(tmp_path):
+    status, output, out = flat_session(tmp_path)
+    assert status == 0, output
+    table = rows(out / "func_SS.ports.tsv")
+    assert table[0][-1] == "budget"
+    groups = {(row[0], row[1]): row for row in table[1:]}
+    assert len(groups) == 14
+    for instance in ("u_walker_0", "u_walker_5"):
+        for group in ("rs_", "rq_"):
+            row = groups[(instance, group)]
+            setup, hold = float(row[3]), float(row[7])
+            expected = [text for text, short in (("setup", setup < 0), ("hold", hold < 10)) if short]
+            assert row[-1] == ("in budget" if not expected else "over: " + ", ".join(
+                f"{label} {slack:.1f} ps" for label, slack in (("setup", setup), ("hold", hold)) if label in expected))
+        assert groups[(instance, "cmd_")][2] == "0" and groups[(instance, "cmd_")][-1] == ""
+    over = sum(1 for row in table[1:] if row[-1].startswith("over"))
+    assert f"hold at least 10 ps): {over} of 4 port groups over" in output
+
+
+def test_flat_timing_fails_on_a_port_group_without_paths(tmp_path):
+    block = BLOCK_NETLIST.replace("(clk, rs_data, rq_valid);", "(clk, rs_data, rq_valid, cmd_spare);") \
+        .replace("  output rq_valid;\n", "  output rq_valid;\n  input cmd_spare;\n")
+    status, output, out = flat_session(tmp_path, block=block)
+    assert status == 1
+    assert "FLAT TIMING FAIL (func, SS): no setup path through the cmd_ pins of u_walker_0" in output
+    row = [row for row in rows(out / "func_SS.ports.tsv") if row[:2] == ["u_walker_5", "cmd_"]][0]
+    assert row[3] == "no path" and row[-1] == "over: setup not timed, hold not timed"
+
+
+@pytest.mark.parametrize("offsets, message", [
+    ("set clock_group_offsets {command -20 spare 5}\n",
+     "FLAT TIMING FAIL: clock_group_offsets names 'spare', which is not a group of clock_groups"),
+    ("set clock_group_offsets {command early}\n",
+     "FLAT TIMING FAIL: the designed offset of group 'command' is not a number: 'early'"),
+    ("set clock_group_offsets {command}\n",
+     "FLAT TIMING FAIL: clock_group_offsets is not a list of groups and offsets: command"),
+    ("set clock_group_offsets [open /etc/hostname]\n",
+     "FLAT TIMING FAIL: clock_group_offsets in settings.tcl cannot be read"),
+])
+def test_flat_timing_fails_on_bad_offsets(tmp_path, offsets, message):
+    status, output, _ = flat_session(tmp_path, settings=CLOCK_GROUPS + offsets)
+    assert status == 1
+    assert message in output
+
+
+def test_flat_timing_fails_on_a_port_register_without_arrival(tmp_path):
+    top = TOP_NETLIST.replace("endmodule", "  DFFHQNx1_ASAP7_75t_R \\u_router.stuck$_DFF_P_  "
+                                           "(.CLK(1'b0), .D(axi_rvalid), .QN(w2));\nendmodule")
+    status, output, out = flat_session(tmp_path, top=top)
+    assert status == 1
+    assert ("FLAT TIMING FAIL (func, SS): 1 port registers without a clk arrival, "
+            "such as u_router.stuck$_DFF_P_") in output
+    assert "port registers against the mean arrival: not measured (1 without an arrival), goal 40 ps, missed" in output
+    assert rows(out / "func_SS.port_registers.tsv")[1] == ["u_router.stuck$_DFF_P_", "input", "no clk arrival", ""]
+
+
+def test_flat_timing_fails_on_a_missing_corner_library(tmp_path):
+    cells, _ = cell_libraries()
+    status, output, _ = flat_session(tmp_path, cells=cells.replace("_SS_", "_XX_"))
+    assert status == 1
+    assert "FLAT TIMING FAIL: there is no file" in output and "_XX_" in output
 
 
 def test_flat_timing_fails_on_empty_group(tmp_path):
@@ -352,3 +471,48 @@ def test_flat_timing_notes_a_top_without_taps(tmp_path):
     lines = (out / "func_SS.taps.tsv").read_text().splitlines()
     assert lines == ["tap_a\ttap_b\tpaths\tlast_common\tcommon_ps\ttap_a_ps\ttap_b_ps",
                      "# no ctap_ instance in rse_tile, so there are no taps to pair"]
+
+
+# The port-register goal across corners, from each session's log
+
+PORT_GOAL = "port registers against the mean arrival"
+
+
+def goal_logs(tmp_path, words):
+    for corner, word in words.items():
+        line = (f"FLAT GOALS (func, {corner}): {PORT_GOAL}: worst -31.5 ps (u_dispatch.u_input.q[3]$_DFF_P_ "
+                f"at 600.0 ps, mean 631.5 ps), 0 of 1137 over 40 ps, goal 40 ps, {word}\n" if word
+                else "FLAT TIMING PASS\n")
+        (tmp_path / f"func_{corner}.log").write_text("setup WNS 1.0 ps\n" + line)
+
+
+def corner_goal(tmp_path, run):
+    return run_goal("--dir", tmp_path, "--modes", "func", "--run", *run, "--corners", "SS", "TT", "FF",
+                    "--goal", PORT_GOAL)
+
+
+def run_goal(*words):
+    return run("flat_goals.py", *words)
+
+
+def test_corner_goal_is_met_at_every_corner(tmp_path):
+    goal_logs(tmp_path, {"SS": "met", "TT": "met", "FF": "met"})
+    status, output = corner_goal(tmp_path, ["SS", "TT", "FF"])
+    assert status == 0, output
+    assert output.strip() == (f"FLAT GOALS (func, SS TT FF): {PORT_GOAL} at SS, TT and FF: SS worst -31.5 ps met, "
+                              "TT worst -31.5 ps met, FF worst -31.5 ps met, met")
+
+
+def test_corner_goal_writes_a_corner_not_run_as_not_run(tmp_path):
+    goal_logs(tmp_path, {"SS": "met", "TT": "met", "FF": "met"})
+    status, output = corner_goal(tmp_path, ["SS", "FF"])
+    assert status == 0, output
+    assert "TT not run" in output and output.strip().endswith(", not met (TT not run)")
+
+
+def test_corner_goal_fails_without_the_line_of_a_corner_run(tmp_path):
+    goal_logs(tmp_path, {"SS": "missed", "FF": ""})
+    status, output = corner_goal(tmp_path, ["SS", "TT", "FF"])
+    assert status == 1
+    assert "SS worst -31.5 ps missed, TT no goal line, FF no goal line, missed" in output
+    assert f"FLAT TIMING FAIL (func): no '{PORT_GOAL}' line in the log of a corner that was run" in output

@@ -239,6 +239,15 @@ set clock_group_taps {
   command cmd result res link hub hub hub
 }
 
+# Designed offset (ps) of each group's mean arrival from the mean of all
+# groups, read by flat timing. A group not named here is designed at that
+# mean. The command stage takes release 1.3's -20 ps for now, which
+# port_stage_taps counts from the top's mean arrival rather than from the
+# mean of the groups.
+set clock_group_offsets {
+  command -20
+}
+
 # Taps without a walker get padding buffers up to the walkers' insertion
 # delay; the port stages' taps up to the mean arrival of the top's registers,
 # each with its offset (ps). Sign-off's clocks check holds the registers on
