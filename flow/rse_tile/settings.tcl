@@ -241,11 +241,9 @@ set clock_group_taps {
 
 # Designed offset (ps) of each group's mean arrival from the mean of all
 # groups, read by flat timing. A group not named here is designed at that
-# mean. The command stage takes release 1.3's -20 ps for now, which
-# port_stage_taps counts from the top's mean arrival rather than from the
-# mean of the groups.
+# mean, as every group is in release 2.0.
 set clock_group_offsets {
-  command -20
+  command 0
 }
 
 # Taps without a walker get padding buffers up to the walkers' insertion
