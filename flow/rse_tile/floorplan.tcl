@@ -225,17 +225,6 @@ foreach {name spec} $channel_groups {
   flow_require {$count > 0} "group $name matched no instance"
 }
 
-# line and command copies where V1 crosses their channels
-set v1_x [expr {[lindex $column_x 1] - [lindex $gaps_x 1] / 2.0}]
-foreach {name spec} $copy_groups {
-  lassign $spec row patterns
-  set y1 [expr {[lindex $row_y $row] + $walker_height}]
-  set y2 [expr {$y1 + [lindex $gaps_y [expr {$row + 1}]]}]
-  set box [list [expr {$v1_x - $copy_span / 2.0}] $y1 [expr {$v1_x + $copy_span / 2.0}] $y2]
-  set count [group_instances $name [list $box] $patterns]
-  flow_require {$count > 0} "group $name matched no instance"
-}
-
 # command input stage in the west margin beside its row
 set y1 [lindex $row_y $command_row]
 set count [group_instances command_input [list [list 0 $y1 [lindex $column_x 0] [expr {$y1 + $walker_height}]]] \

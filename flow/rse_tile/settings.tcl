@@ -47,20 +47,8 @@ set channel_groups {
   channel_c1 {2 1 {u_port_w7.*}}
 }
 
-# walkers fed by the side A line and command copies; the rest take side B
+# walkers fed by the hub's side A line and command copies; the rest take side B
 set side_a_walkers {0 1 2}
-
-# Each side's line and command copies stand in its channel where V1 crosses
-# it, channel A for side A and channel B for side B, so that no walker of a
-# side is more than about 220 um of wire from its copy. From the hub, W0 and W6
-# were about 380 um away and their line and command inputs missed by up to
-# 76 ps at 1.0 ns. The R input register and the dispatcher reach the copies
-# over the long hop instead, which has over 600 ps to spare there.
-set copy_groups {
-  copy_a {0 {u_line_copy_a.* u_command_copy_a.*}}
-  copy_b {1 {u_line_copy_b.* u_command_copy_b.*}}
-}
-set copy_span 80.0
 
 # The result FIFO, with the flops that answer res_ready, stands at the west
 # pins at the end of channel A.
@@ -80,6 +68,7 @@ set port_cone_depth 3
 
 set hub_patterns {
   u_dispatch.* u_merge.* u_arbiter.* u_router.* u_regs.* u_ahb.* u_reset.*
+  u_line_copy_* u_command_copy_*
 }
 
 # numbered gates join the group of most of their neighbours on nets this small
@@ -241,16 +230,13 @@ set clock_groups {
   command {u_dispatch.u_input.* u_dispatch.cmd_ready* u_dispatch.credits*}
   result {u_merge.g_entry* u_merge.u_out.* u_merge.head* u_merge.tail* u_merge.stored*
     u_merge.res_valid* u_merge.credit_back* u_merge.is_*}
-  copy_a {u_line_copy_a.* u_command_copy_a.*}
-  copy_b {u_line_copy_b.* u_command_copy_b.*}
-  link {u_merge.u_merged.*}
+  link {u_command_copy_a.* u_command_copy_b.* u_merge.u_merged.*}
   hub {*}
 }
-# The copies take the taps of the banks beside them.
 set clock_group_taps {
   bank_w0 w0 bank_w1 w1 bank_w2 w2 bank_w3 w3 bank_w4 w4 bank_w5 w5 bank_w6 w6 bank_w7 w7
   walker_w0 w0 walker_w1 w1 walker_w2 w2 walker_w3 w3 walker_w4 w4 walker_w5 w5 walker_w6 w6 walker_w7 w7
-  copy_a w0 copy_b w3 command cmd result res link hub hub hub
+  command cmd result res link hub hub hub
 }
 
 # Designed offset (ps) of each group's mean arrival from the mean of all
