@@ -47,9 +47,6 @@ set channel_groups {
   channel_c1 {2 1 {u_port_w7.*}}
 }
 
-# walkers fed by the hub's side A line and command copies; the rest take side B
-set side_a_walkers {0 1 2}
-
 # The result FIFO, with the flops that answer res_ready, stands at the west
 # pins at the end of channel A.
 set west_groups {channel_a0}
@@ -68,7 +65,6 @@ set port_cone_depth 3
 
 set hub_patterns {
   u_dispatch.* u_merge.* u_arbiter.* u_router.* u_regs.* u_ahb.* u_reset.*
-  u_line_copy_* u_command_copy_*
 }
 
 # numbered gates join the group of most of their neighbours on nets this small
@@ -230,7 +226,7 @@ set clock_groups {
   command {u_dispatch.u_input.* u_dispatch.cmd_ready* u_dispatch.credits*}
   result {u_merge.g_entry* u_merge.u_out.* u_merge.head* u_merge.tail* u_merge.stored*
     u_merge.res_valid* u_merge.credit_back* u_merge.is_*}
-  link {u_command_copy_a.* u_command_copy_b.* u_merge.u_merged.*}
+  link {u_merge.u_merged.*}
   hub {*}
 }
 set clock_group_taps {
