@@ -237,19 +237,19 @@ set clock_group_taps {
 
 # Designed offset (ps) of each group's mean arrival from the mean of all
 # groups, read by flat timing. A group not named here is designed at that
-# mean, as every group is in release 2.0.
+# mean. The command stage sits 20 ps early, as port_stage_taps builds it.
 set clock_group_offsets {
-  command 0
+  command -20
 }
 
 # Taps without a walker get padding buffers up to the walkers' insertion
 # delay; the port stages' taps up to the mean arrival of the top's registers,
 # each with its offset (ps). Sign-off's clocks check holds the registers on
-# port paths within 5% of the period (50 ps) of that mean, and we keep them
-# within 40 ps, so every stage sits at the mean and the command inputs' hold
-# is repaired with buffers (release 1.3 had the command stage 20 ps early and
-# one register 47.2 ps from the mean at SS).
-set port_stage_taps {cmd 0 res 0}
+# port paths within 5% of the period (50 ps) of that mean; the command
+# stage stays 20 ps before it, since flat timing counts its inputs' hold from
+# an earlier reference (closing run 2: 94.5 ps from the mean at the walkers'
+# depth; run E12: at the mean, 799 ECO input buffers).
+set port_stage_taps {cmd -20 res 0}
 set trunk_pad_cell BUFx4_ASAP7_75t_L
 set trunk_pads_first {hub 0 cmd 0 res 0}
 set trunk_pad_delay_ps 24
@@ -273,9 +273,9 @@ set hold_buffer_percent 40
 # reference, by port list. The command inputs' hold buffers are kept as the
 # tree stage sized them (run E13: the route stage's repair resized them and
 # 64 ps of hold went at FF), so their extra aims at about 30 ps of flat hold
-# at FF with the stage at the mean, 20 ps later than in release 1.3.
+# at FF with the stage 20 ps before the mean.
 set input_hold_extra {
-  {cmd_lower* cmd_upper* cmd_root* cmd_limit* cmd_valid} 65
+  {cmd_lower* cmd_upper* cmd_root* cmd_limit* cmd_valid} 45
   {axi_arready axi_rvalid axi_rdata* axi_rid* axi_rresp* axi_rlast res_ready} 30
 }
 set input_hold_kept {cmd_lower* cmd_upper* cmd_root* cmd_limit* cmd_valid}
