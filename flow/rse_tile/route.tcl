@@ -16,7 +16,7 @@ trunk_routing
 file delete $report_dir/route_congestion.rpt
 global_route -allow_congestion -congestion_iterations $congestion_iterations \
   -congestion_report_file $report_dir/route_congestion.rpt -verbose
-tile_check_overflow $report_dir/route_congestion.rpt $overflow_max
+tile_check_overflow $report_dir/route_congestion.rpt $overflow_max $overflow_tracks_max
 
 # repair on global routes
 estimate_parasitics -global_routing
@@ -28,7 +28,7 @@ check_placement -verbose -report_file_name $report_dir/route_legality.rpt
 file delete $report_dir/route_congestion.rpt
 global_route -allow_congestion -congestion_iterations $congestion_iterations \
   -congestion_report_file $report_dir/route_congestion.rpt -verbose
-tile_check_overflow $report_dir/route_congestion.rpt $overflow_max
+tile_check_overflow $report_dir/route_congestion.rpt $overflow_max $overflow_tracks_max
 flow_report_corners global_route
 
 # The kit's LEF has no antenna rules, so any violation found here stops the stage.

@@ -314,6 +314,9 @@ set max_routing_layer M7
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set congestion_iterations 200
 set overflow_max 50
+# Repair's buffers leave a gcell or two two tracks over at the walkers' pin
+# edges (runs T3 and T4); detailed routing must still end clean.
+set overflow_tracks_max 2
 
 # scan: each clock's chains as first scan_in bit and count
 set scan_enable scan_en

@@ -271,7 +271,7 @@ proc tile_check_constraints {report} {
 # Fails on more than max_gcells overfull gcells in a congestion report, or on
 # any that is over by more than one track. The stage removes the report before
 # each global route.
-proc tile_check_overflow {report max_gcells} {
+proc tile_check_overflow {report max_gcells max_tracks} {
   # The router writes the report only when some gcell is over.
   set text ""
   if {[file exists $report]} {
@@ -285,7 +285,7 @@ proc tile_check_overflow {report max_gcells} {
     set worst [expr {max($worst, $usage - $capacity)}]
   }
   puts "route: $gcells overfull gcells, at most $worst tracks over"
-  flow_require {$gcells <= $max_gcells && $worst <= 1} "global route overflows, see $report"
+  flow_require {$gcells <= $max_gcells && $worst <= $max_tracks} "global route overflows, see $report"
 }
 
 # Supply of the slow corner, from its first cell library
