@@ -1,8 +1,9 @@
 // Result merge. Each walker's two-beat records are assembled in two slots of
 // their own, and a slot freed by the merge is returned to its walker as a
 // res_credit pulse. Complete records merge round-robin into a FIFO at the west
-// pins. The merge sends only against FIFO credits, so res_ready can stay 0 for
-// any time without loss.
+// pins, which feeds the two-entry output stage whenever its skid register is
+// empty. The merge sends only against FIFO credits, so res_ready can stay 0 for
+// any time without loss, and res_ready reaches nothing behind the stage.
 module rse_result_merge #(
   parameter int FIFO_DEPTH = 4
 ) (
@@ -172,7 +173,8 @@ module rse_result_merge #(
   logic [COUNT_BITS-1:0] stored_more;
   logic [COUNT_BITS-1:0] stored_fewer;
   logic [FIFO_DEPTH-1:0][SLOT_BITS-1:0] entry;
-  logic out_load;
+  logic stage_room;
+  logic stage_push;
 
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
     rse_gated_reg #(.WIDTH(SLOT_BITS)) u_entry (
@@ -187,7 +189,7 @@ module rse_result_merge #(
 
   assign stored_more = stored + 1'b1;
   assign stored_fewer = stored - 1'b1;
-  assign out_load = stored != '0 && (!res_valid || res_ready);
+  assign stage_push = stored != '0 && stage_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -195,72 +197,52 @@ module rse_result_merge #(
       tail <= '0;
       stored <= '0;
       credit_back <= 1'b0;
-      res_valid <= 1'b0;
     end else begin
       if (merged_valid) begin
         tail <= tail + 1'b1;
       end
-      if (out_load) begin
+      if (stage_push) begin
         head <= head + 1'b1;
       end
-      if (merged_valid && !out_load) begin
+      if (merged_valid && !stage_push) begin
         stored <= stored_more;
-      end else if (!merged_valid && out_load) begin
+      end else if (!merged_valid && stage_push) begin
         stored <= stored_fewer;
       end
-      credit_back <= out_load;
-      if (!res_valid || res_ready) begin
-        res_valid <= stored != '0;
-      end
+      credit_back <= stage_push;
     end
   end
 
-  // output register
-  rse_gated_reg #(.WIDTH(SLOT_BITS)) u_out (
+  // output stage at the pins
+  logic stage_taken;
+
+  rse_output_stage #(.WIDTH(SLOT_BITS)) u_stage (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .load(out_load),
-    .d(entry[head]),
-    .q({res_scan_id, res_record})
+    .push(stage_push),
+    .push_data(entry[head]),
+    .room(stage_room),
+    .taken(stage_taken),
+    .valid(res_valid),
+    .ready(res_ready),
+    .data({res_scan_id, res_record})
   );
 
-  // accepted records for the register file, with the record's kind kept in
-  // flags of its own so that the output bits drive nothing but their pins
-  logic head_status;
-  logic head_error;
-  logic is_status;
-  logic is_error;
-  logic [2:0] head_reason;
-
-
-  assign head_reason = entry[head][190:188];
-  assign head_status = entry[head][RECORD_BITS-1];
-  assign head_error = head_status && (head_reason == END_READ_ERROR || head_reason == END_BAD_NODE);
+  // Accepted records for the register file and the dispatcher. The record's
+  // kind and IDs are copied from the pins in every cycle, and the stage's taken
+  // flop says whether the copy was accepted.
+  logic taken_status;
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      is_status <= head_status;
-      is_error <= head_error;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    taken_status <= res_record[RECORD_BITS-1];
     taken_reason <= res_record[190:188];
     taken_id <= res_scan_id;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      data_taken <= 1'b0;
-      status_taken <= 1'b0;
-      error_taken <= 1'b0;
-    end else begin
-      data_taken <= res_valid && res_ready && !is_status;
-      status_taken <= res_valid && res_ready && is_status;
-      error_taken <= res_valid && res_ready && is_error;
-    end
-  end
+  assign data_taken = stage_taken & ~taken_status;
+  assign status_taken = stage_taken & taken_status;
+  assign error_taken = status_taken & (taken_reason == END_READ_ERROR || taken_reason == END_BAD_NODE);
 
   // assertions
   logic checks_armed;
