@@ -3,7 +3,9 @@
 // the cycle before. Granted requests come back from the walkers' channel flops
 // in grant order, at most one a cycle, and go to axi_ar* through a queue that
 // has room for every grant in flight, so that a stalled axi_arready loses
-// nothing.
+// nothing. The queue feeds a two-entry output stage whenever its skid register
+// is empty. axi_arready reaches nothing behind that stage, and a request takes
+// no cycle more to the pins than through a single AR register.
 module rse_read_arbiter #(
   parameter int QUEUE_DEPTH = 6
 ) (
@@ -61,8 +63,12 @@ module rse_read_arbiter #(
   logic [NWALKERS-1:0] eligible_above;
   logic [NWALKERS-1:0] grant;
   logic room;
+  logic stage_room;
 
-  assign room = outstanding < COUNT_BITS'(QUEUE_DEPTH);
+  // A request in the output stage's skid register still counts as in flight,
+  // so that no more grants can be ahead of a request than with a single AR
+  // register, which the AR bound counts on. The skid flag comes from a flop.
+  assign room = stage_room ? outstanding < COUNT_BITS'(QUEUE_DEPTH) : outstanding < COUNT_BITS'(QUEUE_DEPTH - 1);
   assign eligible = has_pending & ~last_grant & {NWALKERS{room}};
   assign eligible_above = eligible & above_last;
 
@@ -113,22 +119,20 @@ module rse_read_arbiter #(
 
   assign arriving = rq_valid != '0;
 
-  // queue in front of the AR register
+  // queue in front of the output stage
   logic [SLOT_BITS-1:0] head;
   logic [SLOT_BITS-1:0] tail;
   logic [COUNT_BITS-1:0] queued;
   logic [QUEUE_DEPTH-1:0][REQ_BITS-1:0] entry;
   logic queue_empty;
-  logic out_free;
-  logic out_load;
+  logic stage_push;
   logic push;
   logic pop;
 
   assign queue_empty = queued == '0;
-  assign out_free = ~axi_arvalid | axi_arready;
-  assign out_load = out_free & (arriving | ~queue_empty);
-  assign pop = out_free & ~queue_empty;
-  assign push = arriving & ~(out_free & queue_empty);
+  assign stage_push = stage_room & (arriving | ~queue_empty);
+  assign pop = stage_room & ~queue_empty;
+  assign push = arriving & ~(stage_room & queue_empty);
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     rse_gated_reg #(.WIDTH(REQ_BITS)) u_entry (
@@ -157,13 +161,13 @@ module rse_read_arbiter #(
       if (push != pop) begin
         queued <= push ? queued + 1'b1 : queued - 1'b1;
       end
-      if ((grant != '0) != out_load) begin
-        outstanding <= out_load ? outstanding - 1'b1 : outstanding + 1'b1;
+      if ((grant != '0) != stage_push) begin
+        outstanding <= stage_push ? outstanding - 1'b1 : outstanding + 1'b1;
       end
     end
   end
 
-  // AR output register
+  // AR output stage
   logic [REQ_BITS-1:0] out_request;
   logic [REQ_BITS-1:0] head_request;
 
@@ -176,21 +180,17 @@ module rse_read_arbiter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      axi_arvalid <= 1'b0;
-    end else if (out_free) begin
-      axi_arvalid <= arriving | ~queue_empty;
-    end
-  end
-
-  rse_gated_reg #(.WIDTH(REQ_BITS)) u_out (
+  rse_output_stage #(.WIDTH(REQ_BITS)) u_stage (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .load(out_load),
-    .d(queue_empty ? arrival : head_request),
-    .q(out_request)
+    .push(stage_push),
+    .push_data(queue_empty ? arrival : head_request),
+    .room(stage_room),
+    .taken(),
+    .valid(axi_arvalid),
+    .ready(axi_arready),
+    .data(out_request)
   );
 
   assign axi_arid = out_request[REQ_BITS-1:LINE_ADDR_BITS];
@@ -236,8 +236,12 @@ module rse_read_arbiter #(
   logic [3:0] arrival_write;
   logic [3:0] arrival_read;
   logic stall;
+  logic shown;
 
+  // A request is shown when the pin register loads it, from the skid register,
+  // the queue head or straight from the channel flops.
   assign stall = axi_arvalid & ~axi_arready;
+  assign shown = (~axi_arvalid | axi_arready) & (~stage_room | stage_push);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -260,15 +264,15 @@ module rse_read_arbiter #(
         arrival_write <= arrival_write + 1'b1;
         grant_read <= grant_read + 1'b1;
       end
-      if (out_load) begin
+      if (shown) begin
         arrival_read <= arrival_read + 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (checks_armed && out_load) begin
-      if (queue_empty) begin
+    if (checks_armed && shown) begin
+      if (stage_room && queue_empty) begin
         assert (stall == 1'b0)
           else $error("arbiter: AR register loaded while stalled");
       end else begin
