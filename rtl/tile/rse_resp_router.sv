@@ -53,8 +53,10 @@ module rse_resp_router (
     end
   end
 
+  // The register takes the pins in every cycle in which no beat waits, and
+  // beat_valid says whether they carried a beat, so no pin drives the enable.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (!beat_wait) begin
       beat_id <= axi_rid;
       beat_err <= (axi_rresp != 2'b00) | ~axi_rlast;
     end
@@ -64,7 +66,7 @@ module rse_resp_router (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .load(accept),
+    .load(~beat_wait),
     .d(axi_rdata),
     .q(send_data)
   );
