@@ -49,11 +49,14 @@ module rse_cmd_dispatch (
   assign take = cmd_valid & cmd_ready;
   assign accepted = held;
 
+  // The register takes the pins in every cycle in which cmd_ready is 1, and
+  // held says whether they carried a command. cmd_ready is 0 in the two cycles
+  // after each command, so the command stays until the queue has taken it.
   rse_gated_reg #(.WIDTH(COMMAND_BITS)) u_input (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .load(take),
+    .load(cmd_ready),
     .d({cmd_lower, cmd_upper, next_id, cmd_limit, cmd_root}),
     .q(held_command)
   );
@@ -138,13 +141,23 @@ module rse_cmd_dispatch (
   logic [2:0] credits;
   logic [ID_BITS-1:0] next_id_stepped;
   logic next_id_live;
+  logic current_live;
+  logic stepped_live;
+  logic held_last;
+
+  // Both candidates for the next ID are looked up into flops, and held_last,
+  // which is held a cycle later, picks one. held then drives no lookup and can
+  // stand at the pins, far from the live bits.
+  assign next_id_live = held_last ? stepped_live : current_live;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 3'(DEPTH);
       next_id <= '0;
       next_id_stepped <= 8'd1;
-      next_id_live <= 1'b0;
+      current_live <= 1'b0;
+      stepped_live <= 1'b0;
+      held_last <= 1'b0;
       cmd_ready <= 1'b0;
     end else begin
       if (held != pop) begin
@@ -154,7 +167,9 @@ module rse_cmd_dispatch (
         next_id <= next_id_stepped;
         next_id_stepped <= next_id_stepped + 1'b1;
       end
-      next_id_live <= live[held ? next_id_stepped : next_id];
+      current_live <= live[next_id];
+      stepped_live <= live[next_id_stepped];
+      held_last <= held;
       cmd_ready <= !take && !held && enable && credits != '0 && !next_id_live;
     end
   end
