@@ -1,5 +1,7 @@
 # Scan: flop swap after the floorplan and stitching by location after global placement
 
+source [file dirname [file normalize [info script]]]/spares.tcl
+
 # scan twin of a flop master, or "" if it has none
 proc scan_twin {master_name} {
   if {[regexp {^DFFHQNx(\d+)_(ASAP7_75t_\w+)$} $master_name -> drive suffix]} {
@@ -8,8 +10,9 @@ proc scan_twin {master_name} {
   return ""
 }
 
+# Spare flops keep their scan input and enable tied and stay off the chains.
 proc scan_is_flop {inst} {
-  return [string match SDFH* [[$inst getMaster] getName]]
+  return [expr {[string match SDFH* [[$inst getMaster] getName]] && ![spare_is_cell $inst]}]
 }
 
 proc scan_port_net {port_name} {

@@ -7,6 +7,7 @@ source $lib_dir/scan.tcl
 source $lib_dir/reports.tcl
 source $lib_dir/pdn.tcl
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/spares.tcl
 
 set report_dir [flow_env REPORT_DIR]
 set_thread_count [flow_env THREADS]
@@ -205,6 +206,10 @@ pdn_trim_macro_pads M4
 
 # scan flops in place of the plain ones, same names
 scan_swap $scan_enable
+
+# spare sets, fixed, their flops on the clock
+spare_place_sets [spare_walker_points] clk
+spare_report
 global_connect
 
 foreach net {VDD VSS} {
