@@ -179,7 +179,7 @@ equiv-fold:
 
 check-floorplan-%: place-%
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/$*/placed.def --settings flow/$*/settings.tcl \
-	  --chains $(BUILD)/$*/scan_chains.tsv --lef $(CELL_LEFS) $(call macro_lefs,$*)
+	  --chains $(BUILD)/$*/scan_chains.tsv --spares flow/lib/spares.tcl --lef $(CELL_LEFS) $(call macro_lefs,$*)
 
 ci-flow: place-rse_walker check-floorplan-rse_walker equiv-rse_walker equiv-placed-rse_walker check-floorplan-rse_tile
 

@@ -160,9 +160,11 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--chains", help="chain list of the flow, compared with the DEF's chains")
+    parser.add_argument("--spares", help="the flow's spare cell settings, whose prefix marks flops that stay off the chains")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    spare_prefix = read_settings(args.spares)["spare_prefix"] if args.spares else None
     sizes, classes = read_lef_sizes(args.lef)
     design = Def(args.def_file)
     faults = []
@@ -395,10 +397,29 @@ def main():
              and int(re.search(r"\[(\d+)\]", port).group(1)) >= chains]
     if extra:
         fault("more scan inputs than %d chains: %s" % (chains, " ".join(extra)))
-    if flops - seen:
-        fault("%d scan flops on no chain, such as %s" % (len(flops - seen), sorted(flops - seen)[0]))
+    # Spare flops hold their scan input and enable on a tie until a metal fix
+    # takes them into use, so they belong to no chain.
+    spares = {name for name in flops if spare_prefix and name.replace("\\", "").startswith(spare_prefix)}
+    if spares & seen:
+        fault("%d spare flops on a chain, such as %s" % (len(spares & seen), sorted(spares & seen)[0]))
+    elif spares:
+        note("%d spare flops (%s*) on no chain, as their scan inputs are tied" % (len(spares), spare_prefix))
+    loose = flops - seen - spares
+    if loose:
+        fault("%d scan flops on no chain, such as %s" % (len(loose), sorted(loose)[0]))
     else:
-        note("all %d scan flops on %d chains" % (len(flops), chains))
+        note("all %d scan flops on %d chains" % (len(flops - spares), chains))
+
+    # spare cells fixed in place
+    if spare_prefix:
+        spare_cells = [name for name in design.components if name.replace("\\", "").startswith(spare_prefix)]
+        loose_cells = [name for name in spare_cells if design.components[name][1] != "FIXED"]
+        if not spare_cells:
+            fault("no spare cell (%s*) in the DEF" % spare_prefix)
+        elif loose_cells:
+            fault("%d of %d spare cells are not FIXED, such as %s" % (len(loose_cells), len(spare_cells), loose_cells[0]))
+        else:
+            note("%d spare cells, all FIXED" % len(spare_cells))
 
     if args.chains:
         listed = defaultdict(int)

@@ -57,7 +57,7 @@ $(CHECKS)/cell_models.v: $(SLOW_LIBS)
 
 # level, netlist, folder
 scan_run = test -f $(2) || { echo "SCAN FAIL: there is no netlist $(2)"; exit 1; }; \
-  $(PYTHON) scripts/scan_shift.py --netlist $(2) --top $(1) --chains $(call scan_chain_file,$(1)) \
+  $(PYTHON) scripts/scan_shift.py --netlist $(2) --top $(1) --chains $(call scan_chain_file,$(1)) --spares flow/lib/spares.tcl \
     --clocks $(scan_clocks_$(1)) $(scan_blocks_$(1)) --models $(CHECKS)/cell_models.v $(SIM_MODELS) $(scan_models_$(1)) \
     --bench tests/scan/scan_shift_tb.sv --out $(3); \
   status=0; $(call netlist_run,scan_shift_tb,$(3)/sim.log,$(3)/files.f) || status=$$?
@@ -136,7 +136,8 @@ flat-timing:
 	fi; exit $$failed
 
 # self-tests of the checks' scripts on bad inputs
-CHECK_TESTS = tests/test_checks.py tests/test_clock_checks.py tests/test_trunk_checks.py tests/test_hold_classes.py
+CHECK_TESTS = tests/test_checks.py tests/test_clock_checks.py tests/test_trunk_checks.py tests/test_hold_classes.py \
+  tests/test_spare_checks.py
 selftest-scripts:
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(CHECK_TESTS)
 

@@ -29,6 +29,13 @@ def read_lengths(path):
     return counts
 
 
+def read_spare_prefix(path):
+    match = re.search(r"^set\s+spare_prefix\s+(\S+)", Path(path).read_text(), re.M)
+    if not match:
+        raise ValueError(f"{path}: no spare_prefix")
+    return match.group(1)
+
+
 def read_ports(text, top):
     match = re.search(rf"^module\s+{re.escape(top)}\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
     if not match:
@@ -50,6 +57,7 @@ def main():
     parser.add_argument("--bench", required=True, help="the shift harness")
     parser.add_argument("--block-chains", help="chain list of a hardened block whose chains come first, each copy in turn")
     parser.add_argument("--block-copies", type=int, default=0, help="instances of that block")
+    parser.add_argument("--spares", help="the flow's spare cell settings, whose prefix marks flops that stay off the chains")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -71,6 +79,20 @@ def main():
     if sorted(lengths) != list(range(chains)):
         print(f"SCAN FAIL {args.top}: the chain list numbers chains {sorted(lengths)}, the netlist has {chains}")
         return 1
+
+    # Every scan flop of this level is on its chain list except the spare flops,
+    # whose scan inputs and enables stay tied until a metal fix takes them.
+    spare_prefix = read_spare_prefix(args.spares) if args.spares else None
+    body = re.search(rf"^module\s+{re.escape(args.top)}\s*\(.*?^endmodule", text, re.S | re.M).group(0)
+    flops = re.findall(r"^\s*SDF\w+\s+\\?(\S+)\s*\(", body, re.M)
+    spares = [name for name in flops if spare_prefix and name.startswith(spare_prefix)]
+    listed = sum(read_lengths(args.chains).values())
+    if len(flops) - len(spares) != listed:
+        print(f"SCAN FAIL {args.top}: the netlist has {len(flops) - len(spares)} scan flops"
+              f"{f' besides {len(spares)} spare ones' if spares else ''}, the chain list {listed}")
+        return 1
+    if spares:
+        print(f"scan shift of {args.top}: {len(spares)} spare flops ({spare_prefix}*) on no chain, as their scan inputs are tied")
 
     # Physical cells have no ports and no model.
     empty = sorted(set(re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(\s*\)\s*;", text, re.M)))
