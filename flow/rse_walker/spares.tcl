@@ -3,8 +3,8 @@
 # Rows of sets stand at equal steps up the core. Each row's widest free
 # stretch at that height (between the SRAM keep-outs, or the whole north band)
 # is cut into equal parts with a set in the middle of each.
-set spare_rows 1
-set spare_columns 1
+set spare_rows 4
+set spare_columns 4
 
 proc spare_walker_points {} {
   global spare_rows spare_columns
