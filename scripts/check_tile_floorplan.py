@@ -266,6 +266,7 @@ class Tile:
         self.args = args
         self.settings = read_settings(args.settings)
         self.walker_settings = read_settings(args.walker_settings)
+        self.spare_prefix = setting(read_settings(args.spares), "spare_prefix") if args.spares else None
         self.sizes, self.classes = read_lef_sizes(args.lef)
         self.routing = read_lef_layers(args.lef)
         self.design = read_tile_def(args.def_file)
@@ -815,13 +816,19 @@ def check_scan(tile):
     if extra:
         problems.append("%s lists chains %s, which the settings do not give the top" % (
             tile.args.chains, compress(extra)))
-    if flops - seen:
+    # Spare flops keep their scan inputs tied until a metal fix takes them.
+    spares = {name for name in flops if tile.spare_prefix and flat(name).startswith(tile.spare_prefix)}
+    if spares & seen:
+        problems.append("%d spare flops on a chain, such as %s" % (len(spares & seen), flat(sorted(spares & seen)[0])))
+    if flops - seen - spares:
         problems.append("%d scan flops of the top on no chain, such as %s" % (
-            len(flops - seen), flat(sorted(flops - seen)[0])))
+            len(flops - seen - spares), flat(sorted(flops - seen - spares)[0])))
     top = [lengths.get(bit, 0) for bit in top_chains]
     through = [lengths.get(bit, 0) for bit in walker_bits]
     summary = "%d chains: %d through the walkers (%s flops), %d of the top (%s flops, %d in all), limit %d" % (
         len(expected), len(walker_bits), spread(through), len(top_chains), spread(top), sum(top), longest)
+    if spares:
+        summary += "; %d spare flops (%s*) on no chain, as their scan inputs are tied" % (len(spares), tile.spare_prefix)
     return summary, problems
 
 
@@ -1331,6 +1338,7 @@ def main():
     parser.add_argument("--walker-chains", required=True, help="the walker's chain list")
     parser.add_argument("--orient", default="R0", help="orientation of every walker slot")
     parser.add_argument("--trunk-plan", required=True, help="clock trunk sites and corridors from the floorplan")
+    parser.add_argument("--spares", help="the flow's spare cell settings, whose prefix marks flops that stay off the chains")
     args = parser.parse_args()
 
     try:

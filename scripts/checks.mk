@@ -155,7 +155,7 @@ check-floorplan-rse_tile: place-rse_tile
 	$(PYTHON) scripts/check_tile_floorplan.py --def $(BUILD)/rse_tile/placed.def \
 	  --settings flow/rse_tile/settings.tcl --walker-settings flow/rse_walker/settings.tcl \
 	  --chains $(BUILD)/rse_tile/scan_chains.tsv --walker-chains $(rse_tile_WALKER)/scan_chains.tsv \
-	  --trunk-plan $(BUILD)/rse_tile/trunk_plan.tsv --lef $(CELL_LEFS) $(call macro_lefs,rse_tile)
+	  --trunk-plan $(BUILD)/rse_tile/trunk_plan.tsv --spares flow/lib/spares.tcl --lef $(CELL_LEFS) $(call macro_lefs,rse_tile)
 
 .PHONY: check-floorplan-rse_tile
 

@@ -138,3 +138,28 @@ def test_scan_setup_fails_on_flop_off_the_chain_list(tmp_path):
                          "--spares", SPARES)
     assert status == 1
     assert "SCAN FAIL t: the netlist has 3 scan flops besides 1 spare ones, the chain list 2" in output
+
+
+# the tile's floorplan check, on the synthetic tile of the other checks' tests
+
+def write_tile_with_spare(tmp_path):
+    from test_checks import write_tile
+    words = write_tile(tmp_path)
+    def_file = Path(words[words.index("--def") + 1])
+    text = def_file.read_text().replace(
+        "END COMPONENTS", "- spare_00_flop_0 SDFHx1_ASAP7_75t_R + FIXED ( 30000 4000 ) N ;\nEND COMPONENTS")
+    def_file.write_text(text)
+    return words
+
+
+def test_tile_floorplan_passes_with_spare_flop(tmp_path):
+    status, output = run("check_tile_floorplan.py", *write_tile_with_spare(tmp_path), "--spares", SPARES)
+    assert status == 0, output
+    assert "1 spare flops (spare_*) on no chain, as their scan inputs are tied" in output
+    assert "FLOORPLAN PASS" in output
+
+
+def test_tile_floorplan_fails_on_spare_flop_without_its_prefix(tmp_path):
+    status, output = run("check_tile_floorplan.py", *write_tile_with_spare(tmp_path))
+    assert status == 1
+    assert "1 scan flops of the top on no chain, such as spare_00_flop_0" in output

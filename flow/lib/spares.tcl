@@ -21,6 +21,10 @@ set spare_set {
   flop  SDFHx1_ASAP7_75t_L  2
 }
 set spare_clock_pin CLK
+# Cells with shapes on the first layer stay clear of supply wires on the second.
+# The legalizer keeps them so, and check_placement failed 23 of the tile's 64
+# spare flops that stood under an M3 strap.
+set spare_strap_rule {M2 M3}
 # farthest that a set may stand from its planned place (um)
 set spare_shift_max 12.0
 
@@ -73,7 +77,44 @@ proc spare_row_stretches {y} {
   return $joined
 }
 
-# Rows and the stretches that placed cells already take in each, for the site search.
+# whether a master has shapes on a layer
+proc spare_uses_layer {master layer_name} {
+  foreach obstruction [$master getObstructions] {
+    if {[$obstruction getTechLayer] ne "NULL" && [[$obstruction getTechLayer] getName] eq $layer_name} {
+      return 1
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer_name} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# x stretches of one set's cells that must stay clear of supply straps: {offset width} pairs in dbu
+proc spare_cells_off_straps {} {
+  set db [ord::get_db]
+  set off_straps {}
+  set offset 0
+  foreach {kind master count} $::spare_set {
+    set cell [$db findMaster $master]
+    for {set copy 0} {$copy < $count} {incr copy} {
+      if {[spare_uses_layer $cell [lindex $::spare_strap_rule 0]]} {
+        lappend off_straps [list $offset [$cell getWidth]]
+      }
+      incr offset [$cell getWidth]
+    }
+  }
+  return $off_straps
+}
+
+# Rows, the stretches that placed cells and blockages already take in each,
+# and the stretches under supply straps, for the site search.
 proc spare_occupancy {} {
   set rows {}
   set rows_at [dict create]
@@ -84,12 +125,36 @@ proc spare_occupancy {} {
   }
   set height [expr {[lindex $rows 0 2] - [lindex $rows 0 1]}]
   set base [tcl::mathfunc::min {*}[dict keys $rows_at]]
-  set taken [dict create]
+  set boxes {}
   foreach inst [[flow_block] getInsts] {
-    if {![$inst isPlaced]} {
+    if {[$inst isPlaced]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [[flow_block] getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  set straps {}
+  foreach net [[flow_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
       continue
     }
-    set box [$inst getBBox]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq [lindex $::spare_strap_rule 1]} {
+          lappend straps $box
+        }
+      }
+    }
+  }
+  return [list $rows [spare_spans_by_row $boxes $rows_at $base $height] \
+    [spare_spans_by_row $straps $rows_at $base $height]]
+}
+
+# x spans of boxes in each row that they cross
+proc spare_spans_by_row {boxes rows_at base height} {
+  set spans [dict create]
+  foreach box $boxes {
     set first [expr {($base + ([$box yMin] - $base) / $height * $height)}]
     for {set y0 $first} {$y0 < [$box yMax]} {incr y0 $height} {
       if {![dict exists $rows_at $y0]} {
@@ -98,18 +163,27 @@ proc spare_occupancy {} {
       foreach row [dict get $rows_at $y0] {
         set row_box [$row getBBox]
         if {[$box xMin] < [$row_box xMax] && [$box xMax] > [$row_box xMin]} {
-          dict lappend taken $row [list [$box xMin] [$box xMax]]
+          dict lappend spans $row [list [$box xMin] [$box xMax]]
         }
       }
     }
   }
-  return [list $rows $taken]
+  return $spans
+}
+
+proc spare_overlaps {x0 x1 spans} {
+  foreach span $spans {
+    if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Free run of sites nearest a point for a set of the given width: row and x,
 # or an empty list if none lies within the shift limit.
-proc spare_find_site {x y width occupancy} {
-  lassign $occupancy rows taken
+proc spare_find_site {x y width off_straps occupancy} {
+  lassign $occupancy rows taken under
   set limit [flow_dbu $::spare_shift_max]
   set best {}
   set best_cost inf
@@ -123,6 +197,7 @@ proc spare_find_site {x y width occupancy} {
     set step [[$row getSite] getWidth]
     set start [expr {[$box xMin] + round(double($x - $width / 2 - [$box xMin]) / $step) * $step}]
     set blocked [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}]
+    set straps [expr {[dict exists $under $row] ? [dict get $under $row] : {}}]
     for {set shift 0} {$shift <= $limit} {incr shift $step} {
       if {$dy + $shift >= $best_cost} {
         break
@@ -132,11 +207,11 @@ proc spare_find_site {x y width occupancy} {
         if {$x0 < [$box xMin] || $x1 > [$box xMax]} {
           continue
         }
-        set free 1
-        foreach span $blocked {
-          if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+        set free [expr {![spare_overlaps $x0 $x1 $blocked]}]
+        foreach cell $off_straps {
+          lassign $cell offset cell_width
+          if {$free && [spare_overlaps [expr {$x0 + $offset}] [expr {$x0 + $offset + $cell_width}] $straps]} {
             set free 0
-            break
           }
         }
         if {$free} {
@@ -156,7 +231,7 @@ proc spare_place_set {index x y clock_net occupancy} {
   set block [flow_block]
   set db [ord::get_db]
   set width [spare_set_width]
-  set site [spare_find_site [flow_dbu $x] [flow_dbu $y] $width $occupancy]
+  set site [spare_find_site [flow_dbu $x] [flow_dbu $y] $width [spare_cells_off_straps] $occupancy]
   if {[llength $site] == 0} {
     flow_fail [format "spares: no free run of %.2f um within %.1f um of set %d at %.2f %.2f" \
       [flow_um $width] $::spare_shift_max $index $x $y]
@@ -200,9 +275,9 @@ proc spare_place_set {index x y clock_net occupancy} {
   }
 
   # taken sites for the next set
-  lassign $occupancy rows taken
+  lassign $occupancy rows taken under
   dict lappend taken $row [list [expr {$x0 - $width}] $x0]
-  return [list $cells [list $rows $taken]]
+  return [list $cells [list $rows $taken $under]]
 }
 
 # Places a set at each point of a list of {x y} (um).
@@ -259,4 +334,46 @@ proc spare_report {} {
   dict for {master count} $kinds {
     puts [format "spares: %4d %s" $count $master]
   }
+}
+
+# Takes the spare flops' clock pins off a clock port's net, for a tree that
+# moves its sinks by name; returns the pins. A held cell's pins cannot be
+# rewired (ODB-0370), so the flops are freed until they are attached again.
+proc spare_detach_clocks {port_name} {
+  set net [[[flow_block] findBTerm $port_name] getNet]
+  set detached {}
+  foreach iterm [$net getITerms] {
+    if {[spare_is_cell [$iterm getInst]]} {
+      lappend detached $iterm
+    }
+  }
+  foreach iterm $detached {
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+  }
+  return $detached
+}
+
+# Hangs each pin on the leaf net of the port's tree whose buffer stands nearest.
+proc spare_attach_clocks {pins port_name} {
+  set leaves [clock_leaf_nets $port_name]
+  flow_require {[dict size $leaves] > 0} "spares: no leaf net of $port_name for the spare flops"
+  set farthest 0
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    set best NULL
+    set best_distance inf
+    dict for {net location} $leaves {
+      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    [$iterm getInst] setDoNotTouch 1
+    set farthest [expr {max($farthest, $best_distance)}]
+  }
+  puts [format "spares: %d flops on the leaves of %s, at most %.1f um from their leaf buffer" \
+    [llength $pins] $port_name [flow_um $farthest]]
 }

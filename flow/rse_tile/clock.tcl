@@ -1,7 +1,7 @@
 # rse_tile clock trunk and local trees, scan output gates and repair at both corners
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
-foreach file {corners.tcl scan_outputs.tcl} {
+foreach file {corners.tcl scan_outputs.tcl clock.tcl} {
   source [file join $tile_flow_dir .. lib $file]
 }
 source [file join $tile_flow_dir trunk.tcl]
@@ -13,6 +13,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 
 # scan outputs at 0 outside shift, as the RTL ties them
 scan_gate_outputs $scan_enable $scan_out_port $scan_gate
+
+# The trunk puts each clk sink on its group's tap by name, so the spare flops,
+# which stand in every channel, stay off until the local trees are built.
+set spare_clocks [spare_detach_clocks clk]
 
 # trunk on its sites, every clk sink on its tap
 set trunk_walker_taps {}
@@ -50,6 +54,7 @@ foreach inst [[flow_block] getInsts] {
 lappend local_roots [[[[flow_block] findBTerm hclk] getNet] getName]
 clock_tree_synthesis -clk_nets $local_roots -buf_list $clock_buffers -root_buf $clock_root \
   {*}[pnr_clock_bounds $clock_skew_max $clock_slew_max]
+spare_attach_clocks $spare_clocks clk
 tile_timing_after_tree
 tile_check_constraints $report_dir/clock_constraints.txt
 estimate_parasitics -placement

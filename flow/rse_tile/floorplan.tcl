@@ -176,6 +176,11 @@ flow_require {$unplaced == 0} "$unplaced pins left unplaced"
 
 # scan flops in place of the plain ones, under the same names
 scan_swap $scan_enable
+
+# spare sets, fixed, their flops on the clock until the clock stage
+source [file join $tile_flow_dir spares.tcl]
+spare_place_sets [spare_tile_points] clk
+spare_report
 global_connect
 
 # Puts every instance that matches a pattern, and is in no group yet, into a
