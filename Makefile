@@ -250,6 +250,7 @@ help:
 	@echo "         views-NAME equiv-NAME equiv-placed-NAME check-floorplan-NAME ci-flow ci signoff"
 	@echo "bench:   bench-sources (release 1.2's bench patch on tb/), equiv-fold (the claim logic's fold into rtl/)"
 	@echo "checks:  own-checks ci-checks check-fourstate-NAME check-scan-NAME check-slvt check-channels check-ir flat-timing hold-classes"
+	@echo "         list-spares-NAME"
 	@echo "hand-off: make handoff (release 2.0; releases 1.1 to 1.3 are rebuilt from their own commits)"
 	@echo "designs: $(DESIGNS)   THREADS=$(THREADS)"
 

@@ -178,3 +178,8 @@ route-usage: route-rse_tile
 	@echo "router usage in $(CHECKS)/route_usage/usage.txt"
 
 .PHONY: route-usage
+
+# spare cells of a level's layout, by kind, with each set's place and the pitch
+SPARE_STAGE ?= final
+list-spares-%:
+	$(PYTHON) scripts/list_spares.py --def $(BUILD)/$*/$(SPARE_STAGE).def --spares flow/lib/spares.tcl --lef $(CELL_LEFS)

@@ -163,3 +163,62 @@ def test_tile_floorplan_fails_on_spare_flop_without_its_prefix(tmp_path):
     status, output = run("check_tile_floorplan.py", *write_tile_with_spare(tmp_path))
     assert status == 1
     assert "1 scan flops of the top on no chain, such as spare_00_flop_0" in output
+
+
+# the list of spare cells for the run record
+
+def write_spare_def(tmp_path, sets=2, drop=None, status="FIXED"):
+    sys.path.insert(0, str(SCRIPTS))
+    from list_spares import read_spare_settings
+    _, wanted = read_spare_settings(SPARES)
+    lef = "".join(f"MACRO {master}\n  CLASS CORE ;\n  SIZE 0.54 BY 0.27 ;\nEND {master}\n" for _, master in wanted)
+    components = []
+    for number in range(sets):
+        x = 10000 + 30000 * number
+        for (kind, master), count in wanted.items():
+            for copy in range(count):
+                name = f"spare_{number:02d}_{kind}_{copy}"
+                if name != drop:
+                    components.append(f"- {name} {master} + {status} ( {x} 20000 ) N ;")
+                x += 540
+    components.append("- u_logic INVx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;")
+    def_file = tmp_path / "final.def"
+    def_file.write_text("\n".join(["VERSION 5.8 ;", "DESIGN t ;", "UNITS DISTANCE MICRONS 1000 ;",
+                                   f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
+                                   "END DESIGN"]) + "\n")
+    lef_file = tmp_path / "cells.lef"
+    lef_file.write_text(lef)
+    return ["--def", def_file, "--spares", SPARES, "--lef", lef_file]
+
+
+def test_spare_list_gives_kinds_and_pitch(tmp_path):
+    status, output = run("list_spares.py", *write_spare_def(tmp_path))
+    assert status == 0, output
+    assert "2 sets, 36 cells" in output
+    assert "flop   SDFHx1_ASAP7_75t_L            4" in output
+    assert "pitch: nearest set 30.0 to 30.0 um, median 30.0 um" in output
+    assert "SPARES PASS: 2 sets of 18 cells, all fixed" in output
+
+
+def test_spare_list_fails_without_spares(tmp_path):
+    status, output = run("list_spares.py", *write_spare_def(tmp_path, sets=0))
+    assert status == 1
+    assert "FAIL no spare cell (spare_*)" in output
+
+
+def test_spare_list_fails_on_short_set(tmp_path):
+    status, output = run("list_spares.py", *write_spare_def(tmp_path, drop="spare_01_mux2_0"))
+    assert status == 1
+    assert "FAIL set 01 differs from the set: missing {('mux2', 'AO22x1_ASAP7_75t_R'): 1}" in output
+
+
+def test_spare_list_fails_on_movable_spare(tmp_path):
+    status, output = run("list_spares.py", *write_spare_def(tmp_path, status="PLACED"))
+    assert status == 1
+    assert "FAIL spare_00_inv_0 is PLACED, not FIXED" in output
+
+
+def test_spare_list_fails_on_missing_def(tmp_path):
+    status, output = run("list_spares.py", "--def", tmp_path / "none.def", "--spares", SPARES, "--lef", tmp_path / "x.lef")
+    assert status == 1
+    assert "SPARES FAIL" in output
