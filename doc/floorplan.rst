@@ -918,6 +918,134 @@ most 12 ps (``rq_addr``), ``rst_n`` by 53 ps and the clock insertion by
 (run X6), so the top's placement is sensitive to small changes in its
 inputs, and what makes it so is not traced.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later fix can
+be made in metal alone. The cells stand in sets of 18 along one row. Every
+logic input of a set, and the D, SI and SE pins of its flops, hang on the
+set's own tie cell, and every output is left open. The gates are RVT, the
+flavour of most of both levels' logic. The flops are the scan flops that the
+flow's own swap gives, in LVT like every other flop.
+
+.. list-table:: One spare set
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``, ``INVx2_ASAP7_75t_R``
+     - 2, 1
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - 2, 1
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2, 2
+   * - AOI and OAI
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1`` (RVT)
+     - 1 each
+   * - multiplexer
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+   * - tie
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+
+The kit has no MUX2, so a fix that needs one wires the AO22 with one of the
+set's inverters on its select. A set takes 8.046 um of row and 2.17 um2. The
+cells are named ``spare_NN_KIND_M``, for example ``spare_07_nand2_1``, and
+the set, its prefix and the placement procedures are in
+``flow/lib/spares.tcl``.
+
+Placement
+~~~~~~~~~
+
+The floorplan stage places the sets once the taps, the grid, the trunk's
+sites and the scan flops are in. Each set goes to the free run of sites
+nearest its planned point, at most 12 um away. Its flops must also keep out
+from under the top's M3 straps, as the legalizer keeps every cell with shapes
+on M2: the tile's legality check failed 23 of 64 spare flops that stood under
+one. The cells are fixed and held from repair, and so are their tie nets.
+
+In the walker, four rows of sets stand 32.5 um apart up the core. Each row's
+widest free stretch is cut into four equal parts with a set in the middle of
+each. In the lower three rows that stretch runs between the SRAM keep-outs
+(x from 21.0 to 94.4 um), so those sets stand 18.3 um apart. The top row lies
+in the north band, where the sets stand 32.5 um apart across the whole core.
+That is 16 sets and 288 cells, 34.8 um2 or 0.21 points of utilization, and
+1.0% of the walker's other cells.
+
+At the top, the sets stand along the middle of each channel and of the hub
+band, at equal steps with half a step free at each end.
+
+.. list-table:: Spare lines of the top
+   :header-rows: 1
+
+   * - Line
+     - Path
+     - Length (um)
+     - Pitch asked
+     - Sets
+   * - channel A
+     - y = 144.18, the whole core width
+     - 418.2
+     - 45
+     - 9, 46.5 um apart
+   * - channel B
+     - y = 288.09, the whole core width
+     - 418.2
+     - 45
+     - 9, 46.5 um apart
+   * - channel C
+     - y = 432.00, from the west core edge to the hub band
+     - 286.2
+     - 45
+     - 6, 47.7 um apart
+   * - hub
+     - y = 306.45 from the east core edge to x = 299.59, then north to the
+       core edge
+     - 250.1
+     - 30
+     - 8, 31.3 um apart
+
+That is 32 sets and 576 cells, about 1.1% of the top's 54,000 cells after
+repair. A set every 30 um along every line would have been 46 sets and 828
+cells (1.5%), so the channels, which are 5 to 36% full and hold mostly the
+port banks, take the longer pitch, and the hub, which holds most of the
+top's logic, keeps 30 um.
+
+Clocks, scan and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop with every pin tied, its clock included, is an unclocked
+register, and the placement stage's constraint check stops on it (design
+review, D5; run record "Spare cells in the base layers"). The spare flops
+therefore take their clock from the tree. In the walker they stay on ``clk`` from the floorplan
+on, and the tree builder takes them as sinks (7,955 clock pins with the
+SRAMs, 32 more than without spares). At the top the trunk moves every
+``clk`` sink to its group's tap by name, which would put every spare flop on
+the hub's tap, so the clock stage takes them off ``clk`` before the trunk and
+hangs each on the leaf net whose buffer stands nearest once the local trees
+are built (at most 52 um away).
+
+The spare flops are on no scan chain. Every chain check skips the prefix
+``spare_`` and says so, and fails on any other scan flop off the chain list:
+the walker's floorplan check, the tile's, and the scan shift set-up.
+
+The spares come from the layout, not from the RTL. With one set and then all
+16 in the walker, sign-off's equivalence, RTL match, structure and
+constraint checks pass: a register that feeds nothing is no compare point,
+and the structure check finds nothing to list. An ``[[allow]]`` entry that
+names ``spare_*`` fails that check instead, as a name that matches no
+finding, so the spares are not listed there. ``make list-spares-NAME``
+lists the cells of a layout by kind, with each set's place and the distance
+to its nearest set, and fails on a layout without spare cells.
+
 Timing
 ------
 
