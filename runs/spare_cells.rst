@@ -164,5 +164,10 @@ Not done
   filler cells.
 - The walker's sign-off was not run whole: the runs above leave out the
   bench, the decks, power and drop.
+- Release 1.2's ECO stage (``make views-rse_walker_eco``), which the top's
+  views come from, stops on the 1.0 ns walker with and without spares, at
+  different points of its script ("a load of context 30's in-flight flag is
+  neither request nor hold logic" with them, a lookup that found nothing
+  without). The top's runs above therefore read release 1.3's views.
 - At the top, the clock stage's group figures count the spare flops with the
   hub, whose pattern takes every name that no other group matches.

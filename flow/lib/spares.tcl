@@ -2,7 +2,7 @@
 
 # One set, in the order of its cells along the row: kind, master, count. The
 # kit has no MUX2, so an AO22 with one of the set's inverters on its select
-# stands in for it. The flops are the scan flop that the flow's own swap gives,
+# stands in for it. The flops are the scan flops that the flow's own swap gives,
 # in the flops' Vt. The tie cell sits among the gates and holds every input.
 set spare_prefix spare_
 set spare_set {
