@@ -36,8 +36,8 @@ set walker_slots {
 # channel groups: the row whose pins the channel faces (channel A above row
 # 0, B above row 1, C above row 2), column, and the instances that go there
 set channel_groups {
-  channel_a0 {0 0 {u_port_w0.* u_merge.g_entry* u_merge.u_out.* u_merge.head*
-    u_merge.tail* u_merge.stored* u_merge.res_valid* u_merge.credit_back* u_merge.is_*}}
+  channel_a0 {0 0 {u_port_w0.* u_merge.g_entry* u_merge.u_stage.* u_merge.head*
+    u_merge.tail* u_merge.stored* u_merge.credit_back* u_merge.taken_*}}
   channel_a1 {0 1 {u_port_w1.*}}
   channel_a2 {0 2 {u_port_w2.*}}
   channel_b0 {1 0 {u_port_w3.*}}
@@ -54,10 +54,11 @@ set west_groups {channel_a0}
 # The command input stage, with the flops that answer cmd_valid, stands in the
 # west margin beside W6, and its link to the queue in the hub crosses row 2
 # on M6 rather than running along channel B, whose hub end is full with the
-# wires of W3 and W4. The held flag stays in the hub: it selects the ID whose
-# live bit the dispatcher looks up a cycle ahead, and at the west edge that
-# lookup ran 540 um out and back along channel C (runs R4, X4 and E1).
-set command_group {u_dispatch.u_input.* u_dispatch.cmd_ready* u_dispatch.credits*}
+# wires of W3 and W4. The held flag, cmd_valid's one valid flop, joins the
+# stage: it now picks between two live bits that the hub looked up into flops
+# a cycle ahead, so it drives no lookup across the tile (in release 1.3 that
+# lookup ran 540 um out and back along channel C, runs R4, X4 and E1).
+set command_group {u_dispatch.u_input.* u_dispatch.cmd_ready* u_dispatch.held u_dispatch.held$* u_dispatch.credits*}
 set command_row 2
 # gates within this many levels of these inputs go with their stage
 set port_cone_groups {command_input {cmd_valid}}
@@ -223,9 +224,9 @@ set clock_groups {
   bank_w4 {u_port_w4.*}  bank_w5 {u_port_w5.*}  bank_w6 {u_port_w6.*}  bank_w7 {u_port_w7.*}
   walker_w0 {u_walker_0} walker_w1 {u_walker_1} walker_w2 {u_walker_2} walker_w3 {u_walker_3}
   walker_w4 {u_walker_4} walker_w5 {u_walker_5} walker_w6 {u_walker_6} walker_w7 {u_walker_7}
-  command {u_dispatch.u_input.* u_dispatch.cmd_ready* u_dispatch.credits*}
-  result {u_merge.g_entry* u_merge.u_out.* u_merge.head* u_merge.tail* u_merge.stored*
-    u_merge.res_valid* u_merge.credit_back* u_merge.is_*}
+  command {u_dispatch.u_input.* u_dispatch.cmd_ready* u_dispatch.held u_dispatch.held$* u_dispatch.credits*}
+  result {u_merge.g_entry* u_merge.u_stage.* u_merge.head* u_merge.tail* u_merge.stored*
+    u_merge.credit_back* u_merge.taken_*}
   link {u_merge.u_merged.*}
   hub {*}
 }
