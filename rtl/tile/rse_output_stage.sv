@@ -58,14 +58,14 @@ module rse_output_stage #(
     .q(skid_data)
   );
 
-  rse_gated_reg #(.WIDTH(WIDTH)) u_out (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .load(out_load),
-    .d(skid_valid ? skid_data : push_data),
-    .q(data)
-  );
+  // The pin register takes ready through its enable as a select, not through
+  // a clock gate, whose enable must settle before the gate's own clock, which
+  // runs ahead of the registers' (run T5: res_ready missed that by 106.7 ps).
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      data <= skid_valid ? skid_data : push_data;
+    end
+  end
 
   // assertions
   logic checks_armed;
