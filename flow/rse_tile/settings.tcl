@@ -48,8 +48,11 @@ set channel_groups {
 }
 
 # The result FIFO, with the flops that answer res_ready, stands at the west
-# pins at the end of channel A.
+# pins at the end of channel A. With W0's own copies and the two-entry output
+# stage there, channel A beside W0 reached 65% (run T6), so the group also
+# takes the west margin this far above and below the channel.
 set west_groups {channel_a0}
+set west_margin_span 40.0
 
 # The command input stage, with the flops that answer cmd_valid, stands in the
 # west margin beside W6, and its link to the queue in the hub crosses row 2
