@@ -258,6 +258,8 @@ set trunk_pad_cell BUFx4_ASAP7_75t_L
 set trunk_pads_first {hub 0 cmd 0 res 0}
 set trunk_pad_delay_ps 24
 set trunk_pad_rounds 5
+# the banks' gates, which capture their walkers' valid strobes
+set trunk_straddle_gates {u_port_w*.u_res_bank.* u_port_w*.u_rq_bank.*}
 # load of a local tree at its tap, for the trunk built alone
 set trunk_alone_load_ff 20
 set trunk_alone_period 1000

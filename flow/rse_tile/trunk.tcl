@@ -606,20 +606,29 @@ proc tile_clock_units {} {
   return $units
 }
 
-proc tile_mean_arrival {names} {
-  set times [lmap name $names {get_property [get_pins $name/CLK] arrival_max_rise}]
+proc tile_mean_arrival {names {edge late}} {
+  set arrival [expr {$edge eq "early" ? "arrival_min_rise" : "arrival_max_rise"}]
+  set times [lmap name $names {get_property [get_pins $name/CLK] $arrival}]
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Depth of the walkers' port flops below their taps, the aim of every unit
-proc tile_walker_depth {} {
+# Depth of the walkers' port flops below their taps, the aim of every unit,
+# late at the slow corner or early at the fast one
+proc tile_walker_depth {{edge late}} {
   set lib_file [lindex [flow_env MACRO_LIBS] 0]
+  set arrival arrival_max_rise
+  set slew slew_max_rise
+  if {$edge eq "early"} {
+    set lib_file [string map {_slow.lib _fast.lib} $lib_file]
+    set arrival arrival_min_rise
+    set slew slew_min_rise
+  }
   set depths {}
   foreach inst [flow_insts_of $::walker_master] {
     regexp {(\d+)$} [$inst getName] -> index
     set pin [get_pins [$inst getName]/clk]
-    set port [expr {[get_property $pin arrival_max_rise] + [tile_walker_insertion $lib_file [get_property $pin slew_max_rise]]}]
-    lappend depths [expr {$port - [get_property [get_pins ctap_w$index/Y] arrival_max_rise]}]
+    set port [expr {[get_property $pin $arrival] + [tile_walker_insertion $lib_file [get_property $pin $slew]]}]
+    lappend depths [expr {$port - [get_property [get_pins ctap_w$index/Y] $arrival]}]
   }
   return [expr {[tcl::mathop::+ {*}$depths] / [llength $depths]}]
 }
@@ -644,16 +653,16 @@ proc tile_matched_tap_arrival {} {
 
 # Mean late arrival of the top's own clk registers, the walkers' port flops
 # left out: the reference that the port budgets count from in the top's
-# timing, sign-off's included
-proc tile_register_mean {} {
+# timing, sign-off's included, late at the slow corner or early at the fast one
+proc tile_register_mean {{edge late}} {
   set sum 0.0
   set count 0
   dict for {group figures} [tile_group_arrivals] {
     if {[string match walker_* $group]} {
       continue
     }
-    lassign $figures tap registers mean
-    set sum [expr {$sum + $registers * $mean}]
+    lassign $figures tap registers mean least most fast
+    set sum [expr {$sum + $registers * ($edge eq "early" ? $fast : $mean)}]
     incr count $registers
   }
   flow_require {$count > 0} "clock: no registers of the top on clk"
@@ -665,37 +674,18 @@ proc tile_register_mean {} {
 # chain first takes what its latest unit lacks, then each unit its own rest:
 # the ungated registers on their chain, every gate before its clock pin.
 proc tile_pad_taps {rounds} {
-  global trunk_pad_delay_ps trunk_pad_cell
+  global trunk_pad_delay_ps
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
-    set depth [tile_walker_depth]
-    set matched [tile_matched_tap_arrival]
-    set reference [tile_register_mean]
-    set lacks [dict create]
+    set aims [tile_pad_aims]
     set units [tile_clock_units]
+    set lacks [dict create]
     dict for {unit figures} $units {
       lassign $figures tap kind pin registers
       if {[llength $registers] == 0} {
         continue
       }
-      set tap_arrival [get_property [get_pins ctap_$tap/Y] arrival_max_rise]
-      set aim [expr {[tile_tap_matched $tap] ? $tap_arrival : $matched}]
-      set mean [tile_mean_arrival $registers]
-      set early [expr {$aim + $depth - $mean}]
-      # The registers of a port stage are timed against the port budgets'
-      # reference, the mean arrival of the top's registers, which the hub's
-      # deep tree holds later than the walkers' depth (run E3: command input
-      # setup -73 ps and the result gate's enable -39 ps at SS).
-      if {[dict exists $::port_stage_taps $tap]} {
-        set early [expr {$reference + [dict get $::port_stage_taps $tap] - $mean}]
-      }
-      # A bank's gate captures its walker's valid strobe, so the gate's clock
-      # pin and its registers straddle the walkers' depth.
-      if {$kind eq "gate" && $tap in $::trunk_walker_taps} {
-        set gate_arrival [get_property [get_pins $pin] arrival_max_rise]
-        set early [expr {$early + ($mean - $gate_arrival) / 2.0}]
-      }
-      dict set lacks $unit $early
+      lassign [tile_unit_lack $aims $tap $kind $pin $registers] early
       if {![dict exists $lacks tap_$tap] || $early < [dict get $lacks tap_$tap]} {
         dict set lacks tap_$tap $early
       }
@@ -708,38 +698,108 @@ proc tile_pad_taps {rounds} {
         trunk_pad $tap $shared
         incr padded $shared
       }
-      dict set lacks tap_$tap [expr {$shared * $trunk_pad_delay_ps}]
     }
+
+    # Each unit's own pads are timed at both corners as they go in, from
+    # the arrivals after the taps' shared chains.
+    estimate_parasitics -placement
     dict for {unit figures} $units {
       lassign $figures tap kind pin registers
-      if {$kind eq "root" || ![dict exists $lacks $unit]} {
+      if {$kind eq "root" || [llength $registers] == 0} {
         continue
       }
-      set needed [expr {int(round(([dict get $lacks $unit] - [dict get $lacks tap_$tap]) / $trunk_pad_delay_ps))}]
+      lassign [tile_unit_lack $aims $tap $kind $pin $registers] lack lack_fast
+      set needed [tile_pad_unit $kind $pin $registers $lack $lack_fast]
       if {$needed <= 0} {
         continue
       }
-      puts [format "clock: unit %s of %s (%d registers) %.1f ps early, %d pads" $unit $tap [llength $registers] \
-        [dict get $lacks $unit] $needed]
-      if {$kind eq "flops"} {
-        trunk_pad $pin $needed
-      } else {
-        set gate [file dirname $pin]
-        lassign [[[flow_block] findInst $gate] getLocation] x y
-        for {set index 0} {$index < $needed} {incr index} {
-          set stem [regsub -all {[^A-Za-z0-9_]} $gate _]_cpad
-          insert_buffer -buffer_cell $trunk_pad_cell -load_pins [get_pins $pin] \
-            -location [list [flow_um $x] [flow_um $y]] -buffer_name $stem -net_name [trunk_net_name $stem]
-        }
-      }
+      puts [format "clock: unit %s of %s (%d registers) %.1f ps early at SS and %.1f at FF, %d pads" $unit $tap \
+        [llength $registers] $lack $lack_fast $needed]
       incr padded $needed
     }
     puts [format "clock: round %d, %d padding buffers, walkers %.1f ps below their taps, top's registers at %.1f ps" \
-      $round $padded $depth $reference]
+      $round $padded [dict get $aims depth] [dict get $aims reference]]
     if {$padded == 0} {
       break
     }
   }
+}
+
+# What the units aim at: the walkers' depth below their taps and the top's
+# mean register arrival, late at SS and early at FF
+proc tile_pad_aims {} {
+  return [dict create depth [tile_walker_depth] depth_fast [tile_walker_depth early] \
+    matched [tile_matched_tap_arrival] reference [tile_register_mean] reference_fast [tile_register_mean early]]
+}
+
+# How early a unit's registers are against their aim, at SS and at FF
+proc tile_unit_lack {aims tap kind pin registers} {
+  set mean [tile_mean_arrival $registers]
+  set mean_fast [tile_mean_arrival $registers early]
+  set tap_arrival [get_property [get_pins ctap_$tap/Y] arrival_max_rise]
+  set aim [expr {[tile_tap_matched $tap] ? $tap_arrival : [dict get $aims matched]}]
+  set early [expr {$aim + [dict get $aims depth] - $mean}]
+  set early_fast [expr {[get_property [get_pins ctap_$tap/Y] arrival_min_rise] + [dict get $aims depth_fast] - $mean_fast}]
+  # The registers of a port stage are timed against the port budgets'
+  # reference, the mean arrival of the top's registers, which the hub's
+  # deep tree holds later than the walkers' depth (run E3: command input
+  # setup -73 ps and the result gate's enable -39 ps at SS).
+  if {[dict exists $::port_stage_taps $tap]} {
+    set offset [dict get $::port_stage_taps $tap]
+    set early [expr {[dict get $aims reference] + $offset - $mean}]
+    set early_fast [expr {[dict get $aims reference_fast] + $offset - $mean_fast}]
+  }
+  # A bank's gate captures its walker's valid strobe, so the gate's clock
+  # pin and its registers straddle the walkers' depth. The copies' gates
+  # take their loads from the hub and stay at that depth.
+  if {$kind eq "gate" && $tap in $::trunk_walker_taps && [tile_straddles [file dirname $pin]]} {
+    set early [expr {$early + ($mean - [get_property [get_pins $pin] arrival_max_rise]) / 2.0}]
+    set early_fast [expr {$early_fast + ($mean_fast - [get_property [get_pins $pin] arrival_min_rise]) / 2.0}]
+  }
+  return [list $early $early_fast]
+}
+
+# Whether a gate captures its walker's valid strobe
+proc tile_straddles {gate} {
+  foreach pattern $::trunk_straddle_gates {
+    if {[string match $pattern $gate]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Pads one unit one buffer at a time, timing each at both corners, until the
+# next would overshoot what the unit lacks at either; returns the count.
+proc tile_pad_unit {kind pin registers lack lack_fast} {
+  global trunk_pad_delay_ps trunk_pad_cell
+  set step $trunk_pad_delay_ps
+  set step_fast [expr {$trunk_pad_delay_ps / 2.0}]
+  set added 0
+  set slow_now [tile_mean_arrival $registers]
+  set fast_now [tile_mean_arrival $registers early]
+  while {$lack > $step / 2.0 && $lack_fast > $step_fast / 2.0} {
+    if {$kind eq "flops"} {
+      trunk_pad $pin 1
+    } else {
+      set gate [file dirname $pin]
+      lassign [[[flow_block] findInst $gate] getLocation] x y
+      set stem [regsub -all {[^A-Za-z0-9_]} $gate _]_cpad
+      insert_buffer -buffer_cell $trunk_pad_cell -load_pins [get_pins $pin] \
+        -location [list [flow_um $x] [flow_um $y]] -buffer_name $stem -net_name [trunk_net_name $stem]
+    }
+    incr added
+    estimate_parasitics -placement
+    set slow_next [tile_mean_arrival $registers]
+    set fast_next [tile_mean_arrival $registers early]
+    set step [expr {max($slow_next - $slow_now, 1.0)}]
+    set step_fast [expr {max($fast_next - $fast_now, 0.5)}]
+    set lack [expr {$lack - $step}]
+    set lack_fast [expr {$lack_fast - $step_fast}]
+    set slow_now $slow_next
+    set fast_now $fast_next
+  }
+  return $added
 }
 
 # A bank's gated registers sit a clock gate and its tree below the tap, which
