@@ -608,9 +608,7 @@ proc clk_registers {patterns} {
 # the top's RTL as it changes, so every path that can follows its pins
 # instead, and only these patterns name registers.
 set named_registers {
-  r_input         {u_router.u_line.*}
-  w0_line_copy    {u_port_w0.u_line_copy.*}
-  w5_line_copy    {u_port_w5.u_line_copy.*}
+  line_copies     {u_line_copy_a.* u_line_copy_b.*}
   w0_line_bank    {u_walker_0/rs_*_q*}
   w5_line_bank    {u_walker_5/rs_*_q*}
   command_stage   {u_dispatch.u_input.* u_dispatch.held* u_dispatch.cmd_ready* u_dispatch.credits*}
@@ -641,12 +639,10 @@ proc output_stage {ports} {
 
 set r_inputs [get_ports -quiet {axi_rvalid axi_rid*}]
 set named_paths [list \
-  "R input to W0's line copy, setup (goal at SS)" max \
-    [list -from [named r_input] -to [named w0_line_copy]] \
-  "W0's line copy to W0's line bank, setup (goal at SS)" max \
-    [list -from [named w0_line_copy] -to [named w0_line_bank]] \
-  "W5's line copy to W5's line bank, hold (goal at FF)" min \
-    [list -from [named w5_line_copy] -to [named w5_line_bank]] \
+  "R input to W0's line bank, setup (goal at SS)" max \
+    [list -from [named line_copies] -to [named w0_line_bank]] \
+  "R input to W5's line bank, hold (goal at FF)" min \
+    [list -from [named line_copies] -to [named w5_line_bank]] \
   "cmd_valid into the command input stage, setup (goal at SS)" max \
     [list -from [get_ports -quiet cmd_valid] -to [named command_stage]] \
   "result outputs res_*, hold (goal at FF)" min \

@@ -200,7 +200,7 @@ module rse_tile (clk, cmd_valid, cmd_ready, res_valid, res_ready, axi_arvalid, a
   input axi_rid;
   output axi_rready;
   wire ctrunk_root, ctrunk_bal_h, ctrunk_a_w0, ctrunk_h_w5, ctrunk_h_hub, ctap_w0, ctap_w5, ctap_hub, ctap_port;
-  wire hub_clk, bank_clk, c1, rl, l0, l5, r0, r5, b0, b5, a0, a1, h1, o1, w1;
+  wire hub_clk, bank_clk, c1, l0, r0, r5, b0, b5, a0, a1, h1, o1, w1;
   BUFx4_ASAP7_75t_R ctrunk_root (.A(clk), .Y(ctrunk_root));
   BUFx4_ASAP7_75t_R ctrunk_a_w0 (.A(ctrunk_root), .Y(ctrunk_a_w0));
   BUFx4_ASAP7_75t_R ctrunk_bal_h (.A(ctrunk_root), .Y(ctrunk_bal_h));
@@ -215,11 +215,9 @@ module rse_tile (clk, cmd_valid, cmd_ready, res_valid, res_ready, axi_arvalid, a
   DFFHQNx1_ASAP7_75t_R \\u_dispatch.u_input.q[0]$_DFF_P_  (.CLK(hub_clk), .D(cmd_valid), .QN(c1));
   DFFHQNx1_ASAP7_75t_R \\u_dispatch.held$_DFF_P_  (.CLK(ctap_port), .D(cmd_valid), .QN(h1));
   DFFHQNx1_ASAP7_75t_R \\u_dispatch.cmd_ready$_DFF_P_  (.CLK(ctap_port), .D(cmd_valid), .QN(cmd_ready));
-  DFFHQNx1_ASAP7_75t_R \\u_router.u_line.q[0]$_DFF_P_  (.CLK(hub_clk), .D(c1), .QN(rl));
-  DFFHQNx1_ASAP7_75t_R \\u_port_w0.u_line_copy.q[0]$_DFF_P_  (.CLK(bank_clk), .D(rl), .QN(l0));
-  DFFHQNx1_ASAP7_75t_R \\u_port_w5.u_line_copy.q[0]$_DFF_P_  (.CLK(ctap_w5), .D(rl), .QN(l5));
+  DFFHQNx1_ASAP7_75t_R \\u_line_copy_a.q[0]$_DFF_P_  (.CLK(hub_clk), .D(c1), .QN(l0));
   rse_walker u_walker_0 (.clk(ctap_w0), .rs_data(l0), .rq_valid(r0));
-  rse_walker u_walker_5 (.clk(ctap_w5), .rs_data(l5), .rq_valid(r5));
+  rse_walker u_walker_5 (.clk(ctap_w5), .rs_data(l0), .rq_valid(r5));
   DFFHQNx1_ASAP7_75t_R \\u_port_w0.u_rq_bank.q[0]$_DFF_P_  (.CLK(bank_clk), .D(r0), .QN(b0));
   DFFHQNx1_ASAP7_75t_R \\u_port_w5.u_rq_bank.q[0]$_DFF_P_  (.CLK(ctap_w5), .D(r5), .QN(b5));
   DFFHQNx1_ASAP7_75t_R \\u_arbiter.g_entry[0].u_entry.q[0]$_DFF_P_  (.CLK(hub_clk), .D(b0), .QN(a0));
@@ -329,7 +327,7 @@ def test_flat_timing_writes_groups_taps_and_named_paths(tmp_path):
 
     groups = {row[0]: row[1:] for row in rows(out / "func_SS.groups.tsv")[1:]}
     assert groups["walker_w0"][0] == "2" and groups["walker_w5"][0] == "2"
-    assert groups["bank_w0"][0] == "2" and groups["command"][0] == "1" and groups["result"][0] == "2"
+    assert groups["bank_w0"][0] == "1" and groups["command"][0] == "1" and groups["result"][0] == "2"
     assert groups["hub"][0] == "8"
     spreads = [float(figures[4]) for name, figures in groups.items() if name != "mean of the groups"]
     assert abs(sum(spreads)) < 0.5
@@ -348,8 +346,8 @@ def test_flat_timing_writes_groups_taps_and_named_paths(tmp_path):
     assert float(taps[("ctap_hub", "ctap_w0")][2]) < float(taps[("ctap_hub", "ctap_w5")][2])
 
     named = (out / "func_SS.named.rpt").read_text()
-    assert named.count("\n==== ") == 12
-    assert named.count("slack (") == 12
+    assert named.count("\n==== ") == 11
+    assert named.count("slack (") == 11
     assert "ctrunk_bal_h/Y" in named and "Endpoint: u_walker_5/rs_data_q" in named
     for title, end in [("res_ready into its output stage", "u_merge.u_out.q[1]"),
                        ("axi_arready into its output stage", "u_arbiter.axi_arvalid"),
@@ -371,7 +369,7 @@ def test_flat_timing_measures_port_registers_against_the_mean(tmp_path):
                      "u_dispatch.cmd_ready": "both", "u_arbiter.axi_arvalid": "both",
                      "u_merge.u_out.q[0]": "output", "u_merge.u_out.q[1]": "input",
                      "u_router.axi_rready": "both", "u_router.beat_wait": "input"}
-    assert table[-1][0] == "mean of the top's 15 registers"
+    assert table[-1][0] == "mean of the top's 13 registers"
     mean = float(table[-1][2])
     for row in table[1:-1]:
         assert abs(float(row[2]) - mean - float(row[3])) < 0.11
@@ -463,7 +461,7 @@ def test_flat_timing_fails_on_missing_named_path(tmp_path):
     status, output, out = flat_session(tmp_path, top=top, settings=CLOCK_GROUPS.replace("u_walker_5", "u_walker_4")
                                        .replace("u_port_w5", "u_port_w4"))
     assert status == 1
-    assert "no path for the named path 'W5's line copy to W5's line bank, hold (goal at FF)'" in output
+    assert "no path for the named path 'R input to W5's line bank, hold (goal at FF)'" in output
     assert "no path" in (out / "func_SS.named.rpt").read_text()
 
 

@@ -226,11 +226,7 @@ foreach {name spec} $channel_groups {
   }
   set y1 [expr {[lindex $row_y $row] + $walker_height}]
   set y2 [expr {$y1 + [lindex $gaps_y [expr {$row + 1}]]}]
-  set boxes [list [list $x1 $y1 $x2 $y2]]
-  if {$name in $west_groups} {
-    lappend boxes [list 0 [expr {$y1 - $west_margin_span}] [lindex $gaps_x 0] [expr {$y2 + $west_margin_span}]]
-  }
-  set count [group_instances $name $boxes $patterns]
+  set count [group_instances $name [list [list $x1 $y1 $x2 $y2]] $patterns]
   flow_require {$count > 0} "group $name matched no instance"
 }
 

@@ -47,12 +47,12 @@ set channel_groups {
   channel_c1 {2 1 {u_port_w7.*}}
 }
 
+# walkers fed by the hub's side A line and command copies; the rest take side B
+set side_a_walkers {0 1 2}
+
 # The result FIFO, with the flops that answer res_ready, stands at the west
-# pins at the end of channel A. With W0's own copies and the two-entry output
-# stage there, channel A beside W0 reached 65% (run T6), so the group also
-# takes the west margin this far above and below the channel.
+# pins at the end of channel A.
 set west_groups {channel_a0}
-set west_margin_span 40.0
 
 # The command input stage, with the flops that answer cmd_valid, stands in the
 # west margin beside W6, and its link to the queue in the hub crosses row 2
@@ -69,6 +69,7 @@ set port_cone_depth 3
 
 set hub_patterns {
   u_dispatch.* u_merge.* u_arbiter.* u_router.* u_regs.* u_ahb.* u_reset.*
+  u_line_copy_* u_command_copy_*
 }
 
 # numbered gates join the group of most of their neighbours on nets this small
@@ -230,7 +231,7 @@ set clock_groups {
   command {u_dispatch.u_input.* u_dispatch.cmd_ready* u_dispatch.held u_dispatch.held$* u_dispatch.credits*}
   result {u_merge.g_entry* u_merge.u_stage.* u_merge.head* u_merge.tail* u_merge.stored*
     u_merge.credit_back* u_merge.taken_*}
-  link {u_merge.u_merged.*}
+  link {u_command_copy_a.* u_command_copy_b.* u_merge.u_merged.*}
   hub {*}
 }
 set clock_group_taps {

@@ -166,8 +166,9 @@ proc tile_port_arrivals {} {
     set slew [get_property $pin slew_max_rise]
     set walker_arrival [expr {[get_property $pin arrival_max_rise] + [tile_walker_insertion $lib_file $slew]}]
     regexp {(\d+)$} $name -> index
+    set side [expr {$index in $::side_a_walkers ? "a" : "b"}]
     set arrivals {}
-    foreach flop [get_cells -quiet u_port_w${index}.*] {
+    foreach flop [get_cells -quiet [list u_port_w${index}.* u_line_copy_${side}.* u_command_copy_${side}.*]] {
       if {![string match SDF* [get_property [get_property $flop liberty_cell] name]]} {
         continue
       }

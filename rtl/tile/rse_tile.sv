@@ -1,8 +1,8 @@
 // Dublin-RSE tile top level. Eight walkers run the scans, and the blocks here
 // join them to the command, result, AXI4 read and AHB-Lite ports. Every strobe
 // and every walker output passes a flop in the channel beside that walker's
-// pins, held in the walker's own port instance, and so do the walker's copies
-// of the line and command data.
+// pins, held in the walker's own port instance. Line and command data come from
+// one copy in the hub for each side of the L.
 module rse_tile (
   // clocks, resets and test
   input  logic clk,
@@ -224,6 +224,66 @@ module rse_tile (
     rs_send[send_walker] = send_valid;
   end
 
+  // Line and command copies in the hub, one for walkers 0 to 2 and one for
+  // walkers 3 to 7. Each drives its side's pins over a shared repeated net,
+  // and a walker samples them only in the cycle of its own valid.
+  localparam logic [NWALKERS-1:0] SIDE_A = 8'b0000_0111;
+  localparam logic [NWALKERS-1:0] SIDE_B = ~SIDE_A;
+
+  logic [LINE_BITS-1:0] line_a;
+  logic [LINE_BITS-1:0] line_b;
+  logic [CTX_BITS-1:0] line_ctx_a;
+  logic [CTX_BITS-1:0] line_ctx_b;
+  logic line_err_a;
+  logic line_err_b;
+  logic [CMD_BEAT_BITS-1:0] command_a;
+  logic [CMD_BEAT_BITS-1:0] command_b;
+  logic line_load_a;
+  logic line_load_b;
+  logic command_load_a;
+  logic command_load_b;
+
+  assign line_load_a = |(rs_send & SIDE_A);
+  assign line_load_b = |(rs_send & SIDE_B);
+  assign command_load_a = |(beat_target & SIDE_A);
+  assign command_load_b = |(beat_target & SIDE_B);
+
+  rse_gated_reg #(.WIDTH(LINE_BITS + CTX_BITS + 1)) u_line_copy_a (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .load(line_load_a),
+    .d({send_err, send_ctx, send_data}),
+    .q({line_err_a, line_ctx_a, line_a})
+  );
+
+  rse_gated_reg #(.WIDTH(LINE_BITS + CTX_BITS + 1)) u_line_copy_b (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .load(line_load_b),
+    .d({send_err, send_ctx, send_data}),
+    .q({line_err_b, line_ctx_b, line_b})
+  );
+
+  rse_gated_reg #(.WIDTH(CMD_BEAT_BITS)) u_command_copy_a (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .load(command_load_a),
+    .d(beat_data),
+    .q(command_a)
+  );
+
+  rse_gated_reg #(.WIDTH(CMD_BEAT_BITS)) u_command_copy_b (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .load(command_load_b),
+    .d(beat_data),
+    .q(command_b)
+  );
+
   // results
   logic [NWALKERS-1:0] res_beat_valid;
   logic [NWALKERS-1:0][RES_BEAT_BITS-1:0] res_beat_data;
@@ -260,10 +320,6 @@ module rse_tile (
   logic [NWALKERS-1:0][CTX_BITS-1:0] w_rq_ctx;
   logic [NWALKERS-1:0][LINE_ADDR_BITS-1:0] w_rq_addr;
   logic [NWALKERS-1:0] w_rs_valid;
-  logic [NWALKERS-1:0][CMD_BEAT_BITS-1:0] w_cmd_data;
-  logic [NWALKERS-1:0][CTX_BITS-1:0] w_rs_ctx;
-  logic [NWALKERS-1:0] w_rs_err;
-  logic [NWALKERS-1:0][LINE_BITS-1:0] w_rs_data;
   logic [NWALKERS-1:0] w_sts_visit;
 
   // The top's own chains are stitched in the layout, so their outputs are tied
@@ -280,8 +336,6 @@ module rse_tile (
     .res_credit_set(res_credit[0]),
     .rq_grant_set(rq_grant[0]),
     .rs_send(rs_send[0]),
-    .line_in({send_err, send_ctx, send_data}),
-    .command_in(beat_data),
     .cmd_free(cmd_free[0]),
     .res_valid(res_beat_valid[0]),
     .res_data(res_beat_data[0]),
@@ -292,7 +346,6 @@ module rse_tile (
     .sts_visit(visit[0]),
     .w_rst_n(w_rst_n[0]),
     .w_cmd_valid(w_cmd_valid[0]),
-    .w_cmd_data(w_cmd_data[0]),
     .w_cmd_free(w_cmd_free[0]),
     .w_res_valid(w_res_valid[0]),
     .w_res_data(w_res_data[0]),
@@ -303,9 +356,6 @@ module rse_tile (
     .w_rq_ctx(w_rq_ctx[0]),
     .w_rq_addr(w_rq_addr[0]),
     .w_rs_valid(w_rs_valid[0]),
-    .w_rs_ctx(w_rs_ctx[0]),
-    .w_rs_err(w_rs_err[0]),
-    .w_rs_data(w_rs_data[0]),
     .w_sts_visit(w_sts_visit[0])
   );
 
@@ -316,7 +366,7 @@ module rse_tile (
     .scan_in(scan_in[3:0]),
     .scan_out(scan_out[3:0]),
     .cmd_valid(w_cmd_valid[0]),
-    .cmd_data(w_cmd_data[0]),
+    .cmd_data(command_a),
     .cmd_free(w_cmd_free[0]),
     .res_valid(w_res_valid[0]),
     .res_data(w_res_data[0]),
@@ -327,9 +377,9 @@ module rse_tile (
     .rq_ctx(w_rq_ctx[0]),
     .rq_addr(w_rq_addr[0]),
     .rs_valid(w_rs_valid[0]),
-    .rs_ctx(w_rs_ctx[0]),
-    .rs_err(w_rs_err[0]),
-    .rs_data(w_rs_data[0]),
+    .rs_ctx(line_ctx_a),
+    .rs_err(line_err_a),
+    .rs_data(line_a),
     .sts_visit(w_sts_visit[0])
   );
 
@@ -342,8 +392,6 @@ module rse_tile (
     .res_credit_set(res_credit[1]),
     .rq_grant_set(rq_grant[1]),
     .rs_send(rs_send[1]),
-    .line_in({send_err, send_ctx, send_data}),
-    .command_in(beat_data),
     .cmd_free(cmd_free[1]),
     .res_valid(res_beat_valid[1]),
     .res_data(res_beat_data[1]),
@@ -354,7 +402,6 @@ module rse_tile (
     .sts_visit(visit[1]),
     .w_rst_n(w_rst_n[1]),
     .w_cmd_valid(w_cmd_valid[1]),
-    .w_cmd_data(w_cmd_data[1]),
     .w_cmd_free(w_cmd_free[1]),
     .w_res_valid(w_res_valid[1]),
     .w_res_data(w_res_data[1]),
@@ -365,9 +412,6 @@ module rse_tile (
     .w_rq_ctx(w_rq_ctx[1]),
     .w_rq_addr(w_rq_addr[1]),
     .w_rs_valid(w_rs_valid[1]),
-    .w_rs_ctx(w_rs_ctx[1]),
-    .w_rs_err(w_rs_err[1]),
-    .w_rs_data(w_rs_data[1]),
     .w_sts_visit(w_sts_visit[1])
   );
 
@@ -378,7 +422,7 @@ module rse_tile (
     .scan_in(scan_in[7:4]),
     .scan_out(scan_out[7:4]),
     .cmd_valid(w_cmd_valid[1]),
-    .cmd_data(w_cmd_data[1]),
+    .cmd_data(command_a),
     .cmd_free(w_cmd_free[1]),
     .res_valid(w_res_valid[1]),
     .res_data(w_res_data[1]),
@@ -389,9 +433,9 @@ module rse_tile (
     .rq_ctx(w_rq_ctx[1]),
     .rq_addr(w_rq_addr[1]),
     .rs_valid(w_rs_valid[1]),
-    .rs_ctx(w_rs_ctx[1]),
-    .rs_err(w_rs_err[1]),
-    .rs_data(w_rs_data[1]),
+    .rs_ctx(line_ctx_a),
+    .rs_err(line_err_a),
+    .rs_data(line_a),
     .sts_visit(w_sts_visit[1])
   );
 
@@ -404,8 +448,6 @@ module rse_tile (
     .res_credit_set(res_credit[2]),
     .rq_grant_set(rq_grant[2]),
     .rs_send(rs_send[2]),
-    .line_in({send_err, send_ctx, send_data}),
-    .command_in(beat_data),
     .cmd_free(cmd_free[2]),
     .res_valid(res_beat_valid[2]),
     .res_data(res_beat_data[2]),
@@ -416,7 +458,6 @@ module rse_tile (
     .sts_visit(visit[2]),
     .w_rst_n(w_rst_n[2]),
     .w_cmd_valid(w_cmd_valid[2]),
-    .w_cmd_data(w_cmd_data[2]),
     .w_cmd_free(w_cmd_free[2]),
     .w_res_valid(w_res_valid[2]),
     .w_res_data(w_res_data[2]),
@@ -427,9 +468,6 @@ module rse_tile (
     .w_rq_ctx(w_rq_ctx[2]),
     .w_rq_addr(w_rq_addr[2]),
     .w_rs_valid(w_rs_valid[2]),
-    .w_rs_ctx(w_rs_ctx[2]),
-    .w_rs_err(w_rs_err[2]),
-    .w_rs_data(w_rs_data[2]),
     .w_sts_visit(w_sts_visit[2])
   );
 
@@ -440,7 +478,7 @@ module rse_tile (
     .scan_in(scan_in[11:8]),
     .scan_out(scan_out[11:8]),
     .cmd_valid(w_cmd_valid[2]),
-    .cmd_data(w_cmd_data[2]),
+    .cmd_data(command_a),
     .cmd_free(w_cmd_free[2]),
     .res_valid(w_res_valid[2]),
     .res_data(w_res_data[2]),
@@ -451,9 +489,9 @@ module rse_tile (
     .rq_ctx(w_rq_ctx[2]),
     .rq_addr(w_rq_addr[2]),
     .rs_valid(w_rs_valid[2]),
-    .rs_ctx(w_rs_ctx[2]),
-    .rs_err(w_rs_err[2]),
-    .rs_data(w_rs_data[2]),
+    .rs_ctx(line_ctx_a),
+    .rs_err(line_err_a),
+    .rs_data(line_a),
     .sts_visit(w_sts_visit[2])
   );
 
@@ -466,8 +504,6 @@ module rse_tile (
     .res_credit_set(res_credit[3]),
     .rq_grant_set(rq_grant[3]),
     .rs_send(rs_send[3]),
-    .line_in({send_err, send_ctx, send_data}),
-    .command_in(beat_data),
     .cmd_free(cmd_free[3]),
     .res_valid(res_beat_valid[3]),
     .res_data(res_beat_data[3]),
@@ -478,7 +514,6 @@ module rse_tile (
     .sts_visit(visit[3]),
     .w_rst_n(w_rst_n[3]),
     .w_cmd_valid(w_cmd_valid[3]),
-    .w_cmd_data(w_cmd_data[3]),
     .w_cmd_free(w_cmd_free[3]),
     .w_res_valid(w_res_valid[3]),
     .w_res_data(w_res_data[3]),
@@ -489,9 +524,6 @@ module rse_tile (
     .w_rq_ctx(w_rq_ctx[3]),
     .w_rq_addr(w_rq_addr[3]),
     .w_rs_valid(w_rs_valid[3]),
-    .w_rs_ctx(w_rs_ctx[3]),
-    .w_rs_err(w_rs_err[3]),
-    .w_rs_data(w_rs_data[3]),
     .w_sts_visit(w_sts_visit[3])
   );
 
@@ -502,7 +534,7 @@ module rse_tile (
     .scan_in(scan_in[15:12]),
     .scan_out(scan_out[15:12]),
     .cmd_valid(w_cmd_valid[3]),
-    .cmd_data(w_cmd_data[3]),
+    .cmd_data(command_b),
     .cmd_free(w_cmd_free[3]),
     .res_valid(w_res_valid[3]),
     .res_data(w_res_data[3]),
@@ -513,9 +545,9 @@ module rse_tile (
     .rq_ctx(w_rq_ctx[3]),
     .rq_addr(w_rq_addr[3]),
     .rs_valid(w_rs_valid[3]),
-    .rs_ctx(w_rs_ctx[3]),
-    .rs_err(w_rs_err[3]),
-    .rs_data(w_rs_data[3]),
+    .rs_ctx(line_ctx_b),
+    .rs_err(line_err_b),
+    .rs_data(line_b),
     .sts_visit(w_sts_visit[3])
   );
 
@@ -528,8 +560,6 @@ module rse_tile (
     .res_credit_set(res_credit[4]),
     .rq_grant_set(rq_grant[4]),
     .rs_send(rs_send[4]),
-    .line_in({send_err, send_ctx, send_data}),
-    .command_in(beat_data),
     .cmd_free(cmd_free[4]),
     .res_valid(res_beat_valid[4]),
     .res_data(res_beat_data[4]),
@@ -540,7 +570,6 @@ module rse_tile (
     .sts_visit(visit[4]),
     .w_rst_n(w_rst_n[4]),
     .w_cmd_valid(w_cmd_valid[4]),
-    .w_cmd_data(w_cmd_data[4]),
     .w_cmd_free(w_cmd_free[4]),
     .w_res_valid(w_res_valid[4]),
     .w_res_data(w_res_data[4]),
@@ -551,9 +580,6 @@ module rse_tile (
     .w_rq_ctx(w_rq_ctx[4]),
     .w_rq_addr(w_rq_addr[4]),
     .w_rs_valid(w_rs_valid[4]),
-    .w_rs_ctx(w_rs_ctx[4]),
-    .w_rs_err(w_rs_err[4]),
-    .w_rs_data(w_rs_data[4]),
     .w_sts_visit(w_sts_visit[4])
   );
 
@@ -564,7 +590,7 @@ module rse_tile (
     .scan_in(scan_in[19:16]),
     .scan_out(scan_out[19:16]),
     .cmd_valid(w_cmd_valid[4]),
-    .cmd_data(w_cmd_data[4]),
+    .cmd_data(command_b),
     .cmd_free(w_cmd_free[4]),
     .res_valid(w_res_valid[4]),
     .res_data(w_res_data[4]),
@@ -575,9 +601,9 @@ module rse_tile (
     .rq_ctx(w_rq_ctx[4]),
     .rq_addr(w_rq_addr[4]),
     .rs_valid(w_rs_valid[4]),
-    .rs_ctx(w_rs_ctx[4]),
-    .rs_err(w_rs_err[4]),
-    .rs_data(w_rs_data[4]),
+    .rs_ctx(line_ctx_b),
+    .rs_err(line_err_b),
+    .rs_data(line_b),
     .sts_visit(w_sts_visit[4])
   );
 
@@ -590,8 +616,6 @@ module rse_tile (
     .res_credit_set(res_credit[5]),
     .rq_grant_set(rq_grant[5]),
     .rs_send(rs_send[5]),
-    .line_in({send_err, send_ctx, send_data}),
-    .command_in(beat_data),
     .cmd_free(cmd_free[5]),
     .res_valid(res_beat_valid[5]),
     .res_data(res_beat_data[5]),
@@ -602,7 +626,6 @@ module rse_tile (
     .sts_visit(visit[5]),
     .w_rst_n(w_rst_n[5]),
     .w_cmd_valid(w_cmd_valid[5]),
-    .w_cmd_data(w_cmd_data[5]),
     .w_cmd_free(w_cmd_free[5]),
     .w_res_valid(w_res_valid[5]),
     .w_res_data(w_res_data[5]),
@@ -613,9 +636,6 @@ module rse_tile (
     .w_rq_ctx(w_rq_ctx[5]),
     .w_rq_addr(w_rq_addr[5]),
     .w_rs_valid(w_rs_valid[5]),
-    .w_rs_ctx(w_rs_ctx[5]),
-    .w_rs_err(w_rs_err[5]),
-    .w_rs_data(w_rs_data[5]),
     .w_sts_visit(w_sts_visit[5])
   );
 
@@ -626,7 +646,7 @@ module rse_tile (
     .scan_in(scan_in[23:20]),
     .scan_out(scan_out[23:20]),
     .cmd_valid(w_cmd_valid[5]),
-    .cmd_data(w_cmd_data[5]),
+    .cmd_data(command_b),
     .cmd_free(w_cmd_free[5]),
     .res_valid(w_res_valid[5]),
     .res_data(w_res_data[5]),
@@ -637,9 +657,9 @@ module rse_tile (
     .rq_ctx(w_rq_ctx[5]),
     .rq_addr(w_rq_addr[5]),
     .rs_valid(w_rs_valid[5]),
-    .rs_ctx(w_rs_ctx[5]),
-    .rs_err(w_rs_err[5]),
-    .rs_data(w_rs_data[5]),
+    .rs_ctx(line_ctx_b),
+    .rs_err(line_err_b),
+    .rs_data(line_b),
     .sts_visit(w_sts_visit[5])
   );
 
@@ -652,8 +672,6 @@ module rse_tile (
     .res_credit_set(res_credit[6]),
     .rq_grant_set(rq_grant[6]),
     .rs_send(rs_send[6]),
-    .line_in({send_err, send_ctx, send_data}),
-    .command_in(beat_data),
     .cmd_free(cmd_free[6]),
     .res_valid(res_beat_valid[6]),
     .res_data(res_beat_data[6]),
@@ -664,7 +682,6 @@ module rse_tile (
     .sts_visit(visit[6]),
     .w_rst_n(w_rst_n[6]),
     .w_cmd_valid(w_cmd_valid[6]),
-    .w_cmd_data(w_cmd_data[6]),
     .w_cmd_free(w_cmd_free[6]),
     .w_res_valid(w_res_valid[6]),
     .w_res_data(w_res_data[6]),
@@ -675,9 +692,6 @@ module rse_tile (
     .w_rq_ctx(w_rq_ctx[6]),
     .w_rq_addr(w_rq_addr[6]),
     .w_rs_valid(w_rs_valid[6]),
-    .w_rs_ctx(w_rs_ctx[6]),
-    .w_rs_err(w_rs_err[6]),
-    .w_rs_data(w_rs_data[6]),
     .w_sts_visit(w_sts_visit[6])
   );
 
@@ -688,7 +702,7 @@ module rse_tile (
     .scan_in(scan_in[27:24]),
     .scan_out(scan_out[27:24]),
     .cmd_valid(w_cmd_valid[6]),
-    .cmd_data(w_cmd_data[6]),
+    .cmd_data(command_b),
     .cmd_free(w_cmd_free[6]),
     .res_valid(w_res_valid[6]),
     .res_data(w_res_data[6]),
@@ -699,9 +713,9 @@ module rse_tile (
     .rq_ctx(w_rq_ctx[6]),
     .rq_addr(w_rq_addr[6]),
     .rs_valid(w_rs_valid[6]),
-    .rs_ctx(w_rs_ctx[6]),
-    .rs_err(w_rs_err[6]),
-    .rs_data(w_rs_data[6]),
+    .rs_ctx(line_ctx_b),
+    .rs_err(line_err_b),
+    .rs_data(line_b),
     .sts_visit(w_sts_visit[6])
   );
 
@@ -714,8 +728,6 @@ module rse_tile (
     .res_credit_set(res_credit[7]),
     .rq_grant_set(rq_grant[7]),
     .rs_send(rs_send[7]),
-    .line_in({send_err, send_ctx, send_data}),
-    .command_in(beat_data),
     .cmd_free(cmd_free[7]),
     .res_valid(res_beat_valid[7]),
     .res_data(res_beat_data[7]),
@@ -726,7 +738,6 @@ module rse_tile (
     .sts_visit(visit[7]),
     .w_rst_n(w_rst_n[7]),
     .w_cmd_valid(w_cmd_valid[7]),
-    .w_cmd_data(w_cmd_data[7]),
     .w_cmd_free(w_cmd_free[7]),
     .w_res_valid(w_res_valid[7]),
     .w_res_data(w_res_data[7]),
@@ -737,9 +748,6 @@ module rse_tile (
     .w_rq_ctx(w_rq_ctx[7]),
     .w_rq_addr(w_rq_addr[7]),
     .w_rs_valid(w_rs_valid[7]),
-    .w_rs_ctx(w_rs_ctx[7]),
-    .w_rs_err(w_rs_err[7]),
-    .w_rs_data(w_rs_data[7]),
     .w_sts_visit(w_sts_visit[7])
   );
 
@@ -750,7 +758,7 @@ module rse_tile (
     .scan_in(scan_in[31:28]),
     .scan_out(scan_out[31:28]),
     .cmd_valid(w_cmd_valid[7]),
-    .cmd_data(w_cmd_data[7]),
+    .cmd_data(command_b),
     .cmd_free(w_cmd_free[7]),
     .res_valid(w_res_valid[7]),
     .res_data(w_res_data[7]),
@@ -761,18 +769,26 @@ module rse_tile (
     .rq_ctx(w_rq_ctx[7]),
     .rq_addr(w_rq_addr[7]),
     .rs_valid(w_rs_valid[7]),
-    .rs_ctx(w_rs_ctx[7]),
-    .rs_err(w_rs_err[7]),
-    .rs_data(w_rs_data[7]),
+    .rs_ctx(line_ctx_b),
+    .rs_err(line_err_b),
+    .rs_data(line_b),
     .sts_visit(w_sts_visit[7])
   );
 
   // copy assertions
-  // Each walker must sample exactly the line and the command beat last sent
-  // to it, whatever its copy did in between.
+  // Every walker of a side sees that side's copy, so a copy loaded for the
+  // wrong walker or on the wrong cycles still looks right at the walker that
+  // samples it. The checks track each copy's owner and last value.
   logic checks_armed;
-  logic [NWALKERS-1:0][LINE_BITS+CTX_BITS:0] line_sent;
-  logic [NWALKERS-1:0][CMD_BEAT_BITS-1:0] command_sent;
+  logic [WALKER_BITS-1:0] line_owner_a;
+  logic [WALKER_BITS-1:0] line_owner_b;
+  logic [NWALKERS-1:0] command_owner_a;
+  logic [NWALKERS-1:0] command_owner_b;
+  logic [LINE_BITS+CTX_BITS:0] line_before_a;
+  logic [LINE_BITS+CTX_BITS:0] line_before_b;
+  logic [CMD_BEAT_BITS-1:0] command_before_a;
+  logic [CMD_BEAT_BITS-1:0] command_before_b;
+  logic [3:0] loaded_before;
 
   rse_check_armed u_checks (
     .clk(clk),
@@ -781,24 +797,37 @@ module rse_tile (
   );
 
   always_ff @(posedge clk) begin
-    for (int w = 0; w < NWALKERS; w++) begin
-      if (rs_send[w]) line_sent[w] <= {send_err, send_ctx, send_data};
-      if (beat_target[w]) command_sent[w] <= beat_data;
-    end
+    if (line_load_a) line_owner_a <= send_walker;
+    if (line_load_b) line_owner_b <= send_walker;
+    if (command_load_a) command_owner_a <= beat_target;
+    if (command_load_b) command_owner_b <= beat_target;
+    line_before_a <= {line_err_a, line_ctx_a, line_a};
+    line_before_b <= {line_err_b, line_ctx_b, line_b};
+    command_before_a <= command_a;
+    command_before_b <= command_b;
+    loaded_before <= {command_load_b, command_load_a, line_load_b, line_load_a};
   end
 
   always_ff @(posedge clk) begin
     if (checks_armed) begin
       for (int w = 0; w < NWALKERS; w++) begin
         if (w_rs_valid[w]) begin
-          assert ({w_rs_err[w], w_rs_ctx[w], w_rs_data[w]} === line_sent[w])
-            else $error("copies: walker %0d sampled a line other than the one sent to it", w);
+          assert ((SIDE_A[w] ? line_owner_a : line_owner_b) == WALKER_BITS'(w))
+            else $error("copies: walker %0d sampled a line sent to another walker", w);
         end
         if (w_cmd_valid[w]) begin
-          assert (w_cmd_data[w] === command_sent[w])
-            else $error("copies: walker %0d sampled a command beat other than the one sent to it", w);
+          assert ((SIDE_A[w] ? command_owner_a[w] : command_owner_b[w]) && $onehot(SIDE_A[w] ? command_owner_a : command_owner_b))
+            else $error("copies: walker %0d sampled a command beat sent to another walker", w);
         end
       end
+      assert (loaded_before[0] || {line_err_a, line_ctx_a, line_a} === line_before_a)
+        else $error("copies: side A line copy changed without a line for side A");
+      assert (loaded_before[1] || {line_err_b, line_ctx_b, line_b} === line_before_b)
+        else $error("copies: side B line copy changed without a line for side B");
+      assert (loaded_before[2] || command_a === command_before_a)
+        else $error("copies: side A command copy changed without a beat for side A");
+      assert (loaded_before[3] || command_b === command_before_b)
+        else $error("copies: side B command copy changed without a beat for side B");
     end
   end
 

@@ -1,5 +1,4 @@
-// Channel flops at one walker's pins: its strobes, results, read requests and its copies of the line and
-// command data
+// Channel flops at one walker's pins: its strobes, results and read requests
 module rse_walker_port (
   input  logic clk,
   input  logic rst_n,
@@ -11,8 +10,6 @@ module rse_walker_port (
   input  logic res_credit_set,
   input  logic rq_grant_set,
   input  logic rs_send,
-  input  logic [rse_pkg::LINE_BITS+rse_pkg::CTX_BITS:0] line_in,
-  input  logic [rse_pkg::CMD_BEAT_BITS-1:0] command_in,
 
   // to the top's blocks
   output logic cmd_free,
@@ -27,7 +24,6 @@ module rse_walker_port (
   // walker pins
   output logic w_rst_n,
   output logic w_cmd_valid,
-  output logic [rse_pkg::CMD_BEAT_BITS-1:0] w_cmd_data,
   input  logic w_cmd_free,
   input  logic w_res_valid,
   input  logic [rse_pkg::RES_BEAT_BITS-1:0] w_res_data,
@@ -38,9 +34,6 @@ module rse_walker_port (
   input  logic [rse_pkg::CTX_BITS-1:0] w_rq_ctx,
   input  logic [rse_pkg::LINE_ADDR_BITS-1:0] w_rq_addr,
   output logic w_rs_valid,
-  output logic [rse_pkg::CTX_BITS-1:0] w_rs_ctx,
-  output logic w_rs_err,
-  output logic [rse_pkg::LINE_BITS-1:0] w_rs_data,
   input  logic w_sts_visit
 );
 
@@ -91,27 +84,6 @@ module rse_walker_port (
     .load(w_rq_valid),
     .d({w_rq_ctx, w_rq_addr}),
     .q({rq_ctx, rq_addr})
-  );
-
-  // This walker's own copies of the line and command data, loaded in the
-  // cycle of its strobes. The long wires from the hub end here, where a whole
-  // cycle is left, and the walker's pins see only the channel's short nets.
-  rse_gated_reg #(.WIDTH(rse_pkg::LINE_BITS + rse_pkg::CTX_BITS + 1)) u_line_copy (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .load(rs_send),
-    .d(line_in),
-    .q({w_rs_err, w_rs_ctx, w_rs_data})
-  );
-
-  rse_gated_reg #(.WIDTH(rse_pkg::CMD_BEAT_BITS)) u_command_copy (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .load(cmd_load),
-    .d(command_in),
-    .q(w_cmd_data)
   );
 
 endmodule
