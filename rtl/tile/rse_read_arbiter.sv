@@ -64,11 +64,13 @@ module rse_read_arbiter #(
   logic [NWALKERS-1:0] grant;
   logic room;
   logic stage_room;
+  logic last_room;
 
   // A request in the output stage's skid register still counts as in flight,
   // so that no more grants can be ahead of a request than with a single AR
   // register, which the AR bound counts on. The skid flag comes from a flop.
-  assign room = stage_room ? outstanding < COUNT_BITS'(QUEUE_DEPTH) : outstanding < COUNT_BITS'(QUEUE_DEPTH - 1);
+  assign last_room = outstanding == COUNT_BITS'(QUEUE_DEPTH - 1) && stage_room;
+  assign room = outstanding < COUNT_BITS'(QUEUE_DEPTH - 1) || last_room;
   assign eligible = has_pending & ~last_grant & {NWALKERS{room}};
   assign eligible_above = eligible & above_last;
 
