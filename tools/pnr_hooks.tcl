@@ -5,6 +5,12 @@ proc pnr_clock_bounds {skew slew} {
   return [list -max_skew $skew -max_slew $slew]
 }
 
+# detailed route options: a route that does not close keeps making new
+# starts while they gain, up to this many seconds
+proc pnr_route_time {seconds} {
+  return [list -droute_time_limit $seconds]
+}
+
 # mends the markers that detailed routing left; returns those that remain
 proc pnr_route_markers {} {
   return [finish_route]
