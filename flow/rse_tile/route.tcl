@@ -36,7 +36,7 @@ set antennas [check_antennas -report_file $report_dir/route_antennas.rpt]
 flow_require {$antennas == 0} "route: $antennas antenna violations"
 
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $report_dir/route_drc.rpt
+  -output_drc $report_dir/route_drc.rpt {*}[pnr_route_time $detail_route_seconds]
 set markers [pnr_route_markers]
 flow_require {$markers == 0} "route: $markers router violations left, see $report_dir/route_drc.rpt"
 

@@ -320,6 +320,10 @@ set min_routing_layer M2
 set max_routing_layer M7
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set congestion_iterations 200
+# At 1.0 ns the repairs leave the corners of V2 with channels A and B fuller
+# than in release 1.3, and the detailed route stopped with 8,595 violations
+# after seven iterations when it was left to judge its own progress (run T8).
+set detail_route_seconds 1800
 set overflow_max 50
 # Repair's buffers leave a gcell or two two tracks over at the walkers' pin
 # edges (runs T3 and T4); detailed routing must still end clean.
