@@ -33,6 +33,15 @@ proc eco_hold_slack {pin scene} {
   return [expr {[[lindex $paths 0] slack] * 1e12}]
 }
 
+# worst hold slack (ps) of the paths through a pin
+proc eco_hold_slack_through {pin scene} {
+  set paths [find_timing_paths -path_delay min -through $pin -scene $scene]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
 # The command inputs reach the west margin on a clock branch that lands 64 ps
 # after the mean register at FF and 68 ps before it at SS, so the hold
 # buffers that repair puts on them cost four times their fast delay in setup.
@@ -46,28 +55,32 @@ proc eco_trim_hold_buffers {setup_margin hold_keep buffer_delay} {
   set nets {}
   foreach path [find_timing_paths -path_delay max -scene slow -slack_max $setup_margin \
       -group_path_count 1000 -endpoint_path_count 1] {
-    set endpoint [$path pin]
-    set spare [expr {min([eco_hold_slack $endpoint fast], [eco_hold_slack $endpoint slow]) - $hold_keep}]
-    set count [expr {int(floor($spare / $buffer_delay))}]
+    set removed 0
     foreach pin [[$path path] pins] {
-      if {$count <= 0} {
-        break
-      }
       set inst [get_property $pin instance]
       if {$inst eq "" || ![string match hold* [get_name $inst]] || [get_property $pin direction] ne "output"} {
         continue
       }
       set name [get_name $inst]
       if {$name in $trimmed} {
+        incr removed
         continue
       }
+      # A buffer after a merge serves every path through it, not only this
+      # endpoint's, so its own hold slack is the worst through its output,
+      # less what the buffers taken off before it on this path gave.
+      set spare [expr {min([eco_hold_slack_through $pin fast], [eco_hold_slack_through $pin slow]) \
+        - $hold_keep - $removed * $buffer_delay}]
+      if {$spare < $buffer_delay} {
+        continue
+      }
+      incr removed
       foreach iterm [[[flow_block] findInst $name] getITerms] {
         if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
           lappend nets [[$iterm getNet] getName]
         }
       }
       lappend trimmed $name
-      incr count -1
     }
   }
   if {[llength $trimmed] > 0} {
