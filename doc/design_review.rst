@@ -1397,7 +1397,12 @@ run 3 ("Floorplan and clocking", section "Release 2.0 at 1.0 GHz").
      - Offsets and the spread inside each group keep every port register
        within 40 ps of the mean at SS, TT and FF. The command bits' hold is
        repaired with buffers, not with offset, and no group is listed with
-       sign-off as a timing offset. The command stage's offset is 0 ps.
+       sign-off as a timing offset. The command stage was to sit at 0 ps,
+       but run T3 put it there with 65 ps of extra input hold and read the
+       command inputs at -81.7 ps after the tree at SS, since the hold
+       buffers grow about two and a half times from FF to SS. It stays at
+       -20 ps with 45 ps of extra hold, as in release 1.3, and the 40 ps goal
+       rests on the spread inside the stage.
      - Sign-off's ``clocks`` at SS, TT and FF; the per-group arrivals of
        flat timing (``groups.tsv``) at SS and FF against the designed
        offsets.
@@ -1442,9 +1447,12 @@ run 3 ("Floorplan and clocking", section "Release 2.0 at 1.0 GHz").
        flops at SS, with 47.8 ps of derates on top.
      - high, blocks setup at 1.0 ns
      - The floorplan document budgets every hop from closing run 3. Every
-       register group lands within 10 ps of the mean, copy A moves down V2
-       towards channel A, and the long lines go on M6 and M7 with repeaters
-       sized for them, so that each long hop takes at most 830 ps of data.
+       pad is timed at SS and FF as it goes in, so that each register group
+       lands at its aim and the copies at the walkers' depth (run T7: groups
+       within -24.7 and +33.6 ps of the walkers' port flops at SS, where
+       counting 24 ps a pad left the banks up to 123 ps late in run T6).
+       Copies beside each walker (runs T3 to T7) and at the V1 crossings
+       (run T2) were tried and dropped, and the copies stay in the hub.
      - Flat setup at SS of the named paths, with W1's and W2's request
        banks into the arbiter among them; per-group arrivals at SS and FF.
    * - D7
@@ -1456,8 +1464,8 @@ run 3 ("Floorplan and clocking", section "Release 2.0 at 1.0 GHz").
        At 1.0 ns they cost W1's and W2's hops their whole margin.
      - medium, costs setup on the AR bound
      - The trim counts the hold slack through each buffer, the worst
-       minimum path through its output. Hold repair puts its cells on the
-       short path's own leg, before a merge.
+       minimum path through its output, less what the buffers taken off
+       before it on the path gave.
      - Flat setup of W0's to W2's request banks into the arbiter at SS and
        flat hold of W4's and W5's at FF; hold cells by class before and
        after.
