@@ -221,12 +221,15 @@ ci-early-rse_tile: views-rse_walker synth-rse_tile
 
 ci: tools-check ci-model ci-function-rse_walker ci-function-rse_tile ci-flow ci-early-rse_walker ci-early-rse_tile ci-checks
 
-# Sign-off, outside CI, one level at a time: the walker, then the top around
-# it, then the own checks. The tile's run reads the walker's verdict and power.
+# Sign-off, outside CI, one level at a time: the walker is built and signed
+# off before the top is laid out around it, then the top, then the own checks.
+# The tile's run reads the walker's verdict and power.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
-signoff: tools-check python-check bench-sources gds-rse_walker views-rse_walker gds-rse_tile power-sources-rse_tile
+signoff: tools-check python-check bench-sources
+	$(MAKE) gds-rse_walker views-rse_walker
 	$(SIGNOFF) run signoff/rse_walker.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) gds-rse_tile power-sources-rse_tile
 	$(SIGNOFF) run signoff/rse_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k own-checks
 
