@@ -1400,15 +1400,17 @@ W1's bank 69.5 ps after the AR output register.
 
 The data budget of 830 ps is met as follows:
 
-- Copy A stands in the hub at (286.4, 294.3) um, and its line runs about
-  400 um down V2 and west along channel A to W0's pin at (38.3, 138.0) um.
-  It takes 74.3 ps of clock-to-output, 685.2 ps through nine cells of INVx1
-  to INVx3 and BUFx2 with slews up to 151 ps, and 129.0 ps inside W0 (its input buffer 50.9, the
-  line register's load mux 41.1 and a hold buffer 37.0). Copy A moves down V2
-  towards channel A, which hands about 150 um of the line to edge 1, where
-  628 ps are left at 1.0 ns, and the line is laid on M6 and M7 with
-  repeaters sized for its length. Copy B takes the same care for W6 (872.9 ps,
-  -65.3 at 1.0 ns) and W3 (840.7, -11.1).
+- Copy A stood in the hub at (286.4, 294.3) um in closing run 3, and its line
+  ran about 400 um down V2 and west along channel A to W0's pin at
+  (38.3, 138.0) um. It took 74.3 ps of clock-to-output, 685.2 ps through nine
+  cells of INVx1 to INVx3 and BUFx2 with slews up to 151 ps, and 129.0 ps
+  inside W0 (its input buffer 50.9, the line register's load mux 41.1 and a
+  hold buffer 37.0). Copy B took 872.9 ps into W6 (-65.3 at 1.0 ns) and 840.7
+  into W3 (-11.1). Release 2.0 keeps the copies in the hub and takes the
+  clock term out: every padding buffer is timed at SS and FF as it goes in,
+  so that the copies land at the walkers' depth rather than 83.9 ps after
+  them. A copy beside each walker and copies where V1 crosses the channels
+  were tried and dropped (run record "Release 2.0: the tile at 1.0 GHz").
 - The request paths of W0 to W2 carry 114 to 143 ps of hold buffers after the
   gates where the banks' bits merge (W0 113.9, W1 143.3, W2 136.1). Every path
   through them keeps at least 75.3 ps of hold at FF, so they serve nothing

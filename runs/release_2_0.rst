@@ -1,0 +1,175 @@
+Release 2.0: the tile at 1.0 GHz
+================================
+
+Release 2.0 closes the tile at ``clk`` = 1.0 ns with the same outlines, pins
+and cycle counts as release 1.3, and puts spare cells into both levels. The
+walker is built again from ``rtl/`` with release 1.2's claim logic folded in,
+and the top is laid out again around it with the port stages of the design
+review's D1 and D2. This record gives the runs that decided the release, in
+order. Figures are setup at SS and hold at FF unless a corner is named; a
+figure from the flow is the layout tool's own timer, one from sign-off is
+named so. The spare cells have a record of their own, "Spare cells in the
+base layers".
+
+The walker
+----------
+
+The claim logic went into ``rtl/`` as the same text as release 1.2's patched
+RTL. ``make equiv-fold`` takes release 1.2's patched walker RTL from release
+1.3's record commit (37d8bf3), finds it the same text as ``rtl/`` and proves
+its netlist equal to ``rtl/`` by equivalence (exit 0). The walker's bench is
+release 1.2's, the locked testbench with the locked bench patch applied in
+the build folder: it passes 15 of 15 on the folded RTL, with coverage of
+99.7% of lines and 99.6% of branches and the same surviving mutant as in
+release 1.2 (24, a constant bit in ``u_pipe.next_push``).
+
+Placed and routed at 1.0 ns in its outline, with the same macro places and
+the same pin file row for row, the walker met timing without a change to the
+RTL, so no path was split and no flop added. The two paths that the plan
+named as structurally long read +68.6 ps (the upper-bound compare into
+``u_pipe.s6_above_upper``) and about +30 ps (the line-buffer read into the
+pointer select, ``u_pipe.s7_next_high``) at SS in the flow's timer, and the
+worst setup of every run was on the hub inputs at their budget of 725 ps.
+
+.. list-table:: The walker at 1.0 ns (sign-off's slack check)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup (ps)
+     - Hold at FF (ps)
+     - Cells
+     - Utilization placed, routed
+   * - W1
+     - constraints at 1.0 ns, hold margin 10 ps
+     - +20.7 (``rs_data[222]``)
+     - +8.4
+     - 29,630
+     - 53.49%, 56.8%
+   * - W2
+     - hold margin 20 ps (flow only)
+     - -0.4
+     - +14.7 (flow)
+     - 34,074
+     - n/a, 59.0%
+   * - W3
+     - hold margin 14 ps
+     - +11.0 (``rs_data[246]``)
+     - +11.9
+     - 30,748
+     - 53.49%, 57.5%
+   * - W4
+     - W3 with 16 spare sets
+     - see the closing run
+     - see the closing run
+     - 30,925
+     - 53.74%, 57.7%
+
+W2 bought 6 ps of hold for 4,444 hold buffers and lost setup, so W3 keeps a
+margin of 14 ps, which leaves about +12 ps at FF for the tile's flat goal of
++10 ps. The spare cells add 0.25 points at placement, so the floorplan check's
+band moved from 1.5 to 2 points around the specification's 52% (its
+derivation is in "Floorplan and clocking", section "Walker flops and area").
+
+The top
+-------
+
+The top started from release 1.3's floorplan and trunk. Every run below is
+the top's flow at 12 threads from the floorplan on, judged after the tree and
+after global routing before detailed routing was let run.
+
+.. list-table:: The top at 1.0 ns
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - After the tree
+     - Global route
+     - Detailed route
+   * - T1
+     - release 1.3's RTL and floorplan at 1.0 ns
+     - +0.6 ps
+     - -75.0 ps (copy A into W0)
+     - stopped near 950 violations
+   * - T2
+     - copies where V1 crosses channels A and B
+     - n/a
+     - 9,401 overfull gcells, 250% at copy B
+     - not run
+   * - T3
+     - a copy beside each walker; command stage at the mean
+     - -81.7 ps (command inputs)
+     - 13 overfull gcells, 2 tracks over
+     - not run
+   * - T4
+     - command stage back at -20 ps
+     - -64.6 ps (``cmd_valid``)
+     - 6 overfull gcells
+     - 173,290 violations down to 12,000 in 18 minutes, stopped
+   * - T5
+     - the port stages (D1, D2) and spare cells
+     - -106.7 ps (``res_ready`` into the stage's clock gate)
+     - n/a
+     - not run
+   * - T6
+     - the stages' names in the settings, the pin register without a gate
+     - -23.0 ps (``cmd_ready``)
+     - 516 overfull gcells, banks 77 to 123 ps late
+     - not run
+   * - T7
+     - every pad timed at SS and FF as it goes in
+     - -14.8 ps
+     - 217 overfull gcells, hold -120 ps into W5's copy
+     - not run
+   * - T8
+     - the copies back in the hub
+     - -24.6 ps (command inputs)
+     - 4 overfull gcells, -365.5 ps
+     - 8,595 violations left after seven iterations
+   * - T9
+     - detailed routing for up to 30 minutes
+     - -10.9 ps, TNS -0.32 ns
+     - 1 overfull gcell, -365.5 ps
+     - 3,006 violations left after 30 minutes
+
+T1 showed the two long hops of the plan's review (D6). Copy A's line into W0
+took 663 ps through a repair inverter (INVx1) that drove 42.7 fF with a slew
+of 557 ps, launched by a copy that was clocked late, and the request banks of
+W0 to W2 missed into the AR output register.
+
+T2 moved each side's copies to where V1 crosses its channel, so that no walker
+was more than about 220 um from its copy. A side's whole bus then entered and
+left an 80 x 12 um box, and global routing overflowed there.
+
+T3 to T7 gave each walker its own copies in its port instance, so that the
+long wires ended at the copies, which have more than 600 ps at 1.0 ns. The
+copies made each bank a tree of 803 flops, and T6 showed that counting 24 ps
+a pad left the banks 77 to 123 ps after the walkers' port flops at SS. T7
+times every pad at both corners as it goes in and stops where the next would
+overshoot, which put every group within -24.7 and +33.6 ps of the walkers'
+port flops. After global routing, though, the walkers' taps, whose trunk
+lengths are matched, were 140 ps later than the hub's at FF, and the 5,168
+paths from the hub into the copies needed hold buffers at the corners of V2,
+which overflowed. The copies went back to the hub.
+
+T5 showed that ``res_ready`` must not reach a clock gate's enable: the gate's
+clock ran 200 ps ahead of the registers' and asked 60.6 ps of setup. The pin
+register of each output stage now takes its load as a select.
+
+T8 and T9 hold every change that was kept. Both route globally with at most
+one overfull gcell, but the detailed router cannot close the corners of V2
+with channels A and B, where the buses from the hub turn: 6,300 of T8's
+violations lie where V2 crosses channel B and 2,300 where it meets channel A,
+almost all on M6 and M7, on the repeaters of the copies' lines into W4 to W7
+and of the command beats. Against release 1.3's layout the top has 12% more
+wire (2.37 against 2.12 million um) and 4,330 repair buffers after global
+routing against 2,633, since every long hop is 111 ps shorter. A lower hold
+margin at global route changed little (1,509 hold buffers against 1,592),
+and a 25% cut of M6 and M7 for the global router overflowed 13,409 gcells.
+
+What failed or was not run
+--------------------------
+
+- The top has no routed layout at 1.0 ns that detailed routing closes.
+  Its sign-off, flat timing, power, IR drop and the measures of the release
+  were not run on a routed top.
