@@ -394,7 +394,8 @@ proc scan_chain_tail {port_name} {
     set master [[$driver getMaster] getName]
     if {!$shared} {
       set reader $input
-    } elseif {[string match INV* $master]} {
+    } elseif {[string match INV* $master] || [string match CKINV* $master]} {
+      # Repair may size the chain's own inverter to a clock inverter.
       incr inversions
     } elseif {![string match BUF* $master]} {
       return [list NULL 0]
