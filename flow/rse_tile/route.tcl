@@ -38,6 +38,12 @@ flow_require {$antennas == 0} "route: $antennas antenna violations"
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -output_drc $report_dir/route_drc.rpt {*}[pnr_route_time $detail_route_seconds]
 set markers [pnr_route_markers]
+if {$markers > 0} {
+  # An unclean route is kept for inspection under a name of its own, and the stage still fails.
+  flow_save_stage routed_unclean
+  filler_placement $fill_cells
+  write_def [flow_env RESULT_DIR]/routed_unclean_filled.def
+}
 flow_require {$markers == 0} "route: $markers router violations left, see $report_dir/route_drc.rpt"
 
 # fill every row, each gap with fillers of its neighbours' Vt
