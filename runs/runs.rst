@@ -522,6 +522,66 @@ same corner. Area is the die's.
      - 0 (router)
      - 184,082
      - :doc:`clock_trunk_1_3`
+   * - 2026-12-25 W3
+     - walker
+     - 1.0 ns, hold margin 14 ps, routed, sign-off's slack check
+     - +0.011
+     - 0
+     - +0.012 (FF)
+     - 0
+     - 0 (router)
+     - 17,425
+     - :doc:`release_2_0`
+   * - 2026-12-25 W4
+     - walker
+     - W3 with 16 spare sets, whole sign-off (record aside)
+     - +0.022
+     - 0
+     - +0.012 (FF)
+     - 0
+     - DRC pass
+     - 17,425
+     - :doc:`release_2_0`
+   * - 2026-12-25 T1
+     - tile
+     - release 1.3's RTL and floorplan at 1.0 ns, global route
+     - -0.075 (GR)
+     - n/a
+     - n/a
+     - 0
+     - ~950 left, stopped
+     - 184,082
+     - :doc:`release_2_0`
+   * - 2026-12-25 T2
+     - tile
+     - copies where V1 crosses channels A and B
+     - n/a
+     - n/a
+     - n/a
+     - 9,401 gcells
+     - not run
+     - 184,082
+     - :doc:`release_2_0`
+   * - 2026-12-25 T7
+     - tile
+     - a copy beside each walker, pads timed at SS and FF
+     - -0.015 (tree)
+     - -0.056 (tree)
+     - -0.120 (GR)
+     - 217 gcells
+     - not run
+     - 184,082
+     - :doc:`release_2_0`
+   * - 2026-12-25 T9
+     - tile
+     - copies in the hub, port stages, spares, timed pads, 30 min detailed route
+     - -0.011 (tree), -0.366 (GR)
+     - -0.32 (tree)
+     - n/a
+     - 1 gcell
+     - 3,006 left
+     - 184,082
+     - :doc:`release_2_0`
 
 Pictures: ``rse_walker_place.png`` (run B), ``rse_walker_route.png`` (run U;
 the walker of run W is the same layout), ``rse_tile_place.png``,

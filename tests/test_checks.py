@@ -428,7 +428,7 @@ def test_tile_floorplan_passes_on_placed_tile(tmp_path):
               kit / "asap7_tech_1x_201209.lef", build / "rse_tile/trunk_plan.tsv"]
     if all(path.exists() for path in inputs):
         words = ["--def", inputs[0], "--chains", inputs[1], "--walker-chains", inputs[3], "--trunk-plan", inputs[5],
-                 "--settings", ROOT / "flow/rse_tile/settings.tcl",
+                 "--spares", ROOT / "flow/lib/spares.tcl", "--settings", ROOT / "flow/rse_tile/settings.tcl",
                  "--walker-settings", ROOT / "flow/rse_walker/settings.tcl", "--lef", inputs[4], inputs[2],
                  *(kit / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL"))]
     else:
