@@ -1337,7 +1337,9 @@ out again with release 1.3's trunk. One reviewer read the requirements and the
 whole plan and worked the move from 1.111 ns to 1.0 ns through the budgets,
 the limits and the mode changes. The plan was corrected for D1 to D5. D6 to D9
 were found while the floorplan document's budgets were derived from closing
-run 3 ("Floorplan and clocking", section "Release 2.0 at 1.0 GHz").
+run 3 ("Floorplan and clocking", section "Release 2.0 at 1.0 GHz"), and D10
+to D12 in the runs of the release (run record "Release 2.0: the tile at
+1.0 GHz").
 
 .. list-table::
    :header-rows: 1
@@ -1490,6 +1492,41 @@ run 3 ("Floorplan and clocking", section "Release 2.0 at 1.0 GHz").
        flop beside its pin.
      - Flat setup of every port at SS in ``func`` (``io.tsv``), the command
        inputs with the stage at 0 ps.
+   * - D10
+     - The two-entry output stage loaded its pin register through a clock
+       gate, so ``res_ready`` reached the gate's enable. The gate's clock
+       runs ahead of the registers' by the tree below it (200 ps in run T5)
+       and its enable wants 60.6 ps of setup at SS, and ``res_ready`` missed
+       by 106.7 ps after the tree.
+     - high, blocks setup at 1.0 ns
+     - The pin register takes its load as a select, and no pin reaches a
+       clock gate's enable.
+     - Flat setup of ``res_ready`` into its output stage at SS; the locked
+       tile bench.
+   * - D11
+     - The scan restitch follows each chain's tail back from its output
+       through buffers and inverters. Repair sized the chain's own inverter
+       to a clock inverter (CKINVDCx16 on ``scan_out[47]``, behind a repair
+       inverter shared with ``ahb_hrdata[5]``), which the search took for
+       logic, and the clock stage stopped in runs X6 and X7 with "the path
+       to scan_out[47] does not start at a flop".
+     - medium, stops the flow on some placements
+     - The tail search takes clock inverters as inverters.
+     - The clock stage of every tile run; the scan shift check of the tile.
+   * - D12
+     - At 1.0 ns the top's repairs leave the corners of V2 with channels A
+       and B fuller than in release 1.3 (12% more wire, 4,330 repair buffers
+       after global routing against 2,633), and the detailed router leaves
+       thousands of violations there on M6 and M7, on the repeaters of the
+       copies' lines and command beats (run T9: 3,006 after 30 minutes).
+       Global routing sees at most one overfull gcell and cannot spread
+       further: a 25% cut of M6 and M7 overflowed 13,409 gcells.
+     - high, blocks the top's layout at 1.0 ns
+     - Open. Copies beside each walker, copies at the V1 crossings, a third
+       copy beside row 2, a hub without V2, a lower hold margin at global
+       route and cell padding were tried (run record "Release 2.0: the tile
+       at 1.0 GHz") and none routed.
+     - Detailed routing of the top with no violation left.
 
 The review also found sound the channel and scan budgets, which do not
 depend on the period, IR drop scaled with power (about 1.84% summed), the
