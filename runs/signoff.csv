@@ -29,19 +29,21 @@ rse_tile_eco,setup_slack_ns,0.024125
 rse_tile_eco,synth_cells,22553
 rse_tile_eco,timed_endpoints,54302
 rse_tile_eco,wire_length_um,1.76162e+06
-rse_walker,bench_cycles_per_visit,8.32
-rse_walker,cell_area_um2,4960.42
+rse_walker,bench_batch_overtaken,1
+rse_walker,bench_cycles_per_visit,8.67
+rse_walker,bench_most_overtaken,5
+rse_walker,cell_area_um2,5154.47
 rse_walker,core_area_um2,16859.2
 rse_walker,die_area_um2,17424.8
 rse_walker,excepted_endpoints,0
 rse_walker,exceptions,2
-rse_walker,hold_slack_ns,0.007925
-rse_walker,period_ns,1.111
-rse_walker,power_mw,30.4236
-rse_walker,setup_slack_ns,0.050382
-rse_walker,synth_cells,20720
-rse_walker,timed_endpoints,33100
-rse_walker,wire_length_um,245053
+rse_walker,hold_slack_ns,0.012031
+rse_walker,period_ns,1
+rse_walker,power_mw,32.7451
+rse_walker,setup_slack_ns,0.022238
+rse_walker,synth_cells,21305
+rse_walker,timed_endpoints,33384
+rse_walker,wire_length_um,250326
 rse_walker_eco,bench_batch_overtaken,1
 rse_walker_eco,bench_cycles_per_visit,8.67
 rse_walker_eco,bench_most_overtaken,5
