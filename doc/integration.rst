@@ -28,7 +28,10 @@ Release 2.0 is the tile's DDR5-8000 grade. ``clk`` runs at 1.0 GHz (1.0 ns)
 in ``func``, where releases 1.0 to 1.3 ran it at 900 MHz, and the outline, the
 pins and every cycle count are those of release 1.3. A part signed off at
 1.0 ns also meets 1.111 ns (specification, "Clocks"), so release 2.0 serves
-DDR5-7200 channels as well. For the next level the changes are these:
+DDR5-7200 channels as well. Release 2.0 is not yet delivered: its walker is
+signed off at 1.0 ns, but its top has no clean routed layout, so no hand-off
+of release 2.0 exists and the next level keeps release 1.3's views until one
+does (README, "Open items"). For the next level the changes will be these:
 
 .. list-table::
    :header-rows: 1

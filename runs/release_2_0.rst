@@ -167,9 +167,95 @@ routing against 2,633, since every long hop is 111 ps shorter. A lower hold
 margin at global route changed little (1,509 hold buffers against 1,592),
 and a 25% cut of M6 and M7 for the global router overflowed 13,409 gcells.
 
+Three more trials on T9's layout were judged at placement or global route
+and dropped: a third copy beside row 2 for W6 and W7 (24.4% of the die over
+what detailed routing can fill, against 18.5%, and 78 overfull gcells), a hub
+without V2 (19.5%), and cell padding of one site each side (detailed
+placement failed, DPL-0033). Two of these layouts also stopped the clock
+stage in the scan restitch, where repair had sized a chain's own inverter to
+a clock inverter (design review, D11); the search now takes it.
+
+Closing run of release 2.0
+--------------------------
+
+A clean clone of 472ed92 on an empty build folder with an empty HOME ran
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` in 25 minutes. The walker
+was built and signed off first, and its record is commit 402614c.
+
+::
+
+    SIGNOFF PASS rse_walker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=32.745 period_ns=1 setup_slack_ns=0.022238 hold_slack_ns=0.012031
+    FLOW-FAIL: route: 3006 router violations left, see build/rse_tile/reports/route_drc.rpt
+
+The top's flow is deterministic at a fixed thread count and stopped where T9
+did. Its route was kept as ``routed_unclean``, and sign-off's slack,
+parasitics, clocks, electrical, power and IR checks were run on it with a
+copy of the tile's configuration that names that DEF (its own ``--out``).
+That layout has not been through the ECO stage, so the figures show where the
+top stands, not what it would sign off at.
+
+.. list-table:: Release 1.3 against release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (closing run 3, 1.111 ns)
+     - Release 2.0 (closing run, 1.0 ns)
+   * - walker sign-off
+     - PASS (``rse_walker_eco``, 29 checks)
+     - PASS (``rse_walker``, 28 checks)
+   * - walker setup, hold
+     - +56.4 ps, +5.8 ps
+     - +22.2 ps, +12.0 ps
+   * - walker power, IR drop
+     - 30.5 mW, 0.226%
+     - 32.7 mW, 0.262% and 0.252%
+   * - walker cells (synthesis), utilization routed
+     - 21,538, 56.9%
+     - 21,305, 57.7% (53.74% placed, against the specification's 52%)
+   * - tile sign-off
+     - PASS (29 checks)
+     - not run; detailed route left 3,006 violations
+   * - tile setup, hold
+     - +27.5 ps, +10.3 ps
+     - -297.2 ps, -12.3 ps (unclean route, before the ECO)
+   * - port registers against the mean (sign-off)
+     - 47.2 ps at SS
+     - 90.4 ps at SS, 73.2 at TT, 67.0 at FF (unclean route)
+   * - tile power
+     - 256.0 mW
+     - 275.5 mW (unclean route)
+   * - tile IR drop
+     - 1.334% and 1.272%
+     - 1.615% and 1.476% (unclean route)
+   * - hold cells of the top
+     - 8,161
+     - 8,046 (unclean route, before the ECO)
+   * - spare cells
+     - none
+     - walker 16 sets (288 cells), top 32 sets (576 cells)
+
+The top's worst setup path is a register's own hold loop in the dispatcher
+(``u_dispatch.live[212]``) that repair led through a detour of weak
+inverters after global routing, 507 endpoints miss by 23.64 ns in all, and
+the command input stage's register ``u_dispatch.u_input.q[237]`` lies 90.4
+ps before the mean at SS. The hub and the walkers' taps, whose trunk lengths
+are matched, part after routing by more than the pads were timed for at
+placement, so the command stage, padded against the placement's estimate,
+lands early. The routed picture of that unclean top, with the trunk drawn, is
+``runs/rse_tile_route_2_0_unclean.png`` (``scripts/trunk_picture.py`` on
+``build/rse_tile/routed_unclean_filled.def``), and the routed walker of the
+closing run is ``runs/rse_walker_route_2_0.png``.
+
 What failed or was not run
 --------------------------
 
-- The top has no routed layout at 1.0 ns that detailed routing closes.
-  Its sign-off, flat timing, power, IR drop and the measures of the release
-  were not run on a routed top.
+- The top has no routed layout at 1.0 ns that detailed routing closes, and
+  release 2.0 is not signed off. The top's sign-off, the ECO stage, flat
+  timing across both levels, the group offsets and port registers of flat
+  timing, the own checks that read the final top, ``make handoff`` and
+  ``signoff run --release`` were not run.
+- The figures of the top above come from a layout with 3,006 router
+  violations that did not pass the ECO stage.
+- Release 1.3's walker figures in the table are ``rse_walker_eco``'s; its
+  IR drop is the larger rail of closing run 3's walker.

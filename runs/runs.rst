@@ -582,6 +582,16 @@ same corner. Area is the die's.
      - 3,006 left
      - 184,082
      - :doc:`release_2_0`
+   * - 2026-12-25 closing 2.0
+     - both
+     - 472ed92 from a clean clone, make signoff THREADS=12 SIGNOFF_FLAGS=--record: rse_walker SIGNOFF PASS at 1.0 ns; the top stopped at detailed routing; release 2.0, not signed off
+     - +0.022 (walker); -0.297 (top, unclean route)
+     - 0
+     - +0.012 (walker, FF); -0.012 (top, unclean route)
+     - 1 gcell
+     - 3,006 left (top)
+     - 184,082
+     - :doc:`release_2_0`
 
 Pictures: ``rse_walker_place.png`` (run B), ``rse_walker_route.png`` (run U;
 the walker of run W is the same layout), ``rse_tile_place.png``,
@@ -589,3 +599,6 @@ the walker of run W is the same layout), ``rse_tile_place.png``,
 C, D, E, K and U); ``rse_tile_trunk_route.png`` is closing run 3's routed
 tile of release 1.3 with the clock trunk drawn. From run D on, slack and
 hold are sign-off's, with extracted parasitics and propagated clocks.
+``rse_walker_route_2_0.png`` is release 2.0's routed walker and
+``rse_tile_route_2_0_unclean.png`` its top's route that did not close, with
+the trunk drawn (closing run of release 2.0).
