@@ -170,10 +170,11 @@ next to the command input register.
 Each accepted command gets the next scan ID, counting from 0 after ``rst_n``
 and wrapping at 256. A scan is live from its acceptance until its status record
 is accepted on the result port. ``cmd_ready`` is 0 while ``CTRL.enable`` is 0,
-while the four-entry command queue is full, while the next scan ID still
+while four accepted commands wait for dispatch, while the next scan ID still
 belongs to a live scan, and in the two cycles after each accepted command. The
 last rule lets ``cmd_ready`` come from settled registers alone and costs no
-rate, because a command takes three cycles to reach its walker anyway.
+rate, because a command takes three cycles to reach its walker anyway. The
+host may take an offered command back before it is accepted.
 
 Results (west edge)
 ~~~~~~~~~~~~~~~~~~~
@@ -280,8 +281,9 @@ Registers
 ---------
 
 Addresses are byte offsets on ``ahb_haddr``. Addresses not listed (0x01C among
-them) read as 0 and ignore writes, with an OKAY response. Writes to read-only
-registers are ignored with OKAY. All registers live in the ``clk`` domain, so
+them) read as 0 and ignore writes, with an OKAY response. Bits outside a
+register's fields read as 0 and ignore writes. Writes to read-only registers
+are ignored with OKAY. All registers live in the ``clk`` domain, so
 ``rst_n`` sets them to their reset values and ``hrst_n`` alone keeps them.
 
 .. list-table::
@@ -314,7 +316,8 @@ registers are ignored with OKAY. All registers live in the ``clk`` domain, so
      - 0x00000000
      - first scan whose status record with reason 4 or 5 was accepted on the
        result port since the last clear: bit 31 valid, bits 10:8 reason, bits
-       7:0 scan ID. Writing 1 to bit 31 clears it, other bits ignore writes.
+       7:0 scan ID. Writing 1 to bit 31 sets the whole register to 0, and
+       the other bits ignore writes.
    * - 0x010
      - ``COMMANDS``
      - RO
@@ -344,7 +347,11 @@ registers are ignored with OKAY. All registers live in the ``clk`` domain, so
 
 ``STATUS``, ``COMMANDS`` and ``RECORDS`` show an accepted command or record
 from the second cycle after its acceptance, so queued commands count as live
-scans. ``VISITS`` shows a visit one cycle later than ``WALKER_VISITS``.
+scans. ``ERROR`` takes a status record in the cycle after its acceptance.
+``VISITS`` shows a visit one cycle later than ``WALKER_VISITS``. A visit is
+counted when the walker retires its step on the visit's node line, which can
+wait for a result credit, so the visits of a scan are counted by the time its
+status record is accepted.
 
 Dispatch
 --------
@@ -352,7 +359,10 @@ Dispatch
 Commands leave the queue in acceptance order. Each goes as three beats to the
 walker with the most free contexts under its ``CTX_LIMIT``, and a walker with
 no free context under its limit gets none. A command with ``limit`` 0 or with
-``lower > upper`` also takes a context until its status record is sent.
+``lower > upper`` also takes a context until its status record is sent. A
+scan's context is free for every command accepted after its status record is
+accepted on the result port, and can be free earlier, once its walker has sent
+that record.
 
 Where requests meet
 -------------------
@@ -368,7 +378,7 @@ check may rely on it.
    * - Case
      - Outcome
    * - AHB write of 1 to ``ERROR[31]`` in the ``clk`` cycle in which a status
-       record with reason 4 or 5 is taken
+       record with reason 4 or 5 is taken, or in the cycle after it
      - The new error is captured and ``ERROR`` stays valid with its reason and
        scan ID.
    * - Status record with reason 4 or 5 taken while ``ERROR`` is valid
@@ -404,8 +414,8 @@ check may rely on it.
        six are in flight, and nothing is lost.
    * - Command offered while the next scan ID is still live
      - ``cmd_ready`` stays 0 until the status record of that scan has been
-       accepted on the result port. It can rise in the fourth cycle after that
-       acceptance. No ID is skipped.
+       accepted on the result port. It rises in the fourth cycle after that
+       acceptance unless another rule holds it at 0. No ID is skipped.
    * - Command accepted in the cycle a status record is accepted
      - Both are counted, and the live count is unchanged.
    * - ``res_ready`` held at 0
@@ -424,7 +434,7 @@ check may rely on it.
      - ERROR with no effect.
    * - Register access while ``clk`` is stopped outside reset
      - Wait states until ``clk`` runs again. The slave has no time-out.
-   * - ``rst_n`` alone while ``hclk`` runs
+   * - ``rst_n`` alone
      - All scans are dropped, the registers return to their reset values and
        scan IDs restart at 0. Lines requested before the reset must not come
        back after it, so the memory controller is reset with ``rst_n``. Free
@@ -433,13 +443,15 @@ check may rely on it.
        the register at its reset value. An access whose address phase comes
        before the end of the core reset has crossed to ``hclk`` ends with
        ERROR (two ``clk`` edges and then two ``hclk`` edges after ``rst_n``
-       rises).
+       rises). If ``hclk`` is stopped through the whole core reset, accesses
+       after it restarts are served at once.
    * - ``hrst_n`` alone while ``clk`` runs
      - Scans go on and the registers keep their values. An AHB access in
-       flight ends with ERROR. Free whether a write cut short in this way has
-       taken effect, so software must read the register back. Address phases
-       at the first four ``hclk`` edges after ``hrst_n`` rises end with ERROR
-       (two for the pin synchronizer, two for the crossing).
+       flight ends with ERROR. An access that ends within two ``hclk`` edges
+       after ``hrst_n`` falls may end OKAY. Free whether a write cut short in
+       this way has taken effect, so software must read the register back.
+       Address phases at the first four ``hclk`` edges after ``hrst_n`` rises
+       end with ERROR (two for the pin synchronizer, two for the crossing).
    * - ``rst_n`` and ``hrst_n`` together
      - As ``rst_n`` alone, and the AHB-Lite slave starts idle.
 
