@@ -97,7 +97,8 @@ merge it into the rebuilt key with a byte mask, without shifting.
 
 A child-pointer line holds eight 64-bit entries. Entry ``e`` is
 ``line[64e +: 64]``, and its bits 47:0 are the byte address of the child's line.
-A child's slot ``s`` selects line ``children + 64*(s/8)`` and entry ``s mod 8``.
+A child's slot ``s`` selects line ``children + 64*(s/8)``, modulo 2^48, and
+entry ``s mod 8``.
 
 .. list-table:: Child slot of key byte ``b``
    :header-rows: 1
@@ -107,7 +108,8 @@ A child's slot ``s`` selects line ``children + 64*(s/8)`` and entry ``s mod 8``.
    * - Node4, Node16
      - the index ``j`` of ``b`` in the sorted key bytes
    * - Node48
-     - the rank of bit ``b``: the number of set bits below ``b``
+     - the rank of bit ``b``: the number of set bits below ``b``. Any number
+       of bits may be set.
    * - Node256
      - ``b``
 
@@ -123,6 +125,10 @@ A child's slot ``s`` selects line ``children + 64*(s/8)`` and entry ``s mod 8``.
    * - 315:256
      - ``value`` (60 bits)
 
+Bits 63:48 of an entry, leaf bits outside ``type``, ``key`` and ``value``, key
+bytes at and above ``count``, prefix bytes outside the prefix and the
+``count`` of a Node48 or Node256 are not read.
+
 Example: a Node16 at depth 3 with a two-byte prefix ``0x41 0x42`` and children
 on key bytes ``0x10`` and ``0x80`` has ``type`` 1, ``depth`` 3,
 ``prefix_len`` 2, ``count`` 2, ``prefix`` with byte 1 = ``0x41`` and byte 2 =
@@ -131,7 +137,10 @@ and key bytes ``line[263:256]`` = ``0x10`` and ``line[271:264]`` = ``0x80``. The
 child on ``0x80`` is entry 1 of the first child-pointer line.
 
 A well-formed tree has ``depth`` strictly increasing from a node to its inner
-children, so a path holds at most 16 inner nodes.
+children, so a path holds at most 16 inner nodes. A well-formed tree also has
+each inner node below the root with ``prefix_len`` equal to its depth less its
+parent's depth less 1. Over other trees the lines read and the records
+returned are free.
 
 Scans
 -----
@@ -204,8 +213,8 @@ The walk below fixes which lines are read and in what order, so that the
 reference model predicts every read as well as every record.
 
 1. Start: end with reason 1 if ``limit`` is 0, or with reason 2 if
-   ``lower > upper``. Otherwise set ``seeking`` to 1, empty the stack and read
-   ``root`` as a node arrived by descent.
+   ``lower > upper``. Otherwise set ``K`` to 0, ``seeking`` to 1, empty the
+   stack and read ``root`` as a node arrived by descent.
 2. A node line arrives. A read error ends the scan (reason 4). A type of 5 to 7
    ends it (reason 5).
 3. Leaf: if ``seeking`` and ``key < lower``, pop. If ``key > upper``, end with
@@ -345,11 +354,12 @@ refused, and that record waits until context 2's has been sent.
    * - 6
      - status record of context 2
 
-The throughput limits are those of release 1.1, both in the workload runs. A
-walker needs at most 16 cycles a visit, and the tile at most 2.0 (1.96 at
-release 1.1). The bound costs throughput only where records wait for credits
-or for each other, so a record-heavy run is measured before and after the
-change as well.
+The throughput limits are those of release 1.1, both measured in the workload
+runs with lines returned in order 96 cycles after their requests, up to one a
+cycle, and commands offered back to back. A walker needs at most 16 cycles a
+visit, and the tile at most 2.0 (1.96 at release 1.1). The bound costs
+throughput only where records wait for credits or for each other, so a
+record-heavy run is measured before and after the change as well.
 
 Fixed latencies
 ---------------
@@ -423,7 +433,7 @@ walker's port data) have no reset.
      - Minimum length
      - What it does alone
    * - ``rst_n``
-     - 16 cycles of ``clk``
+     - 16 cycles of ``clk`` and four of ``hclk``
      - Clears every walker context, the command queue, the live scan IDs, the
        arbiter, the router and the result FIFO, and restarts scan IDs at 0.
        Every line requested before it is lost, so the memory controller must be
@@ -433,8 +443,9 @@ walker's port data) have no reset.
    * - ``hrst_n``
      - 8 cycles of ``hclk``
      - Clears the AHB-Lite slave and its half of the crossing. Scans go on. An
-       AHB access started while the synchronized ``hrst_n`` is active ends with
-       an ERROR response.
+       AHB access in flight or started while the synchronized ``hrst_n`` is
+       active ends with an ERROR response. An access that ends within two
+       ``hclk`` edges after ``hrst_n`` falls may end OKAY.
 
 From the third rising edge of ``clk`` at which ``rst_n`` is low until the
 first rising edge after the synchronized reset ends, ``axi_arvalid``,
