@@ -257,9 +257,10 @@ Clocks
      - 100 MHz
      - 100 ps, 8 ps
 
-The two clocks are asynchronous to each other in both modes. They enter on the
-south edge next to the resets and the scan pins. Timing uses 5% on-chip
-variation on cells and nets.
+The two clocks are asynchronous to each other in both modes. Either clock may
+run at any frequency up to its rated one. The wait-state counts hold at the
+rated pair. The clocks enter on the south edge next to the resets and the scan
+pins. Timing uses 5% on-chip variation on cells and nets.
 
 Because the port budgets count from the mean arrival inside the tile, the
 clock tree of the chip must reach the clock pins of the tile early by its
@@ -284,7 +285,7 @@ Resets
      - Minimum length
      - Effect
    * - ``rst_n``
-     - 16 cycles of ``clk``
+     - 16 cycles of ``clk`` and four of ``hclk``
      - Drops all scans, clears the command queue, the arbiter, the router and
        the result FIFO, returns the registers to their reset values and
        restarts scan IDs at 0. The memory controller must be reset with it.
@@ -459,30 +460,22 @@ rewrites must be committed first.
 Sign-off status
 ---------------
 
-The walker is unchanged from release 1.0 and signs off again with SIGNOFF
-PASS, with setup +0.050 ns, hold +0.008 ns and 30.42 mW. Its lock check does
-not apply in a clean clone, because the lock file lies outside the repository,
-and ``signoff lock`` in the working tree passes. The tile of release 1.1 is
-signed off by its closing run, from a clean clone of commit bab5113, and its
-figures (timing in both modes, power, drop, DRC, LVS and flat timing across
-both levels) are in "Releases", section "Release 1.1".
+Release 1.3 at 900 MHz is the signed-off release that stands, rebuilt from its
+own commit. Release 2.0 at 1.0 GHz has its walker signed off, and its top is
+not signed off because the top's detailed route does not close. The README,
+section "Releases", gives the commit, record and status of every release.
 
 The kit has no LVS deck, so LVS traces the metal and vias of the GDS to the
 pins of the cells and extracts no device. The inside of the walker is checked
 in its own run. DRC runs on a sample of the die's windows, and markers in the
 rules that the stock blocks of the kit break too are not judged.
 
-Release 1.0 (run U at commit 175d9c7) stayed open on the die-area goal alone.
-Its channels had to be about 28 um wide, so its bounding box of 215,341 um2
-was over the goal of 186,800 um2. Release 1.1 meets the goal with 184,082 um2
-and channels of 11.880 um.
-
 What is open
 ------------
 
-- The closing run of release 1.1 is still running. Its sign-off figures go
-  into "Releases", section "Release 1.1".
+- Release 2.0's top has no layout that detailed routing closes, so the tile's
+  sign-off, flat timing, mean clock arrivals and hand-off at 1.0 GHz are open
+  (README, "Open items").
+- Release 1.3 misses five goals of its job (README, "Open items").
 - Sign-off's DRC checks a sample of windows, and LVS traces metal only.
 - The SRAM macros have no layout and typical-only timing models.
-- The mean clock arrivals of release 1.1, which the chip's clock tree needs,
-  come with the closing run.
