@@ -115,20 +115,20 @@ module rse_ahb_slave (
     end
   end
 
-  rse_gated_reg #(.WIDTH(32)) u_wdata (
+  rse_gated_reg #(.WIDTH(32), .RESET_OPENS(0)) u_wdata (
     .clk(hclk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .load(state == WRITE_DATA),
+    .load(rst_n && state == WRITE_DATA),
     .d(ahb_hwdata),
     .q(access_wdata)
   );
 
-  rse_gated_reg #(.WIDTH(32)) u_rdata (
+  rse_gated_reg #(.WIDTH(32), .RESET_OPENS(0)) u_rdata (
     .clk(hclk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .load(state == REQUEST && ack),
+    .load(rst_n && state == REQUEST && ack),
     .d(access_rdata),
     .q(ahb_hrdata)
   );

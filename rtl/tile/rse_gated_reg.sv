@@ -1,6 +1,9 @@
 // Wide register behind its own clock gate
 module rse_gated_reg #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  // A register that carries data across a clock crossing must load only when
+  // its handshake selects it, so its gate stays shut in reset.
+  parameter bit RESET_OPENS = 1'b1
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -14,7 +17,7 @@ module rse_gated_reg #(
 
   rse_clock_gate u_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(RESET_OPENS ? rst_n : 1'b1),
     .enable(load),
     .scan_en(scan_en),
     .gated_clk(gated_clk)

@@ -1,7 +1,8 @@
 // Register file on clk. An AHB access arrives as a four-phase request from the
 // hclk side, with address and write data held stable until the acknowledge
 // falls. It is carried out in the cycle the synchronized request is first seen,
-// and the read data stays in its register while the acknowledge is high.
+// and the read data stays in its register while the acknowledge is high. The
+// read data register loads only then, never in reset.
 module rse_reg_file (
   input  logic clk,
   input  logic rst_n,
@@ -188,7 +189,7 @@ module rse_reg_file (
     endcase
   end
 
-  rse_gated_reg #(.WIDTH(32)) u_rdata (
+  rse_gated_reg #(.WIDTH(32), .RESET_OPENS(0)) u_rdata (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
