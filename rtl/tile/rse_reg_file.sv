@@ -7,7 +7,6 @@ module rse_reg_file (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic bus_alive,
 
   // crossing from the AHB-Lite slave
   input  logic access_request,
@@ -47,10 +46,10 @@ module rse_reg_file (
     .q(request)
   );
 
-  assign access = request & ~access_ack & bus_alive;
+  assign access = request & ~access_ack;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !bus_alive) begin
+    if (!rst_n) begin
       access_ack <= 1'b0;
     end else if (access) begin
       access_ack <= 1'b1;

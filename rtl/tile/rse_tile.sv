@@ -61,7 +61,7 @@ module rse_tile (
   logic core_rst_n;
   logic bus_rst_n;
   logic core_alive_hclk;
-  logic bus_alive_clk;
+  logic core_up_hclk;
   logic [NWALKERS-1:0] walker_rst_early;
 
   rse_tile_reset u_reset (
@@ -72,7 +72,7 @@ module rse_tile (
     .core_rst_n(core_rst_n),
     .bus_rst_n(bus_rst_n),
     .core_alive_hclk(core_alive_hclk),
-    .bus_alive_clk(bus_alive_clk),
+    .core_up_hclk(core_up_hclk),
     .walker_rst_n(walker_rst_early)
   );
 
@@ -89,6 +89,7 @@ module rse_tile (
     .rst_n(bus_rst_n),
     .scan_en(scan_en),
     .core_alive(core_alive_hclk),
+    .core_up(core_up_hclk),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),
@@ -123,7 +124,6 @@ module rse_tile (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .bus_alive(bus_alive_clk),
     .access_request(access_request),
     .access_word(access_word),
     .access_write(access_write),
