@@ -805,7 +805,8 @@ module rse_tile (
     line_before_b <= {line_err_b, line_ctx_b, line_b};
     command_before_a <= command_a;
     command_before_b <= command_b;
-    loaded_before <= {command_load_b, command_load_a, line_load_b, line_load_a};
+    // the core reset opens the copies' gates too
+    loaded_before <= {command_load_b, command_load_a, line_load_b, line_load_a} | {4{~core_rst_n}};
   end
 
   always_ff @(posedge clk) begin
