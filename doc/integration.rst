@@ -291,8 +291,9 @@ Resets
        restarts scan IDs at 0. The memory controller must be reset with it.
    * - ``hrst_n``
      - 8 cycles of ``hclk``
-     - Clears the AHB-Lite slave and its half of the crossing. Scans go on and
-       the registers keep their values.
+     - Clears the AHB-Lite slave. Scans go on and the registers keep their
+       values. A register access that it cuts short still runs to its end on
+       the ``clk`` side.
 
 Both resets are active low and may assert and release at any time, because each
 enters a two-flop synchronizer on its clock. From the third rising edge of

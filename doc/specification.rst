@@ -442,7 +442,9 @@ walker's port data) have no reset.
        ends with an ERROR response.
    * - ``hrst_n``
      - 8 cycles of ``hclk``
-     - Clears the AHB-Lite slave and its half of the crossing. Scans go on. An
+     - Clears the AHB-Lite slave. A handshake in flight on the crossing runs
+       to its end, since the request and acknowledge are outside this reset.
+       Scans go on. An
        AHB access in flight or started while the synchronized ``hrst_n`` is
        active ends with an ERROR response. An access that ends within two
        ``hclk`` edges after ``hrst_n`` falls may end OKAY.
@@ -451,23 +453,33 @@ From the third rising edge of ``clk`` at which ``rst_n`` is low until the
 first rising edge after the synchronized reset ends, ``axi_arvalid``,
 ``axi_rready``, ``cmd_ready`` and ``res_valid`` are 0. A command may start in
 the first cycle after a reset ends. An AHB access may start then too, but it
-ends with ERROR until each domain has seen the other leave reset through its
-synchronizer: for four ``hclk`` edges after ``hrst_n`` rises, and for two
-``clk`` edges and then two ``hclk`` edges after ``rst_n`` rises. A write that
+ends with ERROR for four ``hclk`` edges after ``hrst_n`` rises, and for two
+``clk`` edges and then two ``hclk`` edges after ``rst_n`` rises, until the
+slave sees the core domain out of reset through its synchronizer. A write that
 ``hrst_n`` cuts short ends with ERROR but may still have been written, so
 software reads such a register back.
 
 The AHB-Lite slave hands each access to the register file on ``clk`` through a
-four-phase request and acknowledge whose reset value is idle. Each domain's
-synchronized reset also crosses to the other domain through a two-flop
-synchronizer. While either domain is in reset, both ends of the handshake are
-held idle, and an access ends with the two-cycle ERROR response. A small
+four-phase request and acknowledge. The slave raises a request only while it
+sees the request and the synchronized acknowledge both low, and the request
+falls only on its acknowledge or while the core domain is in reset. The slave
+sees the core reset through a two-flop synchronizer that ``hrst_n`` does not
+clear, so ``hrst_n`` never cuts a handshake short, and an access that finds
+one still running waits for it with wait states, for as long as ``clk`` is
+stopped. The address and data for the crossing load only as the request is
+raised, and the read data registers of both sides load only on their
+handshake, never in reset. While the core domain is in reset, its end of the
+handshake is held idle and an access ends with the two-cycle ERROR response.
+After ``hrst_n`` the slave takes accesses once its own synchronized reset has
+been released for two more edges. A small
 responder outside the ``hclk`` reset records an address phase that arrives
 while the slave itself is held in reset and answers it with ERROR, because an
 AHB-Lite slave cannot refuse an address phase.
 
 Clock gates are opened by their domain's synchronized reset as well as by their
-enable, so that a synchronous reset always reaches the flops behind them.
+enable, so that a synchronous reset always reaches the flops behind them. The
+three registers that carry data across the register crossing are the
+exception: they have no reset, and their gates open on their load alone.
 
 Size
 ----
