@@ -22,9 +22,25 @@ flow_check_constraints $report_dir/place_constraints.txt
 
 # Sign-off wants a buffer at every port. Timing repair rebuilt the buffers of
 # some hub-fed inputs into their logic once their budget left slack, so input
-# buffers are held and repair rebuilds no cones.
+# buffers are held and repair rebuilds no cones. An input that timed placement
+# had already buffered keeps that buffer under its own name, so the held
+# buffers are found on the ports' nets: repair took 13 such buffers off
+# cmd_data and left those ports unbuffered.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-set_dont_touch [get_cells -quiet input*]
+foreach bterm [[flow_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {[string match BUF* [[$buffer getMaster] getName]]} {
+    $buffer setDoNotTouch 1
+  }
+}
 
 detailed_placement
 estimate_parasitics -placement
