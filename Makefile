@@ -31,9 +31,13 @@ CELL_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VTS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 
 # Flops come in the first Vt only. DFFHQx4 and the set/reset flop have no
-# scan twin, and scan flops are placed by the flow's own swap.
+# scan twin, and scan flops are placed by the flow's own swap. The platform
+# bars the kit's smallest sizes (x1p, xp) to ease congestion. A design's
+# rules.mk may give its own list as NAME_DONT_USE.
+flop_vts = $(foreach vt,$(wordlist 2,9,$(VTS)),*DFF*_ASAP7_75t_$(call vt_tag,$(vt)))
 DONT_USE = *DFFHQx4* DFFASRHQN* DFFL* SDF* *x1p*_ASAP7* *xp*_ASAP7* \
-  $(foreach vt,$(wordlist 2,9,$(VTS)),*DFF*_ASAP7_75t_$(call vt_tag,$(vt)))
+  $(flop_vts)
+dont_use = $(or $($(1)_DONT_USE),$(DONT_USE))
 
 # The SDC files source sign-off's procedures for port budgets.
 SDC_READ_DIR ?= /opt/signoff
@@ -51,7 +55,7 @@ macro_libs = $(foreach m,$($(1)_MACROS),$(KIT_LIB_DIR)/$(m).lib) $($(1)_MACRO_LI
 
 design_env = DESIGN=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
   LEF_FILES="$(CELL_LEFS) $(call macro_lefs,$(1))" \
-  CELL_LIBS="$(SLOW_LIBS)" FAST_CELL_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(call macro_libs,$(1))" DONT_USE="$(DONT_USE)" \
+  CELL_LIBS="$(SLOW_LIBS)" FAST_CELL_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(call macro_libs,$(1))" DONT_USE="$(call dont_use,$(1))" \
   RTL_FILES="$($(1)_RTL)" SDC_FILE=$($(1)_SDC) SDC_READ_DIR=$(SDC_READ_DIR) NETLIST=$(BUILD)/$(1)/synth.v \
   RESULT_DIR=$(BUILD)/$(1) REPORT_DIR=$(BUILD)/$(1)/reports
 
@@ -64,15 +68,15 @@ if_changed = sum=$$($(call input_sum,$(2),$(3))); \
   if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ] && ls $(5) > /dev/null 2>&1; then echo "$(1): inputs unchanged"; \
   else rm -f $(1); $(4); echo "$$sum" > $(1); fi
 
-kit_words = $(VTS) $(DONT_USE) $(PLATFORM_DIR) $(shell sha256sum $(SDC_READ_DIR)/sdc.tcl 2>/dev/null)
+kit_words = $(VTS) $(call dont_use,$(1)) $(PLATFORM_DIR) $(shell sha256sum $(SDC_READ_DIR)/sdc.tcl 2>/dev/null)
 flow_files = $(wildcard flow/lib/*.tcl) $(wildcard flow/$(1)/*.tcl) $($(1)_FLOW_SCRIPTS) \
   $(call macro_lefs,$(1)) $(call macro_libs,$(1))
-pnr_words = $(PNR_VERSION) $(kit_words) $(call macro_lefs,$(1)) $(call macro_libs,$(1))
+pnr_words = $(PNR_VERSION) $(call kit_words,$(1)) $(call macro_lefs,$(1)) $(call macro_libs,$(1))
 
 # synthesis
 synth-%:
 	@mkdir -p $(BUILD)/$*/synth $(BUILD)/$*/logs $(BUILD)/$*/reports
-	@$(call if_changed,$(BUILD)/$*/synth.stamp,tools/synth.tcl $($*_RTL) $($*_SDC_FILES) $(call macro_libs,$*),$(SYNTH_VERSION) $(kit_words) $(call macro_libs,$*),\
+	@$(call if_changed,$(BUILD)/$*/synth.stamp,tools/synth.tcl $($*_RTL) $($*_SDC_FILES) $(call macro_libs,$*),$(SYNTH_VERSION) $(call kit_words,$*) $(call macro_libs,$*),\
 	  echo "synthesis of $* ($(THREADS) threads)"; \
 	  start=$$(date +%s); \
 	  $(call design_env,$*) SYNTH_DIR=$(BUILD)/$*/synth $(call synth_run,$(BUILD)/$*/logs/synth.log) \

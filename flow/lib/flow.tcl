@@ -20,8 +20,9 @@ proc flow_read_kit {} {
   }
 }
 
-# Cells that the flow never adds: the platform's congestion set, the scan
-# flops (placed by the scan procedures only) and the flop without a scan twin.
+# Cells that the flow never adds: the scan flops (placed by the scan
+# procedures only), the flop without a scan twin and the platform's congestion
+# set, which the walker keeps only in part (its rules.mk).
 proc flow_dont_use {} {
   set_dont_use [flow_env DONT_USE]
 }
