@@ -5,8 +5,8 @@ set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 set core_utilization 0.52
-# The 1.0 ns walker places at 53.5% and its spare cells add 0.21 points, so the band is 2 points.
-set utilization_tolerance 0.02
+# The 1.0 ns walker meets this band only with the kit's small cells, which its rules.mk frees.
+set utilization_tolerance 0.015
 # The tile places its copies by this outline, so the die keeps it when synthesis moves the cell area a little.
 set die_frozen {131.976 132.030}
 set core_margin 1.08
