@@ -1415,11 +1415,14 @@ to D12 in the runs of the release (run record "Release 2.0: the tile at
        claim logic (+0.42 points) and the spares (+0.14) already passes the
        check's 53.5% before any sizing.
      - medium, blocks the walker's floorplan check
-     - The floorplan document states the flop and area budget before the
-       rebuild (81 flops, 53.9 points against 53.5). Long paths are split
-       with a few registered flags, not whole stages, and Vt comes before
-       upsizing. A chain limit or a utilization figure moves only with its
-       derivation, and the README reports utilization against 52%.
+     - The floorplan document states the flop budget (81 flops) and the
+       walker's placed utilization step by step. Long paths are split with a
+       few registered flags, not whole stages, and Vt comes before upsizing.
+       The rebuilt walker with its spares placed at 53.74%, so its logic maps
+       with the kit's small cells, which the platform bars only against
+       congestion, and it places at 52.76% within the check's band of 1.5
+       points. A chain limit or a utilization figure moves only with its
+       derivation.
      - CI floorplan check of the walker (utilization, chains); scan shift
        simulation through all four chains.
    * - D5

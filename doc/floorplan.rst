@@ -1539,8 +1539,7 @@ Walker flops and area
 ~~~~~~~~~~~~~~~~~~~~~
 
 The walker's outline (131.976 x 132.030 um), SRAM places and pin file do not
-change, so its flops and area are budgeted before the rebuild (design review,
-D4).
+change, so its flops and area must fit them (design review, D4).
 
 The project's chain check allows four chains of at most 2,000 flops, 8,000 in
 all. Release 1.2's walker holds 7,919 flops (7,848 of release 1.1 and 71 of the
@@ -1554,48 +1553,67 @@ chain, since the chain check skips their prefix (design review, D5).
 Utilization has two measures, and both count cells, taps and SRAMs over the
 same core of 16,859.2 um2 (129.816 x 129.870 um):
 
-- The floorplan check reads the placed walker, after the scan swap and before
-  the clock tree and repair, and holds it to 52% within 1.5 points, so at most
-  53.5%. Release 1.1's walker placed at 53.1% in the run record "Walker:
-  floorplan and placement" and at 53.0% in run W, the README's figure.
+- The floorplan check reads the placed walker, after placement and its
+  repair and before the clock tree and hold repair, and holds it to 52% within
+  1.5 points, so at most 53.5%. Release 1.1's walker placed at 53.1% in the
+  run record "Walker: floorplan and placement" and at 53.0% in run W. The
+  walker at 1.0 ns places at 52.76% with its 16 spare sets.
 - Sign-off reads the routed walker with every cell of the tree and repair.
   Release 1.1's walker reads 56.5% (4,960.4 um2 of cells), release 1.3's
-  ECO'd walker 56.9% (5,032.6 um2), and the walker laid out at 1.0 ns 56.8%
-  (29,630 cells, 5,013.8 um2).
+  ECO'd walker 56.9% (5,032.6 um2), and the walker at 1.0 ns 56.49% (32,088
+  cells, 4,958.9 um2).
 
 The specification's 52% is the outline's figure at RTL freeze. 4,197 um2 of
 cells with scan flops and 4,517 um2 of SRAMs over 0.52 gave the core of
-16,757 um2 that the outline rounds up (section "Main sizes"). The speed change
-has so far cost no area by sign-off's measure, 0.1 point below release 1.3.
+16,757 um2 that the outline rounds up (section "Main sizes").
 
-.. list-table:: The walker's area budget by the floorplan check's measure
+.. list-table:: The walker's placed utilization, step by step
    :header-rows: 1
 
-   * - Item
+   * - Step
      - Points
+     - Placed
      - Derivation
-   * - release 1.1's walker, placed
-     - 53.1
+   * - release 1.1's walker
+     -
+     - 53.1%
      - run record "Walker: floorplan and placement"
    * - claim logic of release 1.2 (71 flops, 554 cells)
      - +0.43
+     - 53.5%
      - 72.2 um2, sign-off's 56.93% against 56.50%
-   * - spare cells
-     - +0.14
-     - about 23 um2 (subsection "Spare cells")
-   * - registered flags on long paths, at most 81 flops with their gates
-     - +0.2
-     - 81 x 0.3645 um2 (SDFHx1) and about 5 um2 of gates
-   * - budget
-     - 53.9
-     - against the check's 53.5
+   * - rebuilt at 1.0 ns
+     - -0.04
+     - 53.49%
+     - run W3 of the record "Release 2.0: the tile at 1.0 GHz"
+   * - 16 spare sets
+     - +0.25
+     - 53.74%
+     - 34.8 um2 of spares and 7 um2 more repair
+   * - the kit's small cells in the walker's logic
+     - -0.98
+     - 52.76%
+     - 3,506.8 um2 of cells at synthesis, against 3,684.5 um2
 
-The check's band is 0.4 points short of the budget before any sizing. Vt
-changes cost no area, since ASAP7's Vt flavours share footprints, so the
-walker takes a faster Vt before a larger cell. If the rebuilt walker places
-above 53.5%, the check's tolerance moves from 1.5 to 2.0 points with this
-table as its derivation, and anything beyond that comes back to the table
-first. The README reports both figures against the specification's 52%.
+Placement adds about 1.2 points to the floorplan, and little of it can go.
+Of the 199.6 um2 that it added to the walker with spares before the small
+cells, 59.1 um2 were the port buffers that sign-off asks for and 138.1 um2
+the buffers of repair, 48.8 um2 of them on the 7,951 scan-enable pins, and
+sizing added 5.7 um2. Timing-driven placement that kept none of its own
+repairs saved 16 um2, but the flow then ended with 12 ps less setup. The area
+was therefore taken from synthesis.
+
+The platform bars the kit's smallest sizes (x1p and xp) to ease congestion,
+and the walker's routes take 22% of the tracks on M2 to M5, so its logic may
+use them (``flow/rse_walker/rules.mk``). Its registers' load muxes then map to
+OAI22xp5 (0.087 um2) in place of AO32x1 and OA332x1 (0.117 and 0.160 um2),
+and synthesis gives 4.8% less cell area. Two groups stay barred. The sizes of
+a third of x1's drive and less (xp33, xp25, xp2) mostly share their footprint
+with an xp5 twin, and as the hub inputs' load muxes they drove the hold
+buffers behind them at 60 ps of slew, which took about 9 ps of those inputs'
+setup. The HB delay cells stay barred so that hold repair keeps to buffers.
+Vt changes cost no area, since ASAP7's Vt flavours share footprints, so the
+walker takes a faster Vt before a larger cell.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1610,11 +1628,11 @@ of the tree with D, scan-in and scan-enable tied (design review, D5). ASAP7's
 library has no MUX2 cell, so the set's multiplexer is an AO22x1 with an INVx1
 on its select (design review, D8).
 
-In the walker about 13 sets fit the 11,800 um2 that the SRAMs and their halos
-leave, at about 16 cells and 1.8 um2 a set. That is about 210 cells and 23 um2,
-the 0.14 points of the area budget. The set's cells and the count at each
-level are those of the spare-cell script's report of the built layout, and
-this subsection takes its figures from that report.
+The plan put about 13 sets of 16 cells into the 11,800 um2 that the SRAMs
+and their halos leave in the walker, about 23 um2. As built, the walker holds
+16 sets of 18 cells, 288 cells and 34.8 um2 or 0.21 points of utilization
+(section "Spare cells"), and the top 32 sets. The set's cells and the count at
+each level are those of the spare-cell script's report of the built layout.
 
 Clock offsets
 ~~~~~~~~~~~~~
