@@ -283,6 +283,52 @@ foreach {name ports} $port_cone_groups {
   puts "floorplan: $joined gates behind $ports join group $name"
 }
 
+# A free gate whose every load lies in one group joins that group, pass after
+# pass, so that a register's own next-state logic stays beside it. By votes
+# alone the gates of the dispatcher's live flags followed their predecoded IDs
+# into a bank 300 um away, and each flag's loop then ran out and back.
+set joined 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ni {NONE UNPLACED}} {
+      continue
+    }
+    set target ""
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        set target ""
+        break
+      }
+      foreach load [$net getITerms] {
+        if {[$load getInst] eq $inst} {
+          continue
+        }
+        set group [[$load getInst] getGroup]
+        if {$group eq "NULL" || ($target ne "" && [$group getName] ne $target)} {
+          set target ""
+          break
+        }
+        set target [$group getName]
+      }
+      if {$target eq ""} {
+        break
+      }
+    }
+    if {$target ne ""} {
+      [$block findGroup $target] addInst $inst
+      incr joined
+      set changed 1
+    }
+  }
+}
+puts "floorplan: $joined gates join the one group of all their loads"
+
 # Synthesis names the registers by module but numbers the gates, and the placer
 # keeps cells of no group out of every region. Each free gate therefore joins
 # the group that most of its neighbours on small nets belong to, pass after
