@@ -245,6 +245,15 @@ set hub_boxes [list \
 set count [group_instances hub $hub_boxes $hub_patterns]
 flow_require {$count > 0} "hub group matched no instance"
 
+# Every bus leaves the hub at its corner with V2 and channel B, and the placer
+# packs the copies there up to 95% of the rows, which the detailed router
+# cannot wire. A partial blockage caps the density of the hub's west end.
+foreach box $hub_exit_boxes {
+  lassign $box x1 y1 x2 y2
+  create_blockage -region [list [expr {$hub_x + $x1}] [expr {$hub_y + $y1}] [expr {$hub_x + $x2}] [expr {$hub_y + $y2}]] \
+    -max_density $hub_exit_density
+}
+
 # The gates that an input port reaches within a few levels join the group of
 # its stage: the vote below put cmd_ready's five-input gate beside the hub,
 # whose flags are its other inputs, and cmd_valid then ran 270 um out and back

@@ -45,6 +45,13 @@ foreach group [[flow_block] getGroups] {
 foreach region [[flow_block] getRegions] {
   odb::dbRegion_destroy $region
 }
+# The cap on the hub's west end has spread the global placement, and the
+# legalization failed with it in place (DPL-0033), so it goes too.
+foreach blockage [[flow_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # repair and legalization
 detailed_placement -max_displacement $max_displacement

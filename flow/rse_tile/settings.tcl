@@ -72,6 +72,10 @@ set hub_patterns {
   u_line_copy_* u_command_copy_*
 }
 
+# the hub's west end and V2 beside it, from the hub's corner, and their highest cell density
+set hub_exit_boxes {{0 0 60 25} {-11.88 -11.88 0 60}}
+set hub_exit_density 60
+
 # numbered gates join the group of most of their neighbours on nets this small
 set group_vote_net_limit 24
 set group_vote_passes 40
