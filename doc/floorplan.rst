@@ -261,11 +261,22 @@ of the dispatcher, the merge, the arbiter, the router, the register file, the
 AHB-Lite slave, the reset block and the copies go into the hub group, whose
 region is the hub band, V2 beside W7 and the crossing of V2 with channel B.
 
-Synthesis names the registers by module but numbers the gates. The script
-therefore gives each numbered gate the group that most of its neighbours on
-small nets (24 pins or fewer) belong to, pass after pass. Cells that no pass
-reaches, such as the buffers and ties that synthesis put on ports, stay in no
-group.
+Synthesis names the registers by module but numbers the gates. A numbered
+gate whose every load lies in one group joins that group first, pass after
+pass, so that a register's next-state logic stays beside the register. By
+neighbours alone, the gates of the dispatcher's live flags followed their
+predecoded scan IDs into W1's bank, and each flag's loop ran 300 um out and
+back. The script then gives each remaining gate the group that most of its
+neighbours on small nets (24 pins or fewer) belong to, pass after pass. Cells
+that no pass reaches, such as the buffers and ties that synthesis put on
+ports, stay in no group.
+
+Every bus leaves the hub at its corner with V2 and channel B, and the placer
+packs the copies there, up to 95% of the rows in 10 um squares, which the
+detailed router cannot wire. A placement blockage of 60% density over the
+hub's west end (60 x 25 um from the corner) and over V2 and its crossing with
+channel B (72 um up from channel B) spreads the global placement. Like the
+groups, it is taken off before legalization.
 
 Every group is a fence for the layout tool, and a repair buffer joins the group
 of the cell that it was put in for. A bus from the hub to a bank across the
