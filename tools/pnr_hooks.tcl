@@ -34,3 +34,11 @@ proc pnr_quiet_corner_libraries {} {
 proc pnr_no_crosstalk_repair {} {
   set_signoff_parts -noise_cures 0
 }
+
+# The tool's own repair of a routed, extracted layout: setup, hold, slew and
+# capacitance, routed and extracted again round by round, taking back rounds
+# that lose; it also routes late nets that go round once more
+proc pnr_routed_repair {setup_margin rules route_args} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin 0 -all_gains \
+    -extract_args [list -ext_model_file $rules] -route_args $route_args
+}
