@@ -516,7 +516,29 @@ while {1} {
   if {$violations == 0 && $setup >= $eco_round_setup_min && $hold >= 0} {
     break
   }
-  flow_require {$round < $eco_slew_rounds} "eco: $violations slew violations, setup $setup ps, hold $hold ps left after $round rounds"
+  # A net that the router takes round the crowd beside the hub's exit can
+  # keep its slew over the limit through every round (the first closing run
+  # after the hub's exit was capped: one pin at 395 ps against 320 from round
+  # 4 on, and setup moving with each route). The tool's routed repair, which
+  # also routes such nets again, then has the last word.
+  if {$round == $eco_slew_rounds} {
+    pnr_routed_repair $eco_round_setup_min [flow_env PLATFORM_DIR]/rcx_patterns.rules \
+      [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+    set markers [pnr_route_markers]
+    flow_require {$markers == 0} "eco: $markers router violations left after the routed repair"
+    extract_parasitics -ext_model_file [flow_env PLATFORM_DIR]/rcx_patterns.rules
+    write_spef [flow_env RESULT_DIR]/eco_round.spef
+    read_spef [flow_env RESULT_DIR]/eco_round.spef
+    file delete [flow_env RESULT_DIR]/eco_round.spef
+    set violations [eco_slew_violations routed]
+    set setup [eco_worst_slack max slow]
+    set hold [eco_worst_slack min fast]
+    puts [format "eco: %d slew violations, setup %.1f ps at SS, hold %.1f ps at FF after the routed repair" \
+      $violations $setup $hold]
+    flow_require {$violations == 0 && $setup >= 0 && $hold >= 0} \
+      "eco: $violations slew violations, setup $setup ps, hold $hold ps left after $round rounds and the routed repair"
+    break
+  }
   incr round
   set before [eco_snapshot]
   global_route -start_incremental
