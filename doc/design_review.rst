@@ -1339,7 +1339,8 @@ the limits and the mode changes. The plan was corrected for D1 to D5. D6 to D9
 were found while the floorplan document's budgets were derived from closing
 run 3 ("Floorplan and clocking", section "Release 2.0 at 1.0 GHz"), and D10
 to D12 in the runs of the release (run record "Release 2.0: the tile at
-1.0 GHz").
+1.0 GHz"). D13 to D16 were found in the RTL and the walker's floorplan check
+after the release's first closing run.
 
 .. list-table::
    :header-rows: 1
@@ -1525,11 +1526,58 @@ to D12 in the runs of the release (run record "Release 2.0: the tile at
        Global routing sees at most one overfull gcell and cannot spread
        further: a 25% cut of M6 and M7 overflowed 13,409 gcells.
      - high, blocks the top's layout at 1.0 ns
-     - Open. Copies beside each walker, copies at the V1 crossings, a third
-       copy beside row 2, a hub without V2, a lower hold margin at global
-       route and cell padding were tried (run record "Release 2.0: the tile
-       at 1.0 GHz") and none routed.
-     - Detailed routing of the top with no violation left.
+     - Two causes were found. The vote put the next-state gates of hub
+       registers, such as the dispatcher's live flags, into far banks, so
+       their loops ran 300 um out and back and repair buffered them through
+       the corners. And the placer packed the copies at the hub's exit to
+       95% of the rows. A gate whose every load lies in one group now joins
+       that group, and a 60% placement blockage over the hub's exit spreads
+       the global placement (floorplan document, "Placement").
+     - Detailed routing of the top with no violation left (run record
+       "Release 2.0: the tile at 1.0 GHz", section "The hub's exit").
+   * - D13
+     - With ``clk`` stopped, an ``hrst_n`` that cut a register access left
+       the register file's acknowledge high, and the next access ended OKAY
+       at once with the cut access's data, or a write ended OKAY and was
+       lost. A request that the reset withdrew after the ``clk`` side had
+       caught it could be carried out when ``clk`` ran again, with the next
+       access's address. ``clk`` far slower than ``hclk`` did the same.
+     - high, breaks the register interface's rules
+     - The request is raised only while the request and the synchronized
+       acknowledge are both low, and falls only on its acknowledge or in a
+       core reset, so ``hrst_n`` never cuts the handshake. An access that
+       finds it busy waits in wait states (specification, "Resets").
+     - ``rse_tile_crossing_tb``: ``hrst_stopped_read``,
+       ``hrst_stopped_write``, ``hrst_stopped_early``, ``hrst_slow_clk``.
+   * - D14
+     - The register file's read data register opened its clock gate in
+       reset, so a read met by ``rst_n`` could end OKAY with the register's
+       reset value, captured by ``hclk`` while it changed. The slave's own
+       read data register loaded in every cycle of an ``hclk`` reset.
+     - high, an unsynchronized capture
+     - The three registers that carry data across the crossing load only on
+       their handshake, and their gates do not open in reset.
+     - ``rse_tile_crossing_tb``: ``rst_read``. The slave's read data register
+       in an ``hclk`` reset shows no fault at the pins in RTL simulation, so
+       only its RTL covers it.
+   * - D15
+     - The hub copies' checks took only the load enables as loads, while the
+       core reset opens the copies' gates too, so new ``cmd_*`` or
+       ``axi_rdata`` in a reset stopped the simulation.
+     - medium, a false alarm of the checks
+     - The checks count the core reset as a load.
+     - ``rse_tile_crossing_tb``: ``copies_reset`` with ``+noise=command``
+       and ``+noise=line``.
+   * - D16
+     - The walker at 1.0 ns placed at 53.74% with its spare cells, against
+       the specification's 52% within 1.5 points, and the floorplan check's
+       band had been widened to 2 points.
+     - medium, a target missed
+     - The band is 1.5 points again. The walker's logic may use the kit's
+       smallest cell sizes (x1p, xp5 to xp75), which the platform bars only
+       against congestion that the walker does not have (floorplan document,
+       "Walker flops and area").
+     - The walker's floorplan check in CI and in ``make signoff``.
 
 The review also found sound the channel and scan budgets, which do not
 depend on the period, IR drop scaled with power (about 1.84% summed), the
