@@ -294,7 +294,10 @@ set input_hold_kept {cmd_lower* cmd_upper* cmd_root* cmd_limit* cmd_valid}
 # ECO on the routed database
 set eco_setup_margin 15
 set eco_trim_setup_margin 60
-set eco_trim_hold_keep 15
+# Sign-off reads the top's hold at FF within 1 ps of the ECO's own timer, so
+# the trim keeps 10 ps: at 15 the command inputs kept five hold buffers each
+# and missed setup at SS by 4.7 ps in sign-off (closing run B).
+set eco_trim_hold_keep 10
 set eco_output_hold_ports {axi_*}
 set eco_output_hold_min 70
 set eco_output_hold_buffer BUFx2_ASAP7_75t_R
