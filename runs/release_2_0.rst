@@ -259,3 +259,273 @@ What failed or was not run
   violations that did not pass the ECO stage.
 - Release 1.3's walker figures in the table are ``rse_walker_eco``'s; its
   IR drop is the larger rail of closing run 3's walker.
+
+The register crossing repairs and the hub's exit
+------------------------------------------------
+
+Three faults of the top's RTL were mended (design review, D13 to D15), with
+the tests of ``rse_tile_crossing_tb``, and the walker was brought back inside
+the floorplan check's band of 1.5 points around 52% (D16). All of it went
+through one layout run, closing run A below, and the top's layout then closed
+at 1.0 ns for the first time.
+
+The walker
+~~~~~~~~~~
+
+The walker's logic may now use the kit's smallest cell sizes. Synthesis maps
+its registers' load muxes to OAI22xp5 in place of AO32 and OA332, and gives
+3,506.8 um2 of cells against 3,684.5 um2. Placement and repair settings were
+tried first and gave at most 29 um2, each at 7 to 21 ps of setup.
+
+.. list-table:: The walker before and after
+   :header-rows: 1
+
+   * - Figure
+     - Closing run of release 2.0
+     - Closing run A
+   * - placed utilization (floorplan check, 52% within 1.5 points)
+     - 53.74% (band widened to 2 points)
+     - 52.76%
+   * - routed utilization
+     - 57.65%
+     - 56.49%
+   * - cells (synthesis)
+     - 21,305
+     - 22,542
+   * - sign-off setup (SS), hold (FF)
+     - +22.2 ps, +12.0 ps
+     - +24.9 ps, +9.1 ps
+   * - power
+     - 32.7 mW
+     - 32.7 mW
+
+The worst hold is now on ``cmd_data[0]`` to ``[2]`` at their 0 ps minimum
+budget. The route stage repairs it to 13.7 ps against the 14 ps margin, and
+extraction reads 9.1 ps.
+
+The top at global route
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trials below start from the tree stage of the closing run of release
+2.0 and run the route stage's global route and repairs with a script of their
+own (4 threads). Slack is the layout tool's at SS.
+
+.. list-table:: Trials at global route
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Before repair
+     - After setup repair
+     - After the second global route
+   * - G1
+     - the route stage as it stands
+     - -653.8 ps
+     - -176.1 ps
+     - -359.9 ps
+   * - G2
+     - the tool's repair price at 20 (``set_opt_config -area_per_period``)
+     - -653.8 ps
+     - -125.8 ps
+     - -443.7 ps
+   * - G3
+     - G2 without hold repair
+     - -653.8 ps
+     - -125.8 ps
+     - -399.3 ps
+   * - G4
+     - G2 with the second route incremental
+     - -653.8 ps
+     - -125.8 ps
+     - -320.3 ps, an overflow of 209,490 to clear
+
+G3 showed that the second global route, not hold repair, undid the repairs:
+it routes every net again, round the crowded places, and the repairs made for
+the first route no longer fit. The worst paths then read 600 to 1,100 um of
+wire for 1 to 22 um of distance (``report_failing_paths``). The
+dispatcher's live flags, the register file's error fields and its read decode
+had their next-state gates 300 um away, in the bank beside W1, where the vote
+of the floorplan had put them with their predecoded IDs.
+
+Runs L1 to L3 take a free gate into the group of all its loads before the
+vote, and P1 adds a placement blockage of 60% over the hub's exit.
+
+.. list-table:: The top with the gates beside their registers
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route
+     - Detailed route
+   * - L1
+     - gates join the group of all their loads, price 20
+     - -18.4 ps after setup repair, -217.6 ps after the second route;
+       23,438 tracks over 115% of what detailed routing fills
+     - 11,396 violations after 30 minutes, 10,645 of them around the hub's
+       corner with V2 and channel B
+   * - L2
+     - L1 with a second round of repair on the second route and an
+       incremental third route
+     - -87.6 ps, 99,315 tracks over 115%
+     - 72,247 after 30 minutes
+   * - L3
+     - L1 at the tool's default price
+     - -185.2 ps
+     - 7,939 after 20 minutes, stopped
+   * - P1
+     - L3 with the hub's exit capped at 60% during global placement (6
+       threads, RTL and walker before the repairs)
+     - -255.1 ps, 5,742 tracks over 115%, none short
+     - 100 to 250 violations for 30 minutes, all mended by the tool's
+       marker repair: clean
+
+In L1 the copies stood in 10 um squares of the hub's exit that held 89 to 96%
+of cells, and the violations lay there. The cap spreads them, and P1 was the
+first layout of the top at 1.0 ns that detailed routing closed. L2's second
+round added repair buffers in the crowd and was dropped, and so was the price
+of 20, which added area in the hub for little.
+
+Closing run A
+~~~~~~~~~~~~~
+
+A clean clone of 119f06d on an empty build with an empty HOME ran ``make
+signoff THREADS=12 SIGNOFF_FLAGS=--record``. The walker gave SIGNOFF PASS
+(28 checks). The top's global route read -77.6 ps at SS and +9.4 ps at FF,
+and detailed routing closed in seven iterations (176 s for the whole route
+stage). The ECO stage started at -56.6 ps and stopped after its six rounds:
+
+::
+
+    eco: 48 slew violations, setup -33.3 ps at SS, hold 7.6 ps at FF after round 1
+    eco: 27 slew violations, setup -56.5 ps at SS, hold 7.1 ps at FF after round 2
+    eco: 6 slew violations, setup -45.6 ps at SS, hold 7.4 ps at FF after round 3
+    eco: 1 slew violations, setup 2.6 ps at SS, hold 7.5 ps at FF after round 4
+    eco: 1 slew violations, setup 2.6 ps at SS, hold 7.5 ps at FF after round 5
+    eco: 1 slew violations, setup -18.3 ps at SS, hold 7.5 ps at FF after round 6
+
+The slew left was at ``rebuffer2553/A`` (395 ps against 320), an input of W2's
+result slots in V2 beside the hub, on a net that the router took 50 um east
+over W5 and back. Repair put buffers on it in every round, and the route of
+the last piece kept its detour. The ECO stage now hands such a layout to the
+layout tool's own repair of routed layouts, which routes late and detoured
+nets again and takes back rounds that lose, and fails only if something is
+left after it.
+
+Closing run B
+~~~~~~~~~~~~~
+
+A clean clone of 6afe857, which adds the routed repair to the ECO stage, ran
+the same command (walker and top alike deterministic at 12 threads, so both
+layouts up to the ECO stage equal closing run A's). The ECO's six rounds gave
+the same figures, and the routed repair then closed the slew and kept setup:
+
+::
+
+    eco: 1 slew violations, setup -18.3 ps at SS, hold 7.5 ps at FF after round 6
+    eco: 0 slew violations, setup 2.6 ps at SS, hold 7.5 ps at FF after the routed repair
+
+The top then ran to its GDS, and sign-off judged it (``SIGNOFF FAIL
+rse_tile``, 26 checks passed, crossings, slack and clocks failed):
+
+::
+
+    fail synchroniser/u_reset.u_core_sync.stage2*: u_reset.u_bus_sync.stage2*: matches no crossing that an earlier entry has not taken
+    fail setup/func/SS: -0.004728 ns (at least 0), cmd_upper[60] to u_dispatch.u_input.q[132]$_DFF_P_/D; 34 of 27363 endpoints miss, by 0.0945 ns in all
+    fail port_skew/func/SS/clk: 0.069124 ns (at most 0.05), u_port_w6.u_rq_bank.q[19]$_DFF_P_/CLK at 0.6097, mean 0.5406; 4 of 1115 port registers over
+    fail port_skew/func/TT/clk: 0.066227 ns (at most 0.05), ...; 2 of 1115 port registers over
+    fail port_skew/func/FF/clk: 0.062984 ns (at most 0.05), ...; 1 of 1115 port registers over
+
+The crossings entry still named the hclk reset's synchronizer, which no longer
+crosses to ``clk`` since the register handshake runs through ``hrst_n``; the
+entry now names the core reset's alone. The setup misses are the command
+inputs into the command input stage, each behind five hold buffers that the
+ECO's trim kept for 15 ps of hold at FF; the trim now keeps 10 ps. The port
+skew is four registers of W6's request bank, up to 69.1 ps after the mean at
+SS, against 90.4 ps for the worst register on the unclean route of the first
+closing run. Every other check passed: router and DRC violations 0, LVS,
+electrical (no slew or capacitance over its limit), power 275.2 mW, IR drop
+1.461%, hold +6.9 ps at FF, shift mode met with +268 ps of setup at SS.
+``make signoff`` stopped at the failed sign-off, so the own checks did not
+run.
+
+.. list-table:: Release 2.0's top before and after
+   :header-rows: 1
+
+   * - Figure
+     - Closing run of release 2.0 (unclean route)
+     - Closing run B
+   * - detailed route
+     - 3,006 violations left
+     - 0
+   * - sign-off setup (SS), hold (FF)
+     - -297.2 ps, -12.3 ps
+     - -4.7 ps (34 command inputs), +6.9 ps
+   * - port registers against the mean at SS, TT, FF (limit 50 ps)
+     - 90.4, 73.2, 67.0 ps
+     - 69.1, 66.2, 63.0 ps (4, 2 and 1 of 1,115 over)
+   * - slew or capacitance over the limit
+     - 56 pins
+     - none
+   * - power, IR drop
+     - 275.5 mW, 1.615%
+     - 275.2 mW, 1.461%
+   * - wire
+     - 2.37 million um (run T8)
+     - 1.87 million um
+
+Closing run C
+~~~~~~~~~~~~~
+
+A clean clone of 5b47691, with the crossings entry mended and the ECO's hold
+trim keeping 10 ps, ran the same command. The walker and the top up to the
+ECO stage were again those of closing run A. The trim took 270 hold buffers
+off against 205, and the ECO ended with the routed repair:
+
+::
+
+    eco: 1 slew violations, setup -39.8 ps at SS, hold 7.8 ps at FF after round 6
+    eco: 0 slew violations, setup 8.3 ps at SS, hold 7.8 ps at FF after the routed repair
+
+Sign-off's crossings check now passes. Its setup at SS reads 9.6 ps below the
+ECO's timer and misses on three command inputs:
+
+::
+
+    fail setup/func/SS: -0.001292 ns (at least 0), cmd_lower[16] to u_dispatch.u_input.q[216]$_DFF_P_/D; 3 of 27363 endpoints miss, by 0.001893 ns in all
+
+Its clocks check fails as in closing run B, on the same four registers of
+W6's request bank:
+
+::
+
+    fail port_skew/func/SS/clk: 0.066589 ns (at most 0.05), u_port_w6.u_rq_bank.q[19]$_DFF_P_/CLK at 0.6073, mean 0.5407; 4 of 1115 port registers over
+    fail port_skew/func/TT/clk: 0.06404 ns (at most 0.05), ...; 2 of 1115 port registers over
+    fail port_skew/func/FF/clk: 0.061012 ns (at most 0.05), ...; 1 of 1115 port registers over
+
+The verdict was ``SIGNOFF FAIL rse_tile`` with 27 checks passed and slack
+and clocks failed. Router and DRC violations were 0, LVS and electrical
+passed, power was 275.2 mW, IR drop 1.461% (VDD) and 1.404% (VSS), and hold
++7.3 ps at FF. The record commit is 44c2446. The routed top of this run is
+``runs/rse_tile_route_2_0.png``, and the sign-off excerpts of runs B and C
+are ``runs/signoff_2_0_closing_b.txt`` and ``runs/signoff_2_0_closing_c.txt``.
+
+The command inputs' window is narrow because the command input stage's clock
+branch lands before the mean register at SS and after it at FF, so every hold
+buffer on them costs setup. With the trim at 10 ps, 34 endpoints that missed
+in closing run B came down to three. The registers of W6's request bank land
+61 to 67 ps after the mean at every corner. Neither was mended here, since a
+fourth closing run would not have ended in this session.
+
+What failed or was not run after the repairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top of release 2.0 is not signed off (closing run C: setup -1.3 ps at
+  SS, port registers 66.6 ps from the mean against 50).
+- ``make signoff`` stops at the top's failed sign-off, so no own check ran
+  in closing runs B and C: flat timing, group offsets, port-register skew
+  across the hierarchy, IR summed, SLVT, hold cells by class, the top's scan
+  shift, ``make handoff`` and ``signoff run --release``.
+- The trials G1 to G4 ran the route stage's repairs in a script of their
+  own, and P1 ran at 6 threads on the RTL and walker before the repairs.
+- The walker's scan shift, spare list and equivalence were checked on this
+  walker by the own checks outside the closing runs.

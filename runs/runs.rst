@@ -592,6 +592,66 @@ same corner. Area is the die's.
      - 3,006 left (top)
      - 184,082
      - :doc:`release_2_0`
+   * - 2026-12-25 G1 to G4
+     - tile
+     - global route trials from the tree stage of closing 2.0: the second global route undoes the repairs of the first
+     - -0.320 to -0.444 (GR)
+     - -24.2 to -60.2 (GR)
+     - n/a
+     - n/a
+     - not run
+     - 184,082
+     - :doc:`release_2_0`
+   * - 2026-12-25 L1
+     - tile
+     - gates join the group of all their loads, repair price 20
+     - -0.218 (GR)
+     - -12.3 (GR)
+     - +0.009 (GR)
+     - 23,438 tracks over 115%
+     - 11,396 left
+     - 184,082
+     - :doc:`release_2_0`
+   * - 2026-12-25 P1
+     - tile
+     - L1 at the default price, the hub's exit capped at 60% in global placement (6 threads, RTL before the crossing repairs)
+     - -0.255 (GR)
+     - -29.5 (GR)
+     - +0.010 (GR, FF)
+     - 5,742 tracks over 115%
+     - 0 after the marker repair
+     - 184,082
+     - :doc:`release_2_0`
+   * - 2026-12-25 closing A
+     - both
+     - 119f06d from a clean clone, make signoff THREADS=12 SIGNOFF_FLAGS=--record: rse_walker SIGNOFF PASS at 52.76%; the top routed clean, its ECO stage stopped with one slew violation
+     - +0.025 (walker); -0.078 (top, GR), -0.018 (top, ECO round 6)
+     - 0 (walker)
+     - +0.009 (walker, FF); +0.0075 (top, ECO, FF)
+     - none short
+     - 0 (top)
+     - 184,082
+     - :doc:`release_2_0`
+   * - 2026-12-25 closing B
+     - both
+     - 6afe857 from a clean clone, make signoff THREADS=12 SIGNOFF_FLAGS=--record: rse_walker SIGNOFF PASS; the top through its ECO (routed repair) to GDS, SIGNOFF FAIL rse_tile (crossings entry, setup, port registers 69.1 ps)
+     - +0.025 (walker); -0.0047 (top)
+     - -0.0945 (top)
+     - +0.009 (walker, FF); +0.0069 (top, FF)
+     - none short
+     - 0 (top)
+     - 184,082
+     - :doc:`release_2_0`
+   * - 2026-12-25 closing C
+     - both
+     - 5b47691 from a clean clone, make signoff THREADS=12 SIGNOFF_FLAGS=--record: rse_walker SIGNOFF PASS; SIGNOFF FAIL rse_tile (setup, port registers 66.6 ps); release 2.0, not signed off
+     - +0.025 (walker); -0.0013 (top)
+     - -0.0019 (top)
+     - +0.009 (walker, FF); +0.0073 (top, FF)
+     - none short
+     - 0 (top)
+     - 184,082
+     - :doc:`release_2_0`
 
 Pictures: ``rse_walker_place.png`` (run B), ``rse_walker_route.png`` (run U;
 the walker of run W is the same layout), ``rse_tile_place.png``,
@@ -599,6 +659,8 @@ the walker of run W is the same layout), ``rse_tile_place.png``,
 C, D, E, K and U); ``rse_tile_trunk_route.png`` is closing run 3's routed
 tile of release 1.3 with the clock trunk drawn. From run D on, slack and
 hold are sign-off's, with extracted parasitics and propagated clocks.
-``rse_walker_route_2_0.png`` is release 2.0's routed walker and
-``rse_tile_route_2_0_unclean.png`` its top's route that did not close, with
-the trunk drawn (closing run of release 2.0).
+``rse_walker_route_2_0.png`` is release 2.0's routed walker (closing runs A
+to C, all the same layout), ``rse_tile_route_2_0.png`` its routed top with
+the trunk drawn (closing run C),
+and ``rse_tile_route_2_0_unclean.png`` the top's route that did not close in
+the first closing run of release 2.0.
