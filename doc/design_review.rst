@@ -1534,7 +1534,7 @@ after the release's first closing run.
        that group, and a 60% placement blockage over the hub's exit spreads
        the global placement (floorplan document, "Placement").
      - Detailed routing of the top with no violation left (run record
-       "Release 2.0: the tile at 1.0 GHz", section "The hub's exit").
+       "Release 2.0: the tile at 1.0 GHz", closing runs A to C).
    * - D13
      - With ``clk`` stopped, an ``hrst_n`` that cut a register access left
        the register file's acknowledge high, and the next access ended OKAY

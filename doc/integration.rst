@@ -462,8 +462,10 @@ Sign-off status
 ---------------
 
 Release 1.3 at 900 MHz is the signed-off release that stands, rebuilt from its
-own commit. Release 2.0 at 1.0 GHz has its walker signed off, and its top is
-not signed off because the top's detailed route does not close. The README,
+own commit. Release 2.0 at 1.0 GHz has its walker signed off. Its top routes
+clean at 1.0 GHz but is not signed off, since it misses setup at SS by 1.3 ps
+on three command inputs and the port-register limit of 50 ps on four
+registers of W6's request bank. The README,
 section "Releases", gives the commit, record and status of every release.
 
 The kit has no LVS deck, so LVS traces the metal and vias of the GDS to the
@@ -474,9 +476,8 @@ rules that the stock blocks of the kit break too are not judged.
 What is open
 ------------
 
-- Release 2.0's top has no layout that detailed routing closes, so the tile's
-  sign-off, flat timing, mean clock arrivals and hand-off at 1.0 GHz are open
-  (README, "Open items").
+- Release 2.0's top is not signed off, so the tile's flat timing, mean clock
+  arrivals and hand-off at 1.0 GHz are open (README, "Open items").
 - Release 1.3 misses five goals of its job (README, "Open items").
 - Sign-off's DRC checks a sample of windows, and LVS traces metal only.
 - The SRAM macros have no layout and typical-only timing models.
