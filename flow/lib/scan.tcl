@@ -405,7 +405,21 @@ proc scan_chain_tail {port_name} {
   return [list NULL 0]
 }
 
-proc scan_restitch_by_tree {chain_file new_chain_file clock_ports sync_patterns out_port inverter_master} {
+# Whether a flop's name matches one of the patterns
+proc scan_matches {inst patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Stitches the chains of each clock again in the order of its built tree,
+# each chain keeping its length; no chain begins or ends on a flop of
+# end_avoid where it holds another.
+proc scan_restitch_by_tree {chain_file new_chain_file clock_ports sync_patterns out_port inverter_master
+                            {end_avoid {}}} {
   set block [flow_block]
   set tail_inversions [dict create]
   set added_inverters 0
@@ -490,21 +504,41 @@ proc scan_restitch_by_tree {chain_file new_chain_file clock_ports sync_patterns 
       # A chain must not end on a synchronizer's first stage.
       set end [expr {[llength $part] - 1}]
       for {set index $end} {$index >= 0} {incr index -1} {
-        set matched 0
-        foreach pattern $sync_patterns {
-          if {[string match $pattern [[lindex $part $index] getName]]} {
-            set matched 1
-          }
-        }
-        if {!$matched} {
+        if {![scan_matches [lindex $part $index] $sync_patterns]} {
           break
         }
       }
       flow_require {$index >= 0} "scan: chain $chain holds synchronizer stages only"
+      # A chain's first and last flops lie on port paths, from its scan input
+      # and to its scan output, which sign-off holds near the mean clock
+      # arrival; flops of end_avoid stand elsewhere, so neither end is one of
+      # them where the chain holds another.
+      for {set other $index} {$other >= 0} {incr other -1} {
+        set inst [lindex $part $other]
+        if {![scan_matches $inst $sync_patterns] && ![scan_matches $inst $end_avoid]} {
+          set index $other
+          break
+        }
+      }
       if {$index != $end} {
         set keep [lindex $part $index]
         set part [lreplace $part $index $index]
         lappend part $keep
+      }
+      set last_index [expr {[llength $part] - 1}]
+      for {set index 0} {$index < $last_index} {incr index} {
+        if {![scan_matches [lindex $part $index] $end_avoid]} {
+          break
+        }
+      }
+      if {$index > 0 && $index < $last_index} {
+        set keep [lindex $part $index]
+        set part [linsert [lreplace $part $index $index] 0 $keep]
+      }
+      foreach inst [list [lindex $part 0] [lindex $part end]] {
+        if {[scan_matches $inst $end_avoid]} {
+          puts "scan: chain $chain has no flop outside [join $end_avoid {, }] for its end, and ends on [$inst getName]"
+        }
       }
 
       set previous [$block findNet [dict get $heads $chain]]

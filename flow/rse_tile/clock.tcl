@@ -69,7 +69,7 @@ tile_report_groups $report_dir/clock_groups.txt
 # the on-chip variation of those branches cost 9,600 hold buffers on the
 # scan inputs. Stitched again in the tree's order, each chain keeps its length.
 scan_restitch_by_tree [flow_env RESULT_DIR]/scan_chains.tsv [flow_env RESULT_DIR]/scan_chains_tree.tsv \
-  [dict keys $scan_clock_chains] $sync_first_stage_patterns $scan_out_port $scan_inverter
+  [dict keys $scan_clock_chains] $sync_first_stage_patterns $scan_out_port $scan_inverter $scan_end_avoid
 
 # repair at both corners
 estimate_parasitics -placement

@@ -346,6 +346,12 @@ set scan_chain_max 2000
 set scan_in_port scan_in
 set scan_out_port scan_out
 set sync_first_stage_patterns {*stage1*}
+# A chain's first and last flops are on port paths, which sign-off holds
+# within 5% of the period of the mean arrival. The walkers' port stages stand
+# at the walkers' depth, up to 67 ps after it (closing run C: chains 32, 34
+# and 35 began or ended in the request banks of W0 and W6), so no chain
+# begins or ends there.
+set scan_end_avoid {u_port_w*}
 set scan_inverter INVx2_ASAP7_75t_L
 
 # placement
