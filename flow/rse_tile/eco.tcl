@@ -2,6 +2,7 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source [file join $tile_flow_dir .. lib corners.tcl]
+source [file join $tile_flow_dir trunk.tcl]
 
 tile_load_corners
 tile_timing_after_tree
@@ -50,12 +51,13 @@ proc eco_hold_slack_through {pin scene} {
 # (the walkers' registers move the mean arrival). Buffers
 # come off a path that misses the setup margin while both corners keep
 # hold_keep of hold slack, counting each buffer at the largest fast delay.
-proc eco_trim_hold_buffers {setup_margin hold_keep buffer_delay} {
+proc eco_trim_hold_buffers {setup_margin hold_keep} {
   set trimmed {}
   set nets {}
+  set gave [dict create]
   foreach path [find_timing_paths -path_delay max -scene slow -slack_max $setup_margin \
       -group_path_count 1000 -endpoint_path_count 1] {
-    set removed 0
+    set removed 0.0
     foreach pin [[$path path] pins] {
       set inst [get_property $pin instance]
       if {$inst eq "" || ![string match hold* [get_name $inst]] || [get_property $pin direction] ne "output"} {
@@ -63,18 +65,23 @@ proc eco_trim_hold_buffers {setup_margin hold_keep buffer_delay} {
       }
       set name [get_name $inst]
       if {$name in $trimmed} {
-        incr removed
+        set removed [expr {$removed + [dict get $gave $name]}]
         continue
       }
       # A buffer after a merge serves every path through it, not only this
       # endpoint's, so its own hold slack is the worst through its output,
-      # less what the buffers taken off before it on this path gave.
+      # less what the buffers taken off before it on this path gave. Each
+      # counts its own fast delay: BUFx2 gives about 12 ps at FF, where the
+      # largest hold cell gives 17.
+      set delay [expr {([get_property $pin arrival_min_rise] \
+        - [get_property [get_pins $name/A] arrival_min_rise]) * 1.0}]
       set spare [expr {min([eco_hold_slack_through $pin fast], [eco_hold_slack_through $pin slow]) \
-        - $hold_keep - $removed * $buffer_delay}]
-      if {$spare < $buffer_delay} {
+        - $hold_keep - $removed}]
+      if {$spare < $delay} {
         continue
       }
-      incr removed
+      set removed [expr {$removed + $delay}]
+      dict set gave $name $delay
       foreach iterm [[[flow_block] findInst $name] getITerms] {
         if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
           lappend nets [[$iterm getNet] getName]
@@ -90,13 +97,10 @@ proc eco_trim_hold_buffers {setup_margin hold_keep buffer_delay} {
   return [lsort -unique $nets]
 }
 
-# Flat timing takes each port's budget from the mean clock arrival of every
-# register, the walkers' own included. For the AXI outputs at the notch,
-# whose tree shares little with that register's, the required time lands
-# about 55 ps later at FF than in the top's own view (axi_rready read
-# +49.5 ps at the top and -5.9 ps flat). The result port's flops sit beside
-# W0 and lost nothing. Buffers go before such a port's own buffer until the
-# estimate covers min_slack.
+# Buffers go before each output port's own buffer until its hold at FF, in
+# the view whose budgets cover flat timing too, reaches min_slack (closing
+# run C, whose result outputs kept 12 ps in the top's view alone:
+# res_record[111] at -25.3 ps flat).
 proc eco_output_hold {patterns min_slack buffer_cell step} {
   set nets {}
   set added 0
@@ -153,6 +157,149 @@ proc eco_flat_ports {flat_file} {
   close $file
   flow_require {[dict size $ports] > 0} "eco: $flat_file has no port"
   return $ports
+}
+
+# Worst slack (ps) of a port's paths: from an input, to an output
+proc eco_port_slack {port check scene} {
+  set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  set paths [find_timing_paths -path_delay $check $side $port -scene $scene]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+# Flat timing counts the port budgets from the mean arrival of every
+# register, the walkers' own included, and the walkers hold five in six of
+# them. Each port then reads in flat timing its slack in the top's view plus
+# one offset for each direction, check and corner, since the two means
+# differ by one time (closing run C: every command input's setup at SS 26.7
+# ps lower flat on the routed database, and 56.3 ps lower on the final one).
+# The offsets are measured on the database that flat timing read, as the
+# median over at most count ports of the patterns: direction -> {setup hold}.
+proc eco_flat_offsets {flat_dir patterns count} {
+  set flat_setup [eco_flat_ports $flat_dir/func_SS.io.tsv]
+  set flat_hold [eco_flat_ports $flat_dir/func_FF.io.tsv]
+  set offsets [dict create]
+  foreach direction {input output} {
+    set ports {}
+    foreach port [get_ports -quiet $patterns] {
+      if {[get_property $port direction] eq $direction} {
+        lappend ports [get_name $port]
+      }
+    }
+    set ports [lsort $ports]
+    set step [expr {max(1, [llength $ports] / $count)}]
+    set setup {}
+    set hold {}
+    for {set index 0} {$index < [llength $ports]} {incr index $step} {
+      set name [lindex $ports $index]
+      set port [get_ports $name]
+      if {![dict exists $flat_setup $name] || ![dict exists $flat_hold $name]} {
+        continue
+      }
+      lassign [dict get $flat_setup $name] kind - flat
+      lassign [dict get $flat_hold $name] kind flat_min -
+      set top [eco_port_slack $port max slow]
+      set top_min [eco_port_slack $port min fast]
+      if {$flat ne "" && $top ne ""} {
+        lappend setup [expr {$flat - $top}]
+      }
+      if {$flat_min ne "" && $top_min ne ""} {
+        lappend hold [expr {$flat_min - $top_min}]
+      }
+    }
+    flow_require {[llength $setup] > 0 && [llength $hold] > 0} "eco: no $direction of $patterns timed in both views"
+    set medians {}
+    foreach values [list $setup $hold] {
+      set sorted [lsort -real $values]
+      lappend medians [lindex $sorted [expr {[llength $sorted] / 2}]]
+    }
+    dict set offsets $direction $medians
+    puts [format "eco: %ss read %.1f ps of setup at SS and %.1f ps of hold at FF more in flat timing than at the top (%d ports)" \
+      $direction {*}$medians [llength $setup]]
+  }
+  return $offsets
+}
+
+# Mean clock arrival (ps) of the walkers' clk pins at both corners
+proc eco_walker_arrivals {} {
+  set slow {}
+  set fast {}
+  foreach inst [flow_insts_of $::walker_master] {
+    set pin [get_pins [$inst getName]/clk]
+    lappend slow [get_property $pin arrival_max_rise]
+    lappend fast [get_property $pin arrival_min_rise]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$slow] / [llength $slow]}] [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}]]
+}
+
+# Share of the walkers' registers among all registers of the tile, from the
+# walker's scan chains and the top's
+proc eco_walker_share {} {
+  set counts {}
+  foreach file [list [file dirname [lindex [flow_env MACRO_LIBS] 0]]/scan_chains.tsv \
+      [flow_env RESULT_DIR]/scan_chains_tree.tsv] {
+    flow_require {[file exists $file]} "eco: no scan chains $file"
+    set channel [open $file]
+    set lines [llength [split [string trim [read $channel]] \n]]
+    close $channel
+    lappend counts [expr {$lines - 1}]
+  }
+  lassign $counts walker top
+  set walkers [llength [flow_insts_of $::walker_master]]
+  return [expr {double($walkers * $walker) / ($walkers * $walker + $top)}]
+}
+
+# How much each check of the tile's clk ports is tightened (ps) so that the
+# top's view covers flat timing too: the offsets, moved by the walkers' tap
+# pads, which take the flat mean along in the walkers' share
+# (walker_shift and top_shift: {slow fast} moves of the walkers' clk pins
+# and of the top's mean).
+proc eco_flat_tightening {offsets share walker_shift top_shift} {
+  lassign [dict get $offsets input] input_setup input_hold
+  lassign [dict get $offsets output] output_setup output_hold
+  set slow [expr {$share * ([lindex $walker_shift 0] - [lindex $top_shift 0])}]
+  set fast [expr {$share * ([lindex $walker_shift 1] - [lindex $top_shift 1])}]
+  puts [format "eco: the flat mean moves %.1f ps at SS and %.1f ps at FF against the top's" $slow $fast]
+  return [dict create \
+    input_setup [expr {max(0.0, $slow - $input_setup)}] \
+    input_hold [expr {max(0.0, -($input_hold + $fast))}] \
+    output_setup [expr {max(0.0, -($output_setup + $slow))}] \
+    output_hold [expr {max(0.0, $fast - $output_hold)}]]
+}
+
+# Applies the tightening to the clk ports' budgets ({pattern budget} lists,
+# first match wins); the constraints are read again before every hold repair,
+# so this follows each reading.
+proc eco_flat_constraints {tightening input_budgets output_budgets} {
+  set reference [at_mean_arrival clk]
+  set count 0
+  foreach {direction budgets} [list input $input_budgets output $output_budgets] {
+    foreach port [get_ports -quiet [dict keys $budgets]] {
+      if {[get_property $port direction] ne $direction} {
+        continue
+      }
+      set budget ""
+      foreach {pattern value} $budgets {
+        if {[string match $pattern [get_name $port]]} {
+          set budget $value
+          break
+        }
+      }
+      set setup [dict get $tightening ${direction}_setup]
+      set hold [dict get $tightening ${direction}_hold]
+      if {$direction eq "input"} {
+        set_input_delay {*}$reference -max [expr {$budget + $setup}] $port
+        set_input_delay {*}$reference -min [expr {-$hold}] $port
+      } else {
+        set_output_delay {*}$reference -max [expr {$budget + $setup}] $port
+        set_output_delay {*}$reference -min [expr {-$hold}] $port
+      }
+      incr count
+    }
+  }
+  return $count
 }
 
 # Worst slack of the paths from a pin in one scene
@@ -227,11 +374,31 @@ proc eco_input_hold {flat_file patterns min_slack buffer_cell fast_step slow_ste
   return $nets
 }
 
+# Puts count pads ahead of an instance's clock input pin, beside it, and
+# returns the nets to route again.
+proc eco_pads_before {name pin count pad_cell stem} {
+  set inst [[flow_block] findInst $name]
+  flow_require {$inst ne "NULL"} "eco: no instance $name"
+  lassign [$inst getLocation] x y
+  set nets [list [[[$inst findITerm $pin] getNet] getName]]
+  unset_dont_touch [get_cells $name]
+  unset_dont_touch [get_nets [lindex $nets 0]]
+  for {set pad 0} {$pad < $count} {incr pad} {
+    insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $name/$pin] \
+      -location [list [flow_um $x] [flow_um $y]] -buffer_name ${stem}_$pad -net_name ${stem}_${pad}_net
+    lappend nets [[[$inst findITerm $pin] getNet] getName]
+  }
+  return $nets
+}
+
 # The router leaves some matched tap stages short in the whole tile (run E3:
 # W1, W4 and W5 with 11 to 78 um where 199 were planned), so those walkers'
 # port flops land up to 65 ps before the others' at SS. Each walker tap that
-# lands more than half a pad before the latest walker tap gets pads after it,
-# ahead of its walker pin, its bank's gates and its registers alike.
+# lands more than half a pad before the latest walker tap gets pads ahead of
+# it, so that the tap still drives its walker pin, its bank's gates and its
+# registers: a pad after the tap drove that net alone and added some 55 ps
+# more than its own delay (closing run C: W1, W4 and W5 with three pads each,
+# 57 to 64 ps after the other walkers in the final layout).
 proc eco_pad_walker_taps {pad_cell pad_delay} {
   set lib_file [lindex [flow_env MACRO_LIBS] 0]
   set arrivals [dict create]
@@ -246,26 +413,89 @@ proc eco_pad_walker_taps {pad_cell pad_delay} {
   set added 0
   dict for {index arrival} $arrivals {
     set count [expr {int(floor(($latest - $arrival) / $pad_delay + 0.5))}]
-    puts [format "eco: walker %d port flops at %.1f ps, %.1f ps before the latest, %d pads after its tap" \
+    puts [format "eco: walker %d port flops at %.1f ps, %.1f ps before the latest, %d pads before its tap" \
       $index $arrival [expr {$latest - $arrival}] $count]
-    set tap [[flow_block] findInst ctap_w$index]
-    flow_require {$tap ne "NULL"} "eco: no tap ctap_w$index"
-    lassign [$tap getLocation] x y
-    set net_name [[[$tap findITerm Y] getNet] getName]
-    lappend nets $net_name
     if {$count > 0} {
-      unset_dont_touch [get_cells ctap_w$index]
-    }
-    for {set pad 0} {$pad < $count} {incr pad} {
-      unset_dont_touch [get_nets $net_name]
-      set buffer [insert_buffer -buffer_cell $pad_cell -net $net_name \
-        -location [list [flow_um $x] [flow_um $y]] -buffer_name cpad_eco_w${index}_$pad -net_name cpad_eco_w${index}_${pad}_net]
-      set net_name [get_name [get_nets -of_objects [get_pins [get_name $buffer]/Y]]]
-      lappend nets $net_name
-      incr added
+      lappend nets {*}[eco_pads_before ctap_w$index A $count $pad_cell cpad_eco_w$index]
+      incr added $count
     }
   }
-  puts "eco: $added pads after walker taps"
+  puts "eco: $added pads before walker taps"
+  return $nets
+}
+
+# Sign-off holds every register on a port path within 5% of the period (50
+# ps) of the mean arrival of the top's registers at every corner. The port
+# stages' taps are padded to that mean at the tree stage, with the command
+# stage designed 20 ps early, but the routed layout can leave a stage further
+# off (trial T3 of release 2.0: cmd_ready 54.2 ps before the mean at SS in
+# sign-off). Each port stage (group and tap) whose earliest register lies
+# more than max_offset before the top's mean at SS gets pads ahead of its
+# tap, as long as its latest register stays within max_offset after it.
+proc eco_pad_port_stages {stages pad_cell pad_delay max_offset} {
+  # the top's registers alone, the walkers left out, all with the timer's
+  # derates
+  set groups [tile_group_arrivals]
+  set sum 0.0
+  set count 0
+  dict for {group figures} $groups {
+    if {![string match walker_* $group]} {
+      lassign $figures - registers mean
+      set sum [expr {$sum + $registers * $mean}]
+      incr count $registers
+    }
+  }
+  set mean [expr {$sum / $count}]
+  set nets {}
+  set added 0
+  foreach {group tap} $stages {
+    lassign [dict get $groups $group] - - - earliest latest
+    set count [expr {max(0, int(ceil(($mean - $earliest - $max_offset) / $pad_delay)))}]
+    while {$count > 0 && $latest + $count * $pad_delay - $mean > $max_offset} {
+      incr count -1
+    }
+    puts [format "eco: %s stage from %.1f to %.1f ps against the mean at SS, %d pads before ctap_%s" \
+      $group [expr {$earliest - $mean}] [expr {$latest - $mean}] $count $tap]
+    if {$count > 0} {
+      lappend nets {*}[eco_pads_before ctap_$tap A $count $pad_cell cpad_eco_$tap]
+      incr added $count
+    }
+  }
+  puts "eco: $added pads before port stage taps"
+  return $nets
+}
+
+# A bank's gate captures its walker's valid strobe from a walker flop, and
+# straddles the walkers' depth with its registers, so its clock pin leads the
+# walker's port flops. Flat timing holds that lead within 100 ps on every
+# walker pin (trial T3 of release 2.0: W7's request gate 105.6 ps before the
+# walker's rq_valid flop at SS). Each walker's gates that lead its port flops
+# by more than max_lead get pads ahead of their clock pins.
+proc eco_pad_bank_gates {pad_cell pad_delay max_lead} {
+  set lib_file [lindex [flow_env MACRO_LIBS] 0]
+  set nets {}
+  set added 0
+  foreach walker [flow_insts_of $::walker_master] {
+    regexp {(\d+)$} [$walker getName] -> index
+    set pin [get_pins [$walker getName]/clk]
+    set port_flops [expr {[get_property $pin arrival_max_rise] \
+      + [tile_walker_insertion $lib_file [get_property $pin slew_max_rise]]}]
+    foreach gate [[flow_block] getInsts] {
+      set name [$gate getName]
+      if {![string match ICG* [[$gate getMaster] getName]] || ![string match u_port_w$index.* $name]} {
+        continue
+      }
+      set lead [expr {$port_flops - [get_property [get_pins $name/CLK] arrival_max_rise]}]
+      set count [expr {max(0, int(ceil(($lead - $max_lead) / $pad_delay)))}]
+      if {$count == 0} {
+        continue
+      }
+      puts [format "eco: %s leads walker %d's port flops by %.1f ps at SS, %d pads before it" $name $index $lead $count]
+      lappend nets {*}[eco_pads_before $name CLK $count $pad_cell [regsub -all {[^A-Za-z0-9_]} $name _]_cpad_eco]
+      incr added $count
+    }
+  }
+  puts "eco: $added pads before bank gates"
   return $nets
 }
 
@@ -347,12 +577,30 @@ proc eco_constant_outputs {max_distance} {
 }
 
 # repair with the fill taken out
+set flat_offsets [eco_flat_offsets [flow_env REPORT_DIR]/flat_routed $eco_flat_port_patterns $eco_flat_offset_ports]
+set walker_before [eco_walker_arrivals]
+set top_before [list [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
 set before [eco_snapshot]
 remove_fillers
 global_route -start_incremental
 set trimmed_nets [eco_pad_walker_taps $trunk_pad_cell $trunk_pad_delay_ps]
+lappend trimmed_nets {*}[eco_pad_bank_gates $trunk_pad_cell $trunk_pad_delay_ps $eco_gate_lead_max]
+lappend trimmed_nets {*}[eco_pad_port_stages $eco_port_stages $trunk_pad_cell $trunk_pad_delay_ps $eco_port_stage_offset_max]
+set walker_after [eco_walker_arrivals]
+set top_after [list [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
+set flat_tightening [eco_flat_tightening $flat_offsets [eco_walker_share] \
+  [lmap late $walker_after early $walker_before {expr {$late - $early}}] \
+  [lmap late $top_after early $top_before {expr {$late - $early}}]]
+dict for {check value} $flat_tightening {
+  puts [format "eco: %s of the clk ports tightened by %.1f ps for flat timing" [string map {_ " "} $check] $value]
+}
+proc eco_apply_flat {} {
+  global flat_tightening eco_input_budgets eco_output_budgets
+  puts "eco: [eco_flat_constraints $flat_tightening $eco_input_budgets $eco_output_budgets] clk ports constrained for flat timing too"
+}
+eco_apply_flat
 lappend trimmed_nets {*}[eco_constant_outputs $eco_constant_output_distance]
-lappend trimmed_nets {*}[eco_trim_hold_buffers $eco_trim_setup_margin $eco_trim_hold_keep $hold_buffer_delay_max]
+lappend trimmed_nets {*}[eco_trim_hold_buffers $eco_trim_setup_margin $eco_trim_hold_keep]
 lappend trimmed_nets {*}[eco_output_hold $eco_output_hold_ports $eco_output_hold_min $eco_output_hold_buffer \
   $eco_output_hold_step]
 # The result stage stands at the top's mean arrival, and its outputs' hold
@@ -393,6 +641,7 @@ dict for {name figures} [eco_flat_ports [flow_env REPORT_DIR]/flat_routed/func_S
 puts "eco: $raised outputs short of setup in flat timing, their budgets raised for repair"
 repair_timing -setup -setup_margin $eco_setup_margin
 tile_timing_after_tree
+eco_apply_flat
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
 
 # Legalizes the new and resized cells since the snapshot, the others locked,

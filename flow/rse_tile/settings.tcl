@@ -294,12 +294,21 @@ set input_hold_kept {cmd_lower* cmd_upper* cmd_root* cmd_limit* cmd_valid}
 # ECO on the routed database
 set eco_setup_margin 15
 set eco_trim_setup_margin 60
-# Sign-off reads the top's hold at FF within 1 ps of the ECO's own timer, so
-# the trim keeps 10 ps: at 15 the command inputs kept five hold buffers each
-# and missed setup at SS by 4.7 ps in sign-off (closing run B).
-set eco_trim_hold_keep 10
+# Sign-off reads the top's hold at FF within 1 ps of the ECO's own timer, and
+# the trim counts each buffer's own fast delay, so it keeps 4 ps: at 15 the
+# command inputs kept five hold buffers each and missed setup at SS by 4.7 ps
+# in sign-off (closing run B), at 10 by 1.3 ps (closing run C).
+set eco_trim_hold_keep 4
+# The clk ports whose checks the ECO tightens for flat timing, and how many
+# of each direction measure the offsets between flat timing and the top
+set eco_flat_port_patterns {cmd_* axi_* res_*}
+set eco_flat_offset_ports 24
+# the input budgets of the tile's limits (ps)
+set eco_input_budgets {cmd_* 610 axi_* 390 res_ready 555}
+# hold slack (ps) at FF that the outputs keep, in the view that covers flat
+# timing
 set eco_output_hold_ports {axi_*}
-set eco_output_hold_min 70
+set eco_output_hold_min 12
 set eco_output_hold_buffer BUFx2_ASAP7_75t_R
 set eco_output_hold_step 12
 set eco_result_hold_ports {res_*}
@@ -314,11 +323,19 @@ set eco_round_setup_min 10
 set eco_route_attempts 3
 # farthest that a constant output's buffer may stand from its pin (um)
 set eco_constant_output_distance 20
+# most that a bank's gate may lead its walker's port flops at SS (ps): flat
+# timing's limit of 100 ps on every walker pin, less a margin for the ECO's
+# estimate of the port flops (trial T3: W7's 1.8 ps below flat timing's)
+set eco_gate_lead_max 85
+# port stages (register group and tap) that the ECO pads towards the top's
+# mean, and how far from it (ps, SS) their registers may stand: sign-off's
+# 50 ps, less a margin for the flow's extraction
+set eco_port_stages {command cmd result res}
+set eco_port_stage_offset_max 30
 set eco_input_hold_ports {cmd_* axi_* res_ready}
 set eco_input_hold_min 8
 set eco_input_hold_slow_step 25
 set eco_input_hold_setup_margin 40
-set hold_buffer_delay_max 17
 set eco_hold_margin 4
 set eco_buffer_percent 5
 
