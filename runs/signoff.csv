@@ -1,19 +1,19 @@
 name,figure,value
 rse_tile,bench_cycles_per_visit,1.96
 rse_tile,bench_tile_most_overtaken,4
-rse_tile,cell_area_um2,7917
+rse_tile,cell_area_um2,8075.64
 rse_tile,core_area_um2,182233
 rse_tile,die_area_um2,184082
 rse_tile,excepted_endpoints,520
 rse_tile,exceptions,10
-rse_tile,hold_slack_ns,0.007311
+rse_tile,hold_slack_ns,0.009545
 rse_tile,max_delays_ns,4.333
 rse_tile,period_ns,1
-rse_tile,power_mw,275.238
-rse_tile,setup_slack_ns,-0.001292
+rse_tile,power_mw,275.359
+rse_tile,setup_slack_ns,0.010876
 rse_tile,synth_cells,23509
 rse_tile,timed_endpoints,55350
-rse_tile,wire_length_um,1.86665e+06
+rse_tile,wire_length_um,1.87442e+06
 rse_tile_eco,bench_cycles_per_visit,1.96
 rse_tile_eco,bench_tile_most_overtaken,4
 rse_tile_eco,cell_area_um2,7637.4
