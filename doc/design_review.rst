@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it. Each finding below came with a worked failing case, and the plan was
+The plan was reviewed before any design work, apart from its writing. Each
+finding below came with a worked failing case, and the plan was
 corrected for all of them. A second review of the plan added four cases
 (R2.1 to R2.4). The last column names the bench run or layout run that covers
 each one. Bench runs are named as in ``design.json`` (tile) and
@@ -147,7 +147,7 @@ the eight command banks into the hub as two copies of each, one for walkers
 walkers' ``cmd_data``, ``rs_ctx``, ``rs_err`` and ``rs_data`` pins straight
 across the tile. The strobes, the result banks and the request banks stay in
 the channels. This change was reviewed against the specification before its
-RTL was written, by a reviewer who had not designed it. Every cycle count
+RTL was written, apart from its design. Every cycle count
 stays as it was, since each copy takes the place of the channel stage.
 
 .. list-table::
@@ -1323,8 +1323,11 @@ Each row as the development runs of release 1.3 left it.
    * - B18
      - Fixed: closing run 3 signs off at +27.5 ps of setup.
    * - B19
-     - Open: the walkers' port flops spread over 72 ps at SS in closing run
-       3; the trial fix (E18) was not taken.
+     - Open in release 1.3: the walkers' port flops spread over 72 ps at SS
+       in closing run 3; the trial fix (E18) was not taken. Fixed in release
+       2.0: the ECO's pads stand ahead of the taps, and the walkers' port
+       flops spread over 29 ps at SS in the flow's final report of closing
+       run D (64 ps in closing run C).
 
 Review of release 2.0, the 1.0 GHz grade
 ----------------------------------------
@@ -1333,14 +1336,16 @@ Release 2.0 closes the same design at ``clk`` = 1.0 ns in the same outline,
 with the same pins and the same cycle counts, and puts spare cells into both
 levels (specification, "Clocks"). The walker is synthesized and laid out again
 from ``rtl/`` with release 1.2's claim logic folded in, and the top is laid
-out again with release 1.3's trunk. One reviewer read the requirements and the
+out again with release 1.3's trunk. The review read the requirements and the
 whole plan and worked the move from 1.111 ns to 1.0 ns through the budgets,
 the limits and the mode changes. The plan was corrected for D1 to D5. D6 to D9
 were found while the floorplan document's budgets were derived from closing
 run 3 ("Floorplan and clocking", section "Release 2.0 at 1.0 GHz"), and D10
 to D12 in the runs of the release (run record "Release 2.0: the tile at
 1.0 GHz"). D13 to D16 were found in the RTL and the walker's floorplan check
-after the release's first closing run.
+after the release's first closing run, and D17 to D20 in the reports of
+closing run C and the trials after it (run record, section "Port registers
+and flat timing of the top").
 
 .. list-table::
    :header-rows: 1
@@ -1578,6 +1583,48 @@ after the release's first closing run.
        against congestion that the walker does not have (floorplan document,
        "Walker flops and area").
      - The walker's floorplan check in CI and in ``make signoff``.
+   * - D17
+     - Three chains of the top began or ended in the request banks of W0 and
+       W6, which stand at the walkers' depth. A chain's ends lie on port
+       paths, and sign-off's clocks check read them 51.4 to 66.6 ps from the
+       top's mean at SS, against 50 (closing run C).
+     - high, fails sign-off
+     - The tree-order stitch moves a flop from outside the walkers' port
+       stages to either end of every chain (floorplan document, "Scan").
+     - Sign-off's clocks check (``port_skew``) in closing run D.
+   * - D18
+     - Flat timing counts the port budgets from the mean arrival of all
+       registers, of which the walkers hold 85%, and reads every ``clk``
+       input's setup 20 to 27 ps lower and every output's hold 39 to 41 ps
+       lower than the top's view on the routed layout, more once the ECO's
+       pads move the walkers. The ECO repaired the top's view alone, and
+       closing run C's final layout failed flat timing (inputs -49.6 ps of
+       setup at SS, outputs -25.3 ps of hold at FF). It was not seen, since
+       ``make signoff`` stops at the top's failed sign-off.
+     - high, fails flat timing across both levels
+     - The ECO measures the offsets on the routed layout, moves them by the
+       walkers' share of its pads' shift, and tightens the ``clk`` ports'
+       budgets by them while it repairs (floorplan document, "Timing").
+     - Flat timing in both modes at SS, TT and FF in closing run D.
+   * - D19
+     - A bank's gate leads its walker's port flops, as it straddles the
+       walkers' depth with its registers; W7's request gate led by 105.6 ps
+       at SS in flat timing (trial T3), against the 100 ps that flat timing
+       holds on every walker pin.
+     - medium, fails flat timing
+     - The ECO pads a gate that leads its walker's port flops by more than
+       85 ps at SS.
+     - Flat timing's port-register skew in closing run D.
+   * - D20
+     - The plan set the command stage's offset to 0 ps (D3), but the
+       settings kept release 1.3's -20 ps, and the routed stage's
+       ``cmd_ready`` lay 54.2 ps before the mean at SS in sign-off (trial
+       T3).
+     - high, fails sign-off
+     - Not carried into the settings in this release. The ECO pads a port
+       stage's tap where its earliest register lies more than 30 ps before
+       the top's mean at SS in the flow's derated arrivals.
+     - Sign-off's clocks check in closing run D.
 
 The review also found sound the channel and scan budgets, which do not
 depend on the period, IR drop scaled with power (about 1.84% summed), the

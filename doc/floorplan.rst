@@ -304,10 +304,14 @@ the ``scan_in`` and ``scan_out`` bits that the integration notes give them.
      - 47
      - 63
 
-No chain ends on a synchronizer's first stage. The walkers' own chains pass
-straight from the pins to the walkers (bits 4w to 4w+3). The chains are first
-stitched by place and stitched again in the clock tree's order once the tree
-stands (see "Clocking").
+No chain ends on a synchronizer's first stage. A chain's first and last flops
+lie on port paths, from ``scan_in`` and to ``scan_out``, which sign-off holds
+within 5% of the period of the top's mean arrival, so no chain begins or ends
+in a walker's port stage (``u_port_w*``), whose flops stand at the walkers'
+depth (``scan_end_avoid``). The walkers' own chains pass straight from the
+pins to the walkers (bits 4w to 4w+3). The chains are first stitched by place
+and stitched again in the clock tree's order once the tree stands (see
+"Clocking").
 
 The placement stage ends with the channel check
 (``scripts/check_channels.py``) on the placed DEF. It finds every gap around
@@ -1077,16 +1081,32 @@ clocks, after the tree, at global route and on the extracted final layout.
      - +0.038 (SS)
      - +0.011 (FF)
 
-The ECO stage works on the routed layout with its own extraction. It first
-takes hold buffers off paths that come within 60 ps of setup, as long as both
-corners keep 15 ps of hold. This matters on the command inputs, whose clock
-branch to the west margin lands late at FF and early at SS, so that each hold
-buffer there costs several times its delay in setup. Before the AXI outputs
-at the notch it adds buffers until each keeps 70 ps of hold at FF in the
-top's view, because flat timing reads their required time later than the top
-does. Slew and load are then repaired, setup with a 15 ps margin and hold
-with 4 ps. Only the new and resized cells move, and their nets are routed
-again.
+The ECO stage works on the routed layout with its own extraction, and with
+flat timing's slack of every port on that layout (``make
+flat-ports-rse_tile``). In order:
+
+- Pads go ahead of the taps of the walkers whose port flops land more than
+  half a pad before the latest walker's; ahead of the bank gates that lead
+  their walker's port flops by more than 85 ps at SS, since flat timing holds
+  the port-register skew of every walker pin within 100 ps; and ahead of the
+  command and result stages' taps where their earliest register lies more
+  than 30 ps before the top's mean at SS, since sign-off holds the registers
+  on port paths within 50 ps. Each pad stands ahead of its tap or gate, which
+  still drives its own net (design review, B19).
+- Flat timing counts the port budgets from the mean arrival of all
+  registers, and the walkers hold 85% of them. The ECO measures, on 24 ports
+  of each direction, how much lower or higher flat timing reads each check
+  than the top's view, moves those offsets by the walkers' share of the pads'
+  shift, and tightens the ``clk`` ports' budgets by them for the rest of the
+  stage, so that its repairs meet both views (design review, D18).
+- Hold buffers come off paths that come within 60 ps of setup, as long as
+  both corners keep 4 ps of hold, each buffer counted at its own fast delay.
+  Buffers go before the AXI and result outputs until each keeps 12 ps of
+  hold at FF, and after the inputs whose flat hold falls under 8 ps.
+- Slew and load are repaired, setup with a 15 ps margin and hold with 4 ps.
+  Only the new and resized cells move, and their nets are routed again. Up
+  to six rounds then repair slew, and setup or hold where they miss, on the
+  extracted wires, and the layout tool's routed repair has the last word.
 
 .. list-table:: Routed top cells by origin (``scripts/cell_breakdown.py``)
    :header-rows: 1
@@ -1747,7 +1767,7 @@ overshot (design review, B8 and B19).
    * - ``command``
      - 332
      - ``ctap_cmd``
-     - 0 (-20 in release 1.3)
+     - -20 at the tree stage, then the ECO's pads (see below)
      - -34.7 / -15.1
    * - ``result``
      - 1,011
@@ -1782,7 +1802,12 @@ below its mean to 22.1 ps above at SS, and the command stage's worst register
 
 No group is listed with sign-off as a timing offset, and the command bits'
 hold at FF is repaired with buffers rather than with more offset (design
-review, D3). The command stage's offset is therefore 0 ps:
+review, D3). The plan below set the command stage's offset to 0 ps, but the
+settings kept release 1.3's -20 ps (``port_stage_taps``,
+``clock_group_offsets``), and the clock stage builds the stage there (design
+review, D20). The ECO then pads the stage's tap where its earliest register
+lies more than 30 ps before the top's mean at SS: one pad in closing run D.
+The plan's table:
 
 .. list-table:: The command stage's offset (SS and FF, ps)
    :header-rows: 1

@@ -28,10 +28,9 @@ Release 2.0 is the tile's DDR5-8000 grade. ``clk`` runs at 1.0 GHz (1.0 ns)
 in ``func``, where releases 1.0 to 1.3 ran it at 900 MHz, and the outline, the
 pins and every cycle count are those of release 1.3. A part signed off at
 1.0 ns also meets 1.111 ns (specification, "Clocks"), so release 2.0 serves
-DDR5-7200 channels as well. Release 2.0 is not yet delivered: its walker is
-signed off at 1.0 ns, but its top has no clean routed layout, so no hand-off
-of release 2.0 exists and the next level keeps release 1.3's views until one
-does (README, "Open items"). For the next level the changes will be these:
+DDR5-7200 channels as well. Release 2.0 is signed off at both levels, and
+``make handoff`` delivers it (README, "Releases"). For the next level the
+changes are these:
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +81,9 @@ The walker's budget file (``handoff/rse_walker_budgets.csv``) changes in its
 hub input and scan rows only. The mean clock arrivals that the chip's clock
 tree needs change with the new layouts. Release 1.3's closing run read
 631.0 ps for ``clk`` and 270.8 ps for ``hclk`` at the slow corner (412.4 and
-169.1 ps at the fast corner), and release 2.0's come with its closing run.
+169.1 ps at the fast corner). Release 2.0's closing run D reads 538.9 ps for
+``clk`` and 268.0 ps for ``hclk`` at the slow corner (357.0 and 167.9 ps at
+the fast corner), in sign-off's clocks check.
 
 Pins
 ----
@@ -461,12 +462,11 @@ rewrites must be committed first.
 Sign-off status
 ---------------
 
-Release 1.3 at 900 MHz is the signed-off release that stands, rebuilt from its
-own commit. Release 2.0 at 1.0 GHz has its walker signed off. Its top routes
-clean at 1.0 GHz but is not signed off, since it misses setup at SS by 1.3 ps
-on three command inputs and the port-register limit of 50 ps on four
-registers of W6's request bank. The README,
-section "Releases", gives the commit, record and status of every release.
+Release 2.0 at 1.0 GHz is the signed-off release that stands: closing run D
+signs off the walker and the top, and every own check passes on it, flat
+timing across both levels included. Release 1.3 at 900 MHz is rebuilt from
+its own commit. The README, section "Releases", gives the commit, record and
+status of every release.
 
 The kit has no LVS deck, so LVS traces the metal and vias of the GDS to the
 pins of the cells and extracts no device. The inside of the walker is checked
@@ -476,8 +476,9 @@ rules that the stock blocks of the kit break too are not judged.
 What is open
 ------------
 
-- Release 2.0's top is not signed off, so the tile's flat timing, mean clock
-  arrivals and hand-off at 1.0 GHz are open (README, "Open items").
+- Release 2.0 misses one goal of its job, group arrivals within 10 ps of
+  their offsets, and keeps the command stage's clock offset at -20 ps
+  against the plan's 0 ps (README, "Open items").
 - Release 1.3 misses five goals of its job (README, "Open items").
 - Sign-off's DRC checks a sample of windows, and LVS traces metal only.
 - The SRAM macros have no layout and typical-only timing models.

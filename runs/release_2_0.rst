@@ -505,9 +505,9 @@ W6's request bank:
 The verdict was ``SIGNOFF FAIL rse_tile`` with 27 checks passed and slack
 and clocks failed. Router and DRC violations were 0, LVS and electrical
 passed, power was 275.2 mW, IR drop 1.461% (VDD) and 1.404% (VSS), and hold
-+7.3 ps at FF. The record commit is 44c2446. The routed top of this run is
-``runs/rse_tile_route_2_0.png``, and the sign-off excerpts of runs B and C
-are ``runs/signoff_2_0_closing_b.txt`` and ``runs/signoff_2_0_closing_c.txt``.
++7.3 ps at FF. The record commit is 44c2446. The sign-off excerpts of runs
+B and C are ``runs/signoff_2_0_closing_b.txt`` and
+``runs/signoff_2_0_closing_c.txt``.
 
 The command inputs' window is narrow because the command input stage's clock
 branch lands before the mean register at SS and after it at FF, so every hold
@@ -529,3 +529,168 @@ What failed or was not run after the repairs
   own, and P1 ran at 6 threads on the RTL and walker before the repairs.
 - The walker's scan shift, spare list and equivalence were checked on this
   walker by the own checks outside the closing runs.
+
+Port registers and flat timing of the top
+-----------------------------------------
+
+This section mends closing run C's two sign-off misses and the flat timing
+misses that its own checks, run afterwards, found (design review, D17 to
+D20, and B19).
+
+Closing run C's final layout, read afterwards by the own checks that its
+``make signoff`` never reached (``make -k own-checks`` on its build folder),
+failed flat timing at every corner in both modes: the command inputs' setup
+-49.6 ps at SS, the result outputs' hold -25.3 ps at FF and -18.4 ps at TT,
+and port-register skew 121.4 ps at W4's ``cmd_data`` against 100. The IR sum
+(1.685% and 1.650%), the channels, the four-state checks and the scan shift
+of the walker passed. Four causes were read from its reports:
+
+- Three chains of the top (32, 34 and 35) began or ended in the request
+  banks of W0 and W6, which stand at the walkers' depth. A chain's ends are
+  on port paths, so sign-off's clocks check held them to the top's mean:
+  ``u_port_w6.u_rq_bank.q[19]`` was the head of chain 35, 66.6 ps after it
+  at SS.
+- The ECO's pads went after the walker taps and drove the taps' whole nets.
+  W1, W4 and W5 were measured 59 to 66 ps early on the routed layout and
+  took three pads each, and landed 57 to 64 ps after the other walkers in
+  the final one (flat at SS: 663 to 679 ps against 614 to 620), which is the
+  121.4 ps skew.
+- Flat timing counts the port budgets from the mean of all registers, of
+  which the walkers hold 85% (8 x 7,951 flops against 11,088 in the top).
+  On the routed layout it read every ``clk`` input's setup 26.7 ps lower
+  than the top's view and every output's hold 41 ps lower; on the final
+  layout, after the pads, 56.3 and 61.5 ps. The ECO kept 12 ps of hold on
+  the result outputs in the top's view alone.
+- The flow's own timer read the command inputs' setup 9.6 ps above
+  sign-off, and the ECO ended on +8.3 ps.
+
+Trials T1 to T5 ran the flow on a copy of the build folder at 12 threads,
+from the first stage that each change touched:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - T1
+     - chain ends outside ``u_port_w*``; the ECO's budgets cover flat timing
+     - stopped in the ECO, once the pads were seen to go after the taps
+   * - T2
+     - pads ahead of the taps
+     - the ECO's snapshot of the cells was overwritten by a loop variable,
+       every cell was taken as new, and the router stopped with 94,183
+       violations
+   * - T3
+     - the loop mended
+     - sign-off slack passes (+10.0 ps setup, +10.2 ps hold); clocks fail on
+       ``u_dispatch.cmd_ready`` 54.2 ps before the mean at SS; flat timing
+       in ``func`` passes at TT and FF and fails at SS on W7's request gate,
+       105.6 ps before the walker's ``rq_valid`` flop
+   * - T4
+     - pads before bank gates that lead by more than 85 ps
+     - stopped for T5
+   * - T5
+     - pads before the command and result stages' taps where their earliest
+       register lies more than 30 ps before the mean at SS, in the timer's
+       derated arrivals
+     - sign-off slack (+10.9 ps setup at SS, +9.5 ps hold at FF) and clocks
+       pass; flat timing passes in ``func`` and ``shift`` at SS, TT and FF
+       (setup +12.2 ps, hold +11.9 ps, skew 85.1 ps)
+
+In T5 the ECO measured the offsets on the routed layout (inputs -20.0 ps of
+setup and +17.3 ps of hold, outputs -10.6 ps of setup and -39.3 ps of hold),
+the flat mean moving 30.5 ps at SS and 16.9 ps at FF with the pads, and
+tightened the inputs' setup by 50.6 ps and the outputs' hold by 56.8 ps. It
+put nine pads ahead of walker taps (three on W1 and W5, two on W4, one on
+W2), one ahead of each of the request gates of W5 and W7, and one ahead of
+the command stage's tap. The walkers' port flops then spread over 29 ps at
+SS in the flow's final report, against 64 in closing run C. The flow's
+finish stage read the command inputs' hold -1.2 ps at FF where sign-off read
++9.5 ps, since each picks its own register nearest the mean as the budgets'
+reference.
+
+Closing run D
+~~~~~~~~~~~~~
+
+A clean clone of ff7c543, with an empty build folder and an empty ``HOME``,
+ran ``make signoff THREADS=12 SIGNOFF_FLAGS=--record``. The walker is the
+layout of closing runs A to C. The top's ECO took the same steps as trial
+T5 (nine walker pads, two gate pads, one pad before ``ctap_cmd``; inputs'
+setup tightened by 50.6 ps and outputs' hold by 56.2 ps) and ended with the
+routed repair:
+
+::
+
+    eco: command stage from -52.5 to -25.3 ps against the mean at SS, 1 pads before ctap_cmd
+    eco: 0 slew violations, setup 0.3 ps at SS, hold 4.5 ps at FF after the routed repair
+
+Both levels signed off (``runs/signoff_2_0_closing_d.txt``):
+
+::
+
+    SIGNOFF PASS rse_walker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rse_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: The top in closing runs C and D
+   :header-rows: 1
+
+   * - Figure
+     - Closing run C
+     - Closing run D
+   * - sign-off setup at SS
+     - -1.3 ps
+     - +10.9 ps
+   * - sign-off hold at FF
+     - +7.3 ps
+     - +9.5 ps
+   * - port registers against the mean, SS / TT / FF
+     - 66.6 / 64.0 / 61.0 ps
+     - 26.5 / 19.0 / 18.1 ps
+   * - flat setup at SS, func
+     - -49.6 ps
+     - +12.2 ps
+   * - flat hold, func (worst corner)
+     - -25.3 ps (FF)
+     - +11.9 ps (FF)
+   * - flat port-register skew across the hierarchy
+     - 121.4 ps (SS)
+     - 85.1 ps (SS)
+   * - power, workload
+     - 275.2 mW
+     - 275.4 mW
+   * - IR drop, top, VDD / VSS
+     - 1.461% / 1.404%
+     - 1.431% / 1.365%
+   * - hold cells in the top
+     - not counted
+     - 7,811 (526 from the ECO)
+   * - SLVT, top / whole tile
+     - not run
+     - 21.56% / 5.46%
+
+Every own check passed after it (``make -k own-checks``): the four-state
+and scan shift checks of both levels, SLVT, the floorplan checks, the
+channels, the IR sum (1.655% and 1.611%) and flat timing in both modes at
+SS, TT and FF. Flat timing's goals: port registers within 40 ps of the mean
+met (28.4 ps at SS), hold of +10 ps met (+11.9 ps at FF), port-register
+skew under 100 ps met (85.1 ps); group arrivals within 10 ps of their
+designed offsets missed (bank_w5 +65.8 ps at SS, the link stages -53.5 ps
+at TT). ``make hold-classes`` counts 7,811 hold cells in the top: 3,635 on
+the AXI inputs, 1,727 on the command inputs, 316 between walkers and banks,
+1,564 elsewhere from repair and 526 before output ports from the ECO. The
+record commit is 570a92e, and ``runs/rse_tile_route_2_0.png`` is this run's
+routed top with the trunk drawn.
+
+What failed or was not run after closing run D
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Flat timing's goal on group arrivals is missed, as in release 1.3.
+- The flow's finish stage reads the command inputs' hold at -1.2 ps at FF
+  where sign-off reads +9.5 ps, since each picks its own register nearest
+  the mean as the budgets' reference; the flow's figure is not a check.
+- The settings keep the command stage's offset at -20 ps, against the
+  plan's 0 ps (design review, D20); the ECO's pad takes it towards the mean.
+- The ECO's flat offsets are measured on 24 ports of each direction and
+  moved by an estimate of the pads' shift; closing run D's flat setup at SS
+  came out 12 ps above the ECO's own +0.3 ps.

@@ -652,6 +652,26 @@ same corner. Area is the die's.
      - 0 (top)
      - 184,082
      - :doc:`release_2_0`
+   * - 2026-12-26 trials T1 to T5
+     - top
+     - the flow of ff7c543 while it was written, on fresh build folders, 12 threads; T5: sign-off slack and clocks, flat timing in both modes
+     - +0.0109 (top, T5)
+     - 0 (top)
+     - +0.0095 (top, FF)
+     - none short
+     - 0 (top)
+     - 184,082
+     - :doc:`release_2_0`
+   * - 2026-12-26 closing D
+     - both
+     - ff7c543 from a clean clone, make signoff THREADS=12 SIGNOFF_FLAGS=--record: rse_walker SIGNOFF PASS; rse_tile SIGNOFF PASS; every own check passed; release 2.0
+     - +0.025 (walker); +0.0109 (top)
+     - 0
+     - +0.009 (walker, FF); +0.0095 (top, FF)
+     - none short
+     - 0 (top)
+     - 184,082
+     - :doc:`release_2_0`
 
 Pictures: ``rse_walker_place.png`` (run B), ``rse_walker_route.png`` (run U;
 the walker of run W is the same layout), ``rse_tile_place.png``,
@@ -661,6 +681,6 @@ tile of release 1.3 with the clock trunk drawn. From run D on, slack and
 hold are sign-off's, with extracted parasitics and propagated clocks.
 ``rse_walker_route_2_0.png`` is release 2.0's routed walker (closing runs A
 to C, all the same layout), ``rse_tile_route_2_0.png`` its routed top with
-the trunk drawn (closing run C),
+the trunk drawn (closing run D),
 and ``rse_tile_route_2_0_unclean.png`` the top's route that did not close in
 the first closing run of release 2.0.
