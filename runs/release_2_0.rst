@@ -680,7 +680,11 @@ at TT). ``make hold-classes`` counts 7,811 hold cells in the top: 3,635 on
 the AXI inputs, 1,727 on the command inputs, 316 between walkers and banks,
 1,564 elsewhere from repair and 526 before output ports from the ECO. The
 record commit is 570a92e, and ``runs/rse_tile_route_2_0.png`` is this run's
-routed top with the trunk drawn.
+routed top with the trunk drawn. At 570a92e, on the same build folder,
+``make handoff`` passed (pins and budgets; the walker's budget file now holds
+the 1.0 ns budgets, committed at c43e7a4), and at c43e7a4 ``signoff run
+--release`` passed on ``rse_walker`` (29 checks) and ``rse_tile`` (30
+checks).
 
 What failed or was not run after closing run D
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -9,10 +9,34 @@ handoff`` build and deliver them as before, and release 1.2's tile ECO
 configuration with its pending rows lives only there. The README's release
 table gives each release's commit, record commit, run and verdicts.
 
+Release 2.0
+-----------
+
+Release 2.0 is the release that stands, and main builds it. It runs ``clk``
+at 1.0 GHz in release 1.3's outline with the same pins and cycle counts,
+rebuilds the walker from ``rtl/`` with release 1.2's claim logic folded in,
+puts spare cells into both levels, and carries the repairs of three faults
+in the top's RTL (design review, D13 to D15). Closing run D at ff7c543
+(record 570a92e) signs off ``rse_walker`` (28 checks) and ``rse_tile`` (29
+checks), every own check passes on it, flat timing across both levels in
+both modes at SS, TT and FF included, and ``make handoff`` delivers both
+levels. ``signoff run --release`` passes on ``rse_walker`` (29 checks) and ``rse_tile`` (30). The README's targets table gives the release's
+figures, and the run record "Release 2.0: the tile at 1.0 GHz" the runs that
+decided it.
+
+Open items at release 2.0:
+
+- Each register group's mean arrival within 10 ps of its designed offset, a
+  goal of the job: +65.8 ps for ``bank_w5`` at SS and -46.4 ps for the link
+  stages at FF, flat (``release_2_0_goal_group_arrival``).
+- The command stage's clock offset stays at release 1.3's -20 ps in the
+  settings, against the plan's 0 ps; the ECO pads the stage's tap towards
+  the mean (design review, D20; ``release_2_0_command_offset``).
+
 Release 1.3
 -----------
 
-Release 1.3 is the release that stands. It replaces the top's clock with a
+Release 1.3 was the standing release until release 2.0. It replaces the top's clock with a
 designed distribution and lays the top out again around release 1.2's walker
 (architecture, "Release 1.3: a designed clock distribution for the top");
 the walker, the top's RTL, constraints and benches are release 1.2's.
