@@ -299,10 +299,10 @@ the ``scan_in`` and ``scan_out`` bits that the integration notes give them.
      - Flops
    * - ``clk``
      - 32 to 46
-     - 713 or 714 each, 10,699 in all
+     - 729 or 730 each, 10,948 in all
    * - ``hclk``
      - 47
-     - 63
+     - 76
 
 No chain ends on a synchronizer's first stage. A chain's first and last flops
 lie on port paths, from ``scan_in`` and to ``scan_out``, which sign-off holds

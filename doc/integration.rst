@@ -10,16 +10,13 @@ AXI4 read port lies on the two notch edges right at the inner corner. Ports
 and registers are given in the Interface page, and the floorplan is derived
 in the Floorplan and clocking page.
 
-The die of release 1.1 measures 420.336 x 437.940 um, a bounding box of
-184,082 um2. The notch is 108.432 x 119.070 um, from its inner corner at
-(311.904, 318.870) um to the die's north-east corner, counted from the
-south-west corner of the die.
+The die measures 420.336 x 437.940 um, a bounding box of 184,082 um2. The
+notch is 108.432 x 119.070 um, from its inner corner at (311.904, 318.870) um
+to the die's north-east corner, counted from the south-west corner of the die.
 
-Each figure below that depends on the layout comes from the release 1.1
-layout (commit bab5113), which the closing run of that commit builds again.
-The sign-off figures of that layout are given in "Releases", section
-"Release 1.1", and those of the release that stands in the README's targets
-table.
+Each figure below that depends on the layout is release 2.0's, from its
+closing run D. The README's release table gives its commit and record, and
+its targets table the sign-off figures.
 
 Release 2.0
 -----------
@@ -268,13 +265,12 @@ clock tree of the chip must reach the clock pins of the tile early by its
 insertion delay, as for any hard block.
 
 Sign-off reports the mean arrival of each clock at each corner, which the
-port budgets count from. Run W of release 1.1 read 670 ps for ``clk`` and
-348 ps for ``hclk`` at the slow corner (414 ps and 215 ps at the fast
-corner), where release 1.0 read 614 ps and 309 ps (372 ps and 198 ps).
+port budgets count from. Section "Release 2.0" gives them.
 
 Scans need ``clk`` only, and ``hclk`` may stop while no register access is in
-flight. A register access waits as long as ``clk`` is stopped outside reset,
-because the slave has no time-out.
+flight, but it must run for four cycles while ``rst_n`` is low. A register
+access waits as long as ``clk`` is stopped outside reset, because the slave
+has no time-out.
 
 Resets
 ------
@@ -319,13 +315,13 @@ chip. M9 alternates VDD and VSS straps every 6.25 um, so each rail has a
 strap every 12.5 um. Each 16 um pad lies across two M9 straps of its rail and
 feeds both.
 
-Release 1.1 keeps the bump map of release 1.0, one bump on each rail every 50
-um in both directions, counted from the south-west corner of the die. VDD
-bumps sit at x = 9.25 + 50i and y = 25 + 50j um, and VSS bumps 18.75 um east
-and 25 um north of them, so that the pads stay 31 um apart. On the smaller
-die that leaves the following bumps:
+The bump map has one bump on each rail every 50 um in both directions,
+counted from the south-west corner of the die. VDD bumps sit at x = 9.25 +
+50i and y = 25 + 50j um, and VSS bumps 18.75 um east and 25 um north of them,
+so that the pads stay 31 um apart. On the die that leaves the following
+bumps:
 
-.. list-table:: Bumps on the release 1.1 die
+.. list-table:: Bumps on the die
    :header-rows: 1
 
    * - Rail
@@ -341,9 +337,9 @@ die that leaves the following bumps:
      - 8, at 50 to 400
      - 1,080
 
-The VSS column at x = 428 um and the VSS row at y = 450 um of release 1.0 fall
-outside the die, and bumps over the notch feed nothing in the tile. The drop
-figures below hold only if the chip's bump plan gives the tile these sites.
+The VSS column at x = 428 um and the VSS row at y = 450 um fall outside the
+die, and bumps over the notch feed nothing in the tile. The drop figures below
+hold only if the chip's bump plan gives the tile these sites.
 
 Of the 3% static drop per rail, the tile takes 2% at the top level and 1%
 inside each walker. In the analysis of the tile each walker is a load at its M5
@@ -352,13 +348,11 @@ included (2 mW for each 256x64 and 3 mW for each 64x256). The mesh of the top
 therefore carries the current of all eight walkers and not only of the top
 cells, and the analysis fails if that load is missing.
 
-Each walker counts 30.42 mW. Sign-off's drop analysis of run V, on the
-release 1.1 layout before its last ECO change, read 1.328% on VDD at
-u_walker_6 (70.0, 360.1) um and 1.267% on VSS at u_walker_2 (350.8, 72.2) um,
-against the tile's 2%, so the map above needs no new bump. With the walker's
-own 0.23% and 0.25% the sums are 1.56% and 1.52%, against the 3% per rail.
-The tile's power and the closing run's drop are in "Releases", section
-"Release 1.1".
+Each walker counts 32.7 mW. Sign-off's drop analysis of closing run D read
+1.431% on VDD at u_walker_6 (70.0, 360.1) um and 1.365% on VSS at u_walker_5
+(350.8, 216.1) um, against the tile's 2%, so the map above needs no new bump.
+With the walker's own 0.224% and 0.246% the sums are 1.655% and 1.611%,
+against the 3% per rail. The tile's power is in the README's targets table.
 
 Test
 ----
@@ -381,17 +375,17 @@ scan output is 0 while ``scan_en`` is 0.
    * - ``4w`` to ``4w+3``
      - ``clk``
      - 4 in each walker ``w``
-     - 1,962
+     - 1,979 or 1,980
      - ``scan_chains.tsv`` of the walker, its chain ``c`` on bit ``4w+c``
    * - 32 to 46
      - ``clk``
      - 15
-     - 713 or 714 (10,699 in all)
+     - 729 or 730 (10,948 in all)
      - ``scan_chains_tree.tsv`` of the tile
    * - 47
      - ``hclk``
      - 1
-     - 63
+     - 76
      - ``scan_chains_tree.tsv`` of the tile
 
 The walker chains pass from the pins of the tile straight to each walker. The

@@ -443,13 +443,12 @@ check may rely on it.
        the register at its reset value. An access whose address phase comes
        before the end of the core reset has crossed to ``hclk`` ends with
        ERROR (two ``clk`` edges and then two ``hclk`` edges after ``rst_n``
-       rises). If ``hclk`` is stopped through the whole core reset, accesses
-       after it restarts are served at once.
+       rises).
    * - ``hrst_n`` alone
      - Scans go on and the registers keep their values. An AHB access in
        flight ends with ERROR, and on the ``clk`` side its handshake runs to
        its end, so a later access waits for it, with ``clk`` stopped until
-       ``clk`` runs again. An access that ends within two ``hclk`` edges
+       ``clk`` runs again. An access that ends within three ``hclk`` edges
        after ``hrst_n`` falls may end OKAY. Free whether a write cut short in
        this way has taken effect, so software must read the register back.
        Address phases at the first four ``hclk`` edges after ``hrst_n`` rises

@@ -137,9 +137,9 @@ and key bytes ``line[263:256]`` = ``0x10`` and ``line[271:264]`` = ``0x80``. The
 child on ``0x80`` is entry 1 of the first child-pointer line.
 
 A well-formed tree has ``depth`` strictly increasing from a node to its inner
-children, so a path holds at most 16 inner nodes. A well-formed tree also has
-each inner node below the root with ``prefix_len`` equal to its depth less its
-parent's depth less 1. Over other trees the lines read and the records
+children, so a path holds at most 16 inner nodes. If an inner node below the
+root has ``prefix_len`` below its depth less its parent's depth less 1, so
+that no node gives some bytes of its key, the lines read and the records
 returned are free.
 
 Scans
@@ -446,7 +446,7 @@ walker's port data) have no reset.
        to its end, since the request and acknowledge are outside this reset.
        Scans go on. An
        AHB access in flight or started while the synchronized ``hrst_n`` is
-       active ends with an ERROR response. An access that ends within two
+       active ends with an ERROR response. An access that ends within three
        ``hclk`` edges after ``hrst_n`` falls may end OKAY.
 
 From the third rising edge of ``clk`` at which ``rst_n`` is low until the
@@ -487,11 +487,10 @@ Size
 The plan estimated the top at about 16,000 cells, and the whole tile at about
 224,000 cells and 32 SRAMs. The first synthesis of the top gave 28,179 cells,
 since the channel banks, the merge's slots and the command queue came to some
-13,600 flops. With the line and command banks replaced by two copies in the
-hub, the top synthesizes to 22,553 cells. In the release 1.1 layout (commit
-bab5113) it ends at 52,351 cells after scan, the clock tree and repair,
-against 47,398 in release 1.0. The Floorplan and clocking page counts them by
-origin (section "Timing").
+13,600 flops, so the line and command banks are two copies in the hub. The
+figures below are those of release 2.0's closing run D (commit ff7c543): the
+top synthesizes to 23,509 cells and ends at 55,267 after scan, the clock tree,
+repair and the ECO, taps and fillers not counted.
 
 .. list-table:: Synthesized top by block
    :header-rows: 1
@@ -500,11 +499,11 @@ origin (section "Timing").
      - Flops
      - Placed in
    * - result merge and result FIFO
-     - 4,485
+     - 4,683
      - the hub, with the result FIFO and merge output at the west end of
        channel A
    * - dispatcher and command queue
-     - 2,185
+     - 2,187
      - the hub, with the command input stage in the west margin beside W6
    * - port flops of the eight walkers
      - 1,256 (157 a walker)
@@ -520,21 +519,21 @@ origin (section "Timing").
      - 518
      - the hub
    * - read arbiter and AR queue
-     - 427
+     - 478
      - the hub
    * - command copies (two)
      - 256
      - the hub
    * - AHB-Lite slave and reset block
-     - 75
+     - 86
      - the hub
    * - all
-     - 10,762
-     - 22,553 cells after synthesis
+     - 11,024
+     - 23,509 cells after synthesis
 
-Each walker synthesizes to 20,720 cells and ends at 29,369 routed, with four
-SRAMs. The whole tile as routed therefore holds 287,303 cells (8 x 29,369 and
-52,351) and 32 SRAMs, against the plan's 224,000. The routed count includes
+Each walker synthesizes to 22,542 cells and ends at 32,088 routed, with four
+SRAMs. The whole tile as routed therefore holds 311,971 cells (8 x 32,088 and
+55,267) and 32 SRAMs, against the plan's 224,000. The routed count includes
 every scan, clock-tree, hold and repair cell.
 
 The die is 420.336 x 437.940 um, a bounding box of 184,082 um2 against the
