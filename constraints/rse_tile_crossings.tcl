@@ -1,8 +1,8 @@
 # Asynchronous resets and the crossings between clk and hclk
 
-# Both resets are asynchronous at the pins and enter two-flop synchronizers. We bound the wire from each pin to
-# its first stage to one period of its clock, and drop the hold check, which has no meaning for an
-# asynchronous input.
+# Both resets are asynchronous at the pins and enter two-flop synchronizers. The wire from each pin to
+# its first stage is bounded to one period of its clock, and the hold check, which has no meaning for an
+# asynchronous input, is dropped.
 # A zero input delay ties each pin to its own clock, so that the synchronizer's first stage is a
 # constrained endpoint; the bound below is what times it.
 set_input_delay 0 -clock clk [get_ports rst_n]

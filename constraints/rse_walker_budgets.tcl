@@ -5,15 +5,15 @@
 #
 # Every walker port is registered at the pin on the walker's side. Most have their other end at a flop in the
 # channel beside the pin, at most 12 um away, so the outside part is that flop, a short wire and the skew
-# between the top's clock and the walker's. We take the kit's DFFHQNx1 at SS with the 5% late derate for the
-# maximum, and the fastest flop of the kit (SLVT at FF) with the early derate for the minimum:
+# between the top's clock and the walker's. The budgets take the kit's DFFHQNx1 at SS with the 5% late derate
+# for the maximum, and the fastest flop of the kit (SLVT at FF) with the early derate for the minimum:
 #
 #   input max   clock-to-output 88 x 1.05 + wire 5 + skew 30 = 128, taken as 130
 #   input min   clock-to-output 28 x 0.95 - skew 30 = -3, taken as 0
 #   output max  wire 5 + setup 33 x 1.05 + skew 30 = 70
 #   output min  0 - hold 10 x 1.05 - skew 30 = -40
 #
-# The wire is 12 um on M3 with a flop's D pin at its end (2.4 fF and 0.4 kOhm), about 1 ps, and we allow 5.
+# The wire is 12 um on M3 with a flop's D pin at its end (2.4 fF and 0.4 kOhm), about 1 ps, and the budget allows 5.
 # The skew is the 30 ps that sign-off allows any port register against its level's mean arrival on ASAP7.
 #
 # The command data and the line beats (cmd_data, rs_ctx, rs_err, rs_data) come straight from the hub's

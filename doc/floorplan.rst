@@ -280,7 +280,7 @@ groups, it is taken off before legalization.
 
 Every group is a fence for the layout tool, and a repair buffer joins the group
 of the cell that it was put in for. A bus from the hub to a bank across the
-tile could then get no buffer between the two fences. We found this in the
+tile could then get no buffer between the two fences. This happened in the
 first placement of the synthesized top, where the command beat reached W0's
 bank through buffers held in the hub and in W0's segment and missed by 0.39
 ns. The groups therefore steer global placement only, and are removed before
@@ -594,7 +594,7 @@ balance point, so on the paths between the hub and W4 or W5 the derates also
 cover one branch stage on each side. The hub still lands late at SS in run
 D2 (see "Local trees").
 
-We got here from a first structure, whose feed ran up V2 from the clock pin
+The trunk replaced a first structure, whose feed ran up V2 from the clock pin
 to channel B and west along channel B to the balance point. Its
 ``ctrunk_feed_2`` stood at the crossing of V2 and channel B, branch H ended
 back at V2, and the hub's tap hung on the feed there. Run R1 routed it and
@@ -1792,7 +1792,7 @@ in the top's own view, read 631.0 and 412.4 ps. Once every group lands within
 
 Sign-off's bar falls to 50 ps. It applies to every register that sign-off
 counts on a port path, 1,136 in closing run 3, whose worst lay in the command
-stage at SS and in W7's request bank at FF. We keep each of them within 40 ps
+stage at SS and in W7's request bank at FF. Each of them is kept within 40 ps
 of the mean at SS, TT and FF. A group may land 10 ps from its offset, so such
 a register may lie at most 30 ps, less the size of its group's offset, from
 its group's mean. In closing run 3 the hub's registers spread from 28.2 ps

@@ -54,7 +54,7 @@ edges, which starts at W2's west edge (x = 287.280) and W6's south edge (y =
 to the 0.432 x 0.27 um grid, as the floorplan script does, the notch starts
 at (311.904, 318.870).
 
-We split channels A, B and C by the walker column beside them (A0 lies
+Channels A, B and C are split by the walker column beside them (A0 lies
 above W0, B2 above W5 and under the hub band), V1 and V2 by walker row, and
 the margins the same way. X1A, X1B, X1C, X2A and X2B are the crossings of V1
 and V2 with the channels. A0, B0 and C0 include the west margin's corner, and
@@ -1095,7 +1095,7 @@ whole bank over W5. The wires from W2's pins to its bank run along A2, which
 the estimate does not count at all. Run W routed channel A's traffic without
 G4's fallback.
 
-We keep the model. With M2 and M3 added and nothing else changed it would
+The model stays. With M2 and M3 added and nothing else changed it would
 read V2-1 at 692 of 694 tracks and X2A at 711 of 694 across, which is no
 nearer the router, because the copies' real routes and the wiring from the
 walkers' pins to their banks are still missing from it. The estimate
@@ -1122,8 +1122,7 @@ structure, as ``flow/rse_tile/settings.tcl`` gives it.
 
 Every trunk wire is routed at twice the width and twice the spacing. On M6
 and M7 (0.032 um wide at a 0.064 um pitch) such a wire and its spacing on
-both sides span 0.064 + 2 x 0.064 = 0.192 um, so we count three tracks a
-wire.
+both sides span 0.064 + 2 x 0.064 = 0.192 um, so a wire counts three tracks.
 
 With ``--trunk`` the script reads the trunk from the layout settings
 (``trunk_nodes``, ``trunk_taps``, ``trunk_levels``, ``trunk_match_um`` and
@@ -1138,7 +1137,7 @@ tolerance gets the difference as a hairpin over the walker beside its far
 end. The hairpin's two legs are M7 wires when they leave a channel and M6
 wires when they leave V1 or the west margin, and they also cross the segment
 they leave. The router may put a detour anywhere along its net, but the walker
-beside the tap has the most free tracks, so we count it there. A wire that
+beside the tap has the most free tracks, so it counts there. A wire that
 ends at a buffer inside a segment counts there as a whole wire, which
 overcounts the crossings at the branch points by one wire at most.
 

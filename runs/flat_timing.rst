@@ -1,7 +1,7 @@
 Flat timing across both levels, first pass
 ==========================================
 
-We timed the routed tile flat: the tile's final netlist with the walker's
+The routed tile was timed flat: the tile's final netlist with the walker's
 final netlist linked under each of the eight instances, the tile's SPEF and
 one walker SPEF read with ``-path`` for each instance, in one session for each
 mode and corner (``make flat-timing``, script ``scripts/flat_timing.tcl``).
@@ -47,8 +47,8 @@ is still met, so nothing fails on slack, but the skew target is missed.
 
 Second, the script could pair only 1,276 of the 6,424 walker pins at SS with a
 timed path through them, and calls the other 5,140 pins untimed. Every walker
-input is registered at its pin, so we expect these paths to exist and suspect
-the script's pairing, which follows at most four paths to each endpoint, but
+input is registered at its pin, so these paths should exist, and the likely fault
+is the script's pairing, which follows at most four paths to each endpoint, but
 this has not been checked yet. Until it is, the skew figure above covers a
 fifth of the pins, and the check stays failed.
 
@@ -65,7 +65,7 @@ reports, in the folder that ``FLAT_DIR`` names (``build/checks/flat_timing``
 by default, ``build/handoff/flat_timing`` for the hand-off). These reports
 take no part in the verdict.
 
-We ran it on the layouts of run K (tile) and run G (walker), with the
+It ran on the layouts of run K (tile) and run G (walker), with the
 repository at commit 7ca7711 and this change to the script not yet committed.
 The walker was rebuilt in ``build/rse_walker`` while the first attempt was
 running, so that attempt mixed two walkers and was thrown away. The run

@@ -13,9 +13,9 @@ estimate of 16,000 to 20,000 because of its channel banks and result slots
 The raw report, with ideal clocks and unbuffered fan-out, missed by 136 ps.
 The worst paths were the round-robin mask of the context pick, the record
 write bus from the command beat (108 nets with 32 loads each), the group
-select of the successor search and the line-arrived flags. We built the next
-mask from the requests beside the pick, copied the record bus for each group
-of eight contexts, moved to one-hot write and allocation vectors, and
+select of the successor search and the line-arrived flags. The fix built the
+next mask from the requests beside the pick, copied the record bus for each
+group of eight contexts, moved to one-hot write and allocation vectors, and
 registered each 16-bit group's bit count with the line.
 
 .. list-table::

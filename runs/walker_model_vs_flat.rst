@@ -8,8 +8,8 @@ output arcs of its outputs and the delay of its own clock tree
 (``max_clock_tree_path``). From that delay the tile's clock stage estimates
 when the walker's port flops are clocked, and *Floorplan and clocking*
 (section "Clocking") says the estimate reads about 20 ps later than flat
-timing. We checked the estimate and the view's arcs against flat timing of
-the same layout.
+timing. This record checks the estimate and the view's arcs against flat
+timing of the same layout.
 
 All figures come from the tile of run K with the walker of run G, whose
 views run K read, in func mode. The sessions below ran on 2026-12-23 at
@@ -79,7 +79,7 @@ halves, so the estimate is nearer 1.5 ps late.
 Port groups
 -----------
 
-We timed the tile twice in each corner, once with the walker's view and once
+The tile was timed twice in each corner, once with the walker's view and once
 with the walker's netlist and SPEF under each of the eight instances, with
 the same netlist, SPEF and constraints of the tile (``make
 handoff-port-timing``, script ``scripts/handoff_port_timing.tcl``). For every

@@ -479,7 +479,7 @@ def plan(tile, over_row_1=False):
 
 
 # Clock trunk. Its wires run at double width and spacing on M6 and M7, which
-# we count as three tracks a wire.
+# count as three tracks a wire.
 TRUNK_TRACKS = 3
 TRUNK_LAYER = {"h": "M6", "v": "M7"}
 STEP = 0.05

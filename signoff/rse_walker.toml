@@ -50,7 +50,7 @@ output_ns = [-0.04, 0.07]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
-# The kit's model ORs the two writes of a cycle, so we simulate our own.
+# The kit's model ORs the two writes of a cycle, so the bench simulates its own.
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]

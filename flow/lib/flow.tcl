@@ -33,7 +33,7 @@ proc flow_timing {} {
   read_sdc [flow_env SDC_FILE]
   source [flow_env PLATFORM_DIR]/setRC.tcl
 
-  # The platform's clock wire value assumes narrow low layers; our trees go on M5.
+  # The platform's clock wire value assumes narrow low layers; the trees go on M5.
   set_wire_rc -clock -layer M5
 }
 
