@@ -105,8 +105,6 @@ proc tile_timing_after_tree {} {
   tile_flow_exceptions
 }
 
-# Clock insertion delay inside the walker, from its view's max_clock_tree_path
-# table of the clk pin at the given input slew (rising edge)
 # Marks the hold buffers in the buffer cone of the given input ports, or
 # releases them (keep 0). The route stage's setup repair resized the command
 # inputs' hold buffers to its fastest small cell (run E13: BUFx4 at 16 ps to
@@ -137,6 +135,8 @@ proc tile_keep_input_hold_buffers {patterns keep} {
   return $count
 }
 
+# Clock insertion delay inside the walker, from its view's max_clock_tree_path
+# table of the clk pin at the given input slew (rising edge)
 proc tile_walker_insertion {lib_file slew} {
   set text [read [set file [open $lib_file]]]
   close $file
