@@ -268,9 +268,9 @@ Sign-off reports the mean arrival of each clock at each corner, which the
 port budgets count from. Section "Release 2.0" gives them.
 
 Scans need ``clk`` only, and ``hclk`` may stop while no register access is in
-flight, but it must run for four cycles while ``rst_n`` is low. A register
-access waits as long as ``clk`` is stopped outside reset, because the slave
-has no time-out.
+flight, but it must run for its four cycles of each ``rst_n`` (Resets). A
+register access waits as long as ``clk`` is stopped outside reset, because the
+slave has no time-out.
 
 Resets
 ------
@@ -282,7 +282,8 @@ Resets
      - Minimum length
      - Effect
    * - ``rst_n``
-     - 16 cycles of ``clk`` and four of ``hclk``
+     - 16 cycles of ``clk``, and four of ``hclk`` after the third rising
+       edge of ``clk``
      - Drops all scans, clears the command queue, the arbiter, the router and
        the result FIFO, returns the registers to their reset values and
        restarts scan IDs at 0. The memory controller must be reset with it.

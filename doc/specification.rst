@@ -433,7 +433,8 @@ walker's port data) have no reset.
      - Minimum length
      - What it does alone
    * - ``rst_n``
-     - 16 cycles of ``clk`` and four of ``hclk``
+     - 16 cycles of ``clk``, and four of ``hclk`` after the third rising
+       edge of ``clk``
      - Clears every walker context, the command queue, the live scan IDs, the
        arbiter, the router and the result FIFO, and restarts scan IDs at 0.
        Every line requested before it is lost, so the memory controller must be
